@@ -1,0 +1,586 @@
+.. ============================================================================
+.. interface.rst : ports, packet formats, link protocol and registers
+.. ============================================================================
+
+=====================================
+srio_bridge Ports and Registers
+=====================================
+
+1. Overview
+===========
+
+``srio_bridge`` joins one port of the chip's wormhole mesh to a two-lane
+Serial RapidIO link. Mesh write, read and read-response packets leave as
+NWRITE, NREAD and RESPONSE packets, and inbound RapidIO packets enter the mesh
+as the same three mesh packet types. This document gives everything that is
+seen at the ports and registers. Mesh VC *n* carries RapidIO priority *n* in
+both directions.
+
+All multi-bit fields are big-endian on the wire. Column 0 of a 64-bit word is
+bits 63 to 32 and is sent first. Byte 0 of a packet is bits 63 to 56 of its
+first word.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The three clocks are mutually asynchronous. Each reset is active low,
+asserted asynchronously and released through the block's own synchronizer.
+
+.. table:: Clock, reset and test ports
+
+   ============== ===== ====================================================
+   Port           Dir   Function
+   ============== ===== ====================================================
+   ``clk_link``   in    Link clock, 83.3 MHz (12.0 ns)
+   ``clk_mesh``   in    Mesh clock, 80 MHz (12.5 ns)
+   ``clk_apb``    in    APB clock, 25 MHz (40 ns)
+   ``rst_link_n`` in    Link-domain reset
+   ``rst_mesh_n`` in    Mesh-domain reset
+   ``rst_apb_n``  in    APB-domain reset
+   ``test_mode``  in    Bypasses the reset synchronizers, 0 in functional use
+   ``scan_en``    in    Scan shift enable, 0 in functional use
+   ``scan_in``    in    8 scan chain inputs
+   ``scan_out``   out   8 scan chain outputs
+   ============== ===== ====================================================
+
+2.2 Mesh port (``clk_mesh``)
+----------------------------
+
+The mesh port carries one 64-bit flit per ``clk_mesh`` cycle in each
+direction. Flow control uses credits, one per flit buffer entry of a VC.
+
+.. table:: Mesh ports
+
+   =================== ===== ================================================
+   Port                Dir   Function
+   =================== ===== ================================================
+   ``mesh_in_valid``   in    A flit is presented this cycle and is taken
+   ``mesh_in_vc``      in    VC of the flit (0 to 3)
+   ``mesh_in_kind``    in    0 body, 1 head, 2 tail, 3 reserved
+   ``mesh_in_flit``    in    Flit data
+   ``mesh_in_credit``  out   One bit per VC, a one-cycle pulse for each entry
+                             freed in that VC's input buffer
+   ``mesh_out_valid``  out   A flit is presented this cycle
+   ``mesh_out_vc``     out   VC of the flit
+   ``mesh_out_kind``   out   0 body, 1 head, 2 tail
+   ``mesh_out_flit``   out   Flit data
+   ``mesh_out_credit`` in    One bit per VC, a one-cycle pulse for each entry
+                             freed in the router's input buffer of that VC
+   =================== ===== ================================================
+
+The router may send a flit on VC *v* only while it holds a credit for *v*.
+After ``rst_mesh_n`` it holds ``FLIT_DEPTH`` credits for each VC (4 in this
+revision), and each ``mesh_in_credit`` pulse returns one. A flit on a VC
+without credit is a protocol violation and its effect is undefined.
+
+The bridge starts with 4 credits for each VC of the router's input buffer and
+sends on VC *v* only while it holds one. ``rst_mesh_n`` must be asserted
+together with the reset of the router port, so both sides restart with full
+credits. Flits leave round-robin over the VCs that have a flit and a credit.
+The VC that was served last has the lowest precedence in the next cycle.
+Flits of one packet stay in order on their VC, and flits of packets on
+different VCs may interleave.
+
+2.3 PCS port (``clk_link``)
+---------------------------
+
+The PCS port carries two 32-bit columns per ``clk_link`` cycle in each
+direction. Each column has a two-bit kind.
+
+.. table:: PCS ports
+
+   ================= ===== ==================================================
+   Port              Dir   Function
+   ================= ===== ==================================================
+   ``pcs_link_up``   in    Lanes are aligned and the link may carry symbols
+   ``pcs_rx_valid``  in    Receive columns are valid. When low, both columns
+                           are taken as idle
+   ``pcs_rx_kind``   in    Kinds of column 0 (bits 3:2) and column 1 (1:0)
+   ``pcs_rx_data``   in    Column 0 (bits 63:32) and column 1 (31:0)
+   ``pcs_tx_valid``  out   Transmit columns are presented
+   ``pcs_tx_kind``   out   Kinds of the transmit columns
+   ``pcs_tx_data``   out   Transmit columns
+   ``pcs_tx_ready``  in    The PCS takes the presented columns this cycle
+   ================= ===== ==================================================
+
+A transmit word is transferred in a cycle where ``pcs_tx_valid`` and
+``pcs_tx_ready`` are both high. While ``pcs_tx_ready`` is low the bridge holds
+``pcs_tx_valid``, ``pcs_tx_kind`` and ``pcs_tx_data`` unchanged. While
+``pcs_tx_valid`` is low the PCS sends idle. The receive side has no
+back-pressure.
+
+The column kinds are listed below.
+
+.. table:: Column kinds
+
+   ===== ========= ========================================================
+   Code  Name      Column contents
+   ===== ========= ========================================================
+   0     ``IDLE``  Idle, contents ignored
+   1     ``DATA``  Four packet bytes
+   2     ``SC``    Control symbol in bits 23:0, delimited by SC
+   3     ``PD``    Control symbol in bits 23:0, delimited by PD
+   ===== ========= ========================================================
+
+The transmitter uses ``PD`` for a symbol whose stype1 is start-of-packet,
+end-of-packet, stomp or restart-from-retry, and ``SC`` otherwise. The
+receiver treats ``SC`` and ``PD`` alike. Bits 31:24 of a control column are
+sent as 0 and ignored on receive.
+
+2.4 APB port (``clk_apb``)
+--------------------------
+
+The APB port is an APB4 completer with a 12-bit byte address, 32-bit data and
+byte strobes. Every access takes at least three ``clk_apb`` cycles, because
+it crosses into ``clk_link`` (section 6.1).
+
+.. table:: APB ports
+
+   ================ ===== ===================================================
+   Port             Dir   Function
+   ================ ===== ===================================================
+   ``apb_psel``     in    Completer select
+   ``apb_penable``  in    Access phase
+   ``apb_pwrite``   in    Write access
+   ``apb_paddr``    in    Byte address; bits 1:0 are ignored
+   ``apb_pwdata``   in    Write data
+   ``apb_pstrb``    in    Byte strobes of a write
+   ``apb_prdata``   out   Read data, valid with ``apb_pready``
+   ``apb_pready``   out   Ends the access phase
+   ``apb_pslverr``  out   The access failed and had no effect
+   ``irq``          out   Interrupt, level, high while an enabled event is set
+   ================ ===== ===================================================
+
+3. Mesh Packets
+===============
+
+A mesh packet is a head flit, an address flit for requests, data flits, and a
+tail flit that holds the CRC-32 of every flit before it. The three types and
+their lengths are listed below, with *n* the payload in doublewords (1 to 32).
+
+.. table:: Mesh packet types
+
+   ================ ====== ================================== ==============
+   Type             Code   Flits                              Flit count
+   ================ ====== ================================== ==============
+   Write request    0      head, address, *n* data, tail      *n* + 3
+   Read request     1      head, address, tail                3
+   Read response    2      head, *n* data, tail               *n* + 2
+   Error response   2      head (status 1), tail              2
+   ================ ====== ================================== ==============
+
+The head flit fields are given below. Reserved bits are sent as 0 and ignored
+on receive.
+
+.. table:: Head flit
+
+   ======== ============= =====================================================
+   Bits     Field         Meaning
+   ======== ============= =====================================================
+   63:62    ``type``      0 write, 1 read, 2 read response
+   61:60    ``status``    Response: 0 done, 1 error. Requests: 0
+   59:54    ``length``    Payload in doublewords, minus one
+   53:48    reserved
+   47:40    ``dest_node`` Mesh node that receives the packet
+   39:32    ``src_node``  Mesh node that sent the packet
+   31:24    ``rio_id``    RapidIO device ID of the far end of the link
+   23:16    ``txn_id``    Transaction ID of the request
+   15:0     reserved
+   ======== ============= =====================================================
+
+The address flit holds the byte address in bits 31:0. Bits 2:0 of an address
+are 0, and bits 63:32 are reserved. The tail flit holds the CRC-32 in bits
+31:0. The CRC-32 uses the polynomial 0x04C11DB7, starts from 0xFFFFFFFF,
+takes each flit from bit 63 down to bit 0, is not reflected and has no final
+inversion.
+
+4. RapidIO Packets
+==================
+
+4.1 Formats
+-----------
+
+The bridge sends and accepts the three packet types below, with 8-bit device
+IDs (``tt`` = 0). The first two bytes are the same for all: ackID in bits 7:3
+of byte 0, bits 2:0 of byte 0 zero, ``prio`` in bits 7:6 of byte 1, ``tt`` in
+bits 5:4 and ``ftype`` in bits 3:0. Bytes 2 and 3 are destID and srcID.
+
+.. table:: Transport and logical fields after byte 3
+
+   ========== ======= ============================================================
+   Packet     ftype   Bytes 4 and up
+   ========== ======= ============================================================
+   NREAD      2       ttype 4 and rdsize, srcTID, address[31:3] with wdptr and
+                      xamsbs (4 bytes), CRC-16
+   NWRITE     5       ttype 4 and wrsize, srcTID, address[31:3] with wdptr and
+                      xamsbs (4 bytes), payload, CRC-16
+   RESPONSE   13      ttype 8 (with data) or 0 (without) and status, targetTID,
+                      payload, CRC-16
+   ========== ======= ============================================================
+
+The CRC-16 uses the polynomial 0x1021, starts from 0xFFFF and takes the bits
+in transmission order, with the first six bits of the packet taken as 0. A
+packet longer than 80 bytes before its CRC gets an intermediate CRC-16 after
+byte 79, and the running CRC continues over it. A packet whose length is not a
+multiple of four bytes after its final CRC is padded with two zero bytes.
+
+.. table:: Packet lengths, with *n* doublewords of payload
+
+   ==================== ==================== ==================================
+   Packet               Length in bytes      Columns
+   ==================== ==================== ==================================
+   NREAD                12                   3
+   NWRITE, *n* <= 8     12 + 8 *n*           3 + 2 *n*
+   NWRITE, *n* >= 9     16 + 8 *n*           4 + 2 *n*
+   RESPONSE, no data    8                    2
+   RESPONSE, *n* <= 9   8 + 8 *n*            2 + 2 *n*
+   RESPONSE, *n* >= 10  12 + 8 *n*           3 + 2 *n*
+   ==================== ==================== ==================================
+
+A 256-byte NWRITE is 272 bytes, or 68 columns.
+
+4.2 Transaction sizes
+---------------------
+
+Every transfer is a whole number of doublewords. The size codes used are
+listed below. A mesh read of an unlisted length is sent as the next larger
+listed size, and its read response carries that larger length.
+
+.. table:: rdsize and wrsize with wdptr
+
+   ============ ======== ======= =================================
+   Bytes        Code     wdptr   Use
+   ============ ======== ======= =================================
+   8            0b1011   0       read and write
+   16           0b1011   1       read and write
+   32           0b1100   0       read and write (write: up to 32)
+   64           0b1100   1       read and write (write: up to 64)
+   96           0b1101   0       read only
+   128          0b1101   1       read and write (write: up to 128)
+   160          0b1110   0       read only
+   192          0b1110   1       read only
+   224          0b1111   0       read only
+   256          0b1111   1       read and write (write: up to 256)
+   ============ ======== ======= =================================
+
+An NWRITE is sent with the smallest write code that holds its payload. An
+inbound NWRITE may carry any whole number of doublewords up to its code's
+limit. An inbound request with any other code is dropped and counted.
+
+4.3 Mapping
+-----------
+
+The fields of each conversion are listed below. ``DEVICE_ID`` and
+``NODE_ID`` are registers (section 7).
+
+.. table:: Mesh to RapidIO
+
+   ======================== ===================================================
+   Mesh packet              RapidIO packet
+   ======================== ===================================================
+   Write on VC *p*          NWRITE, prio *p*, destID ``rio_id``, srcID
+                            ``DEVICE_ID``, srcTID 0, payload as received
+   Read on VC *p*           NREAD, prio *p*, destID ``rio_id``, srcID
+                            ``DEVICE_ID``, srcTID a tag from the tag pool
+   Read response on VC *p*  RESPONSE, prio *p*, destID ``rio_id``, srcID
+                            ``DEVICE_ID``, targetTID ``txn_id``; status 0 gives
+                            ttype 8 with the payload, status 1 gives ttype 0
+                            and status ERROR (7) without payload
+   ======================== ===================================================
+
+A mesh request on VC 3, a packet of reserved type or kind, and a packet
+whose CRC-32 fails are dropped and counted. Its flits are consumed and its
+credits returned.
+
+.. table:: RapidIO to mesh
+
+   ====================== =====================================================
+   RapidIO packet         Mesh packet
+   ====================== =====================================================
+   NWRITE, prio *p*       Write on VC *p*, ``dest_node`` = address bits 31:28,
+                          ``src_node`` ``NODE_ID``, ``rio_id`` srcID,
+                          ``txn_id`` srcTID
+   NREAD, prio *p*        Read on VC *p*, fields as for NWRITE, ``length`` from
+                          rdsize
+   RESPONSE, prio *p*     Read response on VC *p* to the requester saved for
+                          targetTID, with its ``txn_id``; status ERROR gives an
+                          error response
+   ====================== =====================================================
+
+An inbound packet is dropped and counted when its destID differs from
+``DEVICE_ID``, when it is a request of priority 3, when its ftype, ttype or
+size is not listed above, or when it is a RESPONSE whose tag is not
+outstanding (section 5.2).
+
+5. Tags
+=======
+
+5.1 Pool
+--------
+
+Each NREAD takes a tag, 0 to 255, as its srcTID. Free tags wait in a FIFO, and
+a freed tag joins its back, so a tag is reused as late as possible. After
+power-up the FIFO holds the tags in order 0 to 255. Every tag is in one of
+three states: free, outstanding and stale. The pending-read table keeps the
+requester's node, transaction ID, length and priority for each outstanding
+tag.
+
+5.2 Responses and timeouts
+--------------------------
+
+A RESPONSE is forwarded only while its tag is outstanding, and the tag is
+then freed. A RESPONSE for a stale tag is dropped and frees the tag. A
+RESPONSE for a free tag is dropped and counted as unexpected.
+
+Tags age in sweeps. One sweep is 256 x (``RESPONSE_TIMEOUT`` + 1) ``clk_link``
+cycles, and a tag that is still outstanding in its fourth sweep times out.
+The requester then receives an error response on VC *p* + 1, for a read of
+priority *p*, and the tag turns stale. A stale tag returns to the pool after
+four more sweeps, counted only once the partner has acknowledged the NREAD,
+or the NREAD has been deleted by a link reset. A tag is therefore never
+reissued while its request can still be sent.
+
+5.3 Ordering
+------------
+
+A tag freed and allocated in the same cycle is allocated from the FIFO head
+as it was before the free. The freed tag joins the back. A response and a
+timeout of one tag in the same cycle resolve as the response.
+
+6. Link Protocol
+================
+
+6.1 Control symbols
+-------------------
+
+A control symbol has 24 bits: stype0 (23:21), parameter0 (20:16),
+parameter1 (15:11), stype1 (10:8), cmd (7:5) and CRC-5 (4:0). The CRC-5
+uses the polynomial x^5 + x^4 + x^2 + 1, starts from 0b11111 and covers bits
+23:5, most significant first. A symbol with a bad CRC-5 is discarded and
+counted as a link error.
+
+.. table:: stype0 codes
+
+   ======= ======================= ======================== ==================
+   Code    Name                    parameter0               parameter1
+   ======= ======================= ======================== ==================
+   0b000   packet-accepted         ackID                    buf_status
+   0b001   packet-retry            ackID                    buf_status
+   0b010   packet-not-accepted     ackID, or 0              cause
+   0b100   status                  next expected ackID      buf_status
+   0b110   link-response           next expected ackID      port_status
+   ======= ======================= ======================== ==================
+
+.. table:: stype1 codes
+
+   ======= ==========================================
+   Code    Name
+   ======= ==========================================
+   0b000   start-of-packet
+   0b001   stomp
+   0b010   end-of-packet
+   0b011   restart-from-retry
+   0b100   link-request (cmd 0b100: input-status)
+   0b111   no stype1 function
+   ======= ==========================================
+
+The bridge sends buf_status 0b11111 (receiver-controlled flow control) and
+ignores the partner's buf_status in this revision.
+
+6.2 Transmitter
+---------------
+
+Each packet starts with a start-of-packet symbol and ends with end-of-packet,
+or with the start-of-packet of the next packet. Its columns follow the start
+symbol without a gap, except that the whole word is held while
+``pcs_tx_ready`` is low. The first packet column may be either column of a
+word. Acknowledgement and link-response symbols share a symbol with any
+stype1 when they can; otherwise they are sent between packets.
+
+Packets are numbered with a 5-bit ackID, one higher for each packet started.
+Up to 31 packets may be outstanding. A packet of priority *p* starts only
+while fewer than 28 + *p* packets are outstanding, so each priority above 0
+keeps an ackID that lower priorities cannot take. The bridge keeps a copy of
+each packet it sends in the retry store, which has one region of 128 words
+for each priority. A packet starts only when its region has room for it.
+
+The packet to send next is the first that may start, in this order: the
+oldest packet of priority 3 waiting to be sent again, then a new packet of
+priority 3, then the same for priorities 2, 1 and 0. Packets of one priority
+are sent in the order in which their mesh packets completed, and a higher
+priority may pass a lower one.
+
+An acknowledgement (packet-accepted or packet-retry) whose ackID is in the
+window retires that packet and every older one. On packet-retry the bridge
+sends restart-from-retry, and then every packet not yet retired is sent
+again from the retry store in the order above, with new ackIDs from the
+retried ackID on. The packet being sent when the packet-retry arrives is cut
+off by the restart-from-retry symbol, withdrawn with its ackID, and sent
+again later as a new packet. A replay never starts before the retry-store
+copy of the last whole packet sent is complete.
+From the packet-retry symbol at the receive register to the first column of
+the resent packet at ``pcs_tx_data`` takes at most 7 cycles.
+
+On packet-not-accepted, an acknowledgement outside the window, or no
+acknowledgement for ``ACK_TIMEOUT`` x 16 cycles, the bridge stops starting
+packets and sends link-request/input-status. Its link-response gives the
+partner's next expected ackID. Every outstanding packet older than that
+ackID is retired, and the rest are sent again as after a packet-retry. A
+link-request without a link-response for ``ACK_TIMEOUT`` x 16 cycles is sent
+again.
+
+After ``rst_link_n`` is released, and each time ``pcs_link_up`` rises, the
+bridge first sends link-request/input-status and starts packets only after
+the link-response, from the ackID that it reports. While ``pcs_link_up`` is
+low nothing but idle is sent.
+
+6.3 Receiver
+------------
+
+Packet columns are collected between a start-of-packet and the symbol that
+ends the packet. End-of-packet and the next start-of-packet end it whole.
+Stomp, restart-from-retry and link-request cut it off, and it is discarded
+without an acknowledgement. Symbols with stype1 0b111 and idle columns inside
+a packet are not part of it.
+
+A packet whose ackID is the next expected one and whose CRC-16 is good is
+written into the inbound store region of its priority, acknowledged with
+packet-accepted, and the expected ackID advances.
+
+When the packet's region has no room for a packet of 35 words, the packet is
+answered with packet-retry and the receiver discards everything until
+restart-from-retry. A packet with a bad CRC-16, a wrong ackID, or more than
+35 words is answered with packet-not-accepted and the receiver discards
+everything until link-request/input-status. A link-request/input-status is
+answered with link-response, which carries the next expected ackID, in
+every state.
+
+The expected ackID is kept through ``rst_link_n`` alone, so the partner can
+resume without a reset of its own.
+
+7. Registers
+============
+
+7.1 Map
+-------
+
+The registers are 32 bits wide at word addresses. Unlisted addresses read 0
+and ignore writes. Counters are 16 bits, stop at 0xFFFF, and are cleared by
+any write.
+
+.. table:: Register map
+
+   ======== =================== ====== ========= ==========================================
+   Address  Name                Access Reset     Contents
+   ======== =================== ====== ========= ==========================================
+   0x000    ``ID``              RO     0x5210_0100 Block identifier and revision
+   0x004    ``CTRL``            RW     0x0000_0001 Bit 0: link enable. Packets start only
+                                                 while it is 1
+   0x008    ``DEVICE_ID``       RW     0x0000_1001 Bits 7:0 RapidIO device ID, bits 15:8
+                                                 the bridge's mesh node
+   0x00C    ``RESPONSE_TIMEOUT``RW     0x0000_03FF Bits 15:0, sweep period (section 5.2)
+   0x010    ``ACK_TIMEOUT``     RW     0x0000_0100 Bits 15:0, in units of 16 cycles
+   0x014    ``STATUS``          RO     --        Link state (section 7.2)
+   0x018    ``IRQ_STATUS``      RW1C   0         Event bits (section 7.3)
+   0x01C    ``IRQ_ENABLE``      RW     0         One enable per event bit
+   0x020    ``CNT_MESH_CRC``    RC     0         Mesh packets dropped for CRC-32
+   0x024    ``CNT_MESH_DROP``   RC     0         Mesh packets dropped otherwise
+   0x028    ``CNT_RX_ERROR``    RC     0         packet-not-accepted sent
+   0x02C    ``CNT_RX_DROP``     RC     0         Inbound packets dropped
+   0x030    ``CNT_TX_RETRY``    RC     0         packet-retry received
+   0x034    ``CNT_TX_ERROR``    RC     0         Link-request recoveries started
+   0x038    ``CNT_TIMEOUT``     RC     0         Responses timed out
+   0x03C    ``CNT_UNEXPECTED``  RC     0         Responses for a free tag
+   0x040    ``CNT_TX_PACKETS``  RC     0         Packets accepted by the partner
+   0x044    ``CNT_RX_PACKETS``  RC     0         Packets accepted from the partner
+   ======== =================== ====== ========= ==========================================
+
+7.2 STATUS
+----------
+
+.. table:: STATUS bits
+
+   ====== =======================================================
+   Bits   Meaning
+   ====== =======================================================
+   4:0    Next ackID to send
+   5      Output error-stopped (link-request outstanding)
+   6      Output retry-stopped
+   7      Link initialized (link-response received)
+   12:8   Next expected inbound ackID
+   13     Input error-stopped
+   14     Input retry-stopped
+   15     ``pcs_link_up``
+   ====== =======================================================
+
+7.3 IRQ_STATUS
+--------------
+
+Each bit is set by its event and cleared by writing 1. ``irq`` is high while
+any bit is set whose ``IRQ_ENABLE`` bit is 1.
+
+.. table:: Event bits
+
+   ===== ============================================
+   Bit   Event
+   ===== ============================================
+   0     Mesh packet dropped for CRC-32
+   1     Mesh packet dropped otherwise
+   2     packet-not-accepted sent
+   3     Inbound packet dropped
+   4     packet-retry received
+   5     Link-request recovery started
+   6     Response timed out
+   7     Response for a free tag
+   ===== ============================================
+
+7.4 Access rules
+----------------
+
+A bit set by hardware in the same ``clk_link`` cycle as a write of 1 to it
+stays set. A counter written in the same cycle as its event reads 1
+afterwards. A write to ``RESPONSE_TIMEOUT`` or ``ACK_TIMEOUT`` takes effect at
+the next sweep or timer start.
+
+An APB access is carried into ``clk_link`` by a four-phase handshake. The APB
+side raises a request, holding address and data, the link side performs the
+access and raises its acknowledge, and both return to 0 before the next
+access. An access that starts while the link domain is in reset, or that a
+link reset overtakes, is dropped and ends with ``apb_pslverr`` high and
+``apb_prdata`` 0.
+
+8. Resets
+=========
+
+Each reset acts on its own domain. The effects of each one alone are listed
+below.
+
+.. table:: Reset of one domain
+
+   ============== ==================================================================
+   Reset          Effect
+   ============== ==================================================================
+   ``rst_mesh_n`` Empties all eight flit buffers and resets the mesh side. The link
+                  side drops every partly received mesh packet, returning its tag and
+                  store space, and ends each mesh packet being sent with the flits
+                  already written. Tags keep their states.
+   ``rst_link_n`` Resets the link layer, the stores, both converters and the
+                  registers. The flit buffers, the expected inbound ackID and the
+                  tag pool are kept. Each output VC left inside a packet is closed
+                  with a tail flit whose CRC-32 is wrong before the next head flit.
+                  Mesh flits of a packet cut by the reset are dropped up to the next
+                  head flit. Every outstanding tag gets its error response and turns
+                  stale, unless its response arrives first.
+   ``rst_apb_n``  Resets the APB completer and ``irq``. Registers are kept.
+   ============== ==================================================================
+
+When ``rst_mesh_n`` and ``rst_link_n`` are asserted together, as at power-up,
+every state of both domains is reset, the tag pool included. No port accepts
+a transfer while the logic behind it is in reset. ``mesh_in_credit`` stays
+low, the PCS receive columns are ignored, ``pcs_tx_valid`` is low, and an APB
+access ends with ``apb_pslverr``. ``rst_link_n`` alone takes effect in two
+steps: the kept state stops changing at one ``clk_link`` edge, and the rest is
+reset at a later edge, so the kept state is never caught mid-update.

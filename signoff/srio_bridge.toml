@@ -1,0 +1,30 @@
+# ============================================================================
+# srio_bridge.toml : sign-off configuration of the base revision
+# ============================================================================
+
+include = "signoff/srio_bridge.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/srio_bridge/1_synth.v"
+odb   = "build/srio_bridge/6_final.odb"
+gds   = "build/srio_bridge/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/srio_bridge_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srio_bridge_shift.sdc"]
+
+# Macros, with simulation models that print nothing per access
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
