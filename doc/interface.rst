@@ -310,10 +310,16 @@ credits returned.
                           error response
    ====================== =====================================================
 
-An inbound packet is dropped and counted when its destID differs from
-``DEVICE_ID``, when it is a request of priority 3, when its ftype, ttype or
-size is not listed above, or when it is a RESPONSE whose tag is not
-outstanding (section 5.2).
+An inbound packet is dropped and counted in ``CNT_RX_DROP`` when its
+destID differs from ``DEVICE_ID``, when ``tt`` is not 0, when it is a request
+of priority 3, when its ftype, ttype or size is not listed above, when it is
+a RESPONSE of ttype 0 with status DONE, or when it is a RESPONSE whose tag is
+not outstanding (section 5.2). A RESPONSE with status ERROR gives an error
+response whatever its ttype. The payload of a RESPONSE is forwarded as
+received, without a check against the requested length. A mesh packet whose
+flit count differs from its ``length``, or whose ``status`` is 2 or 3, is
+dropped and counted in ``CNT_MESH_DROP``. A packet that is dropped for its head
+is counted there even if its CRC-32 is also bad.
 
 5. Tags
 =======
@@ -413,13 +419,16 @@ priority 3, then the same for priorities 2, 1 and 0. Packets of one priority
 are sent in the order in which their mesh packets completed, and a higher
 priority may pass a lower one.
 
-An acknowledgement (packet-accepted or packet-retry) whose ackID is in the
-window retires that packet and every older one. On packet-retry the bridge
+A packet-accepted whose ackID is in the window retires that packet and
+every older one. A packet-retry whose ackID is in the window retires every
+older packet, and the retried packet is sent again first. Only packets that
+hold an ackID count as outstanding, replays included. On packet-retry the bridge
 sends restart-from-retry, and then every packet not yet retired is sent
 again from the retry store in the order above, with new ackIDs from the
 retried ackID on. The packet being sent when the packet-retry arrives is cut
 off by the restart-from-retry symbol, withdrawn with its ackID, and sent
-again later as a new packet. A replay never starts before the retry-store
+again later in its place in its priority's order (a new packet from the
+outbound store, a replay from the retry store). A replay never starts before the retry-store
 copy of the last whole packet sent is complete.
 From the packet-retry symbol at the receive register to the first column of
 the resent packet at ``pcs_tx_data`` takes at most 7 cycles.
@@ -473,30 +482,34 @@ any write.
 
 .. table:: Register map
 
-   ======== =================== ====== ========= ==========================================
-   Address  Name                Access Reset     Contents
-   ======== =================== ====== ========= ==========================================
-   0x000    ``ID``              RO     0x5210_0100 Block identifier and revision
-   0x004    ``CTRL``            RW     0x0000_0001 Bit 0: link enable. Packets start only
-                                                 while it is 1
-   0x008    ``DEVICE_ID``       RW     0x0000_1001 Bits 7:0 RapidIO device ID, bits 15:8
-                                                 the bridge's mesh node
-   0x00C    ``RESPONSE_TIMEOUT``RW     0x0000_03FF Bits 15:0, sweep period (section 5.2)
-   0x010    ``ACK_TIMEOUT``     RW     0x0000_0100 Bits 15:0, in units of 16 cycles
-   0x014    ``STATUS``          RO     --        Link state (section 7.2)
-   0x018    ``IRQ_STATUS``      RW1C   0         Event bits (section 7.3)
-   0x01C    ``IRQ_ENABLE``      RW     0         One enable per event bit
-   0x020    ``CNT_MESH_CRC``    RC     0         Mesh packets dropped for CRC-32
-   0x024    ``CNT_MESH_DROP``   RC     0         Mesh packets dropped otherwise
-   0x028    ``CNT_RX_ERROR``    RC     0         packet-not-accepted sent
-   0x02C    ``CNT_RX_DROP``     RC     0         Inbound packets dropped
-   0x030    ``CNT_TX_RETRY``    RC     0         packet-retry received
-   0x034    ``CNT_TX_ERROR``    RC     0         Link-request recoveries started
-   0x038    ``CNT_TIMEOUT``     RC     0         Responses timed out
-   0x03C    ``CNT_UNEXPECTED``  RC     0         Responses for a free tag
-   0x040    ``CNT_TX_PACKETS``  RC     0         Packets accepted by the partner
-   0x044    ``CNT_RX_PACKETS``  RC     0         Packets accepted from the partner
-   ======== =================== ====== ========= ==========================================
+   ======== ====================== ====== =========== ==========================================
+   Address  Name                   Access Reset       Contents
+   ======== ====================== ====== =========== ==========================================
+   0x000    ``ID``                 RO     0x52100100  Block identifier and revision
+   0x004    ``CTRL``               RW     0x00000001  Bit 0: link enable. Packets start only
+                                                      while it is 1
+   0x008    ``DEVICE_ID``          RW     0x00001001  Bits 7:0 RapidIO device ID, bits 15:8
+                                                      the bridge's mesh node
+   0x00C    ``RESPONSE_TIMEOUT``   RW     0x000003FF  Bits 15:0, sweep period (section 5.2)
+   0x010    ``ACK_TIMEOUT``        RW     0x00000100  Bits 15:0, in units of 16 cycles
+   0x014    ``STATUS``             RO     0x00000000  Link state (section 7.2)
+   0x018    ``IRQ_STATUS``         RW1C   0x00000000  Event bits (section 7.3)
+   0x01C    ``IRQ_ENABLE``         RW     0x00000000  One enable per event bit
+   0x020    ``CNT_MESH_CRC``       RC     0x00000000  Mesh packets dropped for CRC-32
+   0x024    ``CNT_MESH_DROP``      RC     0x00000000  Mesh packets dropped otherwise
+   0x028    ``CNT_RX_ERROR``       RC     0x00000000  packet-not-accepted sent
+   0x02C    ``CNT_RX_DROP``        RC     0x00000000  Inbound packets dropped
+   0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received
+   0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started
+   0x038    ``CNT_TIMEOUT``        RC     0x00000000  Responses timed out
+   0x03C    ``CNT_UNEXPECTED``     RC     0x00000000  Responses for a free tag
+   0x040    ``CNT_TX_PACKETS``     RC     0x00000000  Cycles that retired a packet by
+                                                      packet-accepted
+   0x044    ``CNT_RX_PACKETS``     RC     0x00000000  Packets accepted from the partner
+   ======== ====================== ====== =========== ==========================================
+
+``STATUS`` reads the live state, so its value right after reset follows the
+link. RO registers ignore writes. RC counters are cleared by any write.
 
 7.2 STATUS
 ----------
