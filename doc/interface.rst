@@ -407,11 +407,13 @@ word. Acknowledgement and link-response symbols share a symbol with any
 stype1 when they can; otherwise they are sent between packets.
 
 Packets are numbered with a 5-bit ackID, one higher for each packet started.
-Up to 31 packets may be outstanding. A packet of priority *p* starts only
-while fewer than 28 + *p* packets are outstanding, so each priority above 0
-keeps an ackID that lower priorities cannot take. The bridge keeps a copy of
-each packet it sends in the retry store, which has one region of 128 words
-for each priority. A packet starts only when its region has room for it.
+Up to 31 packets may be outstanding. The bridge keeps a copy of each packet
+it sends in the retry store, which has one region of 128 words for each
+priority, until the partner accepts it. A new packet of priority *p* starts
+only while fewer than 28 + *p* packets are held in the retry store, counting
+the new packet being sent, and only when its region has room for it. Each
+priority above 0 therefore keeps an ackID that lower priorities cannot take.
+A packet waiting to be sent again may always start.
 
 The packet to send next is the first that may start, in this order: the
 oldest packet of priority 3 waiting to be sent again, then a new packet of
@@ -419,19 +421,18 @@ priority 3, then the same for priorities 2, 1 and 0. Packets of one priority
 are sent in the order in which their mesh packets completed, and a higher
 priority may pass a lower one.
 
-A packet-accepted whose ackID is in the window retires that packet and
-every older one. A packet-retry whose ackID is in the window retires every
-older packet, and the retried packet is sent again first. Only packets that
-hold an ackID count as outstanding, replays included. On packet-retry the bridge
-sends restart-from-retry, and then every packet not yet retired is sent
-again from the retry store in the order above, with new ackIDs from the
-retried ackID on. The packet being sent when the packet-retry arrives is cut
-off by the restart-from-retry symbol, withdrawn with its ackID, and sent
-again later in its place in its priority's order (a new packet from the
-outbound store, a replay from the retry store). A replay never starts before the retry-store
-copy of the last whole packet sent is complete.
-From the packet-retry symbol at the receive register to the first column of
-the resent packet at ``pcs_tx_data`` takes at most 7 cycles.
+A packet-accepted whose ackID is in the window retires that packet and every
+older one. A packet-retry whose ackID is in the window retires every older
+packet. The bridge then sends restart-from-retry, and every packet not yet
+retired is sent again from the retry store in the order above, with new
+ackIDs from the retried ackID on. The packet being sent when the packet-retry
+arrives is cut off by the restart-from-retry symbol. A replay cut off in this
+way keeps its retry-store copy and is sent again as a replay. A new packet
+cut off before its copy is whole is withdrawn with its ackID and sent again
+later as a new packet from the outbound store. A replay never starts before
+the retry-store copy of the last whole packet sent is complete. From the
+packet-retry symbol at the receive register to the first column of the
+resent packet at ``pcs_tx_data`` takes at most 7 cycles.
 
 On packet-not-accepted, an acknowledgement outside the window, or no
 acknowledgement for ``ACK_TIMEOUT`` x 16 cycles, the bridge stops starting
@@ -441,9 +442,12 @@ ackID is retired, and the rest are sent again as after a packet-retry. A
 link-request without a link-response for ``ACK_TIMEOUT`` x 16 cycles is sent
 again.
 
-After ``rst_link_n`` is released, and each time ``pcs_link_up`` rises, the
-bridge first sends link-request/input-status and starts packets only after
-the link-response, from the ackID that it reports. While ``pcs_link_up`` is
+After ``rst_link_n`` is released, the bridge waits ``ACK_TIMEOUT`` x 16
+cycles, ignoring acknowledgements and link-responses, so that a response to a
+link-request sent before the reset cannot arrive unrequested. It then sends
+link-request/input-status and starts packets only after the link-response,
+from the ackID that it reports. Each time ``pcs_link_up`` rises it sends
+link-request/input-status at once in the same way. While ``pcs_link_up`` is
 low nothing but idle is sent.
 
 6.3 Receiver
@@ -463,9 +467,11 @@ When the packet's region has no room for a packet of 35 words, the packet is
 answered with packet-retry and the receiver discards everything until
 restart-from-retry. A packet with a bad CRC-16, a wrong ackID, or more than
 35 words is answered with packet-not-accepted and the receiver discards
-everything until link-request/input-status. A link-request/input-status is
-answered with link-response, which carries the next expected ackID, in
-every state.
+everything until link-request/input-status. Packet columns or an
+end-of-packet outside a packet are answered in the same way. A
+link-request/input-status is answered with link-response, which carries the
+next expected ackID, in every state, and it ends both the error-stopped and
+the retry-stopped state.
 
 The expected ackID is kept through ``rst_link_n`` alone, so the partner can
 resume without a reset of its own.
