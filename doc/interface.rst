@@ -596,6 +596,13 @@ below.
    ``rst_apb_n``  Resets the APB completer and ``irq``. Registers are kept.
    ============== ==================================================================
 
+Each reset must stay low for at least four cycles of every clock that sees
+it (``rst_mesh_n`` is seen by ``clk_mesh`` and ``clk_link``, ``rst_link_n`` by
+``clk_link`` and ``clk_apb``). After ``rst_mesh_n`` rises, the router must not
+send a flit before the third rising edge of ``clk_mesh``, because the mesh
+side leaves reset through its synchronizer. A flit sent earlier is lost with
+its credit.
+
 When ``rst_mesh_n`` and ``rst_link_n`` are asserted together, as at power-up,
 every state of both domains is reset, the tag pool included. No port accepts
 a transfer while the logic behind it is in reset. ``mesh_in_credit`` stays
