@@ -8,6 +8,7 @@
     "rtl/sram_512x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/reset_control.sv",
+    "rtl/flit_fifo.sv",
     "rtl/mesh_port.sv",
     "rtl/out_convert.sv",
     "rtl/tag_pool.sv",
