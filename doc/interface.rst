@@ -365,8 +365,7 @@ timeout of one tag in the same cycle resolve as the response.
 A control symbol has 24 bits: stype0 (23:21), parameter0 (20:16),
 parameter1 (15:11), stype1 (10:8), cmd (7:5) and CRC-5 (4:0). The CRC-5
 uses the polynomial x^5 + x^4 + x^2 + 1, starts from 0b11111 and covers bits
-23:5, most significant first. A symbol with a bad CRC-5 is discarded and
-counted as a link error.
+23:5, most significant first. A symbol with a bad CRC-5 is discarded.
 
 .. table:: stype0 codes
 
@@ -472,6 +471,12 @@ end-of-packet outside a packet are answered in the same way. A
 link-request/input-status is answered with link-response, which carries the
 next expected ackID, in every state, and it ends both the error-stopped and
 the retry-stopped state.
+
+A link-request with any cmd other than input-status ends an open packet
+and is otherwise ignored. Acknowledgements wait in a queue of eight. When
+the queue is full, a new one replaces the newest queued one, and of two due
+in one cycle only the later is queued. Because an acknowledgement settles
+every older packet, the partner loses nothing by this.
 
 The expected ackID is kept through ``rst_link_n`` alone, so the partner can
 resume without a reset of its own.
