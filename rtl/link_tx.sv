@@ -1,0 +1,1466 @@
+// ============================================================================
+// link_tx.sv : start decision, window, retry store, transmit framing
+// ============================================================================
+
+module link_tx
+  import srio_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        link_active,
+  // The transmitter has no test-only logic. Its clock gates take scan_en.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        scan_en,
+  input  logic        cfg_link_enable,
+  input  logic [15:0] cfg_ack_timeout,
+  input  logic        pcs_link_up,
+
+  input  logic [3:0]  rx_col_kind,
+  // Bits 31:24 of each column carry nothing for the transmitter
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] rx_col_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic        ack_valid,
+  input  logic [2:0]  ack_stype0,
+  input  logic [4:0]  ack_param0,
+  input  logic [4:0]  ack_param1,
+  output logic        ack_take,
+
+  input  logic        commit,
+  input  logic [1:0]  commit_prio,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]  commit_start,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [6:0]  commit_cols,
+  input  logic        commit_nread,
+  input  logic [7:0]  commit_tag,
+  output logic        free,
+  output logic [1:0]  free_prio,
+  output logic [5:0]  free_words,
+
+  output logic        store_rd_en,
+  output logic [8:0]  store_rd_addr,
+  input  logic [63:0] store_rd_data,
+
+  output logic        retry_en,
+  output logic        retry_write,
+  output logic [8:0]  retry_addr,
+  output logic [63:0] retry_wdata,
+  input  logic [63:0] retry_rdata,
+
+  output logic        tag_acked,
+  output logic [7:0]  tag_acked_tag,
+
+  output logic        pcs_tx_valid,
+  output logic [3:0]  pcs_tx_kind,
+  output logic [63:0] pcs_tx_data,
+  input  logic        pcs_tx_ready,
+
+  output logic [7:0]  status,
+  output logic        event_retried,
+  output logic        event_error,
+  output logic        event_packet
+);
+
+  localparam int SLOTS         = 32;
+  localparam int QUEUE_DEPTH   = 16;
+  localparam int RESERVE_BASE  = 28;
+
+  typedef enum logic [1:0] {
+    LINK_WAIT,
+    LINK_REQUEST,
+    LINK_AWAIT,
+    LINK_RUN
+  } link_state_t;
+
+  typedef enum logic [1:0] {
+    CTL_SOP,
+    CTL_RESTART_SOP,
+    CTL_RESTART,
+    CTL_LINK_REQUEST
+  } control_t;
+
+  // Packet held in the retry store, one per ackID slot
+  typedef struct packed {
+    logic [1:0] prio;
+    logic [6:0] offset;
+    logic [6:0] cols;
+    logic       nread;
+    logic [7:0] tag;
+  } slot_t;
+
+  // Packet waiting in the outbound store
+  typedef struct packed {
+    logic [6:0] start;
+    logic [6:0] cols;
+    logic       nread;
+    logic [7:0] tag;
+  } entry_t;
+
+  // Word in the output stage
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       last;
+    logic       odd;
+    logic [4:0] ackid;
+  } column_info_t;
+
+  // Word on its way from a store to the output
+  typedef struct packed {
+    logic       valid;
+    logic       from_retry;
+    logic       first;
+    logic       last;
+    logic       odd;
+    logic [4:0] ackid;
+  } word_info_t;
+
+  // CRC-5 is affine in the symbol bits. The check is written as one parity
+  // per syndrome bit so that synthesis builds balanced XOR trees.
+  function automatic logic [18:0] crc5_mask(input logic [2:0] index);
+    logic [18:0] mask;
+    logic [4:0]  zero;
+    logic [4:0]  unit;
+    zero = crc5(19'd0);
+    for (int i = 0; i < 19; i++) begin
+      unit    = crc5(19'd1 << i);
+      mask[i] = unit[index] ^ zero[index];
+    end
+    return mask;
+  endfunction
+
+  localparam logic [4:0]  CRC5_ZERO  = crc5(19'd0);
+  localparam logic [18:0] CRC5_MASK0 = crc5_mask(3'd0);
+  localparam logic [18:0] CRC5_MASK1 = crc5_mask(3'd1);
+  localparam logic [18:0] CRC5_MASK2 = crc5_mask(3'd2);
+  localparam logic [18:0] CRC5_MASK3 = crc5_mask(3'd3);
+  localparam logic [18:0] CRC5_MASK4 = crc5_mask(3'd4);
+
+  function automatic logic [5:0] words_of(input logic [6:0] cols);
+    return 6'((8'(cols) + 8'd1) >> 1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // State shared by the sections below
+  // ---------------------------------------------------------------------------
+  link_state_t state;
+  logic        link_up;
+  logic        initialized;
+  logic        retry_stopped;
+
+  slot_t       slot       [SLOTS];
+  logic [SLOTS-1:0] in_window;
+  logic [SLOTS-1:0] higher_later;
+  logic [4:0]  window_base;
+  logic [4:0]  next_ackid;
+  logic [5:0]  sent_count;
+  logic [5:0]  waiting_count;
+  logic [5:0]  held_count;
+  logic [4:0]  reclaim_pointer;
+  logic [4:0]  retired_count;
+  logic        cut_valid;
+  logic [8:0]  cut_start;
+  logic [4:0]  newest_ackid;
+
+  entry_t      queue_entry [4][QUEUE_DEPTH];
+  logic [3:0]  queue_head  [4];
+  logic [3:0]  queue_tail  [4];
+  logic [4:0]  queue_count [4];
+  logic [6:0]  region_write [4];
+  logic [7:0]  region_used  [4];
+
+  logic        freeze;
+  logic        port_free;
+  logic        rewind_last;
+
+  assign held_count    = sent_count + waiting_count;
+  assign retired_count = window_base - reclaim_pointer;
+  assign newest_ackid  = next_ackid - 5'd1;
+
+  // ===========================================================================
+  // Received control symbols
+  // ===========================================================================
+  logic [1:0]  column_kind   [2];
+  logic [23:0] column_symbol [2];
+  logic        symbol_good   [2];
+  logic [2:0]  symbol_stype0 [2];
+  logic [4:0]  symbol_ackid  [2];
+  logic [4:0]  symbol_offset [2];
+
+  assign column_kind[0]   = rx_col_kind[3:2];
+  assign column_kind[1]   = rx_col_kind[1:0];
+  assign column_symbol[0] = rx_col_data[55:32];
+  assign column_symbol[1] = rx_col_data[23:0];
+
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    logic [18:0] body;
+    logic [4:0]  syndrome;
+
+    assign body        = column_symbol[c][23:5];
+    assign syndrome[0] = ^(body & CRC5_MASK0) ^ CRC5_ZERO[0] ^ column_symbol[c][0];
+    assign syndrome[1] = ^(body & CRC5_MASK1) ^ CRC5_ZERO[1] ^ column_symbol[c][1];
+    assign syndrome[2] = ^(body & CRC5_MASK2) ^ CRC5_ZERO[2] ^ column_symbol[c][2];
+    assign syndrome[3] = ^(body & CRC5_MASK3) ^ CRC5_ZERO[3] ^ column_symbol[c][3];
+    assign syndrome[4] = ^(body & CRC5_MASK4) ^ CRC5_ZERO[4] ^ column_symbol[c][4];
+
+    assign symbol_good[c]   = column_kind[c][1] & (syndrome == 5'd0);
+    assign symbol_stype0[c] = column_symbol[c][23:21];
+    assign symbol_ackid[c]  = column_symbol[c][20:16];
+    assign symbol_offset[c] = symbol_ackid[c] - window_base;
+  end
+
+  // Fast replay: the retried packet goes first when nothing of a higher
+  // priority waits, is queued, or was sent after it
+  logic [3:0]       waiting_any;
+  logic [3:0]       new_ready;
+  logic [3:0]       blocked_above;
+  logic [SLOTS-1:0] fast_ok;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      blocked_above[q] = 1'b0;
+      for (int p = q + 1; p < 4; p++) begin
+        blocked_above[q] = blocked_above[q] | waiting_any[p] | new_ready[p];
+      end
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      fast_ok[j] = ~higher_later[j] & ~blocked_above[slot[j].prio];
+    end
+  end
+
+  // Column order: the second symbol counts only after the first
+  logic accepting;
+  logic retrying;
+  logic second_after;
+  logic accept_first;
+  logic retry_first;
+  logic order_second;
+  logic accept_second;
+  logic retry_second;
+  logic accept_now;
+  logic retry_now;
+  logic [4:0] accept_ackid;
+  logic [4:0] retry_ackid;
+  logic       retry_fast_ok;
+  logic       retry_is_cut;
+
+  assign accepting     = state != LINK_WAIT;
+  assign retrying      = state == LINK_RUN;
+  assign second_after  = symbol_offset[1] > symbol_offset[0];
+
+  assign accept_first  = symbol_good[0] & (symbol_stype0[0] == STYPE0_ACCEPTED) & in_window[symbol_ackid[0]] & accepting;
+  assign retry_first   = symbol_good[0] & (symbol_stype0[0] == STYPE0_RETRY) & in_window[symbol_ackid[0]] & retrying;
+  assign order_second  = ~accept_first | second_after;
+  assign accept_second = symbol_good[1] & (symbol_stype0[1] == STYPE0_ACCEPTED) & in_window[symbol_ackid[1]]
+                         & order_second & ~retry_first & accepting;
+  assign retry_second  = symbol_good[1] & (symbol_stype0[1] == STYPE0_RETRY) & in_window[symbol_ackid[1]]
+                         & order_second & ~retry_first & retrying;
+
+  assign accept_now    = accept_first | accept_second;
+  assign retry_now     = retry_first | retry_second;
+  assign accept_ackid  = accept_second ? symbol_ackid[1] : symbol_ackid[0];
+  assign retry_ackid   = retry_first ? symbol_ackid[0] : symbol_ackid[1];
+  assign retry_fast_ok = retry_first ? fast_ok[symbol_ackid[0]] : fast_ok[symbol_ackid[1]];
+  assign retry_is_cut  = cut_valid & (retry_first ? (symbol_ackid[0] == newest_ackid)
+                                                 : (symbol_ackid[1] == newest_ackid));
+
+  // Slot of each column's ackID, looked up before the column is chosen
+  logic [1:0] retry_prio;
+  logic [6:0] retry_offset;
+  logic [6:0] retry_cols;
+
+  assign retry_prio   = retry_first ? slot[symbol_ackid[0]].prio : slot[symbol_ackid[1]].prio;
+  assign retry_offset = retry_first ? slot[symbol_ackid[0]].offset : slot[symbol_ackid[1]].offset;
+  assign retry_cols   = retry_first ? slot[symbol_ackid[0]].cols : slot[symbol_ackid[1]].cols;
+
+  // Errors act a cycle later, so they stay off the start path
+  logic error_symbol;
+  logic not_accepted_now;
+  logic stray_first;
+  logic stray_second;
+
+  assign not_accepted_now = (symbol_good[0] & (symbol_stype0[0] == STYPE0_NOT_ACCEPTED))
+                          | (symbol_good[1] & (symbol_stype0[1] == STYPE0_NOT_ACCEPTED));
+  assign stray_first      = symbol_good[0] & ((symbol_stype0[0] == STYPE0_ACCEPTED) | (symbol_stype0[0] == STYPE0_RETRY))
+                          & ~in_window[symbol_ackid[0]];
+  assign stray_second     = symbol_good[1] & ((symbol_stype0[1] == STYPE0_ACCEPTED) | (symbol_stype0[1] == STYPE0_RETRY))
+                          & ~retry_first & ~(in_window[symbol_ackid[1]] & order_second);
+  assign error_symbol     = (state == LINK_RUN) & (not_accepted_now | stray_first | stray_second);
+
+  // Link-response, column 0 first
+  logic       response_symbol;
+  logic [4:0] response_ackid;
+  logic [4:0] response_offset;
+  logic       response_rebase;
+  logic       response_now;
+  logic       response_bad;
+
+  assign response_symbol = (state == LINK_AWAIT)
+                         & ((symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP))
+                          | (symbol_good[1] & (symbol_stype0[1] == STYPE0_LINK_RESP)));
+  assign response_ackid  = (symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP))
+                         ? symbol_ackid[0] : symbol_ackid[1];
+  assign response_offset = response_ackid - window_base;
+  // An empty window takes any reported ackID, once reclaim has caught up
+  assign response_rebase = sent_count == 6'd0;
+  assign response_now    = response_symbol
+                         & (response_rebase ? ((retired_count == 5'd0) & ((waiting_count == 6'd0) | (response_offset == 5'd0)))
+                                            : ({1'b0, response_offset} <= sent_count));
+  assign response_bad    = response_symbol & ~response_now;
+
+  // ===========================================================================
+  // Candidates, computed from registers a cycle ahead
+  // ===========================================================================
+  // Stage 1: waiting slots and the priorities that have any
+  logic [SLOTS-1:0] waiting_slot;
+  logic [SLOTS-1:0] waiting_mask;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      logic [4:0] distance;
+      distance = 5'(j) - next_ackid;
+      waiting_slot[j] = {1'b0, distance} < waiting_count;
+    end
+  end
+
+  logic [3:0] waiting_prio;
+
+  always_comb begin
+    waiting_prio = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      waiting_prio[slot[j].prio] = waiting_prio[slot[j].prio] | waiting_slot[j];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_mask <= '0;
+      waiting_any  <= '0;
+    end else begin
+      waiting_mask <= waiting_slot;
+      waiting_any  <= waiting_prio;
+    end
+  end
+
+  // Stage 2: oldest waiting slot of the highest waiting priority
+  logic [1:0]       replay_prio_next;
+  logic             replay_valid_next;
+  logic [SLOTS-1:0] replay_mask;
+  logic [SLOTS-1:0] replay_mask_upper;
+  logic [4:0]       replay_slot_next;
+
+  always_comb begin
+    replay_valid_next = |waiting_any;
+    replay_prio_next  = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (waiting_any[p]) begin
+        replay_prio_next = 2'(p);
+      end
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      replay_mask[j]       = waiting_mask[j] & (slot[j].prio == replay_prio_next);
+      replay_mask_upper[j] = replay_mask[j] & (5'(j) >= next_ackid);
+    end
+    replay_slot_next = 5'd0;
+    if (|replay_mask_upper) begin
+      for (int j = SLOTS - 1; j >= 0; j--) begin
+        if (replay_mask_upper[j]) begin
+          replay_slot_next = 5'(j);
+        end
+      end
+    end else begin
+      for (int j = SLOTS - 1; j >= 0; j--) begin
+        if (replay_mask[j]) begin
+          replay_slot_next = 5'(j);
+        end
+      end
+    end
+  end
+
+  logic       replay_valid;
+  logic [1:0] replay_prio;
+  logic [4:0] replay_slot;
+  slot_t      replay_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+      replay_prio  <= 2'd0;
+      replay_slot  <= 5'd0;
+    end else begin
+      replay_valid <= replay_valid_next;
+      replay_prio  <= replay_prio_next;
+      replay_slot  <= replay_slot_next;
+    end
+  end
+
+  assign replay_entry = slot[replay_slot];
+
+  // New packets: queue heads, space and the ackID reservation
+  entry_t     head_entry      [4];
+  logic [3:0] new_possible;
+  logic [3:0] new_possible_acked;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [8:0] space;
+      logic       room;
+      logic       capacity;
+      head_entry[p] = queue_entry[p][queue_head[p]];
+      space    = 9'd128 - {1'b0, region_used[p]};
+      room     = {3'd0, words_of(head_entry[p].cols)} <= space;
+      capacity = ({1'b0, retired_count} + held_count) <= 6'd31;
+      new_possible[p]       = (queue_count[p] != 5'd0) & ~waiting_any[p] & room & capacity
+                            & (held_count < 6'(RESERVE_BASE + p));
+      new_possible_acked[p] = (queue_count[p] != 5'd0) & ~waiting_any[p] & room & capacity
+                            & (held_count <= 6'(RESERVE_BASE + p));
+    end
+  end
+
+  // ===========================================================================
+  // Start decision
+  // ===========================================================================
+  // may_start: the candidate of each priority, registered.
+  // not_blocked: the transmitter can take a packet of that priority, registered.
+  logic [3:0] may_start;
+  logic [3:0] may_start_acked;
+  logic [3:0] not_blocked;
+  logic [3:0] start_ok;
+  logic [3:0] start_ok_acked;
+  logic       fast_allowed;
+
+  for (genvar p = 0; p < 4; p++) begin : g_start_ok
+    assign start_ok[p]       = may_start[p] & not_blocked[p];
+    assign start_ok_acked[p] = may_start_acked[p] & not_blocked[p];
+  end
+
+  assign new_ready = new_possible;
+
+  // Highest priority first, both with and without a retirement this cycle
+  logic [3:0] choice_plain;
+  logic [3:0] choice_acked;
+
+  always_comb begin
+    choice_plain = 4'd0;
+    choice_acked = 4'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (start_ok[p]) begin
+        choice_plain = 4'd1 << p;
+      end
+      if (start_ok_acked[p]) begin
+        choice_acked = 4'd1 << p;
+      end
+    end
+  end
+
+  // Candidate fields for each choice, ahead of the late select
+  logic [3:0] replay_onehot;
+  logic       plain_replay;
+  logic       acked_replay;
+  logic [1:0] plain_prio;
+  logic [1:0] acked_prio;
+
+  assign replay_onehot = replay_valid ? (4'd1 << replay_prio) : 4'd0;
+  assign plain_replay  = |(choice_plain & replay_onehot);
+  assign acked_replay  = |(choice_acked & replay_onehot);
+
+  always_comb begin
+    plain_prio = 2'd0;
+    acked_prio = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (choice_plain[p]) begin
+        plain_prio = 2'(p);
+      end
+      if (choice_acked[p]) begin
+        acked_prio = 2'(p);
+      end
+    end
+  end
+
+  logic [1:0] start_prio;
+  logic       start_any;
+  logic       normal_start;
+  logic       start_replay;
+  logic       start_new;
+  logic       fast_start;
+  logic       fast_cut;
+  logic       fast_replay;
+  logic       any_start;
+  logic       rewind_now;
+  logic       withdraw_now;
+
+  assign start_any    = accept_now ? |choice_acked : |choice_plain;
+  assign start_prio   = accept_now ? acked_prio : plain_prio;
+  assign normal_start = start_any & ~retry_now;
+  assign start_replay = normal_start & (accept_now ? acked_replay : plain_replay);
+  assign start_new    = normal_start & ~(accept_now ? acked_replay : plain_replay);
+
+  assign fast_start   = retry_now & retry_fast_ok & fast_allowed;
+  assign fast_cut     = fast_start & retry_is_cut;
+  assign fast_replay  = fast_start & ~retry_is_cut;
+  assign any_start    = normal_start | fast_start;
+
+  assign rewind_now   = retry_now | response_now;
+  assign withdraw_now = retry_now & cut_valid & ~fast_cut;
+
+  // Started packet
+  slot_t      new_slot;
+  logic [6:0] start_cols;
+  logic [4:0] start_ackid;
+
+  always_comb begin
+    new_slot.prio   = start_prio;
+    new_slot.offset = region_write[start_prio];
+    new_slot.cols   = head_entry[start_prio].cols;
+    new_slot.nread  = head_entry[start_prio].nread;
+    new_slot.tag    = head_entry[start_prio].tag;
+  end
+
+  always_comb begin
+    if (fast_start) begin
+      start_cols  = retry_cols;
+      start_ackid = retry_ackid;
+    end else if (start_replay) begin
+      start_cols  = replay_entry.cols;
+      start_ackid = next_ackid;
+    end else begin
+      start_cols  = new_slot.cols;
+      start_ackid = next_ackid;
+    end
+  end
+
+  // ===========================================================================
+  // Read sequencer and store ports
+  // ===========================================================================
+  logic       sequence_active;
+  logic       sequence_retry;
+  logic [8:0] sequence_addr;
+  logic [5:0] sequence_left;
+  logic       sequence_odd;
+  logic       sequence_issue;
+  logic       write_pending;
+  logic [8:0] write_addr;
+  logic       write_last;
+  logic [1:0] write_prio;
+  logic [5:0] write_words;
+  logic [8:0] replay_addr;
+  logic [8:0] new_addr;
+  logic [8:0] fast_addr;
+
+  assign sequence_issue = sequence_active & ~freeze & ~retry_now;
+  assign replay_addr    = {replay_prio, replay_entry.offset};
+  assign new_addr       = {start_prio, head_entry[start_prio].start};
+  assign fast_addr      = {retry_prio, retry_offset};
+
+  // The macros capture these at the end of the decision cycle
+  always_comb begin
+    store_rd_en   = fast_cut | start_new | (sequence_issue & ~sequence_retry);
+    store_rd_addr = sequence_addr;
+    if (fast_cut) begin
+      store_rd_addr = cut_start;
+    end else if (start_new) begin
+      store_rd_addr = new_addr;
+    end
+
+    retry_en    = fast_replay | start_replay | (sequence_issue & sequence_retry) | (write_pending & ~retry_now);
+    retry_write = write_pending & ~retry_now;
+    retry_addr  = write_pending ? write_addr : sequence_addr;
+    if (fast_replay) begin
+      retry_addr = fast_addr;
+    end else if (start_replay) begin
+      retry_addr = replay_addr;
+    end
+  end
+
+  // Word read at this edge
+  word_info_t issue_info;
+  logic [5:0] start_words;
+
+  assign start_words = words_of(start_cols);
+
+  always_comb begin
+    issue_info = '0;
+    if (any_start) begin
+      issue_info.valid      = 1'b1;
+      issue_info.from_retry = fast_replay | start_replay;
+      issue_info.first      = 1'b1;
+      issue_info.last       = start_words == 6'd1;
+      issue_info.odd        = start_cols[0];
+      issue_info.ackid      = start_ackid;
+    end else if (sequence_issue) begin
+      issue_info.valid      = 1'b1;
+      issue_info.from_retry = sequence_retry;
+      issue_info.last       = sequence_left == 6'd1;
+      issue_info.odd        = sequence_odd;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_active <= 1'b0;
+      sequence_retry  <= 1'b0;
+      sequence_addr   <= 9'd0;
+      sequence_left   <= 6'd0;
+      sequence_odd    <= 1'b0;
+    end else if (any_start) begin
+      sequence_active <= start_words != 6'd1;
+      sequence_retry  <= fast_replay | start_replay;
+      sequence_left   <= start_words - 6'd1;
+      sequence_odd    <= start_cols[0];
+      if (fast_cut) begin
+        sequence_addr <= {cut_start[8:7], cut_start[6:0] + 7'd1};
+      end else if (fast_replay) begin
+        sequence_addr <= {fast_addr[8:7], fast_addr[6:0] + 7'd1};
+      end else if (start_replay) begin
+        sequence_addr <= {replay_addr[8:7], replay_addr[6:0] + 7'd1};
+      end else begin
+        sequence_addr <= {new_addr[8:7], new_addr[6:0] + 7'd1};
+      end
+    end else if (retry_now) begin
+      sequence_active <= 1'b0;
+    end else if (sequence_issue) begin
+      sequence_active <= sequence_left != 6'd1;
+      sequence_left   <= sequence_left - 6'd1;
+      sequence_addr   <= {sequence_addr[8:7], sequence_addr[6:0] + 7'd1};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Capture and skid
+  // ---------------------------------------------------------------------------
+  // Store data is valid only until just after the next edge, so each store
+  // has its own capture register with nothing in front of it.
+  word_info_t  issued;
+  word_info_t  captured;
+  column_info_t skid;
+  column_info_t aligned;
+  logic [63:0] outbound_word;
+  logic [63:0] retry_word;
+  logic [63:0] skid_word;
+  logic [63:0] aligned_word;
+  logic [63:0] captured_word;
+  logic        outbound_clock;
+  logic        retry_clock;
+  logic        skid_clock;
+  logic        aligned_clock;
+  logic        skid_load;
+  logic        aligned_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= '0;
+    end else begin
+      issued <= issue_info;
+    end
+  end
+
+  clock_gate u_outbound_gate (
+    .clk         (clk),
+    .enable      (issued.valid & ~issued.from_retry),
+    .test_enable (scan_en),
+    .gated_clk   (outbound_clock)
+  );
+
+  clock_gate u_retry_gate (
+    .clk         (clk),
+    .enable      (issued.valid & issued.from_retry),
+    .test_enable (scan_en),
+    .gated_clk   (retry_clock)
+  );
+
+  always_ff @(posedge outbound_clock) begin
+    outbound_word <= store_rd_data;
+  end
+
+  always_ff @(posedge retry_clock) begin
+    retry_word <= retry_rdata;
+  end
+
+  assign captured_word = captured.from_retry ? retry_word : outbound_word;
+
+  // Retry-store write of a new packet's word, one edge after its capture
+  assign retry_wdata = outbound_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_last    <= 1'b0;
+    end else begin
+      write_pending <= issued.valid & ~issued.from_retry & ~retry_now;
+      write_last    <= issued.last;
+    end
+  end
+
+  // Skid takes the captured word when a new one lands on it unconsumed
+  assign aligned_load = ~freeze;
+  assign skid_load    = issued.valid & captured.valid & ~(aligned_load & ~skid.valid);
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_word <= captured_word;
+  end
+
+  clock_gate u_aligned_gate (
+    .clk         (clk),
+    .enable      (aligned_load),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_clock)
+  );
+
+  always_ff @(posedge aligned_clock) begin
+    aligned_word <= skid.valid ? skid_word : captured_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+      skid     <= '0;
+      aligned  <= '0;
+    end else if (retry_now) begin
+      captured <= '0;
+      skid     <= '0;
+      aligned  <= '0;
+    end else begin
+      if (issued.valid) begin
+        captured <= issued;
+      end else if (aligned_load & ~skid.valid) begin
+        captured.valid <= 1'b0;
+      end
+
+      if (skid_load) begin
+        skid <= '{valid: 1'b1, first: captured.first, last: captured.last, odd: captured.odd,
+                  ackid: captured.ackid};
+      end else if (aligned_load) begin
+        skid.valid <= 1'b0;
+      end
+
+      if (aligned_load && skid.valid) begin
+        aligned <= '{valid: 1'b1, first: skid.first, last: skid.last, odd: skid.odd, ackid: skid.ackid};
+      end else if (aligned_load) begin
+        aligned <= '{valid: captured.valid, first: captured.first, last: captured.last,
+                     odd: captured.odd, ackid: captured.ackid};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retry-store writes and outbound free
+  // ---------------------------------------------------------------------------
+  logic last_write;
+
+  assign last_write = write_pending & write_last & ~retry_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr  <= 9'd0;
+      write_prio  <= 2'd0;
+      write_words <= 6'd0;
+      free        <= 1'b0;
+      free_prio   <= 2'd0;
+      free_words  <= 6'd0;
+    end else begin
+      free <= last_write;
+      if (last_write) begin
+        free_prio  <= write_prio;
+        free_words <= write_words;
+      end
+      if (fast_cut) begin
+        write_addr  <= {cut_start[8:7], retry_offset};
+        write_prio  <= cut_start[8:7];
+        write_words <= start_words;
+      end else if (start_new) begin
+        write_addr  <= {start_prio, region_write[start_prio]};
+        write_prio  <= start_prio;
+        write_words <= start_words;
+      end else if (write_pending) begin
+        write_addr  <= {write_addr[8:7], write_addr[6:0] + 7'd1};
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Window and slot table
+  // ===========================================================================
+  logic [4:0] retire_last;
+  logic [4:0] retire_span;
+  logic [5:0] retire_count;
+  logic [4:0] rewind_ackid;
+  logic [4:0] rewind_offset;
+  logic       table_start;
+
+  assign retire_last   = accept_ackid;
+  assign retire_span   = retire_last - window_base;
+  assign retire_count  = {1'b0, retire_span} + 6'd1;
+  assign rewind_ackid  = retry_now ? retry_ackid : response_ackid;
+  assign rewind_offset = (response_now & response_rebase) ? 5'd0 : rewind_ackid - window_base;
+  assign table_start   = normal_start;
+
+  // Slot writes: the started packet at next_ackid, waiting packets shifted
+  // up behind it, or shifted down over a withdrawn packet
+  logic [4:0]       replay_distance;
+  logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] shift_up;
+  logic [SLOTS-1:0] shift_down;
+  logic [SLOTS-1:0] slot_enable;
+  slot_t            slot_next [SLOTS];
+
+  assign replay_distance = replay_slot - next_ackid;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      logic [4:0] from_next;
+      logic [4:0] from_newest;
+      from_next   = 5'(j) - next_ackid;
+      from_newest = 5'(j) - newest_ackid;
+      slot_write[j] = table_start & (from_next == 5'd0);
+      shift_up[j]   = table_start & (from_next != 5'd0)
+                    & (start_replay ? (from_next <= replay_distance)
+                                    : ({1'b0, from_next} <= waiting_count));
+      shift_down[j] = withdraw_now & ({1'b0, from_newest} < waiting_count);
+      slot_enable[j] = slot_write[j] | shift_up[j] | shift_down[j];
+      if (slot_write[j]) begin
+        slot_next[j] = start_replay ? replay_entry : new_slot;
+      end else if (shift_up[j]) begin
+        slot_next[j] = slot[(j + SLOTS - 1) % SLOTS];
+      end else begin
+        slot_next[j] = slot[(j + 1) % SLOTS];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    logic  slot_clock;
+    slot_t stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable[j]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= slot_next[j];
+      end
+    end
+
+    assign slot[j] = stored;
+  end
+
+  // Window flags, one per ackID
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_window    <= '0;
+      higher_later <= '0;
+    end else begin
+      for (int j = 0; j < SLOTS; j++) begin
+        logic [4:0] from_base;
+        from_base = 5'(j) - window_base;
+        if (rewind_now) begin
+          in_window[j]    <= fast_start & (5'(j) == retry_ackid);
+          higher_later[j] <= 1'b0;
+        end else begin
+          if (accept_now && from_base <= retire_span) begin
+            in_window[j] <= 1'b0;
+          end
+          if (table_start && 5'(j) == next_ackid) begin
+            in_window[j]    <= 1'b1;
+            higher_later[j] <= 1'b0;
+          end else if (table_start && start_prio > slot[j].prio) begin
+            higher_later[j] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Counts and pointers
+  logic [5:0] sent_after_retire;
+
+  assign sent_after_retire = sent_count - (accept_now ? retire_count : 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base   <= 5'd0;
+      next_ackid    <= 5'd0;
+      sent_count    <= 6'd0;
+      waiting_count <= 6'd0;
+    end else if (rewind_now) begin
+      window_base   <= rewind_ackid;
+      next_ackid    <= rewind_ackid + {4'd0, fast_start};
+      sent_count    <= {5'd0, fast_start};
+      waiting_count <= waiting_count + sent_count - {1'b0, rewind_offset}
+                     - {5'd0, fast_start} - {5'd0, withdraw_now};
+    end else begin
+      if (accept_now) begin
+        window_base <= retire_last + 5'd1;
+      end
+      if (table_start) begin
+        next_ackid <= next_ackid + 5'd1;
+      end
+      sent_count <= sent_after_retire + {5'd0, table_start};
+      if (start_replay) begin
+        waiting_count <= waiting_count - 6'd1;
+      end
+    end
+  end
+
+  // Newest new packet whose retry-store copy is not yet whole
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_valid <= 1'b0;
+      cut_start <= 9'd0;
+    end else begin
+      if (start_new) begin
+        cut_valid <= 1'b1;
+        cut_start <= new_addr;
+      end else if (fast_cut) begin
+        cut_valid <= 1'b1;
+      end else if (withdraw_now || last_write) begin
+        cut_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reclaim of retired packets, one per cycle
+  // ---------------------------------------------------------------------------
+  logic  reclaim_step;
+  logic [1:0] reclaim_prio;
+  logic [6:0] reclaim_cols;
+  logic       reclaim_nread;
+  logic [7:0] reclaim_tag;
+
+  assign reclaim_step  = retired_count != 5'd0;
+  assign reclaim_prio  = slot[reclaim_pointer].prio;
+  assign reclaim_cols  = slot[reclaim_pointer].cols;
+  assign reclaim_nread = slot[reclaim_pointer].nread;
+  assign reclaim_tag   = slot[reclaim_pointer].tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reclaim_pointer <= 5'd0;
+      tag_acked       <= 1'b0;
+      tag_acked_tag   <= 8'd0;
+    end else begin
+      tag_acked <= reclaim_step & reclaim_nread;
+      if (response_now && response_rebase) begin
+        reclaim_pointer <= response_ackid;
+      end else if (reclaim_step) begin
+        reclaim_pointer <= reclaim_pointer + 5'd1;
+        tag_acked_tag   <= reclaim_tag;
+      end
+    end
+  end
+
+  // Region space, per priority
+  logic [1:0] withdrawn_prio;
+  logic [6:0] withdrawn_offset;
+  logic [6:0] withdrawn_cols;
+
+  assign withdrawn_prio   = slot[newest_ackid].prio;
+  assign withdrawn_offset = slot[newest_ackid].offset;
+  assign withdrawn_cols   = slot[newest_ackid].cols;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        region_write[p] <= 7'd0;
+        region_used[p]  <= 8'd0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        logic [7:0] added;
+        logic [7:0] removed;
+        added   = (start_new && start_prio == 2'(p)) ? {2'd0, start_words} : 8'd0;
+        removed = 8'd0;
+        if (reclaim_step && reclaim_prio == 2'(p)) begin
+          removed = {2'd0, words_of(reclaim_cols)};
+        end
+        if (withdraw_now && withdrawn_prio == 2'(p)) begin
+          removed = removed + {2'd0, words_of(withdrawn_cols)};
+          region_write[p] <= withdrawn_offset;
+        end else if (added != 8'd0) begin
+          region_write[p] <= region_write[p] + added[6:0];
+        end
+        region_used[p] <= region_used[p] + added - removed;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Outbound queues
+  // ===========================================================================
+  entry_t commit_entry;
+
+  assign commit_entry.start = commit_start[6:0];
+  assign commit_entry.cols  = commit_cols;
+  assign commit_entry.nread = commit_nread;
+  assign commit_entry.tag   = commit_tag;
+
+  for (genvar p = 0; p < 4; p++) begin : g_queue
+    logic popped;
+    logic pushed;
+    logic returned;
+
+    assign pushed   = commit & (commit_prio == 2'(p));
+    assign popped   = start_new & (start_prio == 2'(p));
+    assign returned = withdraw_now & (withdrawn_prio == 2'(p));
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+      logic   entry_clock;
+      entry_t stored;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (pushed & (queue_tail[p] == 4'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else begin
+          stored <= commit_entry;
+        end
+      end
+
+      assign queue_entry[p][i] = stored;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_head[p]  <= 4'd0;
+        queue_tail[p]  <= 4'd0;
+        queue_count[p] <= 5'd0;
+      end else begin
+        if (pushed) begin
+          queue_tail[p] <= queue_tail[p] + 4'd1;
+        end
+        if (popped) begin
+          queue_head[p] <= queue_head[p] + 4'd1;
+        end else if (returned) begin
+          queue_head[p] <= queue_head[p] - 4'd1;
+        end
+        queue_count[p] <= queue_count[p] + {4'd0, pushed} - {4'd0, popped} + {4'd0, returned};
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Control columns toward the output
+  // ===========================================================================
+  logic       control_first_valid;
+  control_t   control_first;
+  logic       control_second_valid;
+  control_t   control_second;
+  logic       restart_pending;
+  logic       request_issue;
+
+  assign request_issue = (state == LINK_REQUEST) & link_up & port_free & ~freeze & ~restart_pending
+                       & ~rewind_last & ~retry_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_first_valid  <= 1'b0;
+      control_first        <= CTL_SOP;
+      control_second_valid <= 1'b0;
+      control_second       <= CTL_SOP;
+      restart_pending      <= 1'b0;
+    end else if (retry_now) begin
+      control_second_valid <= 1'b0;
+      control_first_valid  <= ~freeze;
+      control_first        <= fast_start ? CTL_RESTART_SOP : CTL_RESTART;
+      restart_pending      <= freeze;
+    end else if (!freeze) begin
+      control_second_valid <= control_first_valid;
+      control_second       <= control_first;
+      control_first_valid  <= restart_pending | normal_start | request_issue;
+      if (restart_pending) begin
+        control_first <= CTL_RESTART;
+      end else if (normal_start) begin
+        control_first <= CTL_SOP;
+      end else begin
+        control_first <= CTL_LINK_REQUEST;
+      end
+      restart_pending <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Output word
+  // ===========================================================================
+  // Acknowledgements ride in the stype0 of our own symbols, or in an SC
+  // column of their own when there is room and no packet column.
+  logic [4:0]  expected_ackid;
+  logic [2:0]  status_stype0;
+  logic [4:0]  status_param0;
+  logic [4:0]  status_param1;
+  logic        open_end;
+  logic        open_end_next;
+  logic        push;
+  logic        use_ack;
+  logic [3:0]  push_kind;
+  logic [63:0] push_data;
+
+  assign status_stype0 = ack_valid ? ack_stype0 : STYPE0_STATUS;
+  assign status_param0 = ack_valid ? ack_param0 : expected_ackid;
+  assign status_param1 = ack_valid ? ack_param1 : BUF_STATUS_RECEIVER;
+
+  always_comb begin
+    push          = 1'b0;
+    use_ack       = 1'b0;
+    push_kind     = {COL_IDLE, COL_IDLE};
+    push_data     = 64'd0;
+    open_end_next = open_end;
+
+    if (control_second_valid) begin
+      push    = 1'b1;
+      use_ack = 1'b1;
+      case (control_second)
+        CTL_SOP: begin
+          push_kind     = {COL_IDLE, COL_PD};
+          push_data     = {32'd0, control_symbol(status_stype0, status_param0, status_param1,
+                                                 STYPE1_SOP, 3'b000)};
+          open_end_next = 1'b0;
+        end
+        CTL_RESTART_SOP: begin
+          push_kind     = {COL_PD, COL_PD};
+          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
+                                          STYPE1_RESTART, 3'b000),
+                           control_symbol(STYPE0_STATUS, expected_ackid, BUF_STATUS_RECEIVER,
+                                          STYPE1_SOP, 3'b000)};
+          open_end_next = 1'b0;
+        end
+        CTL_RESTART: begin
+          push_kind     = {COL_PD, COL_IDLE};
+          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
+                                          STYPE1_RESTART, 3'b000), 32'd0};
+          open_end_next = 1'b0;
+        end
+        default: begin
+          push_kind     = {COL_SC, COL_IDLE};
+          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
+                                          STYPE1_LINK_REQUEST, CMD_INPUT_STATUS), 32'd0};
+          open_end_next = 1'b0;
+        end
+      endcase
+    end else if (aligned.valid) begin
+      push      = 1'b1;
+      push_kind = {COL_DATA, COL_DATA};
+      push_data = aligned_word;
+      if (aligned.first) begin
+        push_data[63:59] = aligned.ackid;
+      end
+      if (aligned.last && aligned.odd) begin
+        use_ack         = 1'b1;
+        push_kind[1:0]  = COL_PD;
+        push_data[31:0] = control_symbol(status_stype0, status_param0, status_param1,
+                                         STYPE1_EOP, 3'b000);
+        open_end_next   = 1'b0;
+      end else if (aligned.last) begin
+        open_end_next = 1'b1;
+      end
+    end else if (open_end) begin
+      push          = 1'b1;
+      use_ack       = 1'b1;
+      push_kind     = {COL_PD, COL_IDLE};
+      push_data     = {control_symbol(status_stype0, status_param0, status_param1,
+                                      STYPE1_EOP, 3'b000), 32'd0};
+      open_end_next = 1'b0;
+    end else if (ack_valid) begin
+      push      = 1'b1;
+      use_ack   = 1'b1;
+      push_kind = {COL_SC, COL_IDLE};
+      push_data = {control_symbol(ack_stype0, ack_param0, ack_param1, STYPE1_NOP, 3'b000), 32'd0};
+    end
+  end
+
+  // Queued acknowledgements are dropped while the link is down
+  logic sending;
+
+  assign sending  = link_up & link_active;
+  assign ack_take = ack_valid & ((use_ack & push & ~freeze) | ~sending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_end       <= 1'b0;
+      expected_ackid <= 5'd0;
+    end else begin
+      if (!freeze) begin
+        open_end <= open_end_next & sending;
+      end
+      if (ack_take) begin
+        case (ack_stype0)
+          STYPE0_ACCEPTED:  expected_ackid <= ack_param0 + 5'd1;
+          STYPE0_RETRY:     expected_ackid <= ack_param0;
+          STYPE0_LINK_RESP: expected_ackid <= ack_param0;
+          default:          expected_ackid <= expected_ackid;
+        endcase
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register and skid
+  // ---------------------------------------------------------------------------
+  logic        out_valid;
+  logic [3:0]  out_kind;
+  logic        hold_valid;
+  logic [3:0]  hold_kind;
+  logic [63:0] hold_data;
+  logic        out_pop;
+  logic        out_load;
+  logic        hold_load;
+  logic        out_clock;
+  logic        hold_clock;
+
+  assign freeze    = hold_valid;
+  assign out_pop   = out_valid & pcs_tx_ready;
+  assign out_load  = sending & (out_pop | ~out_valid) & (hold_valid | push);
+  assign hold_load = sending & out_valid & ~out_pop & ~hold_valid & push;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    pcs_tx_data <= hold_valid ? hold_data : push_data;
+  end
+
+  always_ff @(posedge hold_clock) begin
+    hold_data <= push_data;
+    hold_kind <= push_kind;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_kind   <= 4'd0;
+      hold_valid <= 1'b0;
+    end else if (!sending) begin
+      out_valid  <= 1'b0;
+      out_kind   <= 4'd0;
+      hold_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= 1'b1;
+        out_kind  <= hold_valid ? hold_kind : push_kind;
+      end else if (out_pop) begin
+        out_valid <= 1'b0;
+        out_kind  <= 4'd0;
+      end
+      if (hold_load) begin
+        hold_valid <= 1'b1;
+      end else if (out_pop) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign pcs_tx_valid = out_valid;
+  assign pcs_tx_kind  = out_kind;
+
+  // ===========================================================================
+  // Link state and timers
+  // ===========================================================================
+  logic [3:0]  timer_prescale;
+  logic [15:0] timer_count;
+  logic        timer_reload;
+  logic        timer_expired;
+  logic        timeout_error;
+
+  assign timer_expired = (timer_count == 16'd0) & (timer_prescale == 4'd15);
+  assign timeout_error = (state == LINK_RUN) & (sent_count != 6'd0) & timer_expired;
+
+  always_comb begin
+    timer_reload = request_issue | rewind_now | accept_now;
+    if (state == LINK_RUN && sent_count == 6'd0) begin
+      timer_reload = 1'b1;
+    end
+    if (state == LINK_REQUEST) begin
+      timer_reload = 1'b1;
+    end
+  end
+
+  logic timer_primed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer_primed <= 1'b0;
+    end else begin
+      timer_primed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer_prescale <= 4'd0;
+      timer_count    <= 16'd0;
+    end else if (timer_reload || !timer_primed) begin
+      timer_prescale <= 4'd0;
+      timer_count    <= cfg_ack_timeout;
+    end else if (!timer_expired) begin
+      timer_prescale <= timer_prescale + 4'd1;
+      if (timer_prescale == 4'd15) begin
+        timer_count <= timer_count - 16'd1;
+      end
+    end
+  end
+
+  logic error_now;
+
+  assign error_now = error_symbol | timeout_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= LINK_WAIT;
+      link_up       <= 1'b0;
+      initialized   <= 1'b0;
+      retry_stopped <= 1'b0;
+      rewind_last   <= 1'b0;
+      event_retried <= 1'b0;
+      event_error   <= 1'b0;
+      event_packet  <= 1'b0;
+    end else begin
+      link_up       <= pcs_link_up;
+      rewind_last   <= rewind_now;
+      event_retried <= (state == LINK_RUN)
+                     & ((symbol_good[0] & (symbol_stype0[0] == STYPE0_RETRY))
+                      | (symbol_good[1] & (symbol_stype0[1] == STYPE0_RETRY)));
+      event_error   <= error_now;
+      event_packet  <= accept_now;
+
+      if (retry_now) begin
+        retry_stopped <= 1'b1;
+      end else if (!freeze && control_second_valid
+                   && (control_second == CTL_RESTART || control_second == CTL_RESTART_SOP)) begin
+        retry_stopped <= 1'b0;
+      end
+
+      case (state)
+        LINK_WAIT: begin
+          if (timer_expired) begin
+            state <= LINK_REQUEST;
+          end
+        end
+        LINK_REQUEST: begin
+          if (!link_up) begin
+            initialized <= 1'b0;
+          end
+          if (request_issue) begin
+            state <= LINK_AWAIT;
+          end
+        end
+        LINK_AWAIT: begin
+          if (!link_up) begin
+            state       <= LINK_REQUEST;
+            initialized <= 1'b0;
+          end else if (response_now) begin
+            state       <= LINK_RUN;
+            initialized <= 1'b1;
+          end else if (response_bad || timer_expired) begin
+            state <= LINK_REQUEST;
+          end
+        end
+        default: begin
+          if (!link_up) begin
+            state       <= LINK_REQUEST;
+            initialized <= 1'b0;
+          end else if (error_now) begin
+            state <= LINK_REQUEST;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Registered start conditions
+  // ---------------------------------------------------------------------------
+  // Both are computed from the state after this edge where that state is
+  // cheap to predict, and from this cycle's state otherwise. Every start or
+  // rewind is followed by a cycle in which nothing can start, so a value one
+  // cycle old is never used.
+  logic port_free_next;
+  logic writes_pending_next;
+  logic freeze_next;
+  logic run_next;
+  logic ack_backlog;
+  logic ack_taken;
+  logic start_last;
+  logic go_next;
+
+  assign port_free_next      = ~any_start & ~(sequence_active & ~retry_now);
+  assign writes_pending_next = (any_start & ~fast_replay & ~start_replay)
+                             | (sequence_active & ~sequence_retry & ~retry_now)
+                             | (issued.valid & ~issued.from_retry & ~retry_now);
+  assign freeze_next         = sending & ((hold_valid & ~out_pop) | hold_load);
+  assign run_next            = (state == LINK_RUN) & ~error_now & link_up;
+  assign go_next             = run_next & cfg_link_enable & ~freeze_next & ~rewind_now & ~rewind_last
+                             & ~(retry_now & freeze) & ~(restart_pending & freeze);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_taken   <= 1'b0;
+      ack_backlog <= 1'b0;
+      start_last  <= 1'b0;
+    end else begin
+      start_last  <= any_start;
+      ack_taken   <= ack_take;
+      ack_backlog <= ack_valid & (ack_backlog | ack_taken);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      may_start       <= '0;
+      may_start_acked <= '0;
+      not_blocked     <= '0;
+      fast_allowed    <= 1'b0;
+      port_free       <= 1'b1;
+    end else begin
+      port_free    <= port_free_next;
+      fast_allowed <= go_next;
+      for (int p = 0; p < 4; p++) begin
+        logic replay_here;
+        replay_here = replay_valid_next & (replay_prio_next == 2'(p));
+        may_start[p]       <= replay_here | new_possible[p];
+        may_start_acked[p] <= replay_here | new_possible_acked[p];
+        not_blocked[p]     <= go_next & port_free_next & ~ack_backlog
+                            & ~(replay_here & (writes_pending_next | start_last));
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Status
+  // ===========================================================================
+  assign status = {initialized, retry_stopped,
+                   (state == LINK_REQUEST) | (state == LINK_AWAIT), next_ackid};
+
+endmodule
