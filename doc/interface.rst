@@ -318,8 +318,11 @@ not outstanding (section 5.2). A RESPONSE with status ERROR gives an error
 response whatever its ttype. The payload of a RESPONSE is forwarded as
 received, without a check against the requested length. A mesh packet whose
 flit count differs from its ``length``, or whose ``status`` is 2 or 3, is
-dropped and counted in ``CNT_MESH_DROP``. A packet that is dropped for its head
-is counted there even if its CRC-32 is also bad.
+dropped and counted in ``CNT_MESH_DROP``, and so is an error response that
+carries data flits. A packet that is dropped for its head is counted there
+even if its CRC-32 is also bad. A head flit in the middle of a packet drops
+that packet and starts a new one. Packets lost to ``rst_mesh_n`` or
+``rst_link_n`` are not counted.
 
 5. Tags
 =======
@@ -354,7 +357,10 @@ reissued while its request can still be sent.
 
 A tag freed and allocated in the same cycle is allocated from the FIFO head
 as it was before the free. The freed tag joins the back. A response and a
-timeout of one tag in the same cycle resolve as the response.
+timeout of one tag in the same cycle resolve as the response. A response for
+a stale tag whose error response has not yet been sent is dropped, and the
+tag stays stale until its release, so the error response always finds the
+tag's own table entry.
 
 6. Link Protocol
 ================

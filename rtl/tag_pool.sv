@@ -1,0 +1,342 @@
+// ============================================================================
+// tag_pool.sv : free-tag FIFO, tag states, sweeps and timeouts
+// ============================================================================
+
+module tag_pool (
+  input  logic        clk,
+  input  logic        keep_rst_n,
+  input  logic        link_active,
+  input  logic        link_reset_event,
+  // The pool has no test-only logic. Its clock gates take scan_en.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        scan_en,
+  input  logic [15:0] cfg_response_timeout,
+
+  output logic        alloc_valid,
+  output logic [7:0]  alloc_tag,
+  input  logic        alloc_take,
+  input  logic        cancel,
+  input  logic [7:0]  cancel_tag,
+  input  logic        acked,
+  input  logic [7:0]  acked_tag,
+
+  input  logic        check,
+  input  logic [7:0]  check_tag,
+  output logic        verdict_valid,
+  output logic        verdict_forward,
+
+  output logic        error_valid,
+  output logic [7:0]  error_tag,
+  input  logic        error_take,
+
+  output logic        event_timeout,
+  output logic        event_unexpected
+);
+
+  localparam int TAGS        = 256;
+  localparam int ERROR_DEPTH = 8;
+
+  localparam logic [1:0] TAG_FREE        = 2'd0;
+  localparam logic [1:0] TAG_OUTSTANDING = 2'd1;
+  localparam logic [1:0] TAG_STALE       = 2'd2;
+
+  function automatic logic [TAGS-1:0] decode_tag(input logic [7:0] tag);
+    logic [15:0] upper;
+    logic [15:0] lower;
+    upper = 16'd1 << tag[7:4];
+    lower = 16'd1 << tag[3:0];
+    for (int i = 0; i < TAGS; i++) begin
+      decode_tag[i] = upper[i / 16] & lower[i % 16];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Requests
+  // ---------------------------------------------------------------------------
+  // Kept state changes only while the link is active
+  logic take;
+  logic cancel_request;
+  logic check_request;
+  logic acked_request;
+  logic reset_event;
+
+  assign take           = alloc_take && link_active;
+  assign cancel_request = cancel && link_active;
+  assign check_request  = check && link_active;
+  assign acked_request  = acked && link_active;
+  assign reset_event    = link_reset_event && link_active;
+
+  // ---------------------------------------------------------------------------
+  // Sweep timer and pointer
+  // ---------------------------------------------------------------------------
+  logic [15:0] step_timer;
+  logic [7:0]  sweep_pointer;
+  logic [7:0]  visited_tag;
+  logic        sweep_go;
+  logic        error_room;
+  logic [3:0]  error_count;
+  logic        timeout_push;
+  logic        release_push;
+
+  // A timeout found now is pushed next cycle, so one is kept in reserve.
+  // A cancel and a response together use both free-FIFO ports next cycle,
+  // so the step waits for them.
+  assign error_room = !error_count[3] && !(error_count == 4'd7 && timeout_push);
+  assign sweep_go   = link_active && step_timer == 16'd0 && error_room && !(cancel_request && check_request);
+
+  assign visited_tag = sweep_pointer - 8'd1;
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      step_timer    <= 16'd0;
+      sweep_pointer <= 8'd0;
+    end else if (link_active) begin
+      if (sweep_go) begin
+        step_timer    <= cfg_response_timeout;
+        sweep_pointer <= sweep_pointer + 8'd1;
+      end else if (step_timer != 16'd0) begin
+        step_timer    <= step_timer - 16'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tag states
+  // ---------------------------------------------------------------------------
+  logic [1:0]      tag_state [TAGS];
+  logic [1:0]      tag_age   [TAGS];
+  logic [TAGS-1:0] tag_acked;
+
+  logic [TAGS-1:0] alloc_hit;
+  logic [TAGS-1:0] cancel_hit;
+  logic [TAGS-1:0] check_hit;
+  logic [TAGS-1:0] acked_hit;
+  logic [TAGS-1:0] sweep_hit;
+
+  logic [TAGS-1:0] forward_hit;
+  logic [TAGS-1:0] stale_hit;
+  logic [TAGS-1:0] cancel_free;
+  logic [TAGS-1:0] timeout_hit;
+  logic [TAGS-1:0] release_hit;
+  logic [TAGS-1:0] age_step;
+
+  always_comb begin
+    alloc_hit  = decode_tag(alloc_tag) & {TAGS{take}};
+    cancel_hit = decode_tag(cancel_tag) & {TAGS{cancel_request}};
+    check_hit  = decode_tag(check_tag) & {TAGS{check_request}};
+    acked_hit  = decode_tag(acked_tag) & {TAGS{acked_request}};
+    sweep_hit  = decode_tag(sweep_pointer) & {TAGS{sweep_go}};
+  end
+
+  // A response wins over a cancel or a timeout of the same tag
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      logic outstanding;
+      logic stale;
+      logic aged;
+
+      outstanding = tag_state[i] == TAG_OUTSTANDING;
+      stale       = tag_state[i] == TAG_STALE;
+      aged        = tag_age[i] == 2'd3;
+
+      forward_hit[i] = check_hit[i] && outstanding;
+      stale_hit[i]   = check_hit[i] && stale;
+      cancel_free[i] = cancel_hit[i] && outstanding && !check_hit[i];
+      timeout_hit[i] = sweep_hit[i] && outstanding && aged && !check_hit[i] && !cancel_hit[i];
+      release_hit[i] = sweep_hit[i] && stale && tag_acked[i] && aged && !check_hit[i];
+      age_step[i]    = sweep_hit[i] && !aged && !check_hit[i] && ((outstanding && !cancel_hit[i]) || (stale && tag_acked[i]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      for (int i = 0; i < TAGS; i++) begin
+        tag_state[i] <= TAG_FREE;
+        tag_age[i]   <= 2'd0;
+      end
+      tag_acked <= '0;
+    end else begin
+      for (int i = 0; i < TAGS; i++) begin
+        if (alloc_hit[i]) begin
+          tag_state[i] <= TAG_OUTSTANDING;
+        end else if (forward_hit[i] || stale_hit[i] || cancel_free[i] || release_hit[i]) begin
+          tag_state[i] <= TAG_FREE;
+        end else if (timeout_hit[i]) begin
+          tag_state[i] <= TAG_STALE;
+        end
+
+        // A link reset expires every outstanding tag
+        if (alloc_hit[i] || timeout_hit[i]) begin
+          tag_age[i] <= 2'd0;
+        end else if (reset_event && tag_state[i] == TAG_OUTSTANDING) begin
+          tag_age[i] <= 2'd3;
+        end else if (age_step[i]) begin
+          tag_age[i] <= tag_age[i] + 2'd1;
+        end
+
+        if (alloc_hit[i]) begin
+          tag_acked[i] <= 1'b0;
+        end else if (reset_event || acked_hit[i]) begin
+          tag_acked[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Verdicts and pushes
+  // ---------------------------------------------------------------------------
+  logic       cancel_push;
+  logic [7:0] cancel_push_tag;
+  logic       check_push;
+  logic [7:0] check_push_tag;
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      verdict_valid    <= 1'b0;
+      verdict_forward  <= 1'b0;
+      event_unexpected <= 1'b0;
+      cancel_push      <= 1'b0;
+      cancel_push_tag  <= 8'h00;
+      check_push       <= 1'b0;
+      check_push_tag   <= 8'h00;
+      timeout_push     <= 1'b0;
+      release_push     <= 1'b0;
+    end else begin
+      verdict_valid    <= check_request;
+      verdict_forward  <= |forward_hit;
+      event_unexpected <= check_request && !(|forward_hit) && !(|stale_hit);
+      cancel_push      <= |cancel_free;
+      cancel_push_tag  <= cancel_tag;
+      check_push       <= |forward_hit || |stale_hit;
+      check_push_tag   <= check_tag;
+      timeout_push     <= |timeout_hit;
+      release_push     <= |release_hit;
+    end
+  end
+
+  assign event_timeout = timeout_push;
+
+  // ---------------------------------------------------------------------------
+  // Free-tag FIFO
+  // ---------------------------------------------------------------------------
+  // The pushes were decided in the cycle before, when the tag states were
+  // changed, so they complete even if the link went inactive since.
+  logic       push_first;
+  logic       push_second;
+  logic [7:0] first_tag;
+  logic [7:0] second_tag;
+
+  assign push_first  = cancel_push || check_push || release_push;
+  assign push_second = (cancel_push && check_push) || ((cancel_push || check_push) && release_push);
+  assign first_tag   = cancel_push ? cancel_push_tag : (check_push ? check_push_tag : visited_tag);
+  assign second_tag  = (cancel_push && check_push) ? check_push_tag : visited_tag;
+
+  logic [7:0]      write_pointer;
+  logic [7:0]      peek_pointer;
+  logic [8:0]      free_count;
+  logic [TAGS-1:0] write_slot;
+  logic [TAGS-1:0] entry_enable;
+  logic [7:0]      even_data;
+  logic [7:0]      odd_data;
+  logic [7:0]      free_tags [TAGS];
+  logic [TAGS-1:0] entry_clk;
+
+  // The two pushes land on one even and one odd entry, so each half of the
+  // array shares one data bus.
+  assign write_slot = decode_tag(write_pointer);
+  assign even_data  = write_pointer[0] ? second_tag : first_tag;
+  assign odd_data   = write_pointer[0] ? first_tag : second_tag;
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      entry_enable[i] = (push_first && write_slot[i]) || (push_second && write_slot[(i + TAGS - 1) % TAGS]);
+    end
+  end
+
+  for (genvar i = 0; i < TAGS; i++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [7:0] stored;
+
+    always_ff @(posedge entry_clk[i] or negedge keep_rst_n) begin
+      if (!keep_rst_n) begin
+        stored <= 8'(i);
+      end else begin
+        stored <= (i % 2 == 0) ? even_data : odd_data;
+      end
+    end
+
+    assign free_tags[i] = stored;
+  end
+
+  // Head register: the FIFO head, refilled from the entry behind it
+  logic [7:0] next_tag;
+  logic [8:0] count_next;
+
+  assign next_tag   = free_tags[peek_pointer];
+  assign count_next = free_count + {8'd0, push_first} + {8'd0, push_second} - {8'd0, take};
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      write_pointer <= 8'd0;
+      peek_pointer  <= 8'd1;
+      free_count    <= 9'(TAGS);
+      alloc_valid   <= 1'b1;
+      alloc_tag     <= 8'd0;
+    end else begin
+      free_count    <= count_next;
+      alloc_valid   <= count_next != 9'd0;
+      write_pointer <= write_pointer + {7'd0, push_first} + {7'd0, push_second};
+      if (take) begin
+        peek_pointer <= peek_pointer + 8'd1;
+      end
+
+      if (push_first && (free_count == 9'd0 || (take && free_count == 9'd1))) begin
+        alloc_tag <= first_tag;
+      end else if (take) begin
+        alloc_tag <= next_tag;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error-response queue
+  // ---------------------------------------------------------------------------
+  logic [7:0] error_tags [ERROR_DEPTH];
+  logic [2:0] error_write;
+  logic [2:0] error_read;
+  logic       error_pop;
+
+  assign error_pop   = error_take && error_valid && link_active;
+  assign error_valid = error_count != 4'd0;
+  assign error_tag   = error_tags[error_read];
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      for (int i = 0; i < ERROR_DEPTH; i++) begin
+        error_tags[i] <= 8'h00;
+      end
+      error_write <= 3'd0;
+      error_read  <= 3'd0;
+      error_count <= 4'd0;
+    end else begin
+      if (timeout_push) begin
+        error_tags[error_write] <= visited_tag;
+        error_write             <= error_write + 3'd1;
+      end
+      if (error_pop) begin
+        error_read <= error_read + 3'd1;
+      end
+      error_count <= error_count + {3'd0, timeout_push} - {3'd0, error_pop};
+    end
+  end
+
+endmodule
