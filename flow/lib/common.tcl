@@ -1,0 +1,83 @@
+# =============================================================================
+# common.tcl : views, stage databases and constraints
+# =============================================================================
+
+source $::env(BLOCK_SETUP)
+set out $::env(OUT)
+set_thread_count $threads
+
+proc read_libraries {} {
+    global lib_slow lib_fast sram_masters out
+    define_corners slow fast
+    read_liberty -corner slow $lib_slow
+    read_liberty -corner fast $lib_fast
+    foreach master $sram_masters {
+        read_liberty -corner slow $out/views/${master}_slow.lib
+        read_liberty -corner fast $out/views/${master}_fast.lib
+    }
+}
+
+proc read_physical {} {
+    global tech_lef cell_lef sram_masters out
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters {
+        read_lef $out/views/$master.lef
+    }
+}
+
+proc load_stage {name} {
+    global out dont_use
+    read_libraries
+    read_db $out/$name.odb
+    set_dont_use $dont_use
+}
+
+# The flow leaves scan_en free, so that shift paths into scan inputs get
+# their hold repair. Sign-off holds it in each mode by case analysis.
+proc read_constraints {} {
+    global sdc_func
+    read_sdc $sdc_func
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc set_parasitic_estimates {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock  -layer met3
+}
+
+proc save_stage {name} {
+    global out
+    write_db $out/$name.odb
+    puts "stage: wrote $out/$name.odb"
+}
+
+# Worst and total negative setup slack of each clock at ss
+proc report_clock_slack {} {
+    puts [format "%-10s %10s %12s %10s" clock wns_ns tns_ns failing]
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set paths [find_timing_paths -path_group $name -path_delay max -corner slow \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+        set total 0.0
+        foreach path $paths { set total [expr {$total + [get_property $path slack]}] }
+        set worst [find_timing_paths -path_group $name -path_delay max -corner slow -group_path_count 1]
+        set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+        puts [format "%-10s %10.3f %12.3f %10d" $name $wns $total [llength $paths]]
+    }
+}
+
+proc report_stage {name} {
+    global out
+    set report $out/$name.rpt
+    report_design_area
+    report_clock_slack
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 -corner slow > $report
+    report_checks -path_delay min -group_path_count 3 -digits 3 -corner fast >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}

@@ -1,0 +1,53 @@
+# =============================================================================
+# place.tcl : timing-driven global placement, scan chains and repair
+# =============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/lib/pins.tcl
+
+load_stage 2_floorplan
+read_constraints
+set_parasitic_estimates
+
+# -----------------------------------------------------------------------------
+# Routing layers for estimates
+# -----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free each side
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+# A first pass without pins gives the pin placer the cells' positions
+global_placement -skip_io -density $place_density
+place_pins_by_side
+global_placement -timing_driven -density $place_density
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+scan_stitch $scan_chain_clocks
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place

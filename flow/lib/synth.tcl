@@ -1,0 +1,50 @@
+# =============================================================================
+# synth.tcl : Yosys synthesis to sky130_fd_sc_hd
+# =============================================================================
+
+source $::env(BLOCK_SETUP)
+set out      $::env(OUT)
+set rtl      $::env(RTL)
+set dont_use_args {}
+foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
+
+# -----------------------------------------------------------------------------
+# Read
+# -----------------------------------------------------------------------------
+# Kit cells and SRAMs stay black boxes. The clock gate wrapper instantiates
+# sdlclkp by name, so the whole cell library is read as boxes.
+yosys read_liberty -lib $lib_slow
+foreach master $sram_masters {
+    yosys read_liberty -lib $sram_dir/lib/${master}_TT_1p8V_25C.lib
+}
+yosys read_slang --top $design {*}$rtl
+yosys hierarchy -check -top $design
+
+# -----------------------------------------------------------------------------
+# Generic synthesis
+# -----------------------------------------------------------------------------
+yosys synth -top $design -flatten -noabc
+
+# Name every flop after the bit it drives, so equivalence can pair registers
+yosys splitnets
+yosys rename -wire t:*DFF*
+
+# -----------------------------------------------------------------------------
+# Mapping
+# -----------------------------------------------------------------------------
+yosys dfflibmap -liberty $lib_slow {*}$dont_use_args
+yosys opt
+yosys abc -D $synth_period_ps -liberty $lib_slow {*}$dont_use_args
+yosys opt_clean -purge
+
+yosys setundef -zero
+yosys hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
+yosys insbuf -buf $assign_buffer A X
+yosys opt_clean -purge
+
+# -----------------------------------------------------------------------------
+# Write
+# -----------------------------------------------------------------------------
+yosys check -assert
+yosys tee -o $out/1_synth.stat stat -liberty $lib_slow
+yosys write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

@@ -1,0 +1,103 @@
+# =============================================================================
+# setup.tcl : srio_bridge flow settings
+# =============================================================================
+
+set design          srio_bridge
+set threads         4
+
+# -----------------------------------------------------------------------------
+# Kit and macro views
+# -----------------------------------------------------------------------------
+set platform_dir    $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+set tech_lef        $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set lib_slow        $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_fast        $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+set sram_store      sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_table      sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_masters    [list $sram_store $sram_table]
+
+set sdc_func        constraints/srio_bridge_func.sdc
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+set synth_period_ps 12000
+set dont_use {
+    sky130_fd_sc_hd__probe_p_*    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*     sky130_fd_sc_hd__dlygate*
+    sky130_fd_sc_hd__dlymetal*    sky130_fd_sc_hd__clkdlybuf*
+    sky130_fd_sc_hd__sdf*         sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__edf*         sky130_fd_sc_hd__dfbb*
+    sky130_fd_sc_hd__dfrbp*       sky130_fd_sc_hd__dfsbp*
+    sky130_fd_sc_hd__dfxbp*       sky130_fd_sc_hd__dfrtn*
+}
+set tie_cell        sky130_fd_sc_hd__conb_1
+set assign_buffer   sky130_fd_sc_hd__buf_2
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set site            unithd
+set utilization     0.45
+set aspect_max      1.5
+set die_margin      10.0
+set macro_halo      4.0
+set core_edge_gap   14.0
+set channel_min     60.0
+set channel_bus     130.0
+set east_strip      150.0
+
+# Pin edges by port name, in the order they are placed
+set pin_sides {
+    {clk_* rst_*}               south_west
+    {scan_* test_mode}          south
+    {pcs_*}                     east
+    {mesh_*}                    north
+    {apb_* irq}                 west
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set corner_span     60.0
+
+# Each macro: instance pattern, master and orientation. R0 has port 0 on the
+# south edge and west side, port 1 on the north edge and east side.
+set macro_orient {
+    u_retry_store*u_lo      R180
+    u_retry_store*u_hi      MY
+    u_out_store*u_lo        MX
+    u_out_store*u_hi        MX
+    u_read_table*           MX
+    u_in_store*u_lo         MY
+    u_in_store*u_hi         MY
+}
+
+# Power grid
+set pdn_rail_width  0.48
+set pdn_met4_width  1.6
+set pdn_met4_pitch  120.0
+set pdn_met5_width  3.2
+set pdn_met5_pitch  120.0
+set power_net       VPWR
+set ground_net      VGND
+set sram_power_pin  vccd1
+set sram_ground_pin vssd1
+
+set tap_master      sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance    14.0
+
+# Scan: one chain per scan_in bit, each kept inside one clock
+set scan_chain_clocks {clk_link clk_link clk_link clk_link clk_link clk_link clk_mesh clk_apb}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set signal_layer_min met1
+set signal_layer_max met4
+set clock_layer_min  met3
+set place_density    0.55
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
