@@ -452,8 +452,10 @@ cycles, ignoring acknowledgements and link-responses, so that a response to a
 link-request sent before the reset cannot arrive unrequested. It then sends
 link-request/input-status and starts packets only after the link-response,
 from the ackID that it reports. Each time ``pcs_link_up`` rises it sends
-link-request/input-status at once in the same way. While ``pcs_link_up`` is
-low nothing but idle is sent.
+link-request/input-status at once in the same way. From the second ``clk_link``
+edge after ``pcs_link_up`` falls until it rises again, ``pcs_tx_valid`` is
+low and nothing is sent. A packet cut off by the loss of the link is sent
+again after the link-response.
 
 6.3 Receiver
 ------------

@@ -28,9 +28,12 @@ module link_tx
   input  logic [4:0]  ack_param0,
   input  logic [4:0]  ack_param1,
   output logic        ack_take,
+  input  logic [4:0]  rx_expected_ackid,
 
   input  logic        commit,
   input  logic [1:0]  commit_prio,
+  // Packets of a region are contiguous and leave in order, so each start
+  // word follows from the one before
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]  commit_start,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -87,18 +90,32 @@ module link_tx
   typedef struct packed {
     logic [1:0] prio;
     logic [6:0] offset;
-    logic [6:0] cols;
+    logic [5:0] words;
+    logic       odd;
     logic       nread;
     logic [7:0] tag;
   } slot_t;
 
   // Packet waiting in the outbound store
   typedef struct packed {
-    logic [6:0] start;
-    logic [6:0] cols;
+    logic [5:0] words;
+    logic       odd;
     logic       nread;
     logic [7:0] tag;
   } entry_t;
+
+  // Start of the chosen candidate, prepared before the late select
+  typedef struct packed {
+    logic       any;
+    logic       replay;
+    logic [1:0] prio;
+    logic [3:0] new_onehot;
+    logic [5:0] words;
+    logic       odd;
+    logic [8:0] read_addr;
+    logic [8:0] write_addr;
+    logic [8:0] next_addr;
+  } choice_t;
 
   // Word in the output stage
   typedef struct packed {
@@ -140,10 +157,6 @@ module link_tx
   localparam logic [18:0] CRC5_MASK3 = crc5_mask(3'd3);
   localparam logic [18:0] CRC5_MASK4 = crc5_mask(3'd4);
 
-  function automatic logic [5:0] words_of(input logic [6:0] cols);
-    return 6'((8'(cols) + 8'd1) >> 1);
-  endfunction
-
   // ---------------------------------------------------------------------------
   // State shared by the sections below
   // ---------------------------------------------------------------------------
@@ -162,34 +175,77 @@ module link_tx
   logic [5:0]  held_count;
   logic [4:0]  reclaim_pointer;
   logic [4:0]  retired_count;
+  logic [4:0]  newest_ackid;
+
   logic        cut_valid;
   logic [8:0]  cut_start;
-  logic [4:0]  newest_ackid;
+  logic [6:0]  cut_offset;
+  logic [5:0]  cut_words;
+  logic [8:0]  cut_next;
 
   entry_t      queue_entry [4][QUEUE_DEPTH];
   logic [3:0]  queue_head  [4];
   logic [3:0]  queue_tail  [4];
   logic [4:0]  queue_count [4];
+  logic [6:0]  queue_start [4];
+  logic [5:0]  head_words  [4];
   logic [6:0]  region_write [4];
   logic [7:0]  region_used  [4];
 
   logic        freeze;
+  logic        control_second_valid;
   logic        port_free;
   logic        rewind_last;
+  logic        fast_allowed;
 
   assign held_count    = sent_count + waiting_count;
   assign retired_count = window_base - reclaim_pointer;
   assign newest_ackid  = next_ackid - 5'd1;
+  assign cut_next      = {cut_start[8:7], cut_start[6:0] + 7'd1};
 
   // ===========================================================================
   // Received control symbols
   // ===========================================================================
-  logic [1:0]  column_kind   [2];
-  logic [23:0] column_symbol [2];
-  logic        symbol_good   [2];
-  logic [2:0]  symbol_stype0 [2];
-  logic [4:0]  symbol_ackid  [2];
-  logic [4:0]  symbol_offset [2];
+  // Everything that depends on a column's ackID alone is looked up per
+  // column while its CRC-5 is still being checked.
+  logic [3:0]       waiting_any;
+  logic [3:0]       new_ready;
+  logic [3:0]       blocked_above;
+  logic [5:0]       held_less [3];
+  logic [SLOTS-1:0] from_base_le [2];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      blocked_above[q] = 1'b0;
+      for (int p = q + 1; p < 4; p++) begin
+        blocked_above[q] = blocked_above[q] | waiting_any[p] | new_ready[p];
+      end
+    end
+  end
+
+  assign held_less[0] = held_count;
+  assign held_less[1] = held_count - 6'd1;
+  assign held_less[2] = held_count - 6'd2;
+
+  logic [1:0]  column_kind     [2];
+  logic [23:0] column_symbol   [2];
+  logic        symbol_good     [2];
+  logic [2:0]  symbol_stype0   [2];
+  logic [4:0]  symbol_ackid    [2];
+  logic [4:0]  symbol_offset   [2];
+  logic [4:0]  symbol_after    [2];
+  logic        symbol_listed   [2];
+  slot_t       symbol_entry    [2];
+  logic        symbol_fast     [2];
+  logic        symbol_cut      [2];
+  logic        symbol_withdraw [2];
+  logic [8:0]  symbol_addr     [2];
+  logic [8:0]  symbol_next     [2];
+  logic [5:0]  retire_left     [2];
+  logic [5:0]  retire_started  [2];
+  logic [5:0]  rewind_left     [2];
+  logic [5:0]  response_left   [2];
+  logic        response_fits   [2];
 
   assign column_kind[0]   = rx_col_kind[3:2];
   assign column_kind[1]   = rx_col_kind[1:0];
@@ -199,6 +255,8 @@ module link_tx
   for (genvar c = 0; c < 2; c++) begin : g_column
     logic [18:0] body;
     logic [4:0]  syndrome;
+    logic [5:0]  sent_less;
+    logic [1:0]  deduction;
 
     assign body        = column_symbol[c][23:5];
     assign syndrome[0] = ^(body & CRC5_MASK0) ^ CRC5_ZERO[0] ^ column_symbol[c][0];
@@ -211,24 +269,33 @@ module link_tx
     assign symbol_stype0[c] = column_symbol[c][23:21];
     assign symbol_ackid[c]  = column_symbol[c][20:16];
     assign symbol_offset[c] = symbol_ackid[c] - window_base;
-  end
+    assign symbol_after[c]  = symbol_ackid[c] + 5'd1;
+    assign symbol_listed[c] = in_window[symbol_ackid[c]];
+    assign symbol_entry[c]  = slot[symbol_ackid[c]];
 
-  // Fast replay: the retried packet goes first when nothing of a higher
-  // priority waits, is queued, or was sent after it
-  logic [3:0]       waiting_any;
-  logic [3:0]       new_ready;
-  logic [3:0]       blocked_above;
-  logic [SLOTS-1:0] fast_ok;
+    // Restart at once: the retried packet goes first when nothing of a
+    // higher priority waits, is queued, or was sent after it
+    assign symbol_fast[c]     = fast_allowed & ~higher_later[symbol_ackid[c]]
+                              & ~blocked_above[symbol_entry[c].prio];
+    assign symbol_cut[c]      = symbol_fast[c] & cut_valid & (symbol_ackid[c] == newest_ackid);
+    assign symbol_withdraw[c] = cut_valid & ~symbol_cut[c];
+    assign symbol_addr[c]     = {symbol_entry[c].prio, symbol_entry[c].offset};
+    assign symbol_next[c]     = symbol_cut[c] ? cut_next
+                                              : {symbol_entry[c].prio, symbol_entry[c].offset + 7'd1};
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      blocked_above[q] = 1'b0;
-      for (int p = q + 1; p < 4; p++) begin
-        blocked_above[q] = blocked_above[q] | waiting_any[p] | new_ready[p];
-      end
-    end
-    for (int j = 0; j < SLOTS; j++) begin
-      fast_ok[j] = ~higher_later[j] & ~blocked_above[slot[j].prio];
+    // Counts after this column's symbol, one per outcome
+    assign sent_less         = sent_count - {1'b0, symbol_offset[c]};
+    assign retire_started[c] = sent_less;
+    assign retire_left[c]    = sent_less - 6'd1;
+    assign deduction         = {1'b0, symbol_fast[c]} + {1'b0, symbol_withdraw[c]};
+    assign rewind_left[c]    = held_less[deduction] - {1'b0, symbol_offset[c]};
+    assign response_left[c]  = held_count - {1'b0, symbol_offset[c]};
+    assign response_fits[c]  = {1'b0, symbol_offset[c]} <= sent_count;
+
+    for (genvar j = 0; j < SLOTS; j++) begin : g_retire
+      logic [4:0] from_base;
+      assign from_base          = 5'(j) - window_base;
+      assign from_base_le[c][j] = from_base <= symbol_offset[c];
     end
   end
 
@@ -243,39 +310,25 @@ module link_tx
   logic retry_second;
   logic accept_now;
   logic retry_now;
-  logic [4:0] accept_ackid;
   logic [4:0] retry_ackid;
-  logic       retry_fast_ok;
-  logic       retry_is_cut;
+  logic [6:0] retry_offset;
 
   assign accepting     = state != LINK_WAIT;
   assign retrying      = state == LINK_RUN;
   assign second_after  = symbol_offset[1] > symbol_offset[0];
 
-  assign accept_first  = symbol_good[0] & (symbol_stype0[0] == STYPE0_ACCEPTED) & in_window[symbol_ackid[0]] & accepting;
-  assign retry_first   = symbol_good[0] & (symbol_stype0[0] == STYPE0_RETRY) & in_window[symbol_ackid[0]] & retrying;
+  assign accept_first  = symbol_good[0] & (symbol_stype0[0] == STYPE0_ACCEPTED) & symbol_listed[0] & accepting;
+  assign retry_first   = symbol_good[0] & (symbol_stype0[0] == STYPE0_RETRY) & symbol_listed[0] & retrying;
   assign order_second  = ~accept_first | second_after;
-  assign accept_second = symbol_good[1] & (symbol_stype0[1] == STYPE0_ACCEPTED) & in_window[symbol_ackid[1]]
+  assign accept_second = symbol_good[1] & (symbol_stype0[1] == STYPE0_ACCEPTED) & symbol_listed[1]
                          & order_second & ~retry_first & accepting;
-  assign retry_second  = symbol_good[1] & (symbol_stype0[1] == STYPE0_RETRY) & in_window[symbol_ackid[1]]
+  assign retry_second  = symbol_good[1] & (symbol_stype0[1] == STYPE0_RETRY) & symbol_listed[1]
                          & order_second & ~retry_first & retrying;
 
   assign accept_now    = accept_first | accept_second;
   assign retry_now     = retry_first | retry_second;
-  assign accept_ackid  = accept_second ? symbol_ackid[1] : symbol_ackid[0];
   assign retry_ackid   = retry_first ? symbol_ackid[0] : symbol_ackid[1];
-  assign retry_fast_ok = retry_first ? fast_ok[symbol_ackid[0]] : fast_ok[symbol_ackid[1]];
-  assign retry_is_cut  = cut_valid & (retry_first ? (symbol_ackid[0] == newest_ackid)
-                                                 : (symbol_ackid[1] == newest_ackid));
-
-  // Slot of each column's ackID, looked up before the column is chosen
-  logic [1:0] retry_prio;
-  logic [6:0] retry_offset;
-  logic [6:0] retry_cols;
-
-  assign retry_prio   = retry_first ? slot[symbol_ackid[0]].prio : slot[symbol_ackid[1]].prio;
-  assign retry_offset = retry_first ? slot[symbol_ackid[0]].offset : slot[symbol_ackid[1]].offset;
-  assign retry_cols   = retry_first ? slot[symbol_ackid[0]].cols : slot[symbol_ackid[1]].cols;
+  assign retry_offset  = retry_first ? symbol_entry[0].offset : symbol_entry[1].offset;
 
   // Errors act a cycle later, so they stay off the start path
   logic error_symbol;
@@ -286,30 +339,29 @@ module link_tx
   assign not_accepted_now = (symbol_good[0] & (symbol_stype0[0] == STYPE0_NOT_ACCEPTED))
                           | (symbol_good[1] & (symbol_stype0[1] == STYPE0_NOT_ACCEPTED));
   assign stray_first      = symbol_good[0] & ((symbol_stype0[0] == STYPE0_ACCEPTED) | (symbol_stype0[0] == STYPE0_RETRY))
-                          & ~in_window[symbol_ackid[0]];
+                          & ~symbol_listed[0];
   assign stray_second     = symbol_good[1] & ((symbol_stype0[1] == STYPE0_ACCEPTED) | (symbol_stype0[1] == STYPE0_RETRY))
-                          & ~retry_first & ~(in_window[symbol_ackid[1]] & order_second);
+                          & ~retry_first & ~(symbol_listed[1] & order_second);
   assign error_symbol     = (state == LINK_RUN) & (not_accepted_now | stray_first | stray_second);
 
   // Link-response, column 0 first
   logic       response_symbol;
+  logic       response_column;
   logic [4:0] response_ackid;
-  logic [4:0] response_offset;
   logic       response_rebase;
   logic       response_now;
   logic       response_bad;
 
+  assign response_column = ~(symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP));
   assign response_symbol = (state == LINK_AWAIT)
-                         & ((symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP))
-                          | (symbol_good[1] & (symbol_stype0[1] == STYPE0_LINK_RESP)));
-  assign response_ackid  = (symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP))
-                         ? symbol_ackid[0] : symbol_ackid[1];
-  assign response_offset = response_ackid - window_base;
+                         & (~response_column | (symbol_good[1] & (symbol_stype0[1] == STYPE0_LINK_RESP)));
+  assign response_ackid  = symbol_ackid[response_column];
   // An empty window takes any reported ackID, once reclaim has caught up
   assign response_rebase = sent_count == 6'd0;
   assign response_now    = response_symbol
-                         & (response_rebase ? ((retired_count == 5'd0) & ((waiting_count == 6'd0) | (response_offset == 5'd0)))
-                                            : ({1'b0, response_offset} <= sent_count));
+                         & (response_rebase ? ((retired_count == 5'd0)
+                                              & ((waiting_count == 6'd0) | (symbol_offset[response_column] == 5'd0)))
+                                            : response_fits[response_column]);
   assign response_bad    = response_symbol & ~response_now;
 
   // ===========================================================================
@@ -404,20 +456,52 @@ module link_tx
   entry_t     head_entry      [4];
   logic [3:0] new_possible;
   logic [3:0] new_possible_acked;
+  logic       capacity;
+
+  assign capacity = ({1'b0, retired_count} + held_count) <= 6'd31;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [8:0] space;
-      logic       room;
-      logic       capacity;
+      logic room;
       head_entry[p] = queue_entry[p][queue_head[p]];
-      space    = 9'd128 - {1'b0, region_used[p]};
-      room     = {3'd0, words_of(head_entry[p].cols)} <= space;
-      capacity = ({1'b0, retired_count} + held_count) <= 6'd31;
+      room = {2'd0, head_words[p]} + region_used[p] <= 8'd128;
       new_possible[p]       = (queue_count[p] != 5'd0) & ~waiting_any[p] & room & capacity
                             & (held_count < 6'(RESERVE_BASE + p));
       new_possible_acked[p] = (queue_count[p] != 5'd0) & ~waiting_any[p] & room & capacity
                             & (held_count <= 6'(RESERVE_BASE + p));
+    end
+  end
+
+  assign new_ready = new_possible;
+
+  // Each priority's candidate: its oldest replay, else its queue head
+  logic [3:0] candidate_replay;
+  choice_t    candidate   [4];
+  slot_t      candidate_slot [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      candidate_replay[p] = replay_valid & (replay_prio == 2'(p));
+
+      candidate[p].any        = 1'b1;
+      candidate[p].replay     = candidate_replay[p];
+      candidate[p].prio       = 2'(p);
+      candidate[p].new_onehot = candidate_replay[p] ? 4'd0 : 4'd1 << p;
+      candidate[p].read_addr  = {2'(p), queue_start[p]};
+      candidate[p].write_addr = {2'(p), region_write[p]};
+      if (candidate_replay[p]) begin
+        candidate[p].words     = replay_entry.words;
+        candidate[p].odd       = replay_entry.odd;
+        candidate[p].next_addr = {2'(p), replay_entry.offset + 7'd1};
+        candidate_slot[p]      = replay_entry;
+      end else begin
+        candidate[p].words     = head_words[p];
+        candidate[p].odd       = head_entry[p].odd;
+        candidate[p].next_addr = {2'(p), queue_start[p] + 7'd1};
+        candidate_slot[p]      = '{prio: 2'(p), offset: region_write[p], words: head_words[p],
+                                   odd: head_entry[p].odd, nread: head_entry[p].nread,
+                                   tag: head_entry[p].tag};
+      end
     end
   end
 
@@ -431,61 +515,58 @@ module link_tx
   logic [3:0] not_blocked;
   logic [3:0] start_ok;
   logic [3:0] start_ok_acked;
-  logic       fast_allowed;
 
   for (genvar p = 0; p < 4; p++) begin : g_start_ok
     assign start_ok[p]       = may_start[p] & not_blocked[p];
     assign start_ok_acked[p] = may_start_acked[p] & not_blocked[p];
   end
 
-  assign new_ready = new_possible;
-
   // Highest priority first, both with and without a retirement this cycle
-  logic [3:0] choice_plain;
-  logic [3:0] choice_acked;
+  logic [3:0]       choice_plain_onehot;
+  logic [3:0]       choice_acked_onehot;
+  choice_t          choice_plain;
+  choice_t          choice_acked;
+  slot_t            slot_plain;
+  slot_t            slot_acked;
+  logic [SLOTS-1:0] passes_plain;
+  logic [SLOTS-1:0] passes_acked;
 
   always_comb begin
-    choice_plain = 4'd0;
-    choice_acked = 4'd0;
+    choice_plain_onehot = 4'd0;
+    choice_acked_onehot = 4'd0;
     for (int p = 0; p < 4; p++) begin
       if (start_ok[p]) begin
-        choice_plain = 4'd1 << p;
+        choice_plain_onehot = 4'd1 << p;
       end
       if (start_ok_acked[p]) begin
-        choice_acked = 4'd1 << p;
+        choice_acked_onehot = 4'd1 << p;
       end
     end
-  end
 
-  // Candidate fields for each choice, ahead of the late select
-  logic [3:0] replay_onehot;
-  logic       plain_replay;
-  logic       acked_replay;
-  logic [1:0] plain_prio;
-  logic [1:0] acked_prio;
-
-  assign replay_onehot = replay_valid ? (4'd1 << replay_prio) : 4'd0;
-  assign plain_replay  = |(choice_plain & replay_onehot);
-  assign acked_replay  = |(choice_acked & replay_onehot);
-
-  always_comb begin
-    plain_prio = 2'd0;
-    acked_prio = 2'd0;
+    choice_plain = '0;
+    choice_acked = '0;
+    slot_plain   = '0;
+    slot_acked   = '0;
     for (int p = 0; p < 4; p++) begin
-      if (choice_plain[p]) begin
-        plain_prio = 2'(p);
-      end
-      if (choice_acked[p]) begin
-        acked_prio = 2'(p);
-      end
+      choice_plain = choice_plain | (choice_plain_onehot[p] ? candidate[p] : '0);
+      choice_acked = choice_acked | (choice_acked_onehot[p] ? candidate[p] : '0);
+      slot_plain   = slot_plain | (choice_plain_onehot[p] ? candidate_slot[p] : '0);
+      slot_acked   = slot_acked | (choice_acked_onehot[p] ? candidate_slot[p] : '0);
+    end
+
+    for (int j = 0; j < SLOTS; j++) begin
+      passes_plain[j] = choice_plain.prio > slot[j].prio;
+      passes_acked[j] = choice_acked.prio > slot[j].prio;
     end
   end
 
-  logic [1:0] start_prio;
-  logic       start_any;
+  // Late select
+  choice_t    chosen;
+  slot_t      chosen_slot;
   logic       normal_start;
   logic       start_replay;
   logic       start_new;
+  logic [3:0] popped;
   logic       fast_start;
   logic       fast_cut;
   logic       fast_replay;
@@ -493,43 +574,38 @@ module link_tx
   logic       rewind_now;
   logic       withdraw_now;
 
-  assign start_any    = accept_now ? |choice_acked : |choice_plain;
-  assign start_prio   = accept_now ? acked_prio : plain_prio;
-  assign normal_start = start_any & ~retry_now;
-  assign start_replay = normal_start & (accept_now ? acked_replay : plain_replay);
-  assign start_new    = normal_start & ~(accept_now ? acked_replay : plain_replay);
+  assign chosen       = accept_now ? choice_acked : choice_plain;
+  assign chosen_slot  = accept_now ? slot_acked : slot_plain;
+  assign normal_start = chosen.any & ~retry_now;
+  assign start_replay = normal_start & chosen.replay;
+  assign start_new    = normal_start & ~chosen.replay;
+  assign popped       = normal_start ? chosen.new_onehot : 4'd0;
 
-  assign fast_start   = retry_now & retry_fast_ok & fast_allowed;
-  assign fast_cut     = fast_start & retry_is_cut;
-  assign fast_replay  = fast_start & ~retry_is_cut;
+  assign fast_start   = retry_now & (retry_first ? symbol_fast[0] : symbol_fast[1]);
+  assign fast_cut     = retry_now & (retry_first ? symbol_cut[0] : symbol_cut[1]);
+  assign fast_replay  = fast_start & ~fast_cut;
   assign any_start    = normal_start | fast_start;
 
   assign rewind_now   = retry_now | response_now;
-  assign withdraw_now = retry_now & cut_valid & ~fast_cut;
+  assign withdraw_now = retry_now & (retry_first ? symbol_withdraw[0] : symbol_withdraw[1]);
 
   // Started packet
-  slot_t      new_slot;
-  logic [6:0] start_cols;
+  logic [5:0] start_words;
+  logic       start_odd;
   logic [4:0] start_ackid;
-
-  always_comb begin
-    new_slot.prio   = start_prio;
-    new_slot.offset = region_write[start_prio];
-    new_slot.cols   = head_entry[start_prio].cols;
-    new_slot.nread  = head_entry[start_prio].nread;
-    new_slot.tag    = head_entry[start_prio].tag;
-  end
+  logic [8:0] start_next;
 
   always_comb begin
     if (fast_start) begin
-      start_cols  = retry_cols;
+      start_words = retry_first ? symbol_entry[0].words : symbol_entry[1].words;
+      start_odd   = retry_first ? symbol_entry[0].odd : symbol_entry[1].odd;
       start_ackid = retry_ackid;
-    end else if (start_replay) begin
-      start_cols  = replay_entry.cols;
-      start_ackid = next_ackid;
+      start_next  = retry_first ? symbol_next[0] : symbol_next[1];
     end else begin
-      start_cols  = new_slot.cols;
+      start_words = chosen.words;
+      start_odd   = chosen.odd;
       start_ackid = next_ackid;
+      start_next  = chosen.next_addr;
     end
   end
 
@@ -548,13 +624,9 @@ module link_tx
   logic [1:0] write_prio;
   logic [5:0] write_words;
   logic [8:0] replay_addr;
-  logic [8:0] new_addr;
-  logic [8:0] fast_addr;
 
   assign sequence_issue = sequence_active & ~freeze & ~retry_now;
   assign replay_addr    = {replay_prio, replay_entry.offset};
-  assign new_addr       = {start_prio, head_entry[start_prio].start};
-  assign fast_addr      = {retry_prio, retry_offset};
 
   // The macros capture these at the end of the decision cycle
   always_comb begin
@@ -563,14 +635,14 @@ module link_tx
     if (fast_cut) begin
       store_rd_addr = cut_start;
     end else if (start_new) begin
-      store_rd_addr = new_addr;
+      store_rd_addr = chosen.read_addr;
     end
 
     retry_en    = fast_replay | start_replay | (sequence_issue & sequence_retry) | (write_pending & ~retry_now);
     retry_write = write_pending & ~retry_now;
     retry_addr  = write_pending ? write_addr : sequence_addr;
     if (fast_replay) begin
-      retry_addr = fast_addr;
+      retry_addr = retry_first ? symbol_addr[0] : symbol_addr[1];
     end else if (start_replay) begin
       retry_addr = replay_addr;
     end
@@ -578,9 +650,6 @@ module link_tx
 
   // Word read at this edge
   word_info_t issue_info;
-  logic [5:0] start_words;
-
-  assign start_words = words_of(start_cols);
 
   always_comb begin
     issue_info = '0;
@@ -589,16 +658,18 @@ module link_tx
       issue_info.from_retry = fast_replay | start_replay;
       issue_info.first      = 1'b1;
       issue_info.last       = start_words == 6'd1;
-      issue_info.odd        = start_cols[0];
+      issue_info.odd        = start_odd;
       issue_info.ackid      = start_ackid;
     end else if (sequence_issue) begin
       issue_info.valid      = 1'b1;
       issue_info.from_retry = sequence_retry;
-      issue_info.last       = sequence_left == 6'd1;
+      issue_info.last       = sequence_left == 6'd2;
       issue_info.odd        = sequence_odd;
     end
   end
 
+  // sequence_left counts the word being read as well, so a start loads the
+  // packet's word count without a subtraction
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_active <= 1'b0;
@@ -609,21 +680,13 @@ module link_tx
     end else if (any_start) begin
       sequence_active <= start_words != 6'd1;
       sequence_retry  <= fast_replay | start_replay;
-      sequence_left   <= start_words - 6'd1;
-      sequence_odd    <= start_cols[0];
-      if (fast_cut) begin
-        sequence_addr <= {cut_start[8:7], cut_start[6:0] + 7'd1};
-      end else if (fast_replay) begin
-        sequence_addr <= {fast_addr[8:7], fast_addr[6:0] + 7'd1};
-      end else if (start_replay) begin
-        sequence_addr <= {replay_addr[8:7], replay_addr[6:0] + 7'd1};
-      end else begin
-        sequence_addr <= {new_addr[8:7], new_addr[6:0] + 7'd1};
-      end
+      sequence_left   <= start_words;
+      sequence_odd    <= start_odd;
+      sequence_addr   <= start_next;
     end else if (retry_now) begin
       sequence_active <= 1'b0;
     end else if (sequence_issue) begin
-      sequence_active <= sequence_left != 6'd1;
+      sequence_active <= sequence_left != 6'd2;
       sequence_left   <= sequence_left - 6'd1;
       sequence_addr   <= {sequence_addr[8:7], sequence_addr[6:0] + 7'd1};
     end
@@ -695,8 +758,10 @@ module link_tx
     end
   end
 
-  // Skid takes the captured word when a new one lands on it unconsumed
-  assign aligned_load = ~freeze;
+  // Skid takes the captured word when a new one lands on it unconsumed. A
+  // control column pushed ahead of a waiting word holds that word, because a
+  // freeze delays the control columns but not the words already read.
+  assign aligned_load = ~freeze & ~(control_second_valid & aligned.valid);
   assign skid_load    = issued.valid & captured.valid & ~(aligned_load & ~skid.valid);
 
   clock_gate u_skid_gate (
@@ -779,8 +844,8 @@ module link_tx
         write_prio  <= cut_start[8:7];
         write_words <= start_words;
       end else if (start_new) begin
-        write_addr  <= {start_prio, region_write[start_prio]};
-        write_prio  <= start_prio;
+        write_addr  <= chosen.write_addr;
+        write_prio  <= chosen.prio;
         write_words <= start_words;
       end else if (write_pending) begin
         write_addr  <= {write_addr[8:7], write_addr[6:0] + 7'd1};
@@ -791,23 +856,13 @@ module link_tx
   // ===========================================================================
   // Window and slot table
   // ===========================================================================
-  logic [4:0] retire_last;
-  logic [4:0] retire_span;
-  logic [5:0] retire_count;
-  logic [4:0] rewind_ackid;
-  logic [4:0] rewind_offset;
-  logic       table_start;
-
-  assign retire_last   = accept_ackid;
-  assign retire_span   = retire_last - window_base;
-  assign retire_count  = {1'b0, retire_span} + 6'd1;
-  assign rewind_ackid  = retry_now ? retry_ackid : response_ackid;
-  assign rewind_offset = (response_now & response_rebase) ? 5'd0 : rewind_ackid - window_base;
-  assign table_start   = normal_start;
-
   // Slot writes: the started packet at next_ackid, waiting packets shifted
   // up behind it, or shifted down over a withdrawn packet
   logic [4:0]       replay_distance;
+  logic [SLOTS-1:0] next_slot;
+  logic [SLOTS-1:0] up_for_replay;
+  logic [SLOTS-1:0] up_for_new;
+  logic [SLOTS-1:0] down_for_withdraw;
   logic [SLOTS-1:0] slot_write;
   logic [SLOTS-1:0] shift_up;
   logic [SLOTS-1:0] shift_down;
@@ -822,14 +877,17 @@ module link_tx
       logic [4:0] from_newest;
       from_next   = 5'(j) - next_ackid;
       from_newest = 5'(j) - newest_ackid;
-      slot_write[j] = table_start & (from_next == 5'd0);
-      shift_up[j]   = table_start & (from_next != 5'd0)
-                    & (start_replay ? (from_next <= replay_distance)
-                                    : ({1'b0, from_next} <= waiting_count));
-      shift_down[j] = withdraw_now & ({1'b0, from_newest} < waiting_count);
+      next_slot[j]         = from_next == 5'd0;
+      up_for_replay[j]     = (from_next != 5'd0) & (from_next <= replay_distance);
+      up_for_new[j]        = (from_next != 5'd0) & ({1'b0, from_next} <= waiting_count);
+      down_for_withdraw[j] = {1'b0, from_newest} < waiting_count;
+
+      slot_write[j]  = normal_start & next_slot[j];
+      shift_up[j]    = normal_start & (chosen.replay ? up_for_replay[j] : up_for_new[j]);
+      shift_down[j]  = withdraw_now & down_for_withdraw[j];
       slot_enable[j] = slot_write[j] | shift_up[j] | shift_down[j];
       if (slot_write[j]) begin
-        slot_next[j] = start_replay ? replay_entry : new_slot;
+        slot_next[j] = chosen_slot;
       end else if (shift_up[j]) begin
         slot_next[j] = slot[(j + SLOTS - 1) % SLOTS];
       end else begin
@@ -861,25 +919,29 @@ module link_tx
   end
 
   // Window flags, one per ackID
+  logic [SLOTS-1:0] retired_now;
+  logic [SLOTS-1:0] passes_now;
+
+  assign retired_now = accept_now ? (accept_second ? from_base_le[1] : from_base_le[0]) : '0;
+  assign passes_now  = accept_now ? passes_acked : passes_plain;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_window    <= '0;
       higher_later <= '0;
     end else begin
       for (int j = 0; j < SLOTS; j++) begin
-        logic [4:0] from_base;
-        from_base = 5'(j) - window_base;
         if (rewind_now) begin
           in_window[j]    <= fast_start & (5'(j) == retry_ackid);
           higher_later[j] <= 1'b0;
         end else begin
-          if (accept_now && from_base <= retire_span) begin
+          if (retired_now[j]) begin
             in_window[j] <= 1'b0;
           end
-          if (table_start && 5'(j) == next_ackid) begin
+          if (normal_start && next_slot[j]) begin
             in_window[j]    <= 1'b1;
             higher_later[j] <= 1'b0;
-          end else if (table_start && start_prio > slot[j].prio) begin
+          end else if (normal_start && passes_now[j]) begin
             higher_later[j] <= 1'b1;
           end
         end
@@ -888,30 +950,35 @@ module link_tx
   end
 
   // Counts and pointers
-  logic [5:0] sent_after_retire;
-
-  assign sent_after_retire = sent_count - (accept_now ? retire_count : 6'd0);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_base   <= 5'd0;
       next_ackid    <= 5'd0;
       sent_count    <= 6'd0;
       waiting_count <= 6'd0;
-    end else if (rewind_now) begin
-      window_base   <= rewind_ackid;
-      next_ackid    <= rewind_ackid + {4'd0, fast_start};
+    end else if (retry_now) begin
+      window_base   <= retry_ackid;
+      next_ackid    <= fast_start ? (retry_first ? symbol_after[0] : symbol_after[1]) : retry_ackid;
       sent_count    <= {5'd0, fast_start};
-      waiting_count <= waiting_count + sent_count - {1'b0, rewind_offset}
-                     - {5'd0, fast_start} - {5'd0, withdraw_now};
+      waiting_count <= retry_first ? rewind_left[0] : rewind_left[1];
+    end else if (response_now) begin
+      window_base   <= response_ackid;
+      next_ackid    <= response_ackid;
+      sent_count    <= 6'd0;
+      waiting_count <= response_rebase ? held_count : response_left[response_column];
     end else begin
       if (accept_now) begin
-        window_base <= retire_last + 5'd1;
+        window_base <= accept_second ? symbol_after[1] : symbol_after[0];
       end
-      if (table_start) begin
+      if (normal_start) begin
         next_ackid <= next_ackid + 5'd1;
       end
-      sent_count <= sent_after_retire + {5'd0, table_start};
+      if (accept_now) begin
+        sent_count <= accept_second ? (normal_start ? retire_started[1] : retire_left[1])
+                                    : (normal_start ? retire_started[0] : retire_left[0]);
+      end else if (normal_start) begin
+        sent_count <= sent_count + 6'd1;
+      end
       if (start_replay) begin
         waiting_count <= waiting_count - 6'd1;
       end
@@ -919,15 +986,13 @@ module link_tx
   end
 
   // Newest new packet whose retry-store copy is not yet whole
+  logic cut_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_valid <= 1'b0;
-      cut_start <= 9'd0;
     end else begin
-      if (start_new) begin
-        cut_valid <= 1'b1;
-        cut_start <= new_addr;
-      end else if (fast_cut) begin
+      if (start_new || fast_cut) begin
         cut_valid <= 1'b1;
       end else if (withdraw_now || last_write) begin
         cut_valid <= 1'b0;
@@ -935,18 +1000,37 @@ module link_tx
     end
   end
 
+  clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (start_new),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clock)
+  );
+
+  always_ff @(posedge cut_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_start  <= 9'd0;
+      cut_offset <= 7'd0;
+      cut_words  <= 6'd0;
+    end else begin
+      cut_start  <= chosen.read_addr;
+      cut_offset <= chosen.write_addr[6:0];
+      cut_words  <= chosen.words;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Reclaim of retired packets, one per cycle
   // ---------------------------------------------------------------------------
-  logic  reclaim_step;
+  logic       reclaim_step;
   logic [1:0] reclaim_prio;
-  logic [6:0] reclaim_cols;
+  logic [5:0] reclaim_words;
   logic       reclaim_nread;
   logic [7:0] reclaim_tag;
 
   assign reclaim_step  = retired_count != 5'd0;
   assign reclaim_prio  = slot[reclaim_pointer].prio;
-  assign reclaim_cols  = slot[reclaim_pointer].cols;
+  assign reclaim_words = slot[reclaim_pointer].words;
   assign reclaim_nread = slot[reclaim_pointer].nread;
   assign reclaim_tag   = slot[reclaim_pointer].tag;
 
@@ -966,14 +1050,9 @@ module link_tx
     end
   end
 
-  // Region space, per priority
-  logic [1:0] withdrawn_prio;
-  logic [6:0] withdrawn_offset;
-  logic [6:0] withdrawn_cols;
-
-  assign withdrawn_prio   = slot[newest_ackid].prio;
-  assign withdrawn_offset = slot[newest_ackid].offset;
-  assign withdrawn_cols   = slot[newest_ackid].cols;
+  // Region space, per priority. Each outcome is summed from registers, and
+  // the start decision only picks one.
+  logic [3:0] returned;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -983,20 +1062,20 @@ module link_tx
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        logic [7:0] added;
-        logic [7:0] removed;
-        added   = (start_new && start_prio == 2'(p)) ? {2'd0, start_words} : 8'd0;
-        removed = 8'd0;
+        logic [7:0] kept;
+        kept = region_used[p];
         if (reclaim_step && reclaim_prio == 2'(p)) begin
-          removed = {2'd0, words_of(reclaim_cols)};
+          kept = region_used[p] - {2'd0, reclaim_words};
         end
-        if (withdraw_now && withdrawn_prio == 2'(p)) begin
-          removed = removed + {2'd0, words_of(withdrawn_cols)};
-          region_write[p] <= withdrawn_offset;
-        end else if (added != 8'd0) begin
-          region_write[p] <= region_write[p] + added[6:0];
+        if (popped[p]) begin
+          region_write[p] <= region_write[p] + {1'b0, head_words[p]};
+          region_used[p]  <= kept + {2'd0, head_words[p]};
+        end else if (returned[p]) begin
+          region_write[p] <= cut_offset;
+          region_used[p]  <= kept - {2'd0, cut_words};
+        end else begin
+          region_used[p]  <= kept;
         end
-        region_used[p] <= region_used[p] + added - removed;
       end
     end
   end
@@ -1006,19 +1085,18 @@ module link_tx
   // ===========================================================================
   entry_t commit_entry;
 
-  assign commit_entry.start = commit_start[6:0];
-  assign commit_entry.cols  = commit_cols;
+  assign commit_entry.words = 6'((8'(commit_cols) + 8'd1) >> 1);
+  assign commit_entry.odd   = commit_cols[0];
   assign commit_entry.nread = commit_nread;
   assign commit_entry.tag   = commit_tag;
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
-    logic popped;
-    logic pushed;
-    logic returned;
+    logic       pushed;
+    logic [4:0] count_pushed;
 
-    assign pushed   = commit & (commit_prio == 2'(p));
-    assign popped   = start_new & (start_prio == 2'(p));
-    assign returned = withdraw_now & (withdrawn_prio == 2'(p));
+    assign pushed       = commit & (commit_prio == 2'(p));
+    assign returned[p]  = withdraw_now & (cut_start[8:7] == 2'(p));
+    assign count_pushed = queue_count[p] + {4'd0, pushed};
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
       logic   entry_clock;
@@ -1042,21 +1120,51 @@ module link_tx
       assign queue_entry[p][i] = stored;
     end
 
+    // Word count of the queue head, kept in its own register to take the
+    // entry lookup off the path to the start decision
+    logic [3:0] head_after;
+    logic [3:0] head_before;
+    logic [5:0] words_after;
+    logic [5:0] words_before;
+
+    assign head_after   = queue_head[p] + 4'd1;
+    assign head_before  = queue_head[p] - 4'd1;
+    assign words_after  = queue_entry[p][head_after].words;
+    assign words_before = queue_entry[p][head_before].words;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_words[p] <= 6'd0;
+      end else if (popped[p]) begin
+        head_words[p] <= (pushed && queue_tail[p] == head_after) ? commit_entry.words : words_after;
+      end else if (returned[p]) begin
+        head_words[p] <= words_before;
+      end else if (pushed && queue_tail[p] == queue_head[p]) begin
+        head_words[p] <= commit_entry.words;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_head[p]  <= 4'd0;
         queue_tail[p]  <= 4'd0;
         queue_count[p] <= 5'd0;
+        queue_start[p] <= 7'd0;
       end else begin
         if (pushed) begin
           queue_tail[p] <= queue_tail[p] + 4'd1;
         end
-        if (popped) begin
-          queue_head[p] <= queue_head[p] + 4'd1;
-        end else if (returned) begin
-          queue_head[p] <= queue_head[p] - 4'd1;
+        if (popped[p]) begin
+          queue_head[p]  <= queue_head[p] + 4'd1;
+          queue_count[p] <= count_pushed - 5'd1;
+          queue_start[p] <= queue_start[p] + {1'b0, head_words[p]};
+        end else if (returned[p]) begin
+          queue_head[p]  <= queue_head[p] - 4'd1;
+          queue_count[p] <= count_pushed + 5'd1;
+          queue_start[p] <= cut_start[6:0];
+        end else begin
+          queue_count[p] <= count_pushed;
         end
-        queue_count[p] <= queue_count[p] + {4'd0, pushed} - {4'd0, popped} + {4'd0, returned};
       end
     end
   end
@@ -1066,7 +1174,6 @@ module link_tx
   // ===========================================================================
   logic       control_first_valid;
   control_t   control_first;
-  logic       control_second_valid;
   control_t   control_second;
   logic       restart_pending;
   logic       request_issue;
@@ -1106,7 +1213,6 @@ module link_tx
   // ===========================================================================
   // Acknowledgements ride in the stype0 of our own symbols, or in an SC
   // column of their own when there is room and no packet column.
-  logic [4:0]  expected_ackid;
   logic [2:0]  status_stype0;
   logic [4:0]  status_param0;
   logic [4:0]  status_param1;
@@ -1118,7 +1224,7 @@ module link_tx
   logic [63:0] push_data;
 
   assign status_stype0 = ack_valid ? ack_stype0 : STYPE0_STATUS;
-  assign status_param0 = ack_valid ? ack_param0 : expected_ackid;
+  assign status_param0 = ack_valid ? ack_param0 : rx_expected_ackid;
   assign status_param1 = ack_valid ? ack_param1 : BUF_STATUS_RECEIVER;
 
   always_comb begin
@@ -1142,7 +1248,7 @@ module link_tx
           push_kind     = {COL_PD, COL_PD};
           push_data     = {control_symbol(status_stype0, status_param0, status_param1,
                                           STYPE1_RESTART, 3'b000),
-                           control_symbol(STYPE0_STATUS, expected_ackid, BUF_STATUS_RECEIVER,
+                           control_symbol(STYPE0_STATUS, rx_expected_ackid, BUF_STATUS_RECEIVER,
                                           STYPE1_SOP, 3'b000)};
           open_end_next = 1'b0;
         end
@@ -1198,20 +1304,9 @@ module link_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_end       <= 1'b0;
-      expected_ackid <= 5'd0;
-    end else begin
-      if (!freeze) begin
-        open_end <= open_end_next & sending;
-      end
-      if (ack_take) begin
-        case (ack_stype0)
-          STYPE0_ACCEPTED:  expected_ackid <= ack_param0 + 5'd1;
-          STYPE0_RETRY:     expected_ackid <= ack_param0;
-          STYPE0_LINK_RESP: expected_ackid <= ack_param0;
-          default:          expected_ackid <= expected_ackid;
-        endcase
-      end
+      open_end <= 1'b0;
+    end else if (!freeze) begin
+      open_end <= open_end_next & sending;
     end
   end
 
@@ -1407,6 +1502,7 @@ module link_tx
   // rewind is followed by a cycle in which nothing can start, so a value one
   // cycle old is never used.
   logic port_free_next;
+  logic skid_next;
   logic writes_pending_next;
   logic freeze_next;
   logic run_next;
@@ -1415,7 +1511,10 @@ module link_tx
   logic start_last;
   logic go_next;
 
-  assign port_free_next      = ~any_start & ~(sequence_active & ~retry_now);
+  // A word left in the skid runs a cycle late, so the next start waits for
+  // it, to keep its start-of-packet behind that word
+  assign skid_next           = ~retry_now & (skid_load | (skid.valid & ~aligned_load));
+  assign port_free_next      = ~any_start & ~(sequence_active & ~retry_now) & ~skid_next;
   assign writes_pending_next = (any_start & ~fast_replay & ~start_replay)
                              | (sequence_active & ~sequence_retry & ~retry_now)
                              | (issued.valid & ~issued.from_retry & ~retry_now);

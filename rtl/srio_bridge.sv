@@ -391,6 +391,7 @@ module srio_bridge
     .ack_param0      (ack_param0),
     .ack_param1      (ack_param1),
     .ack_take        (ack_take),
+    .rx_expected_ackid (link_status[12:8]),
     .commit          (out_commit),
     .commit_prio     (out_commit_prio),
     .commit_start    (out_commit_start),
