@@ -257,7 +257,6 @@ module srio_bridge
     .keep_rst_n          (link_keep_rst_n),
     .link_active         (link_active),
     .link_reset_event    (link_reset_event),
-    .test_mode           (test_mode),
     .scan_en             (scan_en),
     .cfg_response_timeout(cfg_response_timeout),
     .alloc_valid         (tag_alloc_valid),

@@ -7,10 +7,6 @@ module tag_pool (
   input  logic        keep_rst_n,
   input  logic        link_active,
   input  logic        link_reset_event,
-  // The pool has no test-only logic. Its clock gates take scan_en.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic [15:0] cfg_response_timeout,
 
@@ -37,10 +33,6 @@ module tag_pool (
 
   localparam int TAGS        = 256;
   localparam int ERROR_DEPTH = 8;
-
-  localparam logic [1:0] TAG_FREE        = 2'd0;
-  localparam logic [1:0] TAG_OUTSTANDING = 2'd1;
-  localparam logic [1:0] TAG_STALE       = 2'd2;
 
   function automatic logic [TAGS-1:0] decode_tag(input logic [7:0] tag);
     logic [15:0] upper;
@@ -103,83 +95,137 @@ module tag_pool (
   end
 
   // ---------------------------------------------------------------------------
-  // Tag states
+  // Error-response lookup
   // ---------------------------------------------------------------------------
-  logic [1:0]      tag_state [TAGS];
-  logic [1:0]      tag_age   [TAGS];
-  logic [TAGS-1:0] tag_acked;
-
-  logic [TAGS-1:0] alloc_hit;
-  logic [TAGS-1:0] cancel_hit;
-  logic [TAGS-1:0] check_hit;
-  logic [TAGS-1:0] acked_hit;
-  logic [TAGS-1:0] sweep_hit;
-
-  logic [TAGS-1:0] forward_hit;
-  logic [TAGS-1:0] stale_hit;
-  logic [TAGS-1:0] cancel_free;
-  logic [TAGS-1:0] timeout_hit;
-  logic [TAGS-1:0] release_hit;
-  logic [TAGS-1:0] age_step;
+  // A stale tag keeps its table entry while its error response is queued,
+  // or about to be queued, so a response for it must not free the tag.
+  logic [7:0]             error_tags [ERROR_DEPTH];
+  logic [2:0]             error_read;
+  logic [ERROR_DEPTH-1:0] error_match;
+  logic                   error_pending;
 
   always_comb begin
-    alloc_hit  = decode_tag(alloc_tag) & {TAGS{take}};
-    cancel_hit = decode_tag(cancel_tag) & {TAGS{cancel_request}};
-    check_hit  = decode_tag(check_tag) & {TAGS{check_request}};
-    acked_hit  = decode_tag(acked_tag) & {TAGS{acked_request}};
-    sweep_hit  = decode_tag(sweep_pointer) & {TAGS{sweep_go}};
-  end
-
-  // A response wins over a cancel or a timeout of the same tag
-  always_comb begin
-    for (int i = 0; i < TAGS; i++) begin
-      logic outstanding;
-      logic stale;
-      logic aged;
-
-      outstanding = tag_state[i] == TAG_OUTSTANDING;
-      stale       = tag_state[i] == TAG_STALE;
-      aged        = tag_age[i] == 2'd3;
-
-      forward_hit[i] = check_hit[i] && outstanding;
-      stale_hit[i]   = check_hit[i] && stale;
-      cancel_free[i] = cancel_hit[i] && outstanding && !check_hit[i];
-      timeout_hit[i] = sweep_hit[i] && outstanding && aged && !check_hit[i] && !cancel_hit[i];
-      release_hit[i] = sweep_hit[i] && stale && tag_acked[i] && aged && !check_hit[i];
-      age_step[i]    = sweep_hit[i] && !aged && !check_hit[i] && ((outstanding && !cancel_hit[i]) || (stale && tag_acked[i]));
+    for (int i = 0; i < ERROR_DEPTH; i++) begin
+      logic [2:0] place;
+      place          = 3'(i) - error_read;
+      error_match[i] = {1'b0, place} < error_count && error_tags[i] == check_tag;
     end
   end
 
+  assign error_pending = |error_match || (timeout_push && visited_tag == check_tag);
+
+  // ---------------------------------------------------------------------------
+  // Tag states
+  // ---------------------------------------------------------------------------
+  // A free tag has tag_busy low and keeps its other bits, which the next
+  // allocation clears.
+  logic [TAGS-1:0] tag_busy;
+  logic [TAGS-1:0] tag_stale;
+  logic [TAGS-1:0] tag_acked;
+  logic [1:0]      tag_age [TAGS];
+
+  logic [TAGS-1:0] tag_outstanding;
+  logic [TAGS-1:0] tag_free;
+  logic [TAGS-1:0] tag_due;
+  logic [TAGS-1:0] tag_done;
+  logic [TAGS-1:0] tag_counting;
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      tag_outstanding[i] = tag_busy[i] && !tag_stale[i];
+      tag_free[i]        = !tag_busy[i];
+      tag_due[i]         = tag_outstanding[i] && tag_age[i] == 2'd3;
+      tag_done[i]        = tag_busy[i] && tag_stale[i] && tag_acked[i] && tag_age[i] == 2'd3;
+      tag_counting[i]    = tag_busy[i] && tag_age[i] != 2'd3 && (!tag_stale[i] || tag_acked[i]);
+    end
+  end
+
+  // Tag decoders
+  logic [TAGS-1:0] check_slot;
+  logic [TAGS-1:0] cancel_slot;
+  logic [TAGS-1:0] sweep_slot;
+  logic [TAGS-1:0] acked_slot;
+  logic [TAGS-1:0] alloc_slot;
+
+  assign check_slot  = decode_tag(check_tag);
+  assign cancel_slot = decode_tag(cancel_tag);
+  assign sweep_slot  = decode_tag(sweep_pointer);
+  assign acked_slot  = decode_tag(acked_tag);
+  assign alloc_slot  = decode_tag(alloc_tag);
+
+  // Reads at the check, cancel and sweep tags
+  logic check_outstanding;
+  logic check_free;
+  logic cancel_outstanding;
+  logic sweep_outstanding;
+  logic sweep_due;
+  logic sweep_done;
+  logic sweep_counting;
+
+  assign check_outstanding  = tag_outstanding[check_tag];
+  assign check_free         = tag_free[check_tag];
+  assign cancel_outstanding = tag_outstanding[cancel_tag];
+  assign sweep_outstanding  = tag_outstanding[sweep_pointer];
+  assign sweep_due          = tag_due[sweep_pointer];
+  assign sweep_done         = tag_done[sweep_pointer];
+  assign sweep_counting     = tag_counting[sweep_pointer];
+
+  // A response wins over a cancel or a timeout of the same tag
+  logic response_frees;
+  logic cancel_frees;
+  logic cancel_at_sweep;
+  logic check_at_sweep;
+  logic timeout_go;
+  logic release_go;
+  logic step_go;
+
+  assign response_frees    = check_request && !check_free && (check_outstanding || !error_pending);
+  assign cancel_frees      = cancel_request && cancel_outstanding && !(check_request && check_tag == cancel_tag);
+  assign cancel_at_sweep   = cancel_request && cancel_tag == sweep_pointer;
+  assign check_at_sweep = check_tag == sweep_pointer;
+
+  assign timeout_go = sweep_go && sweep_due && !(check_request && check_at_sweep) && !cancel_at_sweep;
+  assign release_go = sweep_go && sweep_done && !(response_frees && check_at_sweep);
+  assign step_go    = sweep_go && sweep_counting && !(response_frees && check_at_sweep)
+                      && !(sweep_outstanding && cancel_at_sweep);
+
+  // Per-tag writes
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
-      for (int i = 0; i < TAGS; i++) begin
-        tag_state[i] <= TAG_FREE;
-        tag_age[i]   <= 2'd0;
-      end
+      tag_busy  <= '0;
+      tag_stale <= '0;
       tag_acked <= '0;
+      for (int i = 0; i < TAGS; i++) begin
+        tag_age[i] <= 2'd0;
+      end
     end else begin
       for (int i = 0; i < TAGS; i++) begin
-        if (alloc_hit[i]) begin
-          tag_state[i] <= TAG_OUTSTANDING;
-        end else if (forward_hit[i] || stale_hit[i] || cancel_free[i] || release_hit[i]) begin
-          tag_state[i] <= TAG_FREE;
-        end else if (timeout_hit[i]) begin
-          tag_state[i] <= TAG_STALE;
+        if (alloc_slot[i] && take) begin
+          tag_busy[i] <= 1'b1;
+        end else if ((check_slot[i] && response_frees) || (cancel_slot[i] && cancel_frees)
+                     || (sweep_slot[i] && release_go)) begin
+          tag_busy[i] <= 1'b0;
+        end
+
+        if (alloc_slot[i] && take) begin
+          tag_stale[i] <= 1'b0;
+        end else if (sweep_slot[i] && timeout_go) begin
+          tag_stale[i] <= 1'b1;
+        end
+
+        if (alloc_slot[i] && take) begin
+          tag_acked[i] <= 1'b0;
+        end else if (reset_event || (acked_slot[i] && acked_request)) begin
+          tag_acked[i] <= 1'b1;
         end
 
         // A link reset expires every outstanding tag
-        if (alloc_hit[i] || timeout_hit[i]) begin
+        if ((alloc_slot[i] && take) || (sweep_slot[i] && timeout_go)) begin
           tag_age[i] <= 2'd0;
-        end else if (reset_event && tag_state[i] == TAG_OUTSTANDING) begin
+        end else if (reset_event && tag_outstanding[i]) begin
           tag_age[i] <= 2'd3;
-        end else if (age_step[i]) begin
+        end else if (sweep_slot[i] && step_go) begin
           tag_age[i] <= tag_age[i] + 2'd1;
-        end
-
-        if (alloc_hit[i]) begin
-          tag_acked[i] <= 1'b0;
-        end else if (reset_event || acked_hit[i]) begin
-          tag_acked[i] <= 1'b1;
         end
       end
     end
@@ -206,14 +252,14 @@ module tag_pool (
       release_push     <= 1'b0;
     end else begin
       verdict_valid    <= check_request;
-      verdict_forward  <= |forward_hit;
-      event_unexpected <= check_request && !(|forward_hit) && !(|stale_hit);
-      cancel_push      <= |cancel_free;
+      verdict_forward  <= check_request && check_outstanding;
+      event_unexpected <= check_request && check_free;
+      cancel_push      <= cancel_frees;
       cancel_push_tag  <= cancel_tag;
-      check_push       <= |forward_hit || |stale_hit;
+      check_push       <= response_frees;
       check_push_tag   <= check_tag;
-      timeout_push     <= |timeout_hit;
-      release_push     <= |release_hit;
+      timeout_push     <= timeout_go;
+      release_push     <= release_go;
     end
   end
 
@@ -237,6 +283,8 @@ module tag_pool (
   logic [7:0]      write_pointer;
   logic [7:0]      peek_pointer;
   logic [8:0]      free_count;
+  logic            first_lap;
+  logic [8:0]      write_next;
   logic [TAGS-1:0] write_slot;
   logic [TAGS-1:0] entry_enable;
   logic [7:0]      even_data;
@@ -256,6 +304,8 @@ module tag_pool (
     end
   end
 
+  // The entries have no reset. Until the write pointer first wraps, an entry
+  // at or above it still holds its power-up tag, which equals its index.
   for (genvar i = 0; i < TAGS; i++) begin : g_entry
     clock_gate u_gate (
       .clk         (clk),
@@ -266,12 +316,8 @@ module tag_pool (
 
     logic [7:0] stored;
 
-    always_ff @(posedge entry_clk[i] or negedge keep_rst_n) begin
-      if (!keep_rst_n) begin
-        stored <= 8'(i);
-      end else begin
-        stored <= (i % 2 == 0) ? even_data : odd_data;
-      end
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= (i % 2 == 0) ? even_data : odd_data;
     end
 
     assign free_tags[i] = stored;
@@ -281,12 +327,14 @@ module tag_pool (
   logic [7:0] next_tag;
   logic [8:0] count_next;
 
-  assign next_tag   = free_tags[peek_pointer];
+  assign next_tag   = (first_lap && peek_pointer >= write_pointer) ? peek_pointer : free_tags[peek_pointer];
   assign count_next = free_count + {8'd0, push_first} + {8'd0, push_second} - {8'd0, take};
+  assign write_next = {1'b0, write_pointer} + {8'd0, push_first} + {8'd0, push_second};
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       write_pointer <= 8'd0;
+      first_lap     <= 1'b1;
       peek_pointer  <= 8'd1;
       free_count    <= 9'(TAGS);
       alloc_valid   <= 1'b1;
@@ -294,7 +342,10 @@ module tag_pool (
     end else begin
       free_count    <= count_next;
       alloc_valid   <= count_next != 9'd0;
-      write_pointer <= write_pointer + {7'd0, push_first} + {7'd0, push_second};
+      write_pointer <= write_next[7:0];
+      if (write_next[8]) begin
+        first_lap <= 1'b0;
+      end
       if (take) begin
         peek_pointer <= peek_pointer + 8'd1;
       end
@@ -310,9 +361,7 @@ module tag_pool (
   // ---------------------------------------------------------------------------
   // Error-response queue
   // ---------------------------------------------------------------------------
-  logic [7:0] error_tags [ERROR_DEPTH];
   logic [2:0] error_write;
-  logic [2:0] error_read;
   logic       error_pop;
 
   assign error_pop   = error_take && error_valid && link_active;
