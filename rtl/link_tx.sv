@@ -162,6 +162,9 @@ module link_tx
   // ---------------------------------------------------------------------------
   link_state_t state;
   logic        link_up;
+  logic        link_up_last;
+  logic        link_lost;
+  logic        sending;
   logic        initialized;
   logic        retry_stopped;
 
@@ -198,7 +201,6 @@ module link_tx
   logic        rewind_last;
   logic        fast_allowed;
 
-  assign held_count    = sent_count + waiting_count;
   assign retired_count = window_base - reclaim_pointer;
   assign newest_ackid  = next_ackid - 5'd1;
   assign cut_next      = {cut_start[8:7], cut_start[6:0] + 7'd1};
@@ -245,6 +247,8 @@ module link_tx
   logic [5:0]  retire_started  [2];
   logic [5:0]  rewind_left     [2];
   logic [5:0]  response_left   [2];
+  logic [5:0]  accept_held     [2];
+  logic [5:0]  rewind_held     [2];
   logic        response_fits   [2];
 
   assign column_kind[0]   = rx_col_kind[3:2];
@@ -290,6 +294,8 @@ module link_tx
     assign deduction         = {1'b0, symbol_fast[c]} + {1'b0, symbol_withdraw[c]};
     assign rewind_left[c]    = held_less[deduction] - {1'b0, symbol_offset[c]};
     assign response_left[c]  = held_count - {1'b0, symbol_offset[c]};
+    assign accept_held[c]    = held_less[1] - {1'b0, symbol_offset[c]};
+    assign rewind_held[c]    = symbol_withdraw[c] ? accept_held[c] : response_left[c];
     assign response_fits[c]  = {1'b0, symbol_offset[c]} <= sent_count;
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_retire
@@ -313,7 +319,7 @@ module link_tx
   logic [4:0] retry_ackid;
   logic [6:0] retry_offset;
 
-  assign accepting     = state != LINK_WAIT;
+  assign accepting     = (state != LINK_WAIT) & ~link_lost;
   assign retrying      = state == LINK_RUN;
   assign second_after  = symbol_offset[1] > symbol_offset[0];
 
@@ -573,6 +579,7 @@ module link_tx
   logic       any_start;
   logic       rewind_now;
   logic       withdraw_now;
+  logic       lost_withdraw;
 
   assign chosen       = accept_now ? choice_acked : choice_plain;
   assign chosen_slot  = accept_now ? slot_acked : slot_plain;
@@ -587,7 +594,8 @@ module link_tx
   assign any_start    = normal_start | fast_start;
 
   assign rewind_now   = retry_now | response_now;
-  assign withdraw_now = retry_now & (retry_first ? symbol_withdraw[0] : symbol_withdraw[1]);
+  assign lost_withdraw = link_lost & cut_valid;
+  assign withdraw_now = (retry_now & (retry_first ? symbol_withdraw[0] : symbol_withdraw[1])) | lost_withdraw;
 
   // Started packet
   logic [5:0] start_words;
@@ -683,7 +691,7 @@ module link_tx
       sequence_left   <= start_words;
       sequence_odd    <= start_odd;
       sequence_addr   <= start_next;
-    end else if (retry_now) begin
+    end else if (retry_now || link_lost) begin
       sequence_active <= 1'b0;
     end else if (sequence_issue) begin
       sequence_active <= sequence_left != 6'd2;
@@ -715,6 +723,8 @@ module link_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issued <= '0;
+    end else if (link_lost) begin
       issued <= '0;
     end else begin
       issued <= issue_info;
@@ -753,7 +763,7 @@ module link_tx
       write_pending <= 1'b0;
       write_last    <= 1'b0;
     end else begin
-      write_pending <= issued.valid & ~issued.from_retry & ~retry_now;
+      write_pending <= issued.valid & ~issued.from_retry & ~retry_now & sending;
       write_last    <= issued.last;
     end
   end
@@ -791,7 +801,7 @@ module link_tx
       captured <= '0;
       skid     <= '0;
       aligned  <= '0;
-    end else if (retry_now) begin
+    end else if (retry_now || link_lost) begin
       captured <= '0;
       skid     <= '0;
       aligned  <= '0;
@@ -860,6 +870,7 @@ module link_tx
   // up behind it, or shifted down over a withdrawn packet
   logic [4:0]       replay_distance;
   logic [SLOTS-1:0] next_slot;
+  logic [SLOTS-1:0] newest_slot;
   logic [SLOTS-1:0] up_for_replay;
   logic [SLOTS-1:0] up_for_new;
   logic [SLOTS-1:0] down_for_withdraw;
@@ -878,6 +889,7 @@ module link_tx
       from_next   = 5'(j) - next_ackid;
       from_newest = 5'(j) - newest_ackid;
       next_slot[j]         = from_next == 5'd0;
+      newest_slot[j]       = from_newest == 5'd0;
       up_for_replay[j]     = (from_next != 5'd0) & (from_next <= replay_distance);
       up_for_new[j]        = (from_next != 5'd0) & ({1'b0, from_next} <= waiting_count);
       down_for_withdraw[j] = {1'b0, from_newest} < waiting_count;
@@ -938,6 +950,9 @@ module link_tx
           if (retired_now[j]) begin
             in_window[j] <= 1'b0;
           end
+          if (lost_withdraw && newest_slot[j]) begin
+            in_window[j] <= 1'b0;
+          end
           if (normal_start && next_slot[j]) begin
             in_window[j]    <= 1'b1;
             higher_later[j] <= 1'b0;
@@ -949,38 +964,56 @@ module link_tx
     end
   end
 
-  // Counts and pointers
+  // Counts and pointers. held_count is kept equal to sent_count +
+  // waiting_count in its own register, so the sum stays off the start path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_base   <= 5'd0;
       next_ackid    <= 5'd0;
       sent_count    <= 6'd0;
       waiting_count <= 6'd0;
+      held_count    <= 6'd0;
     end else if (retry_now) begin
       window_base   <= retry_ackid;
       next_ackid    <= fast_start ? (retry_first ? symbol_after[0] : symbol_after[1]) : retry_ackid;
       sent_count    <= {5'd0, fast_start};
       waiting_count <= retry_first ? rewind_left[0] : rewind_left[1];
+      held_count    <= retry_first ? rewind_held[0] : rewind_held[1];
     end else if (response_now) begin
       window_base   <= response_ackid;
       next_ackid    <= response_ackid;
       sent_count    <= 6'd0;
       waiting_count <= response_rebase ? held_count : response_left[response_column];
+      if (!response_rebase) begin
+        held_count <= response_left[response_column];
+      end
     end else begin
       if (accept_now) begin
         window_base <= accept_second ? symbol_after[1] : symbol_after[0];
       end
       if (normal_start) begin
         next_ackid <= next_ackid + 5'd1;
+      end else if (lost_withdraw) begin
+        next_ackid <= newest_ackid;
       end
       if (accept_now) begin
         sent_count <= accept_second ? (normal_start ? retire_started[1] : retire_left[1])
                                     : (normal_start ? retire_started[0] : retire_left[0]);
       end else if (normal_start) begin
         sent_count <= sent_count + 6'd1;
+      end else if (lost_withdraw) begin
+        sent_count <= sent_count - 6'd1;
       end
       if (start_replay) begin
         waiting_count <= waiting_count - 6'd1;
+      end
+      if (accept_now) begin
+        held_count <= accept_second ? (start_new ? response_left[1] : accept_held[1])
+                                    : (start_new ? response_left[0] : accept_held[0]);
+      end else if (start_new) begin
+        held_count <= held_count + 6'd1;
+      end else if (lost_withdraw) begin
+        held_count <= held_less[1];
       end
     end
   end
@@ -1178,7 +1211,7 @@ module link_tx
   logic       restart_pending;
   logic       request_issue;
 
-  assign request_issue = (state == LINK_REQUEST) & link_up & port_free & ~freeze & ~restart_pending
+  assign request_issue = (state == LINK_REQUEST) & sending & port_free & ~freeze & ~restart_pending
                        & ~rewind_last & ~retry_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1187,6 +1220,10 @@ module link_tx
       control_first        <= CTL_SOP;
       control_second_valid <= 1'b0;
       control_second       <= CTL_SOP;
+      restart_pending      <= 1'b0;
+    end else if (link_lost) begin
+      control_first_valid  <= 1'b0;
+      control_second_valid <= 1'b0;
       restart_pending      <= 1'b0;
     end else if (retry_now) begin
       control_second_valid <= 1'b0;
@@ -1297,9 +1334,7 @@ module link_tx
   end
 
   // Queued acknowledgements are dropped while the link is down
-  logic sending;
-
-  assign sending  = link_up & link_active;
+  assign sending  = link_up & ~link_lost & link_active;
   assign ack_take = ack_valid & ((use_ack & push & ~freeze) | ~sending);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1435,6 +1470,8 @@ module link_tx
     if (!rst_n) begin
       state         <= LINK_WAIT;
       link_up       <= 1'b0;
+      link_up_last  <= 1'b0;
+      link_lost     <= 1'b0;
       initialized   <= 1'b0;
       retry_stopped <= 1'b0;
       rewind_last   <= 1'b0;
@@ -1443,6 +1480,10 @@ module link_tx
       event_packet  <= 1'b0;
     end else begin
       link_up       <= pcs_link_up;
+      link_up_last  <= link_up;
+      // The flush after a loss of the link comes one cycle late, because a
+      // start can still be decided in the first cycle with link_up low
+      link_lost     <= link_up_last & ~link_up;
       rewind_last   <= rewind_now;
       event_retried <= (state == LINK_RUN)
                      & ((symbol_good[0] & (symbol_stype0[0] == STYPE0_RETRY))
@@ -1452,6 +1493,8 @@ module link_tx
 
       if (retry_now) begin
         retry_stopped <= 1'b1;
+      end else if (link_lost) begin
+        retry_stopped <= 1'b0;
       end else if (!freeze && control_second_valid
                    && (control_second == CTL_RESTART || control_second == CTL_RESTART_SOP)) begin
         retry_stopped <= 1'b0;
@@ -1503,6 +1546,9 @@ module link_tx
   // cycle old is never used.
   logic port_free_next;
   logic skid_next;
+  logic control_lag;
+  logic words_drained;
+  logic words_late;
   logic writes_pending_next;
   logic freeze_next;
   logic run_next;
@@ -1514,7 +1560,11 @@ module link_tx
   // A word left in the skid runs a cycle late, so the next start waits for
   // it, to keep its start-of-packet behind that word
   assign skid_next           = ~retry_now & (skid_load | (skid.valid & ~aligned_load));
-  assign port_free_next      = ~any_start & ~(sequence_active & ~retry_now) & ~skid_next;
+  // A control column held by a freeze while its first word is already read
+  // makes the words run a cycle late, so starts wait until they have left
+  assign control_lag         = freeze & control_first_valid & ~control_second_valid;
+  assign words_drained       = ~issued.valid & ~captured.valid & ~skid.valid & ~aligned.valid;
+  assign port_free_next      = ~any_start & ~(sequence_active & ~retry_now) & ~skid_next & ~control_lag & ~words_late;
   assign writes_pending_next = (any_start & ~fast_replay & ~start_replay)
                              | (sequence_active & ~sequence_retry & ~retry_now)
                              | (issued.valid & ~issued.from_retry & ~retry_now);
@@ -1528,7 +1578,9 @@ module link_tx
       ack_taken   <= 1'b0;
       ack_backlog <= 1'b0;
       start_last  <= 1'b0;
+      words_late  <= 1'b0;
     end else begin
+      words_late  <= control_lag | (words_late & ~words_drained);
       start_last  <= any_start;
       ack_taken   <= ack_take;
       ack_backlog <= ack_valid & (ack_backlog | ack_taken);
