@@ -23,7 +23,9 @@ yosys hierarchy -check -top $design
 # -----------------------------------------------------------------------------
 # Generic synthesis
 # -----------------------------------------------------------------------------
-yosys synth -top $design -flatten -noabc
+# Keep the generic ABC pass of synth. Without it the window scans of link_tx
+# stayed ripple chains of about 70 gates after mapping (-37 ns at ss).
+yosys synth -top $design -flatten
 
 # Name every flop after the bit it drives, so equivalence can pair registers
 yosys splitnets
