@@ -72,7 +72,7 @@ direction. Flow control uses credits, one per flit buffer entry of a VC.
    =================== ===== ================================================
 
 The router may send a flit on VC *v* only while it holds a credit for *v*.
-After ``rst_mesh_n`` it holds ``FLIT_DEPTH`` credits for each VC (4 in this
+After ``rst_mesh_n`` it holds ``FLIT_DEPTH`` credits for each VC (3 in this
 revision), and each ``mesh_in_credit`` pulse returns one. A flit on a VC
 without credit is a protocol violation and its effect is undefined.
 

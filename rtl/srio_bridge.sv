@@ -5,7 +5,7 @@
 module srio_bridge
   import srio_pkg::*;
 #(
-  parameter int FLIT_DEPTH = 4
+  parameter int FLIT_DEPTH = 3
 ) (
   // clocks and resets
   input  logic        clk_link,
