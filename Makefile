@@ -82,3 +82,22 @@ check-floorplan-case: $(OUT)/2_floorplan.odb
 
 clean-flow:
 	rm -rf $(OUT)
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
+
+check-scan: $(OUT)/3_place.odb
+	python3 scripts/scan_shift_sim.py --odb $(OUT)/3_place.odb
+
+# Each must fail with exit 1 on its broken copy
+check-scan-case: $(OUT)/3_place.odb
+	python3 scripts/scan_shift_sim.py --odb $(OUT)/3_place.odb --break cut --out build/checks/scan_cut; test $$? -eq 1
+	python3 scripts/scan_shift_sim.py --odb $(OUT)/3_place.odb --break swap --out build/checks/scan_swap; test $$? -eq 1
+
+check-reset-x:
+	python3 scripts/four_state_check.py
+
+check-reset-x-case:
+	python3 scripts/four_state_check.py --drop-reset rtl/csr_apb.sv:apb_pslverr --out build/checks/four_state_case; test $$? -eq 1
