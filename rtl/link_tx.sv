@@ -387,10 +387,15 @@ module link_tx
 
   logic [3:0] waiting_prio;
 
+  // One OR tree per priority. Indexing waiting_prio by the slot's priority
+  // inside the loop gave a 32-deep mux chain after synthesis.
   always_comb begin
-    waiting_prio = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      waiting_prio[slot[j].prio] = waiting_prio[slot[j].prio] | waiting_slot[j];
+    for (int p = 0; p < 4; p++) begin
+      logic [SLOTS-1:0] of_prio;
+      for (int j = 0; j < SLOTS; j++) begin
+        of_prio[j] = waiting_slot[j] & (slot[j].prio == 2'(p));
+      end
+      waiting_prio[p] = |of_prio;
     end
   end
 

@@ -40,7 +40,7 @@ yosys abc -D $synth_period_ps -liberty $lib_slow {*}$dont_use_args
 yosys opt_clean -purge
 
 yosys setundef -zero
-yosys hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
+yosys hilomap -hicell $tie_cell HI -locell $tie_cell LO
 yosys insbuf -buf $assign_buffer A X
 yosys opt_clean -purge
 
