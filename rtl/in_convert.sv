@@ -9,6 +9,7 @@ module in_convert
   input  logic        rst_n,
   input  logic        link_active,
   input  logic        mesh_abort,
+  input  logic        scan_en,
   input  logic [7:0]  cfg_device_id,
   input  logic [7:0]  cfg_node_id,
 
@@ -137,11 +138,25 @@ module in_convert
 
     assign push = commit && commit_prio == 2'(region);
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        start_entry[write_ptr[3:0]] <= commit_start[6:0];
-        cols_entry[write_ptr[3:0]]  <= commit_cols;
+    for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+      logic       entry_clock;
+      logic [6:0] start;
+      logic [6:0] cols;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_ptr[3:0] == 4'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        start <= commit_start[6:0];
+        cols  <= commit_cols;
       end
+
+      assign start_entry[entry] = start;
+      assign cols_entry[entry]  = cols;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -178,6 +193,7 @@ module in_convert
 
   for (genvar region = 0; region < 4; region++) begin : g_sequencer
     logic [5:0] head_words;
+    logic [6:0] cols;
     logic [5:0] stop_index;
     logic [5:0] skip_index;
     logic       odd_long;
@@ -185,6 +201,7 @@ module in_convert
     logic [2:0] credit;
     logic [2:0] credit_gain;
     logic [2:0] credit_base;
+    logic       head_clock;
 
     assign head_words = 6'((queue_head_cols[region] + 7'd1) >> 1);
 
@@ -205,10 +222,6 @@ module in_convert
         error_packet[region] <= 1'b0;
         next_addr[region]    <= '0;
         word_index[region]   <= '0;
-        packet_cols[region]  <= '0;
-        stop_index           <= '0;
-        skip_index           <= '0;
-        odd_long             <= 1'b0;
       end else if (grant[region]) begin
         if (tail_due[region]) begin
           busy[region]     <= 1'b0;
@@ -235,12 +248,32 @@ module in_convert
         error_packet[region] <= 1'b0;
         next_addr[region]    <= queue_head_start[region];
         word_index[region]   <= '0;
-        packet_cols[region]  <= queue_head_cols[region];
-        stop_index           <= head_words - 6'd1;
-        skip_index           <= head_words - 6'd2;
-        odd_long             <= queue_head_cols[region][0] && queue_head_cols[region] >= 7'd23;
       end
     end
+
+    // Fields from the queue head
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (queue_pop[region] && !grant[region]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        cols       <= '0;
+        stop_index <= '0;
+        skip_index <= '0;
+        odd_long   <= 1'b0;
+      end else begin
+        cols       <= queue_head_cols[region];
+        stop_index <= head_words - 6'd1;
+        skip_index <= head_words - 6'd2;
+        odd_long   <= queue_head_cols[region][0] && queue_head_cols[region] >= 7'd23;
+      end
+    end
+
+    assign packet_cols[region] = cols;
 
     // Credits count free flit buffer entries less tokens in flight
     assign credit_gain = (mesh_abort ? buffer_count[region] : {2'd0, pop[region]})
@@ -573,10 +606,22 @@ module in_convert
   logic [63:0]      error_head;
   logic [63:0]      capture_flit;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid && capture_fetch) begin
-      previous_word[capture_region] <= capture_data[47:0];
+  for (genvar region = 0; region < 4; region++) begin : g_previous
+    logic        previous_clock;
+    logic [47:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_valid && capture_fetch && capture_region == 2'(region)),
+      .test_enable (scan_en),
+      .gated_clk   (previous_clock)
+    );
+
+    always_ff @(posedge previous_clock) begin
+      word <= capture_data[47:0];
     end
+
+    assign previous_word[region] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -901,10 +946,22 @@ module in_convert
   assign buffer_kind  = crc_head ? FLIT_HEAD : (crc_tail ? FLIT_TAIL : FLIT_BODY);
   assign buffer_flit  = crc_tail ? {32'd0, packet_crc[crc_region]} : crc_flit;
 
-  always_ff @(posedge clk) begin
-    if (buffer_write && !crc_tail) begin
-      packet_crc[crc_region] <= crc_next;
+  for (genvar region = 0; region < 4; region++) begin : g_packet_crc
+    logic        crc_clock;
+    logic [31:0] crc;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_write && !crc_tail && crc_region == 2'(region)),
+      .test_enable (scan_en),
+      .gated_clk   (crc_clock)
+    );
+
+    always_ff @(posedge crc_clock) begin
+      crc <= crc_next;
     end
+
+    assign packet_crc[region] = crc;
   end
 
   for (genvar region = 0; region < 4; region++) begin : g_noflit
@@ -924,11 +981,25 @@ module in_convert
 
     assign write = buffer_write && crc_region == 2'(region);
 
-    always_ff @(posedge clk) begin
-      if (write) begin
-        kind_entry[write_ptr] <= buffer_kind;
-        flit_entry[write_ptr] <= buffer_flit;
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic        entry_clock;
+      logic [1:0]  kind;
+      logic [63:0] flit;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write && write_ptr == 2'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        kind <= buffer_kind;
+        flit <= buffer_flit;
       end
+
+      assign kind_entry[entry] = kind;
+      assign flit_entry[entry] = flit;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -987,21 +1058,34 @@ module in_convert
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_pending <= 1'b0;
-      push_after   <= 4'b1110;
-      tx_vc        <= '0;
-      tx_kind      <= '0;
-      tx_flit      <= '0;
     end else begin
       push_pending <= push_valid && !mesh_abort;
-      if (push_valid) begin
-        push_after <= {pop[2] || pop[1] || pop[0],
-                       pop[1] || pop[0],
-                       pop[0],
-                       1'b0};
-        tx_vc      <= push_region;
-        tx_kind    <= buffer_head_kind[push_region];
-        tx_flit    <= buffer_head_flit[push_region];
-      end
+    end
+  end
+
+  logic push_clock;
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_valid),
+    .test_enable (scan_en),
+    .gated_clk   (push_clock)
+  );
+
+  always_ff @(posedge push_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      push_after <= 4'b1110;
+      tx_vc      <= '0;
+      tx_kind    <= '0;
+      tx_flit    <= '0;
+    end else begin
+      push_after <= {pop[2] || pop[1] || pop[0],
+                     pop[1] || pop[0],
+                     pop[0],
+                     1'b0};
+      tx_vc      <= push_region;
+      tx_kind    <= buffer_head_kind[push_region];
+      tx_flit    <= buffer_head_flit[push_region];
     end
   end
 
@@ -1043,10 +1127,17 @@ module in_convert
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (error_state == ERROR_COPY) begin
-      error_entry <= table_data;
-    end
+  logic error_clock;
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_state == ERROR_COPY),
+    .test_enable (scan_en),
+    .gated_clk   (error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    error_entry <= table_data;
   end
 
   assign error_ready = error_state == ERROR_READY;

@@ -9,6 +9,7 @@ module out_convert
   input  logic             rst_n,
   input  logic             link_active,
   input  logic             mesh_abort,
+  input  logic             scan_en,
   input  logic [7:0]       cfg_device_id,
 
   input  logic [3:0]       rx_valid,
@@ -339,10 +340,17 @@ module out_convert
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|rx_pop) begin
-      form_flit <= rx_flit[grant_vc];
-    end
+  logic form_clock;
+
+  clock_gate u_form_gate (
+    .clk         (clk),
+    .enable      (|rx_pop),
+    .test_enable (scan_en),
+    .gated_clk   (form_clock)
+  );
+
+  always_ff @(posedge form_clock) begin
+    form_flit <= rx_flit[grant_vc];
   end
 
   // Per-VC state of the pop stage
@@ -582,40 +590,97 @@ module out_convert
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int v = 0; v < 4; v++) begin
-        context_type[v]   <= MESH_WRITE;
-        context_error[v]  <= 1'b0;
-        context_length[v] <= 5'd0;
-        context_rio_id[v] <= 8'h00;
-        context_txn_id[v] <= 8'h00;
-        context_tag[v]    <= 8'h00;
-        context_count[v]  <= 6'd0;
-        carry[v]          <= 48'h0;
-        mesh_crc[v]       <= CRC32_SEED;
-      end
-    end else begin
-      for (int v = 0; v < 4; v++) begin
-        if (form_valid && form_vc == 2'(v) && form_op == OP_HEAD) begin
-          context_type[v]   <= form_flit[63:62];
-          context_error[v]  <= form_flit[61:60] == MESH_STATUS_ERROR;
-          context_length[v] <= form_flit[58:54];
-          context_rio_id[v] <= form_flit[31:24];
-          context_txn_id[v] <= form_flit[23:16];
-          context_count[v]  <= 6'd0;
-          mesh_crc[v]       <= mesh_crc_next;
-        end
-        if (form_valid && form_vc == 2'(v) && form_op == OP_BODY) begin
-          context_count[v]  <= context_count[v] + 6'd1;
-          carry[v]          <= carry_next;
-          mesh_crc[v]       <= mesh_crc_next;
-        end
-        if (form_read_head && form_vc == 2'(v)) begin
-          context_tag[v]    <= tag_alloc_tag;
-        end
+  for (genvar v = 0; v < 4; v++) begin : g_context
+    logic        form_head;
+    logic        form_body;
+    logic        head_clock;
+    logic        body_clock;
+    logic        crc_clock;
+    logic [1:0]  packet_type;
+    logic        packet_error;
+    logic [4:0]  packet_length;
+    logic [7:0]  rio_id;
+    logic [7:0]  txn_id;
+    logic [7:0]  tag;
+    logic [5:0]  count;
+    logic [47:0] held_bytes;
+    logic [31:0] crc;
+
+    assign form_head = form_valid && form_vc == 2'(v) && form_op == OP_HEAD;
+    assign form_body = form_valid && form_vc == 2'(v) && form_op == OP_BODY;
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (form_head),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        packet_type   <= MESH_WRITE;
+        packet_error  <= 1'b0;
+        packet_length <= 5'd0;
+        rio_id        <= 8'h00;
+        txn_id        <= 8'h00;
+      end else begin
+        packet_type   <= form_flit[63:62];
+        packet_error  <= form_flit[61:60] == MESH_STATUS_ERROR;
+        packet_length <= form_flit[58:54];
+        rio_id        <= form_flit[31:24];
+        txn_id        <= form_flit[23:16];
       end
     end
+
+    clock_gate u_body_gate (
+      .clk         (clk),
+      .enable      (form_body),
+      .test_enable (scan_en),
+      .gated_clk   (body_clock)
+    );
+
+    always_ff @(posedge body_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_bytes <= 48'h0;
+      end else begin
+        held_bytes <= carry_next;
+      end
+    end
+
+    clock_gate u_crc_gate (
+      .clk         (clk),
+      .enable      (form_head || form_body),
+      .test_enable (scan_en),
+      .gated_clk   (crc_clock)
+    );
+
+    always_ff @(posedge crc_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 6'd0;
+        crc   <= CRC32_SEED;
+      end else begin
+        count <= form_body ? count + 6'd1 : 6'd0;
+        crc   <= mesh_crc_next;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag <= 8'h00;
+      end else if (form_read_head && form_vc == 2'(v)) begin
+        tag <= tag_alloc_tag;
+      end
+    end
+
+    assign context_type[v]   = packet_type;
+    assign context_error[v]  = packet_error;
+    assign context_length[v] = packet_length;
+    assign context_rio_id[v] = rio_id;
+    assign context_txn_id[v] = txn_id;
+    assign context_tag[v]    = tag;
+    assign context_count[v]  = count;
+    assign carry[v]          = held_bytes;
+    assign mesh_crc[v]       = crc;
   end
 
   // ---------------------------------------------------------------------------
@@ -635,11 +700,31 @@ module out_convert
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc_valid    <= 1'b0;
-      crc_start    <= 1'b0;
-      crc_end      <= 1'b0;
-      crc_bad_crc  <= 1'b0;
-      crc_dropped  <= 1'b0;
+      crc_valid   <= 1'b0;
+      crc_start   <= 1'b0;
+      crc_end     <= 1'b0;
+      crc_bad_crc <= 1'b0;
+      crc_dropped <= 1'b0;
+    end else begin
+      crc_valid   <= word_valid && !mesh_abort;
+      crc_start   <= form_valid && form_op == OP_HEAD && !mesh_abort;
+      crc_end     <= packet_end && !mesh_abort;
+      crc_bad_crc <= packet_bad_crc && !mesh_abort;
+      crc_dropped <= packet_dropped && !mesh_abort;
+    end
+  end
+
+  logic word_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (form_valid || form_second),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
       crc_vc       <= 2'd0;
       crc_word     <= 64'h0;
       crc_icrc     <= 1'b0;
@@ -647,19 +732,12 @@ module out_convert
       crc_final_at <= 2'd0;
       crc_good     <= 1'b0;
     end else begin
-      crc_valid   <= word_valid && !mesh_abort;
-      crc_start   <= form_valid && form_op == OP_HEAD && !mesh_abort;
-      crc_end     <= packet_end && !mesh_abort;
-      crc_bad_crc <= packet_bad_crc && !mesh_abort;
-      crc_dropped <= packet_dropped && !mesh_abort;
-      if (form_valid || form_second) begin
-        crc_vc       <= form_vc;
-        crc_word     <= word;
-        crc_icrc     <= word_icrc;
-        crc_final    <= word_final;
-        crc_final_at <= word_final_at;
-        crc_good     <= packet_good;
-      end
+      crc_vc       <= form_vc;
+      crc_word     <= word;
+      crc_icrc     <= word_icrc;
+      crc_final    <= word_final;
+      crc_final_at <= word_final_at;
+      crc_good     <= packet_good;
     end
   end
 
@@ -737,37 +815,61 @@ module out_convert
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_wr_en   <= 1'b0;
-      store_wr_addr <= 9'd0;
-      store_wr_data <= 64'h0;
       write_end     <= 1'b0;
-      write_good    <= 1'b0;
       write_bad_crc <= 1'b0;
       write_dropped <= 1'b0;
-      write_vc      <= 2'd0;
-      write_cols    <= 7'd0;
-      write_words   <= 6'd0;
     end else begin
       store_wr_en   <= crc_valid && !mesh_abort;
       write_end     <= crc_end && !mesh_abort;
       write_bad_crc <= crc_bad_crc && !mesh_abort;
       write_dropped <= crc_dropped && !mesh_abort;
-      if (crc_valid) begin
-        store_wr_addr <= {crc_vc, write_pointer[crc_vc]};
-        store_wr_data <= crc_word_out;
-      end
-      if (crc_end) begin
-        write_good  <= crc_good;
-        write_vc    <= crc_vc;
-        write_cols  <= crc_cols;
-        write_words <= crc_words;
-      end
+    end
+  end
+
+  logic store_clock;
+  logic end_clock;
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (crc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge store_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      store_wr_addr <= 9'd0;
+      store_wr_data <= 64'h0;
+    end else begin
+      store_wr_addr <= {crc_vc, write_pointer[crc_vc]};
+      store_wr_data <= crc_word_out;
+    end
+  end
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (crc_end),
+    .test_enable (scan_en),
+    .gated_clk   (end_clock)
+  );
+
+  always_ff @(posedge end_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_good  <= 1'b0;
+      write_vc    <= 2'd0;
+      write_cols  <= 7'd0;
+      write_words <= 6'd0;
+    end else begin
+      write_good  <= crc_good;
+      write_vc    <= crc_vc;
+      write_cols  <= crc_cols;
+      write_words <= crc_words;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < 4; v++) begin
-        link_crc[v]      <= CRC16_SEED;
         write_pointer[v] <= 7'd0;
         packet_base[v]   <= 7'd0;
       end
@@ -777,12 +879,6 @@ module out_convert
       end
     end else begin
       for (int v = 0; v < 4; v++) begin
-        if (crc_start && crc_vc == 2'(v)) begin
-          link_crc[v] <= CRC16_SEED;
-        end else if (crc_valid && crc_vc == 2'(v) && !crc_final) begin
-          link_crc[v] <= crc_icrc ? crc_after_icrc : crc_full;
-        end
-
         if (write_end && write_vc == 2'(v) && write_good) begin
           packet_base[v] <= write_pointer[v];
         end
@@ -796,6 +892,33 @@ module out_convert
     end
   end
 
+  for (genvar v = 0; v < 4; v++) begin : g_link_crc
+    logic        link_crc_clock;
+    logic        link_crc_start;
+    logic [15:0] crc;
+
+    assign link_crc_start = crc_start && crc_vc == 2'(v);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!mesh_abort && (link_crc_start || (crc_valid && crc_vc == 2'(v) && !crc_final))),
+      .test_enable (scan_en),
+      .gated_clk   (link_crc_clock)
+    );
+
+    always_ff @(posedge link_crc_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        crc <= CRC16_SEED;
+      end else if (link_crc_start) begin
+        crc <= CRC16_SEED;
+      end else begin
+        crc <= crc_icrc ? crc_after_icrc : crc_full;
+      end
+    end
+
+    assign link_crc[v] = crc;
+  end
+
   // ---------------------------------------------------------------------------
   // Commit, region space and tag release
   // ---------------------------------------------------------------------------
@@ -806,24 +929,37 @@ module out_convert
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit        <= 1'b0;
-      commit_prio   <= 2'd0;
-      commit_start  <= 9'd0;
-      commit_cols   <= 7'd0;
-      commit_nread  <= 1'b0;
-      commit_tag    <= 8'h00;
       event_crc     <= 1'b0;
       event_dropped <= 1'b0;
     end else begin
       commit        <= packet_commit;
       event_crc     <= write_bad_crc;
       event_dropped <= write_dropped;
-      if (packet_commit) begin
-        commit_prio  <= write_vc;
-        commit_start <= {write_vc, packet_base[write_vc]};
-        commit_cols  <= write_cols;
-        commit_nread <= context_type[write_vc] == MESH_READ;
-        commit_tag   <= context_tag[write_vc];
-      end
+    end
+  end
+
+  logic commit_clock;
+
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (packet_commit),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clock)
+  );
+
+  always_ff @(posedge commit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_prio  <= 2'd0;
+      commit_start <= 9'd0;
+      commit_cols  <= 7'd0;
+      commit_nread <= 1'b0;
+      commit_tag   <= 8'h00;
+    end else begin
+      commit_prio  <= write_vc;
+      commit_start <= {write_vc, packet_base[write_vc]};
+      commit_cols  <= write_cols;
+      commit_nread <= context_type[write_vc] == MESH_READ;
+      commit_tag   <= context_tag[write_vc];
     end
   end
 
