@@ -71,6 +71,11 @@ module tag_pool (
   logic [3:0]  error_count;
   logic        timeout_push;
   logic        release_push;
+  logic        step_write;
+  logic        cancel_push;
+  logic [7:0]  cancel_push_tag;
+  logic        check_push;
+  logic [7:0]  check_push_tag;
 
   // A timeout found now is pushed next cycle, so one is kept in reserve.
   // A cancel and a response together use both free-FIFO ports next cycle,
@@ -103,6 +108,9 @@ module tag_pool (
   logic [2:0]             error_read;
   logic [ERROR_DEPTH-1:0] error_match;
   logic                   error_pending;
+  logic                   check_at_visited;
+
+  assign check_at_visited = check_tag == visited_tag;
 
   always_comb begin
     for (int i = 0; i < ERROR_DEPTH; i++) begin
@@ -112,7 +120,7 @@ module tag_pool (
     end
   end
 
-  assign error_pending = |error_match || (timeout_push && visited_tag == check_tag);
+  assign error_pending = |error_match || (timeout_push && check_at_visited);
 
   // ---------------------------------------------------------------------------
   // Tag states
@@ -126,55 +134,69 @@ module tag_pool (
 
   logic [TAGS-1:0] tag_outstanding;
   logic [TAGS-1:0] tag_free;
-  logic [TAGS-1:0] tag_due;
-  logic [TAGS-1:0] tag_done;
-  logic [TAGS-1:0] tag_counting;
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
       tag_outstanding[i] = tag_busy[i] && !tag_stale[i];
       tag_free[i]        = !tag_busy[i];
-      tag_due[i]         = tag_outstanding[i] && tag_age[i] == 2'd3;
-      tag_done[i]        = tag_busy[i] && tag_stale[i] && tag_acked[i] && tag_age[i] == 2'd3;
-      tag_counting[i]    = tag_busy[i] && tag_age[i] != 2'd3 && (!tag_stale[i] || tag_acked[i]);
     end
   end
 
   // Tag decoders
-  logic [TAGS-1:0] check_slot;
+  logic [TAGS-1:0] response_slot;
   logic [TAGS-1:0] cancel_slot;
   logic [TAGS-1:0] sweep_slot;
+  logic [TAGS-1:0] visited_slot;
   logic [TAGS-1:0] acked_slot;
   logic [TAGS-1:0] alloc_slot;
 
-  assign check_slot  = decode_tag(check_tag);
-  assign cancel_slot = decode_tag(cancel_tag);
-  assign sweep_slot  = decode_tag(sweep_pointer);
-  assign acked_slot  = decode_tag(acked_tag);
-  assign alloc_slot  = decode_tag(alloc_tag);
+  assign response_slot = decode_tag(check_push_tag);
+  assign cancel_slot   = decode_tag(cancel_tag);
+  assign sweep_slot    = decode_tag(sweep_pointer);
+  assign visited_slot  = {sweep_slot[0], sweep_slot[TAGS-1:1]};
+  assign acked_slot    = decode_tag(acked_tag);
+  assign alloc_slot    = decode_tag(alloc_tag);
 
-  // Reads at the check, cancel and sweep tags
+  // Reads at the check and cancel tags
+  // Responses and sweep steps are written into the array one cycle after the
+  // decision, from the push registers, so no decision drives the 256-way
+  // write fan-out. The reads see those late writes by tag compare.
   logic check_outstanding;
   logic check_free;
   logic cancel_outstanding;
-  logic sweep_outstanding;
-  logic sweep_due;
-  logic sweep_done;
-  logic sweep_counting;
+  logic check_freeing;
+  logic cancel_freeing;
+  logic cancel_at_visited;
 
-  assign check_outstanding  = tag_outstanding[check_tag];
-  assign check_free         = tag_free[check_tag];
-  assign cancel_outstanding = tag_outstanding[cancel_tag];
-  assign sweep_outstanding  = tag_outstanding[sweep_pointer];
-  assign sweep_due          = tag_due[sweep_pointer];
-  assign sweep_done         = tag_done[sweep_pointer];
-  assign sweep_counting     = tag_counting[sweep_pointer];
+  assign check_freeing     = (check_push && check_push_tag == check_tag) || (release_push && check_at_visited);
+  assign cancel_freeing    = check_push && check_push_tag == cancel_tag;
+  assign cancel_at_visited = cancel_tag == visited_tag;
+
+  assign check_outstanding  = tag_outstanding[check_tag] && !check_freeing && !(timeout_push && check_at_visited);
+  assign check_free         = tag_free[check_tag] || check_freeing;
+  assign cancel_outstanding = tag_outstanding[cancel_tag] && !cancel_freeing && !(timeout_push && cancel_at_visited);
+
+  // State at the sweep pointer
+  logic       sweep_busy;
+  logic       sweep_stale;
+  logic       sweep_acked;
+  logic [1:0] sweep_age;
+  logic       sweep_outstanding;
+  logic       sweep_due;
+  logic       sweep_done;
+  logic       sweep_counting;
+
+  assign sweep_outstanding = sweep_busy && !sweep_stale;
+  assign sweep_due         = sweep_outstanding && sweep_age == 2'd3;
+  assign sweep_done        = sweep_busy && sweep_stale && sweep_acked && sweep_age == 2'd3;
+  assign sweep_counting    = sweep_busy && sweep_age != 2'd3 && (!sweep_stale || sweep_acked);
 
   // A response wins over a cancel or a timeout of the same tag
   logic response_frees;
   logic cancel_frees;
   logic cancel_at_sweep;
   logic check_at_sweep;
+  logic response_at_sweep;
   logic timeout_go;
   logic release_go;
   logic step_go;
@@ -182,11 +204,12 @@ module tag_pool (
   assign response_frees    = check_request && !check_free && (check_outstanding || !error_pending);
   assign cancel_frees      = cancel_request && cancel_outstanding && !(check_request && check_tag == cancel_tag);
   assign cancel_at_sweep   = cancel_request && cancel_tag == sweep_pointer;
-  assign check_at_sweep = check_tag == sweep_pointer;
+  assign check_at_sweep    = check_tag == sweep_pointer;
+  assign response_at_sweep = check_request && check_at_sweep && sweep_busy && (!sweep_stale || !error_pending);
 
   assign timeout_go = sweep_go && sweep_due && !(check_request && check_at_sweep) && !cancel_at_sweep;
-  assign release_go = sweep_go && sweep_done && !(response_frees && check_at_sweep);
-  assign step_go    = sweep_go && sweep_counting && !(response_frees && check_at_sweep)
+  assign release_go = sweep_go && sweep_done && !response_at_sweep;
+  assign step_go    = sweep_go && sweep_counting && !response_at_sweep
                       && !(sweep_outstanding && cancel_at_sweep);
 
   // Per-tag writes
@@ -202,14 +225,14 @@ module tag_pool (
       for (int i = 0; i < TAGS; i++) begin
         if (alloc_slot[i] && take) begin
           tag_busy[i] <= 1'b1;
-        end else if ((check_slot[i] && response_frees) || (cancel_slot[i] && cancel_frees)
-                     || (sweep_slot[i] && release_go)) begin
+        end else if ((response_slot[i] && check_push) || (cancel_slot[i] && cancel_frees)
+                     || (visited_slot[i] && release_push)) begin
           tag_busy[i] <= 1'b0;
         end
 
         if (alloc_slot[i] && take) begin
           tag_stale[i] <= 1'b0;
-        end else if (sweep_slot[i] && timeout_go) begin
+        end else if (visited_slot[i] && timeout_push) begin
           tag_stale[i] <= 1'b1;
         end
 
@@ -220,13 +243,75 @@ module tag_pool (
         end
 
         // A link reset expires every outstanding tag
-        if ((alloc_slot[i] && take) || (sweep_slot[i] && timeout_go)) begin
+        if ((alloc_slot[i] && take) || (visited_slot[i] && timeout_push)) begin
           tag_age[i] <= 2'd0;
         end else if (reset_event && tag_outstanding[i]) begin
           tag_age[i] <= 2'd3;
-        end else if (sweep_slot[i] && step_go) begin
+        end else if (visited_slot[i] && step_write) begin
           tag_age[i] <= tag_age[i] + 2'd1;
         end
+      end
+    end
+  end
+
+  // Sweep state
+  // The entry at the sweep pointer is kept in its own flops, so the sweep
+  // decision does not wait for a 256:1 read. They load the next entry when
+  // the sweep steps, and take every write of the cycle as the array does.
+  logic [7:0] ahead_pointer;
+  logic [7:0] watch_tag;
+  logic       base_busy;
+  logic       base_stale;
+  logic       base_acked;
+  logic [1:0] base_age;
+  logic       watch_alloc;
+  logic       watch_free;
+  logic       watch_acked;
+
+  assign ahead_pointer = sweep_pointer + 8'd1;
+  assign watch_tag     = sweep_go ? ahead_pointer : sweep_pointer;
+
+  assign base_busy  = sweep_go ? tag_busy[ahead_pointer] && !(check_push && check_push_tag == ahead_pointer)
+                               : sweep_busy;
+  assign base_stale = sweep_go ? tag_stale[ahead_pointer] : sweep_stale;
+  assign base_acked = sweep_go ? tag_acked[ahead_pointer] : sweep_acked;
+  assign base_age   = sweep_go ? tag_age[ahead_pointer] : sweep_age;
+
+  assign watch_alloc = take && alloc_tag == watch_tag;
+  assign watch_free  = (response_frees && check_tag == watch_tag) || (cancel_frees && cancel_tag == watch_tag);
+  assign watch_acked = acked_request && acked_tag == watch_tag;
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      sweep_busy  <= 1'b0;
+      sweep_stale <= 1'b0;
+      sweep_acked <= 1'b0;
+      sweep_age   <= 2'd0;
+    end else begin
+      if (watch_alloc) begin
+        sweep_busy <= 1'b1;
+      end else if (watch_free) begin
+        sweep_busy <= 1'b0;
+      end else begin
+        sweep_busy <= base_busy;
+      end
+
+      sweep_stale <= base_stale && !watch_alloc;
+
+      if (watch_alloc) begin
+        sweep_acked <= 1'b0;
+      end else if (reset_event || watch_acked) begin
+        sweep_acked <= 1'b1;
+      end else begin
+        sweep_acked <= base_acked;
+      end
+
+      if (watch_alloc) begin
+        sweep_age <= 2'd0;
+      end else if (reset_event && base_busy && !base_stale) begin
+        sweep_age <= 2'd3;
+      end else begin
+        sweep_age <= base_age;
       end
     end
   end
@@ -234,11 +319,6 @@ module tag_pool (
   // ---------------------------------------------------------------------------
   // Verdicts and pushes
   // ---------------------------------------------------------------------------
-  logic       cancel_push;
-  logic [7:0] cancel_push_tag;
-  logic       check_push;
-  logic [7:0] check_push_tag;
-
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       verdict_valid    <= 1'b0;
@@ -250,6 +330,7 @@ module tag_pool (
       check_push_tag   <= 8'h00;
       timeout_push     <= 1'b0;
       release_push     <= 1'b0;
+      step_write       <= 1'b0;
     end else begin
       verdict_valid    <= check_request;
       verdict_forward  <= check_request && check_outstanding;
@@ -260,6 +341,8 @@ module tag_pool (
       check_push_tag   <= check_tag;
       timeout_push     <= timeout_go;
       release_push     <= release_go;
+      // A link reset event in the step cycle has already expired the tag
+      step_write       <= step_go && !(reset_event && sweep_outstanding);
     end
   end
 
@@ -268,8 +351,8 @@ module tag_pool (
   // ---------------------------------------------------------------------------
   // Free-tag FIFO
   // ---------------------------------------------------------------------------
-  // The pushes were decided in the cycle before, when the tag states were
-  // changed, so they complete even if the link went inactive since.
+  // The pushes were decided in the cycle before, so they complete, as do the
+  // late tag writes, even if the link went inactive since.
   logic       push_first;
   logic       push_second;
   logic [7:0] first_tag;
