@@ -1,0 +1,31 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+=====================================
+srio_bridge Runs
+=====================================
+
+1. Table
+========
+
+Each run below was made from a clean copy of the commit named, with the
+flow's own scripts at 4 threads. Slack is at ss_100C_1v60 with ideal clocks
+until the clock tree is built, and hold at ff_n40C_1v95. Area is the standard
+cell area reported by the stage, without macros.
+
+.. table:: Runs
+
+   ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
+   Run   Commit    Stage reached Cells     WNS link   TNS link  WNS mesh  Hold       GR ovf DRC            Cell area
+   ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
+   r01   52cb69b   placement     58,911    -36.09     -3630.0   +1.41     +0.043     --     --             0.73 mm2
+   r02   d27a177   placement     60,236    -37.39     -1438.5   +1.68     +0.043     --     --             0.72 mm2
+   r03   5d94e57   placement     58,633    -20.58     -1067.2   +0.74     +0.047     --     --             0.68 mm2
+   r04   31cfc78   placement     53,056    -1.10      -116.4    +0.68     +0.042     --     --             0.65 mm2
+   ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
+
+Cells are those of the synthesized netlist, and the cell area is the one the
+floorplan derivation prints (flip-flops at the size of their scan twins).
+The utilization at the floorplan was 45% in every run. r01 was run on the working tree just
+before commit 52cb69b, with the RTL of commit 82fb779.
