@@ -39,6 +39,16 @@ scan_stitch $scan_chain_clocks
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports skips inputs held by case analysis, but scan_en and test_mode
+# switch in shift mode, so each gets an input buffer beside its pin.
+foreach port {scan_en test_mode} {
+    set pin_box  [[[ord::get_db_block] findBTerm $port] getBBox]
+    set location [list [ord::dbu_to_microns [$pin_box xCenter]] \
+                       [expr {[ord::dbu_to_microns [$pin_box yCenter]] + 5.0}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $port \
+        -location $location -buffer_name input_$port
+}
 repair_design
 
 # -----------------------------------------------------------------------------
