@@ -150,6 +150,19 @@ module link_tx
     return mask;
   endfunction
 
+  // Whether an ackID lies in the run from first to last around the ring.
+  // Each test against a constant index is a few gates, where the distance
+  // from first would be a subtraction per slot.
+  function automatic logic in_run(input logic [4:0] index,
+                                  input logic [4:0] first,
+                                  input logic [4:0] last);
+    logic from_first;
+    logic to_last;
+    from_first = index >= first;
+    to_last    = index <= last;
+    return (last >= first) ? (from_first & to_last) : (from_first | to_last);
+  endfunction
+
   localparam logic [4:0]  CRC5_ZERO  = crc5(19'd0);
   localparam logic [18:0] CRC5_MASK0 = crc5_mask(3'd0);
   localparam logic [18:0] CRC5_MASK1 = crc5_mask(3'd1);
@@ -209,12 +222,17 @@ module link_tx
   // Received control symbols
   // ===========================================================================
   // Everything that depends on a column's ackID alone is looked up per
-  // column while its CRC-5 is still being checked.
+  // column while its CRC-5 is still being checked. Counts after a symbol are
+  // one subtraction of the ackID from a sum of registers, because the ackID
+  // minus window_base never leaves the window when it is used.
   logic [3:0]       waiting_any;
   logic [3:0]       new_ready;
   logic [3:0]       blocked_above;
-  logic [5:0]       held_less [3];
   logic [SLOTS-1:0] from_base_le [2];
+  logic [4:0]       sent_end;
+  logic [4:0]       sent_end_less;
+  logic [4:0]       held_end [3];
+  logic [4:0]       held_less;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -225,16 +243,20 @@ module link_tx
     end
   end
 
-  assign held_less[0] = held_count;
-  assign held_less[1] = held_count - 6'd1;
-  assign held_less[2] = held_count - 6'd2;
+  assign sent_end      = sent_count[4:0] + window_base;
+  assign sent_end_less = sent_end - 5'd1;
+  assign held_end[0]   = held_count[4:0] + window_base;
+  assign held_end[1]   = held_end[0] - 5'd1;
+  assign held_end[2]   = held_end[0] - 5'd2;
+  assign held_less     = held_count[4:0] - 5'd1;
 
   logic [1:0]  column_kind     [2];
   logic [23:0] column_symbol   [2];
   logic        symbol_good     [2];
   logic [2:0]  symbol_stype0   [2];
   logic [4:0]  symbol_ackid    [2];
-  logic [4:0]  symbol_offset   [2];
+  logic        symbol_at_base  [2];
+  logic        base_above      [2];
   logic [4:0]  symbol_after    [2];
   logic        symbol_listed   [2];
   slot_t       symbol_entry    [2];
@@ -259,8 +281,10 @@ module link_tx
   for (genvar c = 0; c < 2; c++) begin : g_column
     logic [18:0] body;
     logic [4:0]  syndrome;
-    logic [5:0]  sent_less;
-    logic [1:0]  deduction;
+    logic [4:0]  offset;
+    logic [5:0]  both_left;
+    logic        one_less;
+    logic        two_less;
 
     assign body        = column_symbol[c][23:5];
     assign syndrome[0] = ^(body & CRC5_MASK0) ^ CRC5_ZERO[0] ^ column_symbol[c][0];
@@ -269,13 +293,14 @@ module link_tx
     assign syndrome[3] = ^(body & CRC5_MASK3) ^ CRC5_ZERO[3] ^ column_symbol[c][3];
     assign syndrome[4] = ^(body & CRC5_MASK4) ^ CRC5_ZERO[4] ^ column_symbol[c][4];
 
-    assign symbol_good[c]   = column_kind[c][1] & (syndrome == 5'd0);
-    assign symbol_stype0[c] = column_symbol[c][23:21];
-    assign symbol_ackid[c]  = column_symbol[c][20:16];
-    assign symbol_offset[c] = symbol_ackid[c] - window_base;
-    assign symbol_after[c]  = symbol_ackid[c] + 5'd1;
-    assign symbol_listed[c] = in_window[symbol_ackid[c]];
-    assign symbol_entry[c]  = slot[symbol_ackid[c]];
+    assign symbol_good[c]    = column_kind[c][1] & (syndrome == 5'd0);
+    assign symbol_stype0[c]  = column_symbol[c][23:21];
+    assign symbol_ackid[c]   = column_symbol[c][20:16];
+    assign symbol_at_base[c] = symbol_ackid[c] == window_base;
+    assign base_above[c]     = window_base > symbol_ackid[c];
+    assign symbol_after[c]   = symbol_ackid[c] + 5'd1;
+    assign symbol_listed[c]  = in_window[symbol_ackid[c]];
+    assign symbol_entry[c]   = slot[symbol_ackid[c]];
 
     // Restart at once: the retried packet goes first when nothing of a
     // higher priority waits, is queued, or was sent after it
@@ -288,30 +313,36 @@ module link_tx
                                               : {symbol_entry[c].prio, symbol_entry[c].offset + 7'd1};
 
     // Counts after this column's symbol, one per outcome
-    assign sent_less         = sent_count - {1'b0, symbol_offset[c]};
-    assign retire_started[c] = sent_less;
-    assign retire_left[c]    = sent_less - 6'd1;
-    assign deduction         = {1'b0, symbol_fast[c]} + {1'b0, symbol_withdraw[c]};
-    assign rewind_left[c]    = held_less[deduction] - {1'b0, symbol_offset[c]};
-    assign response_left[c]  = held_count - {1'b0, symbol_offset[c]};
-    assign accept_held[c]    = held_less[1] - {1'b0, symbol_offset[c]};
-    assign rewind_held[c]    = symbol_withdraw[c] ? accept_held[c] : response_left[c];
-    assign response_fits[c]  = {1'b0, symbol_offset[c]} <= sent_count;
+    assign offset            = symbol_ackid[c] - window_base;
+    assign both_left         = {1'b0, held_end[2] - symbol_ackid[c]};
+    assign one_less          = symbol_fast[c] ^ symbol_withdraw[c];
+    assign two_less          = symbol_fast[c] & symbol_withdraw[c];
+    assign retire_started[c] = {1'b0, sent_end - symbol_ackid[c]};
+    assign retire_left[c]    = {1'b0, sent_end_less - symbol_ackid[c]};
+    assign rewind_left[c]    = ({6{two_less}} & both_left) | ({6{one_less}} & accept_held[c])
+                             | ({6{~one_less & ~two_less}} & response_left[c]);
+    assign response_left[c]  = {1'b0, held_end[0] - symbol_ackid[c]};
+    assign accept_held[c]    = {1'b0, held_end[1] - symbol_ackid[c]};
+    assign rewind_held[c]    = ({6{symbol_withdraw[c]}} & accept_held[c]) | ({6{~symbol_withdraw[c]}} & response_left[c]);
+    assign response_fits[c]  = {1'b0, offset} <= sent_count;
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_retire
-      logic [4:0] from_base;
-      assign from_base          = 5'(j) - window_base;
-      assign from_base_le[c][j] = from_base <= symbol_offset[c];
+      assign from_base_le[c][j] = in_run(5'(j), window_base, symbol_ackid[c]);
     end
   end
 
-  // Column order: the second symbol counts only after the first
+  // Column order: the second symbol counts only after the first. The
+  // offsets from window_base are compared without forming them, from the
+  // raw ackIDs and where window_base falls between them.
   logic accepting;
   logic retrying;
+  logic second_above;
+  logic first_above;
   logic second_after;
   logic accept_first;
   logic retry_first;
   logic order_second;
+  logic accept_alone;
   logic accept_second;
   logic retry_second;
   logic accept_now;
@@ -321,17 +352,23 @@ module link_tx
 
   assign accepting     = (state != LINK_WAIT) & ~link_lost;
   assign retrying      = state == LINK_RUN;
-  assign second_after  = symbol_offset[1] > symbol_offset[0];
+  assign second_above  = symbol_ackid[1] > symbol_ackid[0];
+  assign first_above   = symbol_ackid[0] > symbol_ackid[1];
+  assign second_after  = second_above ? ~(base_above[0] & ~base_above[1])
+                                      : (first_above & base_above[1] & ~base_above[0]);
 
   assign accept_first  = symbol_good[0] & (symbol_stype0[0] == STYPE0_ACCEPTED) & symbol_listed[0] & accepting;
   assign retry_first   = symbol_good[0] & (symbol_stype0[0] == STYPE0_RETRY) & symbol_listed[0] & retrying;
   assign order_second  = ~accept_first | second_after;
-  assign accept_second = symbol_good[1] & (symbol_stype0[1] == STYPE0_ACCEPTED) & symbol_listed[1]
-                         & order_second & ~retry_first & accepting;
+  assign accept_alone  = symbol_good[1] & (symbol_stype0[1] == STYPE0_ACCEPTED) & symbol_listed[1]
+                         & ~retry_first & accepting;
+  assign accept_second = accept_alone & order_second;
   assign retry_second  = symbol_good[1] & (symbol_stype0[1] == STYPE0_RETRY) & symbol_listed[1]
                          & order_second & ~retry_first & retrying;
 
-  assign accept_now    = accept_first | accept_second;
+  // An acceptance in column 1 that is not after column 0 retires nothing
+  // more, so the order check stays off accept_now
+  assign accept_now    = accept_first | accept_alone;
   assign retry_now     = retry_first | retry_second;
   assign retry_ackid   = retry_first ? symbol_ackid[0] : symbol_ackid[1];
   assign retry_offset  = retry_first ? symbol_entry[0].offset : symbol_entry[1].offset;
@@ -366,7 +403,7 @@ module link_tx
   assign response_rebase = sent_count == 6'd0;
   assign response_now    = response_symbol
                          & (response_rebase ? ((retired_count == 5'd0)
-                                              & ((waiting_count == 6'd0) | (symbol_offset[response_column] == 5'd0)))
+                                              & ((waiting_count == 6'd0) | symbol_at_base[response_column]))
                                             : response_fits[response_column]);
   assign response_bad    = response_symbol & ~response_now;
 
@@ -377,11 +414,19 @@ module link_tx
   logic [SLOTS-1:0] waiting_slot;
   logic [SLOTS-1:0] waiting_mask;
 
+  logic       waiting_none;
+  logic [4:0] waiting_last;
+  logic [4:0] waiting_end;
+  logic [4:0] withdraw_last;
+
+  assign waiting_none  = waiting_count == 6'd0;
+  assign waiting_end   = next_ackid + waiting_count[4:0];
+  assign waiting_last  = waiting_end - 5'd1;
+  assign withdraw_last = waiting_end - 5'd2;
+
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      logic [4:0] distance;
-      distance = 5'(j) - next_ackid;
-      waiting_slot[j] = {1'b0, distance} < waiting_count;
+      waiting_slot[j] = ~waiting_none & in_run(5'(j), next_ackid, waiting_last);
     end
   end
 
@@ -572,8 +617,12 @@ module link_tx
   end
 
   // Late select
-  choice_t    chosen;
-  slot_t      chosen_slot;
+  logic [1:0] chosen_prio;
+  logic [5:0] chosen_words;
+  logic       chosen_odd;
+  logic [8:0] chosen_read;
+  logic [8:0] chosen_write;
+  logic [8:0] chosen_next;
   logic       normal_start;
   logic       start_replay;
   logic       start_new;
@@ -586,12 +635,33 @@ module link_tx
   logic       withdraw_now;
   logic       lost_withdraw;
 
-  assign chosen       = accept_now ? choice_acked : choice_plain;
-  assign chosen_slot  = accept_now ? slot_acked : slot_plain;
-  assign normal_start = chosen.any & ~retry_now;
-  assign start_replay = normal_start & chosen.replay;
-  assign start_new    = normal_start & ~chosen.replay;
-  assign popped       = normal_start ? chosen.new_onehot : 4'd0;
+  assign chosen_prio  = accept_now ? choice_acked.prio : choice_plain.prio;
+  assign chosen_words = accept_now ? choice_acked.words : choice_plain.words;
+  assign chosen_odd   = accept_now ? choice_acked.odd : choice_plain.odd;
+  assign chosen_read  = accept_now ? choice_acked.read_addr : choice_plain.read_addr;
+  assign chosen_write = accept_now ? choice_acked.write_addr : choice_plain.write_addr;
+  assign chosen_next  = accept_now ? choice_acked.next_addr : choice_plain.next_addr;
+  // Selects are written as AND-OR terms on prepared values. A plain mux
+  // lets synthesis share the operators behind it and move the late select
+  // in front of an adder or a table lookup.
+  logic plain_new;
+  logic plain_replay;
+  logic acked_new;
+  logic acked_replay;
+  logic take_plain;
+  logic take_acked;
+
+  assign plain_new    = choice_plain.any & ~choice_plain.replay;
+  assign plain_replay = choice_plain.any & choice_plain.replay;
+  assign acked_new    = choice_acked.any & ~choice_acked.replay;
+  assign acked_replay = choice_acked.any & choice_acked.replay;
+  assign take_plain   = ~retry_now & ~accept_now;
+  assign take_acked   = ~retry_now & accept_now;
+
+  assign normal_start = (take_plain & choice_plain.any) | (take_acked & choice_acked.any);
+  assign start_replay = (take_plain & plain_replay) | (take_acked & acked_replay);
+  assign start_new    = (take_plain & plain_new) | (take_acked & acked_new);
+  assign popped       = ({4{take_plain}} & choice_plain.new_onehot) | ({4{take_acked}} & choice_acked.new_onehot);
 
   assign fast_start   = retry_now & (retry_first ? symbol_fast[0] : symbol_fast[1]);
   assign fast_cut     = retry_now & (retry_first ? symbol_cut[0] : symbol_cut[1]);
@@ -615,10 +685,10 @@ module link_tx
       start_ackid = retry_ackid;
       start_next  = retry_first ? symbol_next[0] : symbol_next[1];
     end else begin
-      start_words = chosen.words;
-      start_odd   = chosen.odd;
+      start_words = chosen_words;
+      start_odd   = chosen_odd;
       start_ackid = next_ackid;
-      start_next  = chosen.next_addr;
+      start_next  = chosen_next;
     end
   end
 
@@ -642,24 +712,39 @@ module link_tx
   assign replay_addr    = {replay_prio, replay_entry.offset};
 
   // The macros capture these at the end of the decision cycle
-  always_comb begin
-    store_rd_en   = fast_cut | start_new | (sequence_issue & ~sequence_retry);
-    store_rd_addr = sequence_addr;
-    if (fast_cut) begin
-      store_rd_addr = cut_start;
-    end else if (start_new) begin
-      store_rd_addr = chosen.read_addr;
-    end
+  logic       cut_column;
+  logic       replay_column;
+  logic [8:0] symbol_addr_column;
+  logic [8:0] write_or_sequence;
+  logic [8:0] read_plain;
+  logic [8:0] read_acked;
+  logic [8:0] retry_plain;
+  logic [8:0] retry_acked;
+  logic       sequence_ready;
 
-    retry_en    = fast_replay | start_replay | (sequence_issue & sequence_retry) | (write_pending & ~retry_now);
-    retry_write = write_pending & ~retry_now;
-    retry_addr  = write_pending ? write_addr : sequence_addr;
-    if (fast_replay) begin
-      retry_addr = retry_first ? symbol_addr[0] : symbol_addr[1];
-    end else if (start_replay) begin
-      retry_addr = replay_addr;
-    end
-  end
+  assign cut_column         = retry_first ? symbol_cut[0] : symbol_cut[1];
+  assign replay_column      = retry_first ? (symbol_fast[0] & ~symbol_cut[0]) : (symbol_fast[1] & ~symbol_cut[1]);
+  assign symbol_addr_column = retry_first ? symbol_addr[0] : symbol_addr[1];
+  assign write_or_sequence  = write_pending ? write_addr : sequence_addr;
+  assign read_plain         = plain_new ? choice_plain.read_addr : sequence_addr;
+  assign read_acked         = acked_new ? choice_acked.read_addr : sequence_addr;
+  assign retry_plain        = plain_replay ? replay_addr : write_or_sequence;
+  assign retry_acked        = acked_replay ? replay_addr : write_or_sequence;
+  assign sequence_ready     = sequence_active & ~freeze;
+
+  assign store_rd_en   = (retry_now & cut_column) | start_new | (~retry_now & sequence_ready & ~sequence_retry);
+  assign store_rd_addr = ({9{take_plain}} & read_plain)
+                       | ({9{take_acked}} & read_acked)
+                       | ({9{retry_now & cut_column}} & cut_start)
+                       | ({9{retry_now & ~cut_column}} & sequence_addr);
+
+  assign retry_en      = (retry_now & replay_column) | start_replay
+                       | (~retry_now & ((sequence_ready & sequence_retry) | write_pending));
+  assign retry_write   = write_pending & ~retry_now;
+  assign retry_addr    = ({9{take_plain}} & retry_plain)
+                       | ({9{take_acked}} & retry_acked)
+                       | ({9{retry_now & replay_column}} & symbol_addr_column)
+                       | ({9{retry_now & ~replay_column}} & write_or_sequence);
 
   // Word read at this edge
   word_info_t issue_info;
@@ -859,8 +944,8 @@ module link_tx
         write_prio  <= cut_start[8:7];
         write_words <= start_words;
       end else if (start_new) begin
-        write_addr  <= chosen.write_addr;
-        write_prio  <= chosen.prio;
+        write_addr  <= chosen_write;
+        write_prio  <= chosen_prio;
         write_words <= start_words;
       end else if (write_pending) begin
         write_addr  <= {write_addr[8:7], write_addr[6:0] + 7'd1};
@@ -873,7 +958,6 @@ module link_tx
   // ===========================================================================
   // Slot writes: the started packet at next_ackid, waiting packets shifted
   // up behind it, or shifted down over a withdrawn packet
-  logic [4:0]       replay_distance;
   logic [SLOTS-1:0] next_slot;
   logic [SLOTS-1:0] newest_slot;
   logic [SLOTS-1:0] up_for_replay;
@@ -881,35 +965,30 @@ module link_tx
   logic [SLOTS-1:0] down_for_withdraw;
   logic [SLOTS-1:0] slot_write;
   logic [SLOTS-1:0] shift_up;
+  logic [SLOTS-1:0] up_plain;
+  logic [SLOTS-1:0] up_acked;
   logic [SLOTS-1:0] shift_down;
   logic [SLOTS-1:0] slot_enable;
   slot_t            slot_next [SLOTS];
 
-  assign replay_distance = replay_slot - next_ackid;
-
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      logic [4:0] from_next;
-      logic [4:0] from_newest;
-      from_next   = 5'(j) - next_ackid;
-      from_newest = 5'(j) - newest_ackid;
-      next_slot[j]         = from_next == 5'd0;
-      newest_slot[j]       = from_newest == 5'd0;
-      up_for_replay[j]     = (from_next != 5'd0) & (from_next <= replay_distance);
-      up_for_new[j]        = (from_next != 5'd0) & ({1'b0, from_next} <= waiting_count);
-      down_for_withdraw[j] = {1'b0, from_newest} < waiting_count;
+      next_slot[j]         = 5'(j) == next_ackid;
+      newest_slot[j]       = 5'(j) == newest_ackid;
+      up_for_replay[j]     = ~next_slot[j] & in_run(5'(j), next_ackid, replay_slot);
+      up_for_new[j]        = ~next_slot[j] & in_run(5'(j), next_ackid, waiting_end);
+      down_for_withdraw[j] = ~waiting_none & in_run(5'(j), newest_ackid, withdraw_last);
 
+      up_plain[j]    = choice_plain.any & (choice_plain.replay ? up_for_replay[j] : up_for_new[j]);
+      up_acked[j]    = choice_acked.any & (choice_acked.replay ? up_for_replay[j] : up_for_new[j]);
       slot_write[j]  = normal_start & next_slot[j];
-      shift_up[j]    = normal_start & (chosen.replay ? up_for_replay[j] : up_for_new[j]);
+      shift_up[j]    = (take_plain & up_plain[j]) | (take_acked & up_acked[j]);
       shift_down[j]  = withdraw_now & down_for_withdraw[j];
       slot_enable[j] = slot_write[j] | shift_up[j] | shift_down[j];
-      if (slot_write[j]) begin
-        slot_next[j] = chosen_slot;
-      end else if (shift_up[j]) begin
-        slot_next[j] = slot[(j + SLOTS - 1) % SLOTS];
-      end else begin
-        slot_next[j] = slot[(j + 1) % SLOTS];
-      end
+      slot_next[j]   = ({$bits(slot_t){slot_write[j] & accept_now}} & slot_acked)
+                     | ({$bits(slot_t){slot_write[j] & ~accept_now}} & slot_plain)
+                     | ({$bits(slot_t){shift_up[j]}} & slot[(j + SLOTS - 1) % SLOTS])
+                     | ({$bits(slot_t){~slot_write[j] & ~shift_up[j]}} & slot[(j + 1) % SLOTS]);
     end
   end
 
@@ -971,6 +1050,66 @@ module link_tx
 
   // Counts and pointers. held_count is kept equal to sent_count +
   // waiting_count in its own register, so the sum stays off the start path.
+  logic       plain_counts;
+  logic       response_kept;
+  logic       accept_started [2];
+  logic       accept_left    [2];
+  logic       accept_new     [2];
+  logic       accept_old     [2];
+  logic [5:0] sent_next;
+  logic [5:0] waiting_next;
+  logic [5:0] held_next;
+  logic [5:0] sent_plus;
+  logic [5:0] sent_minus;
+  logic [5:0] waiting_minus;
+  logic [5:0] held_plus;
+  logic [5:0] response_held;
+
+  assign plain_counts  = ~retry_now & ~response_now;
+  assign response_kept = ~retry_now & response_now;
+  assign sent_plus     = sent_count + 6'd1;
+  assign sent_minus    = sent_count - 6'd1;
+  assign waiting_minus = waiting_count - 6'd1;
+  assign held_plus     = held_count + 6'd1;
+  assign response_held = response_column ? response_left[1] : response_left[0];
+
+  for (genvar c = 0; c < 2; c++) begin : g_accept
+    logic this_column;
+    assign this_column       = plain_counts & accept_now & ((c == 1) ? accept_second : ~accept_second);
+    assign accept_started[c] = this_column & normal_start;
+    assign accept_left[c]    = this_column & ~normal_start;
+    assign accept_new[c]     = this_column & start_new;
+    assign accept_old[c]     = this_column & ~start_new;
+  end
+
+  assign sent_next    = ({6{accept_started[1]}} & retire_started[1])
+                      | ({6{accept_left[1]}} & retire_left[1])
+                      | ({6{accept_started[0]}} & retire_started[0])
+                      | ({6{accept_left[0]}} & retire_left[0])
+                      | ({6{plain_counts & ~accept_now & normal_start}} & sent_plus)
+                      | ({6{plain_counts & ~accept_now & ~normal_start & lost_withdraw}} & sent_minus)
+                      | ({6{plain_counts & ~accept_now & ~normal_start & ~lost_withdraw}} & sent_count)
+                      | {5'd0, fast_start};
+
+  assign waiting_next = ({6{retry_first}} & rewind_left[0])
+                      | ({6{retry_second}} & rewind_left[1])
+                      | ({6{response_kept & response_rebase}} & held_count)
+                      | ({6{response_kept & ~response_rebase}} & response_held)
+                      | ({6{plain_counts & start_replay}} & waiting_minus)
+                      | ({6{plain_counts & ~start_replay}} & waiting_count);
+
+  assign held_next    = ({6{retry_first}} & rewind_held[0])
+                      | ({6{retry_second}} & rewind_held[1])
+                      | ({6{response_kept & response_rebase}} & held_count)
+                      | ({6{response_kept & ~response_rebase}} & response_held)
+                      | ({6{accept_new[1]}} & response_left[1])
+                      | ({6{accept_old[1]}} & accept_held[1])
+                      | ({6{accept_new[0]}} & response_left[0])
+                      | ({6{accept_old[0]}} & accept_held[0])
+                      | ({6{plain_counts & ~accept_now & start_new}} & held_plus)
+                      | ({6{plain_counts & ~accept_now & ~start_new & lost_withdraw}} & {1'b0, held_less})
+                      | ({6{plain_counts & ~accept_now & ~start_new & ~lost_withdraw}} & held_count);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_base   <= 5'd0;
@@ -978,47 +1117,25 @@ module link_tx
       sent_count    <= 6'd0;
       waiting_count <= 6'd0;
       held_count    <= 6'd0;
-    end else if (retry_now) begin
-      window_base   <= retry_ackid;
-      next_ackid    <= fast_start ? (retry_first ? symbol_after[0] : symbol_after[1]) : retry_ackid;
-      sent_count    <= {5'd0, fast_start};
-      waiting_count <= retry_first ? rewind_left[0] : rewind_left[1];
-      held_count    <= retry_first ? rewind_held[0] : rewind_held[1];
-    end else if (response_now) begin
-      window_base   <= response_ackid;
-      next_ackid    <= response_ackid;
-      sent_count    <= 6'd0;
-      waiting_count <= response_rebase ? held_count : response_left[response_column];
-      if (!response_rebase) begin
-        held_count <= response_left[response_column];
-      end
     end else begin
-      if (accept_now) begin
-        window_base <= accept_second ? symbol_after[1] : symbol_after[0];
-      end
-      if (normal_start) begin
-        next_ackid <= next_ackid + 5'd1;
-      end else if (lost_withdraw) begin
-        next_ackid <= newest_ackid;
-      end
-      if (accept_now) begin
-        sent_count <= accept_second ? (normal_start ? retire_started[1] : retire_left[1])
-                                    : (normal_start ? retire_started[0] : retire_left[0]);
-      end else if (normal_start) begin
-        sent_count <= sent_count + 6'd1;
-      end else if (lost_withdraw) begin
-        sent_count <= sent_count - 6'd1;
-      end
-      if (start_replay) begin
-        waiting_count <= waiting_count - 6'd1;
-      end
-      if (accept_now) begin
-        held_count <= accept_second ? (start_new ? response_left[1] : accept_held[1])
-                                    : (start_new ? response_left[0] : accept_held[0]);
-      end else if (start_new) begin
-        held_count <= held_count + 6'd1;
-      end else if (lost_withdraw) begin
-        held_count <= held_less[1];
+      sent_count    <= sent_next;
+      waiting_count <= waiting_next;
+      held_count    <= held_next;
+      if (retry_now) begin
+        window_base <= retry_ackid;
+        next_ackid  <= fast_start ? (retry_first ? symbol_after[0] : symbol_after[1]) : retry_ackid;
+      end else if (response_now) begin
+        window_base <= response_ackid;
+        next_ackid  <= response_ackid;
+      end else begin
+        if (accept_now) begin
+          window_base <= accept_second ? symbol_after[1] : symbol_after[0];
+        end
+        if (normal_start) begin
+          next_ackid <= next_ackid + 5'd1;
+        end else if (lost_withdraw) begin
+          next_ackid <= newest_ackid;
+        end
       end
     end
   end
@@ -1051,9 +1168,9 @@ module link_tx
       cut_offset <= 7'd0;
       cut_words  <= 6'd0;
     end else begin
-      cut_start  <= chosen.read_addr;
-      cut_offset <= chosen.write_addr[6:0];
-      cut_words  <= chosen.words;
+      cut_start  <= chosen_read;
+      cut_offset <= chosen_write[6:0];
+      cut_words  <= chosen_words;
     end
   end
 
@@ -1105,15 +1222,12 @@ module link_tx
         if (reclaim_step && reclaim_prio == 2'(p)) begin
           kept = region_used[p] - {2'd0, reclaim_words};
         end
-        if (popped[p]) begin
-          region_write[p] <= region_write[p] + {1'b0, head_words[p]};
-          region_used[p]  <= kept + {2'd0, head_words[p]};
-        end else if (returned[p]) begin
-          region_write[p] <= cut_offset;
-          region_used[p]  <= kept - {2'd0, cut_words};
-        end else begin
-          region_used[p]  <= kept;
-        end
+        region_write[p] <= ({7{popped[p]}} & (region_write[p] + {1'b0, head_words[p]}))
+                         | ({7{~popped[p] & returned[p]}} & cut_offset)
+                         | ({7{~popped[p] & ~returned[p]}} & region_write[p]);
+        region_used[p]  <= ({8{popped[p]}} & (kept + {2'd0, head_words[p]}))
+                         | ({8{~popped[p] & returned[p]}} & (kept - {2'd0, cut_words}))
+                         | ({8{~popped[p] & ~returned[p]}} & kept);
       end
     end
   end
@@ -1170,15 +1284,22 @@ module link_tx
     assign words_after  = queue_entry[p][head_after].words;
     assign words_before = queue_entry[p][head_before].words;
 
+    logic [5:0] words_popped;
+    logic       pushed_empty;
+    logic       head_held;
+
+    assign words_popped = (pushed && queue_tail[p] == head_after) ? commit_entry.words : words_after;
+    assign pushed_empty = pushed & (queue_tail[p] == queue_head[p]);
+    assign head_held    = ~popped[p] & ~returned[p];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_words[p] <= 6'd0;
-      end else if (popped[p]) begin
-        head_words[p] <= (pushed && queue_tail[p] == head_after) ? commit_entry.words : words_after;
-      end else if (returned[p]) begin
-        head_words[p] <= words_before;
-      end else if (pushed && queue_tail[p] == queue_head[p]) begin
-        head_words[p] <= commit_entry.words;
+      end else begin
+        head_words[p] <= ({6{popped[p]}} & words_popped)
+                       | ({6{~popped[p] & returned[p]}} & words_before)
+                       | ({6{head_held & pushed_empty}} & commit_entry.words)
+                       | ({6{head_held & ~pushed_empty}} & head_words[p]);
       end
     end
 
@@ -1192,17 +1313,15 @@ module link_tx
         if (pushed) begin
           queue_tail[p] <= queue_tail[p] + 4'd1;
         end
-        if (popped[p]) begin
-          queue_head[p]  <= queue_head[p] + 4'd1;
-          queue_count[p] <= count_pushed - 5'd1;
-          queue_start[p] <= queue_start[p] + {1'b0, head_words[p]};
-        end else if (returned[p]) begin
-          queue_head[p]  <= queue_head[p] - 4'd1;
-          queue_count[p] <= count_pushed + 5'd1;
-          queue_start[p] <= cut_start[6:0];
-        end else begin
-          queue_count[p] <= count_pushed;
-        end
+        queue_head[p]  <= ({4{popped[p]}} & head_after)
+                        | ({4{~popped[p] & returned[p]}} & head_before)
+                        | ({4{head_held}} & queue_head[p]);
+        queue_count[p] <= ({5{popped[p]}} & (count_pushed - 5'd1))
+                        | ({5{~popped[p] & returned[p]}} & (count_pushed + 5'd1))
+                        | ({5{head_held}} & count_pushed);
+        queue_start[p] <= ({7{popped[p]}} & (queue_start[p] + {1'b0, head_words[p]}))
+                        | ({7{~popped[p] & returned[p]}} & cut_start[6:0])
+                        | ({7{head_held}} & queue_start[p]);
       end
     end
   end
