@@ -56,6 +56,11 @@
   "bench": {
     "top": "srio_bridge_tb",
     "files": [
+      "tb/bench_pkg.sv",
+      "tb/mesh_router.sv",
+      "tb/link_partner.sv",
+      "tb/apb_master.sv",
+      "tb/scoreboard.sv",
       "tb/srio_bridge_tb.sv"
     ],
     "inc": [],
@@ -65,7 +70,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mapping",
+      "+test=retry",
+      "+test=errors",
+      "+test=recovery",
+      "+test=full",
+      "+test=tags",
+      "+test=reset_link",
+      "+test=reset_mesh",
+      "+test=reset_apb",
+      "+test=csr"
     ]
   },
   "spec": "doc/interface.rst",

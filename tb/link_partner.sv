@@ -1,0 +1,839 @@
+// ============================================================================
+// link_partner.sv : RapidIO link partner model at the PCS port
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module link_partner
+  import bench_pkg::*;
+(
+  input  logic        clk_link,
+  input  logic        rst_link_n,
+
+  output logic        pcs_link_up,
+  output logic        pcs_rx_valid,
+  output logic [3:0]  pcs_rx_kind,
+  output logic [63:0] pcs_rx_data,
+  input  logic        pcs_tx_valid,
+  input  logic [3:0]  pcs_tx_kind,
+  input  logic [63:0] pcs_tx_data,
+  output logic        pcs_tx_ready
+);
+
+  localparam int MAX_COLUMNS = 69;
+  localparam int WINDOW      = 31;
+
+  // rst_link_n stops the link in two steps after its synchronizer, so the
+  // transmitter is judged idle from this edge of the reset on
+  localparam int RESET_EDGES = 8;
+
+  typedef enum int {INPUT_NORMAL, INPUT_RETRY_STOPPED, INPUT_ERROR_STOPPED} input_state_t;
+  typedef enum int {OUTPUT_INIT, OUTPUT_RUN, OUTPUT_RECOVERY} output_state_t;
+
+  typedef struct {
+    logic [2:0]  stype0;
+    logic [4:0]  param0;
+    logic [4:0]  param1;
+    longint      due;
+    bit          corrupt;
+  } status_symbol_t;
+
+  // ---------------------------------------------------------------------------
+  // Settings
+  // ---------------------------------------------------------------------------
+  bit          link_up = 0;
+  bit          judge = 0;
+  int          ready_period = 0;
+  int          ready_low_percent = 0;
+  int          ack_delay = 2;
+  bit          hold_decisions = 0;
+  int          retry_percent = 0;
+  int          not_accept_percent = 0;
+  int          lose_ack_percent = 0;
+  logic [3:0]  retry_priorities = 4'b0000;
+  bit          strict_tags = 0;
+  bit          allow_not_accepted = 0;
+  int          ack_timeout = 400;
+  int          idle_percent = 0;
+  int          back_to_back_percent = 50;
+  int          merge_percent = 50;
+
+  // One-shot retries at a column of the packet that the bridge is sending
+  int          retry_previous_at = -1;
+  int          retry_current_at = -1;
+  int          retry_end_count = 0;
+  int          retry_end_delay = 0;
+
+  bit          verbose = 0;
+  bit          never_stall = 0;
+  int          errors = 0;
+  bench_random random = new(64'h7063_7370);
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+  rio_packet   accepted[$];
+  int          retry_figures[$];
+  bit          retry_figure_ready_high[$];
+  bit          retry_figure_mid_packet[$];
+  int          sop_cycles[$];
+  int          sop_columns[$];
+  int          max_outstanding = 0;
+  int          count_retry_sent = 0;
+  int          count_not_accepted_sent = 0;
+  int          count_lost_acks = 0;
+  int          count_link_requests_seen = 0;
+  int          count_retry_received = 0;
+  int          count_not_accepted_received = 0;
+  int          count_accepted_by_bridge = 0;
+  int          count_bridge_packets = 0;
+  int          count_recoveries = 0;
+  longint      cycle = 0;
+
+  function automatic void report(input string text);
+    errors++;
+    $display("ERROR %0t link: %s", $time, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Receiver of the bridge's columns
+  // ---------------------------------------------------------------------------
+  input_state_t input_state = INPUT_NORMAL;
+  logic [4:0]   arrival_ackid = 5'd0;
+  logic [4:0]   ack_base = 5'd0;
+  bit           framing = 0;
+  bit           collecting = 0;
+  logic [7:0]   packet_bytes[$];
+  int           packet_columns = 0;
+  bit           awaiting_link_request = 0;
+  bit           awaiting_link_response = 0;
+  logic [7:0]   frame_bytes[$];
+  logic [4:0]   sop_base = 5'd0;
+  int           unretired[string];
+
+  rio_packet    pending[$];
+  longint       pending_due[$];
+
+  bit           measuring = 0;
+  longint       retry_edge = 0;
+  bit           restart_seen = 0;
+  bit           sop_after_restart = 0;
+  bit           ready_low_in_measure = 0;
+  bit           retry_mid_packet = 0;
+
+  bit           response_started[256];
+  logic [7:0]   nread_seen[256];
+  logic [31:0]  nread_address[256];
+  bit           tag_busy[256];
+
+  status_symbol_t status_queue[$];
+
+  initial
+    for (int i = 0; i < 256; i++) begin
+      nread_seen[i] = 8'h00;
+      response_started[i] = 0;
+      nread_address[i] = 32'h0;
+      tag_busy[i] = 0;
+    end
+
+  function automatic void queue_status(input logic [2:0] stype0, input logic [4:0] param0,
+                                       input logic [4:0] param1, input int delay);
+    status_symbol_t entry;
+    entry.stype0 = stype0;
+    entry.param0 = param0;
+    entry.param1 = param1;
+    entry.due = cycle + longint'(delay);
+    entry.corrupt = 0;
+    status_queue.push_back(entry);
+  endfunction
+
+  // A status symbol with a bad CRC-5 that would read as packet-retry
+  function automatic void queue_corrupt_retry(input logic [4:0] ackid);
+    status_symbol_t entry;
+    entry.stype0 = S0_RETRY;
+    entry.param0 = ackid;
+    entry.param1 = 5'b11111;
+    entry.due = cycle;
+    entry.corrupt = 1;
+    status_queue.push_back(entry);
+  endfunction
+
+  function automatic void start_link_check();
+    awaiting_link_request = 1;
+    collecting = 0;
+    framing = 0;
+  endfunction
+
+  task automatic take_column(input logic [1:0] kind, input logic [31:0] column);
+    case (kind)
+      COL_IDLE: ;
+      COL_DATA: begin
+        if (framing) begin
+          packet_columns++;
+          frame_bytes.push_back(column[31:24]);
+          frame_bytes.push_back(column[23:16]);
+          frame_bytes.push_back(column[15:8]);
+          frame_bytes.push_back(column[7:0]);
+          if (frame_bytes.size() == 4 && column[26:24] != 3'b000)
+            report($sformatf("byte 0 bits 2:0 of a packet are %b", column[26:24]));
+        end
+        if (collecting) begin
+          packet_bytes.push_back(column[31:24]);
+          packet_bytes.push_back(column[23:16]);
+          packet_bytes.push_back(column[15:8]);
+          packet_bytes.push_back(column[7:0]);
+          if (packet_bytes.size() > 4 * MAX_COLUMNS) begin
+            report($sformatf("packet longer than %0d columns", MAX_COLUMNS));
+            collecting = 0;
+          end
+          check_triggers();
+        end else if (input_state == INPUT_NORMAL && !framing) begin
+          report($sformatf("data column %08h outside a packet", column));
+        end
+        if (measuring && sop_after_restart) begin
+          retry_figures.push_back(int'(cycle - 1 - retry_edge));
+          retry_figure_ready_high.push_back(!ready_low_in_measure);
+          retry_figure_mid_packet.push_back(retry_mid_packet);
+          measuring = 0;
+        end
+      end
+      default: take_symbol(kind, column);
+    endcase
+  endtask
+
+  task automatic take_symbol(input logic [1:0] kind, input logic [31:0] column);
+    logic [2:0] stype0 = stype0_of(column);
+    logic [2:0] stype1 = stype1_of(column);
+    bit         delimiter = stype1 == S1_SOP || stype1 == S1_EOP || stype1 == S1_STOMP
+                            || stype1 == S1_RESTART;
+    if (column[31:24] != 8'h00)
+      report($sformatf("control column %08h has bits 31:24 set", column));
+    if (!symbol_ok(column)) begin
+      report($sformatf("control symbol %08h with a bad CRC-5", column));
+      return;
+    end
+    if (verbose)
+      $display("%0t link: bridge symbol s0 %b p0 %0d p1 %0d s1 %b cmd %b", $time, stype0,
+               param0_of(column), param1_of(column), stype1, cmd_of(column));
+    if (delimiter && kind != COL_PD)
+      report($sformatf("symbol %08h with stype1 %b sent as SC", column, stype1));
+    if (!delimiter && kind != COL_SC)
+      report($sformatf("symbol %08h with stype1 %b sent as PD", column, stype1));
+
+    case (stype0)
+      S0_ACCEPTED:     bridge_accepted(param0_of(column));
+      S0_RETRY:        bridge_retry(param0_of(column));
+      S0_NOT_ACCEPTED: bridge_not_accepted(param1_of(column));
+      S0_STATUS:       ;
+      S0_LINK_RESP:    bridge_link_response(param0_of(column));
+      default:         report($sformatf("symbol %08h with reserved stype0", column));
+    endcase
+
+    case (stype1)
+      S1_SOP: begin
+        if (framing)
+          framed_end();
+        if (collecting)
+          end_packet();
+        if (awaiting_link_request)
+          report("start-of-packet before the link-request that follows a reset or link-up");
+        if (awaiting_link_response)
+          report("start-of-packet while the bridge waits for a link-response");
+        if (!link_up)
+          report("start-of-packet while pcs_link_up is low");
+        framing = 1;
+        packet_columns = 0;
+        count_bridge_packets++;
+        sop_cycles.push_back(int'(cycle));
+        if (measuring && restart_seen)
+          sop_after_restart = 1;
+        collecting = input_state == INPUT_NORMAL;
+        packet_bytes.delete();
+        frame_bytes.delete();
+        sop_base = ack_base;
+      end
+      S1_EOP: begin
+        if (framing)
+          framed_end();
+        if (collecting)
+          end_packet();
+        else if (!framing && input_state == INPUT_NORMAL)
+          report("end-of-packet outside a packet");
+        framing = 0;
+      end
+      S1_STOMP: begin
+        collecting = 0;
+        framing = 0;
+      end
+      S1_RESTART: begin
+        collecting = 0;
+        framing = 0;
+        if (measuring)
+          restart_seen = 1;
+        if (input_state == INPUT_RETRY_STOPPED)
+          input_state = INPUT_NORMAL;
+        else
+          report("restart-from-retry without a packet-retry");
+      end
+      S1_LINK_REQUEST: begin
+        collecting = 0;
+        framing = 0;
+        count_link_requests_seen++;
+        if (cmd_of(column) != CMD_INPUT_STATUS)
+          report($sformatf("link-request with cmd %b", cmd_of(column)));
+        awaiting_link_request = 0;
+        awaiting_link_response = 1;
+        while (pending.size() != 0) begin
+          void'(pending_due.pop_front());
+          deliver(pending.pop_front());
+        end
+        input_state = INPUT_NORMAL;
+        queue_status(S0_LINK_RESP, arrival_ackid, 5'b10000, 0);
+      end
+      S1_NOP: ;
+      default: report($sformatf("symbol %08h with reserved stype1", column));
+    endcase
+  endtask
+
+  // The bridge holds at least the packets counted from ack_base. The limit
+  // applies to new packets only, and a replay is known by its contents, which
+  // the ackID does not change.
+  function automatic string fingerprint(input logic [7:0] bytes[$]);
+    string text = $sformatf("%0d", bytes.size());
+    for (int i = 1; i < bytes.size() && i < 10; i++)
+      text = {text, $sformatf("%02h", bytes[i])};
+    for (int i = bytes.size() - 4; i < bytes.size(); i++)
+      text = {text, $sformatf("%02h", bytes[i])};
+    return text;
+  endfunction
+
+  function automatic void framed_end();
+    logic [4:0] ackid;
+    int         prio;
+    int         offset;
+    string      key;
+    if (frame_bytes.size() < 8 || !rio_crc_ok(frame_bytes))
+      return;
+    ackid = frame_bytes[0][7:3];
+    prio = int'(frame_bytes[1][7:6]);
+    offset = int'(5'(ackid - sop_base));
+    key = fingerprint(frame_bytes);
+    if (offset + 1 > max_outstanding)
+      max_outstanding = offset + 1;
+    if (!unretired.exists(key) && offset >= 28 + prio)
+      report($sformatf("new priority %0d packet started with %0d packets outstanding (ackID %0d, base %0d)",
+                       prio, offset, ackid, sop_base));
+    unretired[key] = 1;
+  endfunction
+
+  task automatic end_packet();
+    rio_packet packet = new();
+    collecting = 0;
+    framing = 0;
+    foreach (packet_bytes[i])
+      packet.bytes.push_back(packet_bytes[i]);
+    packet.prio = int'(packet.bytes.size() >= 2 ? packet.bytes[1][7:6] : 2'd0);
+    packet.ackid = int'(packet.bytes.size() >= 1 ? packet.bytes[0][7:3] : 5'd0);
+    if (packet.bytes.size() < 8 || !rio_crc_ok(packet.bytes)) begin
+      report($sformatf("packet with a bad CRC-16 or length: %s", packet.describe()));
+      decide_all_but_last();
+      decide_last();
+      refuse(5'd4);
+      return;
+    end
+    if (5'(packet.ackid) != arrival_ackid) begin
+      report($sformatf("packet with ackID %0d, expected %0d", packet.ackid, arrival_ackid));
+      decide_all_but_last();
+      decide_last();
+      refuse(5'd1);
+      return;
+    end
+    if (packet.ftype() == FTYPE_NREAD)
+      check_tag(packet);
+    arrival_ackid++;
+    pending.push_back(packet);
+    pending_due.push_back(cycle + longint'(ack_delay));
+    if (retry_end_count > 0) begin
+      retry_end_count--;
+      decide_all_but_last();
+      void'(pending_due.pop_back());
+      retry(pending.pop_back(), retry_end_delay);
+    end
+  endtask
+
+  function automatic void check_tag(input rio_packet packet);
+    int tag = int'(packet.tid());
+    logic [7:0] size = packet.bytes[4];
+    if (nread_seen[tag] != 8'h00 && (nread_address[tag] != packet.address() || nread_seen[tag] != size))
+      report($sformatf("tag %0d reused while its NREAD can still be sent", tag));
+    if (strict_tags && tag_busy[tag])
+      report($sformatf("tag %0d reused before its response", tag));
+    nread_seen[tag] = size;
+    nread_address[tag] = packet.address();
+  endfunction
+
+  function automatic void refuse(input logic [4:0] cause);
+    collecting = 0;
+    pending.delete();
+    pending_due.delete();
+    input_state = INPUT_ERROR_STOPPED;
+    count_not_accepted_sent++;
+    queue_status(S0_NOT_ACCEPTED, 5'd0, cause, 0);
+  endfunction
+
+  function automatic void retry(input rio_packet packet, input int delay);
+    pending.delete();
+    pending_due.delete();
+    arrival_ackid = 5'(packet.ackid);
+    collecting = 0;
+    input_state = INPUT_RETRY_STOPPED;
+    count_retry_sent++;
+    queue_status(S0_RETRY, 5'(packet.ackid), 5'b11111, delay);
+  endfunction
+
+  function automatic void deliver(input rio_packet packet);
+    if (verbose)
+      $display("%0t link: accepted ftype %0d prio %0d tid %02h ackID %0d", $time, packet.ftype(),
+               packet.prio, packet.tid(), packet.ackid);
+    unretired.delete(fingerprint(packet.bytes));
+    if (packet.ftype() == FTYPE_NREAD) begin
+      response_started[int'(packet.tid())] = 0;
+      nread_seen[int'(packet.tid())] = 8'h00;
+      tag_busy[int'(packet.tid())] = 1;
+    end
+    accepted.push_back(packet);
+  endfunction
+
+  function automatic void accept(input rio_packet packet);
+    deliver(packet);
+    if (lose_ack_percent > 0 && random.chance(lose_ack_percent, 100))
+      count_lost_acks++;
+    else
+      queue_status(S0_ACCEPTED, 5'(packet.ackid), 5'b11111, 0);
+  endfunction
+
+  function automatic void decide_all_but_last();
+    while (pending.size() > 1) begin
+      void'(pending_due.pop_front());
+      accept(pending.pop_front());
+    end
+  endfunction
+
+  function automatic void decide_last();
+    if (pending.size() != 0) begin
+      void'(pending_due.pop_front());
+      accept(pending.pop_front());
+    end
+  endfunction
+
+  // Decisions are made in arrival order once each packet's delay has passed
+  function automatic void decide();
+    while (!hold_decisions && pending.size() != 0 && pending_due[0] <= cycle) begin
+      rio_packet packet = pending.pop_front();
+      void'(pending_due.pop_front());
+      if (retry_priorities[packet.prio]
+          || (retry_percent > 0 && random.chance(retry_percent, 100))) begin
+        retry(packet, 0);
+        return;
+      end
+      if (not_accept_percent > 0 && random.chance(not_accept_percent, 100)) begin
+        arrival_ackid = 5'(packet.ackid);
+        refuse(5'd31);
+        return;
+      end
+      accept(packet);
+    end
+  endfunction
+
+  function automatic void check_triggers();
+    int columns = packet_bytes.size() / 4;
+    if (retry_previous_at >= 0 && columns == retry_previous_at && pending.size() != 0) begin
+      retry_previous_at = -1;
+      void'(pending_due.pop_front());
+      retry(pending.pop_front(), 0);
+      collecting = 0;
+    end else if (retry_current_at >= 0 && columns == retry_current_at) begin
+      rio_packet packet = new();
+      retry_current_at = -1;
+      while (pending.size() != 0) begin
+        void'(pending_due.pop_front());
+        accept(pending.pop_front());
+      end
+      packet.ackid = int'(packet_bytes[0][7:3]);
+      retry(packet, 0);
+      collecting = 0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Transmitter toward the bridge
+  // ---------------------------------------------------------------------------
+  output_state_t output_state = OUTPUT_INIT;
+  rio_packet     send_queue[4][$];
+  rio_packet     window[$];
+  logic [4:0]    next_ackid = 5'd0;
+  longint        last_progress = 0;
+  longint        link_request_cycle = 0;
+  bit            restart_needed = 0;
+  bit            link_request_needed = 0;
+  int            link_requests_open = 0;
+
+  rio_packet     current;
+  int            current_column = 0;
+  logic [4:0]    current_ackid;
+  bit            current_corrupt;
+  bit            current_stomp;
+
+  function automatic void send(input rio_packet packet);
+    send_queue[packet.prio].push_back(packet);
+  endfunction
+
+  function automatic int queued();
+    int count = window.size();
+    for (int p = 0; p < 4; p++)
+      count += send_queue[p].size();
+    return count;
+  endfunction
+
+  function automatic bit idle();
+    return queued() == 0 && current == null && output_state == OUTPUT_RUN;
+  endfunction
+
+  function automatic int window_index(input logic [4:0] ackid);
+    foreach (window[i])
+      if (5'(window[i].ackid) == ackid)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void retire(input int count);
+    for (int i = 0; i < count; i++) begin
+      rio_packet packet = window.pop_front();
+      count_accepted_by_bridge++;
+      if (packet.ftype() == FTYPE_RESPONSE)
+        tag_busy[int'(packet.tid())] = 0;
+    end
+    last_progress = cycle;
+  endfunction
+
+  // Every unretired packet goes back to the head of its priority
+  function automatic void rewind(input logic [4:0] ackid);
+    while (window.size() != 0) begin
+      rio_packet packet = window.pop_back();
+      send_queue[packet.prio].push_front(packet);
+    end
+    current = null;
+    next_ackid = ackid;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void recover();
+    if (output_state == OUTPUT_RECOVERY)
+      return;
+    output_state = OUTPUT_RECOVERY;
+    link_request_needed = 1;
+    link_request_cycle = cycle;
+    count_recoveries++;
+  endfunction
+
+  function automatic void bridge_accepted(input logic [4:0] ackid);
+    int index = window_index(ackid);
+    if (index < 0) begin
+      report($sformatf("packet-accepted for ackID %0d outside the window", ackid));
+      recover();
+      return;
+    end
+    retire(index + 1);
+  endfunction
+
+  function automatic void bridge_retry(input logic [4:0] ackid);
+    int index = window_index(ackid);
+    count_retry_received++;
+    if (index < 0) begin
+      report($sformatf("packet-retry for ackID %0d outside the window", ackid));
+      recover();
+      return;
+    end
+    retire(index);
+    rewind(ackid);
+    restart_needed = 1;
+  endfunction
+
+  function automatic void bridge_not_accepted(input logic [4:0] cause);
+    count_not_accepted_received++;
+    if (!allow_not_accepted)
+      report($sformatf("packet-not-accepted (cause %0d) from the bridge", cause));
+    recover();
+  endfunction
+
+  function automatic void bridge_link_response(input logic [4:0] ackid);
+    int index = window_index(ackid);
+    // A repeated link-request may bring a second link-response
+    if (output_state != OUTPUT_RECOVERY && output_state != OUTPUT_INIT) begin
+      if (link_requests_open == 0)
+        report($sformatf("link-response (ackID %0d) without a link-request", ackid));
+      else
+        link_requests_open--;
+      return;
+    end
+    if (link_requests_open > 0)
+      link_requests_open--;
+    if (index < 0 && ackid != next_ackid) begin
+      report($sformatf("link-response ackID %0d outside the window (next %0d)", ackid, next_ackid));
+      index = window.size();
+    end
+    if (index < 0)
+      index = window.size();
+    retire(index);
+    rewind(ackid);
+    output_state = OUTPUT_RUN;
+  endfunction
+
+  function automatic bit may_start();
+    if (output_state != OUTPUT_RUN || window.size() >= WINDOW)
+      return 0;
+    for (int p = 0; p < 4; p++)
+      if (send_queue[p].size() != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic rio_packet take_next();
+    for (int p = 3; p >= 0; p--)
+      if (send_queue[p].size() != 0)
+        return send_queue[p].pop_front();
+    return null;
+  endfunction
+
+  // stype0 of the next symbol: a due status entry or a plain status
+  function automatic void next_stype0(output logic [2:0] stype0, output logic [4:0] param0,
+                                      output logic [4:0] param1, output bit corrupt,
+                                      input bit may_merge);
+    stype0 = S0_STATUS;
+    param0 = arrival_ackid;
+    param1 = 5'b11111;
+    corrupt = 0;
+    if (may_merge && status_queue.size() != 0 && status_queue[0].due <= cycle) begin
+      status_symbol_t entry = status_queue.pop_front();
+      stype0 = entry.stype0;
+      param0 = entry.param0;
+      param1 = entry.param1;
+      corrupt = entry.corrupt;
+      on_wire(entry);
+    end
+  endfunction
+
+  function automatic void on_wire(input status_symbol_t entry);
+    if (entry.corrupt)
+      return;
+    case (entry.stype0)
+      S0_ACCEPTED:  ack_base = entry.param0 + 5'd1;
+      S0_RETRY: begin
+        ack_base = entry.param0;
+        if (!measuring) begin
+          measuring = 1;
+          retry_edge = cycle + 1;
+          restart_seen = 0;
+          sop_after_restart = 0;
+          ready_low_in_measure = 0;
+          retry_mid_packet = framing;
+        end
+      end
+      S0_LINK_RESP: begin
+        ack_base = entry.param0;
+        awaiting_link_response = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [33:0] make_symbol(input logic [2:0] stype1, input logic [2:0] cmd,
+                                              input bit may_merge);
+    logic [2:0] stype0;
+    logic [4:0] param0;
+    logic [4:0] param1;
+    bit         corrupt;
+    logic [31:0] value;
+    next_stype0(stype0, param0, param1, corrupt, may_merge);
+    value = symbol(stype0, param0, param1, stype1, cmd);
+    if (verbose && (stype0 != S0_STATUS || stype1 != S1_NOP))
+      $display("%0t link: partner symbol s0 %b p0 %0d p1 %0d s1 %b", $time, stype0, param0, param1, stype1);
+    if (corrupt)
+      value[0] = ~value[0];
+    return {(stype1 == S1_NOP || stype1 == S1_LINK_REQUEST) ? COL_SC : COL_PD, value};
+  endfunction
+
+  function automatic logic [33:0] start_packet();
+    current = take_next();
+    current.ackid = int'(next_ackid);
+    current.started = 1;
+    if (current.ftype() == FTYPE_RESPONSE)
+      response_started[int'(current.tid())] = 1;
+    current_ackid = current.wrong_ackid_once ? next_ackid + 5'd1 : next_ackid;
+    current_corrupt = current.corrupt_once;
+    current_stomp = current.stomp_once;
+    current.wrong_ackid_once = 0;
+    current.corrupt_once = 0;
+    current.stomp_once = 0;
+    current_column = 0;
+    next_ackid++;
+    if (window.size() == 0)
+      last_progress = cycle;
+    window.push_back(current);
+    return make_symbol(S1_SOP, 3'b000, random.chance(merge_percent, 100));
+  endfunction
+
+  // One column toward the bridge, as {kind, data}
+  function automatic logic [33:0] next_column();
+    bit merge = random.chance(merge_percent, 100);
+
+    // Restart and link-request cut any packet in progress
+    if (restart_needed) begin
+      restart_needed = 0;
+      current = null;
+      return make_symbol(S1_RESTART, 3'b000, merge);
+    end
+    if (link_request_needed) begin
+      link_request_needed = 0;
+      link_requests_open++;
+      if (current != null) begin
+        current = null;
+      end
+      return make_symbol(S1_LINK_REQUEST, CMD_INPUT_STATUS, merge);
+    end
+
+    // Acknowledgements go out between packet columns as they fall due
+    if (status_queue.size() != 0 && status_queue[0].due <= cycle && !merge)
+      return make_symbol(S1_NOP, 3'b000, 1);
+
+    if (current != null) begin
+      if (current_stomp && current_column == 2) begin
+        rio_packet packet = window.pop_back();
+        send_queue[packet.prio].push_front(packet);
+        next_ackid--;
+        current = null;
+        return make_symbol(S1_STOMP, 3'b000, merge);
+      end
+      if (current_column < current.columns()) begin
+        logic [31:0] value;
+        if (idle_percent > 0 && random.chance(idle_percent, 100))
+          return {COL_IDLE, 32'h0};
+        value = current.column(current_column);
+        if (current_column == 0)
+          value[31:27] = current_ackid;
+        if (current_corrupt && current_column == current.columns() - 2)
+          value[8] = ~value[8];
+        current_column++;
+        return {COL_DATA, value};
+      end
+      if (may_start() && random.chance(back_to_back_percent, 100))
+        return start_packet();
+      current = null;
+      return make_symbol(S1_EOP, 3'b000, merge);
+    end
+
+    if (may_start())
+      return start_packet();
+    if (status_queue.size() != 0 && status_queue[0].due <= cycle)
+      return make_symbol(S1_NOP, 3'b000, 1);
+    return {COL_IDLE, 32'h0};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Timers
+  // ---------------------------------------------------------------------------
+  function automatic void timers();
+    if (output_state == OUTPUT_RUN && window.size() != 0 && cycle - last_progress > longint'(ack_timeout))
+      recover();
+    if ((output_state == OUTPUT_RECOVERY || output_state == OUTPUT_INIT)
+        && !link_request_needed && cycle - link_request_cycle > longint'(ack_timeout)) begin
+      link_request_needed = 1;
+      link_request_cycle = cycle;
+    end
+  endfunction
+
+  // Link initialization after pcs_link_up rises
+  function automatic void link_start();
+    output_state = OUTPUT_INIT;
+    link_request_needed = 1;
+    link_request_cycle = cycle;
+    start_link_check();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Drive
+  // ---------------------------------------------------------------------------
+  always @(negedge clk_link) begin
+    logic [33:0] first;
+    logic [33:0] second;
+    pcs_link_up = link_up;
+    pcs_tx_ready = 1'b1;
+    if (ready_period > 0 && cycle % longint'(ready_period) == longint'(ready_period - 1))
+      pcs_tx_ready = 1'b0;
+    if (ready_low_percent > 0 && random.chance(ready_low_percent, 100))
+      pcs_tx_ready = 1'b0;
+    if (never_stall)
+      pcs_tx_ready = 1'b1;
+
+    if (!link_up) begin
+      pcs_rx_valid = 1'b0;
+      pcs_rx_kind = 4'h0;
+      pcs_rx_data = 64'h0;
+    end else begin
+      timers();
+      first = next_column();
+      second = next_column();
+      pcs_rx_valid = first[33:32] != COL_IDLE || second[33:32] != COL_IDLE;
+      pcs_rx_kind = {first[33:32], second[33:32]};
+      pcs_rx_data = {first[31:0], second[31:0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Monitor
+  // ---------------------------------------------------------------------------
+  logic        last_valid = 1'b0;
+  logic        last_ready = 1'b1;
+  logic [3:0]  last_kind = 4'h0;
+  logic [63:0] last_data = 64'h0;
+  int          edges_in_reset = 0;
+  int          edges_link_down = 0;
+
+  always @(posedge clk_link) begin
+    cycle++;
+    if (!rst_link_n)
+      edges_in_reset++;
+    else
+      edges_in_reset = 0;
+    if (!link_up)
+      edges_link_down++;
+    else
+      edges_link_down = 0;
+
+    if (judge) begin
+      if (last_valid && !last_ready && rst_link_n
+          && (!pcs_tx_valid || pcs_tx_kind != last_kind || pcs_tx_data != last_data))
+        report("transmit word changed while pcs_tx_ready was low");
+      if (edges_in_reset >= RESET_EDGES && pcs_tx_valid)
+        report("pcs_tx_valid high during rst_link_n");
+      if (edges_link_down >= 3 && pcs_tx_valid)
+        report("pcs_tx_valid high from the second edge after pcs_link_up fell");
+      if (measuring && !pcs_tx_ready)
+        ready_low_in_measure = 1;
+
+      if (verbose && pcs_tx_valid)
+        $display("%0t link: tx ready %b kind %b data %016h", $time, pcs_tx_ready, pcs_tx_kind, pcs_tx_data);
+      if (pcs_tx_valid && pcs_tx_ready && rst_link_n && edges_link_down == 0) begin
+        take_column(pcs_tx_kind[3:2], pcs_tx_data[63:32]);
+        take_column(pcs_tx_kind[1:0], pcs_tx_data[31:0]);
+      end
+      decide();
+    end
+
+    last_valid = pcs_tx_valid;
+    last_ready = pcs_tx_ready;
+    last_kind = pcs_tx_kind;
+    last_data = pcs_tx_data;
+  end
+
+endmodule

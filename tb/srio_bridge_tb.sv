@@ -1,0 +1,1478 @@
+// ============================================================================
+// srio_bridge_tb.sv : self-checking testbench of srio_bridge
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module srio_bridge_tb;
+  import bench_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+  real   link_period_ns = 12.0;
+  string test_name = "workload";
+
+  logic clk_link = 1'b0;
+  logic clk_mesh = 1'b0;
+  logic clk_apb  = 1'b0;
+  logic rst_link_n = 1'b1;
+  logic rst_mesh_n = 1'b1;
+  logic rst_apb_n  = 1'b1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", link_period_ns));
+    if ($test$plusargs("verbose"))
+      u_partner.verbose = 1;
+    if ($test$plusargs("never_stall"))
+      u_partner.never_stall = 1;
+  end
+
+  initial begin
+    #1.3;
+    forever #(link_period_ns / 2.0) clk_link = ~clk_link;
+  end
+
+  initial begin
+    #4.7;
+    forever #6.25 clk_mesh = ~clk_mesh;
+  end
+
+  initial begin
+    #9.1;
+    forever #20.0 clk_apb = ~clk_apb;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design and models
+  // ---------------------------------------------------------------------------
+  logic        mesh_in_valid;
+  logic [1:0]  mesh_in_vc;
+  logic [1:0]  mesh_in_kind;
+  logic [63:0] mesh_in_flit;
+  logic [3:0]  mesh_in_credit;
+  logic        mesh_out_valid;
+  logic [1:0]  mesh_out_vc;
+  logic [1:0]  mesh_out_kind;
+  logic [63:0] mesh_out_flit;
+  logic [3:0]  mesh_out_credit;
+
+  logic        pcs_link_up;
+  logic        pcs_rx_valid;
+  logic [3:0]  pcs_rx_kind;
+  logic [63:0] pcs_rx_data;
+  logic        pcs_tx_valid;
+  logic [3:0]  pcs_tx_kind;
+  logic [63:0] pcs_tx_data;
+  logic        pcs_tx_ready;
+
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0]  apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  srio_bridge dut (
+    .clk_link        (clk_link),
+    .clk_mesh        (clk_mesh),
+    .clk_apb         (clk_apb),
+    .rst_link_n      (rst_link_n),
+    .rst_mesh_n      (rst_mesh_n),
+    .rst_apb_n       (rst_apb_n),
+    .mesh_in_valid   (mesh_in_valid),
+    .mesh_in_vc      (mesh_in_vc),
+    .mesh_in_kind    (mesh_in_kind),
+    .mesh_in_flit    (mesh_in_flit),
+    .mesh_in_credit  (mesh_in_credit),
+    .mesh_out_valid  (mesh_out_valid),
+    .mesh_out_vc     (mesh_out_vc),
+    .mesh_out_kind   (mesh_out_kind),
+    .mesh_out_flit   (mesh_out_flit),
+    .mesh_out_credit (mesh_out_credit),
+    .pcs_link_up     (pcs_link_up),
+    .pcs_rx_valid    (pcs_rx_valid),
+    .pcs_rx_kind     (pcs_rx_kind),
+    .pcs_rx_data     (pcs_rx_data),
+    .pcs_tx_valid    (pcs_tx_valid),
+    .pcs_tx_kind     (pcs_tx_kind),
+    .pcs_tx_data     (pcs_tx_data),
+    .pcs_tx_ready    (pcs_tx_ready),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_pstrb       (apb_pstrb),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .irq             (irq),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  mesh_router u_router (
+    .clk_mesh        (clk_mesh),
+    .rst_mesh_n      (rst_mesh_n),
+    .mesh_in_valid   (mesh_in_valid),
+    .mesh_in_vc      (mesh_in_vc),
+    .mesh_in_kind    (mesh_in_kind),
+    .mesh_in_flit    (mesh_in_flit),
+    .mesh_in_credit  (mesh_in_credit),
+    .mesh_out_valid  (mesh_out_valid),
+    .mesh_out_vc     (mesh_out_vc),
+    .mesh_out_kind   (mesh_out_kind),
+    .mesh_out_flit   (mesh_out_flit),
+    .mesh_out_credit (mesh_out_credit)
+  );
+
+  link_partner u_partner (
+    .clk_link     (clk_link),
+    .rst_link_n   (rst_link_n),
+    .pcs_link_up  (pcs_link_up),
+    .pcs_rx_valid (pcs_rx_valid),
+    .pcs_rx_kind  (pcs_rx_kind),
+    .pcs_rx_data  (pcs_rx_data),
+    .pcs_tx_valid (pcs_tx_valid),
+    .pcs_tx_kind  (pcs_tx_kind),
+    .pcs_tx_data  (pcs_tx_data),
+    .pcs_tx_ready (pcs_tx_ready)
+  );
+
+  apb_master u_apb (
+    .clk_apb     (clk_apb),
+    .rst_apb_n   (rst_apb_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  scoreboard u_board ();
+
+  // ---------------------------------------------------------------------------
+  // Errors
+  // ---------------------------------------------------------------------------
+  int errors = 0;
+
+  function automatic void report(input string text);
+    errors++;
+    $display("ERROR %0t bench: %s", $time, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_board.errors + u_router.errors + u_partner.errors + u_apb.errors;
+  endfunction
+
+  always @(posedge clk_link)
+    if (total_errors() > 20) begin
+      $display("BENCH FAIL %s: too many errors", test_name);
+      $finish;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Signature of the output ports
+  // ---------------------------------------------------------------------------
+  // Data ports are folded only while their valid is high, because their idle
+  // value comes from flops without reset and differs from start to start.
+  // scan_out is left out: it is tied off in RTL and a chain output in the netlist.
+  bit          signing = 0;
+  logic [31:0] signature_link = 32'hFFFF_FFFF;
+  logic [31:0] signature_mesh = 32'hFFFF_FFFF;
+  logic [31:0] signature_apb  = 32'hFFFF_FFFF;
+
+  always @(posedge clk_link)
+    if (signing) begin
+      signature_link = crc32_word(signature_link, {63'h0, pcs_tx_valid});
+      if (pcs_tx_valid) begin
+        signature_link = crc32_word(signature_link, {60'h0, pcs_tx_kind});
+        signature_link = crc32_word(signature_link, pcs_tx_data);
+      end
+    end
+
+  always @(posedge clk_mesh)
+    if (signing) begin
+      signature_mesh = crc32_word(signature_mesh, {59'h0, mesh_in_credit, mesh_out_valid});
+      if (mesh_out_valid) begin
+        signature_mesh = crc32_word(signature_mesh, {60'h0, mesh_out_vc, mesh_out_kind});
+        signature_mesh = crc32_word(signature_mesh, mesh_out_flit);
+      end
+    end
+
+  always @(posedge clk_apb)
+    if (signing) begin
+      signature_apb = crc32_word(signature_apb, {61'h0, apb_pready, apb_pslverr, irq});
+      if (apb_pready)
+        signature_apb = crc32_word(signature_apb, {32'h0, apb_prdata});
+    end
+
+  // ---------------------------------------------------------------------------
+  // Responses and scoreboard feeds
+  // ---------------------------------------------------------------------------
+  localparam logic [7:0] MESH_SALT = 8'h3C;
+
+  bit          partner_responds = 1;
+  bit          router_responds = 1;
+  rio_packet   held_reads[$];
+  int          awaited_tid = -1;
+  int          nread_tags[$];
+
+  function automatic rio_packet response_for(input rio_packet nread);
+    int doublewords = code_doublewords({nread.bytes[4][3:0], nread.bytes[9][2]});
+    return rio_response(nread.prio + 1, nread.bytes[3], nread.bytes[2], nread.tid(), 8, 0,
+                        {nread.address()[31:3], 3'b000}, doublewords, u_board.partner_salt);
+  endfunction
+
+  always @(posedge clk_link) begin
+    while (u_partner.accepted.size() != 0) begin
+      automatic rio_packet packet = u_partner.accepted.pop_front();
+      u_board.out_delivered(packet);
+      if (packet.ftype() == FTYPE_NREAD) begin
+        nread_tags.push_back(int'(packet.tid()));
+        if (partner_responds)
+          u_partner.send(response_for(packet));
+        else
+          held_reads.push_back(packet);
+      end
+      if (packet.ftype() == FTYPE_RESPONSE && int'(packet.tid()) == awaited_tid) begin
+        awaited_tid = -1;
+        u_partner.retry_priorities = 4'b0000;
+      end
+    end
+  end
+
+  always @(posedge clk_mesh) begin
+    while (u_router.arrived.size() != 0) begin
+      automatic mesh_packet packet = u_router.arrived.pop_front();
+      u_board.mesh_delivered(packet);
+      if (router_responds && packet.crc_ok() && packet.kind_of() == MESH_READ)
+        respond_on_mesh(packet);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------------
+  bench_random random = new(64'h7472_6166);
+  logic [31:0] next_address = 32'h1000_0000;
+  int          read_count = 0;
+  int          write_count = 0;
+
+  function automatic logic [31:0] take_address();
+    next_address = next_address + 32'h0000_1000 + {21'h0, 8'(random.range(0, 255)), 3'b000};
+    return next_address;
+  endfunction
+
+  function automatic void send_mesh(input mesh_packet packet);
+    u_board.expect_out(packet);
+    u_router.send(packet);
+  endfunction
+
+  function automatic void respond_on_mesh(input mesh_packet read);
+    logic [63:0] head = read.flits[0];
+    int          doublewords = int'(head[59:54]) + 1;
+    send_mesh(mesh_response(read.vc + 1, mesh_head(MESH_RESPONSE, 0, doublewords - 1, head[39:32],
+                                                   head[47:40], head[31:24], head[23:16]),
+                            read.flits[1][31:0], doublewords, MESH_SALT));
+  endfunction
+
+  function automatic mesh_packet make_mesh_write(input int vc, input int doublewords);
+    write_count++;
+    return mesh_write(vc, mesh_head(MESH_WRITE, 0, doublewords - 1, u_board.node_id,
+                                    8'(8'h20 + vc), PARTNER_ID, 8'(write_count)),
+                      take_address(), doublewords, MESH_SALT);
+  endfunction
+
+  // Each read has its own requester node and transaction ID
+  function automatic mesh_packet make_mesh_read(input int vc, input int doublewords);
+    logic [13:0] number = 14'(read_count);
+    read_count++;
+    return mesh_read(vc, mesh_head(MESH_READ, 0, doublewords - 1, u_board.node_id,
+                                   {2'b01, number[5:0]}, PARTNER_ID, number[13:6]),
+                     take_address());
+  endfunction
+
+  function automatic void mesh_write_on(input int vc, input int doublewords);
+    send_mesh(make_mesh_write(vc, doublewords));
+  endfunction
+
+  function automatic void mesh_read_on(input int vc, input int doublewords);
+    send_mesh(make_mesh_read(vc, doublewords));
+  endfunction
+
+  function automatic void send_partner(input rio_packet packet);
+    u_board.expect_in(packet);
+    u_partner.send(packet);
+  endfunction
+
+  function automatic void partner_write(input int prio, input int doublewords);
+    send_partner(rio_nwrite(prio, u_board.device_id, 8'(random.range(0, 255)), take_address(),
+                            doublewords, 8'h51, write_code(doublewords)));
+  endfunction
+
+  function automatic void partner_read(input int prio, input int doublewords);
+    send_partner(rio_nread(prio, u_board.device_id, 8'(random.range(0, 255)), take_address(),
+                           read_code(doublewords)));
+  endfunction
+
+  task automatic mesh_traffic(input int count, input int largest);
+    for (int i = 0; i < count; i++) begin
+      int vc = random.range(0, 2);
+      int doublewords = random.range(1, largest);
+      while (u_router.queued() > 6)
+        @(posedge clk_mesh);
+      if (random.chance(60, 100))
+        mesh_write_on(vc, doublewords);
+      else
+        mesh_read_on(vc, doublewords);
+    end
+  endtask
+
+  task automatic partner_traffic(input int count, input int largest);
+    for (int i = 0; i < count; i++) begin
+      int prio = random.range(0, 2);
+      int doublewords = random.range(1, largest);
+      while (u_partner.queued() > 8)
+        @(posedge clk_link);
+      if (random.chance(60, 100))
+        partner_write(prio, doublewords);
+      else
+        partner_read(prio, doublewords);
+    end
+  endtask
+
+  task automatic both_ways(input int count, input int largest);
+    fork
+      mesh_traffic(count, largest);
+      partner_traffic(count, largest);
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Waiting
+  // ---------------------------------------------------------------------------
+  task automatic link_cycles(input int count);
+    repeat (count) @(posedge clk_link);
+  endtask
+
+  function automatic bit settled();
+    return u_board.open_out() == 0 && u_board.open_in() == 0 && u_board.open_reads() == 0
+           && u_router.queued() == 0 && u_partner.queued() == 0;
+  endfunction
+
+  task automatic drain(input int limit, input string step);
+    int waited = 0;
+    while (!settled()) begin
+      @(posedge clk_link);
+      waited++;
+      if (waited > limit) begin
+        report($sformatf("%s: traffic not drained after %0d cycles (out %0d, in %0d, reads %0d, mesh queue %0d, link queue %0d)",
+                         step, limit, u_board.open_out(), u_board.open_in(), u_board.open_reads(),
+                         u_router.queued(), u_partner.queued()));
+        return;
+      end
+    end
+    link_cycles(200);
+  endtask
+
+  task automatic mesh_sent(input int limit);
+    int waited = 0;
+    while (!u_router.idle() && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (waited >= limit)
+      report("mesh packets not taken by the bridge");
+  endtask
+
+  task automatic link_ready(input int limit);
+    int waited = 0;
+    while (u_partner.output_state != u_partner.OUTPUT_RUN && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (waited >= limit)
+      report("link not initialized");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+    u_apb.expect_read(address, 32'hFFFF_FFFF, value, name);
+  endtask
+
+  task automatic expect_counters(input int mesh_crc, input int mesh_drop, input int rx_error,
+                                 input int rx_drop, input int timeout, input int unexpected);
+    expect_register(REG_CNT_MESH_CRC, 32'(mesh_crc), "CNT_MESH_CRC");
+    expect_register(REG_CNT_MESH_DROP, 32'(mesh_drop), "CNT_MESH_DROP");
+    expect_register(REG_CNT_RX_ERROR, 32'(rx_error), "CNT_RX_ERROR");
+    expect_register(REG_CNT_RX_DROP, 32'(rx_drop), "CNT_RX_DROP");
+    expect_register(REG_CNT_TIMEOUT, 32'(timeout), "CNT_TIMEOUT");
+    expect_register(REG_CNT_UNEXPECTED, 32'(unexpected), "CNT_UNEXPECTED");
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    u_apb.read(address, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power-up
+  // ---------------------------------------------------------------------------
+  // The resets are pulsed twice. A flop with an asynchronous reset on a gated
+  // clock is reset only by a falling reset edge in simulation, and the
+  // synchronized resets inside the bridge start low, so they fall only on the
+  // second assertion.
+  task automatic power_up();
+    u_partner.link_up = 0;
+    #0.5;
+    rst_link_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    rst_apb_n = 1'b0;
+    link_cycles(20);
+    rst_link_n = 1'b1;
+    rst_mesh_n = 1'b1;
+    rst_apb_n = 1'b1;
+    repeat (4) @(posedge clk_apb);
+    rst_link_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    rst_apb_n = 1'b0;
+    link_cycles(20);
+    #3.1 rst_mesh_n = 1'b1;
+    #2.2 rst_link_n = 1'b1;
+    #5.3 rst_apb_n = 1'b1;
+    signing = 1;
+    u_router.judge = 1;
+    u_partner.judge = 1;
+    link_cycles(8);
+    u_partner.link_up = 1;
+    u_partner.link_start();
+    link_ready(2000);
+    bridge_link_ready(6000);
+  endtask
+
+  // The bridge's own link-request and the partner's link-response
+  task automatic bridge_link_ready(input int limit);
+    int waited = 0;
+    while ((u_partner.awaiting_link_request || u_partner.awaiting_link_response) && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    $display("INFO bridge link-request answered %0d cycles after the partner's", waited);
+    if (waited >= limit)
+      report("bridge sent no link-request after reset and link-up");
+  endtask
+
+  task automatic finish_run();
+    u_board.final_check();
+    if (total_errors() != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+    end else begin
+      $display("SIGNATURE %s %08h%08h%08h", test_name, signature_link, signature_mesh, signature_apb);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Block rate from the outbound store
+  // ---------------------------------------------------------------------------
+  // Nine 256-byte NWRITEs are stored with the link disabled, three per
+  // priority region, and then sent back to back.
+  task automatic stored_nwrites(output int largest, output real mean);
+    int first;
+    int waited = 0;
+    u_apb.write(REG_CTRL, 32'h0);
+    for (int vc = 0; vc < 3; vc++)
+      for (int i = 0; i < 3; i++)
+        mesh_write_on(vc, 32);
+    mesh_sent(4000);
+    link_cycles(100);
+    first = u_partner.sop_cycles.size();
+    u_apb.write(REG_CTRL, 32'h1);
+    while (u_partner.sop_cycles.size() < first + 9 && waited < 4000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    largest = 0;
+    mean = 0.0;
+    if (u_partner.sop_cycles.size() < first + 9) begin
+      report("stored NWRITEs not sent");
+      return;
+    end
+    for (int i = first; i < first + 8; i++) begin
+      int spacing = u_partner.sop_cycles[i + 1] - u_partner.sop_cycles[i];
+      if (spacing > largest)
+        largest = spacing;
+    end
+    mean = real'(u_partner.sop_cycles[first + 8] - u_partner.sop_cycles[first]) / 8.0;
+    drain(4000, "stored NWRITEs");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    int  largest;
+    real mean;
+    int  first;
+    real mesh_mean;
+    logic [31:0] value;
+
+    stored_nwrites(largest, mean);
+    $display("FIGURE nwrite_cycles %0d", largest);
+    $display("INFO nwrite_cycles_mean %0.2f", mean);
+    if (largest > 36)
+      report($sformatf("256-byte NWRITE takes %0d cycles, limit 36", largest));
+
+    u_partner.ready_period = 16;
+    stored_nwrites(largest, mean);
+    $display("INFO nwrite_cycles_paced %0.2f", mean);
+    u_partner.ready_period = 0;
+
+    // Fed from the mesh on two VCs
+    first = u_partner.sop_cycles.size();
+    for (int i = 0; i < 12; i++)
+      mesh_write_on(i % 2, 32);
+    drain(8000, "mesh-fed NWRITEs");
+    if (u_partner.sop_cycles.size() >= first + 12) begin
+      mesh_mean = real'(u_partner.sop_cycles[first + 11] - u_partner.sop_cycles[first + 3]) / 8.0;
+      $display("INFO nwrite_cycles_mesh %0.2f", mesh_mean);
+    end
+
+    // Sustained traffic both ways
+    u_partner.ready_period = 16;
+    u_partner.ack_delay = 6;
+    u_partner.idle_percent = 3;
+    u_router.credit_delay_max = 5;
+    u_router.gap_percent = 5;
+    both_ways(110, 32);
+    drain(20000, "workload");
+
+    expect_counters(0, 0, 0, 0, 0, 0);
+    read_register(REG_CNT_RX_PACKETS, value);
+    if (int'(value) != u_partner.count_accepted_by_bridge)
+      report($sformatf("CNT_RX_PACKETS %0d, partner saw %0d accepted", value, u_partner.count_accepted_by_bridge));
+    read_register(REG_CNT_TX_PACKETS, value);
+    if (value == 0 || int'(value) > u_board.count_out)
+      report($sformatf("CNT_TX_PACKETS %0d for %0d packets", value, u_board.count_out));
+    $display("INFO workload packets out %0d in %0d responses %0d", u_board.count_out,
+             u_board.count_in, u_board.count_responses);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  logic [63:0] vectors[0:8191];
+
+  task automatic run_mapping();
+    int index = 0;
+    int records = 0;
+    partner_responds = 0;
+    router_responds = 0;
+    u_board.responses_expected = 0;
+
+    vectors[0] = 64'h0;
+    $readmemh("tests/cases/mapping_in.hex", vectors);
+    if (vectors[0][63:48] != 16'h5A5A)
+      report("tests/cases/mapping_in.hex missing or malformed");
+    while (vectors[index][63:48] == 16'h5A5A) begin
+      int         prio = int'(vectors[index][47:40]);
+      int         columns = int'(vectors[index][39:32]);
+      int         flits = int'(vectors[index][31:24]);
+      int         words = (columns + 1) / 2;
+      rio_packet  rio = new();
+      mesh_packet mesh = new();
+      rio.prio = prio;
+      for (int i = 0; i < 4 * columns; i++)
+        rio.bytes.push_back(vectors[index + 1 + i / 8][63 - 8 * (i % 8) -: 8]);
+      mesh.vc = prio;
+      for (int i = 0; i < flits; i++)
+        mesh.flits.push_back(vectors[index + 1 + words + i]);
+      mesh.set_kinds();
+      u_board.expect_in_exact(mesh, rio);
+      u_partner.send(rio);
+      index += 1 + words + flits;
+      records++;
+    end
+    if (vectors[index] != 64'h0)
+      report($sformatf("mapping_in.hex: word %0d is not a header", index));
+    $display("INFO mapping_in records %0d", records);
+
+    // Reads take tags in file order, so each record waits for the one before it
+    index = 0;
+    records = 0;
+    vectors[0] = 64'h0;
+    $readmemh("tests/cases/mapping_out.hex", vectors);
+    if (vectors[0][63:48] != 16'hA5A5)
+      report("tests/cases/mapping_out.hex missing or malformed");
+    while (vectors[index][63:48] == 16'hA5A5) begin
+      int         vc = int'(vectors[index][47:40]);
+      int         flits = int'(vectors[index][39:32]);
+      int         columns = int'(vectors[index][31:24]);
+      int         words = (columns + 1) / 2;
+      rio_packet  rio = new();
+      mesh_packet mesh = new();
+      mesh.vc = vc;
+      for (int i = 0; i < flits; i++)
+        mesh.flits.push_back(vectors[index + 1 + i]);
+      mesh.set_kinds();
+      rio.prio = vc;
+      for (int i = 0; i < 4 * columns; i++)
+        rio.bytes.push_back(vectors[index + 1 + flits + i / 8][63 - 8 * (i % 8) -: 8]);
+      u_board.expect_out_exact(rio, mesh);
+      u_router.send(mesh);
+      mesh_sent(2000);
+      link_cycles(4);
+      index += 1 + flits + words;
+      records++;
+    end
+    if (vectors[index] != 64'h0)
+      report($sformatf("mapping_out.hex: word %0d is not a header", index));
+    $display("INFO mapping_out records %0d", records);
+    if (records == 0)
+      report("no mapping records read");
+
+    drain(20000, "mapping");
+    expect_counters(0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  task automatic retry_case(input string name, input int previous_at, input int current_at);
+    int baseline = u_partner.retry_figures.size();
+    u_apb.write(REG_CTRL, 32'h0);
+    for (int i = 0; i < 3; i++)
+      mesh_write_on(0, 32);
+    mesh_sent(4000);
+    link_cycles(60);
+    u_partner.retry_previous_at = previous_at;
+    u_partner.retry_current_at = current_at;
+    u_apb.write(REG_CTRL, 32'h1);
+    drain(8000, name);
+    u_partner.retry_previous_at = -1;
+    u_partner.retry_current_at = -1;
+    if (u_partner.retry_figures.size() != baseline + 1)
+      report($sformatf("%s: %0d retry measurements", name, u_partner.retry_figures.size() - baseline));
+    else
+      $display("INFO %s %0d cycles, pcs_tx_ready low during it %0d, in the middle of a packet %0d",
+               name, u_partner.retry_figures[baseline], !u_partner.retry_figure_ready_high[baseline],
+               u_partner.retry_figure_mid_packet[baseline]);
+  endtask
+
+  task automatic run_retry();
+    int          worst = -1;
+    logic [31:0] count;
+    u_partner.merge_percent = 0;
+    u_partner.ack_delay = 80;
+
+    retry_case("retry_earlier", 34, -1);
+    retry_case("retry_current", -1, 30);
+    for (int i = 0; i < u_partner.retry_figures.size(); i++)
+      if (u_partner.retry_figure_ready_high[i] && u_partner.retry_figure_mid_packet[i]
+          && u_partner.retry_figures[i] > worst)
+        worst = u_partner.retry_figures[i];
+    if (worst < 0)
+      report("no retry measured in the middle of a packet with pcs_tx_ready high");
+    $display("FIGURE retry_cycles %0d", worst);
+    if (worst > 7)
+      report($sformatf("retry latency %0d cycles, limit 7", worst));
+
+    u_partner.ready_low_percent = 30;
+    retry_case("retry_ready_low", 20, -1);
+    retry_case("retry_current_ready_low", -1, 12);
+    u_partner.ready_low_percent = 0;
+
+    // Replay right after a whole new packet, then again from the retry store
+    for (int delay = 0; delay < 4; delay++) begin
+      u_partner.retry_end_count = 2;
+      u_partner.retry_end_delay = delay;
+      mesh_write_on(1, 10 + delay);
+      drain(4000, "retry at packet end");
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      u_apb.write(REG_CTRL, 32'h0);
+      mesh_write_on(2, 9);
+      mesh_write_on(2, 9);
+      mesh_sent(2000);
+      link_cycles(40);
+      u_partner.retry_previous_at = 22 - offset;
+      u_apb.write(REG_CTRL, 32'h1);
+      drain(4000, "retry near packet end");
+      u_partner.retry_previous_at = -1;
+    end
+
+    // Random retries under load
+    u_partner.merge_percent = 50;
+    u_partner.ack_delay = 4;
+    u_partner.retry_percent = 10;
+    u_partner.ready_period = 16;
+    both_ways(40, 32);
+    drain(20000, "random retries");
+    u_partner.retry_percent = 0;
+
+    read_register(REG_CNT_TX_RETRY, count);
+    if (int'(count) != u_partner.count_retry_sent)
+      report($sformatf("CNT_TX_RETRY %0d, partner sent %0d packet-retry", count, u_partner.count_retry_sent));
+    expect_counters(0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  task automatic run_errors();
+    mesh_packet packet;
+    rio_packet  rio;
+    logic [31:0] value;
+    int         requests;
+
+    // Mesh packets with a bad CRC-32
+    for (int vc = 0; vc < 3; vc++) begin
+      packet = vc == 0 ? make_mesh_write(0, 4) : (vc == 1 ? make_mesh_read(1, 2)
+                                                          : make_mesh_write(2, 1));
+      packet.flits[$] = packet.flits[$] ^ 64'h0000_0000_0001_0000;
+      u_router.send(packet);
+      mesh_write_on(vc, 2);
+    end
+
+    // Dropped for other reasons: request on VC 3 (also with a bad CRC),
+    // flit count against length, reserved status, reserved type, reserved kind
+    packet = make_mesh_write(0, 2);
+    packet.vc = 3;
+    packet.flits[$] = packet.flits[$] ^ 64'h1;
+    u_router.send(packet);
+    packet = make_mesh_write(1, 3);
+    packet.flits.delete(3);
+    packet.flits.delete(packet.flits.size() - 1);
+    packet.append_tail();
+    u_router.send(packet);
+    packet = mesh_response(2, mesh_head(MESH_RESPONSE, 2, 0, u_board.node_id, 8'h31, PARTNER_ID, 8'h09),
+                           32'h0, 1, MESH_SALT);
+    u_router.send(packet);
+    packet = mesh_read(1, mesh_head(3, 0, 0, u_board.node_id, 8'h32, PARTNER_ID, 8'h0A), 32'h0);
+    u_router.send(packet);
+    packet = make_mesh_write(0, 3);
+    packet.kinds[3] = KIND_RESERVED;
+    u_router.send(packet);
+    for (int vc = 0; vc < 4; vc++)
+      if (vc < 3)
+        mesh_write_on(vc, 3);
+    mesh_sent(4000);
+
+    // Inbound packets with a bad CRC-16 and a wrong ackID
+    u_partner.allow_not_accepted = 1;
+    rio = rio_nwrite(0, u_board.device_id, 8'h11, take_address(), 4, 8'h51, write_code(4));
+    rio.corrupt_once = 1;
+    send_partner(rio);
+    partner_write(1, 2);
+    drain(6000, "bad CRC-16");
+    rio = rio_nwrite(1, u_board.device_id, 8'h12, take_address(), 12, 8'h51, write_code(12));
+    rio.wrong_ackid_once = 1;
+    send_partner(rio);
+    partner_read(0, 2);
+    drain(6000, "wrong ackID");
+    if (u_partner.count_not_accepted_received != 2)
+      report($sformatf("%0d packet-not-accepted for two bad packets", u_partner.count_not_accepted_received));
+
+    // A stomped packet is sent again with the same ackID
+    rio = rio_nwrite(2, u_board.device_id, 8'h13, take_address(), 6, 8'h51, write_code(6));
+    rio.stomp_once = 1;
+    send_partner(rio);
+    drain(4000, "stomp");
+
+    // Inbound packets that are dropped and counted
+    rio = rio_nwrite(0, 8'h33, 8'h14, take_address(), 1, 8'h51, write_code(1));
+    rio.expect_drop = 1;
+    send_partner(rio);
+    rio = rio_nread(1, u_board.device_id, 8'h15, take_address(), 5'b00000);
+    rio.expect_drop = 1;
+    send_partner(rio);
+    rio = rio_nwrite(0, u_board.device_id, 8'h16, take_address(), 3, 8'h51, write_code(2));
+    rio.expect_drop = 1;
+    send_partner(rio);
+    rio = rio_nwrite(3, u_board.device_id, 8'h17, take_address(), 1, 8'h51, write_code(1));
+    rio.expect_drop = 1;
+    send_partner(rio);
+    rio = rio_response(2, u_board.device_id, PARTNER_ID, 8'h18, 0, 0, 32'h0, 0, 8'h0);
+    rio.expect_drop = 1;
+    send_partner(rio);
+    begin
+      logic [7:0] body[$];
+      push_header(body, 1, 6, u_board.device_id, PARTNER_ID);
+      for (int i = 0; i < 12; i++)
+        body.push_back(8'(i));
+      rio = frame(1, body);
+      rio.expect_drop = 1;
+      send_partner(rio);
+      body.delete();
+      push_header(body, 0, FTYPE_NWRITE, u_board.device_id, PARTNER_ID);
+      body[1][5:4] = 2'b01;
+      for (int i = 0; i < 14; i++)
+        body.push_back(8'(i));
+      rio = frame(0, body);
+      rio.expect_drop = 1;
+      send_partner(rio);
+    end
+    partner_write(2, 3);
+    drain(6000, "inbound drops");
+
+    // Acknowledgement outside the window starts link-request recovery
+    requests = u_partner.count_link_requests_seen;
+    u_partner.queue_status(S0_ACCEPTED, u_partner.ack_base + 5'd12, 5'b11111, 0);
+    link_cycles(300);
+    if (u_partner.count_link_requests_seen != requests + 1)
+      report($sformatf("%0d link-requests after an acknowledgement outside the window",
+                       u_partner.count_link_requests_seen - requests));
+    mesh_write_on(0, 2);
+    drain(4000, "after recovery");
+
+    expect_counters(3, 5, 2, 7, 0, 0);
+    expect_register(REG_CNT_TX_ERROR, 32'h1, "CNT_TX_ERROR");
+    u_apb.expect_read(REG_IRQ_STATUS, 32'h0000_002F, 32'h0000_002F, "IRQ_STATUS");
+    if (irq !== 1'b0)
+      report("irq high with IRQ_ENABLE clear");
+
+    // A packet-retry symbol with a bad CRC-5 must have no effect
+    u_partner.ack_delay = 300;
+    mesh_write_on(1, 4);
+    while (u_partner.pending.size() == 0)
+      @(posedge clk_link);
+    u_partner.queue_corrupt_retry(5'(u_partner.pending[0].ackid));
+    link_cycles(100);
+    u_partner.ack_delay = 2;
+    drain(4000, "bad CRC-5");
+    read_register(REG_CNT_TX_RETRY, value);
+    if (value != 0)
+      report($sformatf("CNT_TX_RETRY %0d after a packet-retry with a bad CRC-5", value));
+    read_register(REG_CNT_RX_ERROR, value);
+    $display("INFO CNT_RX_ERROR %0d after a bad CRC-5", value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  task automatic run_recovery();
+    logic [31:0] value;
+    u_apb.write(REG_ACK_TIMEOUT, 32'h4);
+    u_partner.not_accept_percent = 6;
+    u_partner.lose_ack_percent = 15;
+    u_partner.ack_delay = 3;
+    u_partner.ready_period = 16;
+    both_ways(70, 32);
+    drain(30000, "recovery");
+    u_partner.not_accept_percent = 0;
+    u_partner.lose_ack_percent = 0;
+
+    // A lost acknowledgement with nothing after it ends on the ack timeout
+    u_partner.lose_ack_percent = 100;
+    mesh_write_on(0, 2);
+    link_cycles(40);
+    u_partner.lose_ack_percent = 0;
+    drain(4000, "ack timeout");
+
+    read_register(REG_CNT_TX_ERROR, value);
+    $display("INFO recoveries %0d, packet-not-accepted sent %0d, acknowledgements lost %0d",
+             value, u_partner.count_not_accepted_sent, u_partner.count_lost_acks);
+    if (int'(value) < u_partner.count_not_accepted_sent + 1)
+      report($sformatf("CNT_TX_ERROR %0d below %0d packet-not-accepted plus one timeout", value,
+                       u_partner.count_not_accepted_sent));
+    expect_counters(0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  task automatic run_full();
+    int baseline;
+    int stalled;
+    int delivered;
+
+    u_apb.write(REG_ACK_TIMEOUT, 32'hFFFF);
+
+    // 31 outstanding: priority 0 first, each higher priority later
+    u_partner.hold_decisions = 1;
+    for (int i = 0; i < 32; i++)
+      mesh_write_on(0, 1);
+    link_cycles(400);
+    for (int i = 0; i < 3; i++)
+      mesh_write_on(1, 1);
+    link_cycles(200);
+    for (int i = 0; i < 3; i++)
+      mesh_write_on(2, 1);
+    link_cycles(200);
+    for (int i = 0; i < 3; i++)
+      send_mesh(mesh_response(3, mesh_head(MESH_RESPONSE, 0, 0, u_board.node_id, 8'h33, PARTNER_ID,
+                                           8'(i)), take_address(), 1, MESH_SALT));
+    link_cycles(300);
+    $display("INFO outstanding packets %0d", u_partner.max_outstanding);
+    if (u_partner.max_outstanding != 31)
+      report($sformatf("%0d packets outstanding at most, expected 31", u_partner.max_outstanding));
+
+    // The stores fill and the mesh backs up
+    for (int i = 0; i < 10; i++)
+      mesh_write_on(1, 32);
+    link_cycles(1500);
+    stalled = u_router.drained(1) ? 0 : 1;
+    if (!stalled)
+      report("mesh VC 1 not held back with full stores");
+    u_partner.hold_decisions = 0;
+    drain(20000, "full stores");
+
+    // All 256 tags in use
+    partner_responds = 0;
+    baseline = nread_tags.size();
+    for (int i = 0; i < 256; i++)
+      mesh_read_on(i % 3, 1);
+    stalled = 0;
+    while (nread_tags.size() < baseline + 256 && stalled < 8000) begin
+      @(posedge clk_link);
+      stalled++;
+    end
+    link_cycles(300);
+    if (nread_tags.size() != baseline + 256)
+      report($sformatf("%0d NREADs for 256 reads", nread_tags.size() - baseline));
+    baseline = nread_tags.size();
+    delivered = u_board.count_out;
+    mesh_read_on(0, 2);
+    mesh_write_on(1, 2);
+    link_cycles(1500);
+    if (nread_tags.size() != baseline)
+      report("read sent with every tag in use");
+    if (u_board.count_out != delivered + 1)
+      report("write on VC 1 held while a read waits for a tag");
+    if (held_reads.size() != 0) begin
+      rio_packet first = held_reads.pop_front();
+      u_partner.send(response_for(first));
+      link_cycles(600);
+      if (nread_tags.size() != baseline + 1)
+        report("waiting read not sent after a tag was freed");
+      else if (nread_tags[baseline] != int'(first.tid()))
+        report($sformatf("waiting read took tag %0d, freed tag was %0d", nread_tags[baseline], first.tid()));
+    end
+    partner_responds = 1;
+    while (held_reads.size() != 0)
+      u_partner.send(response_for(held_reads.pop_front()));
+    drain(20000, "tags in use");
+
+    // Priority 0 retried until the partner has its priority 1 response
+    u_partner.retry_priorities = 4'b0001;
+    for (int i = 0; i < 8; i++)
+      mesh_write_on(0, 32);
+    link_cycles(300);
+    begin
+      rio_packet nread = rio_nread(0, u_board.device_id, 8'hD5, take_address(), read_code(4));
+      awaited_tid = 8'hD5;
+      send_partner(nread);
+    end
+    baseline = 0;
+    while (awaited_tid >= 0 && baseline < 6000) begin
+      @(posedge clk_link);
+      baseline++;
+    end
+    if (awaited_tid >= 0) begin
+      report("priority 1 response not sent while priority 0 is retried");
+      u_partner.retry_priorities = 4'b0000;
+    end
+    drain(20000, "priority 0 retried");
+    expect_counters(0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  task automatic run_tags();
+    int          expected[$];
+    int          index;
+    logic [31:0] value;
+    longint      issued;
+    mesh_packet  read;
+
+    // Order of reuse: freed tags join the back of the FIFO
+    partner_responds = 0;
+    for (int i = 0; i < 4; i++)
+      mesh_read_on(0, 1);
+    mesh_sent(2000);
+    while (held_reads.size() < 4)
+      @(posedge clk_link);
+    for (int i = 0; i < 4; i++)
+      expected.push_back(i);
+    for (int k = 0; k < 4; k++) begin
+      int order[4] = '{2, 0, 3, 1};
+      foreach (held_reads[j])
+        if (int'(held_reads[j].tid()) == order[k]) begin
+          u_partner.send(response_for(held_reads[j]));
+          held_reads.delete(j);
+          break;
+        end
+      link_cycles(40);
+    end
+    drain(4000, "first four tags");
+    partner_responds = 1;
+    for (int i = 4; i < 256; i++)
+      expected.push_back(i);
+    expected.push_back(2);
+    expected.push_back(0);
+    expected.push_back(3);
+    expected.push_back(1);
+    for (int i = 4; i < 260; i++) begin
+      while (u_router.queued() > 4)
+        @(posedge clk_mesh);
+      mesh_read_on(0, 1);
+    end
+    drain(30000, "tag order");
+    if (nread_tags.size() != expected.size()) begin
+      report($sformatf("%0d NREADs for %0d reads", nread_tags.size(), expected.size()));
+    end else begin
+      foreach (expected[i])
+        if (nread_tags[i] != expected[i]) begin
+          report($sformatf("read %0d took tag %0d, expected %0d", i, nread_tags[i], expected[i]));
+          break;
+        end
+    end
+
+    // Response timeout: a sweep is 256 cycles with RESPONSE_TIMEOUT 0, once
+    // the timer step that is running has ended
+    u_apb.write(REG_RESPONSE_TIMEOUT, 32'h0);
+    link_cycles(1100);
+    u_board.error_responses_allowed = 1;
+    partner_responds = 0;
+    index = u_board.reads.size();
+    read = make_mesh_read(1, 2);
+    send_mesh(read);
+    issued = u_partner.cycle;
+    while (!u_board.reads[index].answered && u_partner.cycle - issued < 3000)
+      @(posedge clk_link);
+    $display("INFO timeout after %0d cycles", u_partner.cycle - issued);
+    if (!u_board.reads[index].answered)
+      report("no error response after the response timeout");
+    else if (u_partner.cycle - issued < 700 || u_partner.cycle - issued > 1300)
+      report($sformatf("response timeout after %0d cycles, expected 3 to 4 sweeps of 256",
+                       u_partner.cycle - issued));
+    expect_register(REG_CNT_TIMEOUT, 32'h1, "CNT_TIMEOUT");
+
+    // Late response for the stale tag, then a response for a free tag
+    while (held_reads.size() == 0)
+      @(posedge clk_link);
+    u_partner.send(response_for(held_reads.pop_front()));
+    link_cycles(200);
+    u_partner.send(rio_response(2, u_board.device_id, PARTNER_ID, 8'd100, 8, 0, 32'h0, 1, 8'h0));
+    link_cycles(200);
+    expect_counters(0, 0, 0, 2, 1, 1);
+    u_apb.expect_read(REG_IRQ_STATUS, 32'h0000_00C8, 32'h0000_00C8, "IRQ_STATUS");
+
+    // A timed-out NREAD still being retried keeps its tag out of the pool,
+    // while more reads than the pool holds pass after the tag would return
+    partner_responds = 1;
+    u_partner.retry_priorities = 4'b0001;
+    index = u_board.reads.size();
+    mesh_read_on(0, 1);
+    issued = u_partner.cycle;
+    while (!u_board.reads[index].answered && u_partner.cycle - issued < 3000)
+      @(posedge clk_link);
+    if (!u_board.reads[index].answered)
+      report("retried read got no error response");
+    link_cycles(1300);
+    for (int i = 0; i < 300; i++) begin
+      while (u_router.queued() > 4)
+        @(posedge clk_mesh);
+      mesh_read_on(1, 1);
+    end
+    mesh_sent(8000);
+    link_cycles(200);
+    u_partner.retry_priorities = 4'b0000;
+    drain(20000, "stale tag");
+    read_register(REG_CNT_TIMEOUT, value);
+    $display("INFO CNT_TIMEOUT %0d", value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Background traffic for the reset runs
+  // ---------------------------------------------------------------------------
+  bit background = 0;
+
+  task automatic background_traffic();
+    while (background) begin
+      if (u_router.queued() < 3)
+        mesh_traffic(1, 32);
+      if (u_partner.queued() < 3)
+        partner_traffic(1, 32);
+      @(posedge clk_link);
+    end
+  endtask
+
+  // An APB write, a mesh packet and a partner packet right after a reset.
+  // The write either takes effect or ends with pslverr and none.
+  task automatic first_cycle_access(input string name, input logic [31:0] old_value,
+                                    input logic [31:0] new_value);
+    logic [31:0] value;
+    logic [31:0] data;
+    int          status;
+    fork
+      u_apb.access(1'b1, REG_RESPONSE_TIMEOUT, new_value, 4'hF, data, status);
+      mesh_write_on(0, 2);
+      partner_write(0, 2);
+    join
+    read_register(REG_RESPONSE_TIMEOUT, value);
+    if (status == 0 && value != new_value)
+      report($sformatf("%s: write in the first cycle done but reads %08h", name, value));
+    if (status == 1 && value != old_value)
+      report($sformatf("%s: write in the first cycle refused but reads %08h", name, value));
+    if (status == 2)
+      report($sformatf("%s: write in the first cycle cut off", name));
+    $display("INFO %s first-cycle write status %0d", name, status);
+    if (status != 0)
+      u_apb.write(REG_RESPONSE_TIMEOUT, new_value);
+  endtask
+
+  task automatic run_reset_link();
+    logic [31:0] data;
+    int          status;
+    int          link_requests;
+    longint      released;
+    // Tags marked at a link reset get their error responses within a sweep,
+    // which RESPONSE_TIMEOUT 3 keeps to 1024 cycles
+    u_apb.write(REG_RESPONSE_TIMEOUT, 32'h0000_0003);
+    u_partner.ack_timeout = 300;
+    u_partner.allow_not_accepted = 1;
+    background = 1;
+    fork
+      background_traffic();
+    join_none
+
+    for (int phase = 0; phase < 3; phase++) begin
+      int waited = 0;
+      link_cycles(300);
+      while (waited < 3000 && !(u_router.receiving[1] != null || u_router.receiving[2] != null
+                                 || u_router.receiving[3] != null)) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      @(posedge clk_link);
+      #(0.7 + 3.9 * phase);
+      rst_link_n = 1'b0;
+      u_board.link_reset();
+
+      // A response already sent may be forwarded and then lost with the
+      // converter, after its tag was freed, so its read may get nothing
+      foreach (u_board.reads[i])
+        if (u_board.reads[i].seen && !u_board.reads[i].answered
+            && u_partner.response_started[u_board.reads[i].tag])
+          u_board.reads[i].optional = 1;
+      u_partner.start_link_check();
+      link_requests = u_partner.count_link_requests_seen;
+      fork
+        u_apb.access(1'b0, REG_ID, 32'h0, 4'h0, data, status);
+        link_cycles(16);
+      join
+      if (status != 1)
+        report($sformatf("APB read during rst_link_n ended with status %0d", status));
+      #(1.1 + 2.7 * phase);
+      rst_link_n = 1'b1;
+      released = u_partner.cycle;
+      first_cycle_access($sformatf("rst_link_n phase %0d", phase), 32'h0000_03FF, 32'h0000_0003);
+      // The first link-request follows the release by ACK_TIMEOUT x 16 cycles
+      while (u_partner.count_link_requests_seen == link_requests && u_partner.cycle - released < 4300)
+        @(posedge clk_link);
+      $display("INFO link-request %0d cycles after the release of rst_link_n", u_partner.cycle - released);
+      if (u_partner.count_link_requests_seen == link_requests)
+        report("no link-request within 4300 cycles of the release of rst_link_n");
+      else if (u_partner.cycle - released < 4076)
+        report($sformatf("link-request %0d cycles after the release of rst_link_n, before ACK_TIMEOUT x 16",
+                         u_partner.cycle - released));
+    end
+    background = 0;
+    drain(30000, "rst_link_n");
+    $display("INFO closed VCs %0d, responses cut %0d, packets lost %0d, error responses %0d",
+             u_board.count_closures, u_board.count_cut_responses, u_board.count_lost,
+             u_board.count_error_responses);
+    if (u_board.count_closures == 0)
+      report("no output VC was closed after rst_link_n");
+  endtask
+
+  task automatic run_reset_mesh();
+    background = 1;
+    fork
+      background_traffic();
+    join_none
+    for (int phase = 0; phase < 3; phase++) begin
+      int waited = 0;
+      link_cycles(300);
+      while (waited < 3000 && !((u_router.sending[0] != null || u_router.sending[1] != null)
+                                 && (u_router.receiving[0] != null || u_router.receiving[1] != null
+                                     || u_router.receiving[2] != null))) begin
+        @(posedge clk_mesh);
+        waited++;
+      end
+      #(1.3 + 4.1 * phase);
+      rst_mesh_n = 1'b0;
+      u_board.mesh_reset();
+      repeat (5) @(posedge clk_mesh);
+      #(2.1 + 3.3 * phase);
+      mesh_write_on(2, 3);
+      rst_mesh_n = 1'b1;
+      first_cycle_access($sformatf("rst_mesh_n phase %0d", phase), 32'h0000_03FF, 32'h0000_03FF - 32'(phase + 1));
+      u_apb.write(REG_RESPONSE_TIMEOUT, 32'h0000_03FF);
+    end
+    background = 0;
+    drain(30000, "rst_mesh_n");
+    $display("INFO packets lost %0d", u_board.count_lost);
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    int          status;
+    mesh_packet  packet;
+    background = 1;
+    fork
+      background_traffic();
+    join_none
+
+    u_apb.write(REG_RESPONSE_TIMEOUT, 32'h0000_2222);
+    u_apb.write(REG_IRQ_ENABLE, 32'h0000_0001);
+    packet = make_mesh_write(0, 1);
+    packet.flits[$] = packet.flits[$] ^ 64'h4;
+    u_router.send(packet);
+    repeat (40) @(posedge clk_apb);
+    if (irq !== 1'b1)
+      report("irq low with an enabled event set");
+
+    for (int phase = 0; phase < 2; phase++) begin
+      fork
+        u_apb.access(1'b1, REG_IRQ_ENABLE, 32'h0000_0003, 4'hF, data, status);
+        begin
+          wait (apb_psel);
+          @(posedge clk_apb);
+          #(3.0 + 9.0 * phase);
+          rst_apb_n = 1'b0;
+        end
+      join
+      repeat (3) @(posedge clk_apb);
+      if (irq !== 1'b0)
+        report("irq high during rst_apb_n");
+      repeat (2) @(posedge clk_apb);
+      #(7.0 + 5.0 * phase);
+      rst_apb_n = 1'b1;
+      u_apb.access(1'b0, REG_RESPONSE_TIMEOUT, 32'h0, 4'h0, data, status);
+      if (status == 0 && data != 32'h0000_2222)
+        report($sformatf("RESPONSE_TIMEOUT reads %08h after rst_apb_n", data));
+      if (status == 2)
+        report("read in the first cycle after rst_apb_n cut off");
+      $display("INFO rst_apb_n phase %0d first-cycle read status %0d", phase, status);
+      u_apb.read(REG_IRQ_ENABLE, data);
+      if (data != 32'h1 && data != 32'h3)
+        report($sformatf("IRQ_ENABLE reads %08h after a write cut by rst_apb_n", data));
+      repeat (20) @(posedge clk_apb);
+      if (irq !== 1'b1)
+        report("irq not restored after rst_apb_n");
+      u_apb.write(REG_IRQ_ENABLE, 32'h0000_0001);
+    end
+    u_apb.write(REG_RESPONSE_TIMEOUT, 32'h0000_3333);
+    expect_register(REG_RESPONSE_TIMEOUT, 32'h0000_3333, "RESPONSE_TIMEOUT");
+    background = 0;
+    drain(20000, "rst_apb_n");
+    expect_register(REG_CNT_MESH_CRC, 32'h1, "CNT_MESH_CRC");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  task automatic run_csr();
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit          kept_seen;
+    int          baseline;
+    mesh_packet  packet;
+
+    // Reset values
+    expect_register(REG_ID, 32'h5210_0100, "ID");
+    expect_register(REG_CTRL, 32'h0000_0001, "CTRL");
+    expect_register(REG_DEVICE_ID, 32'h0000_1001, "DEVICE_ID");
+    expect_register(REG_RESPONSE_TIMEOUT, 32'h0000_03FF, "RESPONSE_TIMEOUT");
+    expect_register(REG_ACK_TIMEOUT, 32'h0000_0100, "ACK_TIMEOUT");
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    for (logic [11:0] address = REG_CNT_MESH_CRC; address <= REG_CNT_RX_PACKETS; address += 12'h4)
+      expect_register(address, 32'h0, $sformatf("counter %03h", address));
+    u_apb.expect_read(REG_STATUS, 32'h0000_FFFF, 32'h0000_8080, "STATUS");
+
+    // Unlisted addresses and read-only registers
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] unlisted[4] = '{12'h048, 12'h0FC, 12'h800, 12'hFFC};
+      u_apb.write(unlisted[i], 32'hFFFF_FFFF);
+      expect_register(unlisted[i], 32'h0, $sformatf("unlisted %03h", unlisted[i]));
+    end
+    u_apb.write(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'h5210_0100, "ID after a write");
+    u_apb.write(REG_STATUS, 32'hFFFF_FFFF);
+    u_apb.expect_read(REG_STATUS, 32'h0000_FFFF, 32'h0000_8080, "STATUS after a write");
+
+    // Read-write registers and byte strobes
+    u_apb.write(REG_RESPONSE_TIMEOUT, 32'hFFFF_5A5A);
+    u_apb.expect_read(REG_RESPONSE_TIMEOUT, 32'h0000_FFFF, 32'h0000_5A5A, "RESPONSE_TIMEOUT");
+    u_apb.write(REG_ACK_TIMEOUT, 32'h0000_A5A5);
+    u_apb.expect_read(REG_ACK_TIMEOUT, 32'h0000_FFFF, 32'h0000_A5A5, "ACK_TIMEOUT");
+    u_apb.write(REG_IRQ_ENABLE, 32'h0000_00FF);
+    u_apb.expect_read(REG_IRQ_ENABLE, 32'h0000_00FF, 32'h0000_00FF, "IRQ_ENABLE");
+    u_apb.write(REG_IRQ_ENABLE, 32'h0);
+    begin
+      int status;
+      u_apb.access(1'b1, REG_DEVICE_ID, 32'h0000_AA33, 4'b0001, value, status);
+      u_apb.expect_read(REG_DEVICE_ID, 32'h0000_FFFF, 32'h0000_1033, "DEVICE_ID after a byte write");
+      u_apb.access(1'b1, REG_DEVICE_ID, 32'h0000_22EE, 4'b0010, value, status);
+      u_apb.expect_read(REG_DEVICE_ID, 32'h0000_FFFF, 32'h0000_2233, "DEVICE_ID after a byte write");
+    end
+    u_apb.write(REG_RESPONSE_TIMEOUT, 32'h0000_03FF);
+    u_apb.write(REG_ACK_TIMEOUT, 32'h0000_0100);
+
+    // DEVICE_ID and the node take effect in both directions
+    u_board.device_id = 8'h33;
+    u_board.node_id = 8'h22;
+    mesh_write_on(0, 2);
+    mesh_read_on(1, 2);
+    partner_write(1, 3);
+    partner_read(2, 1);
+    begin
+      rio_packet rio = rio_nwrite(0, DEVICE_ID_RESET, 8'h44, take_address(), 1, 8'h51, write_code(1));
+      rio.expect_drop = 1;
+      send_partner(rio);
+    end
+    drain(6000, "DEVICE_ID");
+    u_apb.write(REG_DEVICE_ID, 32'h0000_1001);
+    u_board.device_id = DEVICE_ID_RESET;
+    u_board.node_id = NODE_ID_RESET;
+    u_apb.expect_read(REG_IRQ_STATUS, 32'hFF, 32'h08, "IRQ_STATUS after an inbound drop");
+    u_apb.write(REG_IRQ_STATUS, 32'hFF);
+    expect_register(REG_CNT_RX_DROP, 32'h1, "CNT_RX_DROP");
+    u_apb.write(REG_CNT_RX_DROP, 32'h0);
+    expect_register(REG_CNT_RX_DROP, 32'h0, "CNT_RX_DROP after a write");
+
+    // Counters clear on any write, IRQ_STATUS clears by writing 1
+    for (int i = 0; i < 2; i++) begin
+      packet = make_mesh_write(i, 1);
+      packet.flits[$] = packet.flits[$] ^ 64'h2;
+      u_router.send(packet);
+    end
+    mesh_sent(2000);
+    link_cycles(40);
+    expect_register(REG_CNT_MESH_CRC, 32'h2, "CNT_MESH_CRC");
+    u_apb.write(REG_CNT_MESH_CRC, 32'h1234_5678);
+    expect_register(REG_CNT_MESH_CRC, 32'h0, "CNT_MESH_CRC after a write");
+    u_apb.expect_read(REG_IRQ_STATUS, 32'hFF, 32'h01, "IRQ_STATUS");
+    u_apb.write(REG_IRQ_STATUS, 32'h0000_00FE);
+    u_apb.expect_read(REG_IRQ_STATUS, 32'hFF, 32'h01, "IRQ_STATUS after writing 0 to bit 0");
+    if (irq !== 1'b0)
+      report("irq high with IRQ_ENABLE clear");
+    u_apb.write(REG_IRQ_ENABLE, 32'h0000_0001);
+    repeat (6) @(posedge clk_apb);
+    if (irq !== 1'b1)
+      report("irq low with an enabled event set");
+    u_apb.write(REG_IRQ_STATUS, 32'h0000_0001);
+    u_apb.expect_read(REG_IRQ_STATUS, 32'hFF, 32'h00, "IRQ_STATUS after writing 1");
+    repeat (6) @(posedge clk_apb);
+    if (irq !== 1'b0)
+      report("irq high after its event was cleared");
+
+    // Clear and event close together. Each trial starts at the same phase of
+    // all three clocks (they share a 600 ns period), and the event moves one
+    // mesh cycle later per trial. The counter, holding one event, never reads
+    // 2, and once an event comes after the clear it stays so.
+    previous = 0;
+    kept_seen = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      int status;
+      packet = make_mesh_write(0, 1);
+      packet.flits[$] = packet.flits[$] ^ 64'h2;
+      u_router.send(packet);
+      mesh_sent(2000);
+      link_cycles(30);
+      packet = make_mesh_write(0, 1);
+      packet.flits[$] = packet.flits[$] ^ 64'h2;
+      #(600.0 - ($realtime - 600.0 * $floor($realtime / 600.0)));
+      fork
+        begin
+          #200.0;
+          u_apb.access(1'b1, REG_CNT_MESH_CRC, 32'h0, 4'hF, value, status);
+        end
+        begin
+          #(12.5 * offset);
+          u_router.send(packet);
+        end
+      join
+      u_apb.write(REG_IRQ_STATUS, 32'h0000_0001);
+      mesh_sent(2000);
+      link_cycles(30);
+      read_register(REG_CNT_MESH_CRC, value);
+      if (value > 1)
+        report($sformatf("CNT_MESH_CRC reads %0d after a clear beside an event (offset %0d)", value, offset));
+      if (value == 0 && kept_seen)
+        report($sformatf("clear at offset %0d lost an event that came after it", offset));
+      if (value == 1)
+        kept_seen = 1;
+      previous = previous + value;
+      u_apb.write(REG_CNT_MESH_CRC, 32'h0);
+    end
+    $display("INFO clears that kept the event %0d of 24", previous);
+    u_apb.write(REG_IRQ_STATUS, 32'hFF);
+    u_apb.write(REG_IRQ_ENABLE, 32'h0);
+
+    // Link enable and pcs_link_up
+    u_apb.write(REG_CTRL, 32'h0);
+    baseline = u_partner.count_bridge_packets;
+    mesh_write_on(2, 4);
+    link_cycles(400);
+    if (u_partner.count_bridge_packets != baseline)
+      report("packet started with link enable 0");
+    u_apb.expect_read(REG_CTRL, 32'h1, 32'h0, "CTRL");
+    u_apb.write(REG_CTRL, 32'h1);
+    drain(4000, "link enable");
+    u_partner.link_up = 0;
+    link_cycles(20);
+    u_apb.expect_read(REG_STATUS, 32'h0000_8000, 32'h0, "STATUS with the link down");
+    mesh_write_on(1, 3);
+    link_cycles(100);
+    u_partner.link_up = 1;
+    u_partner.link_start();
+    link_ready(2000);
+    bridge_link_ready(200);
+    drain(4000, "link up");
+    u_apb.expect_read(REG_STATUS, 32'h0000_8080, 32'h0000_8080, "STATUS after link-up");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection and watchdog
+  // ---------------------------------------------------------------------------
+  initial begin
+    longint limit_ns = 500_000;
+    #0;
+    if (test_name == "tags" || test_name == "full" || test_name == "workload")
+      limit_ns = 800_000;
+    if (test_name == "reset_link")
+      limit_ns = 1_000_000;
+    fork
+      begin
+        #(real'(limit_ns));
+        $display("BENCH FAIL %s: watchdog at %0t", test_name, $time);
+        $finish;
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "workload":   run_workload();
+      "mapping":    run_mapping();
+      "retry":      run_retry();
+      "errors":     run_errors();
+      "recovery":   run_recovery();
+      "full":       run_full();
+      "tags":       run_tags();
+      "reset_link": run_reset_link();
+      "reset_mesh": run_reset_mesh();
+      "reset_apb":  run_reset_apb();
+      "csr":        run_csr();
+      default:      report($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
