@@ -54,6 +54,13 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, taps %.2f%% of free rows
 puts [format "outline: core %.0f um2 at %.0f%% gives %.2f x %.2f um (%.2f:1)" \
     $core_area [expr {100 * $utilization}] $core_width $core_height [expr {$core_width / $core_height}]]
 
+# A held outline replaces the derived one, which is still printed
+if {[info exists core_outline]} {
+    lassign $core_outline core_width core_height
+    puts [format "outline: held at %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height) + 100 * $tap_share}]]
+}
+
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \
     -core_area [list $die_margin $die_margin [expr {$core_width + $die_margin}] [expr {$core_height + $die_margin}]]

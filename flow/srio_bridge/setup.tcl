@@ -45,6 +45,10 @@ set assign_buffer   sky130_fd_sc_hd__buf_2
 set site            unithd
 set utilization     0.45
 set aspect_max      1.5
+
+# Outline derived from the synthesized netlist of run r05 at 45% and held
+# since, so that later netlists keep the floorplan
+set core_outline    {2945.38 1963.84}
 set die_margin      10.0
 set macro_halo      4.0
 set core_edge_gap   14.0
