@@ -9,9 +9,9 @@ r04: Placement within 1.1 ns
 1. Run
 ======
 
-Commit 31cfc78 carries the mux-chain fix, clock gates on the converters'
-register banks, and the pipelined tag-pool sweep was not yet in (it landed
-in ba53862 during the run).
+Commit 31cfc78 carries the mux-chain fix and the clock gates on the
+converters' register banks. The pipelined tag-pool sweep came later
+(ba53862).
 
 .. code-block:: text
 
@@ -24,7 +24,7 @@ in ba53862 during the run).
    clk_apb        10.405        0.000          0
    worst slack min 0.042
 
-The placed layout is in ``r04_placed.png``. Logic gathers in the north band
+Logic gathers in the north band
 and the middle band, and the link region above the retry store is sparse.
 
 2. Diagnosis
