@@ -58,6 +58,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Buffers added by repair have no supply connections yet
+global_connect
+
 estimate_parasitics -placement
 report_stage 3_place
 save_stage 3_place
