@@ -101,3 +101,31 @@ check-reset-x:
 
 check-reset-x-case:
 	python3 scripts/four_state_check.py --drop-reset rtl/csr_apb.sv:apb_pslverr --out build/checks/four_state_case; test $$? -eq 1
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Function and mutants, the model, the port-trace signatures, the flow through
+# placement, the early sign-off run and the floorplan targets. About 40 minutes.
+.PHONY: ci ci-function ci-model ci-signatures ci-placed
+
+ci: ci-function ci-model ci-signatures ci-placed
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-signatures:
+	python3 scripts/bench_signatures.py
+
+ci-placed: $(OUT)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.odb --out build/ci/early
+	signoff run signoff/$(DESIGN).toml -D stage=3_place --only placement,macros,grid --out build/ci/placed
+	$(MAKE) check-floorplan check-floorplan-case
+
+# -----------------------------------------------------------------------------
+# Protocol models (outside CI; needs the rumur package)
+# -----------------------------------------------------------------------------
+include model/Makefile.model

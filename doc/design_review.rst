@@ -12,7 +12,7 @@ srio_bridge Design Review
 The plan was reviewed before any design work, against the requirements only,
 by reviewers who had no part in it. They worked concrete cases through the
 plan and reported only faults they could show. A second reading of the plan
-added six more cases (S1 to S6). Every fix below is in the specification
+added six more cases (S1 to S6), each checked against the design as built. Every fix below is in the specification
 (``plan.rst``, ``interface.rst`` and ``units.rst``), and no requirement was
 eased.
 
@@ -50,12 +50,14 @@ or run that covers it. Bench runs are named ``test=NAME`` (``testbench.rst``).
    R7    The CSR toggle handshake repeated or         high     Four-phase level handshake reset to 0 on     ``test=reset_link``,
          invented an access after a one-sided reset            both sides; an overtaken access ends with    ``test=reset_apb``
                                                                ``apb_pslverr``
-   R8    The ECO could not gate a replay without each medium   The priority of each outstanding packet is   ECO run (later)
+   R8    The ECO could not gate a replay without each medium   The priority of each outstanding packet is   ECO revision run (not yet built)
          outstanding packet's priority                         held beside its start address
-   R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Start-decision slack at placement
-         gate at ss                                            reserve 0.6 ns                               and sign-off
-   R10   The retry-store channel had to carry a       medium   Store-bus channels at least 130 um, holding  Global-route overflow and
-         130-net bus in 60 um                                  only the store's drivers                     congestion map (first routed run)
+   R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Start-decision slack, run r05 (+0.87
+         gate at ss                                            reserve 0.6 ns                               ns to the retry store, +0.32 ns to the
+                                                                                                            outbound store), and sign-off
+   R10   The retry-store channel had to carry a       medium   Store-bus channels at least 130 um, holding  ``scripts/check_floorplan.py`` (channel
+         130-net bus in 60 um                                  only the store's drivers                     widths); global-route overflow at the
+                                                                                                            first routed run (not yet run)
    R11   SRAM address pins' 0.04 ns slew limit is     high     A strong driver within 10 um of each pin;    Sign-off electrical check,
          unreachable by buffers at ss                          remaining pins under                         ``scripts/check_floorplan.py``
                                                                ``[[timing.macro_pin]]``
