@@ -163,6 +163,19 @@ module link_tx
     return (last >= first) ? (from_first & to_last) : (from_first | to_last);
   endfunction
 
+  // Whether a + b equals c modulo 32. The carry into each bit follows from
+  // the bit below when the sum matches there, so no carry ripples.
+  function automatic logic sum_equals(input logic [4:0] a,
+                                      input logic [4:0] b,
+                                      input logic [4:0] c);
+    logic [4:0] carry;
+    carry[0] = 1'b0;
+    for (int i = 1; i < 5; i++) begin
+      carry[i] = (a[i-1] & b[i-1]) | ((a[i-1] ^ b[i-1]) & ~c[i-1]);
+    end
+    return (a ^ b ^ c) == carry;
+  endfunction
+
   localparam logic [4:0]  CRC5_ZERO  = crc5(19'd0);
   localparam logic [18:0] CRC5_MASK0 = crc5_mask(3'd0);
   localparam logic [18:0] CRC5_MASK1 = crc5_mask(3'd1);
@@ -190,7 +203,8 @@ module link_tx
   logic [5:0]  waiting_count;
   logic [5:0]  held_count;
   logic [4:0]  reclaim_pointer;
-  logic [4:0]  retired_count;
+  logic [SLOTS-1:0] reclaim_select;
+  logic        reclaim_step;
   logic [4:0]  newest_ackid;
 
   logic        cut_valid;
@@ -214,7 +228,7 @@ module link_tx
   logic        rewind_last;
   logic        fast_allowed;
 
-  assign retired_count = window_base - reclaim_pointer;
+  assign reclaim_step  = window_base != reclaim_pointer;
   assign newest_ackid  = next_ackid - 5'd1;
   assign cut_next      = {cut_start[8:7], cut_start[6:0] + 7'd1};
 
@@ -402,7 +416,7 @@ module link_tx
   // An empty window takes any reported ackID, once reclaim has caught up
   assign response_rebase = sent_count == 6'd0;
   assign response_now    = response_symbol
-                         & (response_rebase ? ((retired_count == 5'd0)
+                         & (response_rebase ? (~reclaim_step
                                               & ((waiting_count == 6'd0) | symbol_at_base[response_column]))
                                             : response_fits[response_column]);
   assign response_bad    = response_symbol & ~response_now;
@@ -513,8 +527,15 @@ module link_tx
   logic [3:0] new_possible;
   logic [3:0] new_possible_acked;
   logic       capacity;
+  logic       held_full;
 
-  assign capacity = ({1'b0, retired_count} + held_count) <= 6'd31;
+  // A packet starts only after a cycle with a free slot, so retired and
+  // held packets never take more than the 32 slots. The slots are then full
+  // exactly when the held run ends on reclaim_pointer, which is compared
+  // without a carry chain.
+  assign held_full = held_count[4:0] != 5'd0
+                   & sum_equals(held_count[4:0], window_base, reclaim_pointer);
+  assign capacity  = ~held_count[5] & ~held_full;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -1177,36 +1198,49 @@ module link_tx
   // ---------------------------------------------------------------------------
   // Reclaim of retired packets, one per cycle
   // ---------------------------------------------------------------------------
-  logic       reclaim_step;
+  // reclaim_select is reclaim_pointer decoded, kept in its own register so
+  // that the slot lookup is one AND-OR level
   logic [1:0] reclaim_prio;
   logic [5:0] reclaim_words;
   logic       reclaim_nread;
   logic [7:0] reclaim_tag;
 
-  assign reclaim_step  = retired_count != 5'd0;
-  assign reclaim_prio  = slot[reclaim_pointer].prio;
-  assign reclaim_words = slot[reclaim_pointer].words;
-  assign reclaim_nread = slot[reclaim_pointer].nread;
-  assign reclaim_tag   = slot[reclaim_pointer].tag;
+  always_comb begin
+    reclaim_prio  = 2'd0;
+    reclaim_words = 6'd0;
+    reclaim_nread = 1'b0;
+    reclaim_tag   = 8'd0;
+    for (int j = 0; j < SLOTS; j++) begin
+      reclaim_prio  = reclaim_prio | ({2{reclaim_select[j]}} & slot[j].prio);
+      reclaim_words = reclaim_words | ({6{reclaim_select[j]}} & slot[j].words);
+      reclaim_nread = reclaim_nread | (reclaim_select[j] & slot[j].nread);
+      reclaim_tag   = reclaim_tag | ({8{reclaim_select[j]}} & slot[j].tag);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reclaim_pointer <= 5'd0;
+      reclaim_select  <= SLOTS'(1);
       tag_acked       <= 1'b0;
       tag_acked_tag   <= 8'd0;
     end else begin
       tag_acked <= reclaim_step & reclaim_nread;
       if (response_now && response_rebase) begin
         reclaim_pointer <= response_ackid;
+        reclaim_select  <= SLOTS'(1) << response_ackid;
       end else if (reclaim_step) begin
         reclaim_pointer <= reclaim_pointer + 5'd1;
+        reclaim_select  <= {reclaim_select[SLOTS-2:0], reclaim_select[SLOTS-1]};
         tag_acked_tag   <= reclaim_tag;
       end
     end
   end
 
-  // Region space, per priority. Each outcome is summed from registers, and
-  // the start decision only picks one.
+  // Region space, per priority. Every outcome is summed from registers and
+  // the reclaim is taken off each in parallel. The outcome under each of the
+  // four exclusive late selects is then prepared, so that take_plain,
+  // take_acked, retry_first and retry_second come last.
   logic [3:0] returned;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1217,17 +1251,53 @@ module link_tx
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        logic [7:0] kept;
-        kept = region_used[p];
-        if (reclaim_step && reclaim_prio == 2'(p)) begin
-          kept = region_used[p] - {2'd0, reclaim_words};
+        logic       reclaimed;
+        logic       cut_here;
+        logic [3:0] grow;
+        logic [3:0] shrink;
+        logic [3:0] keep;
+        logic [3:0] late;
+        logic [7:0] grown;
+        logic [7:0] shrunk;
+        logic [7:0] used_grown;
+        logic [7:0] used_shrunk;
+        logic [7:0] used_kept;
+        logic [6:0] write_grown;
+        logic [6:0] write_next;
+        logic [7:0] used_next;
+
+        reclaimed   = reclaim_step & (reclaim_prio == 2'(p));
+        grown       = region_used[p] + {2'd0, head_words[p]};
+        shrunk      = region_used[p] - {2'd0, cut_words};
+        used_grown  = reclaimed ? grown - {2'd0, reclaim_words} : grown;
+        used_shrunk = reclaimed ? shrunk - {2'd0, reclaim_words} : shrunk;
+        used_kept   = reclaimed ? region_used[p] - {2'd0, reclaim_words} : region_used[p];
+        write_grown = region_write[p] + {1'b0, head_words[p]};
+
+        // Outcome under take_plain, take_acked, retry_first, retry_second
+        cut_here  = cut_start[8:7] == 2'(p);
+        late      = {retry_second, retry_first, take_acked, take_plain};
+        grow      = {2'b00, choice_acked.new_onehot[p], choice_plain.new_onehot[p]};
+        shrink[0] = ~grow[0] & lost_withdraw & cut_here;
+        shrink[1] = ~grow[1] & lost_withdraw & cut_here;
+        shrink[2] = (symbol_withdraw[0] | lost_withdraw) & cut_here;
+        shrink[3] = (symbol_withdraw[1] | lost_withdraw) & cut_here;
+        keep      = ~grow & ~shrink;
+
+        write_next = 7'd0;
+        used_next  = 8'd0;
+        for (int k = 0; k < 4; k++) begin
+          write_next = write_next
+                     | ({7{late[k]}} & (({7{grow[k]}} & write_grown)
+                                      | ({7{shrink[k]}} & cut_offset)
+                                      | ({7{keep[k]}} & region_write[p])));
+          used_next  = used_next
+                     | ({8{late[k]}} & (({8{grow[k]}} & used_grown)
+                                      | ({8{shrink[k]}} & used_shrunk)
+                                      | ({8{keep[k]}} & used_kept)));
         end
-        region_write[p] <= ({7{popped[p]}} & (region_write[p] + {1'b0, head_words[p]}))
-                         | ({7{~popped[p] & returned[p]}} & cut_offset)
-                         | ({7{~popped[p] & ~returned[p]}} & region_write[p]);
-        region_used[p]  <= ({8{popped[p]}} & (kept + {2'd0, head_words[p]}))
-                         | ({8{~popped[p] & returned[p]}} & (kept - {2'd0, cut_words}))
-                         | ({8{~popped[p] & ~returned[p]}} & kept);
+        region_write[p] <= write_next;
+        region_used[p]  <= used_next;
       end
     end
   end
