@@ -25,13 +25,26 @@ FLOORPLAN_IN := $(LIB)/common.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/pi
                 flow/$(DESIGN)/floorplan.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 PLACE_IN     := $(LIB)/common.tcl $(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/pins.tcl \
                 $(SETUP) constraints/$(DESIGN)_func.sdc
+CTS_IN       := $(LIB)/common.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl \
+                $(SETUP) constraints/$(DESIGN)_func.sdc
+ROUTE_IN     := $(LIB)/common.tcl $(LIB)/route.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
+FINAL_IN     := $(LIB)/common.tcl $(LIB)/finish.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
+HANDOFF_IN   := $(LIB)/views.tcl $(SETUP) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+CORNERS      := slow typical fast
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final gds views check-floorplan check-floorplan-case \
+        check-clock check-clock-case clean-flow FORCE
 all: place
 
 synth:     $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place:     $(OUT)/3_place.odb
+cts:       $(OUT)/4_cts.odb
+grt:       $(OUT)/5_1_grt.odb
+route:     $(OUT)/5_route.odb
+final:     $(OUT)/6_final.odb
+gds:       $(OUT)/6_final.gds
+views:     $(OUT)/handoff/done
 
 # -----------------------------------------------------------------------------
 # Content hashes
@@ -48,6 +61,10 @@ $(OUT)/1_synth.hash:     $(SYNTH_IN) FORCE     ; $(hash_inputs)
 $(OUT)/views.hash:       $(VIEWS_IN) FORCE     ; $(hash_inputs)
 $(OUT)/2_floorplan.hash: $(FLOORPLAN_IN) FORCE ; $(hash_inputs)
 $(OUT)/3_place.hash:     $(PLACE_IN) FORCE     ; $(hash_inputs)
+$(OUT)/4_cts.hash:       $(CTS_IN) FORCE       ; $(hash_inputs)
+$(OUT)/5_route.hash:     $(ROUTE_IN) FORCE     ; $(hash_inputs)
+$(OUT)/6_final.hash:     $(FINAL_IN) FORCE     ; $(hash_inputs)
+$(OUT)/handoff.hash:     $(HANDOFF_IN) FORCE   ; $(hash_inputs)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -68,6 +85,35 @@ $(OUT)/3_place.odb: $(OUT)/2_floorplan.odb $(OUT)/3_place.hash
 	$(OPENROAD) $(LIB)/place.tcl > $(OUT)/3_place.log 2>&1 || (tail -20 $(OUT)/3_place.log; exit 1)
 	sed -n '/^clock /,/^$$/p' $(OUT)/3_place.log
 
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(OUT)/4_cts.hash
+	$(OPENROAD) $(LIB)/cts.tcl > $(OUT)/4_cts.log 2>&1 || (tail -20 $(OUT)/4_cts.log; exit 1)
+	grep -E "^(clock|cts):" $(OUT)/4_cts.log
+	sed -n '/^clock /,/^$$/p' $(OUT)/4_cts.log
+
+$(OUT)/5_1_grt.odb: $(OUT)/4_cts.odb $(OUT)/5_route.hash
+	ROUTE_STEP=global $(OPENROAD) $(LIB)/route.tcl > $(OUT)/5_1_grt.log 2>&1 || (tail -20 $(OUT)/5_1_grt.log; exit 1)
+	grep "^route:" $(OUT)/5_1_grt.log
+	sed -n '/Final congestion report/,/^Total /p' $(OUT)/5_1_grt.log
+
+$(OUT)/5_route.odb: $(OUT)/5_1_grt.odb
+	ROUTE_STEP=detailed $(OPENROAD) $(LIB)/route.tcl > $(OUT)/5_route.log 2>&1 || (tail -20 $(OUT)/5_route.log; exit 1)
+	grep -E "DRT-0199|Number of violations" $(OUT)/5_route.log | tail -2
+
+# The final database and its GDS come from one session
+$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(OUT)/5_route.odb $(OUT)/6_final.hash
+	$(OPENROAD) $(LIB)/finish.tcl > $(OUT)/6_final.log 2>&1 || (tail -20 $(OUT)/6_final.log; exit 1)
+	grep -E "^(stage|finish):" $(OUT)/6_final.log
+
+# Each corner's timing model is written in a session of its own
+$(OUT)/handoff/done: $(OUT)/6_final.odb $(OUT)/handoff.hash
+	@mkdir -p $(@D)
+	for corner in $(CORNERS); do \
+	    VIEW_CORNER=$$corner $(OPENROAD) $(LIB)/views.tcl > $(OUT)/handoff/views_$$corner.log 2>&1 \
+	        || { tail -20 $(OUT)/handoff/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+	ls $(@D)
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -79,6 +125,16 @@ check-floorplan: $(OUT)/3_place.odb
 check-floorplan-case: $(OUT)/2_floorplan.odb
 	! python3 scripts/check_floorplan.py --setup tests/cases/floorplan_wrong_side/setup.tcl \
 	    --floorplan $(OUT)/2_floorplan.odb
+
+# Link clock insertion delay and skew at ss against the specification's limits
+check-clock: $(OUT)/4_cts.odb
+	CLOCK_DB=$(OUT)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl > $(OUT)/clock_report.log 2>&1; \
+	    status=$$?; grep "^clock_report:" $(OUT)/clock_report.log; exit $$status
+
+# The check must fail when the limits are tighter than any tree can meet
+check-clock-case: $(OUT)/4_cts.odb
+	! CLOCK_DB=$(OUT)/4_cts.odb MAX_INSERTION=0.1 MAX_SKEW=0.1 $(OPENROAD) scripts/clock_report.tcl \
+	    > $(OUT)/clock_report_case.log 2>&1
 
 clean-flow:
 	rm -rf $(OUT)

@@ -31,10 +31,18 @@ The stages are run with make from the repository root.
    ``make place``       ``3_place.odb``,       Timing-driven global placement, scan chains, port
                         ``3_place.rpt``        buffers, electrical repair and detailed placement
    ``make check-floorplan``                    Floorplan and scan targets on both databases
+   ``make cts``         ``4_cts.odb``,         Clock trunks and taps, leaf trees, timing repair at
+                        ``4_cts.rpt``          both corners and detailed placement
+   ``make grt``         ``5_1_grt.odb``        Clock wiring rule, global route and antenna repair
+   ``make route``       ``5_route.odb``        Detailed route and a final antenna check
+   ``make final``       ``6_final.odb``,       Filler cells, metal fill, DEF, netlist and the
+                        ``6_final.gds``        GDS stream (``make gds`` is the same stage)
+   ``make views``       ``handoff/``           LEF abstract, netlist, SDC, and Liberty and SPEF
+                                               for each corner
+   ``make check-clock``                        Link clock insertion delay and skew at ss
    ==================== ====================== ===================================================
 
-Each stage also writes a log beside its database. The clock tree, routing and
-the GDS are not part of the flow yet.
+Each stage also writes a log beside its database.
 
 2. Synthesis
 ============
@@ -174,3 +182,169 @@ every scan flop in a chain, and no chain ending on a synchronizer's first
 stage). It exits with 1 on any miss or on a database that can't be read.
 ``make check-floorplan-case`` runs it on settings in ``tests/cases`` that put
 the PCS pins on the north edge, and passes only when the check fails.
+
+7. Clock Tree
+=============
+
+7.1 Trunks and taps
+-------------------
+
+``flow/srio_bridge/clock.tcl`` builds the clock structure on the placed
+database before the tree builder runs. The regions of the floorplan are found
+from the macros, as listed below.
+
+.. table:: Clock regions
+
+   ============== ===================================================
+   Region         Bounds
+   ============== ===================================================
+   East strip     East of the retry store, full height
+   Link region    Above the retry store, east of row A
+   North band     Above row A, west of the link region
+   Middle band    Between rows A and B, west of the retry store
+   ============== ===================================================
+
+Every load of ``clk_link`` goes to the nearest region. A clock gate counts
+at the center of its registers, because the tree builder moves it there.
+Each region has a tap, a ``clkbuf_16`` at the center of its registers and
+macro clock pins. The taps are reached from a root buffer beside the clock
+pin through chains of ``clkbuf_16`` with the same number of buffers, spaced
+evenly along the corridors of the floorplan: the west channel, the middle
+band, the gap between row A and the retry store, and the channel above the
+retry store. No two trunk buffers are more than 1500 um apart, which gives
+three buffers in each chain.
+
+A clock gate adds about one buffer's delay ahead of its registers, and a
+gated net with a tree of its own adds about two more. The gates of a region
+that drive their registers directly therefore take their clock from the
+trunk stage before the tap, and gates with a tree of their own from the stage
+before that, each group through a ``clkbuf_16`` at its own center. ``clk_mesh`` runs from
+its pin up the west channel to one tap at the center of its registers in the
+north band. ``clk_apb`` serves only the west end, so its tree starts at the
+pin.
+
+7.2 Leaf trees and alignment
+----------------------------
+
+``clock_tree_synthesis`` builds one tree below each tap net, and one below
+each gated net with more than 32 registers or with registers spread over
+more than 150 um (half perimeter). Any other gate drives its registers
+directly. Without the spread rule, 65 of the 395 gates drove registers up to
+830 um apart, and one edge took 1.6 ns at ss, which failed hold by 1.1 ns. Only these nets are listed to the tree builder, so the
+trunk is kept as placed. The tree is built without its own non-default rule,
+since timing repair can stop on one (ODB-0445).
+
+The taps of ``clk_link`` are then aligned. The latest register of each tap
+is compared with the latest of all taps, and ``clkbuf_4`` buffers are added
+ahead of each early tap buffer until the difference is less than half a
+buffer delay.
+
+7.3 Timing repair
+-----------------
+
+Port budgets count from the mean clock arrival, which the tree has just
+changed. The functional SDC is therefore read again with
+``::clock_tree_built`` set to 1, before ``repair_design`` and setup and hold
+repair at ss_100C_1v60 and ff_n40C_1v95 with a hold margin of 0.05 ns.
+Setting ``SETUP_PASSES`` bounds setup repair, and 0 skips it, which serves
+while the RTL still misses by whole periods. Detailed placement follows.
+
+8. Routing
+==========
+
+Global routing (``ROUTE_STEP=global``) first gives the trunk and every
+clock net above the leaves double width (0.6 um) and double spacing (0.6 um)
+on met3 and met4. Leaf nets, which reach registers and macro clock pins, keep
+the default rule. With the rule on every clock net, the global router found
+overflow that it could not remove, and took the rule off one net for each
+round of its extra iterations (GRT-0273), which would take hours. Signals
+are routed on met1 to met4 and clocks on met3 and met4, so that met5 is left
+to the power grid. The router gets up to 100 extra iterations and fails on
+any overflow that is left.
+
+The layer adjustments of global routing are lower than those of placement,
+as listed below. Row A is a wall of macros across the block, whose SRAMs
+block met1 to met4, so every net between the north and middle bands passes
+through its two 60 um channels or around its ends. With the adjustments of
+placement, 567 gcell edges overflowed after ten extra iterations, nearly all
+at row A. With those below, 94 did, and none after the full run.
+
+.. table:: Global route layer adjustments
+
+   ======= ========== ==============
+   Layer   Placement  Global route
+   ======= ========== ==============
+   met1    0.45       0.30
+   met2    0.35       0.20
+   met3    0.10       0.10
+   met4    0.10       0.05
+   ======= ========== ==============
+ Antennas are repaired with ``sky130_fd_sc_hd__diode_2`` in up to five
+rounds with a ratio margin of 30%, which leaves room for the longer wires of
+detailed routing.
+
+Detailed routing (``ROUTE_STEP=detailed``) restarts from ``5_1_grt.odb`` on
+met1 to met4. ``ROUTE_THREADS`` sets its thread count, 4 by default. Antennas
+broken by the detailed wires are repaired, and the nets routed again, for up
+to three rounds. The stage fails if a net is left unrouted.
+
+9. Final Database and GDS
+=========================
+
+The finishing stage places filler cells (``fill_1`` to ``fill_8``), adds
+metal fill from the platform's ``fill.json``, and writes ``6_final.odb``,
+its DEF, netlist and SDC. The GDS is streamed from that DEF by ``strm2gds``,
+with the cells taken from the PDK's GDS of ``sky130_fd_sc_hd`` and of the SRAM
+macros.
+
+The layer map is the kit's KLayout map (``sky130A.map``) with the fill
+purpose added. Without it, fill shapes would land on the drawing layers'
+numbers with datatype 28. The lines below are added to a copy of the map.
+
+.. table:: Fill layers
+
+   ======= ===========
+   Layer   GDS layer
+   ======= ===========
+   met1    36/28
+   met2    41/28
+   met3    34/28
+   met4    51/28
+   met5    59/28
+   ======= ===========
+
+10. Hand-off Views
+==================
+
+``make views`` writes the views below into ``build/srio_bridge/handoff``.
+Each corner runs in an OpenROAD session of its own, because a timing model
+written with several corners loaded takes the slow clock-to-output at the
+fast corner too. Parasitics are extracted with the PDK's OpenRCX rules for
+that corner, and the SRAMs' typical view is used at every corner.
+
+.. table:: Hand-off views
+
+   ============================== ================================================
+   File                           Content
+   ============================== ================================================
+   ``srio_bridge.lef``            Abstract, pins and obstructions on met1 to met5
+   ``srio_bridge.v``              Netlist without filler and tap cells
+   ``srio_bridge_func.sdc``,      Constraints by mode, as committed
+   ``srio_bridge_shift.sdc``
+   ``srio_bridge_slow.lib``       Timing model at ss_100C_1v60, max RC
+   ``srio_bridge_typical.lib``    Timing model at tt_025C_1v80, nominal RC
+   ``srio_bridge_fast.lib``       Timing model at ff_n40C_1v95, min RC
+   ``srio_bridge_CORNER.spef``    Extracted parasitics of each corner
+   ============================== ================================================
+
+11. Clock Check
+===============
+
+``scripts/clock_report.tcl`` measures ``clk_link`` at ss on the tree
+database, with placement estimates or a SPEF. It follows the clock from its
+pin through buffers and clock gates to every register and SRAM clock pin,
+and takes the latest rising arrival at each with the functional SDC and its
+derates. The insertion delay is the latest arrival, and the skew is the
+latest less the earliest. The check fails above 3.5 ns of insertion delay or
+0.6 ns of skew, or when any sink has no arrival. ``make check-clock-case``
+runs it with limits of 0.1 ns and passes only when the check fails.

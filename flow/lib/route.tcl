@@ -1,0 +1,100 @@
+# =============================================================================
+# route.tcl : global route, antenna repair and detailed route
+# =============================================================================
+
+# ROUTE_STEP selects the step: global (4_cts to 5_1_grt) or detailed
+# (5_1_grt to 5_route), so that each restarts from its own database.
+
+source flow/lib/common.tcl
+
+set step $::env(ROUTE_STEP)
+if {$step ni {global detailed}} { error "route: ROUTE_STEP must be global or detailed, not '$step'" }
+
+load_stage [expr {$step eq "global" ? "4_cts" : "5_1_grt"}]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+if {$step eq "global"} {
+
+    # -------------------------------------------------------------------------
+    # Clock wiring rule
+    # -------------------------------------------------------------------------
+    # Applied here and not at the tree, because repair after the tree stops
+    # on it (ODB-0445) and global route during repair can fail (GRT-0183).
+    # Leaf nets, which reach registers and macros, keep the default rule.
+    # With the rule on all of them global route did not converge, and it
+    # takes the rule off one net per round (GRT-0273).
+    create_ndr -name clock_double -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+    set clock_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL")} { set leaf 1 }
+        }
+        if {$leaf} continue
+        assign_ndr -ndr clock_double -net [$net getName]
+        incr clock_nets
+    }
+    puts "route: double width and spacing on $clock_nets clock nets"
+
+    # -------------------------------------------------------------------------
+    # Global route
+    # -------------------------------------------------------------------------
+    # Lower than at placement, because row A leaves only its channels for
+    # the nets between the north and middle bands, and higher values left
+    # overflow there
+    set route_adjustment {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
+    foreach {layer adjustment} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+
+    estimate_parasitics -global_routing
+    report_clock_slack
+
+    # -------------------------------------------------------------------------
+    # Antennas
+    # -------------------------------------------------------------------------
+    # The margin leaves room for the detailed route's longer wires, since
+    # each repair after it costs another detailed route
+    set diode_cell sky130_fd_sc_hd__diode_2
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    check_antennas -report_file $out/5_1_grt_antennas.rpt
+
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt
+    save_stage 5_1_grt
+
+} else {
+
+    # -------------------------------------------------------------------------
+    # Detailed route
+    # -------------------------------------------------------------------------
+    set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
+    set_thread_count $route_threads
+
+    detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
+        -drc_report_iter_step 5 -verbose 1
+
+    # Antennas that the longer detailed wires broke
+    set diode_cell sky130_fd_sc_hd__diode_2
+    set rounds 0
+    while {[check_antennas -report_file $out/5_route_antennas.rpt] && $rounds < 3} {
+        repair_antennas $diode_cell -iterations 1
+        detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
+        incr rounds
+    }
+    set_thread_count $threads
+
+    if {![design_is_routed]} { error "route: some nets are not routed" }
+    report_design_area
+    save_stage 5_route
+}
