@@ -129,23 +129,35 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   sent, each in the middle of a 256-byte packet, with
                   ``pcs_tx_ready`` high and then low at random; packet-retry
                   at the end of a new packet and again on its replay, at four
-                  delays; random retries under load. ``CNT_TX_RETRY``
+                  delays; ``pcs_link_up`` low for 30 cycles in the middle of a
+                  new priority 2 packet, once while priority 0 replays wait
+                  behind it and once without a retry; random retries under
+                  load. ``CNT_TX_RETRY``
    ``errors``     Mesh packets with a bad CRC-32 and five kinds of mesh drop,
-                  inbound packets with a bad CRC-16, a wrong ackID and a stomp,
-                  seven kinds of inbound drop, an acknowledgement outside the
-                  window and a packet-retry with a bad CRC-5. Exact counters
-                  and ``IRQ_STATUS``
+                  inbound packets with a bad CRC-16 and a wrong ackID while
+                  the bridge sends a stream of 12 writes, a stomp, seven kinds
+                  of inbound drop, an acknowledgement outside the window and a
+                  packet-retry with a bad CRC-5. Exact counters and
+                  ``IRQ_STATUS``, then each counter written in turn with every
+                  counter read after each write
    ``recovery``   packet-not-accepted for 6% and lost acknowledgements for 15%
                   of the bridge's packets with ``ACK_TIMEOUT`` 4, under load
    ``full``       Acknowledgements held until 31 packets are outstanding and the
-                  stores and mesh VC 1 are full; 256 reads outstanding with the
+                  stores and mesh VC 1 are full; six 256-byte responses on
+                  VC 3 with credits returned after 12 to 40 cycles; 256 reads
+                  outstanding with the
                   next read held until a tag is freed; priority 0 retried until
                   the partner has its priority 1 response
    ``tags``       Tag order 0 to 255 and reuse from the back of the FIFO,
                   response timeout with ``RESPONSE_TIMEOUT`` 0, late response for
-                  a stale tag, response for a free tag, and a timed-out NREAD
-                  that is retried while 300 more reads cycle through the pool
-   ``reset_link`` ``rst_link_n`` alone at three phases in mid-traffic, with an
+                  a stale tag, responses for three free tags, a timed-out NREAD
+                  that is retried while 300 more reads cycle through the pool,
+                  then 256 unanswered reads that take every tag and time out.
+                  Every NREAD's tag against the free-tag FIFO over more than
+                  three passes of its 256 entries
+   ``reset_link`` ``rst_link_n`` alone at three phases in mid-traffic, the
+                  last after a 256-byte read on VC 2 with credits returned
+                  late, when the router is receiving on VC 3, with an
                   APB read during the reset and an APB write, a mesh packet and
                   a partner packet in the first cycle after it. The first
                   link-request must follow the release by ``ACK_TIMEOUT`` x 16
@@ -160,6 +172,16 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   write 1 to clear, ``irq``, clear beside an event at 24
                   event times, link enable and ``pcs_link_up``
    ============== =============================================================
+
+The ``tags`` run follows the free-tag FIFO. Tags leave in the order 0 to 255
+and then in the order in which the partner's responses freed them, so every
+NREAD must carry one of the first four tags of this model. The margin of four
+allows for a retried NREAD, which reaches the partner late. Each of the 256
+unanswered reads must get its error response no sooner than 700 cycles after
+its NREAD, because a tag times out at the fourth visit of the sweep, three to
+four sweeps of 256 cycles after its allocation. No upper bound is set,
+because consecutive tags time out one cycle apart and their error responses
+queue.
 
 The reset runs accept the losses that section 8 of ``interface.rst`` allows.
 A mesh packet whose head reached the bridge before ``rst_link_n`` may be lost,
@@ -270,7 +292,6 @@ The items below are not checked by the bench.
   clocks. It checks that a counter holding one event never reads 2 and that
   the result changes only once over the sweep.
 - Counter saturation at 0xFFFF is not reached.
-- A tag freed by a late response is not followed back out of the pool.
 - ``ACK_TIMEOUT`` and ``RESPONSE_TIMEOUT`` are checked only against the
   windows of the ``recovery`` and ``tags`` runs, not to the cycle.
 - A RESPONSE that the bridge has forwarded, and so freed its tag, but not yet
@@ -279,3 +300,58 @@ The items below are not checked by the bench.
   ``reset_link`` run accepts a read that gets no response when the partner
   had started its RESPONSE before the reset.
 - The ECO flow control (buffer counts from the partner) is not exercised.
+
+9. Surviving Mutants
+====================
+
+The mutants below, from the sign-off draw, pass every run. Each is listed
+with the reason that no run catches it.
+
+.. table:: Survivors
+
+   ========================================== =================================================
+   Mutant                                     Reason
+   ========================================== =================================================
+   ``in_convert`` ``finish_response_ok``      Equivalent. The flop loads every cycle and is
+   without reset                              read only with ``finish_valid``, which is reset
+   ``reset_control`` ``power_up`` stuck at 0  Equivalent. The extra reset event at the
+   in ``link_reset_event``                    power-up release finds no outstanding tag
+   ``reset_control`` ``link_seen`` stuck at   Differs only when the synchronized
+   1 in ``link_stopping``                     ``rst_link_n`` is low for one cycle, shorter
+                                              than the four cycles that section 8 of
+                                              ``interface.rst`` requires
+   ``u_apb_sync`` ``test_mode`` stuck at 1    Releases the APB completer two ``clk_apb``
+                                              edges earlier. The release latency is not
+                                              given at the ports, and an access in the first
+                                              cycle after the release completes either way
+   ``in_convert`` ``grant_valid`` stuck at 1  After an idle cycle the inbound store reads
+   in ``grant_after``                         start from priority 0. The order of flits of
+                                              different VCs is free except for the output
+                                              round robin, so only the timing changes
+   ``link_tx`` ``accept_now`` stuck at 1 as   The two choices differ in write address only
+   the select of ``chosen_write``             when an acknowledgement in the start cycle
+                                              changes the chosen priority, and the copy is
+                                              read only if that packet is retried. No run
+                                              reaches both
+   ``link_tx`` ``reclaim_pointer`` without    Not analysed to a test. The three link resets
+   reset                                      of ``reset_link`` pass with it
+   ``mesh_port`` kind of the closing tail on  The last phase of ``reset_link`` waits for a
+   VC 3                                       response on VC 3, but the bridge has written
+                                              its last flit before the reset, so no VC 3
+                                              packet is closed
+   ``tag_pool`` ``alloc_tag[0]`` inverted in  Moves one tag's timeout by one sweep only when
+   ``watch_alloc``, ``take`` inverted in the  its allocation meets the sweep pointer, or
+   age clear on allocation                    keeps an old age only for allocations in
+                                              consecutive cycles. The timeout check has no
+                                              upper bound, and the reads arrive at most one
+                                              in three cycles
+   ``link_tx`` ``down_for_withdraw`` (three   The ``retry`` run drops ``pcs_link_up`` in a
+   mutants) and ``slot_next`` bit 0 in the    new packet that has passed waiting replays,
+   shift-down term                            but the withdrawal with replays still waiting
+                                              is not reached at that moment
+   CRC-5 term of ``status_stype0[1]``         The stype0 with bit 1 set is a
+                                              packet-not-accepted or link-response carried
+                                              in a delimiter. The ``errors`` run sends a
+                                              stream at those times, but the mutated
+                                              delimiter is not among those sent
+   ========================================== =================================================

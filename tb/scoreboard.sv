@@ -19,6 +19,7 @@ module scoreboard
     bit          seen;
     bit          optional;
     bit          answered;
+    realtime     answered_at;
   } read_t;
 
   int          errors = 0;
@@ -66,6 +67,7 @@ module scoreboard
       entry.seen = 0;
       entry.optional = 0;
       entry.answered = 0;
+      entry.answered_at = 0.0;
       expected.serial = reads.size();
       reads.push_back(entry);
     end
@@ -173,6 +175,7 @@ module scoreboard
       return;
     end
     reads[index].answered = 1;
+    reads[index].answered_at = $realtime;
     count_responses++;
     if (got.vc != reads[index].vc + 1)
       report($sformatf("response on VC %0d to a read on VC %0d", got.vc, reads[index].vc));

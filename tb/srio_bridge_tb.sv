@@ -230,11 +230,19 @@ module srio_bridge_tb;
   rio_packet   held_reads[$];
   int          awaited_tid = -1;
   int          nread_tags[$];
+  realtime     nread_time[256];
+  int          freed_tags[$];
 
   function automatic rio_packet response_for(input rio_packet nread);
     int doublewords = code_doublewords({nread.bytes[4][3:0], nread.bytes[9][2]});
     return rio_response(nread.prio + 1, nread.bytes[3], nread.bytes[2], nread.tid(), 8, 0,
                         {nread.address()[31:3], 3'b000}, doublewords, u_board.partner_salt);
+  endfunction
+
+  // Every response sent here frees its tag, in the order sent
+  function automatic void respond_to(input rio_packet nread);
+    freed_tags.push_back(int'(nread.tid()));
+    u_partner.send(response_for(nread));
   endfunction
 
   always @(posedge clk_link) begin
@@ -243,8 +251,9 @@ module srio_bridge_tb;
       u_board.out_delivered(packet);
       if (packet.ftype() == FTYPE_NREAD) begin
         nread_tags.push_back(int'(packet.tid()));
+        nread_time[int'(packet.tid())] = $realtime;
         if (partner_responds)
-          u_partner.send(response_for(packet));
+          respond_to(packet);
         else
           held_reads.push_back(packet);
       end
@@ -546,7 +555,7 @@ module srio_bridge_tb;
 
     // Fed from the mesh on two VCs
     first = u_partner.sop_cycles.size();
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 10; i++)
       mesh_write_on(i % 2, 32);
     drain(8000, "mesh-fed NWRITEs");
     if (u_partner.sop_cycles.size() >= first + 12) begin
@@ -671,6 +680,46 @@ module srio_bridge_tb;
                u_partner.retry_figure_mid_packet[baseline]);
   endtask
 
+  // pcs_link_up falls in the middle of a new priority 2 packet. With
+  // retried set, that packet has passed priority 0 replays that wait behind
+  // it. Every packet must still arrive once and in order.
+  task automatic lost_link_case(input string name, input bit retried);
+    int retries = u_partner.count_retry_sent;
+    int waited = 0;
+    u_apb.write(REG_CTRL, 32'h0);
+    for (int i = 0; i < 3; i++)
+      mesh_write_on(0, 32);
+    mesh_sent(4000);
+    link_cycles(60);
+    if (retried)
+      u_partner.retry_previous_at = 34;
+    u_apb.write(REG_CTRL, 32'h1);
+    if (retried)
+      while (u_partner.count_retry_sent == retries && waited < 2000) begin
+        @(posedge clk_link);
+        waited++;
+      end
+    mesh_write_on(2, 32);
+    mesh_write_on(2, 32);
+    waited = 0;
+    while (!(u_partner.framing && u_partner.frame_bytes.size() >= 48
+             && u_partner.frame_bytes[1][7:6] == 2'd2) && waited < 4000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (waited >= 4000)
+      report($sformatf("%s: no priority 2 packet under way", name));
+    @(negedge clk_link);
+    u_partner.link_up = 0;
+    link_cycles(30);
+    u_partner.link_up = 1;
+    u_partner.link_start();
+    link_ready(2000);
+    bridge_link_ready(200);
+    drain(8000, name);
+    u_partner.retry_previous_at = -1;
+  endtask
+
   task automatic run_retry();
     int          worst = -1;
     logic [31:0] count;
@@ -712,6 +761,9 @@ module srio_bridge_tb;
       drain(4000, "retry near packet end");
       u_partner.retry_previous_at = -1;
     end
+
+    lost_link_case("lost_after_retry", 1);
+    lost_link_case("lost_new_packet", 0);
 
     // Random retries under load
     u_partner.merge_percent = 50;
@@ -768,8 +820,12 @@ module srio_bridge_tb;
         mesh_write_on(vc, 3);
     mesh_sent(4000);
 
-    // Inbound packets with a bad CRC-16 and a wrong ackID
+    // Inbound packets with a bad CRC-16 and a wrong ackID, while the bridge
+    // sends a stream so that its packet-not-accepted and link-response ride
+    // in delimiters
     u_partner.allow_not_accepted = 1;
+    for (int i = 0; i < 10; i++)
+      mesh_write_on(i % 3, 16 + i);
     rio = rio_nwrite(0, u_board.device_id, 8'h11, take_address(), 4, 8'h51, write_code(4));
     rio.corrupt_once = 1;
     send_partner(rio);
@@ -808,7 +864,7 @@ module srio_bridge_tb;
     begin
       logic [7:0] body[$];
       push_header(body, 1, 6, u_board.device_id, PARTNER_ID);
-      for (int i = 0; i < 12; i++)
+      for (int i = 0; i < 10; i++)
         body.push_back(8'(i));
       rio = frame(1, body);
       rio.expect_drop = 1;
@@ -837,6 +893,7 @@ module srio_bridge_tb;
 
     expect_counters(3, 5, 2, 7, 0, 0);
     expect_register(REG_CNT_TX_ERROR, 32'h1, "CNT_TX_ERROR");
+    clear_counters_in_turn();
     u_apb.expect_read(REG_IRQ_STATUS, 32'h0000_002F, 32'h0000_002F, "IRQ_STATUS");
     if (irq !== 1'b0)
       report("irq high with IRQ_ENABLE clear");
@@ -855,6 +912,24 @@ module srio_bridge_tb;
       report($sformatf("CNT_TX_RETRY %0d after a packet-retry with a bad CRC-5", value));
     read_register(REG_CNT_RX_ERROR, value);
     $display("INFO CNT_RX_ERROR %0d after a bad CRC-5", value);
+  endtask
+
+  // Each write clears its own counter and leaves the others
+  task automatic clear_counters_in_turn();
+    logic [31:0] held[10];
+    logic [31:0] value;
+    for (int i = 0; i < 10; i++)
+      read_register(12'(REG_CNT_MESH_CRC + 4 * i), held[i]);
+    for (int i = 0; i < 10; i++) begin
+      u_apb.write(12'(REG_CNT_MESH_CRC + 4 * i), 32'hFFFF_FFFF);
+      held[i] = 32'h0;
+      for (int k = 0; k < 10; k++) begin
+        read_register(12'(REG_CNT_MESH_CRC + 4 * k), value);
+        if (value != held[k])
+          report($sformatf("counter %03h reads %0d after a write to %03h, expected %0d",
+                           REG_CNT_MESH_CRC + 4 * k, value, REG_CNT_MESH_CRC + 4 * i, held[k]));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -922,6 +997,15 @@ module srio_bridge_tb;
       report("mesh VC 1 not held back with full stores");
     u_partner.hold_decisions = 0;
     drain(20000, "full stores");
+
+    // Long responses on VC 3 against a router slow to return credits
+    u_router.credit_delay_min = 12;
+    u_router.credit_delay_max = 40;
+    for (int i = 0; i < 6; i++)
+      mesh_read_on(2, 32);
+    drain(20000, "slow VC 3");
+    u_router.credit_delay_min = 1;
+    u_router.credit_delay_max = 3;
 
     // All 256 tags in use
     partner_responds = 0;
@@ -1003,7 +1087,7 @@ module srio_bridge_tb;
       int order[4] = '{2, 0, 3, 1};
       foreach (held_reads[j])
         if (int'(held_reads[j].tid()) == order[k]) begin
-          u_partner.send(response_for(held_reads[j]));
+          respond_to(held_reads[j]);
           held_reads.delete(j);
           break;
         end
@@ -1056,11 +1140,13 @@ module srio_bridge_tb;
     // Late response for the stale tag, then a response for a free tag
     while (held_reads.size() == 0)
       @(posedge clk_link);
-    u_partner.send(response_for(held_reads.pop_front()));
+    respond_to(held_reads.pop_front());
     link_cycles(200);
     u_partner.send(rio_response(2, u_board.device_id, PARTNER_ID, 8'd100, 8, 0, 32'h0, 1, 8'h0));
+    u_partner.send(rio_response(2, u_board.device_id, PARTNER_ID, 8'd85, 8, 0, 32'h0, 1, 8'h0));
+    u_partner.send(rio_response(2, u_board.device_id, PARTNER_ID, 8'd170, 8, 0, 32'h0, 1, 8'h0));
     link_cycles(200);
-    expect_counters(0, 0, 0, 2, 1, 1);
+    expect_counters(0, 0, 0, 4, 1, 3);
     u_apb.expect_read(REG_IRQ_STATUS, 32'h0000_00C8, 32'h0000_00C8, "IRQ_STATUS");
 
     // A timed-out NREAD still being retried keeps its tag out of the pool,
@@ -1086,6 +1172,80 @@ module srio_bridge_tb;
     drain(20000, "stale tag");
     read_register(REG_CNT_TIMEOUT, value);
     $display("INFO CNT_TIMEOUT %0d", value);
+
+    // Every tag times out once, the stale ones returned by the sweep included
+    link_cycles(1500);
+    partner_responds = 0;
+    index = u_board.reads.size();
+    // Reads ten cycles apart
+    for (int i = 0; i < 256; i++) begin
+      mesh_read_on(i % 3, 1);
+      link_cycles(10);
+    end
+    mesh_sent(8000);
+    issued = u_partner.cycle;
+    while (u_board.open_reads() != 0 && u_partner.cycle - issued < 6000)
+      @(posedge clk_link);
+    timeout_windows(index);
+    check_tag_order();
+    held_reads.delete();
+    drain(20000, "all tags timed out");
+    expect_register(REG_CNT_TIMEOUT, 32'(258), "CNT_TIMEOUT");
+  endtask
+
+  // Each read from first on has timed out, and not before three sweeps of
+  // 256 cycles. There is no upper bound, because timeouts of consecutive
+  // tags come one cycle apart and their error responses queue.
+  task automatic timeout_windows(input int first);
+    real shortest = 1.0e9;
+    real longest = 0.0;
+    int  tags_seen[256];
+    for (int i = first; i < u_board.reads.size(); i++) begin
+      int  tag = u_board.reads[i].tag;
+      real cycles;
+      if (!u_board.reads[i].answered || tag < 0) begin
+        report($sformatf("read %0d got no error response after its timeout", i));
+        continue;
+      end
+      tags_seen[tag]++;
+      cycles = (u_board.reads[i].answered_at - nread_time[tag]) / link_period_ns;
+      if (cycles < shortest)
+        shortest = cycles;
+      if (cycles > longest)
+        longest = cycles;
+      if (cycles < 700.0)
+        report($sformatf("tag %0d timed out %0.0f cycles after its NREAD, before its third sweep", tag, cycles));
+    end
+    foreach (tags_seen[t])
+      if (tags_seen[t] != 1)
+        report($sformatf("tag %0d taken by %0d of 256 reads", t, tags_seen[t]));
+    $display("INFO timeouts between %0.0f and %0.0f cycles after the NREAD", shortest, longest);
+  endtask
+
+  // Tags leave the pool in the order 0 to 255 and then in the order freed.
+  // A retried NREAD reaches the partner late, so a tag may match any of the
+  // first four of the model.
+  task automatic check_tag_order();
+    int order[$];
+    for (int t = 0; t < 256; t++)
+      order.push_back(t);
+    foreach (freed_tags[i])
+      order.push_back(freed_tags[i]);
+    foreach (nread_tags[i]) begin
+      int place = -1;
+      for (int k = 0; k < 4 && k < order.size(); k++)
+        if (order[k] == nread_tags[i]) begin
+          place = k;
+          break;
+        end
+      if (place < 0) begin
+        report($sformatf("NREAD %0d took tag %0d, the pool offers %0d next", i, nread_tags[i],
+                         order.size() != 0 ? order[0] : -1));
+        return;
+      end
+      order.delete(place);
+    end
+    $display("INFO tag order checked over %0d NREADs", nread_tags.size());
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1145,8 +1305,15 @@ module srio_bridge_tb;
     for (int phase = 0; phase < 3; phase++) begin
       int waited = 0;
       link_cycles(300);
-      while (waited < 3000 && !(u_router.receiving[1] != null || u_router.receiving[2] != null
-                                 || u_router.receiving[3] != null)) begin
+      // Last phase: wait for a response on VC 3, slowed by late credits
+      if (phase == 2) begin
+        u_router.credit_delay_min = 12;
+        u_router.credit_delay_max = 40;
+        mesh_read_on(2, 32);
+      end
+      while (waited < 3000 && !(phase == 2 ? u_router.receiving[3] != null
+                                           : (u_router.receiving[1] != null || u_router.receiving[2] != null
+                                              || u_router.receiving[3] != null))) begin
         @(posedge clk_link);
         waited++;
       end
@@ -1154,6 +1321,8 @@ module srio_bridge_tb;
       #(0.7 + 3.9 * phase);
       rst_link_n = 1'b0;
       u_board.link_reset();
+      u_router.credit_delay_min = 1;
+      u_router.credit_delay_max = 3;
 
       // A response already sent may be forwarded and then lost with the
       // converter, after its tag was freed, so its read may get nothing
