@@ -167,9 +167,14 @@ module out_convert
   logic [5:0]  head_need      [4];
   logic [5:0]  head_remaining [4];
   logic [3:0]  head_fits;
+  logic [3:0]  ahead          [4];
   logic [3:0]  grant;
   logic        granted;
   logic [1:0]  grant_vc;
+  op_t         grant_action;
+  logic        grant_acts;
+  logic        grant_double;
+  logic [63:0] grant_flit;
 
   // Head decode and flit checks, one VC each
   always_comb begin
@@ -182,6 +187,7 @@ module out_convert
       logic       is_error;
       logic       head_bad;
       logic       head_go;
+      logic       head_waits;
       logic       body_expected;
 
       kind        = rx_kind[v];
@@ -220,7 +226,6 @@ module out_convert
 
       body_expected = remaining[v] != 6'd0;
 
-      request[v]       = 1'b1;
       takes_flit[v]    = 1'b1;
       to_idle[v]       = 1'b0;
       action[v]        = OP_NONE;
@@ -229,7 +234,6 @@ module out_convert
       case (vc_state[v])
         VC_IDLE: begin
           if (kind == FLIT_HEAD && !head_bad) begin
-            request[v]       = head_go;
             action[v]        = OP_HEAD;
             granted_state[v] = VC_BUSY;
           end else if (kind == FLIT_TAIL) begin
@@ -259,7 +263,6 @@ module out_convert
         end
         default: begin
           if (kind == FLIT_HEAD) begin
-            request[v]       = 1'b0;
             to_idle[v]       = 1'b1;
           end else if (kind == FLIT_TAIL && vc_state[v] == VC_DROP) begin
             granted_state[v] = VC_IDLE;
@@ -267,6 +270,11 @@ module out_convert
         end
       endcase
 
+      // Request as one flat term, because the head fields arrive late from
+      // the FIFO entry select
+      head_waits = vc_state[v] == VC_IDLE && !head_bad && !head_go;
+      head_waits = head_waits || vc_state[v] == VC_SKIP || vc_state[v] == VC_DROP;
+      request[v] = !(kind == FLIT_HEAD && head_waits);
       request[v] = request[v] && rx_valid[v] && link_active && !mesh_abort && !bubble;
       to_idle[v] = to_idle[v] && rx_valid[v];
 
@@ -276,28 +284,41 @@ module out_convert
     end
   end
 
-  // Round-robin choice, the last VC served goes last
+  // Round-robin order, the last VC served goes last
   always_comb begin
-    grant = '0;
-    for (int step = 1; step <= 4; step++) begin
-      logic [1:0] candidate;
-      candidate = last_grant + 2'(step);
-      if (grant == '0 && request[candidate]) begin
-        grant[candidate] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    grant_vc = 2'd0;
     for (int v = 0; v < 4; v++) begin
-      if (grant[v]) begin
-        grant_vc = 2'(v);
+      logic [1:0] place;
+
+      place = 2'(v) - last_grant - 2'd1;
+      for (int u = 0; u < 4; u++) begin
+        logic [1:0] other;
+
+        other       = 2'(u) - last_grant - 2'd1;
+        ahead[v][u] = other < place;
       end
     end
   end
 
-  assign granted = |grant;
+  // The granted VC's values are taken through one-hot AND-OR selects. The
+  // head flit arrives late, and this keeps one select level between it and
+  // the form registers.
+  always_comb begin
+    grant_vc     = 2'd0;
+    grant_action = OP_NONE;
+    grant_acts   = 1'b0;
+    grant_double = 1'b0;
+    grant_flit   = 64'h0;
+    for (int v = 0; v < 4; v++) begin
+      grant[v]     = request[v] && (request & ahead[v]) == 4'b0000;
+      grant_vc     = grant_vc | (2'(v) & {2{grant[v]}});
+      grant_action = op_t'(grant_action | (action[v] & {3{grant[v]}}));
+      grant_acts   = grant_acts || (grant[v] && action[v] != OP_NONE);
+      grant_double = grant_double || (grant[v] && makes_double[v]);
+      grant_flit   = grant_flit | (rx_flit[v] & {64{grant[v]}});
+    end
+  end
+
+  assign granted = |request;
   assign rx_pop  = grant & takes_flit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -308,7 +329,7 @@ module out_convert
       if (granted) begin
         last_grant <= grant_vc;
       end
-      bubble <= granted && makes_double[grant_vc] && !mesh_abort;
+      bubble <= grant_double && !mesh_abort;
     end
   end
 
@@ -330,12 +351,12 @@ module out_convert
       form_vc     <= 2'd0;
       form_double <= 1'b0;
     end else begin
-      form_valid  <= granted && action[grant_vc] != OP_NONE && !mesh_abort;
+      form_valid  <= grant_acts && !mesh_abort;
       form_second <= form_valid && form_double && !mesh_abort;
       if (granted) begin
-        form_op     <= action[grant_vc];
+        form_op     <= grant_action;
         form_vc     <= grant_vc;
-        form_double <= makes_double[grant_vc];
+        form_double <= grant_double;
       end
     end
   end
@@ -350,7 +371,7 @@ module out_convert
   );
 
   always_ff @(posedge form_clock) begin
-    form_flit <= rx_flit[grant_vc];
+    form_flit <= grant_flit;
   end
 
   // Per-VC state of the pop stage
