@@ -24,6 +24,7 @@ cell area reported by the stage, without macros.
    r03   5d94e57   placement     58,633    -20.58     -1067.2   +0.74     +0.047     --     --             0.68 mm2
    r04   31cfc78   placement     53,056    -1.10      -116.4    +0.68     +0.042     --     --             0.65 mm2
    r05   12d84df   placement     51,936    -0.66      -19.1     +0.53     +0.041     --     --             0.64 mm2
+   r06   b2ea2e7   placement     52,066    -0.39      -20.6     +0.39     +0.042     --     --             0.64 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
