@@ -21,26 +21,26 @@ The stages are run with make from the repository root.
 
 .. table:: Stages
 
-   ==================== ====================== ===================================================
-   Command              Writes                 Work
-   ==================== ====================== ===================================================
-   ``make synth``       ``1_synth.v``,         Yosys synthesis at ss_100C_1v60, flattened, with
-                        ``1_synth.stat``       ABC mapping for the 12.0 ns link period
-   ``make floorplan``   ``2_floorplan.odb``    Outline, macros, pins, soft blockages, taps, power
-                                               grid and scan flops
-   ``make place``       ``3_place.odb``,       Timing-driven global placement, scan chains, port
-                        ``3_place.rpt``        buffers, electrical repair and detailed placement
-   ``make check-floorplan``                    Floorplan and scan targets on both databases
-   ``make cts``         ``4_cts.odb``,         Clock trunks and taps, leaf trees, timing repair at
-                        ``4_cts.rpt``          both corners and detailed placement
-   ``make grt``         ``5_1_grt.odb``        Clock wiring rule, global route and antenna repair
-   ``make route``       ``5_route.odb``        Detailed route and a final antenna check
-   ``make final``       ``6_final.odb``,       Filler cells, metal fill, DEF, netlist and the
-                        ``6_final.gds``        GDS stream (``make gds`` is the same stage)
-   ``make views``       ``handoff/``           LEF abstract, netlist, SDC, and Liberty and SPEF
-                                               for each corner
-   ``make check-clock``                        Link clock insertion delay and skew at ss
-   ==================== ====================== ===================================================
+   ========================== ====================== ===================================================
+   Command                    Writes                 Work
+   ========================== ====================== ===================================================
+   ``make synth``             ``1_synth.v``,         Yosys synthesis at ss_100C_1v60, flattened, with
+                              ``1_synth.stat``       ABC mapping for the 12.0 ns link period
+   ``make floorplan``         ``2_floorplan.odb``    Outline, macros, pins, soft blockages, taps, power
+                                                     grid and scan flops
+   ``make place``             ``3_place.odb``,       Timing-driven global placement, scan chains, port
+                              ``3_place.rpt``        buffers, electrical repair and detailed placement
+   ``make check-floorplan``                          Floorplan and scan targets on both databases
+   ``make cts``               ``4_cts.odb``,         Clock trunks and taps, leaf trees, timing repair at
+                              ``4_cts.rpt``          both corners and detailed placement
+   ``make grt``               ``5_1_grt.odb``        Clock wiring rule, global route and antenna repair
+   ``make route``             ``5_route.odb``        Detailed route and a final antenna check
+   ``make final``             ``6_final.odb``,       Filler cells, metal fill, DEF, netlist and the
+                              ``6_final.gds``        GDS stream (``make gds`` is the same stage)
+   ``make views``             ``handoff/``           LEF abstract, netlist, SDC, and Liberty and SPEF
+                                                     for each corner
+   ``make check-clock``                              Link clock insertion delay and skew at ss
+   ========================== ====================== ===================================================
 
 Each stage also writes a log beside its database.
 
@@ -279,7 +279,8 @@ at row A. With those below, 94 did, and none after the full run.
    met3    0.10       0.10
    met4    0.10       0.05
    ======= ========== ==============
- Antennas are repaired with ``sky130_fd_sc_hd__diode_2`` in up to five
+
+Antennas are repaired with ``sky130_fd_sc_hd__diode_2`` in up to five
 rounds with a ratio margin of 30%, which leaves room for the longer wires of
 detailed routing.
 

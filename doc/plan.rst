@@ -86,8 +86,7 @@ Asynchronous assertion is used only when the mesh reset is asserted too.
 4. Units and Pipeline
 =====================
 
-The units and their sizes are listed below. Cell counts come from the first
-synthesis (section 12).
+The units are listed below. Their sizes are given in section 12.
 
 .. table:: Units
 
@@ -143,18 +142,18 @@ estimate.
 
 .. table:: Memories
 
-   ==================== =================================== ========================================
-   Instance             Macro                               Use
-   ==================== =================================== ========================================
-   ``u_out_store`` (2)  ``sky130_sram_2kbyte_1rw1r_32x512_8`` Port 0 written by ``out_convert``,
-                                                            port 1 read by ``link_tx``
-   ``u_in_store`` (2)   ``sky130_sram_2kbyte_1rw1r_32x512_8`` Port 0 written by ``link_rx``,
-                                                            port 1 read by ``in_convert``
-   ``u_retry_store`` (2) ``sky130_sram_2kbyte_1rw1r_32x512_8`` Port 0 only, written while new
-                                                            packets are sent and read on replay
-   ``u_read_table`` (1) ``sky130_sram_1kbyte_1rw1r_32x256_8`` Pending-read table, port 0 written at
-                                                            NREAD, port 1 read at RESPONSE
-   ==================== =================================== ========================================
+   ====================== ===================================== ========================================
+   Instance               Macro                                 Use
+   ====================== ===================================== ========================================
+   ``u_out_store`` (2)    ``sky130_sram_2kbyte_1rw1r_32x512_8`` Port 0 written by ``out_convert``,
+                                                                port 1 read by ``link_tx``
+   ``u_in_store`` (2)     ``sky130_sram_2kbyte_1rw1r_32x512_8`` Port 0 written by ``link_rx``,
+                                                                port 1 read by ``in_convert``
+   ``u_retry_store`` (2)  ``sky130_sram_2kbyte_1rw1r_32x512_8`` Port 0 only, written while new
+                                                                packets are sent and read on replay
+   ``u_read_table`` (1)   ``sky130_sram_1kbyte_1rw1r_32x256_8`` Pending-read table, port 0 written at
+                                                                NREAD, port 1 read at RESPONSE
+   ====================== ===================================== ========================================
 
 Every store has four regions of 128 words, one per priority, each a circular
 buffer reclaimed in order. A region holds three 256-byte packets (34 words
@@ -284,28 +283,71 @@ Clock nets use double width and spacing on met3 and met4.
 12. Budgets
 ===========
 
+12.1 Size and Outline
+---------------------
+
+The first synthesis of the full RTL (run r01, ``FLIT_DEPTH`` 4) gave 58,911
+cells with 14,483 flip-flops, 1.55 times the estimate of 38,000. The tag
+pool's 256 tags in flops, the descriptor queues of the converters and the
+window and queues of ``link_tx`` take most of it. ``mesh_port`` is 4,932
+cells at ``FLIT_DEPTH`` 3, 6,154 at 4, 6,847 at 5 and 7,818 at 6, so depth 3,
+the lowest the specification accepts, comes nearest the estimate, and it is
+the depth built. One VC alone then carries about 0.38 flit per cycle across
+the crossing, and the mesh-fed NWRITE rate is about 49.5 link cycles per
+256-byte packet (``INFO nwrite_cycles_mesh`` of the workload run), against
+about 37.5 at depth 4. This figure is outside the block's target, which is
+measured from packets already in the outbound store.
+
+Clock gates on the register banks and the later RTL changes brought the
+netlist to 52,066 cells (run r06). The unit sizes of that netlist are about
+14,300 cells in ``link_tx``, 14,450 in ``tag_pool``, 7,570 in ``in_convert``,
+6,100 in ``out_convert``, 4,930 in ``mesh_port``, 2,800 in ``link_rx`` and
+1,300 in ``csr_apb``.
+
+The outline is derived from the synthesized netlist at 45% utilization, with
+flip-flops counted at the size of their scan twins and taps at one tap width
+per 28 um of free row.
+
+.. table:: Outline derivation (run r05)
+
+   ============================= ======================
+   Item                          Value
+   ============================= ======================
+   Standard cells                0.642 mm2
+   Macros, six 2 kB and one 1 kB 1.898 mm2
+   Taps                          1.64% of rows
+   Core at 45%                   5.783 mm2
+   Core at 1.5:1                 2945.38 x 1963.84 um
+   Die                           2965.38 x 1983.84 um
+   ============================= ======================
+
+The outline of r05 is held from then on (``flow/srio_bridge/setup.tcl``).
+
+12.2 Timing
+-----------
+
 The main budgets are derived below from the specification's figures.
 
 .. table:: Timing budgets
 
-   =============================== =========================================================
-   Path                            Budget
-   =============================== =========================================================
-   Start decision, PCS register    12.0 ns less 0.36 ns uncertainty, about 0.5 ns clock to
-   to retry-store address          output and 0.11 ns SRAM setup with its 10% derate, less
-                                   5% OCV, leaves about 10.2 ns. The logic is about 6 ns at
-                                   ss, so about 4 ns remain for wire and skew, of which the
-                                   ECO keeps 0.6 ns
-   SRAM read to the next register  The data leaves about 0.45 ns after the falling edge at
-                                   6.0 ns (10% derate), so about 4.8 ns remain after
-                                   uncertainty, setup and OCV
-   PCS input to its first register 12.0 ns less 4.8 ns outside and 0.36 ns uncertainty:
-                                   6.84 ns, with the register beside the pin
+   ================================ =========================================================
+   Path                             Budget
+   ================================ =========================================================
+   Start decision, PCS register     12.0 ns less 0.36 ns uncertainty, about 0.5 ns clock to
+   to retry-store address           output and 0.11 ns SRAM setup with its 10% derate, less
+                                    5% OCV, leaves about 10.2 ns. The logic is about 6 ns at
+                                    ss, so about 4 ns remain for wire and skew, of which the
+                                    ECO keeps 0.6 ns
+   SRAM read to the next register   The data leaves about 0.45 ns after the falling edge at
+                                    6.0 ns (10% derate), so about 4.8 ns remain after
+                                    uncertainty, setup and OCV
+   PCS input to its first register  12.0 ns less 4.8 ns outside and 0.36 ns uncertainty:
+                                    6.84 ns, with the register beside the pin
    Mesh input to its first register 12.5 ns less 5.6 ns outside and 0.375 ns: 6.5 ns
-   APB input to its first register 40.0 ns less 20.0 ns outside and 1.2 ns: 18.8 ns
-   Link clock insertion            3.5 ns from the south-west corner to the farthest sinks,
-                                   about 4.6 mm of trunk and leaf
-   =============================== =========================================================
+   APB input to its first register  40.0 ns less 20.0 ns outside and 1.2 ns: 18.8 ns
+   Link clock insertion             3.5 ns from the south-west corner to the farthest sinks,
+                                    about 4.6 mm of trunk and leaf
+   ================================ =========================================================
 
 The throughput budget follows from the packet format. A 256-byte NWRITE is
 272 bytes with its CRCs and pad, plus a 4-byte start symbol, so it takes 35
