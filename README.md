@@ -19,21 +19,23 @@ ECO revision are not done yet.
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
-figures. Every figure comes from commit 62eabb6 or the run named.
+figures. Each figure names the run or testbench run that made it; the runs
+and their commits are listed in [runs/runs.rst](runs/runs.rst), and the
+testbench figures come from commit 1dc4b7e.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.66 ns at placement, ideal clocks | run r05 |
-| Mesh clock, setup at ss | 12.5 ns | +0.53 ns at placement | run r05 |
-| APB clock, setup at ss | 40.0 ns | +10.49 ns at placement | run r05 |
-| Hold at ff | >= 0 | +0.041 ns at placement, ideal clocks | run r05 |
-| Start decision, ECO reserve | 0.6 ns | +0.87 ns to the retry store, +0.32 ns to the outbound store | run r05 |
+| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.39 ns at placement, ideal clocks | run r06 |
+| Mesh clock, setup at ss | 12.5 ns | +0.39 ns at placement | run r06 |
+| APB clock, setup at ss | 40.0 ns | +10.46 ns at placement | run r06 |
+| Hold at ff | >= 0 | +0.042 ns at placement, ideal clocks | run r06 |
+| Start decision, ECO reserve | 0.6 ns | +0.57 ns to the retry store, +0.59 ns to the outbound store | run r06 |
 | NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | `test=workload` |
 | Retry latency | 7 cycles | 4 cycles | `test=retry` |
 | Starting utilization | 45% | 45.1% | run r05, `make check-floorplan` |
-| Aspect ratio | 1.5:1 | 1.50:1 (2945.38 x 1963.84 um core) | run r05 |
-| Cells | about 38,000 | 51,936 synthesized | run r05 |
-| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | not measured yet | |
+| Aspect ratio | 1.5:1 | 1.50:1 (2945.38 x 1963.84 um core, held) | run r05 |
+| Cells | about 38,000 | 52,066 synthesized | run r06 |
+| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 6.23 ns and 1.46 ns, trial tree on an early placement | `make check-clock` trial |
 | Static IR drop per rail | 3% | not measured yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 
@@ -52,11 +54,18 @@ Closed:
 
 Open:
 
-- clk_link misses by 0.66 ns at placement, short of the 0.6 ns goal. The
-  worst paths are in `link_tx` and `out_convert` (run r05).
-- The synthesized netlist has 51,936 cells against the estimate of about
+- clk_link misses by 0.39 ns at placement with ideal clocks (run r06), within
+  the trial goal of 0.6 ns but not yet met. The worst paths end in the slot
+  table of `link_tx`.
+- The designed clock tree misses its insertion delay and skew targets, and
+  detailed routing has not converged yet, so there is no GDS.
+- The synthesized netlist has 52,066 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
-- Clock trees, routing, GDS, the full sign-off run and the ECO revision.
+- Mutants: the testbench catches too few of the drawn mutants
+  (`signoff/pending`); the survivors and their reasons are listed in
+  [doc/testbench.rst](doc/testbench.rst).
+- The full sign-off run, the hand-off views from a routed database, and the
+  ECO revision.
 - A read response that `in_convert` has started on the mesh when
   `rst_link_n` is asserted is cut off with a bad CRC-32, and its requester
   then gets neither the data nor an error response
