@@ -333,8 +333,11 @@ with the reason that no run catches it.
                                               changes the chosen priority, and the copy is
                                               read only if that packet is retried. No run
                                               reaches both
-   ``link_tx`` ``reclaim_pointer`` without    Not analysed to a test. The three link resets
-   reset                                      of ``reset_link`` pass with it
+   ``link_tx`` ``reclaim_pointer`` without    Not visible at the ports. After a link reset the
+   reset                                      pointer walks back to the window base within 31
+                                              cycles, over slots that the reset emptied, and
+                                              the link-response that would use it comes no
+                                              sooner than ``ACK_TIMEOUT`` x 16 cycles later
    ``mesh_port`` kind of the closing tail on  The last phase of ``reset_link`` waits for a
    VC 3                                       response on VC 3, but the bridge has written
                                               its last flit before the reset, so no VC 3
