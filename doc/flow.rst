@@ -190,54 +190,100 @@ the PCS pins on the north edge, and passes only when the check fails.
 -------------------
 
 ``flow/srio_bridge/clock.tcl`` builds the clock structure on the placed
-database before the tree builder runs. The regions of the floorplan are found
-from the macros, as listed below.
+database before the tree builder runs. Every clock gate of ``clk_link`` is
+first moved to the center of its registers. The regions of the floorplan are
+then found from the macros, and the middle and north bands, which hold most
+of the registers, are cut into parts so that each leaf tree stays shallow.
 
 .. table:: Clock regions
 
-   ============== ===================================================
-   Region         Bounds
-   ============== ===================================================
-   East strip     East of the retry store, full height
-   Link region    Above the retry store, east of row A
-   North band     Above row A, west of the link region
-   Middle band    Between rows A and B, west of the retry store
-   ============== ===================================================
+   ================= ====================================================
+   Region            Bounds
+   ================= ====================================================
+   ``middle_west``   West third of the middle band
+   ``middle_center`` Center third of the middle band
+   ``middle_east``   East third of the middle band, with the space south
+                     of it between row B and the retry store
+   ``north_west``    West half of the north band
+   ``north_east``    East half of the north band
+   ``link``          Above the retry store, east of row A
+   ``east``          East of the retry store, full height
+   ================= ====================================================
 
-Every load of ``clk_link`` goes to the nearest region. A clock gate counts
-at the center of its registers, because the tree builder moves it there.
-Each region has a tap, a ``clkbuf_16`` at the center of its registers and
-macro clock pins. The taps are reached from a root buffer beside the clock
-pin through chains of ``clkbuf_16`` with the same number of buffers, spaced
-evenly along the corridors of the floorplan: the west channel, the middle
-band, the gap between row A and the retry store, and the channel above the
-retry store. No two trunk buffers are more than 1500 um apart, which gives
-three buffers in each chain.
+Every load of ``clk_link`` goes to the nearest region, and a clock gate
+counts at the center of its registers. Each region is reached from a
+``clkbuf_16`` root beside the clock pin through its own chain of
+``clkinv_16`` stages along the corridors below. The first stage of every
+chain stands beside the root, so the root drives only short wires. Every
+chain has the same number of stages, one every 900 um or less over the
+longest path, and the count is odd so that the final stage in the region
+restores the polarity.
 
-A clock gate adds about one buffer's delay ahead of its registers, and a
-gated net with a tree of its own adds about two more. The gates of a region
-that drive their registers directly therefore take their clock from the
-trunk stage before the tap, and gates with a tree of their own from the stage
-before that, each group through a ``clkbuf_16`` at its own center. ``clk_mesh`` runs from
-its pin up the west channel to one tap at the center of its registers in the
-north band. ``clk_apb`` serves only the west end, so its tree starts at the
-pin.
+.. table:: Trunk corridors
+
+   ================= ====================================================
+   Region            Corridor from the clock pin
+   ================= ====================================================
+   ``middle_west``   West channel, then east along the middle band
+   ``north_west``,   West channel, then east along the north band
+   ``north_east``
+   ``middle_center`` Channel south of row B, then north through the gap
+                     between the inbound store halves
+   ``middle_east``   Channel south of row B, then north between row B
+                     and the retry store
+   ``link``          Channel south of row B, then north beside the
+                     retry store
+   ``east``          Channel south of row B, then east through the
+                     retry store channel
+   ================= ====================================================
+
+An inverter stage of this kind is about 0.28 ns per 680 um at ss, where a
+``clkbuf_16`` took 0.5 to 0.8 ns per stage of 1000 to 1800 um with slews up
+to 0.6 ns. The path to the east strip runs through the retry store channel
+rather than over the top of the store, which saves about 1200 um.
+
+The final stage is one ``clkinv_16`` for each group of sinks in a region,
+placed at the center of the group, so no buffer stands idle between the
+trunk and a tree. The groups are listed below.
+
+.. table:: Sink groups in a region
+
+   =============== ==================================================== ===========
+   Group           Sinks                                                Tree
+   =============== ==================================================== ===========
+   ``registers``   Registers on the ungated clock, halved across the    Yes
+                   longer side until each part has at most 480
+   ``gates``       Clock gates whose registers need no tree of their    Yes
+                   own
+   ``tree_gates``  Clock gates whose registers have a tree of their     No
+                   own
+   ``macros``      SRAM clock pins                                      No
+   =============== ==================================================== ===========
+
+A gate's registers get a tree of their own when there are more than 32 of
+them or when they spread over more than 150 um (half perimeter). Without the
+spread rule, 65 of the 395 gates drove registers up to 830 um apart, and one
+edge took 1.6 ns at ss, which failed hold by 1.1 ns. ``clk_mesh`` runs from
+its pin up the west channel to one group at the center of its registers in
+the north band. ``clk_apb`` serves only the west end, so its tree starts at
+the pin.
 
 7.2 Leaf trees and alignment
 ----------------------------
 
-``clock_tree_synthesis`` builds one tree below each tap net, and one below
-each gated net with more than 32 registers or with registers spread over
-more than 150 um (half perimeter). Any other gate drives its registers
-directly. Without the spread rule, 65 of the 395 gates drove registers up to
-830 um apart, and one edge took 1.6 ns at ss, which failed hold by 1.1 ns. Only these nets are listed to the tree builder, so the
-trunk is kept as placed. The tree is built without its own non-default rule,
-since timing repair can stop on one (ODB-0445).
+``clock_tree_synthesis`` builds one tree below each group net that has a
+tree, and one below each gated net that needs one. Registers are clustered
+by up to 40 within 120 um, so that a part of 480 registers needs only one
+level of clusters below the tree's own root buffer. Only these nets are
+listed to the tree builder, so the trunk is kept as placed. The tree is
+built without its own non-default rule, since timing repair can stop on one
+(ODB-0445).
 
-The taps of ``clk_link`` are then aligned. The latest register of each tap
-is compared with the latest of all taps, and ``clkbuf_4`` buffers are added
-ahead of each early tap buffer until the difference is less than half a
-buffer delay.
+The groups of ``clk_link`` are then aligned. The latest sink of each group
+is compared with the latest of all groups, and ``clkbuf_4`` buffers are
+added ahead of each early group's final stage until the difference is less
+than half a buffer delay. The SRAM clock pins are balanced in this way with
+the registers, by delaying their branch.
 
 7.3 Timing repair
 -----------------

@@ -24,6 +24,7 @@ proc clock_leaves {net} {
             set output [$inst findITerm GCLK]
             if {$output eq "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm SCD] eq "NULL"} {
                 set output [$inst findITerm X]
+                if {$output eq "NULL"} { set output [$inst findITerm Y] }
             }
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { lappend gated [$output getNet] }
@@ -42,7 +43,7 @@ proc tap_arrivals {net} {
     set times {}
     foreach iterm [lindex [clock_leaves $net] 0] {
         set inst [$iterm getInst]
-        if {[$inst findITerm GCLK] ne "NULL" || [$inst findITerm X] ne "NULL"} continue
+        if {[$inst findITerm GCLK] ne "NULL" || [$inst findITerm X] ne "NULL" || [$inst findITerm Y] ne "NULL"} continue
         set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq ""} continue
         set time [get_property $pin arrival_max_rise]
@@ -121,13 +122,13 @@ global_connect
 # -----------------------------------------------------------------------------
 # Leaf trees
 # -----------------------------------------------------------------------------
-# Each tap net gets a tree, and so does each gated net below it that the
-# block's needs_tree picks. Only these are listed, so the trunk stays as
-# placed. Non-default rules go on at global route, since repair_timing can
+# Each tap net gets a tree unless the block lists it in direct_taps, and so
+# does each gated net below it that the block's needs_tree picks. Only these
+# are listed, so the trunk stays as placed. Non-default rules go on at global route, since repair_timing can
 # stop on them (ODB-0445).
 set tree_nets {}
 foreach net [concat {*}[dict values $clock_taps]] {
-    lappend tree_nets [$net getName]
+    if {$net ni $direct_taps} { lappend tree_nets [$net getName] }
     foreach gated [lindex [clock_leaves $net] 1] {
         if {[needs_tree $gated]} { lappend tree_nets [$gated getName] }
     }
@@ -135,7 +136,8 @@ foreach net [concat {*}[dict values $clock_taps]] {
 puts "cts: [llength [concat {*}[dict values $clock_taps]]] taps, [llength $tree_nets] tree nets"
 
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_leaf_buffers \
-    -sink_clustering_enable -apply_ndr none -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tap_latency $clock_taps

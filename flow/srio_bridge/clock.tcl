@@ -5,13 +5,17 @@
 # Sourced by the clock tree stage on the placed database. Positions are in
 # microns from the die origin, and regions are found from the macros.
 
+set trunk_stage         sky130_fd_sc_hd__clkinv_16
+set trunk_segment       900.0
 set trunk_buffer        sky130_fd_sc_hd__clkbuf_16
 set pad_buffer          sky130_fd_sc_hd__clkbuf_4
-set trunk_segment       1500.0
 set gate_tree_fanout    32
 set gate_tree_span      150.0
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_buffers  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_buffers  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cluster_size        40
+set cluster_diameter    120.0
+set group_size          480
 
 proc box_of {patterns} {
     set block [ord::get_db_block]
@@ -56,16 +60,12 @@ proc needs_tree {net} {
     return [expr {[llength $xs] > $gate_tree_fanout + 1 || $span > $gate_tree_span}]
 }
 
-# A clock gate counts where its registers are, since the tree builder
-# moves it there
-proc sink_point {iterm} {
+proc load_center {net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set gated [[$iterm getInst] findITerm GCLK]
-    set loads [expr {$gated ne "NULL" ? [[$gated getNet] getITerms] : [list $iterm]}]
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach load $loads {
+    foreach load [$net getITerms] {
         if {[$load isOutputSignal]} continue
         lassign [[$load getInst] getLocation] x y
         set sum_x [expr {$sum_x + $x}]
@@ -73,6 +73,15 @@ proc sink_point {iterm} {
         incr count
     }
     return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+# A clock gate counts where its registers are
+proc sink_point {iterm} {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated ne "NULL"} { return [load_center [$gated getNet]] }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[$iterm getInst] getLocation] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # Sinks of a clock net by region: every load goes to the region nearest it
@@ -129,11 +138,13 @@ proc point_along {points distance} {
 proc add_buffer {master name x y input output} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $block $cell $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
+    set pin [expr {[$cell findMTerm X] ne "NULL" ? "X" : "Y"}]
+    [$inst findITerm $pin] connect $output
     return $inst
 }
 
@@ -143,18 +154,23 @@ proc add_clock_net {name} {
     return $net
 }
 
-# Every tap is reached through the same number of buffers, spaced evenly
-# along its own path from the root buffer, so trunk delays differ only by
-# wire. Returns the nets of each path by region, root net first and tap net
-# last.
+# Every tap is reached through the same number of stages, spaced evenly
+# along its own path, so trunk delays differ only by wire. The first stage
+# of each path stands beside the root buffer, which then drives only short
+# wires. The last stage is left to the caller, which puts one at the center
+# of each group of sinks. An inverting stage makes the count even. Returns
+# the nets of each path by region, root net first and tap net last.
 proc build_trunk {port paths} {
-    global trunk_buffer trunk_segment
+    global trunk_stage trunk_buffer trunk_segment
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port] getNet]
 
     set stages 1
     dict for {name points} $paths {
         set stages [expr {max($stages, int(ceil([path_length $points] / $trunk_segment)))}]
+    }
+    if {[[[ord::get_db] findMaster $trunk_stage] findMTerm Y] ne "NULL"} {
+        set stages [expr {$stages + ($stages + 1) % 2}]
     }
 
     set root_net [add_clock_net ${port}_root]
@@ -168,14 +184,29 @@ proc build_trunk {port paths} {
         set nets [list $root_net]
         for {set stage 1} {$stage <= $stages} {incr stage} {
             set output [add_clock_net ${port}_${name}_$stage]
-            set point [point_along $points [expr {$length * $stage / $stages}]]
-            add_buffer $trunk_buffer ${port}_trunk_${name}_$stage {*}$point [lindex $nets end] $output
+            set point [point_along $points [expr {$length * ($stage - 1) / $stages}]]
+            add_buffer $trunk_stage ${port}_trunk_${name}_$stage {*}$point [lindex $nets end] $output
             lappend nets $output
         }
         dict set trunk $name $nets
-        puts [format "clock: %s %s tap at %.0f %.0f, %d buffers over %.0f um" $port $name {*}$point $stages $length]
+        puts [format "clock: %s %s tap at %.0f %.0f, %d stages and one per group over %.0f um" $port $name \
+            {*}[lindex $points end] $stages $length]
     }
     return $trunk
+}
+
+# Halve a group of sinks across its longer side until no part holds more
+# than the given number
+proc split_group {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
+        [split_group [lrange $sorted $middle end] $limit]]
 }
 
 proc move_sinks {sinks net} {
@@ -196,22 +227,37 @@ lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
     core_x0 core_y0 core_x1 core_y1
 
 lassign [box_of u_retry_store*]                 retry_x0 retry_y0 retry_x1 retry_y1
+set retry_low_top   [lindex [box_of u_retry_store*u_lo] 3]
+set retry_high_foot [lindex [box_of u_retry_store*u_hi] 1]
 lassign [box_of {u_out_store* u_read_table*}]   row_a_x0 row_a_y0 row_a_x1 row_a_y1
 lassign [box_of u_in_store*]                    row_b_x0 row_b_y0 row_b_x1 row_b_y1
+set row_b_gap_x0    [lindex [box_of u_in_store*u_lo] 2]
+set row_b_gap_x1    [lindex [box_of u_in_store*u_hi] 0]
 
+# The middle and north bands hold most registers, so they are cut into
+# thirds and halves to keep each leaf tree shallow
+set third  [expr {($retry_x0 - $core_x0) / 3}]
+set half   [expr {($row_a_x1 - $core_x0) / 2}]
 set regions [dict create \
-    east   [list $retry_x1 $core_y0 $core_x1 $core_y1] \
-    link   [list $row_a_x1 $retry_y1 $retry_x1 $core_y1] \
-    north  [list $core_x0 $row_a_y1 $row_a_x1 $core_y1] \
-    middle [list $core_x0 $row_b_y1 $retry_x0 $row_a_y0]]
+    middle_west   [list $core_x0 $row_b_y1 [expr {$core_x0 + $third}] $row_a_y0] \
+    middle_center [list [expr {$core_x0 + $third}] $row_b_y1 [expr {$core_x0 + 2 * $third}] $row_a_y0] \
+    middle_east   [list [expr {$core_x0 + 2 * $third}] $row_b_y1 $retry_x0 $row_a_y0] \
+    north_west    [list $core_x0 $row_a_y1 [expr {$core_x0 + $half}] $core_y1] \
+    north_east    [list [expr {$core_x0 + $half}] $row_a_y1 $row_a_x1 $core_y1] \
+    link          [list $row_a_x1 $retry_y1 $retry_x1 $core_y1] \
+    east          [list $retry_x1 $core_y0 $core_x1 $core_y1]]
 
-# Corridors that the trunks follow: the west channel, the middle band, the
-# gap between row A and the retry store, and the channel above the retry store
-set west_x   [expr {($core_x0 + min($row_a_x0, $row_b_x0)) / 2}]
-set middle_y [expr {($row_b_y1 + $row_a_y0) / 2}]
-set gap_x    [expr {($row_a_x1 + $retry_x0) / 2}]
-set above_y  [expr {($retry_y1 + $row_a_y0) / 2}]
-set strip_x  [expr {($retry_x1 + $core_x1) / 2}]
+# Corridors that the trunks follow: the west channel, the channel south of
+# row B, the gap between the inbound store halves, the middle band, the
+# column between row A and the retry store, and the retry store channel
+set west_x    [expr {($core_x0 + min($row_a_x0, $row_b_x0)) / 2}]
+set south_y   [expr {($core_y0 + $row_b_y0) / 2}]
+set row_b_x   [expr {($row_b_gap_x0 + $row_b_gap_x1) / 2}]
+set middle_y  [expr {($row_b_y1 + $row_a_y0) / 2}]
+set pocket_x  [expr {($row_b_x1 + $retry_x0) / 2}]
+set gap_x     [expr {($row_a_x1 + $retry_x0) / 2}]
+set channel_y [expr {($retry_low_top + $retry_high_foot) / 2}]
+set strip_x   [expr {($retry_x1 + $core_x1) / 2}]
 
 proc root_point {port} {
     global core_y0
@@ -222,52 +268,86 @@ proc root_point {port} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates beside their registers
+# -----------------------------------------------------------------------------
+# Each gate of clk_link is moved to the center of its registers, so that a
+# gate can drive a compact group directly. Detailed placement legalizes it
+# after the tree is built.
+set link_net [[$block findBTerm clk_link] getNet]
+set moved_gates 0
+foreach iterm [$link_net getITerms] {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+    lassign [load_center [$gated getNet]] x y
+    [$iterm getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr moved_gates
+}
+puts "clock: clk_link $moved_gates gates moved to their registers"
+
+# -----------------------------------------------------------------------------
 # clk_link: one tap in each region
 # -----------------------------------------------------------------------------
-set link_net [[$block findBTerm clk_link] getNet]
 set link_sinks [split_sinks $link_net $regions]
 set tap [dict create]
 dict for {name box} $regions { dict set tap $name [tap_point [dict get $link_sinks $name] $box] }
 
 set root [root_point clk_link]
-set link_paths [dict create \
-    middle [list $root [list $west_x [lindex $root 1]] [list $west_x $middle_y] \
-                 [list [lindex [dict get $tap middle] 0] $middle_y] [dict get $tap middle]] \
-    north  [list $root [list $west_x [lindex $root 1]] [list $west_x [lindex [dict get $tap north] 1]] \
-                 [dict get $tap north]] \
-    link   [list $root [list $west_x [lindex $root 1]] [list $west_x $middle_y] [list $gap_x $middle_y] \
-                 [list $gap_x [lindex [dict get $tap link] 1]] [dict get $tap link]] \
-    east   [list $root [list $west_x [lindex $root 1]] [list $west_x $middle_y] [list $gap_x $middle_y] \
-                 [list $gap_x $above_y] [list $strip_x $above_y] [dict get $tap east]]]
+lassign $root root_x root_y
+proc to_tap {name} { return [dict get $::tap $name] }
+proc tap_x {name} { return [lindex [dict get $::tap $name] 0] }
+proc tap_y {name} { return [lindex [dict get $::tap $name] 1] }
 
-# A clock gate adds about one buffer's delay ahead of its registers, and a
-# gated tree about two more. Gates that drive their registers directly take
-# their clock from the trunk stage before the tap, and gates with a tree of
-# their own from the stage before that, each group through a buffer of its
-# own at its center.
-proc gate_group {sink} {
-    set gated [[[lindex $sink 0] getInst] findITerm GCLK]
+set link_paths [dict create \
+    middle_west   [list $root [list $west_x $root_y] [list $west_x $middle_y] \
+                        [list [tap_x middle_west] $middle_y] [to_tap middle_west]] \
+    north_west    [list $root [list $west_x $root_y] [list $west_x [tap_y north_west]] [to_tap north_west]] \
+    north_east    [list $root [list $west_x $root_y] [list $west_x [tap_y north_east]] [to_tap north_east]] \
+    middle_center [list $root [list $root_x $south_y] [list $row_b_x $south_y] [list $row_b_x $middle_y] \
+                        [list [tap_x middle_center] $middle_y] [to_tap middle_center]] \
+    middle_east   [list $root [list $root_x $south_y] [list $pocket_x $south_y] \
+                        [list $pocket_x [tap_y middle_east]] [to_tap middle_east]] \
+    link          [list $root [list $root_x $south_y] [list $gap_x $south_y] [list $gap_x [tap_y link]] \
+                        [to_tap link]] \
+    east          [list $root [list $root_x $south_y] [list $gap_x $south_y] [list $gap_x $channel_y] \
+                        [list $strip_x $channel_y] [list $strip_x [tap_y east]] [to_tap east]]]
+
+# Each region's registers, clock gates and SRAM clock pins hang on final
+# trunk stages of their own at their own centers, so no buffer stands idle
+# between the trunk and a tree. Registers come in parts small enough for a
+# tree of one level of clusters. Gates with a tree of their own are driven
+# directly, since their registers sit two levels further down. The SRAMs
+# have no tree, and the later alignment delays their branch to meet the
+# registers.
+proc sink_group {sink} {
+    set inst [[lindex $sink 0] getInst]
+    if {[[$inst getMaster] isBlock]} { return macros }
+    set gated [$inst findITerm GCLK]
     if {$gated eq "NULL"} { return registers }
     return [expr {[needs_tree [$gated getNet]] ? "tree_gates" : "gates"}]
 }
 
 set clock_taps [dict create]
+set direct_taps {}
 set link_trunk [build_trunk clk_link $link_paths]
 dict for {name nets} $link_trunk {
-    set groups [dict create registers {} gates {} tree_gates {}]
-    foreach sink [dict get $link_sinks $name] { dict lappend groups [gate_group $sink] $sink }
-    puts "clock: clk_link $name has [llength [dict get $groups registers]] sinks,\
-        [llength [dict get $groups gates]] gates and [llength [dict get $groups tree_gates]] gates with trees"
+    set groups [dict create registers {} gates {} tree_gates {} macros {}]
+    foreach sink [dict get $link_sinks $name] { dict lappend groups [sink_group $sink] $sink }
+    puts "clock: clk_link $name has [llength [dict get $groups registers]] registers,\
+        [llength [dict get $groups gates]] gates, [llength [dict get $groups tree_gates]] gates with trees\
+        and [llength [dict get $groups macros]] SRAM clock pins"
 
-    move_sinks [dict get $groups registers] [lindex $nets end]
-    dict lappend clock_taps clk_link [lindex $nets end]
-    foreach {group feed} [list gates [lindex $nets end-1] tree_gates [lindex $nets end-2]] {
-        set sinks [dict get $groups $group]
+    set parts [dict create]
+    set index 0
+    foreach part [split_group [dict get $groups registers] $group_size] { dict set parts registers[incr index] $part }
+    foreach group {gates tree_gates macros} { dict set parts $group [dict get $groups $group] }
+    dict for {group sinks} $parts {
         if {![llength $sinks]} continue
         set net [add_clock_net clk_link_${name}_$group]
-        add_buffer $trunk_buffer clk_link_trunk_${name}_$group {*}[tap_point $sinks [dict get $regions $name]] $feed $net
+        add_buffer $trunk_stage clk_link_tap_${name}_$group {*}[tap_point $sinks [dict get $regions $name]] \
+            [lindex $nets end] $net
         move_sinks $sinks $net
         dict lappend clock_taps clk_link $net
+        if {$group in {tree_gates macros}} { lappend direct_taps $net }
     }
 }
 
@@ -275,12 +355,13 @@ dict for {name nets} $link_trunk {
 # clk_mesh: up the west channel to the north band
 # -----------------------------------------------------------------------------
 set mesh_net [[$block findBTerm clk_mesh] getNet]
-set mesh_sinks [split_sinks $mesh_net [dict create north [dict get $regions north]]]
-set mesh_tap [tap_point [dict get $mesh_sinks north] [dict get $regions north]]
+set mesh_sinks [split_sinks $mesh_net [dict create north [list $core_x0 $row_a_y1 $row_a_x1 $core_y1]]]
+set mesh_tap [tap_point [dict get $mesh_sinks north] [list $core_x0 $row_a_y1 $row_a_x1 $core_y1]]
 set root [root_point clk_mesh]
 set mesh_trunk [build_trunk clk_mesh [dict create north [list $root [list $west_x [lindex $root 1]] \
     [list $west_x [lindex $mesh_tap 1]] $mesh_tap]]]
-set mesh_tap_net [lindex [dict get $mesh_trunk north] end]
+set mesh_tap_net [add_clock_net clk_mesh_north_tap]
+add_buffer $trunk_stage clk_mesh_tap_north {*}$mesh_tap [lindex [dict get $mesh_trunk north] end] $mesh_tap_net
 move_sinks [dict get $mesh_sinks north] $mesh_tap_net
 dict set clock_taps clk_mesh [list $mesh_tap_net]
 

@@ -46,9 +46,10 @@ set site            unithd
 set utilization     0.45
 set aspect_max      1.5
 
-# Outline derived from the synthesized netlist of run r05 at 45% and held
-# since, so that later netlists keep the floorplan
-set core_outline    {2945.38 1963.84}
+# Outline derived from the synthesized netlist of run r06 at 45% and held
+# since, so that later netlists keep the floorplan. Rows and sites snap it
+# to 2942.16 x 1963.84 um (1.498:1); the r05 outline snapped to 1.502:1.
+set core_outline    {2942.62 1966.56}
 set die_margin      10.0
 set macro_halo      4.0
 set core_edge_gap   14.0
