@@ -25,9 +25,14 @@ cell area reported by the stage, without macros.
    r04   31cfc78   placement     53,056    -1.10      -116.4    +0.68     +0.042     --     --             0.65 mm2
    r05   12d84df   placement     51,936    -0.66      -19.1     +0.53     +0.041     --     --             0.64 mm2
    r06   b2ea2e7   placement     52,066    -0.39      -20.6     +0.39     +0.042     --     --             0.64 mm2
+   r07   c2b50c4   clock tree    51,936    -1.53      --        --        +0.040     --     --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
 floorplan derivation prints (flip-flops at the size of their scan twins).
-The utilization at the floorplan was 45% in every run. r01 was run on the working tree just
+The utilization at the floorplan was 45% in every run. r07 rebuilt only
+the clock stage, on the placed database of r05, without setup repair.
+The outline of r05 and r06 snapped to 1.502:1, which the floorplan check of
+the CI run on b2ea2e7 failed, so the held outline was moved to the r06
+derivation in c2b50c4. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.
