@@ -76,6 +76,9 @@ proc scan_stitch {chain_clocks {band 40.0}} {
     set first_stages [dict create]
     foreach inst [dict keys $clock_of] {
         set driver [[[$inst findITerm D] getNet] getFirstOutput]
+        while {$driver ne "NULL" && [string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
         if {$driver eq "NULL"} continue
         set source [$driver getInst]
         if {[dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
