@@ -23,7 +23,7 @@ from this run on.
    clk_mesh        0.529        0.000          0
    clk_apb        10.494        0.000          0
 
-The placed layout is in ``r05_placed.png``.
+The placed layout of a later run is in ``r08_placed.png``.
 
 2. Diagnosis
 ============

@@ -26,6 +26,7 @@ cell area reported by the stage, without macros.
    r05   12d84df   placement     51,936    -0.66      -19.1     +0.53     +0.041     --     --             0.64 mm2
    r06   b2ea2e7   placement     52,066    -0.39      -20.6     +0.39     +0.042     --     --             0.64 mm2
    r07   c2b50c4   clock tree    51,936    -1.53      --        --        +0.040     --     --             --
+   r08   c2b50c4   placement     52,050    -0.19      -5.5      +0.34     +0.042     --     --             0.64 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the

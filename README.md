@@ -10,7 +10,7 @@ flat block in sky130 (`sky130_fd_sc_hd`) at a 12.0 ns link clock, with seven
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Placed layout, run r05](runs/r05_placed.png)
+![Placed layout, run r08](runs/r08_placed.png)
 
 The base revision is not signed off. The RTL passes its testbench, and the
 design is placed on its floorplan, but the clock tree, routing, GDS and the
@@ -25,17 +25,17 @@ testbench figures come from commit 1dc4b7e.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.39 ns at placement, ideal clocks | run r06 |
-| Mesh clock, setup at ss | 12.5 ns | +0.39 ns at placement | run r06 |
-| APB clock, setup at ss | 40.0 ns | +10.46 ns at placement | run r06 |
-| Hold at ff | >= 0 | +0.042 ns at placement, ideal clocks | run r06 |
-| Start decision, ECO reserve | 0.6 ns | +0.57 ns to the retry store, +0.59 ns to the outbound store | run r06 |
+| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.19 ns at placement, ideal clocks | run r08 |
+| Mesh clock, setup at ss | 12.5 ns | +0.34 ns at placement | run r08 |
+| APB clock, setup at ss | 40.0 ns | +10.49 ns at placement | run r08 |
+| Hold at ff | >= 0 | +0.042 ns at placement, ideal clocks | run r08 |
+| Start decision, ECO reserve | 0.6 ns | +0.87 ns to the retry store, +1.16 ns to the outbound store, before the clock tree | run r08 |
 | NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | `test=workload` |
 | Retry latency | 7 cycles | 4 cycles | `test=retry` |
-| Starting utilization | 45% | 45.1% | run r05, `make check-floorplan` |
-| Aspect ratio | 1.5:1 | 1.50:1 (2945.38 x 1963.84 um core, held) | run r05 |
-| Cells | about 38,000 | 52,066 synthesized | run r06 |
-| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 6.23 ns and 1.46 ns, trial tree on an early placement | `make check-clock` trial |
+| Starting utilization | 45% | 45.1% | run r08, `make check-floorplan` |
+| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core, held) | run r08 |
+| Cells | about 38,000 | 52,050 synthesized | run r08 |
+| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 4.46 ns and 0.80 ns on the r05 placement | run r07, `make check-clock` |
 | Static IR drop per rail | 3% | not measured yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 
@@ -54,12 +54,12 @@ Closed:
 
 Open:
 
-- clk_link misses by 0.39 ns at placement with ideal clocks (run r06), within
-  the trial goal of 0.6 ns but not yet met. The worst paths end in the slot
-  table of `link_tx`.
+- clk_link misses by 0.19 ns at placement with ideal clocks (run r08), within
+  the trial goal of 0.6 ns but not yet met. The worst paths end in the
+  acknowledgement timer and the slot table of `link_tx`.
 - The designed clock tree misses its insertion delay and skew targets, and
   detailed routing has not converged yet, so there is no GDS.
-- The synthesized netlist has 52,066 cells against the estimate of about
+- The synthesized netlist has 52,050 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
 - Mutants: the testbench catches too few of the drawn mutants
   (`signoff/pending`); the survivors and their reasons are listed in
