@@ -156,10 +156,12 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   Every NREAD's tag against the free-tag FIFO over more than
                   three passes of its 256 entries
    ``reset_link`` ``rst_link_n`` alone at three phases in mid-traffic, the
-                  last after a 256-byte read on VC 2 with credits returned
-                  late, when the router is receiving on VC 3, with an
+                  last with the background traffic stopped, after a 256-byte
+                  read on VC 2 with credits returned late, when the router is
+                  receiving its response on VC 3, with an
                   APB read during the reset and an APB write, a mesh packet and
-                  a partner packet in the first cycle after it. The first
+                  a partner packet in the first cycle after it. VC 3 must be
+                  closed by a tail flit with a bad CRC-32. The first
                   link-request must follow the release by ``ACK_TIMEOUT`` x 16
                   cycles, within 4076 to 4300 cycles
    ``reset_mesh`` ``rst_mesh_n`` alone at three phases in mid-traffic, with a
@@ -338,20 +340,20 @@ with the reason that no run catches it.
                                               cycles, over slots that the reset emptied, and
                                               the link-response that would use it comes no
                                               sooner than ``ACK_TIMEOUT`` x 16 cycles later
-   ``mesh_port`` kind of the closing tail on  The last phase of ``reset_link`` waits for a
-   VC 3                                       response on VC 3, but the bridge has written
-                                              its last flit before the reset, so no VC 3
-                                              packet is closed
-   ``tag_pool`` ``alloc_tag[0]`` inverted in  Moves one tag's timeout by one sweep only when
-   ``watch_alloc``, ``take`` inverted in the  its allocation meets the sweep pointer, or
-   age clear on allocation                    keeps an old age only for allocations in
-                                              consecutive cycles. The timeout check has no
-                                              upper bound, and the reads arrive at most one
-                                              in three cycles
-   ``link_tx`` ``down_for_withdraw`` (three   The ``retry`` run drops ``pcs_link_up`` in a
-   mutants) and ``slot_next`` bit 0 in the    new packet that has passed waiting replays,
-   shift-down term                            but the withdrawal with replays still waiting
-                                              is not reached at that moment
+   ``tag_pool`` ``alloc_tag[0]`` inverted in  A tag allocated in the cycle that the sweep
+   ``watch_alloc``, ``take`` inverted in the  visits it misses that visit and times out one
+   age clear on allocation                    sweep later. That is one cycle later than a
+                                              tag allocated just after its visit, so no
+                                              bound at the ports separates the two. The
+                                              age clear differs only for
+                                              allocations in consecutive cycles, and reads
+                                              arrive at most one in three cycles
+   ``link_tx`` ``down_for_withdraw`` (three   A trial in the ``retry`` run withdrew a new
+   mutants) and ``slot_next`` bit 0 in the    priority 2 packet with a priority 0 replay
+   shift-down term                            waiting behind it, once by a drop of
+                                              ``pcs_link_up`` and once by a packet-retry.
+                                              Both passed with each of the four mutants,
+                                              so the trial was not kept
    CRC-5 term of ``status_stype0[1]``         The stype0 with bit 1 set is a
                                               packet-not-accepted or link-response carried
                                               in a delimiter. The ``errors`` run sends a

@@ -1305,8 +1305,13 @@ module srio_bridge_tb;
     for (int phase = 0; phase < 3; phase++) begin
       int waited = 0;
       link_cycles(300);
-      // Last phase: wait for a response on VC 3, slowed by late credits
+      // The last phase cuts a 256-byte response on VC 3, slowed by late
+      // credits. Background traffic stops first, so the packet open on VC 3
+      // at the reset is this response and not a short write.
       if (phase == 2) begin
+        background = 0;
+        mesh_sent(20000);
+        drain(20000, "rst_link_n phase 2");
         u_router.credit_delay_min = 12;
         u_router.credit_delay_max = 40;
         mesh_read_on(2, 32);
@@ -1319,6 +1324,8 @@ module srio_bridge_tb;
       end
       @(posedge clk_link);
       #(0.7 + 3.9 * phase);
+      if (phase == 2 && u_router.receiving[3] == null)
+        report("no response under way on VC 3 at rst_link_n");
       rst_link_n = 1'b0;
       u_board.link_reset();
       u_router.credit_delay_min = 1;
@@ -1352,8 +1359,9 @@ module srio_bridge_tb;
         report($sformatf("link-request %0d cycles after the release of rst_link_n, before ACK_TIMEOUT x 16",
                          u_partner.cycle - released));
     end
-    background = 0;
     drain(30000, "rst_link_n");
+    if (u_board.closure_allowed[3])
+      report("VC 3 left open after rst_link_n");
     $display("INFO closed VCs %0d, responses cut %0d, packets lost %0d, error responses %0d",
              u_board.count_closures, u_board.count_cut_responses, u_board.count_lost,
              u_board.count_error_responses);
