@@ -27,6 +27,7 @@ cell area reported by the stage, without macros.
    r06   b2ea2e7   placement     52,066    -0.39      -20.6     +0.39     +0.042     --     --             0.64 mm2
    r07   c2b50c4   clock tree    51,936    -1.53      --        --        +0.040     --     --             --
    r08   c2b50c4   placement     52,050    -0.19      -5.5      +0.34     +0.042     --     --             0.64 mm2
+   r09   53be391   placement     52,050    -0.19      -5.5      +0.34     +0.042     --     --             0.64 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -35,5 +36,7 @@ The utilization at the floorplan was 45% in every run. r07 rebuilt only
 the clock stage, on the placed database of r05, without setup repair.
 The outline of r05 and r06 snapped to 1.502:1, which the floorplan check of
 the CI run on b2ea2e7 failed, so the held outline was moved to the r06
-derivation in c2b50c4. r01 was run on the working tree just
+derivation in c2b50c4. r09 repeats r08 with the scan stitcher that traces
+synchronizer first stages through buffers. Its floorplan check passes on
+every item. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.
