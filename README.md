@@ -21,7 +21,7 @@ ECO revision are not done yet.
 The table gives the specification's targets against the latest measured
 figures. Each figure names the run or testbench run that made it; the runs
 and their commits are listed in [runs/runs.rst](runs/runs.rst), and the
-testbench figures come from commit 1dc4b7e.
+testbench and mutant figures come from commit 1969709.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,6 +32,7 @@ testbench figures come from commit 1dc4b7e.
 | Start decision, ECO reserve | 0.6 ns | +0.87 ns to the retry store, +1.16 ns to the outbound store, before the clock tree | run r08 |
 | NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | `test=workload` |
 | Retry latency | 7 cycles | 4 cycles | `test=retry` |
+| Mutants caught, full and control draws | 85%, 70% | 73% (22 of 30), 75% (15 of 20) | `signoff run --only mutants` |
 | Starting utilization | 45% | 45.1% | run r08, `make check-floorplan` |
 | Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core, held) | run r08 |
 | Cells | about 38,000 | 52,050 synthesized | run r08 |
@@ -49,6 +50,8 @@ Closed:
   `signoff run --only lock,design,bench`, and the port-trace signatures of
   the first passing RTL (commit e15ebf1) are held by
   `scripts/bench_signatures.py`.
+- Placement on the designed floorplan within 5% of the link period at ss
+  (run r09), with the floorplan and scan targets checked in CI.
 - Constraints by mode, the flow through placement, the floorplan check, the
   scan shift simulation and the four-state reset check.
 
@@ -61,8 +64,9 @@ Open:
   detailed routing has not converged yet, so there is no GDS.
 - The synthesized netlist has 52,050 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
-- Mutants: the testbench catches too few of the drawn mutants
-  (`signoff/pending`); the survivors and their reasons are listed in
+- Mutants: the testbench catches 22 of the 30 mutants of the full draw (26
+  needed; the control draw passes at 15 of 20). The item stands in
+  `signoff/pending`, and the survivors and their reasons are listed in
   [doc/testbench.rst](doc/testbench.rst).
 - The full sign-off run, the hand-off views from a routed database, and the
   ECO revision.
