@@ -168,7 +168,7 @@ check-reset-x-case:
 ci: ci-function ci-model ci-signatures ci-placed
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-model:
 	python3 -m pytest -q model
@@ -180,6 +180,35 @@ ci-placed: $(OUT)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.odb --out build/ci/early
 	signoff run signoff/$(DESIGN).toml -D stage=3_place --only placement,macros,grid --out build/ci/placed
 	$(MAKE) check-floorplan check-floorplan-case
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Rebuilds the block from its sources to GDS, then runs the sign-off command
+# and the project's own checks on that build. Takes hours, outside CI. The
+# own checks run even when the command fails, and either failing fails the
+# target.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*slow*.spef))
+
+.PHONY: signoff signoff-own check-scan-final check-clock-final
+
+signoff: $(OUT)/6_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k signoff-own || status=1; \
+	exit $$status
+
+signoff-own: check-scan-final check-scan-case check-reset-x check-reset-x-case check-clock-final \
+             check-clock-case check-floorplan check-floorplan-case ci-signatures
+
+check-scan-final: $(OUT)/6_final.odb
+	python3 scripts/scan_shift_sim.py --odb $(OUT)/6_final.odb --out build/checks/scan_final
+
+# On the final database, with the sign-off run's slow parasitics where it wrote them
+check-clock-final: $(OUT)/6_final.odb
+	CLOCK_DB=$(OUT)/6_final.odb CLOCK_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/clock_report.tcl \
+	    > $(OUT)/clock_report_final.log 2>&1; status=$$?; grep "^clock_report:" $(OUT)/clock_report_final.log; exit $$status
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI; needs the rumur package)
