@@ -64,9 +64,11 @@ proc report_tap_latency {clock_taps} {
 }
 
 # Delay the taps of a clock whose latest sinks come early, with buffers
-# ahead of the tap buffer, until every tap's latest sink is within half a
-# buffer delay of the latest of all. Each round adds the buffers that the
-# last measured delay per buffer calls for.
+# ahead of the final stage. The latest tap without buffers sets the target,
+# and no tap is delayed more than 0.05 ns past it. The first buffer ahead of a
+# final stage costs more than each further one (pad_first, pad_step), and
+# every round measures again, since a buffer also lightens the trunk stage
+# that feeds its neighbours.
 proc pad_tap {net count} {
     global pad_buffer
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -84,33 +86,32 @@ proc pad_tap {net count} {
 }
 
 proc align_taps {nets} {
-    set step 0.3
+    global pad_first pad_step
     set added 0
-    foreach net $nets { dict set latest $net [tcl::mathfunc::max {*}[tap_arrivals $net]] }
-    for {set round 0} {$round < 3} {incr round} {
-        set target [tcl::mathfunc::max {*}[dict values $latest]]
-        set padded {}
+    set padded {}
+    for {set round 0} {$round < 4} {incr round} {
+        foreach net $nets { dict set latest $net [tcl::mathfunc::max {*}[tap_arrivals $net]] }
+        set fixed [lmap net $nets { expr {[dict exists $padded $net] ? [continue] : [dict get $latest $net]} }]
+        set target [tcl::mathfunc::max {*}$fixed]
+        set count_now 0
         foreach net $nets {
-            set count [expr {int(round(($target - [dict get $latest $net]) / $step))}]
+            set gap [expr {$target - [dict get $latest $net] + 0.05}]
+            if {[dict exists $padded $net]} {
+                set count [expr {int(floor($gap / $pad_step))}]
+            } else {
+                set count [expr {$gap < $pad_first ? 0 : 1 + int(floor(($gap - $pad_first) / $pad_step))}]
+            }
             if {$count < 1} continue
             pad_tap $net $count
-            dict set padded $net $count
-            incr added $count
+            dict incr padded $net $count
+            incr count_now $count
         }
-        if {![dict size $padded]} break
+        if {!$count_now} break
+        incr added $count_now
         estimate_parasitics -placement
-        set gained 0.0
-        set count 0
-        dict for {net buffers} $padded {
-            set now [tcl::mathfunc::max {*}[tap_arrivals $net]]
-            set gained [expr {$gained + $now - [dict get $latest $net]}]
-            incr count $buffers
-            dict set latest $net $now
-        }
-        set step [expr {max($gained / $count, 0.05)}]
     }
-    foreach net $nets { puts [format "cts: %s latest sink at %.3f ns" [$net getName] [dict get $latest $net]] }
-    puts [format "cts: %d pad buffers of %.3f ns" $added $step]
+    foreach net $nets { puts [format "cts: %s latest sink at %.3f ns" [$net getName] [tcl::mathfunc::max {*}[tap_arrivals $net]]] }
+    puts "cts: $added pad buffers"
 }
 
 # -----------------------------------------------------------------------------
@@ -124,8 +125,8 @@ global_connect
 # -----------------------------------------------------------------------------
 # Each tap net gets a tree unless the block lists it in direct_taps, and so
 # does each gated net below it that the block's needs_tree picks. Only these
-# are listed, so the trunk stays as placed. Non-default rules go on at global route, since repair_timing can
-# stop on them (ODB-0445).
+# are listed, so the trunk stays as placed. Non-default rules go on at global
+# route, since repair_timing can stop on them (ODB-0445).
 set tree_nets {}
 foreach net [concat {*}[dict values $clock_taps]] {
     if {$net ni $direct_taps} { lappend tree_nets [$net getName] }
@@ -138,6 +139,62 @@ puts "cts: [llength [concat {*}[dict values $clock_taps]]] taps, [llength $tree_
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_leaf_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -apply_ndr none -repair_clock_nets
+
+# A register that the tree builder hangs straight on a branch buffer, among
+# leaf buffers, gets a leaf buffer of its own beside it. It would otherwise
+# be clocked one level early.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set lone_sinks 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            incr buffers
+        } elseif {$output eq "NULL" && [$inst findITerm Y] eq "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffers} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        incr lone_sinks
+        set leaf [add_clock_net clock_leaf_$lone_sinks]
+        $iterm disconnect
+        add_buffer $lone_buffer clock_leaf_buffer_$lone_sinks [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+            $net $leaf
+        $iterm connect $leaf
+    }
+}
+puts "cts: $lone_sinks registers on branch buffers given a leaf buffer"
+
+# The tree builder puts a root buffer of its own beside each final trunk
+# stage. It is removed and its loads joined to the tap net, because the
+# final stage is stronger and the buffer only adds a level.
+set joined 0
+foreach net [concat {*}[dict values $clock_taps]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $trunk_stage} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$root getName]]} continue
+    set tree_net [[$root findITerm X] getNet]
+    foreach iterm [$tree_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $tree_net
+    incr joined
+}
+puts "cts: $joined tree root buffers removed"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tap_latency $clock_taps

@@ -6,9 +6,11 @@
 # microns from the die origin, and regions are found from the macros.
 
 set trunk_stage         sky130_fd_sc_hd__clkinv_16
-set trunk_segment       900.0
+set trunk_segment       1150.0
 set trunk_buffer        sky130_fd_sc_hd__clkbuf_16
-set pad_buffer          sky130_fd_sc_hd__clkbuf_4
+set tap_fanout          4
+set macro_buffer        sky130_fd_sc_hd__clkbuf_8
+set lone_buffer         sky130_fd_sc_hd__clkbuf_4
 set gate_tree_fanout    32
 set gate_tree_span      150.0
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
@@ -16,6 +18,14 @@ set clock_leaf_buffers  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cluster_size        40
 set cluster_diameter    120.0
 set group_size          480
+set gate_group_size     64
+set tree_group_size     16
+
+# Tap alignment buffers. The first one ahead of a final stage drives that
+# stage's large input and takes about 0.42 ns at ss, each further one 0.23 ns.
+set pad_buffer          sky130_fd_sc_hd__clkbuf_4
+set pad_first           0.42
+set pad_step            0.23
 
 proc box_of {patterns} {
     set block [ord::get_db_block]
@@ -155,11 +165,12 @@ proc add_clock_net {name} {
 }
 
 # Every tap is reached through the same number of stages, spaced evenly
-# along its own path, so trunk delays differ only by wire. The first stage
-# of each path stands beside the root buffer, which then drives only short
-# wires. The last stage is left to the caller, which puts one at the center
-# of each group of sinks. An inverting stage makes the count even. Returns
-# the nets of each path by region, root net first and tap net last.
+# along its own path, so trunk delays differ only by wire. The paths that
+# leave the corner along one corridor share a first stage beside the root
+# buffer, which then drives only one inverter for each corridor. The last
+# stage is left to the caller, which puts one at the center of each group of
+# sinks. An inverting stage makes the count even. Returns the nets of each
+# path by region, root net first and tap net last.
 proc build_trunk {port paths} {
     global trunk_stage trunk_buffer trunk_segment
     set block [ord::get_db_block]
@@ -178,11 +189,19 @@ proc build_trunk {port paths} {
     set root_point [lindex [dict get $paths [lindex [dict keys $paths] 0]] 0]
     add_buffer $trunk_buffer ${port}_trunk_root {*}$root_point $port_net $root_net
 
+    set firsts [dict create]
     set trunk [dict create]
     dict for {name points} $paths {
+        set corridor [lindex $points 1]
+        if {![dict exists $firsts $corridor]} {
+            set index [expr {[dict size $firsts] + 1}]
+            set output [add_clock_net ${port}_first_$index]
+            add_buffer $trunk_stage ${port}_trunk_first_$index {*}$root_point $root_net $output
+            dict set firsts $corridor $output
+        }
         set length [path_length $points]
-        set nets [list $root_net]
-        for {set stage 1} {$stage <= $stages} {incr stage} {
+        set nets [list $root_net [dict get $firsts $corridor]]
+        for {set stage 2} {$stage <= $stages} {incr stage} {
             set output [add_clock_net ${port}_${name}_$stage]
             set point [point_along $points [expr {$length * ($stage - 1) / $stages}]]
             add_buffer $trunk_stage ${port}_trunk_${name}_$stage {*}$point [lindex $nets end] $output
@@ -207,6 +226,36 @@ proc split_group {sinks limit} {
     set middle [expr {[llength $sorted] / 2}]
     return [concat [split_group [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
         [split_group [lrange $sorted $middle end] $limit]]
+}
+
+# Each SRAM clock pin gets a buffer of its own just outside the macro edge
+# nearest the pin, because the pins of one region lie up to 2 mm apart and
+# the macro view allows only 0.5 ns of slew.
+proc buffer_macro_pins {sinks net} {
+    global macro_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        set inst [$iterm getInst]
+        set pin [$iterm getBBox]
+        set box [$inst getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+        set edges [dict create \
+            west  [expr {$x - [$box xMin] / double($dbu)}] east  [expr {[$box xMax] / double($dbu) - $x}] \
+            south [expr {$y - [$box yMin] / double($dbu)}] north [expr {[$box yMax] / double($dbu) - $y}]]
+        set side [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+        switch $side {
+            west  { set x [expr {[$box xMin] / double($dbu) - 12}] }
+            east  { set x [expr {[$box xMax] / double($dbu) + 5}] }
+            south { set y [expr {[$box yMin] / double($dbu) - 8}] }
+            north { set y [expr {[$box yMax] / double($dbu) + 5}] }
+        }
+        set output [add_clock_net [$inst getName]_[[$iterm getMTerm] getName]_clock]
+        add_buffer $macro_buffer [$inst getName]_[[$iterm getMTerm] getName]_buffer $x $y $net $output
+        $iterm disconnect
+        $iterm connect $output
+    }
 }
 
 proc move_sinks {sinks net} {
@@ -312,42 +361,65 @@ set link_paths [dict create \
                         [list $strip_x $channel_y] [list $strip_x [tap_y east]] [to_tap east]]]
 
 # Each region's registers, clock gates and SRAM clock pins hang on final
-# trunk stages of their own at their own centers, so no buffer stands idle
-# between the trunk and a tree. Registers come in parts small enough for a
-# tree of one level of clusters. Gates with a tree of their own are driven
-# directly, since their registers sit two levels further down. The SRAMs
-# have no tree, and the later alignment delays their branch to meet the
-# registers.
+# trunk stages of their own, one at the center of each group of sinks.
+# Registers come in parts small enough for a tree of one level of clusters,
+# which the tree builder makes. Clock gates are driven directly by their
+# final stage, in parts of their own, and are split by what hangs below
+# them: registers alone, a tree that exists only because its registers are
+# spread out, or a tree over more registers than one gate can drive. The
+# alignment then delays each part on its own. The last trunk stage of a
+# region is repeated at its place for every four groups, so that no stage
+# drives more than four final stages across the region.
 proc sink_group {sink} {
     set inst [[lindex $sink 0] getInst]
     if {[[$inst getMaster] isBlock]} { return macros }
     set gated [$inst findITerm GCLK]
     if {$gated eq "NULL"} { return registers }
-    return [expr {[needs_tree [$gated getNet]] ? "tree_gates" : "gates"}]
+    if {![needs_tree [$gated getNet]]} { return gates }
+    return [expr {[llength [[$gated getNet] getITerms]] > $::gate_tree_fanout + 1 ? "tree_gates" : "spread_gates"}]
 }
 
 set clock_taps [dict create]
 set direct_taps {}
 set link_trunk [build_trunk clk_link $link_paths]
 dict for {name nets} $link_trunk {
-    set groups [dict create registers {} gates {} tree_gates {} macros {}]
+    set groups [dict create registers {} gates {} spread_gates {} tree_gates {} macros {}]
     foreach sink [dict get $link_sinks $name] { dict lappend groups [sink_group $sink] $sink }
     puts "clock: clk_link $name has [llength [dict get $groups registers]] registers,\
-        [llength [dict get $groups gates]] gates, [llength [dict get $groups tree_gates]] gates with trees\
-        and [llength [dict get $groups macros]] SRAM clock pins"
+        [llength [dict get $groups gates]] gates, [llength [dict get $groups spread_gates]] spread gates,\
+        [llength [dict get $groups tree_gates]] gates with trees and [llength [dict get $groups macros]] SRAM clock pins"
 
     set parts [dict create]
-    set index 0
-    foreach part [split_group [dict get $groups registers] $group_size] { dict set parts registers[incr index] $part }
-    foreach group {gates tree_gates macros} { dict set parts $group [dict get $groups $group] }
-    dict for {group sinks} $parts {
-        if {![llength $sinks]} continue
-        set net [add_clock_net clk_link_${name}_$group]
-        add_buffer $trunk_stage clk_link_tap_${name}_$group {*}[tap_point $sinks [dict get $regions $name]] \
-            [lindex $nets end] $net
-        move_sinks $sinks $net
-        dict lappend clock_taps clk_link $net
-        if {$group in {tree_gates macros}} { lappend direct_taps $net }
+    foreach {group limit} [list registers $group_size gates $gate_group_size spread_gates $tree_group_size \
+            tree_gates $tree_group_size macros 100] {
+        if {![llength [dict get $groups $group]]} continue
+        set index 0
+        foreach part [split_group [dict get $groups $group] $limit] { dict set parts $group[incr index] $part }
+    }
+
+    set box [dict get $regions $name]
+    set points [lmap {group sinks} $parts { list $group {*}[tap_point $sinks $box] }]
+    set last [lindex $nets end]
+    set stage [[$last getFirstOutput] getInst]
+    lassign [$stage getLocation] stage_x stage_y
+    set branch 0
+    foreach share [split_group $points $tap_fanout] {
+        if {[incr branch] == 1} {
+            set feed $last
+        } else {
+            set feed [add_clock_net [$last getName]_branch$branch]
+            add_buffer $trunk_stage [$stage getName]_branch$branch [expr {$stage_x / double($dbu)}] \
+                [expr {$stage_y / double($dbu)}] [lindex $nets end-1] $feed
+        }
+        foreach point $share {
+            lassign $point group x y
+            set sinks [dict get $parts $group]
+            set net [add_clock_net clk_link_${name}_$group]
+            add_buffer $trunk_stage clk_link_tap_${name}_$group $x $y $feed $net
+            if {[string match macros* $group]} { buffer_macro_pins $sinks $net } else { move_sinks $sinks $net }
+            dict lappend clock_taps clk_link $net
+            if {![string match registers* $group]} { lappend direct_taps $net }
+        }
     }
 }
 
