@@ -131,15 +131,22 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   at the end of a new packet and again on its replay, at four
                   delays; ``pcs_link_up`` low for 30 cycles in the middle of a
                   new priority 2 packet, once while priority 0 replays wait
-                  behind it and once without a retry; random retries under
-                  load. ``CNT_TX_RETRY``
+                  behind it and once without a retry; a new priority 1 packet
+                  cut off by a packet-retry for the priority 2 replay before
+                  it while eight priority 0 replays wait, at four starting
+                  ackIDs so that the waiting replays take every ackID, the
+                  last across the wrap; random retries under load.
+                  ``CNT_TX_RETRY``
    ``errors``     Mesh packets with a bad CRC-32 and five kinds of mesh drop,
                   inbound packets with a bad CRC-16 and a wrong ackID while
                   the bridge sends a stream of 12 writes, a stomp, seven kinds
                   of inbound drop, an acknowledgement outside the window and a
                   packet-retry with a bad CRC-5. Exact counters and
                   ``IRQ_STATUS``, then each counter written in turn with every
-                  counter read after each write
+                  counter read after each write. Last, a packet-retry for a
+                  256-byte packet being sent while a packet-accepted and a
+                  packet-not-accepted wait behind its words, so that the
+                  second rides in the restart-from-retry symbol
    ``recovery``   packet-not-accepted for 6% and lost acknowledgements for 15%
                   of the bridge's packets with ``ACK_TIMEOUT`` 4, under load
    ``full``       Acknowledgements held until 31 packets are outstanding and the
@@ -154,7 +161,10 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   that is retried while 300 more reads cycle through the pool,
                   then 256 unanswered reads that take every tag and time out.
                   Every NREAD's tag against the free-tag FIFO over more than
-                  three passes of its 256 entries
+                  three passes of its 256 entries. Then 256 reads at once
+                  when those stale tags are due back, and a read every six
+                  cycles for 12000 cycles, in which a read that takes an even
+                  tag is answered only after its timeout
    ``reset_link`` ``rst_link_n`` alone at three phases in mid-traffic, the
                   last with the background traffic stopped, after a 256-byte
                   read on VC 2 with credits returned late, when the router is
@@ -184,6 +194,17 @@ its NREAD, because a tag times out at the fourth visit of the sweep, three to
 four sweeps of 256 cycles after its allocation. No upper bound is set,
 because consecutive tags time out one cycle apart and their error responses
 queue.
+
+The NREADs of those 256 reads were all acknowledged, so each stale tag must
+return to the pool four sweeps after its timeout. After 1400 cycles, 256 new
+reads must all be sent as NREADs within 8000 cycles, and are answered once
+they are. In the stream that follows, the partner answers a read with an odd
+tag at once and one with an even tag only when its error response has
+reached the mesh, and that late response frees the stale tag. Each read with
+an even tag must get an error response 700 to 1300 cycles after its NREAD,
+and each read with an odd tag its data. The stream is kept to one read in six
+cycles. A faster one fills the inbound store, and a response that then waits
+past the release of its stale tag reaches the next read to take that tag.
 
 The reset runs accept the losses that section 8 of ``interface.rst`` allows.
 A mesh packet whose head reached the bridge before ``rst_link_n`` may be lost,
@@ -302,12 +323,17 @@ The items below are not checked by the bench.
   ``reset_link`` run accepts a read that gets no response when the partner
   had started its RESPONSE before the reset.
 - The ECO flow control (buffer counts from the partner) is not exercised.
+- A fault of the sweep that puts off a timeout may show only when another
+  tag is allocated in the cycle in which the sweep reaches the outstanding
+  tag for the fourth time. The stream of the ``tags`` run meets such cycles
+  through the timing of its reads alone, so only a few of them are tried.
 
 9. Surviving Mutants
 ====================
 
-The mutants below, from the sign-off draw, pass every run. Each is listed
-with the reason that no run catches it.
+Measured on the working tree, the bench catches 26 of the 30 mutants of the
+full draw and 17 of the 20 of the control draw. The mutants below pass every
+run. Each is listed with the reason that no run catches it.
 
 .. table:: Survivors
 
@@ -330,33 +356,27 @@ with the reason that no run catches it.
    in ``grant_after``                         start from priority 0. The order of flits of
                                               different VCs is free except for the output
                                               round robin, so only the timing changes
-   ``link_tx`` ``accept_now`` stuck at 1 as   The two choices differ in write address only
-   the select of ``chosen_write``             when an acknowledgement in the start cycle
-                                              changes the chosen priority, and the copy is
-                                              read only if that packet is retried. No run
-                                              reaches both
+   ``link_tx`` ``accept_now`` stuck at 1 as   Equivalent. The choice that counts an
+   the select of ``chosen_write``             acknowledgement in the start cycle differs from
+                                              the other only for a priority whose
+                                              reservation the held count just meets, and a
+                                              new packet of a lower priority is then blocked
+                                              too. So whenever a new packet starts without
+                                              an acknowledgement, both choices give the same
+                                              write address
    ``link_tx`` ``reclaim_pointer`` without    Not visible at the ports. After a link reset the
    reset                                      pointer walks back to the window base within 31
                                               cycles, over slots that the reset emptied, and
                                               the link-response that would use it comes no
                                               sooner than ``ACK_TIMEOUT`` x 16 cycles later
-   ``tag_pool`` ``alloc_tag[0]`` inverted in  A tag allocated in the cycle that the sweep
-   ``watch_alloc``, ``take`` inverted in the  visits it misses that visit and times out one
-   age clear on allocation                    sweep later. That is one cycle later than a
-                                              tag allocated just after its visit, so no
-                                              bound at the ports separates the two. The
-                                              age clear differs only for
-                                              allocations in consecutive cycles, and reads
-                                              arrive at most one in three cycles
-   ``link_tx`` ``down_for_withdraw`` (three   A trial in the ``retry`` run withdrew a new
-   mutants) and ``slot_next`` bit 0 in the    priority 2 packet with a priority 0 replay
-   shift-down term                            waiting behind it, once by a drop of
-                                              ``pcs_link_up`` and once by a packet-retry.
-                                              Both passed with each of the four mutants,
-                                              so the trial was not kept
-   CRC-5 term of ``status_stype0[1]``         The stype0 with bit 1 set is a
-                                              packet-not-accepted or link-response carried
-                                              in a delimiter. The ``errors`` run sends a
-                                              stream at those times, but the mutated
-                                              delimiter is not among those sent
+   ``tag_pool`` ``take`` inverted in the age  The age clear differs only for allocations in
+   clear on allocation                        consecutive cycles, and reads arrive at most
+                                              one in three cycles
    ========================================== =================================================
+
+Two verdicts of the sign-off tool rest on an analysis with a time limit and
+vary between its runs. The ``finish_response_ok`` mutant is either proved
+equivalent and replaced or left as a survivor, and the ``accept_now`` mutant
+is either set aside and replaced or left as a survivor. The full draw is at
+26 of 30 when at least one of the two is replaced, and would be at 25 of 30
+if neither were.

@@ -60,6 +60,7 @@ module link_partner
 
   // One-shot retries at a column of the packet that the bridge is sending
   int          retry_previous_at = -1;
+  int          retry_previous_prio = -1;
   int          retry_current_at = -1;
   int          retry_end_count = 0;
   int          retry_end_delay = 0;
@@ -445,10 +446,20 @@ module link_partner
     end
   endfunction
 
+  // packet-retry for the oldest packet not yet decided
+  function automatic void retry_oldest();
+    if (pending.size() != 0) begin
+      void'(pending_due.pop_front());
+      retry(pending.pop_front(), 0);
+    end
+  endfunction
+
   function automatic void check_triggers();
     int columns = packet_bytes.size() / 4;
-    if (retry_previous_at >= 0 && columns == retry_previous_at && pending.size() != 0) begin
+    if (retry_previous_at >= 0 && columns == retry_previous_at && pending.size() != 0
+        && (retry_previous_prio < 0 || int'(packet_bytes[1][7:6]) == retry_previous_prio)) begin
       retry_previous_at = -1;
+      retry_previous_prio = -1;
       void'(pending_due.pop_front());
       retry(pending.pop_front(), 0);
       collecting = 0;

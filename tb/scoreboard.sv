@@ -17,8 +17,10 @@ module scoreboard
     logic [7:0]  rio_id;
     int          tag;
     bit          seen;
+    realtime     seen_at;
     bit          optional;
     bit          answered;
+    bit          error_status;
     realtime     answered_at;
   } read_t;
 
@@ -41,6 +43,7 @@ module scoreboard
   int          count_closures = 0;
   int          count_cut_responses = 0;
   int          count_lost = 0;
+  int          last_answered = -1;
 
   function automatic void report(input string text);
     errors++;
@@ -65,8 +68,10 @@ module scoreboard
       entry.rio_id = head[31:24];
       entry.tag = -1;
       entry.seen = 0;
+      entry.seen_at = 0.0;
       entry.optional = 0;
       entry.answered = 0;
+      entry.error_status = 0;
       entry.answered_at = 0.0;
       expected.serial = reads.size();
       reads.push_back(entry);
@@ -111,6 +116,7 @@ module scoreboard
         void'(outbound[prio].pop_front());
         if (expected.serial >= 0) begin
           reads[expected.serial].seen = 1;
+          reads[expected.serial].seen_at = $realtime;
           reads[expected.serial].tag = int'(got.tid());
         end
         return;
@@ -176,10 +182,12 @@ module scoreboard
     end
     reads[index].answered = 1;
     reads[index].answered_at = $realtime;
+    last_answered = index;
     count_responses++;
     if (got.vc != reads[index].vc + 1)
       report($sformatf("response on VC %0d to a read on VC %0d", got.vc, reads[index].vc));
     if (head[61:60] == 2'd1) begin
+      reads[index].error_status = 1;
       count_error_responses++;
       if (!error_responses_allowed)
         report($sformatf("error response to node %02h txn %02h", head[47:40], head[23:16]));

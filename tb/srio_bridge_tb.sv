@@ -227,7 +227,9 @@ module srio_bridge_tb;
 
   bit          partner_responds = 1;
   bit          router_responds = 1;
+  bit          even_tags_late = 0;
   rio_packet   held_reads[$];
+  rio_packet   late_reads[$];
   int          awaited_tid = -1;
   int          nread_tags[$];
   realtime     nread_time[256];
@@ -252,10 +254,13 @@ module srio_bridge_tb;
       if (packet.ftype() == FTYPE_NREAD) begin
         nread_tags.push_back(int'(packet.tid()));
         nread_time[int'(packet.tid())] = $realtime;
-        if (partner_responds)
+        if (even_tags_late && !packet.tid()[0]) begin
+          late_reads.push_back(packet);
+        end else if (partner_responds) begin
           respond_to(packet);
-        else
+        end else begin
           held_reads.push_back(packet);
+        end
       end
       if (packet.ftype() == FTYPE_RESPONSE && int'(packet.tid()) == awaited_tid) begin
         awaited_tid = -1;
@@ -264,10 +269,23 @@ module srio_bridge_tb;
     end
   end
 
+  // A late response follows the read's error response, and frees its stale tag
+  function automatic void answer_late(input int tag);
+    foreach (late_reads[i])
+      if (int'(late_reads[i].tid()) == tag) begin
+        respond_to(late_reads[i]);
+        late_reads.delete(i);
+        return;
+      end
+  endfunction
+
   always @(posedge clk_mesh) begin
     while (u_router.arrived.size() != 0) begin
       automatic mesh_packet packet = u_router.arrived.pop_front();
       u_board.mesh_delivered(packet);
+      if (even_tags_late && packet.crc_ok() && packet.kind_of() == MESH_RESPONSE
+          && packet.flits[0][61:60] == 2'd1 && u_board.last_answered >= 0)
+        answer_late(u_board.reads[u_board.last_answered].tag);
       if (router_responds && packet.crc_ok() && packet.kind_of() == MESH_READ)
         respond_on_mesh(packet);
     end
@@ -720,6 +738,55 @@ module srio_bridge_tb;
     u_partner.retry_previous_at = -1;
   endtask
 
+  // A priority 2 packet and eight priority 0 packets are all held and then
+  // retried from the oldest with the link disabled. Once it is enabled, the
+  // priority 2 replay goes first and a new priority 1 packet passes the
+  // eight priority 0 replays. A packet-retry for the priority 2 replay cuts
+  // the new packet off before its copy is whole, so it is withdrawn while
+  // the eight replays wait. The case starts at the ackID given, so that the
+  // withdrawn packet takes the next one and the replays fill the eight
+  // after it, across the wrap for the last start.
+  task automatic withdraw_case(input int first_ackid);
+    string      name = $sformatf("withdraw at ackID %0d", first_ackid + 1);
+    int         waited = 0;
+    int         retries;
+    logic [4:0] pads = 5'(first_ackid) - u_partner.arrival_ackid;
+    repeat (pads)
+      mesh_write_on(0, 1);
+    drain(4000, name);
+    if (u_partner.arrival_ackid != 5'(first_ackid))
+      report($sformatf("%s: next ackID %0d", name, u_partner.arrival_ackid));
+    u_apb.write(REG_CTRL, 32'h0);
+    mesh_write_on(2, 2);
+    for (int i = 0; i < 8; i++)
+      mesh_write_on(0, 2);
+    mesh_sent(4000);
+    link_cycles(60);
+    u_partner.hold_decisions = 1;
+    u_apb.write(REG_CTRL, 32'h1);
+    while (u_partner.pending.size() < 9 && waited < 2000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (waited >= 2000)
+      report($sformatf("%s: held packets not sent", name));
+    u_apb.write(REG_CTRL, 32'h0);
+    retries = u_partner.count_retry_sent;
+    u_partner.retry_oldest();
+    u_partner.hold_decisions = 0;
+    mesh_write_on(1, 8);
+    mesh_sent(4000);
+    link_cycles(60);
+    u_partner.retry_previous_prio = 1;
+    u_partner.retry_previous_at = 6;
+    u_apb.write(REG_CTRL, 32'h1);
+    drain(8000, name);
+    if (u_partner.count_retry_sent != retries + 2)
+      report($sformatf("%s: %0d packet-retry sent, expected 2", name, u_partner.count_retry_sent - retries));
+    u_partner.retry_previous_at = -1;
+    u_partner.retry_previous_prio = -1;
+  endtask
+
   task automatic run_retry();
     int          worst = -1;
     logic [31:0] count;
@@ -764,6 +831,8 @@ module srio_bridge_tb;
 
     lost_link_case("lost_after_retry", 1);
     lost_link_case("lost_new_packet", 0);
+    for (int start = 0; start < 32; start += 8)
+      withdraw_case(start);
 
     // Random retries under load
     u_partner.merge_percent = 50;
@@ -912,6 +981,29 @@ module srio_bridge_tb;
       report($sformatf("CNT_TX_RETRY %0d after a packet-retry with a bad CRC-5", value));
     read_register(REG_CNT_RX_ERROR, value);
     $display("INFO CNT_RX_ERROR %0d after a bad CRC-5", value);
+
+    // A packet-accepted and then a packet-not-accepted wait behind the words
+    // of a 256-byte packet when a packet-retry for that packet arrives. The
+    // first goes out alone in the cycle after the retry, and the second
+    // rides in the restart-from-retry symbol.
+    u_apb.write(REG_CNT_RX_ERROR, 32'h0);
+    u_apb.write(REG_CNT_TX_RETRY, 32'h0);
+    requests = u_partner.count_not_accepted_received;
+    mesh_write_on(0, 32);
+    while (!(u_partner.framing && u_partner.frame_bytes.size() >= 32))
+      @(posedge clk_link);
+    partner_write(1, 1);
+    rio = rio_nwrite(1, u_board.device_id, 8'h19, take_address(), 1, 8'h51, write_code(1));
+    rio.corrupt_once = 1;
+    send_partner(rio);
+    u_partner.retry_current_at = 50;
+    drain(6000, "packet-retry beside packet-not-accepted");
+    u_partner.retry_current_at = -1;
+    if (u_partner.count_not_accepted_received != requests + 1)
+      report($sformatf("%0d packet-not-accepted for one bad packet",
+                       u_partner.count_not_accepted_received - requests));
+    expect_register(REG_CNT_RX_ERROR, 32'h1, "CNT_RX_ERROR");
+    expect_register(REG_CNT_TX_RETRY, 32'h1, "CNT_TX_RETRY");
   endtask
 
   // Each write clears its own counter and leaves the others
@@ -1191,6 +1283,80 @@ module srio_bridge_tb;
     held_reads.delete();
     drain(20000, "all tags timed out");
     expect_register(REG_CNT_TIMEOUT, 32'(258), "CNT_TIMEOUT");
+
+    // Those NREADs were all acknowledged, so every stale tag is back in the
+    // pool four sweeps after its timeout and 256 reads are sent at once
+    link_cycles(1400);
+    index = nread_tags.size();
+    for (int i = 0; i < 256; i++)
+      mesh_read_on(i % 3, 1);
+    issued = u_partner.cycle;
+    while (nread_tags.size() < index + 256 && u_partner.cycle - issued < 8000)
+      @(posedge clk_link);
+    if (nread_tags.size() != index + 256)
+      report($sformatf("%0d NREADs for 256 reads after the stale tags were due back",
+                       nread_tags.size() - index));
+    partner_responds = 1;
+    while (held_reads.size() != 0)
+      respond_to(held_reads.pop_front());
+    drain(20000, "stale tags returned");
+
+    // A read every six cycles for 12000 cycles, so that allocations fall in
+    // many phases of the sweep. A read that takes an odd tag is answered at
+    // once. One that takes an even tag is answered only after its error
+    // response, which must come within four sweeps, and the late response
+    // frees its stale tag. A faster stream fills the inbound store, and a
+    // response that waits there past the release of its stale tag reaches
+    // the next read to take that tag.
+    even_tags_late = 1;
+    index = u_board.reads.size();
+    issued = u_partner.cycle;
+    for (int i = 0; u_partner.cycle - issued < 12000; i++) begin
+      while (u_router.queued() > 4)
+        @(posedge clk_mesh);
+      mesh_read_on(i % 3, 1);
+      link_cycles(6);
+    end
+    mesh_sent(8000);
+    issued = u_partner.cycle;
+    while (late_reads.size() != 0 && u_partner.cycle - issued < 6000)
+      @(posedge clk_link);
+    even_tags_late = 0;
+    drain(20000, "reads beside timeouts");
+    late_windows(index);
+  endtask
+
+  // From first on, a read with an even tag gets its error response three to
+  // four sweeps of 256 cycles after its NREAD, and one with an odd tag gets
+  // its data
+  task automatic late_windows(input int first);
+    real longest = 0.0;
+    int  late = 0;
+    for (int i = first; i < u_board.reads.size(); i++) begin
+      int  tag = u_board.reads[i].tag;
+      real cycles;
+      if (!u_board.reads[i].answered || tag < 0) begin
+        report($sformatf("read %0d got no response", i));
+        continue;
+      end
+      if (tag % 2 == 1) begin
+        if (u_board.reads[i].error_status)
+          report($sformatf("read %0d with tag %0d answered at once got an error response", i, tag));
+        continue;
+      end
+      late++;
+      cycles = (u_board.reads[i].answered_at - u_board.reads[i].seen_at) / link_period_ns;
+      if (!u_board.reads[i].error_status)
+        report($sformatf("read %0d with tag %0d got data %0.0f cycles after its NREAD, not a timeout",
+                         i, tag, cycles));
+      else if (cycles < 700.0 || cycles > 1300.0)
+        report($sformatf("tag %0d timed out %0.0f cycles after its NREAD, expected 3 to 4 sweeps of 256",
+                         tag, cycles));
+      if (cycles > longest)
+        longest = cycles;
+    end
+    $display("INFO %0d reads of %0d timed out, the latest %0.0f cycles after its NREAD", late,
+             u_board.reads.size() - first, longest);
   endtask
 
   // Each read from first on has timed out, and not before three sweeps of
