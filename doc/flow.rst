@@ -212,12 +212,14 @@ of the registers, are cut into parts so that each leaf tree stays shallow.
 
 Every load of ``clk_link`` goes to the nearest region, and a clock gate
 counts at the center of its registers. Each region is reached from a
-``clkbuf_16`` root beside the clock pin through its own chain of
-``clkinv_16`` stages along the corridors below. The first stage of every
-chain stands beside the root, so the root drives only short wires. Every
-chain has the same number of stages, one every 900 um or less over the
-longest path, and the count is odd so that the final stage in the region
-restores the polarity.
+``clkbuf_16`` root beside the clock pin through a chain of ``clkinv_16``
+stages along the corridors below. The chains that leave the corner along
+one corridor (the west channel or the channel south of row B) share their
+first stage, which stands beside the root, so the root drives only two
+inverters. Every chain has the same number of stages, one every 1150 um or
+less over the longest path, and the count is odd so that the final stage in
+the region restores the polarity. That gives three stages, which reach the
+regions 1.36 to 1.76 ns after the pin at ss.
 
 .. table:: Trunk corridors
 
@@ -237,53 +239,69 @@ restores the polarity.
                      retry store channel
    ================= ====================================================
 
-An inverter stage of this kind is about 0.28 ns per 680 um at ss, where a
-``clkbuf_16`` took 0.5 to 0.8 ns per stage of 1000 to 1800 um with slews up
-to 0.6 ns. The path to the east strip runs through the retry store channel
-rather than over the top of the store, which saves about 1200 um.
-
 The final stage is one ``clkinv_16`` for each group of sinks in a region,
-placed at the center of the group, so no buffer stands idle between the
-trunk and a tree. The groups are listed below.
+placed at the center of the group. The last trunk stage of a region is
+repeated at its place for every four groups, so that no stage drives more
+than four final stages across the region. The groups are listed below.
 
 .. table:: Sink groups in a region
 
-   =============== ==================================================== ===========
-   Group           Sinks                                                Tree
-   =============== ==================================================== ===========
-   ``registers``   Registers on the ungated clock, halved across the    Yes
-                   longer side until each part has at most 480
-   ``gates``       Clock gates whose registers need no tree of their    Yes
-                   own
-   ``tree_gates``  Clock gates whose registers have a tree of their     No
-                   own
-   ``macros``      SRAM clock pins                                      No
-   =============== ==================================================== ===========
+   ================= ================================================== =========== ==========
+   Group             Sinks                                              Part size   Tree
+   ================= ================================================== =========== ==========
+   ``registers``     Registers on the ungated clock                     480         Yes
+   ``gates``         Clock gates whose registers need no tree           64          No
+   ``spread_gates``  Clock gates with at most 32 registers spread over  16          Below gate
+                     more than 150 um
+   ``tree_gates``    Clock gates with more than 32 registers            16          Below gate
+   ``macros``        SRAM clock pins, each with its own ``clkbuf_8``     all         No
+                     just outside the macro edge nearest the pin
+   ================= ================================================== =========== ==========
 
-A gate's registers get a tree of their own when there are more than 32 of
-them or when they spread over more than 150 um (half perimeter). Without the
-spread rule, 65 of the 395 gates drove registers up to 830 um apart, and one
-edge took 1.6 ns at ss, which failed hold by 1.1 ns. ``clk_mesh`` runs from
-its pin up the west channel to one group at the center of its registers in
-the north band. ``clk_apb`` serves only the west end, so its tree starts at
-the pin.
+A group is halved across its longer side until each part is no larger than
+the size above. Without the spread rule, 65 of the 395 gates drove registers
+up to 830 um apart, and one edge took 1.6 ns at ss, which failed hold by
+1.1 ns. The SRAM clock buffers are needed because the pins of one region lie
+up to 2 mm apart, and one inverter driving them gave 0.85 to 0.96 ns of
+slew against the macro view's 0.5 ns. ``clk_mesh`` runs from its pin up the
+west channel to one group at the center of its registers in the north band.
+``clk_apb`` serves only the west end, so its tree starts at the pin.
 
 7.2 Leaf trees and alignment
 ----------------------------
 
-``clock_tree_synthesis`` builds one tree below each group net that has a
-tree, and one below each gated net that needs one. Registers are clustered
-by up to 40 within 120 um, so that a part of 480 registers needs only one
-level of clusters below the tree's own root buffer. Only these nets are
-listed to the tree builder, so the trunk is kept as placed. The tree is
-built without its own non-default rule, since timing repair can stop on one
-(ODB-0445).
+``clock_tree_synthesis`` builds one tree below each register part and below
+each gated net that needs one. Registers are clustered by up to 40 within
+120 um, so that a part of 480 registers needs only one level of clusters.
+Only these nets are listed to the tree builder, so the trunk is kept as
+placed. The tree is built without its own non-default rule, since timing
+repair can stop on one (ODB-0445).
 
-The groups of ``clk_link`` are then aligned. The latest sink of each group
-is compared with the latest of all groups, and ``clkbuf_4`` buffers are
-added ahead of each early group's final stage until the difference is less
-than half a buffer delay. The SRAM clock pins are balanced in this way with
-the registers, by delaying their branch.
+The tree builder puts a root buffer of its own beside each final stage that
+it is given. These buffers only add a level behind a stronger stage, so
+they are removed and their loads joined to the final stage's net. A
+register that the builder hangs directly on a branch buffer, among leaf
+buffers, would be clocked one level early, and gets a ``clkbuf_4`` leaf of
+its own.
+
+The parts of ``clk_link`` are then aligned. The latest part without added
+buffers sets the target, and ``clkbuf_4`` buffers are added ahead of each
+early part's final stage, with none allowed to end more than 0.05 ns past
+the target. The first buffer ahead of a final stage drives that stage's
+large input and takes about 0.42 ns at ss, each further one about 0.23 ns.
+Every round measures all parts again, because a buffer also lightens the
+trunk stage that feeds its neighbors. The SRAM clock pins are balanced in
+this way with the registers.
+
+.. table:: Link clock tree at ss, placement estimates (runs r10 and r11)
+
+   ======================= =========== =========== ==========
+   Figure                  r10 tree    r11 tree    Target
+   ======================= =========== =========== ==========
+   Insertion delay         4.53 ns     3.26 ns     3.5 ns
+   Skew                    0.80 ns     0.55 ns     0.6 ns
+   Alignment buffers       125         38          --
+   ======================= =========== =========== ==========
 
 7.3 Timing repair
 -----------------
@@ -298,42 +316,49 @@ while the RTL still misses by whole periods. Detailed placement follows.
 8. Routing
 ==========
 
-Global routing (``ROUTE_STEP=global``) first gives the trunk and every
-clock net above the leaves double width (0.6 um) and double spacing (0.6 um)
-on met3 and met4. Leaf nets, which reach registers and macro clock pins, keep
-the default rule. With the rule on every clock net, the global router found
-overflow that it could not remove, and took the rule off one net for each
-round of its extra iterations (GRT-0273), which would take hours. Signals
-are routed on met1 to met4 and clocks on met3 and met4, so that met5 is left
-to the power grid. The router gets up to 100 extra iterations and fails on
-any overflow that is left.
+Global routing (``ROUTE_STEP=global``) first gives the clock trunk double
+width (0.6 um) and double spacing (0.6 um) on met3 and met4. The rule goes
+only on the nets that the clock stage builds, from the root to the final
+stages (73 nets on the r11 tree). With the rule also on the 626 nets of the
+tree builder, global routing needed 80 extra rounds and 16 minutes to clear
+its overflow, and the detours cost about 0.5 ns of ``clk_link`` slack (run
+r10). Signals are routed on met1 to met4 and clocks on met3 and met4, so
+that met5 is left to the power grid. The router gets up to 100 extra rounds
+and fails on any overflow that is left.
 
-The layer adjustments of global routing are lower than those of placement,
-as listed below. Row A is a wall of macros across the block, whose SRAMs
-block met1 to met4, so every net between the north and middle bands passes
-through its two 60 um channels or around its ends. With the adjustments of
-placement, 567 gcell edges overflowed after ten extra iterations, nearly all
-at row A. With those below, 94 did, and none after the full run.
+The layer adjustments of global routing hold met1 and met2 back, so that
+long wires move up to met3 and met4. With 0.30 and 0.20 on met1 and met2,
+the first pass of detailed routing left 81,877 violations, 43,650 of them
+met1 shorts, while met4 carried 8% of its capacity (run r10). With 0.6 and
+0.45, overflow was still left after twelve extra rounds.
 
 .. table:: Global route layer adjustments
 
    ======= ========== ==============
    Layer   Placement  Global route
    ======= ========== ==============
-   met1    0.45       0.30
-   met2    0.35       0.20
+   met1    0.45       0.50
+   met2    0.35       0.35
    met3    0.10       0.10
    met4    0.10       0.05
    ======= ========== ==============
+
+Timing is then repaired on the global-route parasitics, because the
+placement estimate missed long nets on weak drivers (a 2.0 ns slew on one
+``a21oi_1`` in run r10). ``repair_design`` runs first, then setup repair of
+at most 1500 rounds and hold repair with a margin of 0.05 ns, each followed
+by detailed placement and an incremental global route. The bound stops
+setup repair from trading the same few endpoints back and forth.
 
 Antennas are repaired with ``sky130_fd_sc_hd__diode_2`` in up to five
 rounds with a ratio margin of 30%, which leaves room for the longer wires of
 detailed routing.
 
 Detailed routing (``ROUTE_STEP=detailed``) restarts from ``5_1_grt.odb`` on
-met1 to met4. ``ROUTE_THREADS`` sets its thread count, 4 by default. Antennas
-broken by the detailed wires are repaired, and the nets routed again, for up
-to three rounds. The stage fails if a net is left unrouted.
+met1 to met4 with 12 threads (``route_threads`` in the block's setup), a
+fixed count because the result can depend on it. Antennas broken by the
+detailed wires are repaired, and the nets routed again, for up to three
+rounds. The stage fails if a net is left unrouted.
 
 9. Final Database and GDS
 =========================

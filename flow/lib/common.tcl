@@ -81,3 +81,37 @@ proc report_stage {name} {
     report_checks -path_delay min -group_path_count 3 -digits 3 -corner fast >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# GDS of a stage, streamed from its DEF. The kit's layer map has no fill
+# purpose, so KLayout would drop the fill: lines added to a copy put it on
+# the kit's fill layers (met1 36/28 to met5 59/28). Cells come from the
+# kit's and the SRAMs' GDS. LEF paths are made absolute, since KLayout reads
+# relative ones from the DEF's folder and drops the vias of LEFs that it
+# can't find with only a warning.
+proc stream_gds {name} {
+    global out tech_lef cell_lef sram_masters sram_dir
+    write_def $out/$name.def
+
+    set layer_map $out/$name.map
+    set in [open $::env(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map]
+    set text [read $in]
+    close $in
+    set map [open $layer_map w]
+    puts $map $text
+    foreach {layer number} {met1 36 met2 41 met3 34 met4 51 met5 59} {
+        puts $map [format "%-7s %-24s %-3d 28" $layer FILL $number]
+    }
+    close $map
+
+    set cell_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+    set lefs [concat [list $tech_lef $cell_lef] [lmap master $sram_masters { file normalize $out/views/$master.lef }]]
+    set layouts [concat [list $cell_gds] [lmap master $sram_masters { set master $sram_dir/gds/$master.gds }]]
+    exec strm2gds $out/$name.def $out/$name.gds \
+        --lefdef-map=$layer_map \
+        --lefdef-no-implicit-lef \
+        --lefdef-lefs=[join $lefs ,] \
+        --lefdef-macro-resolution-mode=2 \
+        --lefdef-lef-layouts=[join $layouts ,] \
+        >@ stdout 2>@ stderr
+    puts "stage: wrote $out/$name.gds"
+}

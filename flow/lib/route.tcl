@@ -25,14 +25,19 @@ if {$step eq "global"} {
     # Clock wiring rule
     # -------------------------------------------------------------------------
     # Applied here and not at the tree, because repair after the tree stops
-    # on it (ODB-0445) and global route during repair can fail (GRT-0183).
-    # Leaf nets, which reach registers and macros, keep the default rule.
-    # With the rule on all of them global route did not converge, and it
-    # takes the rule off one net per round (GRT-0273).
+    # on it (ODB-0445). Only the trunk that the clock stage builds gets it.
+    # With the rule also on the tree builder's 626 nets, global route took
+    # 80 extra rounds and 16 minutes to clear overflow, and its detours cost
+    # 0.5 ns of clk_link slack. Nets that reach registers or macros keep the
+    # default rule.
     create_ndr -name clock_double -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
     set clock_nets 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        if {![string match clk_*_trunk_* $name] && ![string match clk_*_tap_* $name]} continue
         set leaf 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -42,19 +47,42 @@ if {$step eq "global"} {
         assign_ndr -ndr clock_double -net [$net getName]
         incr clock_nets
     }
-    puts "route: double width and spacing on $clock_nets clock nets"
+    puts "route: double width and spacing on $clock_nets trunk nets"
 
     # -------------------------------------------------------------------------
     # Global route
     # -------------------------------------------------------------------------
-    # Lower than at placement, because row A leaves only its channels for
-    # the nets between the north and middle bands, and higher values left
-    # overflow there
-    set route_adjustment {met1 0.3 met2 0.2 met3 0.1 met4 0.05}
+    # met1 and met2 are held back so that the router moves long wires up.
+    # At 0.3 and 0.2 the first detailed-route pass left 81,877 violations,
+    # 43,650 of them met1 shorts, while met4 carried 8% of its capacity.
+    # At 0.6 and 0.45 overflow was still left after twelve extra rounds.
+    set route_adjustment {met1 0.5 met2 0.35 met3 0.1 met4 0.05}
     foreach {layer adjustment} $route_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_iterations 100 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+
+    estimate_parasitics -global_routing
+    report_clock_slack
+
+    # -------------------------------------------------------------------------
+    # Repair on routed wires
+    # -------------------------------------------------------------------------
+    # Placement estimates missed long nets on weak drivers, whose slews at
+    # global route reached 2 ns
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_design.rpt
+
+    estimate_parasitics -global_routing
+    # Bounded, since setup repair on routed wires can trade the same few
+    # endpoints back and forth for thousands of rounds
+    repair_timing -setup -max_iterations 1500 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_timing.rpt
 
     estimate_parasitics -global_routing
     report_clock_slack
@@ -78,7 +106,6 @@ if {$step eq "global"} {
     # -------------------------------------------------------------------------
     # Detailed route
     # -------------------------------------------------------------------------
-    set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
     set_thread_count $route_threads
 
     detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \

@@ -106,3 +106,10 @@ set signal_layer_max met4
 set clock_layer_min  met3
 set place_density    0.55
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Detailed routing is most of the run, so it gets more threads than the
+# other stages. The count is fixed, because the result can depend on it.
+set route_threads   12
