@@ -29,7 +29,18 @@ The checks and their limits are listed below.
    after reset           each reset
    Floorplan             Cells, taps and macros over the    45% +- 1                             ``scripts/check_floorplan.py``
    utilization           core, at the floorplan                                                  (see ``flow.rst``)
+   Link clock            Insertion delay and skew at ss     3.5 ns and 0.6 ns                    ``scripts/clock_report.tcl``
+                         over every ``clk_link`` sink                                            (see ``flow.rst``)
+   Port trace            Signature of every output port,    Equal to the first passing RTL's     ``scripts/bench_signatures.py``
+                         cycle by cycle, in each bench run                                       (see ``testbench.rst``)
    ===================== ================================== ==================================== ==========================================
+
+``make signoff`` runs every check above, each with its broken input, after
+the sign-off command on the final database. The scan shift simulation then
+reads the final database. The clock check reads it with the slow
+parasitics of the sign-off run where the run left a SPEF with ``slow`` in
+its name under ``parasitics/``, and with placement estimates otherwise. The
+target has not yet been run on a routed database.
 
 The block is flat, so no timing check across a hierarchy is needed. Retry
 latency needs no script of its own. The ``retry`` run of the testbench prints

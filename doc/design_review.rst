@@ -56,8 +56,8 @@ or run that covers it. Bench runs are named ``test=NAME`` (``testbench.rst``).
          gate at ss                                            reserve 0.6 ns                               ns to the retry store, +0.32 ns to the
                                                                                                             outbound store), and sign-off
    R10   The retry-store channel had to carry a       medium   Store-bus channels at least 130 um, holding  ``scripts/check_floorplan.py`` (channel
-         130-net bus in 60 um                                  only the store's drivers                     widths); global-route overflow at the
-                                                                                                            first routed run (not yet run)
+         130-net bus in 60 um                                  only the store's drivers                     widths); no global-route overflow in
+                                                                                                            runs r10 and r11
    R11   SRAM address pins' 0.04 ns slew limit is     high     A strong driver within 10 um of each pin;    Sign-off electrical check,
          unreachable by buffers at ss                          remaining pins under                         ``scripts/check_floorplan.py``
                                                                ``[[timing.macro_pin]]``

@@ -306,22 +306,28 @@ netlist to 52,066 cells (run r06). The unit sizes of that netlist are about
 
 The outline is derived from the synthesized netlist at 45% utilization, with
 flip-flops counted at the size of their scan twins and taps at one tap width
-per 28 um of free row.
+per 28 um of free row. The table gives the derivation for the frozen RTL
+(section 13), whose netlist has 52,050 cells (runs r09 and r11).
 
-.. table:: Outline derivation (run r05)
+.. table:: Outline derivation, frozen RTL
 
    ============================= ======================
    Item                          Value
    ============================= ======================
    Standard cells                0.642 mm2
+   Taps (51,224 cells)           0.064 mm2
+   Standard cells with taps      0.706 mm2
    Macros, six 2 kB and one 1 kB 1.898 mm2
-   Taps                          1.64% of rows
-   Core at 45%                   5.783 mm2
-   Core at 1.5:1                 2945.38 x 1963.84 um
-   Die                           2965.38 x 1983.84 um
+   Core at 45%                   5.784 mm2
+   Core at 1.5:1                 2945.84 x 1963.84 um
+   Die                           2965.84 x 1983.84 um
    ============================= ======================
 
-The outline of r05 is held from then on (``flow/srio_bridge/setup.tcl``).
+The outline derived in run r06 (2942.62 x 1966.56 um) has been held since
+(``flow/srio_bridge/setup.tcl``), so that later netlists keep the floorplan.
+It snaps to a core of 2942.16 x 1963.84 um (1.498:1) and a die of
+2962.16 x 1983.84 um, which the frozen netlist fills to 45.5% by the
+derivation above and to 45.1% as placed (``make check-floorplan``).
 
 12.2 Timing
 -----------
@@ -367,3 +373,10 @@ Python reference model gives the packet mapping and the vectors that the
 testbench checks word for word (``model.rst``). The self-checking testbench is
 written from ``interface.rst`` (``testbench.rst``). Sign-off is the installed
 ``signoff`` command, configured in ``signoff/``.
+
+The RTL is frozen at commit ce38cf6, the last change to ``rtl/``, which the
+runs of the first full pass (r10 and later) were built from. From then on
+an RTL change needs a reason from a report, a review or a failing test, and
+must keep the port trace of every testbench run
+(``scripts/bench_signatures.py``). Line and branch coverage is measured by
+the sign-off command from the freeze on, and runs in CI.

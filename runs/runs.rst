@@ -28,6 +28,9 @@ cell area reported by the stage, without macros.
    r07   c2b50c4   clock tree    51,936    -1.53      --        --        +0.040     --     --             --
    r08   c2b50c4   placement     52,050    -0.19      -5.5      +0.34     +0.042     --     --             0.64 mm2
    r09   53be391   placement     52,050    -0.19      -5.5      +0.34     +0.042     --     --             0.64 mm2
+   r10   a85045a   global route  52,050    -0.14      -0.6      +0.04     -0.008     0      --             0.89 mm2
+   r11   89f71d1   detailed      52,050    -0.66      -75.7     -0.06     +0.055     0      1,202 (pass 9) 0.89 mm2
+   r12   89f71d1   global route  52,050    +0.04      0.0       +0.32     +0.038     45     --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -38,5 +41,15 @@ The outline of r05 and r06 snapped to 1.502:1, which the floorplan check of
 the CI run on b2ea2e7 failed, so the held outline was moved to the r06
 derivation in c2b50c4. r09 repeats r08 with the scan stitcher that traces
 synchronizer first stages through buffers. Its floorplan check passes on
-every item. r01 was run on the working tree just
+every item. From r10 on, slack is on global-route parasitics with the
+clock tree propagated, and the cell area includes taps, clock buffers and
+repair buffers. r10 used the clock stage of a85045a and a global route with
+the clock rule on the trunk and repair, the form that 89f71d1 later took
+with other layer adjustments (``r10_global_route.rst``). r11 ran detailed
+routing with the flow of 89f71d1 and the clock stage of 7c7f3bc
+(``r11_first_route.rst``); its slack is that of global route, since detailed
+routing had not finished, and its DRC count is the router's after its last
+pass. r12 repeated placement and the clock stage of 89f71d1 at a placement
+density of 0.40 (``r12_density_trial.rst``). Its global route failed with
+overflow, so its slack is the clock stage's on placement estimates. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.
