@@ -28,11 +28,12 @@ PLACE_IN     := $(LIB)/common.tcl $(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/pins.t
 CTS_IN       := $(LIB)/common.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl \
                 $(SETUP) constraints/$(DESIGN)_func.sdc
 ROUTE_IN     := $(LIB)/common.tcl $(LIB)/route.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
+ECO_IN       := $(LIB)/common.tcl $(LIB)/eco.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 FINAL_IN     := $(LIB)/common.tcl $(LIB)/finish.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 HANDOFF_IN   := $(LIB)/views.tcl $(SETUP) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 CORNERS      := slow typical fast
 
-.PHONY: all synth floorplan place cts grt route final gds views check-floorplan check-floorplan-case \
+.PHONY: all synth floorplan place cts grt route eco final gds views check-floorplan check-floorplan-case \
         check-clock check-clock-case clean-flow FORCE
 all: place
 
@@ -42,6 +43,7 @@ place:     $(OUT)/3_place.odb
 cts:       $(OUT)/4_cts.odb
 grt:       $(OUT)/5_1_grt.odb
 route:     $(OUT)/5_route.odb
+eco:       $(OUT)/5_3_eco.odb
 final:     $(OUT)/6_final.odb
 gds:       $(OUT)/6_final.gds
 views:     $(OUT)/handoff/done
@@ -63,6 +65,7 @@ $(OUT)/2_floorplan.hash: $(FLOORPLAN_IN) FORCE ; $(hash_inputs)
 $(OUT)/3_place.hash:     $(PLACE_IN) FORCE     ; $(hash_inputs)
 $(OUT)/4_cts.hash:       $(CTS_IN) FORCE       ; $(hash_inputs)
 $(OUT)/5_route.hash:     $(ROUTE_IN) FORCE     ; $(hash_inputs)
+$(OUT)/5_3_eco.hash:     $(ECO_IN) FORCE       ; $(hash_inputs)
 $(OUT)/6_final.hash:     $(FINAL_IN) FORCE     ; $(hash_inputs)
 $(OUT)/handoff.hash:     $(HANDOFF_IN) FORCE   ; $(hash_inputs)
 
@@ -99,8 +102,13 @@ $(OUT)/5_route.odb: $(OUT)/5_1_grt.odb
 	ROUTE_STEP=detailed $(OPENROAD) $(LIB)/route.tcl > $(OUT)/5_route.log 2>&1 || (tail -20 $(OUT)/5_route.log; exit 1)
 	grep -E "DRT-0199|Number of violations" $(OUT)/5_route.log | tail -2
 
+# Timing repair on extracted parasitics of the routed database
+$(OUT)/5_3_eco.odb: $(OUT)/5_route.odb $(OUT)/5_3_eco.hash
+	$(OPENROAD) $(LIB)/eco.tcl > $(OUT)/5_3_eco.log 2>&1 || (tail -20 $(OUT)/5_3_eco.log; exit 1)
+	grep "^eco:" $(OUT)/5_3_eco.log
+
 # The final database and its GDS come from one session
-$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(OUT)/5_route.odb $(OUT)/6_final.hash
+$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(OUT)/5_3_eco.odb $(OUT)/6_final.hash
 	$(OPENROAD) $(LIB)/finish.tcl > $(OUT)/6_final.log 2>&1 || (tail -20 $(OUT)/6_final.log; exit 1)
 	grep -E "^(stage|finish):" $(OUT)/6_final.log
 

@@ -48,6 +48,19 @@ proc set_parasitic_estimates {} {
     set_wire_rc -clock  -layer met3
 }
 
+# Sites kept free beside each cell by legalization. Every cell keeps
+# cell_padding sites each side, so that pins stay reachable on met1 in the
+# densest parts; conb_1 keeps at least one, since beside some cells it
+# breaks npc.2.
+proc set_cell_padding {} {
+    global cell_padding tie_cell
+    if {$cell_padding > 0} {
+        set_placement_padding -global -left $cell_padding -right $cell_padding
+    }
+    set tie_padding [expr {max($cell_padding, 1)}]
+    set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+}
+
 proc save_stage {name} {
     global out
     write_db $out/$name.odb

@@ -8,7 +8,7 @@ load_stage 3_place
 read_constraints
 set_parasitic_estimates
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_cell_padding
 
 # Loads below a clock net, through buffers and clock gates, and the gated
 # nets met on the way

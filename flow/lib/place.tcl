@@ -18,16 +18,18 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free each side
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Padding in legalization (common.tcl), and the same padding in global
+# placement, so that the placer spreads for the room legalization keeps
+set_cell_padding
 
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 # A first pass without pins gives the pin placer the cells' positions
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density -pad_left $gpl_padding -pad_right $gpl_padding
 place_pins_by_side
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density \
+    -pad_left $gpl_padding -pad_right $gpl_padding
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 set_parasitic_estimates
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_cell_padding
 
 if {$step eq "global"} {
 
@@ -75,25 +75,40 @@ if {$step eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_design.rpt
 
-    estimate_parasitics -global_routing
-    # Bounded, since setup repair on routed wires can trade the same few
-    # endpoints back and forth for thousands of rounds
-    repair_timing -setup -max_iterations 1500 -verbose
-    repair_timing -hold -hold_margin 0.05 -verbose
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_timing.rpt
-
-    estimate_parasitics -global_routing
-    report_clock_slack
-
-    # -------------------------------------------------------------------------
-    # Antennas
-    # -------------------------------------------------------------------------
-    # The margin leaves room for the detailed route's longer wires, since
-    # each repair after it costs another detailed route
+    # Setup repair is bounded, since on routed wires it can trade the same
+    # few endpoints back and forth for thousands of rounds. Each round ends
+    # by legalizing the repair's buffers and routing their nets again, and
+    # those routes can take long detours through the crowded islands, so
+    # the slack after a round is worse than the repair's own last figure.
+    # A second round made it far worse (-1.19 to -7.68 ns, run r13), so the
+    # block's settings give one.
+    #
+    # Antennas are repaired after the first round. The margin leaves room
+    # for the detailed route's longer wires, since each repair after
+    # detailed routing costs another detailed route. Repaired before timing
+    # repair, the incremental route of the antenna repair stopped on a clock
+    # net with its wiring rule (GRT-0183), and a round of repair after it
+    # stopped on EST-0104 (run r13).
     set diode_cell sky130_fd_sc_hd__diode_2
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    foreach {round iterations} $route_repair_rounds {
+        estimate_parasitics -global_routing
+        if {$round > 1} { repair_design }
+        repair_timing -setup -max_iterations $iterations -verbose
+        repair_timing -hold -hold_margin 0.05 -verbose
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_timing$round.rpt
+        estimate_parasitics -global_routing
+        puts "route: after repair round $round"
+        report_clock_slack
+        if {$round == 1} {
+            repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+            estimate_parasitics -global_routing
+            puts "route: after antenna repair"
+            report_clock_slack
+        }
+    }
+
     check_placement -verbose
     check_antennas -report_file $out/5_1_grt_antennas.rpt
 
@@ -109,14 +124,14 @@ if {$step eq "global"} {
     set_thread_count $route_threads
 
     detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
-        -drc_report_iter_step 5 -verbose 1
+        -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
 
     # Antennas that the longer detailed wires broke
     set diode_cell sky130_fd_sc_hd__diode_2
     set rounds 0
-    while {[check_antennas -report_file $out/5_route_antennas.rpt] && $rounds < 3} {
+    while {[check_antennas -report_file $out/5_route_antennas.rpt] && $rounds < $route_antenna_rounds} {
         repair_antennas $diode_cell -iterations 1
-        detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
+        detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter $antenna_route_passes -verbose 1
         incr rounds
     }
     set_thread_count $threads

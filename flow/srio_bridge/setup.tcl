@@ -105,6 +105,14 @@ set signal_layer_min met1
 set signal_layer_max met4
 set clock_layer_min  met3
 set place_density    0.55
+# Sites kept free each side of every cell in legalization (cell_padding)
+# and in global placement (gpl_padding). Without them the islands of logic
+# at this density left the first detailed route 1,202 violations after ten
+# passes, mostly met1 shorts (run r11), and and2_0 abutting o21ai_0 or buf_1
+# broke npc.2. One site in global placement as well spread the islands
+# towards the read table, and global route overflowed there (run r13).
+set gpl_padding      0
+set cell_padding     1
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # -----------------------------------------------------------------------------
@@ -113,3 +121,21 @@ set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # Detailed routing is most of the run, so it gets more threads than the
 # other stages. The count is fixed, because the result can depend on it.
 set route_threads   12
+# Detailed-route passes at most, so that a route that converges slowly still
+# ends with a database whose remaining violations sign-off lists. In r11
+# each pass took 13 to 24 minutes and ten passes left 1,202 violations.
+set route_passes    10
+# Antenna repair rounds after detailed routing, and the passes of each
+# round's detailed route
+set route_antenna_rounds 1
+set antenna_route_passes 3
+
+# Timing repair rounds on global-route parasitics, each a round number and
+# its setup repair iterations
+set route_repair_rounds {1 1500}
+
+# Timing ECO on the routed database (flow/lib/eco.tcl): off while the
+# misses at global route are beyond what an ECO mends, since each round
+# routes its nets again in detailed routing
+set eco_repair           0
+set eco_setup_iterations 300
