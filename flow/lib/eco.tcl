@@ -2,9 +2,9 @@
 # eco.tcl : timing ECO on the routed database
 # =============================================================================
 
-# Loads the routed database, extracts its wires at max and min RC, and
-# reports the slack on them. With eco_repair set, it repairs setup and hold
-# on the extracted parasitics: cells that were there before stay where they
+# With eco_repair set in the block's settings, loads the routed database,
+# extracts its wires at max and min RC, and repairs setup and hold on the
+# extracted parasitics: cells that were there before stay where they
 # are, only new and resized cells are legalized, and only the nets whose
 # pins changed are routed again. A database that meets timing passes through
 # unchanged.
@@ -36,6 +36,14 @@ proc extract_corners {tag} {
     }
 }
 
+# With repair off the database passes through, and sign-off's own
+# extraction gives the routed slack
+if {!$eco_repair} {
+    puts "eco: repair off in the block's settings, database passed through"
+    save_stage 5_3_eco
+    exit
+}
+
 extract_corners before
 puts "eco: before"
 report_clock_slack
@@ -43,9 +51,7 @@ set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 puts [format "eco: setup %.3f ns, hold %.3f ns before" $setup_before $hold_before]
 
-if {!$eco_repair} {
-    puts "eco: repair off in the block's settings, database passed through"
-} elseif {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0} {
     # Cells that stand now are locked through legalization
     set locked {}
     foreach inst [$block getInsts] {

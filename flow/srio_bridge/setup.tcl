@@ -123,12 +123,13 @@ set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_threads   12
 # Detailed-route passes at most, so that a route that converges slowly still
 # ends with a database whose remaining violations sign-off lists. In r11
-# each pass took 13 to 24 minutes and ten passes left 1,202 violations.
-set route_passes    10
+# each pass took 13 to 24 minutes and ten passes left 1,202 violations;
+# six leave time for the whole sign-off run in one working day.
+set route_passes    6
 # Antenna repair rounds after detailed routing, and the passes of each
 # round's detailed route
 set route_antenna_rounds 1
-set antenna_route_passes 3
+set antenna_route_passes 1
 
 # Timing repair rounds on global-route parasitics, each a round number and
 # its setup repair iterations
