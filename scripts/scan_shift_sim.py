@@ -238,9 +238,14 @@ def simulate(netlist_path, bench, out, timeout):
     if not models:
         raise CannotRun(f"no SRAM models in {MODELS}")
 
-    # The kit's models run without timing, and their flops without delay
+    # The kit's models run without timing. Their flops take one time unit
+    # from clock to output, and everything else none: with flops of no delay,
+    # a register behind more clock-tree buffers than the one before it in
+    # the chain took that one's new value in the same edge, and five chains
+    # of the routed database shifted in 19 to 51 cycles fewer than their
+    # length (run r14).
     program = out / "scan_shift.vvp"
-    run(["iverilog", "-g2005", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "-o", str(program), "-s", "scan_shift_tb",
+    run(["iverilog", "-g2005", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-o", str(program), "-s", "scan_shift_tb",
          str(bench), str(netlist_path)] + [str(path) for path in cells + models],
         out / "compile.log", timeout)
     run(["vvp", "-n", str(program)], out / "simulate.log", timeout)

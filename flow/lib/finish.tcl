@@ -20,6 +20,27 @@ density_fill -rules $platform_dir/fill.json
 global_connect
 
 # -----------------------------------------------------------------------------
+# Names
+# -----------------------------------------------------------------------------
+# Verilog keeps instances and nets in one name space, so a net named like an
+# instance can't be read back: the clock stage names each alignment buffer
+# and its output net alike (clk_link_east_registers1_pad28), which Yosys
+# refused in the final netlist. Such nets get a suffix.
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] { dict set instance_names [$inst getName] 1 }
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $instance_names $name]} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} { append new_name _ }
+    $net rename $new_name
+    incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
+# -----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # -----------------------------------------------------------------------------
 report_design_area
