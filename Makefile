@@ -197,7 +197,7 @@ ci-placed: $(OUT)/3_place.odb
 # own checks run even when the command fails, and either failing fails the
 # target.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*slow*.spef))
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 
 .PHONY: signoff signoff-own check-scan-final check-clock-final
 
@@ -213,8 +213,10 @@ signoff-own: check-scan-final check-scan-case check-reset-x check-reset-x-case c
 check-scan-final: $(OUT)/6_final.odb
 	python3 scripts/scan_shift_sim.py --odb $(OUT)/6_final.odb --out build/checks/scan_final
 
-# On the final database, with the sign-off run's slow parasitics where it wrote them
+# On the final database, with the sign-off run's slow parasitics, which
+# must be there
 check-clock-final: $(OUT)/6_final.odb
+	@test -f $(SIGNOFF_SPEF) || { echo "check-clock-final: $(SIGNOFF_SPEF) is missing"; exit 1; }
 	CLOCK_DB=$(OUT)/6_final.odb CLOCK_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/clock_report.tcl \
 	    > $(OUT)/clock_report_final.log 2>&1; status=$$?; grep "^clock_report:" $(OUT)/clock_report_final.log; exit $$status
 

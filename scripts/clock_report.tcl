@@ -19,7 +19,7 @@ set clock_name    [setting CLOCK_NAME clk_link]
 
 # Every clock pin below the port, through buffers, inverters and clock
 # gates. A buffer with nothing on its output is a dummy load of the tree
-# builder and no sink.
+# builder and no sink, and nor is an antenna diode.
 proc clock_sinks {port} {
     set block [ord::get_db_block]
     set sinks {}
@@ -30,6 +30,8 @@ proc clock_sinks {port} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            # Antenna diodes on clock nets load the tree but clock nothing
+            if {[string match *__diode_* [$master getName]]} continue
             set output "NULL"
             if {![$master isBlock]} {
                 foreach name {GCLK X Y} {
