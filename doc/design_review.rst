@@ -54,13 +54,18 @@ or run that covers it. Bench runs are named ``test=NAME`` (``testbench.rst``).
          outstanding packet's priority                         held beside its start address
    R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Start-decision slack, run r05 (+0.87
          gate at ss                                            reserve 0.6 ns                               ns to the retry store, +0.32 ns to the
-                                                                                                            outbound store), and sign-off
+                                                                                                            outbound store); sign-off run r14
+                                                                                                            times it on routed wires, where
+                                                                                                            clk_link misses by 2.04 ns (its start-
+                                                                                                            decision paths not read out)
    R10   The retry-store channel had to carry a       medium   Store-bus channels at least 130 um, holding  ``scripts/check_floorplan.py`` (channel
          130-net bus in 60 um                                  only the store's drivers                     widths); no global-route overflow in
-                                                                                                            runs r10 and r11
-   R11   SRAM address pins' 0.04 ns slew limit is     high     A strong driver within 10 um of each pin;    Sign-off electrical check,
-         unreachable by buffers at ss                          remaining pins under                         ``scripts/check_floorplan.py``
-                                                               ``[[timing.macro_pin]]``
+                                                                                                            runs r10, r11 and r14
+   R11   SRAM address pins' 0.04 ns slew limit is     high     A strong driver within 10 um of each pin;    Sign-off electrical check of run r14
+         unreachable by buffers at ss                          remaining pins under                         (152 listed SRAM pins held to 0.75 ns;
+                                                               ``[[timing.macro_pin]]``                     the check fails on detoured nets,
+                                                                                                            worst an SRAM ``csb1`` at 5.79 ns),
+                                                                                                            ``scripts/check_floorplan.py``
    S1    Retried priority 0 packets fill the retry    high     Retry store split into a region per          ``test=full`` (deadlock case),
          store and the window, so a priority 1                 priority; a priority p packet starts only    message model
          response never starts                                 while fewer than 28 + p are outstanding

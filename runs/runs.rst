@@ -31,6 +31,10 @@ cell area reported by the stage, without macros.
    r10   a85045a   global route  52,050    -0.14      -0.6      +0.04     -0.008     0      --             0.89 mm2
    r11   89f71d1   detailed      52,050    -0.66      -75.7     -0.06     +0.055     0      1,202 (pass 9) 0.89 mm2
    r12   89f71d1   global route  52,050    +0.04      0.0       +0.32     +0.038     45     --             --
+   r13A  0b4c54a   global route  52,050    -0.20      -4.1      +0.51     +0.040     63     --             --
+   r13B  0b4c54a   global route  52,050    -4.45      -237.1    -0.04     +0.055     0      --             0.89 mm2
+   r13C  0b4c54a   global route  52,050    -1.41      -35.6     +0.10     +0.052     0      --             --
+   r14   9f13f80   sign-off      52,043    -2.04      -213.1    +0.01     +0.041     0      2,891 / 547    0.83 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -51,5 +55,13 @@ routing with the flow of 89f71d1 and the clock stage of 7c7f3bc
 routing had not finished, and its DRC count is the router's after its last
 pass. r12 repeated placement and the clock stage of 89f71d1 at a placement
 density of 0.40 (``r12_density_trial.rst``). Its global route failed with
-overflow, so its slack is the clock stage's on placement estimates. r01 was run on the working tree just
+overflow, so its slack is the clock stage's on placement estimates. r13A to
+r13C are padding trials on one synthesis and floorplan made with the flow of
+0b4c54a, with the settings that ``r13_padding.rst`` gives (C repeats r11's);
+the setup slack of r13A is its placement's and its hold its clock stage's, since
+its global route overflowed. r14 is the first full pass
+(``r14_first_pass.rst``): the setting of r13B routed in detail, finished,
+and judged by a whole sign-off run. Its slack is sign-off's on extracted
+wires, its cell count and cell area are sign-off's figures, and its DRC
+column gives the router's markers and the kit's deck's. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.

@@ -10,39 +10,50 @@ flat block in sky130 (`sky130_fd_sc_hd`) at a 12.0 ns link clock, with seven
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Clocked and globally routed layout, run r11](runs/r11_global_route.png)
+![Routed layout before fill, run r14](runs/r14_routed.png)
 
 The base revision is not signed off. The RTL is frozen (commit ce38cf6),
-passes its testbench with the mutant and coverage bars, and is placed, clocked
-and globally routed on its floorplan. Detailed routing had not converged at
-the last run, so there is no GDS of the design and no whole sign-off run yet.
+passes its testbench with the mutant and coverage bars, and has been taken
+to GDS once (run r14, flow of commit 9f13f80). The whole sign-off run of
+that GDS ends in `SIGNOFF FAIL`: the detailed route was bounded at six
+passes and left metal shorts and spacing errors, and nets detoured around
+one crowded region miss the link clock and the slew limits. Every miss is
+listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
 figures. Each figure names the run or testbench run that made it. The runs
-and their commits are listed in [runs/runs.rst](runs/runs.rst). Testbench,
-mutant and coverage figures come from a run of `.ci/run` on a clean clone of commit
-89f71d1, whose bench is that of 8210b3b.
+and their commits are listed in [runs/runs.rst](runs/runs.rst). Run r14 is
+the whole `signoff run signoff/srio_bridge.toml` of the GDS built with the
+flow of commit 9f13f80 (figures in [runs/signoff.csv](runs/signoff.csv),
+record in [runs/r14_first_pass.rst](runs/r14_first_pass.rst)); its bench,
+mutant and coverage checks ran on the frozen RTL and the bench of commit
+8210b3b.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.66 ns on global-route parasitics (-0.42 before antenna repair) | run r11 |
-| Mesh clock, setup at ss | 12.5 ns | -0.06 ns on global-route parasitics | run r11 |
-| APB clock, setup at ss | 40.0 ns | +11.64 ns on global-route parasitics | run r11 |
-| Hold at ff | >= 0 | +0.055 ns on global-route parasitics | run r11 |
+| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -2.04 ns, 680 endpoints, TNS -213.1 ns | run r14, sign-off `slack` |
+| Mesh clock, setup at ss | 12.5 ns | +0.011 ns | run r14 |
+| APB clock, setup at ss | 40.0 ns | +11.45 ns | run r14 |
+| Hold, every corner | >= 0 | +0.041 ns | run r14 |
+| Slew, capacitance | Liberty and SDC (0.75 ns) | 3,763 pins over the slew limit at ss, 16 over capacitance | run r14, sign-off `electrical` |
+| Clock slew at tt | 150 ps | 244 ps, 4,142 of 13,551 clock pins over | run r14, sign-off `clocks` |
 | Start decision, ECO reserve | 0.6 ns | +0.87 ns to the retry store, +1.16 ns to the outbound store, before the clock tree | run r08 |
-| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | `test=workload` |
-| Retry latency | 7 cycles | 4 cycles | `test=retry` |
-| Mutants caught, full and control draws | 85%, 70% | 87% (26 of 30), 85% (17 of 20) | `signoff run --only mutants` |
-| Line and branch coverage | 90% | 99.0%, 98.1% | `signoff run --only coverage` |
-| Starting utilization | 45% | 45.1% | run r09, `make check-floorplan` |
-| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core, held) | run r09 |
-| Cells | about 38,000 | 52,050 synthesized | run r09 |
-| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.26 ns and 0.55 ns at ss, placement estimates | run r11, `make check-clock` |
-| Global route overflow | none | none | run r11 |
-| Static IR drop per rail | 3% | not measured yet | |
-| DRC, LVS, antennas | clean | detailed routing not converged (1,202 router violations after pass 9) | run r11 |
+| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | run r14, `test=workload` |
+| Retry latency | 7 cycles | 4 cycles | run r14, `test=retry` |
+| Mutants caught, full and control draws | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20) | run r14, sign-off `mutants` |
+| Line and branch coverage | 90% | 99.0% (2,263 of 2,285), 98.1% (795 of 810) | run r14, sign-off `coverage` |
+| Starting utilization | 45% | 45.1% | run r14, `make check-floorplan` |
+| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core, held) | run r14 |
+| Cells | about 38,000 | 52,043 synthesized | run r14 |
+| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.132 ns and 0.796 ns at ss on extracted wires | run r14, `make check-clock-final` |
+| Global route overflow | none | none | run r14 |
+| Static IR drop per rail | 3% | 0.63% VPWR, 0.62% VGND, fed at the met5 strap ends | run r14, sign-off `ir` |
+| Power on the workload | none set | 112.2 mW | run r14, sign-off `power` |
+| DRC | clean | 547 markers of the kit's deck in 8 rules (2,891 router markers) | run r14, sign-off `drc`, `routing` |
+| LVS | clean | 92 shorts | run r14, sign-off `lvs` |
+| Antennas | clean | 7 nets over their ratio | run r14, sign-off `antenna` |
 
 The frozen RTL synthesizes to 0.642 mm2 of standard cells (flip-flops at the
 size of their scan twins), 0.706 mm2 with taps, and 1.898 mm2 of macros. At
@@ -56,40 +67,41 @@ Closed:
 
 - Specification, reference model, and Murphi models of the link protocol
   ([doc/protocol_model.rst](doc/protocol_model.rst)).
-- Full RTL with `FLIT_DEPTH` 3, frozen at commit ce38cf6. All 11 testbench
+- Full RTL with `FLIT_DEPTH` 3, frozen at commit ce38cf6. All testbench
   runs pass, the port-trace signatures of the first passing RTL (commit
   e15ebf1) are held by `scripts/bench_signatures.py`, and CI runs the bench,
   coverage and mutants through `signoff run`.
 - Placement on the designed floorplan within 5% of the link period at ss
   (run r09), with the floorplan and scan targets checked in CI.
-- The link clock tree meets its insertion delay and skew targets on
-  placement estimates (run r11).
-- Global routing without overflow, with timing repair on routed wires
-  (runs r10 and r11).
-- On the placed database of run r09, the sign-off checks `structure`,
-  `crossings`, `equiv`, `rtl` and `gatesim` pass with the scan, crossing and
-  netlist entries that commit 31ce8a2 added to `signoff/srio_bridge.toml`.
+- A GDS of the whole design and a whole sign-off run in both modes and at
+  every corner (run r14). In it, `lock`, `design`, `size`, `structure`,
+  `equiv`, `bench`, `coverage`, `gatesim`, `crossings`, `grid`,
+  `placement`, `power`, `parasitics`, `corners`, `macros`, `ir`, `rtl`,
+  `exceptions`, `constrained`, `sdc`, `mutants` and `goals` pass.
+- The project's own checks on the final database of run r14: scan shift
+  through all eight chains, the four-state reset check, the floorplan
+  targets and the port-trace signatures pass, and each is seen to fail on
+  its broken input.
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-- Detailed routing did not finish in the time of the last run. It fell from
-  57,204 violations after the first pass to 1,202 after the tenth (pass 9),
-  most of them met1 shorts and spacing inside the dense islands of logic that
-  a placement density of 0.55 leaves, at 13 to 24 minutes a pass on 12
-  threads (run r11). A trial at a density of 0.40 spread the logic but
-  overflowed global routing in the west channel (run r12).
-  There is no GDS of the design, and the whole sign-off run
-  (`make signoff`) has not been made.
-- clk_link misses by 0.66 ns and clk_mesh by 0.06 ns at ss on global-route
-  parasitics. Antenna diodes cost 0.24 ns of it, and registers behind the
-  slot clock gates of `link_tx` are clocked about 0.3 ns before the rest.
-- A DRC trial of the kit's deck on a globally routed database found 8
-  `npc.2` markers, each where an `and2_0` abuts an `o21ai_0` or a `buf_1`.
-  The flow does not yet keep those cells apart.
-- The clock wiring rule (double width and spacing) is on the 73 trunk nets
-  only. At the clock stage, four of the SRAM clock buffers see 0.81 ns of
-  input slew, over the SDC's 0.75 ns.
-- The synthesized netlist has 52,050 cells against the estimate of about
+- Detailed routing stops after six passes and one antenna pass, and left
+  2,891 router markers, 547 markers of the kit's DRC deck, 92 LVS shorts
+  and 7 antenna nets (run r14). 80% of the router's markers lie in the
+  middle-east region, where the slot logic of `link_tx` is packed densely.
+- clk_link misses by 2.04 ns at ss. The worst paths run through nets that
+  the incremental global route detoured around that region, and the slot
+  clock gates are clocked 1.4 ns before the registers they launch from.
+  The same detours put 3,763 pins over the slew limit.
+- Link-clock skew is 0.80 ns on the routed wires against 0.6 ns, and 4,142
+  clock pins see more than the 150 ps clock slew at tt.
+- The SRAM clock buffers of the middle-west region and the `clk_apb` port
+  stay over the SDC's 0.75 ns slew at the clock stage; a clock stage that
+  mends both was tried in run r13 and is not committed.
+- The timing ECO stage (`flow/lib/eco.tcl`) stopped in repair on RSZ-0074
+  when tried on the routed database, and is off; its repair branch has
+  not run.
+- The synthesized netlist has 52,043 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
 - Two mutant verdicts of the sign-off tool rest on a proof with a time limit,
   so the full draw can read 25 of 30 on a slow run
@@ -113,6 +125,7 @@ the installed `signoff` command, which is the project's sign-off.
 | `make place` | Synthesis, floorplan and placement into `build/srio_bridge` |
 | `make model` | The Murphi models of the link protocol (outside CI) |
 | `make check-scan`, `make check-reset-x` | The scan shift simulation and the four-state reset check |
+| `make signoff-own` | The project's own checks on the final database, after a sign-off run |
 | `make signoff` | Every stage from a clean checkout to GDS, the sign-off run and the project's own checks (hours) |
 | `signoff run signoff/srio_bridge.toml` | The sign-off run on the built database |
 
