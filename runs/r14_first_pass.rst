@@ -14,7 +14,12 @@ flow of commit 26e3765 and the setting of variant B of run r13
 (``r13_padding.rst``): placement density 0.55, one site of padding each
 side of every cell in legalization, one round of timing repair and then
 antenna repair at global route, six detailed-route passes and one antenna
-round of one pass. The finishing stage and the scan and clock checks are
+round of one pass. Synthesis ran in the checkout; floorplan, placement,
+clock tree, global and detailed route ran stage by stage in copies of the
+repository, restarting from the database of the stage before. Global
+route ran with the route script of commit 1e0031b, whose steps (repair,
+one round of timing repair, antenna repair) the list of rounds of commit
+0b4c54a repeats in the same order. The finishing stage and the scan and clock checks are
 those of commit 9f13f80, which only rename 42 nets apart from the
 instances of the same name and fix two checks (section 6). Then one whole
 ``signoff run signoff/srio_bridge.toml --record -j 8`` judged the final

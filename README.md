@@ -95,6 +95,11 @@ Open (each stands in `signoff/pending` with its figure):
   The same detours put 3,763 pins over the slew limit.
 - Link-clock skew is 0.80 ns on the routed wires against 0.6 ns, and 4,142
   clock pins see more than the 150 ps clock slew at tt.
+- The clock wiring rule (double width and spacing) is on the trunk nets
+  only (73 in run r14); the leaf nets have the default rule.
+- `make signoff` has not been run from a clean checkout in one piece. Run
+  r14 was built stage by stage with the committed stage scripts, in copies
+  of the repository, and judged from the checkout.
 - The SRAM clock buffers of the middle-west region and the `clk_apb` port
   stay over the SDC's 0.75 ns slew at the clock stage; a clock stage that
   mends both was tried in run r13 and is not committed.
