@@ -186,7 +186,16 @@ The project's own checks on the same build:
      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place19537/X'
      and net 'net19537' at grid (2087250, 817650): found route to 1 pins, expected 3
 
-  The repair branch of the stage is therefore untried, and the stage stays
+  In a further trial in a copy, repair without buffering
+  (``-skip_buffering -skip_buffer_removal``, since rebuffering builds its
+  trees from the stored guides) took clk_link from -2.04 to -0.41 ns on the
+  resizer's estimate, with 246 resized cells. The detailed route of the
+  ECO then first stopped on DRT-1010 (non-orthogonal wires on 135 nets
+  whose wires begin on an extended point), and with those nets' wires
+  destroyed as well, its first pass left 809,790 violations against the
+  1,985 that ``drt::check_drc`` reads on the untouched database. The
+  incremental detailed route on this database is therefore unsolved, the
+  repair branch of the committed stage has not run, and the stage stays
   off in the block's settings.
 
 7. Causes and Next Steps

@@ -35,6 +35,7 @@ cell area reported by the stage, without macros.
    r13B  0b4c54a   global route  52,050    -4.45      -237.1    -0.04     +0.055     0      --             0.89 mm2
    r13C  0b4c54a   global route  52,050    -1.41      -35.6     +0.10     +0.052     0      --             --
    r14   9f13f80   sign-off      52,043    -2.04      -213.1    +0.01     +0.041     0      2,891 / 547    0.83 mm2
+   r15   see text  sign-off      52,043    -2.04      -213.2    +0.01     +0.041     0      1,739 / 211    0.83 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -63,5 +64,7 @@ its global route overflowed. r14 is the first full pass
 (``r14_first_pass.rst``): the setting of r13B routed in detail, finished,
 and judged by a whole sign-off run. Its slack is sign-off's on extracted
 wires, its cell count and cell area are sign-off's figures, and its DRC
-column gives the router's markers and the kit's deck's. r01 was run on the working tree just
+column gives the router's markers and the kit's deck's. r15 repeats r14
+from its global route with five passes in the antenna round, the setting
+of the commit that records it (``r15_antenna_passes.rst``). r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.

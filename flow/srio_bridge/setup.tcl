@@ -127,9 +127,11 @@ set route_threads   12
 # six leave time for the whole sign-off run in one working day.
 set route_passes    6
 # Antenna repair rounds after detailed routing, and the passes of each
-# round's detailed route
+# round's detailed route. The round's diodes raised the router's markers
+# from 1,251 to 3,988, and one pass left 2,891 (run r14), five 1,739
+# (run r15).
 set route_antenna_rounds 1
-set antenna_route_passes 1
+set antenna_route_passes 5
 
 # Timing repair rounds on global-route parasitics, each a round number and
 # its setup repair iterations

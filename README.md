@@ -14,11 +14,12 @@ SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 
 The base revision is not signed off. The RTL is frozen (commit ce38cf6),
 passes its testbench with the mutant and coverage bars, and has been taken
-to GDS once (run r14, flow of commit 9f13f80). The whole sign-off run of
-that GDS ends in `SIGNOFF FAIL`: the detailed route was bounded at six
-passes and left metal shorts and spacing errors, and nets detoured around
-one crowded region miss the link clock and the slew limits. Every miss is
-listed in `signoff/pending` with its figure and cause.
+to GDS (run r14, flow of commit 9f13f80, and run r15 with five passes in
+the antenna round, the flow of the commit that records it). The whole
+sign-off run of the r15 GDS ends in `SIGNOFF OPEN`: every miss is listed in
+`signoff/pending` with its figure and cause. The detailed route was bounded
+and left metal shorts and spacing errors, and nets detoured around one
+crowded region miss the link clock and the slew limits.
 
 ## Targets and results
 
@@ -26,10 +27,13 @@ The table gives the specification's targets against the latest measured
 figures. Each figure names the run or testbench run that made it. The runs
 and their commits are listed in [runs/runs.rst](runs/runs.rst). Run r14 is
 the whole `signoff run signoff/srio_bridge.toml` of the GDS built with the
-flow of commit 9f13f80 (figures in [runs/signoff.csv](runs/signoff.csv),
-record in [runs/r14_first_pass.rst](runs/r14_first_pass.rst)); its bench,
-mutant and coverage checks ran on the frozen RTL and the bench of commit
-8210b3b.
+flow of commit 9f13f80 (record in
+[runs/r14_first_pass.rst](runs/r14_first_pass.rst)); its bench, mutant and
+coverage checks ran on the frozen RTL and the bench of commit 8210b3b.
+Run r15 ([runs/r15_antenna_passes.rst](runs/r15_antenna_passes.rst))
+repeated its route with a longer antenna round, and its figures are in
+[runs/signoff.csv](runs/signoff.csv). Timing, power and the checks before
+routing gave the same figures in both runs, within the last digit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,9 +55,9 @@ mutant and coverage checks ran on the frozen RTL and the bench of commit
 | Global route overflow | none | none | run r14 |
 | Static IR drop per rail | 3% | 0.63% VPWR, 0.62% VGND, fed at the met5 strap ends | run r14, sign-off `ir` |
 | Power on the workload | none set | 112.2 mW | run r14, sign-off `power` |
-| DRC | clean | 547 markers of the kit's deck in 8 rules (2,891 router markers) | run r14, sign-off `drc`, `routing` |
-| LVS | clean | 92 shorts | run r14, sign-off `lvs` |
-| Antennas | clean | 7 nets over their ratio | run r14, sign-off `antenna` |
+| DRC | clean | 211 markers of the kit's deck in 5 rules (1,739 router markers); 547 in r14 | run r15, sign-off `drc`, `routing` |
+| LVS | clean | 36 shorts; 92 in r14 | run r15, sign-off `lvs` |
+| Antennas | clean | 7 nets over their ratio | runs r14 and r15, sign-off `antenna` |
 
 The frozen RTL synthesizes to 0.642 mm2 of standard cells (flip-flops at the
 size of their scan twins), 0.706 mm2 with taps, and 1.898 mm2 of macros. At
@@ -74,21 +78,22 @@ Closed:
 - Placement on the designed floorplan within 5% of the link period at ss
   (run r09), with the floorplan and scan targets checked in CI.
 - A GDS of the whole design and a whole sign-off run in both modes and at
-  every corner (run r14). In it, `lock`, `design`, `size`, `structure`,
+  every corner (runs r14 and r15). In it, `lock`, `design`, `size`, `structure`,
   `equiv`, `bench`, `coverage`, `gatesim`, `crossings`, `grid`,
   `placement`, `power`, `parasitics`, `corners`, `macros`, `ir`, `rtl`,
   `exceptions`, `constrained`, `sdc`, `mutants` and `goals` pass.
-- The project's own checks on the final database of run r14: scan shift
+- The project's own checks on the final databases of runs r14 and r15: scan shift
   through all eight chains, the four-state reset check, the floorplan
   targets and the port-trace signatures pass, and each is seen to fail on
   its broken input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Detailed routing stops after six passes and one antenna pass, and left
-  2,891 router markers, 547 markers of the kit's DRC deck, 92 LVS shorts
-  and 7 antenna nets (run r14). 80% of the router's markers lie in the
-  middle-east region, where the slot logic of `link_tx` is packed densely.
+- Detailed routing stops after six passes and a five-pass antenna round,
+  and left 1,739 router markers, 211 markers of the kit's DRC deck, 36 LVS
+  shorts and 7 antenna nets (run r15). In run r14, 80% of the router's
+  markers lay in the middle-east region, where the slot logic of
+  `link_tx` is packed densely.
 - clk_link misses by 2.04 ns at ss. The worst paths run through nets that
   the incremental global route detoured around that region, and the slot
   clock gates are clocked 1.4 ns before the registers they launch from.
