@@ -204,7 +204,7 @@ ci-placed: $(OUT)/3_place.odb
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 
-.PHONY: signoff signoff-own check-scan-final check-clock-final
+.PHONY: signoff signoff-own check-scan-final check-clock-final check-start-final check-start-case
 
 signoff: $(OUT)/6_final.gds
 	status=0; \
@@ -213,7 +213,20 @@ signoff: $(OUT)/6_final.gds
 	exit $$status
 
 signoff-own: check-scan-final check-scan-case check-reset-x check-reset-x-case check-clock-final \
-             check-clock-case check-floorplan check-floorplan-case ci-signatures
+             check-clock-case check-start-final check-start-case check-floorplan check-floorplan-case ci-signatures
+
+# Start decision on the final database against the ECO reserve, with the
+# sign-off run's slow parasitics
+check-start-final: $(OUT)/6_final.odb
+	@test -f $(SIGNOFF_SPEF) || { echo "check-start-final: $(SIGNOFF_SPEF) is missing"; exit 1; }
+	START_DB=$(OUT)/6_final.odb START_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/start_decision.tcl \
+	    > $(OUT)/start_decision_final.log 2>&1; status=$$?; grep "^start_decision:" $(OUT)/start_decision_final.log; exit $$status
+
+# No launch register matches, which must fail
+check-start-case: $(OUT)/6_final.odb
+	! START_DB=$(OUT)/6_final.odb START_SPEF=$(SIGNOFF_SPEF) START_LAUNCH=u_no_such_unit.* \
+	    $(OPENROAD) scripts/start_decision.tcl > $(OUT)/start_decision_case.log 2>&1
+	grep "no launch register matches" $(OUT)/start_decision_case.log
 
 check-scan-final: $(OUT)/6_final.odb
 	python3 scripts/scan_shift_sim.py --odb $(OUT)/6_final.odb --out build/checks/scan_final

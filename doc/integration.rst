@@ -6,45 +6,98 @@
 srio_bridge Integration Notes
 =====================================
 
-1. Block
-========
+1. Block and Revisions
+======================
 
-``srio_bridge`` is a hard block with seven SRAM macros, delivered in two
-revisions that share one outline and one pin map: the base revision and the
-ECO revision with transmitter-controlled flow control. The chip has two
-instances, one per Serial RapidIO port. Each instance is placed with its east
-edge abutting its PCS, its north edge toward its mesh router, and its
-south-west corner beside the chip's clock generator.
+``srio_bridge`` is a flat hard block in sky130 (``sky130_fd_sc_hd``) that
+joins one port of the chip's mesh to a two-lane Serial RapidIO link. It
+contains seven SRAM macros and 52,615 standard cells (run r24), and its link
+clock has a period of 12.0 ns. The chip has two instances, one per port. Each
+is placed with its east edge abutting its PCS, its north edge toward its mesh
+router and its south-west corner beside the chip's clock generator. The die is
+2962.62 x 1986.56 um, with a core of 2942.16 x 1963.84 um at (10.12, 10.88)
+(run r24). Coordinates below are in um from the die's lower left corner.
 
-2. Views
-========
+The block is delivered in two revisions with the same outline, pin map and
+module name. The base revision has receiver-controlled flow control only. The
+ECO revision adds transmitter-controlled flow control (section 8) by a script
+on the frozen base database. The clock tree and the placement are kept, and
+only ``link_tx`` logic changes: two registers (``count_mode`` and
+``partner_free``, six flops in all) and a few dozen gates, within the limit of
+300 cells added or moved.
 
-``make views`` writes the hand-off views of a routed revision into
-``build/srio_bridge/handoff/``. They are listed below. No routed revision
-exists yet, so no view has been handed over, and the pin map may still move
-with the clock and routing work.
+``make views`` builds the base revision's views in
+``build/srio_bridge/handoff/``, and ``make views-eco`` the ECO revision's in
+``build/srio_bridge_eco/handoff/``, with the same file names. Both revisions
+are named ``srio_bridge`` and read 0x52100100 from the ``ID`` register. The
+two instances of a chip must therefore come from one set, and software cannot
+tell the revisions apart by register.
+
+2. Hand-off Views
+=================
+
+The views are built by make from the final database and are not committed. The
+files of one set are listed below, where CORNER is ``slow``, ``typical`` or
+``fast``.
 
 .. table:: Hand-off views
 
-   ================== ==========================================================
-   View               Contents
-   ================== ==========================================================
-   GDS                Final layout with fill
-   LEF                Abstract with pins on met2 to met4 and supply pins on met5
-   Liberty            Timing model at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95,
-                      one file per corner, written in a session of its own
-   Netlist            Final gate-level Verilog, scan stitched
-   SPEF               Extracted parasitics at each corner
-   SDC                ``constraints/srio_bridge_func.sdc`` and
-                      ``constraints/srio_bridge_shift.sdc``
-   ================== ==========================================================
+   ================================ =========================================================
+   File                             Contents
+   ================================ =========================================================
+   ``srio_bridge.gds``              Final layout with filler cells and metal fill
+   ``srio_bridge.lef``              Abstract, signal pins on met2 and met3, supply pins on
+                                    met5, obstructions on met1 to met5
+   ``srio_bridge_CORNER.lib``       Timing models at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   ``srio_bridge.v``                Final netlist without supply pins, filler or taps
+   ``srio_bridge_power.v``          The same netlist with ``VPWR`` and ``VGND``
+   ``srio_bridge_CORNER.spef``      Parasitics of each corner, with max, nominal, min RC
+   ``srio_bridge_func.sdc``         Functional mode constraints
+   ``srio_bridge_shift.sdc``        Scan shift mode constraints
+   ``srio_bridge_model.sdc``        Functional SDC from which the models are written
+   ================================ =========================================================
 
-3. Clocks and Resets
+Each corner's model is written in an OpenROAD session of its own, from a copy
+of the functional SDC without ``set_driving_cell``. The model would otherwise
+fold that driver into every input arc, and the chip would count it twice. The
+model counts from the block's clock pins with zero source latency, and the
+chip adds its clock latency up to those pins. It covers the functional mode
+only, and arcs through the SRAMs are estimates because they have only a
+typical view. Both SDC files source ``sdc.tcl`` beside the installed
+``signoff`` command, and can be read only where it is installed.
+
+3. Pin Map
+==========
+
+Pins are grouped by interface on the edges below. The places are those of the
+routed database of run r24, which the ECO revision keeps.
+
+.. table:: Pin groups
+
+   ================================== ===== ========== ===== ========================
+   Group                              Pins  Edge       Layer Place (um)
+   ================================== ===== ========== ===== ========================
+   PCS receive (``pcs_rx_*``)         69    east       met3  y 997.90 to 1322.26
+   PCS transmit and ``pcs_link_up``   71    east       met3  y 412.42 to 628.66
+   Mesh input (``mesh_in_*``)         73    north      met2  x 32.43 to 359.03
+   Mesh output (``mesh_out_*``)       73    north      met2  x 1302.03 to 1679.23
+   APB and ``irq``                    54    west       met3  y 371.62 to 545.02
+   APB bits without function          32    west       met3  y 1832.26 to 1985.26
+   Clocks and resets                  6     south      met2  x 14.03 to 69.23
+   ``scan_en``, ``scan_in``           9     south      met2  x 71.53 to 89.93
+   ``scan_out``, ``test_mode``        9     south      met2  x 890.33 to 1479.13
+   ``VPWR``, ``VGND``                 2     east, west met5  section 6
+   ================================== ===== ========== ===== ========================
+
+The APB bits without function are the twelve bits of ``apb_prdata`` that
+always read 0 and the inputs that are not read (``apb_paddr[1:0]``,
+``apb_pstrb[3:2]`` and ``apb_pwdata[31:16]``).
+
+4. Clocks and Resets
 ====================
 
-The block needs the three clocks and resets below, all entering at the
-south-west corner. The clocks are mutually asynchronous, and no clock is
-generated inside the block.
+The block takes the three clocks below at its south-west corner. They are
+mutually asynchronous, and no clock is generated inside the block.
 
 .. table:: Clocks
 
@@ -56,48 +109,141 @@ generated inside the block.
    ``clk_apb``  40.0 ns   Same clock as the APB requester
    ============ ========= =================================================
 
-Each reset is active low and may be asserted at any time. It must stay low
-for at least four cycles of every clock that sees it. ``rst_mesh_n`` must be
+Each reset is active low and may be asserted at any time. It must stay low for
+at least four cycles of every clock that sees it. ``rst_mesh_n`` must be
 asserted together with the reset of the router port, and the router must not
 send a flit before the third ``clk_mesh`` edge after it rises. The reset of
 one domain alone is specified in ``interface.rst`` section 8.
 
-A link reset alone can leave a read without an answer: the read response
-that was being written to the mesh when ``rst_link_n`` fell ends in a tail
-flit with a bad CRC-32, and no error response follows (``interface.rst``
-section 8). At most one response on each output VC is lost this way. Every
-requester must therefore time out its own reads. Software that asserts
-``rst_link_n`` alone should treat a read that was outstanding at the reset,
-and has no answer one response timeout after it, as failed and issue it
-again. A reset of both domains together leaves no read outstanding.
+A link reset alone can leave a read without an answer. The read response that
+was being written to the mesh when ``rst_link_n`` fell ends in a tail flit
+with a bad CRC-32, and no error response follows. At most one response on each
+output VC is lost this way, so every requester must time out its own reads.
+Software that asserts ``rst_link_n`` alone should treat a read that was
+outstanding at the reset, and has no answer one response timeout after it, as
+failed and send it again. A reset of both domains together leaves no read
+outstanding.
 
-4. Timing Budgets
-=================
+5. Port Timing
+==============
 
-Port budgets count from the mean clock arrival at the block's port
-registers. The chip must deliver inputs and take outputs within the budgets
-below, which are the specification's.
+Port budgets are the time outside the block, counted from the mean clock
+arrival at the block's port registers, with a minimum of 0 ns on every port.
+The chip must meet the budgets of the limits file, given below.
 
 .. table:: Port budgets outside the block
 
-   =================== ============ ==========================================
-   Ports               Clock        Budget outside the block
-   =================== ============ ==========================================
-   ``pcs_*``           ``clk_link`` 4.8 ns, input and output
-   ``mesh_*``          ``clk_mesh`` 5.6 ns, input and output
-   ``apb_*``, ``irq``  ``clk_apb``  20.0 ns, input and output
-   ``scan_*``          shift clocks 20.0 ns in ``shift`` mode
-   =================== ============ ==========================================
+   =================== ============ ======= ============================
+   Ports               Clock        Mode    Budget, input and output
+   =================== ============ ======= ============================
+   ``pcs_*``           ``clk_link`` func    4.8 ns
+   ``mesh_*``          ``clk_mesh`` func    5.6 ns
+   ``apb_*``, ``irq``  ``clk_apb``  func    20.0 ns
+   Every port          each, 40 ns  shift   20.0 ns
+   =================== ============ ======= ============================
 
-Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every
-output into 20 fF.
+Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output
+into 20 fF. In the functional mode the scan ports get half their chain clock's
+period (6.0 ns on chains 0 to 5, 6.25 ns on chain 6 and 20.0 ns on chain 7),
+and the resets are bounded to 12.0 ns without a hold check. In run r24 the
+mean clock arrival at the port registers at ss was 3.332 ns (``clk_link``),
+2.964 ns (``clk_mesh``) and 1.107 ns (``clk_apb``).
 
-5. Power
-========
+6. Supplies and IR Drop
+=======================
 
-The block's supplies are ``VPWR`` and ``VGND`` on met5 strap ends at the east
-and west edges, where the chip grid joins. The static IR drop has not been
-measured yet. Static IR drop inside the block is
-held to 3% of the supply per rail, at the workload's power with 5 mW per SRAM.
-The drops of the chip grid and the block add, so the chip grid must keep its
-own share within what the chip's budget leaves after this block's figure.
+The supply pins are the met5 strap ends of ``VPWR`` and ``VGND`` on the east
+and west edges, where the chip grid joins. Each edge has 17 ``VPWR`` straps
+from y 40.88 to 1960.88 and 16 ``VGND`` straps from y 100.88 to 1900.88. The
+straps are 3.2 um wide, and the two nets alternate every 60 um.
+
+The static IR drop inside the block is limited to 3% per rail. Run r24
+measured the figures below from ideal supplies at the pins, on the workload at
+tt_025C_1v80 with 5 mW for each SRAM. The SRAM power is only what their
+Liberty and the limits file give, and the figures are estimates.
+
+.. table:: Static IR drop and power (run r24)
+
+   ================== =============================================
+   Figure             Value
+   ================== =============================================
+   ``VPWR`` drop      0.71% (12.8 mV) at ``u_in_store.u_hi``
+   ``VGND`` drop      0.75% (13.5 mV) at ``u_in_store.u_hi``
+   Power, workload    130.0 mW, of which 66.0 mW in the macros
+   ================== =============================================
+
+The drops of the chip grid and the block add. The chip grid must keep its drop
+within what the chip's budget leaves after this block's figure.
+
+7. Scan
+=======
+
+Every flop is a scan flop. Chain *i* runs from ``scan_in[i]`` through the SCD
+and Q pins of its flops to ``scan_out[i]``, inside one clock domain, so no
+lockup latch is needed. In shift mode ``scan_en`` and ``test_mode`` are 1 and
+the tester drives all three clock ports at 25 MHz. Capture pulses one domain
+at a time with ``scan_en`` at 0. ``test_mode`` bypasses the reset
+synchronizers, and both ports are held at 0 in functional use. The chains of
+the base database are listed below.
+
+.. table:: Scan chains of the base revision (run r24)
+
+   ========= ============ ================
+   Chain     Clock        Flops
+   ========= ============ ================
+   0 to 4    ``clk_link`` 2,076 each
+   5         ``clk_link`` 2,077
+   6         ``clk_mesh`` 1,038
+   7         ``clk_apb``  57
+   ========= ============ ================
+
+The ECO revision adds its six new flops to one of the link-clock chains 0 to
+5, which becomes six flops longer. The chain is chosen in the ECO build, so it
+is not fixed until then and is reported by the ECO run. In the base database
+the flops of ``link_tx`` lie on chains 2, 4 and 5. Test patterns of each
+revision are made from that revision's netlist.
+
+8. ECO Revision Flow Control
+============================
+
+The ECO revision counts the partner's free buffers, as specified in
+``interface.rst`` section 9. The count is taken from the buf_status of every
+packet-accepted, packet-retry and status symbol with a good CRC-5. Any value other than the
+receiver-controlled code 0b11111 enters counting mode and becomes the count. A
+later buf_status of 0b11111 leaves counting mode from the next start decision,
+and ``rst_link_n`` returns to receiver-controlled mode with a count of 0. The
+count falls by one at each packet start, new or replayed, and stops at zero.
+In counting mode a packet of priority 0 to 2 starts only while the count is 3
+or more, and a packet of priority 3 while it is 1 or more.
+
+The partner must send a status symbol when its free buffers rise and at least
+periodically, because a count of zero has no timeout, and must answer
+packet-retry for a packet for which it has no buffer. The base revision
+behaves as receiver-controlled flow control only and takes no count from a
+buf_status. While the partner sends 0b11111 in every buf_status, the ECO
+revision's port trace equals the base revision's, cycle for cycle.
+
+9. Limitations
+==============
+
+A link reset alone can leave one read on each output VC without an answer
+(section 4). The ECO changes only ``link_tx``, and this holds in both
+revisions. Neither revision is signed off yet. The open sign-off items are
+listed below with the figures of run r24, which the release run will renew.
+
+.. table:: Open sign-off items
+
+   =============================== ============================================ =====
+   Item                            Figure                                       Run
+   =============================== ============================================ =====
+   Setup, ``clk_link`` at ss       -2.363 ns, 616 of 28,285 endpoints           r24
+   Hold at tt and ff               -0.184 ns at tt, -0.149 ns at ff             r24
+   Slew and capacitance at ss      5,878 pins over 0.75 ns, 8 over capacitance  r24
+   Clock slew at tt                205 ps against 150 ps on 19 clock pins       r24
+   Antenna                         9 nets into ``din0`` of the read table       r24
+   ``clk_link`` insertion and skew 4.163 ns and 0.999 ns against 3.5 and 0.6 ns r24
+   =============================== ============================================ =====
+
+The ECO revision's timing has not yet been measured on a routed database. In
+run r24 the start decision had -0.140 ns of setup slack against the 0.6 ns
+kept for the ECO.

@@ -83,6 +83,30 @@ foreach net [$block getNets] {
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
+# Antenna nets that the routing stage left
+# Their diodes were too few, and the antenna repair skips a net that has one
+# (GRT-0243), so each violating input gets a buffer beside it and the long
+# wire ends on the buffer instead.
+set antenna_buffers 0
+if {[check_antennas -report_file $out/5_3_eco_antennas_start.rpt]} {
+    set report [open $out/5_3_eco_antennas_start.rpt]
+    set pin_name ""
+    set dbu [$block getDbUnitsPerMicron]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} continue
+        if {$pin_name eq "" || ![string match "*(VIOLATED)*" $line]} continue
+        set box [[$block findITerm $pin_name] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $antenna_buffer_cell -load_pins [get_pins $pin_name] -location $location \
+            -buffer_name eco_antenna_buffer -net_name eco_antenna_net
+        incr antenna_buffers
+        set pin_name ""
+    }
+    close $report
+}
+puts "eco: $antenna_buffers buffers beside inputs with antenna violations"
+
 # Global routing is not started before repair. Its routes, rebuilt from the
 # detailed wires, miss pins, and the resizer then stops on them (RSZ-0074).
 #
@@ -227,6 +251,26 @@ write_db $out/5_3_eco_grt.odb
 # -----------------------------------------------------------------------------
 set_thread_count $route_threads
 detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+
+# Rerouted long nets can break antenna rules again: repair and route until
+# check_antennas passes, at most as many rounds as the routing stage. The
+# trunks are routed by now, so their wiring rule is taken off first, because
+# the antenna repair's incremental global route stopped on GRT-0183 with it.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+write_db $out/5_3_eco_drt.odb
+
+set diode_cell sky130_fd_sc_hd__diode_2
+set rounds 0
+while {[check_antennas -report_file $out/5_3_eco_antennas.rpt] && $rounds < $route_antenna_rounds} {
+    # Congestion is allowed as in the ECO's global route, since the
+    # detailed router otherwise refuses the guides through its overflow
+    # (DRT-0352)
+    repair_antennas $diode_cell -iterations 1 -allow_congestion
+    detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+    incr rounds
+}
 set_thread_count $threads
 
 if {![design_is_routed]} { error "eco: some nets are not routed" }

@@ -26,12 +26,33 @@ read_liberty [dict get $cell_libs $corner]
 foreach master $sram_masters { read_liberty $out/views/${master}_slow.lib }
 read_db $out/6_final.odb
 
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-
 file mkdir $out/handoff
 set stem $out/handoff/$design
+
+# The models are written from a copy of the SDC without its driving cell,
+# because write_timing_model folds the driver into every input arc and the
+# top would then count it twice
+set sdc_in [open $sdc_func]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set dropped 0
+set sdc_lines {}
+foreach line [split $sdc_text "\n"] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+        incr dropped
+        continue
+    }
+    lappend sdc_lines $line
+}
+if {$dropped != 1} { error "views: expected one set_driving_cell line in $sdc_func, found $dropped" }
+set sdc_model $out/handoff/${design}_model.sdc
+set sdc_out [open $sdc_model w]
+puts $sdc_out [join $sdc_lines "\n"]
+close $sdc_out
+
+set ::clock_tree_built 1
+read_sdc $sdc_model
+set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -66,6 +87,8 @@ if {$corner eq "typical"} {
         }
     }
     write_verilog -remove_cells $physical $stem.v
+    write_verilog -remove_cells $physical -include_pwr_gnd ${stem}_power.v
+    file copy -force $out/6_final.gds $stem.gds
     foreach mode {func shift} { file copy -force constraints/${design}_$mode.sdc ${stem}_$mode.sdc }
 }
 puts "views: wrote the $corner views in $out/handoff"

@@ -143,11 +143,12 @@ set antenna_route_passes 64
 # its setup repair iterations
 set route_repair_rounds {1 1500}
 
-# Timing ECO on the routed database (flow/lib/eco.tcl). It is off, because
-# on the routed wires it lost setup and raised the antenna count (run r20),
-# and the flow passes the database through.
-set eco_repair           0
+# Timing ECO on the routed database (flow/lib/eco.tcl), on extracted
+# parasitics. On the routed database of r24 its repair took setup at ss from
+# -2.299 to -0.227 ns before routing, found 517 slew violations and 443 hold
+# endpoints (run r25).
+set eco_repair           1
 set eco_setup_iterations 300
-# Detailed-route passes of the ECO. The passes cover the whole die, and
-# the first ones leave many more violations than the routed database had.
-set eco_route_passes     10
+set antenna_buffer_cell  sky130_fd_sc_hd__buf_2
+# The ECO's detailed route runs to convergence like the routing stage
+set eco_route_passes     64
