@@ -202,13 +202,15 @@ ci-placed: $(OUT)/3_place.odb
 # own checks run even when the command fails, and either failing fails the
 # target.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+# Extra arguments of the sign-off run, such as --record
+SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 
 .PHONY: signoff signoff-own check-scan-final check-clock-final check-start-final check-start-case
 
 signoff: $(OUT)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-own || status=1; \
 	exit $$status
 
