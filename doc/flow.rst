@@ -36,8 +36,7 @@ The stages are run with make from the repository root.
                               ``4_cts.rpt``          both corners and detailed placement
    ``make grt``               ``5_1_grt.odb``        Clock wiring rule, global route and antenna repair
    ``make route``             ``5_route.odb``        Detailed route and a final antenna check
-   ``make eco``               ``5_3_eco.odb``        Timing ECO on extracted wires, or the routed
-                                                     database passed through
+   ``make eco``               ``5_3_eco.odb``        Timing ECO on extracted wires, antenna rounds
    ``make final``             ``6_final.odb``,       Filler cells, metal fill, DEF, netlist and the
                               ``6_final.gds``        GDS stream (``make gds`` is the same stage)
    ``make views``             ``handoff/``           LEF abstract, netlist, SDC, and Liberty and SPEF
@@ -151,6 +150,14 @@ Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every 14 um in a
 checkerboard. Every flip-flop is then replaced by its scan twin under the
 same name, with ``SCE`` on ``scan_en``. Until the chains are stitched, each
 scan flop shifts into itself.
+
+Synthesis maps each store wrapper before flattening, so a wrapper port that
+the parent ties reaches its macros through a tie cell and an inverter, as
+one net across both halves. Such a net has no timing path, so repair leaves
+its slew, and antenna rounds pile diodes on it. Each of the 54 constant
+macro inputs (write enables, write masks and the retry store's unused read
+port) therefore gets a tie cell of its own at the floorplan stage, and the
+inverters and tie cells left without loads are removed.
 
 4. Placement
 ============
@@ -395,18 +402,29 @@ included, repeats exactly between two builds from the same input at the
 pinned thread counts (runs r22 to r24), so a base rebuilt by make equals
 the one that an ECO was made on.
 
-The ECO stage (``eco.tcl``) passes the routed database through unless
-``eco_repair`` is set. With it set, the stage extracts both corners with
-openrcx in a session of its own, since the extraction rewrites the wires
-that the router later reads (DRT-1010). It repairs slew, capacitance, setup
-and hold with placement estimates raised to the extracted capacitance per
-micron, legalizes only new and resized cells, takes the wires off every net
-whose pins changed, off nets that end on a router worker's edge inside a
+The timing ECO stage (``eco.tcl``) runs when ``eco_repair`` is set, as it
+is for this block. It extracts both corners with openrcx in a session of its
+own, since the extraction rewrites the wires that the router later reads
+(DRT-1010). Inputs that the routing stage left over their antenna ratio
+already carry diodes, and the antenna repair skips such a net (GRT-0243), so
+each gets a buffer beside it. The stage then repairs slew, capacitance,
+setup and hold with placement estimates raised to the extracted capacitance
+per micron, legalizes only new and resized cells, takes the wires off every
+net whose pins changed, off nets that end on a router worker's edge inside a
 pin (DRT-1231) and off every net with a non-default rule, whose rewritten
-wires openrcx read as open, and routes those nets again globally and in ten
-detailed passes. It then extracts again and reports. Global routing is not started
-before the repair, because routes rebuilt from the detailed wires miss
-pins and stop the resizer (RSZ-0074).
+wires openrcx read as open, and routes those nets again globally and in
+detail to convergence. Global routing is not started before the repair,
+because routes rebuilt from the detailed wires miss pins and stop the
+resizer (RSZ-0074).
+
+Antenna repair and detailed routing then follow each other as in the
+routing stage. The trunks' wiring rule is taken off first, because the
+repair's incremental global route stopped on it (GRT-0183), and the repair
+allows congestion as the ECO's global route does, since the router
+otherwise refuses its guides (DRT-0352). The stage extracts again and
+reports. On the routed database of r24 it met hold, capacitance and
+antennas and cut the slew misses from 5,866 to 795, while the worst setup
+path lost 0.28 ns on its rerouted buffers (run r25).
 
 9. Final Database and GDS
 =========================
@@ -440,15 +458,20 @@ numbers with datatype 28. The lines below are added to a copy of the map.
 Each corner runs in an OpenROAD session of its own, because a timing model
 written with several corners loaded takes the slow clock-to-output at the
 fast corner too. Parasitics are extracted with the PDK's OpenRCX rules for
-that corner, and the SRAMs' typical view is used at every corner.
+that corner, and the SRAMs' typical view is used at every corner. The
+models are written from a copy of the functional SDC without its
+``set_driving_cell`` (``srio_bridge_model.sdc``), because the model would
+fold that driver into every input arc and the chip would count it twice.
 
 .. table:: Hand-off views
 
    ============================== ================================================
    File                           Content
    ============================== ================================================
+   ``srio_bridge.gds``            Final layout with fill
    ``srio_bridge.lef``            Abstract, pins and obstructions on met1 to met5
    ``srio_bridge.v``              Netlist without filler and tap cells
+   ``srio_bridge_power.v``        The same netlist with ``VPWR`` and ``VGND``
    ``srio_bridge_func.sdc``,      Constraints by mode, as committed
    ``srio_bridge_shift.sdc``
    ``srio_bridge_slow.lib``       Timing model at ss_100C_1v60, max RC

@@ -82,6 +82,81 @@ source flow/$design/floorplan.tcl
 # Scan flops
 # -----------------------------------------------------------------------------
 scan_replace
+
+# -----------------------------------------------------------------------------
+# Constant macro inputs
+# -----------------------------------------------------------------------------
+# Synthesis keeps the store wrappers apart until mapping, so a tied port
+# reaches its macros through an inverter of a tie cell, as one net across
+# both halves. Such a net carries no timing path, so repair leaves its slew,
+# and the antenna rounds pile diodes on it (web0 of the outbound store:
+# 4.2 ns, 50 diodes, run r25). Each constant macro input gets a tie cell of
+# its own, which placement puts beside the pin.
+proc tie_value {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match *__conb_* $master]} { return [expr {$pin eq "HI" ? 1 : 0}] }
+    if {![regexp {__(clk)?(inv|buf)_} $master -> clock kind]} { return "" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} { return "" }
+    set value [expr {[[$driver getMTerm] getName] eq "HI" ? 1 : 0}]
+    return [expr {$kind eq "inv" ? 1 - $value : $value}]
+}
+
+set tie_master [[ord::get_db] findMaster $tie_cell]
+set tied 0
+set detached {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set value [tie_value $driver]
+        if {$value eq ""} continue
+        set name [string map {[ _ ] ""} "[$inst getName]_[[$iterm getMTerm] getName]"]
+        set tie [odb::dbInst_create $block $tie_master tie_$name]
+        set net [odb::dbNet_create $block tie_${name}_net]
+        $iterm disconnect
+        $iterm connect $net
+        [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $net
+        incr tied
+        set source [$driver getInst]
+        set input [$source findITerm A]
+        if {$input ne "NULL"} { lappend detached $source [[[$input getNet] getFirstOutput] getInst] }
+        lappend detached $source
+    }
+}
+
+# Inverters and tie cells left without loads
+# Inverters go first, so that their tie cells are then free.
+set removed 0
+set inverters {}
+set ties {}
+foreach inst [lsort -unique $detached] {
+    if {[string match *__conb_* [[$inst getMaster] getName]]} { lappend ties $inst } else { lappend inverters $inst }
+}
+foreach inst [concat $inverters $ties] {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    }
+    if {$loads} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+}
+puts "floorplan: $tied constant macro inputs tied at the pin, $removed cells left without loads removed"
+
 global_connect
 
 report_design_area
