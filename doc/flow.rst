@@ -418,10 +418,10 @@ because routes rebuilt from the detailed wires miss pins and stop the
 resizer (RSZ-0074).
 
 Antenna repair and detailed routing then follow each other as in the
-routing stage. The trunks' wiring rule is taken off first, because the
-repair's incremental global route stopped on it (GRT-0183), and the repair
-allows congestion as the ECO's global route does, since the router
-otherwise refuses its guides (DRT-0352). The stage extracts again and
+routing stage. The repair allows congestion as the ECO's global route does,
+since the router otherwise refuses its guides (DRT-0352). The trunks keep
+their wiring rule: taken off, segments that the rounds routed again met the
+wide trunk wires at the default width (10 met3 spacing errors, run r26). The stage extracts again and
 reports. On the routed database of r24 it met hold, capacitance and
 antennas and cut the slew misses from 5,866 to 795, while the worst setup
 path lost 0.28 ns on its rerouted buffers (run r25).

@@ -53,6 +53,11 @@ cell area reported by the stage, without macros.
    r23E  see text  global route  52,615    +0.032     0.0       +2.40     +0.042     44     --             --
    r23F  see text  global route  52,615    +0.056     0.0       +2.02     +0.036     21     --             --
    r24   4728185   sign-off      52,615    -2.36      -364.1    +1.82     -0.184     0      0 / 0          0.93 mm2
+   r25   see text  ECO           52,615    -2.58      -234.2    --        +0.073     --     0 / --         --
+   r26   e301689   sign-off      52,615    -1.93      -140.0    +1.74     +0.039     0      10 / 11        0.94 mm2
+   r27   see text  sign-off      52,615    -1.99      -152.9    +1.74     +0.042     0      0 / 0          0.94 mm2
+   r28A  see text  global route  52,615    -1.66      -94.1     --        --         0      --             --
+   r28B  see text  global route  52,615    -4.25      -452.1    --        --         0      --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -104,5 +109,14 @@ r23F after ten, the latter with the wiring rule on the trunk stages only).
 All were built in copies of the working tree that became commits 45d5e0d
 and 4728185. r24 routes r23F with the flow of 4728185 and takes it to a
 whole sign-off run (``r24_store_block.rst``). Its DRC column shows no
-router marker and no marker of the kit's deck, and LVS is clean. r01 was run on the working tree just
+router marker and no marker of the kit's deck, and LVS is clean. r25 is the timing ECO
+stage of 6c94b72 on the routed database of r24, with the stage's own
+extraction and no sign-off run (``r25_timing_eco.rst``). r26 is ``make
+signoff`` from a clean checkout of e301689 (``r26_clean_signoff.rst``); its
+TNS is rounded by the sign-off report. r27 repeats the timing ECO and final
+stages on the routed database of r26 with the trunks' wiring rule kept, in
+the working tree of the commit that records it, and takes them to a whole
+sign-off run (``r27_trunk_rule.rst``). r28A and r28B are placement trials on
+the working tree after e301689, judged after the antenna repair of global
+routing (``r28_placement_trials.rst``). r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.

@@ -254,11 +254,9 @@ detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_pass
 
 # Rerouted long nets can break antenna rules again: repair and route until
 # check_antennas passes, at most as many rounds as the routing stage. The
-# trunks are routed by now, so their wiring rule is taken off first, because
-# the antenna repair's incremental global route stopped on GRT-0183 with it.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-}
+# trunks keep their wiring rule. Without it, segments that the rounds routed
+# again met the wide trunk wires at the default width, and sign-off found 10
+# met3 spacing errors within trunk nets (run r26).
 write_db $out/5_3_eco_drt.odb
 
 set diode_cell sky130_fd_sc_hd__diode_2
