@@ -123,6 +123,68 @@ $(OUT)/handoff/done: $(OUT)/6_final.odb $(OUT)/handoff.hash
 	ls $(@D)
 
 # -----------------------------------------------------------------------------
+# ECO revision
+# -----------------------------------------------------------------------------
+# The patched RTL is synthesized by the base's own script, and the ECO is a
+# script on the base's final database (flow/srio_bridge/eco.tcl).
+ECO_OUT      := build/$(DESIGN)_eco
+ECO_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_eco.json"))["files"]))')
+ECO_SYNTH_IN := $(wildcard rtl/*.sv) eco/srio_bridge_eco.patch eco/design_eco.json $(LIB)/synth.tcl $(SETUP)
+ECO_FINAL_IN := $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/extract.tcl flow/$(DESIGN)/eco.tcl \
+                scripts/eco_patch.py $(SETUP) constraints/$(DESIGN)_func.sdc
+
+.PHONY: eco-synth eco-final
+eco-synth: $(ECO_OUT)/1_synth.v
+eco-final: $(ECO_OUT)/6_final.odb
+
+$(ECO_OUT)/1_synth.hash: $(ECO_SYNTH_IN) FORCE ; $(hash_inputs)
+$(ECO_OUT)/6_final.hash: $(ECO_FINAL_IN) FORCE ; $(hash_inputs)
+
+$(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.hash
+	$(MAKE) -f eco/Makefile.eco eco-rtl
+	OUT=$(ECO_OUT) RTL="$(ECO_RTL)" yosys -c $(LIB)/synth.tcl > $(ECO_OUT)/1_synth.log 2>&1 \
+	    || (tail -20 $(ECO_OUT)/1_synth.log; exit 1)
+	grep -A3 "Chip area" $(ECO_OUT)/1_synth.stat
+
+$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds &: $(OUT)/6_final.odb $(OUT)/views/done $(ECO_OUT)/1_synth.v \
+                                                $(ECO_OUT)/6_final.hash
+	rm -rf $(ECO_OUT)/views
+	cp -r $(OUT)/views $(ECO_OUT)/views
+	BASE_OUT=$(OUT) OUT=$(ECO_OUT) $(OPENROAD) flow/$(DESIGN)/eco.tcl > $(ECO_OUT)/6_final.log 2>&1 \
+	    || (tail -30 $(ECO_OUT)/6_final.log; exit 1)
+	grep -E "^(eco|eco_patch|stage):" $(ECO_OUT)/6_final.log
+
+# Cells added, removed, resized and moved by the ECO, at most 300 added or
+# moved
+.PHONY: check-eco-cells check-eco-cells-case
+check-eco-cells: $(OUT)/6_final.odb $(ECO_OUT)/6_final.odb
+	LISTING_DB=$(OUT)/6_final.odb LISTING_OUT=$(ECO_OUT)/cells_base.txt $(OPENROAD) scripts/cell_listing.tcl \
+	    > $(ECO_OUT)/cells_base.log 2>&1 || (tail -5 $(ECO_OUT)/cells_base.log; exit 1)
+	LISTING_DB=$(ECO_OUT)/6_final.odb LISTING_OUT=$(ECO_OUT)/cells_eco.txt $(OPENROAD) scripts/cell_listing.tcl \
+	    > $(ECO_OUT)/cells_eco.log 2>&1 || (tail -5 $(ECO_OUT)/cells_eco.log; exit 1)
+	python3 scripts/eco_cells.py --base $(ECO_OUT)/cells_base.txt --eco $(ECO_OUT)/cells_eco.txt
+
+# The check must fail, with its own message, on 301 moved cells
+check-eco-cells-case:
+	@mkdir -p build/checks
+	! python3 scripts/eco_cells.py --base tests/cases/eco_cells_moved/base.txt \
+	    --eco tests/cases/eco_cells_moved/eco.txt > build/checks/eco_cells_case.log 2>&1
+	grep "over the limit of 300" build/checks/eco_cells_case.log
+
+# Hand-off views of the ECO revision, as for the base
+.PHONY: views-eco
+views-eco: $(ECO_OUT)/handoff/done
+
+$(ECO_OUT)/handoff/done: $(ECO_OUT)/6_final.odb $(OUT)/handoff.hash
+	@mkdir -p $(@D)
+	for corner in $(CORNERS); do \
+	    OUT=$(ECO_OUT) VIEW_CORNER=$$corner $(OPENROAD) $(LIB)/views.tcl > $(ECO_OUT)/handoff/views_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_OUT)/handoff/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+	ls $(@D)
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 check-floorplan: $(OUT)/3_place.odb
@@ -205,17 +267,38 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 # Extra arguments of the sign-off run, such as --record
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+SIGNOFF_ECO_OUT  := build/signoff/$(DESIGN)_eco
+SIGNOFF_ECO_SPEF := $(SIGNOFF_ECO_OUT)/parasitics/ss_100C_1v60.spef
 
 .PHONY: signoff signoff-own check-scan-final check-clock-final check-start-final check-start-case
+.PHONY: signoff-own-eco check-scan-eco check-clock-eco check-start-eco
 
-signoff: $(OUT)/6_final.gds
+signoff: $(OUT)/6_final.gds $(ECO_OUT)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k signoff-own || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k signoff-own signoff-own-eco || status=1; \
 	exit $$status
 
 signoff-own: check-scan-final check-scan-case check-reset-x check-reset-x-case check-clock-final \
              check-clock-case check-start-final check-start-case check-floorplan check-floorplan-case ci-signatures
+
+# The ECO revision's own checks, on its final database and its sign-off
+# run's slow parasitics
+signoff-own-eco: check-scan-eco check-eco-cells check-eco-cells-case check-clock-eco check-start-eco
+
+check-scan-eco: $(ECO_OUT)/6_final.odb
+	python3 scripts/scan_shift_sim.py --odb $(ECO_OUT)/6_final.odb --out build/checks/scan_eco
+
+check-clock-eco: $(ECO_OUT)/6_final.odb
+	@test -f $(SIGNOFF_ECO_SPEF) || { echo "check-clock-eco: $(SIGNOFF_ECO_SPEF) is missing"; exit 1; }
+	CLOCK_DB=$(ECO_OUT)/6_final.odb CLOCK_SPEF=$(SIGNOFF_ECO_SPEF) $(OPENROAD) scripts/clock_report.tcl \
+	    > $(ECO_OUT)/clock_report_final.log 2>&1; status=$$?; grep "^clock_report:" $(ECO_OUT)/clock_report_final.log; exit $$status
+
+check-start-eco: $(ECO_OUT)/6_final.odb
+	@test -f $(SIGNOFF_ECO_SPEF) || { echo "check-start-eco: $(SIGNOFF_ECO_SPEF) is missing"; exit 1; }
+	START_DB=$(ECO_OUT)/6_final.odb START_SPEF=$(SIGNOFF_ECO_SPEF) $(OPENROAD) scripts/start_decision.tcl \
+	    > $(ECO_OUT)/start_decision_final.log 2>&1; status=$$?; grep "^start_decision:" $(ECO_OUT)/start_decision_final.log; exit $$status
 
 # Start decision on the final database against the ECO reserve, with the
 # sign-off run's slow parasitics

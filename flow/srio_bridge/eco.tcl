@@ -1,0 +1,623 @@
+# =============================================================================
+# eco.tcl : transmitter flow control ECO on the base database
+# =============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+set base_out  $::env(BASE_OUT)
+set eco_synth $out/1_synth.v
+
+# -----------------------------------------------------------------------------
+# Base timing
+# -----------------------------------------------------------------------------
+# Each extraction runs in a session of its own, because openrcx rewrites the
+# wires that it reads (see flow/lib/eco.tcl).
+proc extract_stage {stage} {
+    set ::env(EXTRACT_STAGE) $stage
+    exec openroad -exit -no_splash flow/lib/extract.tcl >@ stdout 2>@ stderr
+}
+
+proc report_eco_timing {tag stage} {
+    global out
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/${stage}_$corner.spef
+    }
+    report_clock_slack
+    foreach corner {slow fast} {
+        puts [format "eco: %-6s %-4s setup %7.3f ns, hold %7.3f ns" $tag $corner \
+            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+    }
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 \
+        -from [get_cells u_link_tx.not_blocked*]]
+    puts [format "eco: %-6s start decision from not_blocked, setup %7.3f ns" $tag \
+        [get_property [lindex $paths 0] slack]]
+}
+
+file delete $out/6_base.odb
+file link -symbolic $out/6_base.odb [file normalize $base_out/6_final.odb]
+extract_stage 6_base
+
+load_stage 6_base
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+report_eco_timing before 6_base
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Patch from the ECO netlist
+# -----------------------------------------------------------------------------
+# The database is listed for scripts/eco_patch.py, which finds the added
+# logic in the ECO netlist and checks the patched netlist against it.
+set dump [open $out/6_base_cells.txt w]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    puts $dump "B\t[$bterm getName]\t[$bterm getIoType]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
+}
+foreach inst [$block getInsts] {
+    puts $dump "I\t[$inst getName]\t[[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        puts $dump "P\t[[$iterm getMTerm] getName]\t[$iterm getIoType]\t[$net getName]"
+    }
+}
+close $dump
+
+set liberty [concat [list $lib_slow] [lmap master $sram_masters { set master $out/views/${master}_slow.lib }]]
+exec python3 scripts/eco_patch.py --base $out/6_base_cells.txt --eco $eco_synth \
+    --liberty {*}$liberty --tcl $out/eco_patch.tcl >@ stdout 2>@ stderr
+
+# -----------------------------------------------------------------------------
+# Edits
+# -----------------------------------------------------------------------------
+remove_fillers
+foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+
+# The detailed router rewrites the standing wires of nets with a
+# non-default rule wherever it passes, and openrcx then read trunk nets as
+# open. The trunk nets, found as flow/lib/route.tcl finds them, are sure of
+# their rule and are routed afresh after the edits, so that they extract
+# whole.
+set trunk_rule [$block findNonDefaultRule clock_double]
+if {$trunk_rule eq "NULL"} { error "eco: the base has no clock_double rule" }
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_*_trunk_* [[$driver getInst] getName]]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL")} { set leaf 1 }
+    }
+    if {$leaf} continue
+    $net setNonDefaultRule $trunk_rule
+    lappend trunk_nets $net
+}
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set touched [dict create]
+set added {}
+set added_set [dict create]
+set added_registers {}
+
+proc touch {net} {
+    if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: net $name not found" }
+    return $net
+}
+
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+    odb::dbNet_create $block $name
+}
+
+# Registers become the scan twins that the base uses
+proc eco_cell {name master connections} {
+    set block [ord::get_db_block]
+    if {[regexp {^sky130_fd_sc_hd__(dfxtp|dfrtp|dfstp)_(\d+)$} $master -> kind drive]} {
+        set master sky130_fd_sc_hd__s${kind}_$drive
+        lappend ::added_registers $name
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} { error "eco: cell $name ($master) not created" }
+    foreach {pin net_name} $connections {
+        if {$pin eq "CLK"} continue
+        set net [find_net $net_name]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+    lappend ::added $inst
+    dict set ::added_set $inst 1
+}
+
+proc eco_move {net_name loads} {
+    set net [find_net $net_name]
+    foreach {inst_name pin} $loads {
+        set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    touch $net
+}
+
+source $out/eco_patch.tcl
+puts "eco: [llength $added] cells added, [llength $added_registers] of them registers"
+
+# -----------------------------------------------------------------------------
+# First places
+# -----------------------------------------------------------------------------
+# Each added cell starts at the middle of the cells on its nets, nets of more
+# than 16 pins left out. New cells that see only new cells are placed after
+# them.
+proc cell_middle {inst placed {skipped {}}} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
+        if {[dict exists $skipped [$net getName]]} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![dict exists $placed $neighbour]} continue
+            lassign [$neighbour getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} { return {} }
+    return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                 [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM}} { dict set placed $inst 1 }
+}
+set waiting $added
+for {set round 0} {$round < 8 && [llength $waiting]} {incr round} {
+    set later {}
+    foreach inst $waiting {
+        set middle [cell_middle $inst $placed]
+        if {![llength $middle]} { lappend later $inst; continue }
+        $inst setLocation {*}$middle
+        $inst setPlacementStatus PLACED
+        dict set placed $inst 1
+    }
+    set waiting $later
+}
+if {[llength $waiting]} { error "eco: [llength $waiting] added cells have no placed neighbour" }
+
+# -----------------------------------------------------------------------------
+# Count buffers
+# -----------------------------------------------------------------------------
+# Each count_ok net reaches the start gates and every slot gate, over some
+# 700 um of the link region. Its loads are gathered by nearness into groups
+# of about nine, and each group is driven by a buffer at its middle.
+proc items_middle {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc load_groups {items count} {
+    set items [lsort -integer -index 1 $items]
+    set size [expr {([llength $items] + $count - 1) / $count}]
+    set middles {}
+    for {set first 0} {$first < [llength $items]} {incr first $size} {
+        lappend middles [items_middle [lrange $items $first [expr {$first + $size - 1}]]]
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set groups [lrepeat [llength $middles] {}]
+        foreach item $items {
+            lassign $item load x y
+            set best -1
+            for {set index 0} {$index < [llength $middles]} {incr index} {
+                lassign [lindex $middles $index] middle_x middle_y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$best < 0 || $distance < $nearest} {
+                    set best $index
+                    set nearest $distance
+                }
+            }
+            lset groups $best [linsert [lindex $groups $best] end $item]
+        }
+        set kept {}
+        foreach group $groups {
+            if {[llength $group]} { lappend kept $group }
+        }
+        set groups $kept
+        set middles [lmap group $groups { items_middle $group }]
+    }
+    return $groups
+}
+
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set group_limit 9
+set buffers {}
+set buffer_set [dict create]
+set branch_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set items {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            lappend items [list $load $x $y]
+        }
+        if {[llength $items] <= 2 * $group_limit} continue
+        set groups [load_groups $items [expr {([llength $items] + $group_limit - 1) / $group_limit}]]
+        foreach group $groups {
+            set index [llength $buffers]
+            set buffer [odb::dbInst_create $block $buffer_master u_link_tx.eco_count_buffer_$index]
+            set branch [odb::dbNet_create $block u_link_tx.eco_net_count_$index]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            foreach item $group {
+                set load [lindex $item 0]
+                $load disconnect
+                $load connect $branch
+            }
+            $buffer setLocation {*}[items_middle $group]
+            $buffer setPlacementStatus PLACED
+            dict set placed $buffer 1
+            lappend added $buffer
+            dict set added_set $buffer 1
+            lappend buffers $buffer
+            dict set buffer_set $buffer 1
+            dict set branch_nets [$branch getName] 1
+            touch $branch
+        }
+        dict set branch_nets [$net getName] 1
+        touch $net
+        puts "eco: [$net getName] split over [llength $groups] buffers, [join [lmap group $groups { llength $group }] {, }] loads"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Relaxed places
+# -----------------------------------------------------------------------------
+# The first places leave chains of added cells strung out between their base
+# neighbours. Every added cell that drives only added cells is moved to the
+# middle of its neighbours, twenty times over, which draws each chain into a
+# short line between its ends. Gates that drive base loads stay beside them.
+# The count nets and their branches are left out of the middles, so that the
+# count gates stay beside the count registers, and the long wires are those
+# of the buffers. A gate whose one load is such an anchored gate (a slot gate
+# and its fast gate) is then put beside that gate, and each buffer moves to
+# the middle of its loads.
+set anchored [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $added_set [$load getInst]]} { dict set anchored $inst 1 }
+        }
+    }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+    foreach inst $added {
+        if {[dict exists $anchored $inst] || [dict exists $buffer_set $inst]} continue
+        set middle [cell_middle $inst $placed $branch_nets]
+        if {[llength $middle]} { $inst setLocation {*}$middle }
+    }
+}
+foreach inst $added {
+    if {[dict exists $anchored $inst] || [dict exists $buffer_set $inst]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend loads [$load getInst] }
+        }
+    }
+    if {[llength $loads] == 1 && [dict exists $anchored [lindex $loads 0]]} {
+        $inst setLocation {*}[[lindex $loads 0] getLocation]
+    }
+}
+foreach buffer $buffers {
+    set items {}
+    foreach load [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend items [list $load $x $y]
+    }
+    $buffer setLocation {*}[items_middle $items]
+}
+
+# -----------------------------------------------------------------------------
+# Drive strength
+# -----------------------------------------------------------------------------
+# The ECO netlist's gates are sized for its own placement. Each added cell
+# takes the 2x drive of its kind, or the 4x one where its net has four or
+# more loads (a 4x load counts twice) or spans more than 100 um. Cells with
+# an input on a base net keep at most the 2x drive, to spare the start
+# decision's nets their input load, and the new registers are among them
+# through their reset.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+set resized 0
+foreach inst $added {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> kind drive]} continue
+    set on_base 0
+    set loads 0
+    set span 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                incr loads [expr {[string match *_4 [[[$load getInst] getMaster] getName]] ? 2 : 1}]
+            }
+            set span [net_span $net]
+        } elseif {![string match u_link_tx.eco_* [$net getName]] && ![string match u_link_tx.partner_free* [$net getName]] \
+                      && [$net getName] ne "u_link_tx.count_mode"} {
+            set on_base 1
+        }
+    }
+    set wanted [expr {$loads >= 4 || $span > 100.0 ? 4 : 2}]
+    if {$on_base} { set wanted 2 }
+    if {$wanted <= $drive} continue
+    set stronger [$db findMaster ${kind}_$wanted]
+    if {$stronger eq "NULL"} continue
+    $inst swapMaster $stronger
+    incr resized
+}
+puts "eco: [llength $buffers] count buffers added, $resized added cells given a stronger drive"
+
+# -----------------------------------------------------------------------------
+# Clock and reset of the new registers
+# -----------------------------------------------------------------------------
+# The tree is frozen, so the registers join a leaf of link_tx that drives
+# ungated registers, the nearest one that clocks none of the start
+# decision's launch registers (rx_col in link_rx, may_start, not_blocked)
+# and has at least as many sinks as the new registers. On a leaf of two
+# sinks in the east strip, the start decision lost 0.14 ns. Their reset is
+# the one of that leaf's registers, found through its buffers.
+proc leaf_is_gated {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} { return 1 }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+}
+
+set launch_nets [dict create]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $added_set $inst]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {[regexp {^u_link_tx\.(may_start|may_start_acked|not_blocked)\\\[|^u_link_rx\.rx_col_} $name]} {
+        dict set launch_nets $clock 1
+    }
+    if {![string match u_link_tx.* $name]} continue
+    if {[clock_source [$inst findITerm CLK]] ne "clk_link" || [leaf_is_gated $clock]} continue
+    dict lappend leaves $clock $inst
+}
+
+proc registers_middle {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set new_registers [lmap name $added_registers { $block findInst $name }]
+lassign [registers_middle $new_registers] target_x target_y
+set leaf ""
+dict for {clock sinks} $leaves {
+    if {[dict exists $launch_nets $clock] || [llength $sinks] < [llength $new_registers]} continue
+    lassign [registers_middle $sinks] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$leaf eq "" || $distance < $nearest} {
+        set leaf $clock
+        set nearest $distance
+    }
+}
+if {$leaf eq ""} { error "eco: no ungated clk_link leaf in link_tx" }
+puts [format "eco: registers on leaf %s (%d sinks), %.0f um from them" [$leaf getName] \
+    [llength [dict get $leaves $leaf]] [expr {$nearest / $dbu}]]
+
+# Reset root through buffers
+proc reset_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        if {![string match *buf* [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set leaf_register [lindex [dict get $leaves $leaf] 0]
+foreach inst $new_registers {
+    [$inst findITerm CLK] connect $leaf
+    set reset [$inst findITerm RESET_B]
+    set leaf_reset [[$leaf_register findITerm RESET_B] getNet]
+    if {$reset ne "NULL" && $leaf_reset ne "NULL" && [reset_root $leaf_reset] eq [reset_root [$reset getNet]]} {
+        touch [$reset getNet]
+        $reset disconnect
+        $reset connect $leaf_reset
+    }
+    touch [$reset getNet]
+}
+touch $leaf
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# The new registers are stitched into the chain after the nearest link_tx
+# register of the leaf's chain, in order of distance, with SCE from that
+# register's own scan enable net.
+set after ""
+foreach inst [dict get $leaves $leaf] {
+    set successor ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { set successor $iterm }
+    }
+    if {$successor eq ""} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$after eq "" || $distance < $best} {
+        set after $inst
+        set next_scan $successor
+        set best $distance
+    }
+}
+if {$after eq ""} { error "eco: no chained register on the leaf" }
+
+set ordered {}
+foreach inst $new_registers {
+    lassign [$inst getLocation] x y
+    lassign [$after getLocation] after_x after_y
+    lappend ordered [list $inst [expr {abs($x - $after_x) + abs($y - $after_y)}]]
+}
+set scan_enable [[$after findITerm SCE] getNet]
+set previous [[$after findITerm Q] getNet]
+foreach item [lsort -real -index 1 $ordered] {
+    set inst [lindex $item 0]
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $scan_enable
+    touch $previous
+    set previous [[$inst findITerm Q] getNet]
+}
+touch [$next_scan getNet]
+$next_scan disconnect
+$next_scan connect $previous
+touch $previous
+touch $scan_enable
+puts "eco: [llength $new_registers] registers stitched after [$after getName]"
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+set_cell_padding
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $added_set $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+foreach inst $added {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+# A net whose pins changed loses its wire
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets with changed pins routed again, [dict size $touched] nets touched"
+
+foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $trunk_nets] clock trunk nets routed again with their rule"
+
+global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
+global_connect
+
+set_thread_count $route_threads
+detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+
+set diodes_before [dict create]
+foreach inst [$block getInsts] { dict set diodes_before [$inst getName] 1 }
+
+set diode_cell sky130_fd_sc_hd__diode_2
+set rounds 0
+while {[check_antennas -report_file $out/6_eco_antennas.rpt] && $rounds < $route_antenna_rounds} {
+    # Congestion is allowed as in the base's ECO stage (DRT-0352)
+    repair_antennas $diode_cell -iterations 1 -allow_congestion
+    detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+    incr rounds
+}
+set_thread_count $threads
+set antenna_nets [check_antennas -report_file $out/6_eco_antennas.rpt]
+puts "eco: $rounds antenna rounds, $antenna_nets nets over their ratio"
+if {![design_is_routed]} { error "eco: some nets are not routed" }
+
+# The ECO's diodes take the prefix of the added cells, so that the cell
+# count can tell them from the base's own ANTENNA_* diodes
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[dict exists $diodes_before [$inst getName]]} continue
+    $inst rename u_link_tx.eco_[$inst getName]
+    incr diodes
+}
+puts "eco: $diodes diodes added by the antenna rounds"
+
+# -----------------------------------------------------------------------------
+# Filler, metal fill and final views
+# -----------------------------------------------------------------------------
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+filler_placement $filler_cells
+check_placement -verbose
+density_fill -rules $platform_dir/fill.json
+global_connect
+
+report_design_area
+save_stage 6_final
+write_verilog $out/6_final.v
+write_sdc $out/6_final.sdc
+stream_gds 6_final
+
+# -----------------------------------------------------------------------------
+# ECO timing
+# -----------------------------------------------------------------------------
+extract_stage 6_final
+report_eco_timing after 6_final
