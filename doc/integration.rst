@@ -145,9 +145,9 @@ The chip must meet the budgets of the limits file, given below.
 Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output
 into 20 fF. In the functional mode the scan ports get half their chain clock's
 period (6.0 ns on chains 0 to 5, 6.25 ns on chain 6 and 20.0 ns on chain 7),
-and the resets are bounded to 12.0 ns without a hold check. In run r24 the
+and the resets are bounded to 12.0 ns without a hold check. In run r27 the
 mean clock arrival at the port registers at ss was 3.332 ns (``clk_link``),
-2.964 ns (``clk_mesh``) and 1.107 ns (``clk_apb``).
+2.983 ns (``clk_mesh``) and 1.106 ns (``clk_apb``).
 
 6. Supplies and IR Drop
 =======================
@@ -157,19 +157,19 @@ and west edges, where the chip grid joins. Each edge has 17 ``VPWR`` straps
 from y 40.88 to 1960.88 and 16 ``VGND`` straps from y 100.88 to 1900.88. The
 straps are 3.2 um wide, and the two nets alternate every 60 um.
 
-The static IR drop inside the block is limited to 3% per rail. Run r24
+The static IR drop inside the block is limited to 3% per rail. Run r27
 measured the figures below from ideal supplies at the pins, on the workload at
 tt_025C_1v80 with 5 mW for each SRAM. The SRAM power is only what their
 Liberty and the limits file give, and the figures are estimates.
 
-.. table:: Static IR drop and power (run r24)
+.. table:: Static IR drop and power (run r27)
 
    ================== =============================================
    Figure             Value
    ================== =============================================
-   ``VPWR`` drop      0.71% (12.8 mV) at ``u_in_store.u_hi``
-   ``VGND`` drop      0.75% (13.5 mV) at ``u_in_store.u_hi``
-   Power, workload    130.0 mW, of which 66.0 mW in the macros
+   ``VPWR`` drop      0.72% (12.9 mV) at ``u_in_store.u_hi``
+   ``VGND`` drop      0.75% (13.6 mV) at ``u_in_store.u_hi``
+   Power, workload    130.3 mW, of which 66.0 mW in the macros
    ================== =============================================
 
 The drops of the chip grid and the block add. The chip grid must keep its drop
@@ -228,22 +228,21 @@ revision's port trace equals the base revision's, cycle for cycle.
 
 A link reset alone can leave one read on each output VC without an answer
 (section 4). The ECO changes only ``link_tx``, and this holds in both
-revisions. Neither revision is signed off yet. The open sign-off items are
-listed below with the figures of run r24, which the release run will renew.
+revisions. Neither revision is signed off yet. The open sign-off items of
+the base are listed below with the figures of run r27.
 
-.. table:: Open sign-off items
+.. table:: Open sign-off items of the base revision
 
    =============================== ============================================ =====
    Item                            Figure                                       Run
    =============================== ============================================ =====
-   Setup, ``clk_link`` at ss       -2.363 ns, 616 of 28,285 endpoints           r24
-   Hold at tt and ff               -0.184 ns at tt, -0.149 ns at ff             r24
-   Slew and capacitance at ss      5,878 pins over 0.75 ns, 8 over capacitance  r24
-   Clock slew at tt                205 ps against 150 ps on 19 clock pins       r24
-   Antenna                         9 nets into ``din0`` of the read table       r24
-   ``clk_link`` insertion and skew 4.163 ns and 0.999 ns against 3.5 and 0.6 ns r24
+   Setup, ``clk_link`` at ss       -1.987 ns, 382 of 28,285 endpoints           r27
+   Slew at ss                      920 pins over 0.75 ns, worst 3.58 ns         r27
+   Clock slew at tt                208 ps against 150 ps on 29 clock pins       r27
+   ``clk_link`` insertion and skew 3.828 ns and 0.662 ns against 3.5 and 0.6 ns r27
+   Start decision, ECO reserve     -0.550 ns against +0.6 ns                    r27
    =============================== ============================================ =====
 
-The ECO revision's timing has not yet been measured on a routed database. In
-run r24 the start decision had -0.140 ns of setup slack against the 0.6 ns
-kept for the ECO.
+The ECO revision keeps the base's misses and adds a setup miss in
+``link_tx`` (-2.83 ns in run r29), where ``count_ok`` joins the start
+decision late.

@@ -247,8 +247,11 @@ revision, so the change is about 54 gates and six flops.
    Count logic and start ANDs   8          68         +60
    ============================ ========== ========== ==========
 
-The ECO's timing has not yet been measured on the routed database. The
-budget for it is the 0.6 ns of setup slack kept above.
+The budget for the ECO's timing is the 0.6 ns of setup slack kept above.
+On the routed database (run r29) ``count_ok`` reached the start gates 3 ns
+after the ``not_blocked`` registers that it joins, because it must be
+carried to 68 gates over about 700 um of ``link_tx``, and the ECO revision
+missed setup there by 2.83 ns.
 
 7. Clock-Domain Crossings
 =========================
@@ -509,8 +512,8 @@ per 28 um of free row. The table gives the derivation for the frozen RTL
 
 The outline derived in run r06 (2942.62 x 1966.56 um) has been held since
 (``flow/srio_bridge/setup.tcl``), so that later netlists keep the floorplan.
-It snaps to a core of 2942.16 x 1963.84 um (1.498:1) and a die of
-2962.16 x 1983.84 um, which the frozen netlist fills to 45.1% by the
+It gives a die of 2962.62 x 1986.56 um with the 10 um margins, and snaps to
+a core of 2942.16 x 1963.84 um (1.498:1), which the frozen netlist fills to 45.1% by the
 derivation above. The netlist synthesized with the units kept until mapping
 (52,615 cells, runs r22 and later) fills it to 45.7% by the floorplan
 stage's count and to 45.2% as placed (``make check-floorplan``, run r23).

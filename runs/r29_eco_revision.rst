@@ -294,3 +294,29 @@ failed on run D (section 3.3), and the cell count check fails on its case of
   checks, for this netlist.
 - Not run on the result: the bench on the ECO netlist, crossings, DRC, LVS,
   antenna, IR drop and the placement and routing checks of sign-off.
+
+7. Run on the Base of r27
+=========================
+
+The script of the commit that records this section, with the trunk rule kept
+through the antenna rounds and the routing stage's thread count, was run
+once more on the final database of r27, in a copy of the working tree. The
+patch was the same (119 cells, 0 of 20,958 endpoints differing), and the
+count registers joined ``clknet_4_12_0_clk_link_south_registers1``, a leaf
+whose registers lie 425 um from them. The count logic was then strung out
+between the count registers and their loads, and the result is far worse
+than run E.
+
+.. code-block:: text
+
+   eco: after  slow setup -11.622 ns, hold   0.385 ns
+   eco: after  fast setup   3.542 ns, hold   0.058 ns
+   eco: after  start decision from not_blocked, setup  -3.676 ns
+
+   10    0.333    2.413    2.383    5.891 ^ u_link_tx.partner_free[0]$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_2)
+    4    0.480    2.172    2.413    8.304 ^ u_link_tx.eco_267/X (sky130_fd_sc_hd__or3_4)
+   16    0.451    7.851    2.883   24.345 ^ u_link_tx.eco_9251/Y (sky130_fd_sc_hd__o21ai_2)
+
+The places that the script derives for the added cells depend on the base's
+placement, and on this base they fail. The ECO script's placement is
+therefore not yet robust, and the ECO revision stands with its timing miss.

@@ -10,64 +10,66 @@ flat block in sky130 (`sky130_fd_sc_hd`) at a 12.0 ns link clock, with seven
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout before fill, run r24](runs/r24_routed.png)
+![Routed layout before fill, run r27](runs/r27_routed.png)
 
-The base revision is not signed off. The RTL is frozen (commit ce38cf6) and
-passes its testbench with the mutant and coverage bars. The floorplan was
-redesigned from the data flow: both stores form a block of two rows in the
-middle of the core, with the link-side ports toward a middle channel that
-opens into the link region and the mesh-side ports toward channels that
-open west ([doc/plan.rst](doc/plan.rst) section 9). Run r24 took it to GDS
-and a whole sign-off run with the flow of commit 4728185. It ends in
-`SIGNOFF FAIL` with 22 checks passed: routing, the kit's DRC deck and LVS
-are clean, and the link clock, hold, slew, clock slew, antenna, insertion
-delay and skew misses stand in `signoff/pending` with their figures and
-causes. `make signoff` last ran in one piece from a clean checkout on commit
-9d79c35 (run r16), before the new floorplan.
+Neither revision is signed off, and release 1.0 has not been made. The RTL
+is frozen (commit ce38cf6) and passes its testbench with the mutant and
+coverage bars. `make signoff` ran in one piece from a clean checkout of
+commit e301689 (run r26): every stage to the GDS, the whole sign-off run and
+the project's own checks. Run r27 then repeated its timing ECO and final
+stages with the fix of commit 1cba809 and signed the result off. It ends in
+`SIGNOFF FAIL` with 25 checks passed: routing, the kit's DRC deck, LVS,
+antennas and hold are clean, and the link clock misses setup by 1.99 ns.
+The ECO revision with transmitter-controlled flow control (run r29) is
+proved equal to its RTL with 131 cells added and none moved, but misses
+setup in `link_tx`. Every miss stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
-figures. Each figure names the run or testbench run that made it. The runs
-and their commits are listed in [runs/runs.rst](runs/runs.rst). Run r24 is
-the whole `signoff run signoff/srio_bridge.toml --record` of the GDS built
-with the flow of commit 4728185
-([runs/r24_store_block.rst](runs/r24_store_block.rst)), and its figures are
-in [runs/signoff.csv](runs/signoff.csv). The bench in that run was the one
-of commit 45d5e0d. The mutant figures of the current bench come from the CI
-run of commit ff1d63c. The commits after 4728185 change only the records
-and the documents.
+figures. Base figures are those of run r27 ([runs/r27_trunk_rule.rst](runs/r27_trunk_rule.rst)),
+the whole `signoff run signoff/srio_bridge.toml --record` of the database
+that the flow of commit 1cba809 makes from the routed database of r26, and
+are in [runs/signoff.csv](runs/signoff.csv). r26 is the clean build of
+e301689 ([runs/r26_clean_signoff.rst](runs/r26_clean_signoff.rst)), and r29
+the ECO revision ([runs/r29_eco_revision.rst](runs/r29_eco_revision.rst)).
+The floorplan stage's tie cells (commit 943a96e) are not in these databases.
+The runs and their commits are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -2.363 ns, 616 endpoints, TNS -364.1 ns (r19: -2.387 ns, 961) | run r24, sign-off `slack` |
-| Mesh clock, setup at ss | 12.5 ns | +1.82 ns; `scan_out[6]` meets its output budget (r19: -0.041 ns) | run r24 |
-| APB clock, setup at ss | 40.0 ns | +12.00 ns | run r24 |
-| Hold, every corner | >= 0 | -0.184 ns at tt, -0.149 ns at ff, on scan shift hops in `link_tx` | run r24 |
-| Slew, capacitance | Liberty and SDC (0.75 ns) | 5,878 pins over the slew limit at ss (3,923 antenna diodes), 8 over capacitance | run r24, sign-off `electrical` |
-| Clock slew at tt | 150 ps | 205 ps, 19 of 13,552 clock pins over (530 in r19) | run r24, sign-off `clocks` |
-| Start decision, ECO reserve | 0.6 ns | -0.140 ns to the retry store, -0.112 ns to the outbound store, routed at ss | run r24 |
-| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | run r24, `test=workload` |
-| Retry latency | 7 cycles | 4 cycles | run r24, `test=retry` |
-| Mutants caught, full and control draws | 85%, 70% | 90% (27 of 30), 85% (17 of 20) | CI of ff1d63c, sign-off `mutants` |
-| Line and branch coverage | 90% | 99.0% and 98.1% | run r19, sign-off `coverage` (passes in r24 and CI) |
-| Starting utilization | 45% | 45.2% | run r24, `check_floorplan.py` |
-| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core, held) | run r24 |
-| Die area | 5,900,000 um2 | 5,885,420 um2 | run r24, sign-off `goals` |
-| Cells | about 38,000 | 52,615 synthesized | run r24 |
-| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 4.163 ns and 0.999 ns at ss on extracted wires | run r24, `scripts/clock_report.tcl` |
-| Global route overflow | none | none | run r24 |
-| Static IR drop per rail | 3% | 0.71% VPWR, 0.75% VGND, fed at the met5 strap ends | run r24, sign-off `ir` |
-| Power on the workload | none set | 130.0 mW (121.3 mW in r19) | run r24, sign-off `power` |
-| DRC | clean | clean: no router marker, no marker of the kit's deck (r19: 2,502 and 399) | run r24, sign-off `routing`, `drc` |
-| LVS | clean | clean (57 shorts in r19) | run r24, sign-off `lvs` |
-| Antennas | clean | 9 nets over their ratio, all into the read table's `din0` | run r24, sign-off `antenna` |
+| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -1.987 ns, 382 endpoints, TNS -152.9 ns (r24: -2.363 ns, 616) | run r27, sign-off `slack` |
+| Mesh clock, setup at ss | 12.5 ns | +1.74 ns | run r27 |
+| APB clock, setup at ss | 40.0 ns | +12.01 ns | run r27 |
+| Hold, every corner | >= 0 | +0.042 ns at ff (r24: -0.184 ns at tt) | run r27 |
+| Slew, capacitance | Liberty and SDC (0.75 ns) | 920 pins over the slew limit at ss, worst 3.58 ns at the inbound store's `web0`; no capacitance miss (r24: 5,878 and 8) | run r27, sign-off `electrical` |
+| Clock slew at tt | 150 ps | 208 ps, 29 of 13,552 clock pins over | run r27, sign-off `clocks` |
+| Start decision, ECO reserve | 0.6 ns | -0.550 ns to the retry store, -0.439 ns to the outbound store, routed at ss | run r27, `make check-start-final` |
+| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.828 ns and 0.662 ns at ss on extracted wires (r24: 4.163 and 0.999 ns) | run r27, `scripts/clock_report.tcl` |
+| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | run r27, `test=workload` |
+| Retry latency | 7 cycles | 4 cycles | run r27, `test=retry` |
+| Mutants caught, full and control draws | 85%, 70% | 90% (27 of 30), 85% (17 of 20) | run r27, sign-off `mutants` |
+| Line and branch coverage | 90% | 99.0% and 97.7% | run r27, sign-off `coverage` |
+| Starting utilization | 45% | 45.2% | run r26, `check_floorplan.py` |
+| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core, held) | run r27 |
+| Die area | 5,900,000 um2 | 5,885,422 um2 | run r27, sign-off `goals` |
+| Cells | about 38,000 | 52,615 synthesized | run r27 |
+| Global route overflow | none | none | run r26 |
+| Static IR drop per rail | 3% | 0.75% worst rail, fed at the met5 strap ends | run r27, sign-off `ir` |
+| Power on the workload | none set | 130.3 mW | run r27, sign-off `power` |
+| DRC | clean | clean: no router marker, no marker of the kit's deck | run r27, sign-off `routing`, `drc` |
+| LVS | clean | clean | run r27, sign-off `lvs` |
+| Antennas | clean | clean | run r27, sign-off `antenna` |
+| ECO revision, cells added or moved | 300 | 131 added, none moved, resized or removed | run r29, `make check-eco-cells` |
+| ECO revision, equivalence | equal to the patched RTL | `equiv`, `rtl` and `frozen` pass | run r29 |
+| ECO revision, setup at ss | 12.0 ns, WNS >= 0 | -2.831 ns, 1,357 endpoints (its base: -2.642 ns) | run r29, sign-off `slack` |
 
 The frozen RTL synthesizes to 0.642 mm2 of standard cells (flip-flops at the
 size of their scan twins), 0.706 mm2 with taps, and 1.898 mm2 of macros. At
 45% that gives a core of 5.784 mm2, 2945.84 x 1963.84 um at 1.5:1. The
 outline held since run r06 is a core of 2942.16 x 1963.84 um in a die of
-2962.16 x 1983.84 um ([doc/plan.rst](doc/plan.rst) section 12.1).
+2962.62 x 1986.56 um ([doc/plan.rst](doc/plan.rst) section 12.1).
 
 ## Status
 
@@ -79,62 +81,66 @@ Closed:
   runs pass, the port-trace signatures of the first passing RTL (commit
   e15ebf1) are held by `scripts/bench_signatures.py`, and CI runs the bench,
   coverage and mutants through `signoff run`. The full draw is caught at 27
-  of 30, so the bar of 26 holds when both time-limited verdicts go against
-  it ([doc/testbench.rst](doc/testbench.rst) section 9).
-- Synthesis keeps the unit hierarchy until mapping, so every cell carries
-  its unit's path, and sign-off's equivalence check passes on it.
+  of 30 ([doc/testbench.rst](doc/testbench.rst) section 9).
+- Synthesis keeps the unit hierarchy until mapping, and equivalence passes.
 - The floorplan from the data flow, with its derivation
   ([doc/plan.rst](doc/plan.rst) section 9) and its review
   ([doc/design_review.rst](doc/design_review.rst) section 3). The floorplan
   and scan targets are checked in CI.
-- Detailed routing converges: no router marker, no DRC marker of the kit's
-  deck and a clean LVS (run r24). Global routing has no overflow.
-- `scan_out[6]`: each scan chain now ends on its flop nearest its pin.
-- The clock wiring rule: on the trunk stages only, with its reason in
-  [doc/plan.rst](doc/plan.rst) section 11.
-- Every stage, detailed routing included, repeats exactly between two
-  builds from the same input at the pinned thread counts (runs r22 to
-  r24).
-- The ECO revision's specification (`doc/interface.rst` section 9,
-  `doc/plan.rst` section 6.1), model, RTL patch and bench (`eco/`), run in
-  CI with the base runs on the patched RTL.
-- The project's own checks on the final database of r24: scan shift through
-  all eight chains and the floorplan targets pass. Each check is seen to
-  fail on its broken input.
+- Routing, the kit's DRC deck, LVS and antennas are clean, and global
+  routing has no overflow (run r27).
+- Hold and capacitance are met at every corner, by the timing ECO stage on
+  the routed database's extracted wires (runs r25 to r27).
+- `make signoff` from a clean checkout runs every stage, the sign-off run
+  and the own checks in under two hours (run r26). Synthesis, placement and
+  the clock stage repeated r24 exactly.
+- The ECO revision: specification (`doc/interface.rst` section 9,
+  `doc/plan.rst` section 6.1), model, RTL patch and bench in `eco/`, the ECO
+  script `flow/srio_bridge/eco.tcl`, the cell count
+  (`scripts/eco_cells.py`, seen to fail on 301 cells) and its sign-off
+  configuration `signoff/srio_bridge_eco.toml` with `[frozen]`.
+- Hand-off views: `views.tcl` wrote GDS, LEF, both netlists, the SDC and
+  the Liberty model and SPEF of each corner from the final database of r24,
+  each model in a session of its own from an SDC without its driving cell
+  ([doc/integration.rst](doc/integration.rst) section 2). `make views-eco`
+  has not been run.
+- The project's own checks: scan shift through all eight chains passes on
+  the final database of r27, and the floorplan targets and the bench
+  signatures pass in r26. Each own check is seen to fail on its broken
+  input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- clk_link misses by 2.36 ns at ss. The worst paths end in the packet CRC
-  registers of `in_convert`, which lie on both sides of the south channel
-  behind one long select net, and in the slot registers of `link_tx`. The
-  antenna repair after global routing took 0.77 ns of the repaired slack.
-- Hold misses by 0.18 ns on scan shift hops between slot registers of
-  `link_tx`, repaired only on global-route estimates.
-- Link-clock insertion 4.16 ns and skew 1.00 ns on the routed wires, against
-  3.5 and 0.6 ns: the slot registers, far from the clock pins, are clocked
-  through a tree below each slot gate. The start decision then misses its
-  0.6 ns ECO reserve (-0.14 ns).
-- 5,878 slew misses at ss, most on antenna diodes of long nets, and 9
-  antenna nets into the read table.
-- Clock slew at tt: 205 ps on 19 clock pins against 150 ps (530 pins in
-  r19).
-- The first detailed pass still leaves 43,672 violations, so the global
-  route's layer adjustments overstate the capacity, although the route
-  converges in 13 passes.
-- The timing ECO stage (`flow/lib/eco.tcl`) is off, and the flow passes the
-  routed database through it. Tried on the routed database of r15 (run
-  r20), it lost setup and raised the antenna count.
-- `make signoff` from a clean checkout has not been run on the new
-  floorplan.
+- Link clock setup misses by 1.99 ns at ss. The worst paths run from the
+  control-symbol registers of `link_rx` to the slot clock gates of
+  `link_tx`, and through the packet CRC loop of `in_convert`, whose
+  registers the placer spreads across the outbound store row. Holding the
+  loop's registers together moved the worst path to the flit buffers
+  (-4.25 ns, run r28B). The timing ECO's setup repair loses its gain on the
+  worst paths once its buffers are routed.
+- 920 slew misses at ss. The worst are constant macro inputs that reach
+  both store halves through one inverter, which the floorplan stage of
+  943a96e now ties at each pin; that stage has been run only to global
+  route (run r28A).
+- Clock slew at tt: 208 ps on 29 clock pins against 150 ps.
+- Link-clock insertion 3.83 ns and skew 0.66 ns against 3.5 and 0.6 ns:
+  the link-region registers are 4.8 mm of wire from the clock pins.
+- The start decision misses its 0.6 ns ECO reserve (-0.55 ns).
+- The ECO revision misses setup in `link_tx` (-2.83 ns against the base's
+  -0.64 ns on that path, run r29), because `count_ok` reaches the start
+  gates 3 ns after the registers it joins. On the base of r27 its
+  placement put the count registers far from their loads (-11.6 ns), so
+  the script's placement is not yet robust to the base.
+- `make signoff` has not yet run from a clean checkout of a commit that
+  builds both revisions, so release 1.0 has not been made and no `v1.0`
+  tag exists.
 - The synthesized netlist has 52,615 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
-- The ECO revision's flow script, its sign-off configuration, the hand-off
-  views and the release.
 - A read response that `in_convert` has started on the mesh when
   `rst_link_n` is asserted is cut off with a bad CRC-32, and its requester
   then gets neither the data nor an error response. This is a limitation of
   the base revision ([doc/interface.rst](doc/interface.rst) section 8,
-  [doc/integration.rst](doc/integration.rst) section 3).
+  [doc/integration.rst](doc/integration.rst) section 4).
 
 ## Use
 
@@ -150,7 +156,9 @@ the installed `signoff` command, which is the project's sign-off.
 | `make model` | The Murphi models of the link protocol (outside CI) |
 | `make check-scan`, `make check-reset-x` | The scan shift simulation and the four-state reset check |
 | `make signoff-own` | The project's own checks on the final database, after a sign-off run |
-| `make signoff` | Every stage from a clean checkout to GDS, the sign-off run and the project's own checks (hours) |
-| `signoff run signoff/srio_bridge.toml` | The sign-off run on the built database |
+| `make eco-final`, `make views-eco` | The ECO revision's database and GDS on the base's, and its views |
+| `make check-eco-cells` | Cells added, removed, resized and moved by the ECO, at most 300 |
+| `make signoff` | Both revisions from a clean checkout to GDS, both sign-off runs and the project's own checks (hours) |
+| `signoff run signoff/srio_bridge.toml` | The sign-off run on the built base; `signoff/srio_bridge_eco.toml` for the ECO revision |
 
 The documents are in [doc/](doc/) and the run records in [runs/](runs/).
