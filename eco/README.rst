@@ -21,8 +21,9 @@ is applied to a copy.
    ========================== ========================================================
    ``srio_bridge_eco.patch``  Unified diff of ``rtl/link_tx.sv``, applied with
                               ``patch -p1`` from the root of a copy
-   ``design_eco.json``        The patched RTL in ``build/eco/rtl`` and the ECO runs
-   ``signatures_eco.txt``     Port-trace signatures of the ECO runs
+   ``design_eco.json``        The patched RTL in ``build/eco/rtl``, the ECO runs and
+                              the base runs that no ECO run repeats
+   ``signatures_eco.txt``     Port-trace signatures of those runs
    ``Makefile.eco``           Copy, patch, bench and cell count
    ``link_tx_cells.tcl``      ``link_tx`` synthesized alone, for the cell count
    ========================== ========================================================
@@ -62,3 +63,10 @@ They are run as below.
 receiver-controlled code sees the base revision's behaviour.
 ``eco-bench-case`` runs the ECO runs on the unpatched RTL and passes only
 when the reference count reports a start that the count forbids.
+
+The ECO revision's sign-off bench, its mutants and its coverage run on
+``design_eco.json``. The ECO runs alone caught 18 of 30 mutants, because no
+ECO run exercises the mapping, error, tag or register paths, so the five
+base runs without an ECO twin (``mapping``, ``errors``, ``full``, ``tags``
+and ``csr``) run there too. Their signatures in ``signatures_eco.txt`` were
+recorded from the patched RTL and equal the base revision's.

@@ -79,7 +79,12 @@
       "+test=eco_counts",
       "+test=eco_zero",
       "+test=eco_stale",
-      "+test=eco_switch"
+      "+test=eco_switch",
+      "+test=mapping",
+      "+test=errors",
+      "+test=full",
+      "+test=tags",
+      "+test=csr"
     ]
   },
   "spec": "doc/interface.rst",

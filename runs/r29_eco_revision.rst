@@ -320,3 +320,38 @@ than run E.
 The places that the script derives for the added cells depend on the base's
 placement, and on this base they fail. The ECO script's placement is
 therefore not yet robust, and the ECO revision stands with its timing miss.
+
+Its whole sign-off run failed on slack, electrical, clocks and mutants, with
+26 checks passed: routing, the kit's DRC deck, LVS, antennas, ``equiv``,
+``rtl`` and ``frozen`` are clean. The ECO configuration's bench held the ten
+ECO runs only, which caught 18 of 30 mutants in the full draw and 13 of 20
+in the control draw, against 85% and 70%.
+
+8. Count Registers by the Start Decision
+========================================
+
+The count registers now start beside the ``not_blocked`` registers, whose
+start gates their logic feeds, and the relaxed places leave them there. On
+the same base they joined ``clknet_leaf_5_clk_link_link_registers4``, 99 um
+from them, and the link clock ended at -5.422 ns, with the start decision
+from ``not_blocked`` at +0.417 ns and hold as in the base.
+
+.. code-block:: text
+
+   eco: count registers start beside not_blocked at 2488 1440
+   eco: registers on leaf clknet_leaf_5_clk_link_link_registers4 (8 sinks), 99 um from them
+   eco: after  slow setup  -5.422 ns, hold   0.385 ns
+   eco: after  start decision from not_blocked, setup   0.417 ns
+
+The worst path is now the count loop itself: ``partner_free`` through
+``count_ok``, a slot gate, the whole start decision to ``any_start``, and
+the decrement back into ``partner_free`` (16.3 ns of data path). The patch
+puts the compare at the head of the start decision and the decrement at its
+end, so the loop is longer than the base's start decision by both, whatever
+the placement. A ``count_ok`` held in registers, loaded from the next count,
+would take the compare out of the loop.
+
+The five base runs that no ECO run repeats (``mapping``, ``errors``,
+``full``, ``tags`` and ``csr``) now run in the ECO configuration's bench
+too, with the base's signatures, so that its mutants and coverage see the
+whole block.

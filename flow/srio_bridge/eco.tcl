@@ -206,6 +206,29 @@ for {set round 0} {$round < 8 && [llength $waiting]} {incr round} {
 }
 if {[llength $waiting]} { error "eco: [llength $waiting] added cells have no placed neighbour" }
 
+# The count registers feed only the count logic, whose loads are the start
+# gates beside not_blocked, so they start beside those registers. From the
+# middle of their own nets they went 1.9 mm away on the base of run r27, so
+# the relaxed places below leave them there too.
+set anchors {}
+foreach inst [$block getInsts] {
+    if {[string match {u_link_tx.not_blocked*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend anchors $inst }
+}
+if {![llength $anchors]} { error "eco: no not_blocked register to place the count registers by" }
+set anchor_x 0
+set anchor_y 0
+foreach inst $anchors {
+    lassign [$inst getLocation] x y
+    incr anchor_x $x
+    incr anchor_y $y
+}
+set anchor_x [expr {$anchor_x / [llength $anchors]}]
+set anchor_y [expr {$anchor_y / [llength $anchors]}]
+foreach name $added_registers {
+    [$block findInst $name] setLocation $anchor_x $anchor_y
+}
+puts [format "eco: count registers start beside not_blocked at %.0f %.0f" [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}]]
+
 # -----------------------------------------------------------------------------
 # Count buffers
 # -----------------------------------------------------------------------------
@@ -316,6 +339,7 @@ foreach inst $added {
         }
     }
 }
+foreach name $added_registers { dict set anchored [$block findInst $name] 1 }
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $added {
         if {[dict exists $anchored $inst] || [dict exists $buffer_set $inst]} continue
