@@ -491,3 +491,37 @@ derates. The insertion delay is the latest arrival, and the skew is the
 latest less the earliest. The check fails above 3.5 ns of insertion delay or
 0.6 ns of skew, or when any sink has no arrival. ``make check-clock-case``
 runs it with limits of 0.1 ns and passes only when the check fails.
+
+12. ECO Revision
+================
+
+The ECO revision is built on the base's final database and never changes
+the base's RTL, scripts or database. ``make eco-synth`` applies
+``eco/srio_bridge_eco.patch`` to a copy of the RTL and synthesizes it with
+the base's own script into ``build/srio_bridge_eco/1_synth.v``, which is the
+revision's synthesized netlist. ``make eco-final`` then runs
+``flow/srio_bridge/eco.tcl`` on a copy of ``build/srio_bridge/6_final.odb``.
+
+The script lists the base database, and ``scripts/eco_patch.py`` finds the
+count registers and their input cones in the ECO netlist, stopping at base
+nets of equal value, and gates the loads of ``not_blocked`` and
+``higher_later`` with ``count_ok``. It checks the patched netlist against
+the ECO netlist at every register, clock-gate and macro input on random
+patterns before any edit. The script then adds the cells under names that
+start with ``u_link_tx.eco_``, places them beside their loads with every
+base cell locked, splits each ``count_ok`` net over four buffers, hangs the
+six count registers on the nearest ungated ``clk_link`` leaf of
+``link_tx`` that clocks no launch register of the start decision, and
+stitches them into that leaf's scan chain. Only the nets whose pins changed
+and the trunk nets are routed again, followed by antenna rounds, filler,
+metal fill and the GDS. No clock buffer is added.
+
+``make check-eco-cells`` lists both databases with ``scripts/cell_listing.tcl``
+and counts added, removed, resized and moved cells with
+``scripts/eco_cells.py``, which fails above 300 added or moved cells and on
+any line it cannot read. ``signoff/srio_bridge_eco.toml`` includes the same
+limits and the settings shared with the base
+(``signoff/srio_bridge_common.toml``), names the ECO netlist and database,
+and freezes the clock tree and placement of the base database, with the six
+count registers as the only exceptions. ``make signoff`` builds both
+revisions and runs both configurations and the own checks of each.
