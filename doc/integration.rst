@@ -243,6 +243,6 @@ the base are listed below with the figures of run r27.
    Start decision, ECO reserve     -0.550 ns against +0.6 ns                    r27
    =============================== ============================================ =====
 
-The ECO revision keeps the base's misses and adds a setup miss in
-``link_tx`` (-2.83 ns in run r29), where ``count_ok`` joins the start
-decision late.
+The ECO revision keeps the base's misses and adds a setup miss in its
+count loop, which runs through the whole start decision (-5.42 ns in run
+r29G).

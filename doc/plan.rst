@@ -248,10 +248,13 @@ revision, so the change is about 54 gates and six flops.
    ============================ ========== ========== ==========
 
 The budget for the ECO's timing is the 0.6 ns of setup slack kept above.
-On the routed database (run r29) ``count_ok`` reached the start gates 3 ns
-after the ``not_blocked`` registers that it joins, because it must be
-carried to 68 gates over about 700 um of ``link_tx``, and the ECO revision
-missed setup there by 2.83 ns.
+On the routed database ``count_ok`` reached the start gates 3 ns after the
+``not_blocked`` registers that it joins, because it must be carried to 68
+gates over about 700 um of ``link_tx`` (run r29E, -2.83 ns). The loop from
+``partner_free`` through the compare, the start decision and the decrement
+back into ``partner_free`` is longer than the base's start decision by the
+compare and the decrement, and on the base of r27 it missed by 5.42 ns
+(run r29G).
 
 7. Clock-Domain Crossings
 =========================

@@ -65,8 +65,9 @@ receiver-controlled code sees the base revision's behaviour.
 when the reference count reports a start that the count forbids.
 
 The ECO revision's sign-off bench, its mutants and its coverage run on
-``design_eco.json``. The ECO runs alone caught 18 of 30 mutants, because no
-ECO run exercises the mapping, error, tag or register paths, so the five
-base runs without an ECO twin (``mapping``, ``errors``, ``full``, ``tags``
-and ``csr``) run there too. Their signatures in ``signatures_eco.txt`` were
-recorded from the patched RTL and equal the base revision's.
+``design_eco.json``. The ECO runs alone caught 18 of 30 mutants, and most
+survivors lay in the tag pool and in queue handling of ``link_tx``, which
+no ECO run fills, so the base runs ``tags`` and ``full`` run there too.
+Sign-off takes at most 12 runs, which leaves no room for the other base
+runs. Their signatures in ``signatures_eco.txt`` were recorded from the
+patched RTL and equal the base revision's.

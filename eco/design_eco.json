@@ -80,11 +80,8 @@
       "+test=eco_zero",
       "+test=eco_stale",
       "+test=eco_switch",
-      "+test=mapping",
-      "+test=errors",
       "+test=full",
-      "+test=tags",
-      "+test=csr"
+      "+test=tags"
     ]
   },
   "spec": "doc/interface.rst",

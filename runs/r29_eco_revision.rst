@@ -351,7 +351,45 @@ end, so the loop is longer than the base's start decision by both, whatever
 the placement. A ``count_ok`` held in registers, loaded from the next count,
 would take the compare out of the loop.
 
-The five base runs that no ECO run repeats (``mapping``, ``errors``,
-``full``, ``tags`` and ``csr``) now run in the ECO configuration's bench
-too, with the base's signatures, so that its mutants and coverage see the
-whole block.
+The base runs ``tags`` and ``full`` now run in the ECO configuration's
+bench too, with the base's signatures, because most surviving mutants lay
+in the tag pool and the queue handling of ``link_tx``. All five base runs
+without an ECO twin were tried first, and the design check refused 15 runs
+against its limit of 12.
+
+Its whole sign-off run (r29G) fails on slack, electrical and clocks, with
+routing, the DRC deck, LVS, antennas, ``equiv``, ``frozen`` and the
+placement and grid checks clean. Bench, coverage, ``rtl``, gate simulation,
+power and IR drop could not run in it, because that copy lacked the patched
+RTL, and ran in a run of their own with the bench of 12 runs: the bench,
+coverage, ``rtl`` and gate simulation pass, and the full draw of mutants
+caught 25 of 30 (83.3%, against 85%) while the control draw passes. Power
+and IR drop were not run on the ECO revision.
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed, 331 s
+           fail setup/func/ss_100C_1v60: -5.4238 ns (at least 0), u_link_tx.partner_free[4]$_DFF_PN0_/Q
+                to u_link_tx.partner_free[3]$_DFF_PN0_/D; 1261 of 28297 endpoints miss, by 3298 ns in all
+   FAIL  electrical   11 of 19 items passed, 329 s
+           fail capacitance/func/ss_100C_1v60: 4 pins over; worst u_link_tx.eco_9182/X 271.3 fF (at most 186.8)
+   FAIL  mutants      1 of 2 items passed, 437 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+``scripts/eco_cells.py`` counted 131 cells added and none removed, resized
+or moved, and the scan shift simulation passed on all eight chains
+(13,558 flops).
+
+9. Registered Count
+===================
+
+A patch with ``count_ok`` held in two registers, loaded from the next count
+compared both with and without a start, so that ``any_start`` only selects
+a result, was tried in a copy of the repository. Its ECO runs and the base
+runs on it kept their signatures. Its first routed run on the base of r27
+read -3.634 ns, with the slot gates behind ``higher_later`` still two gates
+after the count, and failed ``equiv`` on 1,052 registers through a
+priority 3 gate and a cone end that the random patterns had accepted. The
+corrected patch passed 32,768 patterns but did not finish routing within
+the session, so it is not kept, and the committed patch is the one that
+r29F and r29G ran.

@@ -58,6 +58,9 @@ cell area reported by the stage, without macros.
    r27   see text  sign-off      52,615    -1.99      -152.9    +1.74     +0.042     0      0 / 0          0.94 mm2
    r28A  see text  global route  52,615    -1.66      -94.1     --        --         0      --             --
    r28B  see text  global route  52,615    -4.25      -452.1    --        --         0      --             --
+   r29E  see text  sign-off      52,278    -2.83      -2069     --        +0.073     --     0 / --         --
+   r29F  see text  sign-off      52,278    -11.63     -5338     --        +0.055     0      0 / 0          --
+   r29G  see text  sign-off      52,278    -5.42      -3298     --        +0.055     0      0 / 0          --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -118,5 +121,11 @@ stages on the routed database of r26 with the trunks' wiring rule kept, in
 the working tree of the commit that records it, and takes them to a whole
 sign-off run (``r27_trunk_rule.rst``). r28A and r28B are placement trials on
 the working tree after e301689, judged after the antenna repair of global
-routing (``r28_placement_trials.rst``). r01 was run on the working tree just
+routing (``r28_placement_trials.rst``). r29 is the ECO revision
+(``r29_eco_revision.rst``): r29E is the fifth run on the base of the first
+timing-ECO flow, judged by the timing and logic groups of sign-off, and r29F
+the script of 400e6b2 on the base of r27 with a whole sign-off run, and
+r29G the script of 7be12b3 there. Their cell
+count is that of the ECO netlist, and their hold is the ECO script's own at
+ff. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.

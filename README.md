@@ -20,9 +20,9 @@ the project's own checks. Run r27 then repeated its timing ECO and final
 stages with the fix of commit 1cba809 and signed the result off. It ends in
 `SIGNOFF FAIL` with 25 checks passed: routing, the kit's DRC deck, LVS,
 antennas and hold are clean, and the link clock misses setup by 1.99 ns.
-The ECO revision with transmitter-controlled flow control (run r29) is
-proved equal to its RTL with 131 cells added and none moved, but misses
-setup in `link_tx`. Every miss stands in `signoff/pending` with its figure
+The ECO revision with transmitter-controlled flow control (run r29G) is
+proved equal to its RTL with 131 cells added and none moved, and routes
+clean, but misses setup in its count loop. Every miss stands in `signoff/pending` with its figure
 and cause.
 
 ## Targets and results
@@ -32,8 +32,10 @@ figures. Base figures are those of run r27 ([runs/r27_trunk_rule.rst](runs/r27_t
 the whole `signoff run signoff/srio_bridge.toml --record` of the database
 that the flow of commit 1cba809 makes from the routed database of r26, and
 are in [runs/signoff.csv](runs/signoff.csv). r26 is the clean build of
-e301689 ([runs/r26_clean_signoff.rst](runs/r26_clean_signoff.rst)), and r29
-the ECO revision ([runs/r29_eco_revision.rst](runs/r29_eco_revision.rst)).
+e301689 ([runs/r26_clean_signoff.rst](runs/r26_clean_signoff.rst)), and
+r29G the ECO revision made by the script of commit 7be12b3 on the final
+database of r27 ([runs/r29_eco_revision.rst](runs/r29_eco_revision.rst)),
+with the ECO bench of the commit that records it.
 The floorplan stage's tie cells (commit 943a96e) are not in these databases.
 The runs and their commits are listed in [runs/runs.rst](runs/runs.rst).
 
@@ -61,9 +63,11 @@ The runs and their commits are listed in [runs/runs.rst](runs/runs.rst).
 | DRC | clean | clean: no router marker, no marker of the kit's deck | run r27, sign-off `routing`, `drc` |
 | LVS | clean | clean | run r27, sign-off `lvs` |
 | Antennas | clean | clean | run r27, sign-off `antenna` |
-| ECO revision, cells added or moved | 300 | 131 added, none moved, resized or removed | run r29, `make check-eco-cells` |
-| ECO revision, equivalence | equal to the patched RTL | `equiv`, `rtl` and `frozen` pass | run r29 |
-| ECO revision, setup at ss | 12.0 ns, WNS >= 0 | -2.831 ns, 1,357 endpoints (its base: -2.642 ns) | run r29, sign-off `slack` |
+| ECO revision, cells added or moved | 300 | 131 added, none moved, resized or removed | run r29G, `make check-eco-cells` |
+| ECO revision, equivalence | equal to the patched RTL | `equiv`, `rtl` and `frozen` pass | run r29G |
+| ECO revision, setup at ss | 12.0 ns, WNS >= 0 | -5.424 ns, 1,261 endpoints on the base of r27; -2.831 ns on the earlier base of r29E | run r29G, sign-off `slack` |
+| ECO revision, routing, DRC, LVS, antennas | clean | clean | run r29G |
+| ECO revision, mutants | 85%, 70% | 83.3% (25 of 30), control draw passes | run r29G, sign-off `mutants` |
 
 The frozen RTL synthesizes to 0.642 mm2 of standard cells (flip-flops at the
 size of their scan twins), 0.706 mm2 with taps, and 1.898 mm2 of macros. At
@@ -126,11 +130,12 @@ Open (each stands in `signoff/pending` with its figure):
 - Link-clock insertion 3.83 ns and skew 0.66 ns against 3.5 and 0.6 ns:
   the link-region registers are 4.8 mm of wire from the clock pins.
 - The start decision misses its 0.6 ns ECO reserve (-0.55 ns).
-- The ECO revision misses setup in `link_tx` (-2.83 ns against the base's
-  -0.64 ns on that path, run r29), because `count_ok` reaches the start
-  gates 3 ns after the registers it joins. On the base of r27 its
-  placement put the count registers far from their loads (-11.6 ns), so
-  the script's placement is not yet robust to the base.
+- The ECO revision misses setup by 5.42 ns on the base of r27 (run r29G).
+  Its worst path is the count loop: from `partner_free` through the count
+  compare, the whole start decision and the decrement back into
+  `partner_free`. A registered `count_ok` was tried and not finished
+  (r29 section 9). Its full draw of mutants is caught at 83.3% against
+  85%, with the bench limited to 12 runs.
 - `make signoff` has not yet run from a clean checkout of a commit that
   builds both revisions, so release 1.0 has not been made and no `v1.0`
   tag exists.
