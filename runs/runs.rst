@@ -58,9 +58,9 @@ cell area reported by the stage, without macros.
    r27   see text  sign-off      52,615    -1.99      -152.9    +1.74     +0.042     0      0 / 0          0.94 mm2
    r28A  see text  global route  52,615    -1.66      -94.1     --        --         0      --             --
    r28B  see text  global route  52,615    -4.25      -452.1    --        --         0      --             --
-   r29E  see text  sign-off      52,278    -2.83      -2069     --        +0.073     --     0 / --         --
-   r29F  see text  sign-off      52,278    -11.63     -5338     --        +0.055     0      0 / 0          --
-   r29G  see text  sign-off      52,278    -5.42      -3298     --        +0.055     0      0 / 0          --
+   r29E  see text  sign-off      52,271    -2.83      -2069     --        +0.073     --     0 / --         --
+   r29F  see text  sign-off      52,271    -11.63     -5338     --        +0.055     0      0 / 0          --
+   r29G  see text  sign-off      52,271    -5.42      -3298     --        +0.055     0      0 / 0          --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
