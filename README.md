@@ -22,8 +22,8 @@ stages with the fix of commit 1cba809 and signed the result off. It ends in
 antennas and hold are clean, and the link clock misses setup by 1.99 ns.
 The ECO revision with transmitter-controlled flow control (run r29G) is
 proved equal to its RTL with 131 cells added and none moved, and routes
-clean, but misses setup in its count loop. Every miss stands in `signoff/pending` with its figure
-and cause.
+clean, but misses setup in its count loop. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
