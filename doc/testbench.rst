@@ -541,7 +541,10 @@ mode, which accepts any start.
 ---------
 
 The ECO runs are listed below. ``eco/design_eco.json`` lists them with the
-patched RTL, and ``eco/signatures_eco.txt`` holds their signatures.
+patched RTL and the base runs ``tags`` and ``full``, which the ECO
+revision's mutant draw needs (18 of 30 caught by the ECO runs alone, 25
+with them, run r29G), and ``eco/signatures_eco.txt`` holds their
+signatures.
 
 .. table:: ECO runs
 
