@@ -61,6 +61,7 @@ cell area reported by the stage, without macros.
    r29E  see text  sign-off      52,271    -2.83      -2069     --        +0.073     --     0 / --         --
    r29F  see text  sign-off      52,271    -11.63     -5338     --        +0.055     0      0 / 0          --
    r29G  see text  sign-off      52,271    -5.42      -3298     --        +0.055     0      0 / 0          --
+   r30   see text  ECO           --        -3.63      --        --        --         --     --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -125,7 +126,9 @@ routing (``r28_placement_trials.rst``). r29 is the ECO revision
 (``r29_eco_revision.rst``): r29E is the fifth run on the base of the first
 timing-ECO flow, judged by the timing and logic groups of sign-off, and r29F
 the script of 400e6b2 on the base of r27 with a whole sign-off run, and
-r29G the script of 7be12b3 there. Their cell
+r29G the script of 7be12b3 there. r30 holds the count's compare in
+registers, in four runs on the base of r27, of which run 2 is the last
+routed one (``r30_count_registers.rst``). Their cell
 count is that of the ECO netlist, and their hold is the ECO script's own at
 ff. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.
