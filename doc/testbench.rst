@@ -542,9 +542,22 @@ mode, which accepts any start.
 
 The ECO runs are listed below. ``eco/design_eco.json`` lists them with the
 patched RTL and the base runs ``tags`` and ``full``, which the ECO
-revision's mutant draw needs (18 of 30 caught by the ECO runs alone, 25
-with them, run r29G), and ``eco/signatures_eco.txt`` holds their
-signatures.
+revision's mutant draw needs, and ``eco/signatures_eco.txt`` holds their
+signatures. The ECO runs alone caught 18 of 30 mutants, and 25 with the two
+base runs (run r29G). With the refused packets, the counter writes and the
+acknowledgements behind a replay of ``eco_counts`` the draw catches 28 of
+30 (the function groups of sign-off on the tree of the commit that adds
+them).
+
+Two mutants of the full draw survive every run of both revisions. A
+``link_seen`` stuck at 1 in ``reset_control`` changes ``link_stopping``
+only when the synchronized ``rst_link_n`` is low for a single cycle, and
+the reset must be held for at least four. A ``reclaim_pointer`` without
+reset differs from the RTL at no port, because the slots are cleared by the
+reset, so the walk from a stale pointer reclaims nothing, and the
+link-response after ``ACK_TIMEOUT`` (0x100 after reset) realigns the
+pointer once the walk has ended. Neither is changed in the design or the
+draw.
 
 .. table:: ECO runs
 
@@ -560,7 +573,9 @@ signatures.
    ``eco_counts``                 Fixed counts of 0, 1, 2, 3 and 8, each with three writes on
                                   each of VCs 0 to 2 and three priority 3 responses, given
                                   1500 cycles. At 0 nothing may start, at 1 and 2 only the
-                                  three responses, and at 3 and 8 all twelve packets
+                                  three responses, and at 3 and 8 all twelve packets. Then a
+                                  refused packet under a stream, ``CNT_RX_ERROR``, and an
+                                  acknowledgement behind a replay at two ackIDs
    ``eco_zero``                   One buffer, kept by the partner. Of two priority 3
                                   responses the first starts and the second waits 1500 cycles
                                   at a count of zero. It must still wait for 1000 cycles after
@@ -574,6 +589,28 @@ signatures.
                                   between the code and a count every 500 cycles, six times,
                                   with 4% of its decisions a packet-retry
    ============================== ============================================================
+
+After the counts, ``eco_counts`` repeats two checks of the ``errors`` run,
+which the ECO revision does not run. At a count of 8, ten writes of 16 to 25
+doublewords are sent from the mesh, and once the partner sees the bridge
+inside a packet it sends a packet with a bad CRC-16. A second bad packet
+is then refused while a packet-retry cuts off a 256-byte write, so that the
+packet-not-accepted rides in the restart-from-retry symbol. Exactly two
+packet-not-accepted must follow, and they and the link-responses of the
+recoveries must reach the partner with a good CRC-5, at least one of them in
+a delimiter. These are the symbols whose stype0 has bit 1 set.
+``CNT_RX_ERROR`` must then read 2, keep that value across writes to
+``IRQ_STATUS``, ``CNT_RX_DROP`` and ``CNT_TX_RETRY``, and read 0 after a
+write of its own.
+
+Two cases follow, each of which holds six priority 0 packets at the
+partner, the second of them 256 bytes, and retries the oldest. The partner
+accepts the short first replay while the long one is on the link, so the
+acknowledgement arrives in a cycle with no start and four replays waiting,
+and the scoreboard then checks every replay. The cases start at ackIDs 7
+and 8, which puts ackID 11 among the waiting replays and not at the next
+ackID. A fault in the slot shift of one ackID shows only in such a
+position.
 
 ``workload`` and ``retry`` print their ``FIGURE`` lines in the ECO runs as
 well. With nine buffers or fewer the withdraw cases of ``retry`` fail with
@@ -598,7 +635,7 @@ listed below.
    ``reset_link``   305               Pass
    ``reset_mesh``   68                Pass
    ``reset_apb``    31                Pass
-   ``eco_counts``   60                At counts 0, 1, 2, 3 and 8, the starts of
+   ``eco_counts``   123               At counts 0, 1, 2, 3 and 8, the starts of
                                       priorities 0 to 2 were 0, 0, 0, 9, 9 and those
                                       of priority 3 were 0, 3, 3, 3, 3
    ``eco_zero``     2                 Pass

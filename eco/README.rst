@@ -65,7 +65,7 @@ receiver-controlled code sees the base revision's behaviour.
 when the reference count reports a start that the count forbids.
 
 The ECO revision's sign-off bench, its mutants and its coverage run on
-``design_eco.json``. The ECO runs alone caught 18 of 30 mutants, and most
+``design_eco.json``. The ECO runs first caught 18 of 30 mutants, and most
 survivors lay in the tag pool and in queue handling of ``link_tx``, which
 no ECO run fills, so the base runs ``tags`` and ``full`` run there too.
 Sign-off takes at most 12 runs, which leaves no room for the other base

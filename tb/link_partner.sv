@@ -121,6 +121,7 @@ module link_partner
   int          count_link_requests_seen = 0;
   int          count_retry_received = 0;
   int          count_not_accepted_received = 0;
+  int          count_delimited_replies = 0;
   int          count_accepted_by_bridge = 0;
   int          count_bridge_packets = 0;
   int          count_recoveries = 0;
@@ -260,6 +261,8 @@ module link_partner
       report($sformatf("symbol %08h with stype1 %b sent as SC", column, stype1));
     if (!delimiter && kind != COL_SC)
       report($sformatf("symbol %08h with stype1 %b sent as PD", column, stype1));
+    if (delimiter && (stype0 == S0_NOT_ACCEPTED || stype0 == S0_LINK_RESP))
+      count_delimited_replies++;
 
     case (stype0)
       S0_ACCEPTED:     bridge_accepted(param0_of(column));

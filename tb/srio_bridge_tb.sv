@@ -1986,6 +1986,84 @@ module srio_bridge_tb;
       u_partner.fixed_count = 8;
       drain(8000, $sformatf("count %0d", counts[k]));
     end
+    refused_under_count();
+    accepted_behind_replay(7);
+    accepted_behind_replay(8);
+  endtask
+
+  // Six priority 0 packets from the ackID given are held and the oldest is
+  // retried. The partner accepts the short first replay while the 256-byte
+  // second one is on the link, so the acknowledgement arrives with no start
+  // and four replays waiting. Each must still be sent with its own contents.
+  task automatic accepted_behind_replay(input int first_ackid);
+    string      name = $sformatf("acknowledgement behind a replay from ackID %0d", first_ackid);
+    logic [4:0] pads = 5'(first_ackid) - u_partner.arrival_ackid;
+    int         retries = u_partner.count_retry_sent;
+
+    repeat (pads)
+      mesh_write_on(0, 1);
+    drain(4000, name);
+    u_partner.hold_decisions = 1;
+    mesh_write_on(0, 1);
+    mesh_write_on(0, 32);
+    for (int i = 0; i < 4; i++)
+      mesh_write_on(0, 1);
+    wait_pending(6, name);
+    u_partner.retry_oldest();
+    u_partner.hold_decisions = 0;
+    drain(8000, name);
+    if (u_partner.count_retry_sent != retries + 1)
+      report($sformatf("%s: %0d packet-retry sent, expected 1", name, u_partner.count_retry_sent - retries));
+  endtask
+
+  // The partner's bad packet is refused while the bridge sends a stream, so
+  // the packet-not-accepted and the link-response that follow ride in
+  // delimiters, with stype0 bit 1 inside their CRC-5. The error counter must
+  // then survive a write to another register and clear on its own write.
+  task automatic refused_under_count();
+    rio_packet rio;
+    int        refusals = u_partner.count_not_accepted_received;
+    int        replies = u_partner.count_delimited_replies;
+
+    u_partner.allow_not_accepted = 1;
+    for (int i = 0; i < 10; i++)
+      mesh_write_on(i % 3, 16 + i);
+    while (!(u_partner.framing && u_partner.frame_bytes.size() >= 16))
+      @(posedge clk_link);
+    rio = rio_nwrite(0, u_board.device_id, 8'h21, take_address(), 4, 8'h51, write_code(4));
+    rio.corrupt_once = 1;
+    send_partner(rio);
+    partner_write(1, 2);
+    drain(6000, "bad CRC-16 under a count");
+
+    // Packet-not-accepted in the restart-from-retry symbol
+    mesh_write_on(0, 32);
+    while (!(u_partner.framing && u_partner.frame_bytes.size() >= 32))
+      @(posedge clk_link);
+    partner_write(1, 1);
+    rio = rio_nwrite(1, u_board.device_id, 8'h22, take_address(), 1, 8'h51, write_code(1));
+    rio.corrupt_once = 1;
+    send_partner(rio);
+    u_partner.retry_current_at = 50;
+    drain(6000, "packet-not-accepted beside a packet-retry under a count");
+    u_partner.retry_current_at = -1;
+    u_partner.allow_not_accepted = 0;
+    $display("INFO packet-not-accepted and link-response in delimiters %0d",
+             u_partner.count_delimited_replies - replies);
+    if (u_partner.count_not_accepted_received != refusals + 2)
+      report($sformatf("%0d packet-not-accepted for two bad packets under a count",
+                       u_partner.count_not_accepted_received - refusals));
+    if (u_partner.count_delimited_replies == replies)
+      report("no packet-not-accepted or link-response rode in a delimiter");
+
+    // Counter clear by its own word only
+    expect_register(REG_CNT_RX_ERROR, 32'h2, "CNT_RX_ERROR after two bad packets");
+    u_apb.write(REG_IRQ_STATUS, 32'h0000_00FF);
+    u_apb.write(REG_CNT_RX_DROP, 32'hFFFF_FFFF);
+    u_apb.write(REG_CNT_TX_RETRY, 32'hFFFF_FFFF);
+    expect_register(REG_CNT_RX_ERROR, 32'h2, "CNT_RX_ERROR after writes to other registers");
+    u_apb.write(REG_CNT_RX_ERROR, 32'hFFFF_FFFF);
+    expect_register(REG_CNT_RX_ERROR, 32'h0, "CNT_RX_ERROR after its own write");
   endtask
 
   // The first priority 3 packet takes the only buffer, which the partner
