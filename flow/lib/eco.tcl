@@ -117,7 +117,9 @@ puts "eco: $antenna_buffers buffers beside inputs with antenna violations"
 # taken up the clock trunks.
 set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.18e-04
 repair_design -verbose
-repair_timing -setup -max_iterations $eco_setup_iterations -verbose
+if {$eco_setup_iterations > 0} {
+    repair_timing -setup -max_iterations $eco_setup_iterations -verbose
+}
 repair_timing -hold -hold_margin 0.1 -verbose
 puts "eco: after repair, before routing"
 report_clock_slack

@@ -144,11 +144,11 @@ set antenna_route_passes 64
 set route_repair_rounds {1 1500}
 
 # Timing ECO on the routed database (flow/lib/eco.tcl), on extracted
-# parasitics. On the routed database of r24 its repair took setup at ss from
-# -2.299 to -0.227 ns before routing, found 517 slew violations and 443 hold
-# endpoints (run r25).
+# parasitics, for slew, capacitance and hold. Setup repair is left out,
+# because its pin swaps and buffers are routed again with detours and lost
+# 1.0 ns on the routed base of f5095e6 (run r32).
 set eco_repair           1
-set eco_setup_iterations 300
+set eco_setup_iterations 0
 set antenna_buffer_cell  sky130_fd_sc_hd__buf_2
 # The ECO's detailed route runs to convergence like the routing stage
 set eco_route_passes     64
