@@ -62,6 +62,8 @@ cell area reported by the stage, without macros.
    r29F  see text  sign-off      52,271    -11.63     -5338     --        +0.055     0      0 / 0          --
    r29G  see text  sign-off      52,271    -5.42      -3298     --        +0.055     0      0 / 0          --
    r30   see text  ECO           --        -3.63      --        --        --         --     --             --
+   r31   f5095e6   ECO stage     52,615    -2.76      -449.2    --        +0.034     0      0 / --         --
+   r32   see text  ECO stage     52,615    -1.97      -185.2    --        +0.016     --     0 / --         --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -128,7 +130,10 @@ timing-ECO flow, judged by the timing and logic groups of sign-off, and r29F
 the script of 400e6b2 on the base of r27 with a whole sign-off run, and
 r29G the script of 7be12b3 there. r30 holds the count's compare in
 registers, in four runs on the base of r27, of which run 2 is the last
-routed one (``r30_count_registers.rst``). Their cell
+routed one (``r30_count_registers.rst``). r31 is ``make gds`` from a clean
+checkout of f5095e6, with the stage's own figures after its timing ECO, and
+r32 repeats that stage on the routed database of r31 without setup repair
+(``r32_eco_without_setup.rst``). Their cell
 count is that of the ECO netlist, and their hold is the ECO script's own at
 ff. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.
