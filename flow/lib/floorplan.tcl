@@ -126,8 +126,8 @@ foreach inst [$block getInsts] {
         incr tied
         set source [$driver getInst]
         set input [$source findITerm A]
-        if {$input ne "NULL"} { lappend detached $source [[[$input getNet] getFirstOutput] getInst] }
-        lappend detached $source
+        if {$input ne "NULL"} { lappend detached [[[[$input getNet] getFirstOutput] getInst] getName] }
+        lappend detached [$source getName]
     }
 }
 
@@ -136,7 +136,11 @@ foreach inst [$block getInsts] {
 set removed 0
 set inverters {}
 set ties {}
-foreach inst [lsort -unique $detached] {
+# By name: an object handle's text holds its address, whose order differs
+# between runs, and the order of removal sets the order of the database's
+# free entries, which the placer's sums follow (run r34)
+foreach name [lsort -unique $detached] {
+    set inst [$block findInst $name]
     if {[string match *__conb_* [[$inst getMaster] getName]]} { lappend ties $inst } else { lappend inverters $inst }
 }
 foreach inst [concat $inverters $ties] {
