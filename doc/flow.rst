@@ -397,10 +397,18 @@ the pass limit (``route_passes``) is the router's own default of 64, and the
 router stops earlier once no violation is left. Antennas broken by the
 detailed wires are then repaired and routed again, each round to
 convergence, until ``check_antennas`` passes or three rounds have run. The
-stage fails if a net is left unrouted. Every stage, detailed routing
-included, repeats exactly between two builds from the same input at the
-pinned thread counts (runs r22 to r24), so a base rebuilt by make equals
-the one that an ECO was made on.
+stage fails if a net is left unrouted.
+
+Two builds of one commit give byte-identical databases through synthesis,
+the floorplan, placement (run r34, commit 68229c9), the clock stage and
+global routing with its repair (run r34, commit 6f01d18, from one placed
+database in two environments). Two things had made builds differ: the
+floorplan stage removed unloaded cells in the order of their object
+handles' text, which holds their addresses, and the clock stage's mirroring
+step turned one flop differently from identical inputs; the first now goes
+by name and the second is left out. Whether detailed routing at 12 threads
+and the later stages repeat has not been measured here (run r34), so the
+ECO script finds the cells and nets that it edits by name.
 
 The timing ECO stage (``eco.tcl``) runs when ``eco_repair`` is set, as it
 is for this block. It extracts both corners with openrcx in a session of its

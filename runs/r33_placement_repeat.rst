@@ -44,3 +44,12 @@ The flow still places at 4 threads: placing at 1 thread has not been taken
 into a commit, nor run through routing, so its effect on run time beyond
 placement (about 10 minutes for the stage at 1 thread here) and on the
 routed result is not measured.
+
+4. Correction
+=============
+
+Run r34 found a different cause: the floorplan stage's database differed
+between builds, because unloaded cells were removed in the order of their
+object handles' addresses, and the two one-thread builds of this run were
+made in the same environment. Placement from one floorplan database repeats
+at four threads as well (``r34_release.rst`` section 2).

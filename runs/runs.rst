@@ -130,10 +130,11 @@ timing-ECO flow, judged by the timing and logic groups of sign-off, and r29F
 the script of 400e6b2 on the base of r27 with a whole sign-off run, and
 r29G the script of 7be12b3 there. r30 holds the count's compare in
 registers, in four runs on the base of r27, of which run 2 is the last
-routed one (``r30_count_registers.rst``). r31 is ``make gds`` from a clean
+routed one (``r30_count_registers.rst``). The cell count of r29 and r30
+is that of the ECO netlist, and their hold is the ECO script's own at ff. r31 is ``make gds`` from a clean
 checkout of f5095e6, with the stage's own figures after its timing ECO, and
 r32 repeats that stage on the routed database of r31 without setup repair
-(``r32_eco_without_setup.rst``). r33 places five clean clones to find the first stage that differs between builds of one commit (``r33_placement_repeat.rst``); it has no row. Their cell
-count is that of the ECO netlist, and their hold is the ECO script's own at
-ff. r01 was run on the working tree just
+(``r32_eco_without_setup.rst``). r33 places five clean clones to find the
+first stage that differs between builds of one commit
+(``r33_placement_repeat.rst``); it has no row. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.
