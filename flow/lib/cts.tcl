@@ -229,11 +229,8 @@ repair_design
 if {$setup_passes > 0} { repair_timing -setup -max_passes $setup_passes -verbose }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# No mirroring step here: from byte-identical placed databases it turned one
-# flop in one build and not in the other, and global routing then parted by
-# 0.35 ns; without it the clock stage and global routing repeat byte for
-# byte (run r34). It had shortened the wire by 1.7%.
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
