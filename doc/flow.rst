@@ -400,15 +400,17 @@ convergence, until ``check_antennas`` passes or three rounds have run. The
 stage fails if a net is left unrouted.
 
 Two builds of one commit give byte-identical databases through synthesis,
-the floorplan, placement (run r34, commit 68229c9), the clock stage and
-global routing with its repair (run r34, commit 6f01d18, from one placed
-database in two environments). Two things had made builds differ: the
-floorplan stage removed unloaded cells in the order of their object
-handles' text, which holds their addresses, and the clock stage's mirroring
-step turned one flop differently from identical inputs; the first now goes
-by name and the second is left out. Whether detailed routing at 12 threads
-and the later stages repeat has not been measured here (run r34), so the
-ECO script finds the cells and nets that it edits by name.
+the floorplan and placement (run r34, commit 68229c9). The floorplan stage
+had removed unloaded cells in the order of their object handles' text,
+which holds their addresses; it now goes by name. From identical placed
+databases the clock stage's mirroring step (``optimize_mirroring``) turned
+one flop in one build and not in the other, and global routing after its
+repair then read -1.452 and -1.800 ns. Without that step the clock stage,
+global routing and detailed routing at 12 threads repeated byte for byte in
+two environments, but the timing ECO stage then stopped in both with
+GRT-0183 (heap underflow) in its antenna repair, so the step stays and
+builds of one commit can differ from the clock stage on (run r34). The ECO
+script therefore finds the cells and nets that it edits by name.
 
 The timing ECO stage (``eco.tcl``) runs when ``eco_repair`` is set, as it
 is for this block. It extracts both corners with openrcx in a session of its
