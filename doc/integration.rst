@@ -11,12 +11,12 @@ srio_bridge Integration Notes
 
 ``srio_bridge`` is a flat hard block in sky130 (``sky130_fd_sc_hd``) that
 joins one port of the chip's mesh to a two-lane Serial RapidIO link. It
-contains seven SRAM macros and 52,615 standard cells (run r24), and its link
+contains seven SRAM macros and 52,615 standard cells (run r34), and its link
 clock has a period of 12.0 ns. The chip has two instances, one per port. Each
 is placed with its east edge abutting its PCS, its north edge toward its mesh
 router and its south-west corner beside the chip's clock generator. The die is
 2962.62 x 1986.56 um, with a core of 2942.16 x 1963.84 um at (10.12, 10.88)
-(run r24). Coordinates below are in um from the die's lower left corner.
+(run r34). Coordinates below are in um from the die's lower left corner.
 
 The block is delivered in two revisions with the same outline, pin map and
 module name. The base revision has receiver-controlled flow control only. The
@@ -145,9 +145,9 @@ The chip must meet the budgets of the limits file, given below.
 Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output
 into 20 fF. In the functional mode the scan ports get half their chain clock's
 period (6.0 ns on chains 0 to 5, 6.25 ns on chain 6 and 20.0 ns on chain 7),
-and the resets are bounded to 12.0 ns without a hold check. In run r27 the
-mean clock arrival at the port registers at ss was 3.332 ns (``clk_link``),
-2.983 ns (``clk_mesh``) and 1.106 ns (``clk_apb``).
+and the resets are bounded to 12.0 ns without a hold check. In run r34 the
+mean clock arrival at the port registers at ss was 3.110 ns (``clk_link``),
+2.985 ns (``clk_mesh``) and 1.094 ns (``clk_apb``).
 
 6. Supplies and IR Drop
 =======================
@@ -157,19 +157,19 @@ and west edges, where the chip grid joins. Each edge has 17 ``VPWR`` straps
 from y 40.88 to 1960.88 and 16 ``VGND`` straps from y 100.88 to 1900.88. The
 straps are 3.2 um wide, and the two nets alternate every 60 um.
 
-The static IR drop inside the block is limited to 3% per rail. Run r27
+The static IR drop inside the block is limited to 3% per rail. Run r34
 measured the figures below from ideal supplies at the pins, on the workload at
 tt_025C_1v80 with 5 mW for each SRAM. The SRAM power is only what their
 Liberty and the limits file give, and the figures are estimates.
 
-.. table:: Static IR drop and power (run r27)
+.. table:: Static IR drop and power (run r34)
 
    ================== =============================================
    Figure             Value
    ================== =============================================
    ``VPWR`` drop      0.72% (12.9 mV) at ``u_in_store.u_hi``
    ``VGND`` drop      0.75% (13.6 mV) at ``u_in_store.u_hi``
-   Power, workload    130.3 mW, of which 66.0 mW in the macros
+   Power, workload    130.4 mW, of which 66.0 mW in the macros
    ================== =============================================
 
 The drops of the chip grid and the block add. The chip grid must keep its drop
@@ -186,7 +186,7 @@ at a time with ``scan_en`` at 0. ``test_mode`` bypasses the reset
 synchronizers, and both ports are held at 0 in functional use. The chains of
 the base database are listed below.
 
-.. table:: Scan chains of the base revision (run r24)
+.. table:: Scan chains of the base revision (run r34)
 
    ========= ============ ================
    Chain     Clock        Flops
@@ -228,21 +228,23 @@ revision's port trace equals the base revision's, cycle for cycle.
 
 A link reset alone can leave one read on each output VC without an answer
 (section 4). The ECO changes only ``link_tx``, and this holds in both
-revisions. Neither revision is signed off yet. The open sign-off items of
-the base are listed below with the figures of run r27.
+revisions. Neither revision is signed off: release 1.0 (run r34, commit 68229c9)
+ends in ``SIGNOFF OPEN`` for both. The open items of the base are listed
+below with the figures of run r34.
 
 .. table:: Open sign-off items of the base revision
 
-   =============================== ============================================ =====
-   Item                            Figure                                       Run
-   =============================== ============================================ =====
-   Setup, ``clk_link`` at ss       -1.987 ns, 382 of 28,285 endpoints           r27
-   Slew at ss                      920 pins over 0.75 ns, worst 3.58 ns         r27
-   Clock slew at tt                208 ps against 150 ps on 29 clock pins       r27
-   ``clk_link`` insertion and skew 3.828 ns and 0.662 ns against 3.5 and 0.6 ns r27
-   Start decision, ECO reserve     -0.550 ns against +0.6 ns                    r27
-   =============================== ============================================ =====
+   ================================ ============================================= ====
+   Item                             Figure                                        Run
+   ================================ ============================================= ====
+   Setup, ``clk_link`` at ss        -1.355 ns, 678 of 28,329 endpoints            r34
+   Slew at ss                       548 pins over 0.75 ns, worst 2.45 ns          r34
+   Capacitance at ss                2 pins over, worst 213 fF against 199 fF      r34
+   Clock slew at tt                 186.7 ps against 150 ps on 16 clock pins      r34
+   ``clk_link`` insertion and skew  3.541 ns and 0.752 ns against 3.5 and 0.6 ns  r34
+   Start decision, ECO reserve      -0.780 ns against +0.6 ns                     r34
+   ================================ ============================================= ====
 
 The ECO revision keeps the base's misses and adds a setup miss in its
-count loop, which runs through the whole start decision (-5.42 ns in run
-r29G).
+count loop, which runs through the whole start decision (-5.137 ns in run
+r34).

@@ -254,7 +254,7 @@ gates over about 700 um of ``link_tx`` (run r29E, -2.83 ns). The loop from
 ``partner_free`` through the compare, the start decision and the decrement
 back into ``partner_free`` is longer than the base's start decision by the
 compare and the decrement, and on the base of r27 it missed by 5.42 ns
-(run r29G).
+(run r29G), on the release base by 5.14 ns (run r34, commit 68229c9).
 
 7. Clock-Domain Crossings
 =========================

@@ -64,6 +64,8 @@ cell area reported by the stage, without macros.
    r30   see text  ECO           --        -3.63      --        --        --         --     --             --
    r31   f5095e6   ECO stage     52,615    -2.76      -449.2    --        +0.034     0      0 / --         --
    r32   see text  ECO stage     52,615    -1.97      -185.2    --        +0.016     --     0 / --         --
+   r34   68229c9   sign-off      52,615    -1.36      -243.9    +1.80     +0.011     0      0 / 0          0.95 mm2
+   r34E  68229c9   sign-off      52,271    -5.14      -2827     +1.80     +0.008     --     0 / 0          0.95 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -136,5 +138,8 @@ checkout of f5095e6, with the stage's own figures after its timing ECO, and
 r32 repeats that stage on the routed database of r31 without setup repair
 (``r32_eco_without_setup.rst``). r33 places five clean clones to find the
 first stage that differs between builds of one commit
-(``r33_placement_repeat.rst``); it has no row. r01 was run on the working tree just
+(``r33_placement_repeat.rst``); it has no row. r34 is ``make signoff``
+from a clean checkout of 68229c9, the release build (``r34_release.rst``):
+r34 is its base and r34E its ECO revision, each with a whole sign-off run;
+its cell area is sign-off's. Its repeat trials have no row. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.

@@ -10,64 +10,49 @@ flat block in sky130 (`sky130_fd_sc_hd`) at a 12.0 ns link clock, with seven
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout before fill, run r27](runs/r27_routed.png)
+![Routed layout of the base before fill, run r34](runs/r34_routed.png)
 
-Neither revision is signed off, and release 1.0 has not been made. The RTL
-is frozen (commit ce38cf6) and passes its testbench with the mutant and
-coverage bars. `make signoff` ran in one piece from a clean checkout of
-commit e301689 (run r26): every stage to the GDS, the whole sign-off run and
-the project's own checks. Run r27 then repeated its timing ECO and final
-stages with the fix of commit 1cba809 and signed the result off. It ends in
-`SIGNOFF FAIL` with 25 checks passed: routing, the kit's DRC deck, LVS,
-antennas and hold are clean, and the link clock misses setup by 1.99 ns.
-The ECO revision with transmitter-controlled flow control (run r29G) is
-proved equal to its RTL with 131 cells added and none moved, and routes
-clean, but misses setup in its count loop. Every miss stands in
-`signoff/pending` with its figure and cause.
+Release 1.0 is made from one clean build: `make signoff` from a clean
+checkout of commit 68229c9 (run r34, [runs/r34_release.rst](runs/r34_release.rst)),
+tagged `v1.0`. Neither revision is signed off: both sign-off runs end in
+`SIGNOFF OPEN`, the base with 26 checks passed and the ECO revision with 27,
+and the project's own clock and start-decision checks fail. Routing, the
+kit's DRC deck, LVS, antennas, hold at every corner, IR drop, equivalence,
+the bench, coverage and mutants pass in both. The link clock misses setup
+by 1.36 ns in the base and by 5.14 ns in the ECO revision. Every miss
+stands in `signoff/pending` with its figure, cause, best figure and the
+attempts made on it. The figures below all come from run r34 and
+[runs/signoff.csv](runs/signoff.csv), which it recorded.
 
 ## Targets and results
 
-The table gives the specification's targets against the latest measured
-figures. Base figures are those of run r27 ([runs/r27_trunk_rule.rst](runs/r27_trunk_rule.rst)),
-the whole `signoff run signoff/srio_bridge.toml --record` of the database
-that the flow of commit 1cba809 makes from the routed database of r26, and
-are in [runs/signoff.csv](runs/signoff.csv). r26 is the clean build of
-e301689 ([runs/r26_clean_signoff.rst](runs/r26_clean_signoff.rst)), and
-r29G the ECO revision made by the script of commit 7be12b3 on the final
-database of r27 ([runs/r29_eco_revision.rst](runs/r29_eco_revision.rst)),
-with the ECO bench of the commit that records it.
-The floorplan stage's tie cells (commit 943a96e) are not in these databases.
-The runs and their commits are listed in [runs/runs.rst](runs/runs.rst).
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -1.987 ns, 382 endpoints, TNS -152.9 ns (r24: -2.363 ns, 616) | run r27, sign-off `slack` |
-| Mesh clock, setup at ss | 12.5 ns | +1.74 ns | run r27 |
-| APB clock, setup at ss | 40.0 ns | +12.01 ns | run r27 |
-| Hold, every corner | >= 0 | +0.042 ns at ff (r24: -0.184 ns at tt) | run r27 |
-| Slew, capacitance | Liberty and SDC (0.75 ns) | 920 pins over the slew limit at ss, worst 3.58 ns at the inbound store's `web0`; no capacitance miss (r24: 5,878 and 8) | run r27, sign-off `electrical` |
-| Clock slew at tt | 150 ps | 208 ps, 29 of 13,552 clock pins over | run r27, sign-off `clocks` |
-| Start decision, ECO reserve | 0.6 ns | -0.550 ns to the retry store, -0.439 ns to the outbound store, routed at ss | run r27, `make check-start-final` |
-| Link-clock insertion delay, skew | 3.5 ns, 0.6 ns | 3.828 ns and 0.662 ns at ss on extracted wires (r24: 4.163 and 0.999 ns) | run r27, `scripts/clock_report.tcl` |
-| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | run r27, `test=workload` |
-| Retry latency | 7 cycles | 4 cycles | run r27, `test=retry` |
-| Mutants caught, full and control draws | 85%, 70% | 90% (27 of 30), 85% (17 of 20) | run r27, sign-off `mutants` |
-| Line and branch coverage | 90% | 99.0% and 97.7% | run r27, sign-off `coverage` |
-| Starting utilization | 45% | 45.2% | run r26, `check_floorplan.py` |
-| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core, held) | run r27 |
-| Die area | 5,900,000 um2 | 5,885,422 um2 | run r27, sign-off `goals` |
-| Cells | about 38,000 | 52,615 synthesized | run r27 |
-| Global route overflow | none | none | run r26 |
-| Static IR drop per rail | 3% | 0.75% worst rail, fed at the met5 strap ends | run r27, sign-off `ir` |
-| Power on the workload | none set | 130.3 mW | run r27, sign-off `power` |
-| DRC | clean | clean: no router marker, no marker of the kit's deck | run r27, sign-off `routing`, `drc` |
-| LVS | clean | clean | run r27, sign-off `lvs` |
-| Antennas | clean | clean | run r27, sign-off `antenna` |
-| ECO revision, cells added or moved | 300 | 131 added, none moved, resized or removed | run r29G, `make check-eco-cells` |
-| ECO revision, equivalence | equal to the patched RTL | `equiv`, `rtl` and `frozen` pass | run r29G |
-| ECO revision, setup at ss | 12.0 ns, WNS >= 0 | -5.424 ns, 1,261 endpoints on the base of r27; -2.831 ns on the earlier base of r29E | run r29G, sign-off `slack` |
-| ECO revision, routing, DRC, LVS, antennas | clean | clean | run r29G |
-| ECO revision, mutants | 85%, 70% | 83.3% (25 of 30), control draw passes | run r29G, sign-off `mutants` |
+| Target | Limit | Base (run r34) | ECO revision (run r34) | Source |
+|---|---|---|---|---|
+| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -1.355 ns, 678 of 28,329 endpoints, TNS -243.9 ns (r27: -1.987) | -5.137 ns, 1,325 endpoints, TNS -2,827 ns (r29G: -5.424) | sign-off `slack` |
+| Mesh clock, setup at ss | 12.5 ns | +1.80 ns | +1.80 ns | sign-off `slack` report |
+| APB clock, setup at ss | 40.0 ns | +11.99 ns | +11.99 ns | sign-off `slack` report |
+| Hold, every corner | >= 0 | +0.011 ns at ff | +0.008 ns at ff | sign-off `slack` |
+| Slew at ss | 0.75 ns | 548 pins over, worst 2.45 ns at the reset synchronizers' test-mode mux selects | 774 pins over | sign-off `electrical` |
+| Capacitance | Liberty | 2 pins over (213 fF against 199 fF) | 3 pins over | sign-off `electrical` |
+| Clock slew at tt | 150 ps | 186.7 ps, 16 of 13,552 clock pins over | 186.7 ps, 16 pins | sign-off `clocks` |
+| Link-clock insertion, skew at ss | 3.5 ns, 0.6 ns | 3.541 and 0.752 ns (best: r27, 3.828 and 0.662) | 3.598 and 0.806 ns | `make check-clock-final`, `check-clock-eco` |
+| Start decision, ECO reserve | +0.6 ns | -0.780 ns to the retry store, -0.392 ns to the outbound store (best: r27, -0.550 and -0.439) | -0.819 and -0.440 ns | `make check-start-final`, `check-start-eco` |
+| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | 35 cycles | `test=workload` |
+| Retry latency | 7 cycles | 4 cycles | 4 cycles | `test=retry` |
+| Mutants caught, full and control draws | 85%, 70% | 90% (27 of 30), 85% | 93.3% (28 of 30), 85% | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.0% and 97.7% | 97.1% and 96.0% | sign-off `coverage` |
+| Starting utilization | 45% | 45.2% at the floorplan | same outline | `check_floorplan.py` |
+| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core) | same | `check_floorplan.py` |
+| Die area | 5,900,000 um2 | 5,885,422 um2 | 5,885,422 um2 | sign-off `goals` |
+| Cells | about 38,000 | 52,615 synthesized, 82,688 placed | 52,271 synthesized | sign-off `size` |
+| Global route overflow | none | none | -- | route log |
+| Static IR drop per rail | 3% | 0.76% worst rail | 0.76% | sign-off `ir` |
+| Power on the workload | none set | 130.4 mW | 130.6 mW | sign-off `power` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
+| ECO: cells added or moved | 300 | -- | 142 added, none moved, resized or removed | `make check-eco-cells` |
+| ECO: equivalence, frozen tree and placement | equal to the patched RTL | -- | `equiv`, `rtl`, `frozen` pass | sign-off |
+| Scan shift, eight chains | all pass | pass | pass | `make check-scan-final`, `check-scan-eco` |
+| Four-state reset, floorplan targets, signatures | pass | pass | -- | `make signoff-own` |
 
 The frozen RTL synthesizes to 0.642 mm2 of standard cells (flip-flops at the
 size of their scan twins), 0.706 mm2 with taps, and 1.898 mm2 of macros. At
@@ -91,54 +76,58 @@ Closed:
   ([doc/plan.rst](doc/plan.rst) section 9) and its review
   ([doc/design_review.rst](doc/design_review.rst) section 3). The floorplan
   and scan targets are checked in CI.
-- Routing, the kit's DRC deck, LVS and antennas are clean, and global
-  routing has no overflow (run r27).
-- Hold and capacitance are met at every corner, by the timing ECO stage on
-  the routed database's extracted wires (runs r25 to r27).
-- `make signoff` from a clean checkout runs every stage, the sign-off run
-  and the own checks in under two hours (run r26). Synthesis, placement and
-  the clock stage repeated r24 exactly.
+- Routing, the kit's DRC deck, LVS and antennas are clean in both
+  revisions, and global routing has no overflow (run r34).
+- Hold is met at every corner in both revisions, by the timing ECO stage on
+  the routed database's extracted wires (run r34).
+- `make signoff` from a clean checkout builds both revisions, runs both
+  sign-off configurations and the own checks in 3 h 6 min on 15 cores
+  (run r34).
+- Two builds of one commit give the same synthesized netlist, floorplan
+  database and placed database byte for byte (run r34). The floorplan stage
+  had removed cells in the order of their handles' addresses.
 - The ECO revision: specification (`doc/interface.rst` section 9,
   `doc/plan.rst` section 6.1), model, RTL patch and bench in `eco/`, the ECO
-  script `flow/srio_bridge/eco.tcl`, the cell count
-  (`scripts/eco_cells.py`, seen to fail on 301 cells) and its sign-off
-  configuration `signoff/srio_bridge_eco.toml` with `[frozen]`.
-- Hand-off views: `views.tcl` wrote GDS, LEF, both netlists, the SDC and
-  the Liberty model and SPEF of each corner from the final database of r24,
-  each model in a session of its own from an SDC without its driving cell
-  ([doc/integration.rst](doc/integration.rst) section 2). `make views-eco`
-  has not been run.
+  script `flow/srio_bridge/eco.tcl` (142 cells added, none moved), the cell
+  count (`scripts/eco_cells.py`, seen to fail on 301 cells) and its sign-off
+  configuration `signoff/srio_bridge_eco.toml` with `[frozen]`, which
+  passes. Its mutants pass (28 of 30).
+- Hand-off views of both revisions: `make views` and `make views-eco` wrote
+  GDS, LEF, both netlists, the three SDC files and the Liberty model and
+  SPEF of each corner from the final databases of run r34, each model in a
+  session of its own from an SDC without its driving cell
+  ([doc/integration.rst](doc/integration.rst) section 2). The views are
+  built, not committed.
 - The project's own checks: scan shift through all eight chains passes on
-  the final database of r27, and the floorplan targets and the bench
-  signatures pass in r26. Each own check is seen to fail on its broken
-  input.
+  both final databases, and the four-state reset check, the floorplan
+  targets and the bench signatures pass (run r34). Each own check is seen
+  to fail on its broken input.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure, cause and attempts):
 
-- Link clock setup misses by 1.99 ns at ss. The worst paths run from the
-  control-symbol registers of `link_rx` to the slot clock gates of
-  `link_tx`, and through the packet CRC loop of `in_convert`, whose
-  registers the placer spreads across the outbound store row. Holding the
-  loop's registers together moved the worst path to the flit buffers
-  (-4.25 ns, run r28B). The timing ECO's setup repair loses its gain on the
-  worst paths once its buffers are routed.
-- 920 slew misses at ss. The worst are constant macro inputs that reach
-  both store halves through one inverter, which the floorplan stage of
-  943a96e now ties at each pin; that stage has been run only to global
-  route (run r28A).
-- Clock slew at tt: 208 ps on 29 clock pins against 150 ps.
-- Link-clock insertion 3.83 ns and skew 0.66 ns against 3.5 and 0.6 ns:
-  the link-region registers are 4.8 mm of wire from the clock pins.
-- The start decision misses its 0.6 ns ECO reserve (-0.55 ns).
-- The ECO revision misses setup by 5.42 ns on the base of r27 (run r29G).
-  Its worst path is the count loop: from `partner_free` through the count
-  compare, the whole start decision and the decrement back into
-  `partner_free`. A registered `count_ok` was tried and not finished
-  (r29 section 9). Its full draw of mutants is caught at 83.3% against
-  85%, with the bench limited to 12 runs.
-- `make signoff` has not yet run from a clean checkout of a commit that
-  builds both revisions, so release 1.0 has not been made and no `v1.0`
-  tag exists.
+- Link clock setup misses by 1.36 ns at ss. The worst paths are the packet
+  CRC loop of `in_convert`, carried across the outbound store row by four
+  wire buffers to registers that the placer spreads, and the control-symbol
+  registers of `link_rx` to the slot clock gates of `link_tx`.
+- 548 slew and 2 capacitance misses at ss. The worst slews are the
+  reset synchronizers' test-mode mux selects behind the one `test_mode`
+  buffer (2.45 ns); the inbound store's 3.58 ns `web0` slews of r27 are
+  gone with the tie cells at each macro pin.
+- Clock slew at tt: 186.7 ps on 16 clock pins against 150 ps.
+- Link-clock insertion 3.54 ns and skew 0.75 ns against 3.5 and 0.6 ns: the
+  link-region registers are 4.8 mm of wire from the clock pins.
+- The start decision misses its 0.6 ns ECO reserve (-0.78 ns to the retry
+  store).
+- The ECO revision misses setup by 5.14 ns. Its worst path is the count
+  loop: from `partner_free` through the count compare, the whole start
+  decision and the decrement back into `partner_free`. A registered
+  `count_ok` was tried and not finished (run r30).
+- Builds of one commit can differ from the clock stage on: its mirroring
+  step turned one flop differently in two builds from identical placed
+  databases, and global routing then read -1.452 against -1.800 ns. Without
+  the step the clock stage and both routing stages repeated byte for byte,
+  but the timing ECO stage stopped in both builds with GRT-0183, so the
+  step stays (run r34, [doc/flow.rst](doc/flow.rst)).
 - The synthesized netlist has 52,615 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
 - A read response that `in_convert` has started on the mesh when
@@ -146,6 +135,8 @@ Open (each stands in `signoff/pending` with its figure):
   then gets neither the data nor an error response. This is a limitation of
   the base revision ([doc/interface.rst](doc/interface.rst) section 8,
   [doc/integration.rst](doc/integration.rst) section 4).
+- No `signoff run --release` was made, since neither revision passes every
+  check.
 
 ## Use
 
