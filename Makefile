@@ -5,7 +5,9 @@
 DESIGN    := srio_bridge
 OUT       ?= build/$(DESIGN)
 SETUP     := flow/$(DESIGN)/setup.tcl
-OPENROAD  := openroad -exit -no_splash
+# Every stage runs with address-space randomization off, so that steps
+# whose order follows object addresses repeat between builds
+OPENROAD  := setarch $(shell uname -m) -R openroad -exit -no_splash
 
 # RTL in design.json order, else the package first and then the rest of rtl/
 RTL ?= $(shell if [ -f design.json ]; then \
@@ -25,7 +27,7 @@ FLOORPLAN_IN := $(LIB)/common.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/pi
                 flow/$(DESIGN)/floorplan.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 PLACE_IN     := $(LIB)/common.tcl $(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/pins.tcl \
                 $(SETUP) constraints/$(DESIGN)_func.sdc
-CTS_IN       := $(LIB)/common.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl \
+CTS_IN       := $(LIB)/common.tcl $(LIB)/cts.tcl $(LIB)/mirror.tcl flow/$(DESIGN)/clock.tcl \
                 $(SETUP) constraints/$(DESIGN)_func.sdc
 ROUTE_IN     := $(LIB)/common.tcl $(LIB)/route.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 ECO_IN       := $(LIB)/common.tcl $(LIB)/eco.tcl $(LIB)/extract.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
@@ -89,8 +91,9 @@ $(OUT)/3_place.odb: $(OUT)/2_floorplan.odb $(OUT)/3_place.hash
 	sed -n '/^clock /,/^$$/p' $(OUT)/3_place.log
 
 $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(OUT)/4_cts.hash
-	$(OPENROAD) $(LIB)/cts.tcl > $(OUT)/4_cts.log 2>&1 || (tail -20 $(OUT)/4_cts.log; exit 1)
-	grep -E "^(clock|cts):" $(OUT)/4_cts.log
+	$(OPENROAD) $(LIB)/cts.tcl > $(OUT)/4_cts_legal.log 2>&1 || (tail -20 $(OUT)/4_cts_legal.log; exit 1)
+	grep -E "^(clock|cts):" $(OUT)/4_cts_legal.log
+	$(OPENROAD) $(LIB)/mirror.tcl > $(OUT)/4_cts.log 2>&1 || (tail -20 $(OUT)/4_cts.log; exit 1)
 	sed -n '/^clock /,/^$$/p' $(OUT)/4_cts.log
 
 $(OUT)/5_1_grt.odb: $(OUT)/4_cts.odb $(OUT)/5_route.hash
@@ -208,6 +211,13 @@ check-clock-case: $(OUT)/4_cts.odb
 
 clean-flow:
 	rm -rf $(OUT)
+
+# Start-decision cell delay without wires on the placed netlist, against
+# the logic budget of plan section 12.2
+.PHONY: start-logic
+start-logic: $(OUT)/3_place.odb
+	LOGIC_DB=$(OUT)/3_place.odb $(OPENROAD) scripts/start_logic.tcl > $(OUT)/start_logic.log 2>&1; \
+	    status=$$?; grep "^start_logic:" $(OUT)/start_logic.log; exit $$status
 
 # -----------------------------------------------------------------------------
 # Own checks

@@ -230,10 +230,9 @@ if {$setup_passes > 0} { repair_timing -setup -max_passes $setup_passes -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_tap_latency $clock_taps
-report_stage 4_cts
-save_stage 4_cts
+report_stage 4_cts_legal
+save_stage 4_cts_legal

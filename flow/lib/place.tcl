@@ -51,7 +51,12 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $port \
         -location $location -buffer_name input_$port
 }
+
+# test_mode is constant by case analysis, so repair would leave its net
+# unbuffered, with every reset synchronizer's bypass mux on one buffer
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # Legalization

@@ -5,12 +5,13 @@
 # Sourced by the clock tree stage on the placed database. Positions are in
 # microns from the die origin, and regions are found from the macros.
 
-# Segments are long enough that the farthest taps, up to 3.8 mm from the
+# Segments are long enough that the farthest taps, up to 4.0 mm from the
 # pins along their corridors, are three stages away. At 1150 um the link and
 # east taps took five stages, and the alignment then delayed every tap to
-# 4.1 ns at ss (run r22).
+# 4.1 ns at ss (run r22). At 1300 um an east corridor of 3,902 um took five
+# again, with every sink 0.56 ns later (run r35).
 set trunk_stage         sky130_fd_sc_hd__clkinv_16
-set trunk_segment       1300.0
+set trunk_segment       1350.0
 set trunk_buffer        sky130_fd_sc_hd__clkbuf_16
 set tap_fanout          4
 set macro_buffer        sky130_fd_sc_hd__clkbuf_8
