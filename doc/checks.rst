@@ -42,6 +42,13 @@ parasitics of the sign-off run where the run left a SPEF with ``slow`` in
 its name under ``parasitics/``, and with placement estimates otherwise. The
 target has not yet been run on a routed database.
 
+``make start-logic`` reports the start decision's cell delay on the placed
+netlist with ideal clocks and no wire, for each group of endpoints that the
+decision sets, against the logic budget of ``plan.rst`` section 12.2. It is
+a measurement and does not judge the budget, and it exits with 1 when a
+group has no path (seen with a launch pattern that matches nothing, run
+r35).
+
 The block is flat, so no timing check across a hierarchy is needed. Retry
 latency needs no script of its own. The ``retry`` run of the testbench prints
 ``FIGURE retry_cycles N``, which the sign-off command holds to its limit of

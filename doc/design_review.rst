@@ -50,14 +50,14 @@ or run that covers it. Bench runs are named ``test=NAME`` (``testbench.rst``).
    R7    The CSR toggle handshake repeated or         high     Four-phase level handshake reset to 0 on     ``test=reset_link``,
          invented an access after a one-sided reset            both sides; an overtaken access ends with    ``test=reset_apb``
                                                                ``apb_pslverr``
-   R8    The ECO could not gate a replay without each medium   The priority of each outstanding packet is   ECO revision run (not yet built)
-         outstanding packet's priority                         held beside its start address
-   R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Start-decision slack, run r05 (+0.87
-         gate at ss                                            reserve 0.6 ns                               ns to the retry store, +0.32 ns to the
-                                                                                                            outbound store); sign-off run r14
-                                                                                                            times it on routed wires, where
-                                                                                                            clk_link misses by 2.04 ns (its start-
-                                                                                                            decision paths not read out)
+   R8    The ECO could not gate a replay without each medium   The priority of each outstanding packet is   ECO bench runs ``eco_counts`` and
+         outstanding packet's priority                         held beside its start address                ``eco_switch`` (run r34)
+   R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Open. ``make check-start-final`` on
+         gate at ss                                            reserve 0.6 ns                               the routed database of run r34 gives
+                                                                                                            -0.780 ns to the retry store and
+                                                                                                            -0.392 ns to the outbound store
+                                                                                                            against +0.6 ns, and synthesis merges
+                                                                                                            the 2-input ANDs into the start logic
    R10   The retry-store channel had to carry a       medium   Store-bus channels at least 130 um, holding  ``scripts/check_floorplan.py`` (channel
          130-net bus in 60 um                                  only the store's drivers                     widths); no global-route overflow in
                                                                                                             runs r10, r11 and r14
@@ -111,9 +111,10 @@ south-west corner (run r23), which the review did not see.
                                                                pins stay under ``[[timing.macro_pin]]``     pins), run r24
                                                                at the SDC's 0.75 ns, and the 10 um rule
                                                                is dropped from the plan
-   F3    The link region reaches the north-east       medium   Insertion delay measured on the routed       ``make check-clock-final``
-         corner, 4.8 mm of wire from the clock                 database, not taken from the 4.6 mm          (run r24)
-         pins, beyond the 3.5 ns budget's 4.6 mm               budget (section 9.4)
+   F3    The link region reaches the north-east       medium   None. The insertion delay is measured on     Open. ``make check-clock-final`` of
+         corner, 4.8 mm of wire from the clock                 the routed database instead of taken from    run r34 gives 3.541 ns of insertion
+         pins, beyond the 3.5 ns budget's 4.6 mm               the 4.6 mm budget (section 9.4)              and 0.752 ns of skew against 3.5
+                                                                                                            and 0.6 ns
    F4    Middle channel undercounted (146 nets)       low      159 nets, 56% of the met3 tracks             Global route without overflow
                                                                                                             (run r24)
    F5    Retry channel given as 129.96 um, the        low      Positions to 0.01 um (560.54); trunk added   ``scripts/check_floorplan.py``
@@ -135,3 +136,45 @@ that the plan gives it apart from F1, the track counts reproduce, the pin
 sides match the requirements, three trunk stages of at most 1.3 mm reach
 every tap, and the start decision keeps 1.0 to 1.9 ns of margin over a
 wire of up to 2.7 mm at 0.40 to 0.56 ns/mm.
+
+4. Start Decision Review
+========================
+
+The amendment of ``plan.rst`` section 6 that moves the CRC-5 check ahead of
+the PCS input register and holds the replay candidate one-hot was reviewed
+by a reviewer who had no part in it and got only the requirements and the
+plan. The findings are listed below with the fix and the run that covers
+each. The registered ``room`` term of the same section was added after the
+review and has not been reviewed.
+
+.. table:: Start decision review findings
+
+   ===== ============================================ ======== ============================================ =================================
+   Id    Failing case                                 Severity Fix                                          Cover
+   ===== ============================================ ======== ============================================ =================================
+   A1    One verdict for a word that can hold two     high     One verdict per 32-bit column; the plan now  Bench signatures (run r35).
+         control symbols, and no statement of where            states that a symbol fills bits 23:0 of one  Open: no run sends a bad CRC-5 in
+         a symbol lies or whether it spans words               column and never spans two words             column 1 or beside a good symbol
+   A2    Verdict not tied to the register's reset     high     Verdict in the same register as the column,  Four-state reset check and bench
+         and idle substitution                                 computed from the kind after the idle        signatures (run r35)
+                                                               substitution, reset to 0
+   A3    Replay candidate could change in the         high     The registered candidate serves only         Bench runs ``retry`` and
+         decision cycle                                        waiting packets; a restart in the retry's    ``recovery`` (run r35)
+                                                               own cycle keeps the lookup by ackID
+   A4    Binary and one-hot slot copies may drift     medium   Both written in one register block from one  One bench pass with an assertion
+                                                               next value; the one-hot resets to bit 0      of equality at every edge, not
+                                                                                                            kept in the bench (run r35)
+   A5    The ECO patch and script assume the old      medium   The patch applies to the new base (with      Open (ECO hook not yet in the
+         structure                                             offsets); the start ANDs are still merged    base netlist)
+                                                               by synthesis
+   A6    RTL change after the freeze without a        medium   Reasons from the timing reports named in     Bench signatures of e15ebf1 held
+         report behind it                                      the commit; port trace kept                  (run r35)
+   A7    No test for the moved check                  medium   Listed as a bench gap                        Open
+   A8    PCS input register, receive register and     medium   One register, ``rx_col_*`` in ``link_rx``,   Plan text
+         PCS registers could be read as two stages             named as the register of edge 0
+   A9    Input path figure covered only the parity    low      Budget restated with buffer and compare,     PCS input paths at placement
+                                                               about 3.5 ns of 6.84 ns                      (run r35)
+   A10   Wire to ``addr1[8:7]`` of the outbound store medium   None yet                                     Open
+         is about 2.6 mm, not 1 mm
+   A11   Placement of the one-hot flops not stated    low      None                                         Open
+   ===== ============================================ ======== ============================================ =================================

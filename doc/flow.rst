@@ -34,6 +34,7 @@ The stages are run with make from the repository root.
    ``make check-floorplan``                          Floorplan and scan targets on both databases
    ``make cts``               ``4_cts.odb``,         Clock trunks and taps, leaf trees, timing repair at
                               ``4_cts.rpt``          both corners and detailed placement
+                                                     (``4_cts_legal.odb``), then mirroring alone
    ``make grt``               ``5_1_grt.odb``        Clock wiring rule, global route and antenna repair
    ``make route``             ``5_route.odb``        Detailed route and a final antenna check
    ``make eco``               ``5_3_eco.odb``        Timing ECO on extracted wires, antenna rounds
@@ -180,6 +181,12 @@ short. Chains 0 to 5 carry ``clk_link``, chain 6 ``clk_mesh`` and chain 7
 ``clk_apb``. The port buffer that held ``scan_out`` low is reconnected to
 the last flop of its chain. A chain never ends on the first stage of a
 synchronizer.
+
+``scan_en`` and ``test_mode`` each get an input buffer beside their pin.
+``test_mode`` is held at 0 by case analysis, so electrical repair runs with
+that case lifted. Otherwise its net stays on the one input buffer, and the
+bypass mux selects of the reset synchronizers reached 2.45 ns of slew at ss
+(run r34); with the tree they read 0.45 ns at placement (run r35).
 
 5. Constraints
 ==============
@@ -402,15 +409,19 @@ stage fails if a net is left unrouted.
 Two builds of one commit give byte-identical databases through synthesis,
 the floorplan and placement (run r34, commit 68229c9). The floorplan stage
 had removed unloaded cells in the order of their object handles' text,
-which holds their addresses; it now goes by name. From identical placed
-databases the clock stage's mirroring step (``optimize_mirroring``) turned
-one flop in one build and not in the other, and global routing after its
-repair then read -1.452 and -1.800 ns. Without that step the clock stage,
-global routing and detailed routing at 12 threads repeated byte for byte in
-two environments, but the timing ECO stage then stopped in both with
-GRT-0183 (heap underflow) in its antenna repair, so the step stays and
-builds of one commit can differ from the clock stage on (run r34). The ECO
-script therefore finds the cells and nets that it edits by name.
+which holds their addresses, and it now goes by name. The clock stage's
+mirroring step (``optimize_mirroring``) turned one flop in one build and
+not in the other from identical placed databases, and global routing then
+read -1.452 and -1.800 ns (run r34). Without the step the later stages
+repeated, but the timing ECO stage stopped with GRT-0183. The step now runs
+on its own: the clock stage writes ``4_cts_legal.odb``, and ``mirror.tcl``
+reads it in a new process on one thread and writes ``4_cts.odb``. Make runs
+every stage under ``setarch -R``, which turns address-space randomization
+off, so a step whose order follows object addresses sees the same
+addresses in every build. Two clock stages from one placed database then
+gave byte-identical databases before and after mirroring (run r35). The
+stages after it have not yet been compared between builds with this flow.
+The ECO script finds the cells and nets that it edits by name.
 
 The timing ECO stage (``eco.tcl``) runs when ``eco_repair`` is set, as it
 is for this block. It extracts both corners with openrcx in a session of its

@@ -166,12 +166,33 @@ cycle.
 ===========================
 
 The start decision is one cycle. A control symbol registered from the PCS
-passes its CRC-5 check, the ackID match against the window, retirement and
-the priority choice, and then sets the next ackID and the read addresses of
-the outbound and retry stores. A second cycle would lose a packet slot per
+passes the ackID match against the window, retirement and the priority
+choice, and then sets the next ackID and the read addresses of the outbound
+and retry stores. A second cycle would lose a packet slot per
 acknowledgement. Everything that does not depend on the symbols of this
 cycle is prepared in registers the cycle before, so the late part of the
 path is a small selection.
+
+Each PCS word holds two 32-bit columns, and a control symbol fills bits
+23:0 of one column, so a word carries at most two symbols and no symbol
+spans two words. The CRC-5 check of each column is made between the PCS
+input pins and the PCS input register (``rx_col_*`` in ``link_rx``, the
+register of edge 0 below), and its verdict is registered beside the column
+as ``rx_col_good``, one bit per column. The verdict is computed from the
+column kind after the idle substitution for ``pcs_rx_valid`` or
+``link_active`` low, so it is 0 for every column that the register holds as
+idle, and it resets to 0 with the register. The input path has 6.84 ns for
+the parity, its compare and the input buffer, about 3.5 ns at ss (section
+12.2), and the decision then starts from a registered verdict.
+
+Two more terms are taken out of the decision cycle. The replay candidate of
+the waiting packets is held both as a slot number and one-hot, written
+together from the same next value, so its fields reach the start logic
+through an AND-OR of the 32 slots. A restart in the retry's own cycle still
+looks up the retried slot by the symbol's ackID. Whether each queue head
+fits the space of its region (``room``) is registered from the next head
+size and region space under each outcome of the decision, so the
+``blocked_above`` terms no longer wait for an add and a compare.
 
 Retry latency is counted from a packet-retry symbol in the PCS input
 register to the first column of the resent packet at ``pcs_tx_data``.
@@ -548,6 +569,25 @@ The main budgets are derived below from the specification's figures.
    Link clock insertion             3.5 ns from the south-west corner to the farthest sinks,
                                     about 4.6 mm of trunk and leaf
    ================================ =========================================================
+
+The start decision's logic was measured with ``make start-logic`` on the
+placed netlist at ss, with ideal clocks and no wire (run r35). The table
+gives the cell delay from the PCS input register to each group of endpoints
+that the decision sets. It is over the 6 ns of the budget at every group,
+so the decision needs a further restructuring (section 6).
+
+.. table:: Start decision cell delay at ss, no wire
+
+   ============================ ======================= =======================
+   Endpoints                    Before (commit 55ff2d6) After (run r35, H)
+   ============================ ======================= =======================
+   Retry store pins             8.40 ns                 7.87 ns
+   Outbound store pins          8.50 ns                 7.90 ns
+   ``sequence_addr``            8.60 ns                 8.22 ns
+   Next ackID                   8.81 ns                 8.16 ns
+   Slot table                   8.82 ns                 8.70 ns
+   Window flags                 8.15 ns                 8.03 ns
+   ============================ ======================= =======================
 
 The throughput budget follows from the packet format. A 256-byte NWRITE is
 272 bytes with its CRCs and pad, plus a 4-byte start symbol, so it takes 35

@@ -14,8 +14,8 @@ module link_rx
   input  logic        pcs_rx_valid,
   input  logic [3:0]  pcs_rx_kind,
   input  logic [63:0] pcs_rx_data,
-  output logic [3:0]  rx_col_kind,
   output logic [63:0] rx_col_data,
+  output logic [1:0]  rx_col_good,
 
   output logic        ack_valid,
   output logic [2:0]  ack_stype0,
@@ -99,16 +99,39 @@ module link_rx
   // ---------------------------------------------------------------------------
   // Receive register
   // ---------------------------------------------------------------------------
-  logic link_up;
+  // The CRC-5 of each control column is checked ahead of the register,
+  // where the PCS input path has time to spare. The start decision in
+  // link_tx then begins from a registered verdict.
+  logic [3:0] rx_col_kind;
+  logic       link_up;
+  logic [3:0] port_kind;
+  logic [1:0] port_good;
+
+  assign port_kind = (pcs_rx_valid && link_active) ? pcs_rx_kind : {COL_IDLE, COL_IDLE};
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [31:0] data;
+      logic [4:0]  check;
+
+      data = c == 0 ? pcs_rx_data[63:32] : pcs_rx_data[31:0];
+      for (int j = 0; j < 5; j++) begin
+        check[j] = ^(data[23:5] & SYMBOL_MASK[19 * j +: 19]) ^ SYMBOL_SEED[j] ^ data[j];
+      end
+      port_good[c] = port_kind[3 - 2 * c] && check == 5'b00000;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_col_kind <= {COL_IDLE, COL_IDLE};
       rx_col_data <= 64'h0;
+      rx_col_good <= 2'b00;
       link_up     <= 1'b0;
     end else begin
-      rx_col_kind <= (pcs_rx_valid && link_active) ? pcs_rx_kind : {COL_IDLE, COL_IDLE};
+      rx_col_kind <= port_kind;
       rx_col_data <= pcs_rx_data;
+      rx_col_good <= port_good;
       link_up     <= pcs_link_up;
     end
   end
@@ -133,14 +156,10 @@ module link_rx
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic [4:0] check;
       logic       symbol_good;
       logic [2:0] stype1;
 
-      for (int j = 0; j < 5; j++) begin
-        check[j] = ^(column_data[c][23:5] & SYMBOL_MASK[19 * j +: 19]) ^ SYMBOL_SEED[j] ^ column_data[c][j];
-      end
-      symbol_good = column_kind[c][1] && check == 5'b00000;
+      symbol_good = rx_col_good[c];
       stype1      = column_data[c][10:8];
 
       is_data[c]    = column_kind[c] == COL_DATA;

@@ -17,11 +17,11 @@ module link_tx
   input  logic [15:0] cfg_ack_timeout,
   input  logic        pcs_link_up,
 
-  input  logic [3:0]  rx_col_kind,
   // Bits 31:24 of each column carry nothing for the transmitter
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] rx_col_data,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]  rx_col_good,
 
   input  logic        ack_valid,
   input  logic [2:0]  ack_stype0,
@@ -136,20 +136,6 @@ module link_tx
     logic [4:0] ackid;
   } word_info_t;
 
-  // CRC-5 is affine in the symbol bits. The check is written as one parity
-  // per syndrome bit so that synthesis builds balanced XOR trees.
-  function automatic logic [18:0] crc5_mask(input logic [2:0] index);
-    logic [18:0] mask;
-    logic [4:0]  zero;
-    logic [4:0]  unit;
-    zero = crc5(19'd0);
-    for (int i = 0; i < 19; i++) begin
-      unit    = crc5(19'd1 << i);
-      mask[i] = unit[index] ^ zero[index];
-    end
-    return mask;
-  endfunction
-
   // Whether an ackID lies in the run from first to last around the ring.
   // Each test against a constant index is a few gates, where the distance
   // from first would be a subtraction per slot.
@@ -176,12 +162,6 @@ module link_tx
     return (a ^ b ^ c) == carry;
   endfunction
 
-  localparam logic [4:0]  CRC5_ZERO  = crc5(19'd0);
-  localparam logic [18:0] CRC5_MASK0 = crc5_mask(3'd0);
-  localparam logic [18:0] CRC5_MASK1 = crc5_mask(3'd1);
-  localparam logic [18:0] CRC5_MASK2 = crc5_mask(3'd2);
-  localparam logic [18:0] CRC5_MASK3 = crc5_mask(3'd3);
-  localparam logic [18:0] CRC5_MASK4 = crc5_mask(3'd4);
 
   // ---------------------------------------------------------------------------
   // State shared by the sections below
@@ -221,6 +201,10 @@ module link_tx
   logic [5:0]  head_words  [4];
   logic [6:0]  region_write [4];
   logic [7:0]  region_used  [4];
+  logic [3:0]  room;
+  logic [5:0]  words_if_popped   [4];
+  logic [5:0]  words_if_returned [4];
+  logic [5:0]  words_if_kept     [4];
 
   logic        freeze;
   logic        control_second_valid;
@@ -264,7 +248,6 @@ module link_tx
   assign held_end[2]   = held_end[0] - 5'd2;
   assign held_less     = held_count[4:0] - 5'd1;
 
-  logic [1:0]  column_kind     [2];
   logic [23:0] column_symbol   [2];
   logic        symbol_good     [2];
   logic [2:0]  symbol_stype0   [2];
@@ -287,27 +270,16 @@ module link_tx
   logic [5:0]  rewind_held     [2];
   logic        response_fits   [2];
 
-  assign column_kind[0]   = rx_col_kind[3:2];
-  assign column_kind[1]   = rx_col_kind[1:0];
   assign column_symbol[0] = rx_col_data[55:32];
   assign column_symbol[1] = rx_col_data[23:0];
 
   for (genvar c = 0; c < 2; c++) begin : g_column
-    logic [18:0] body;
-    logic [4:0]  syndrome;
     logic [4:0]  offset;
     logic [5:0]  both_left;
     logic        one_less;
     logic        two_less;
 
-    assign body        = column_symbol[c][23:5];
-    assign syndrome[0] = ^(body & CRC5_MASK0) ^ CRC5_ZERO[0] ^ column_symbol[c][0];
-    assign syndrome[1] = ^(body & CRC5_MASK1) ^ CRC5_ZERO[1] ^ column_symbol[c][1];
-    assign syndrome[2] = ^(body & CRC5_MASK2) ^ CRC5_ZERO[2] ^ column_symbol[c][2];
-    assign syndrome[3] = ^(body & CRC5_MASK3) ^ CRC5_ZERO[3] ^ column_symbol[c][3];
-    assign syndrome[4] = ^(body & CRC5_MASK4) ^ CRC5_ZERO[4] ^ column_symbol[c][4];
-
-    assign symbol_good[c]    = column_kind[c][1] & (syndrome == 5'd0);
+    assign symbol_good[c]    = rx_col_good[c];
     assign symbol_stype0[c]  = column_symbol[c][23:21];
     assign symbol_ackid[c]   = column_symbol[c][20:16];
     assign symbol_at_base[c] = symbol_ackid[c] == window_base;
@@ -474,6 +446,7 @@ module link_tx
   logic [SLOTS-1:0] replay_mask;
   logic [SLOTS-1:0] replay_mask_upper;
   logic [4:0]       replay_slot_next;
+  logic [SLOTS-1:0] replay_onehot_next;
 
   always_comb begin
     replay_valid_next = |waiting_any;
@@ -501,26 +474,37 @@ module link_tx
         end
       end
     end
+    replay_onehot_next = SLOTS'(1) << replay_slot_next;
   end
 
-  logic       replay_valid;
-  logic [1:0] replay_prio;
-  logic [4:0] replay_slot;
-  slot_t      replay_entry;
+  logic             replay_valid;
+  logic [1:0]       replay_prio;
+  logic [4:0]       replay_slot;
+  logic [SLOTS-1:0] replay_onehot;
+  slot_t            replay_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      replay_valid <= 1'b0;
-      replay_prio  <= 2'd0;
-      replay_slot  <= 5'd0;
+      replay_valid  <= 1'b0;
+      replay_prio   <= 2'd0;
+      replay_slot   <= 5'd0;
+      replay_onehot <= SLOTS'(1);
     end else begin
-      replay_valid <= replay_valid_next;
-      replay_prio  <= replay_prio_next;
-      replay_slot  <= replay_slot_next;
+      replay_valid  <= replay_valid_next;
+      replay_prio   <= replay_prio_next;
+      replay_slot   <= replay_slot_next;
+      replay_onehot <= replay_onehot_next;
     end
   end
 
-  assign replay_entry = slot[replay_slot];
+  // The replay slot is read through a one-hot AND-OR, so each select bit
+  // drives only its own slot and no decoder sits in the start path
+  always_comb begin
+    replay_entry = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      replay_entry = replay_entry | ({$bits(slot_t){replay_onehot[j]}} & slot[j]);
+    end
+  end
 
   // New packets: queue heads, space and the ackID reservation
   entry_t     head_entry      [4];
@@ -539,12 +523,10 @@ module link_tx
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic room;
       head_entry[p] = queue_entry[p][queue_head[p]];
-      room = {2'd0, head_words[p]} + region_used[p] <= 8'd128;
-      new_possible[p]       = (queue_count[p] != 5'd0) & ~waiting_any[p] & room & capacity
+      new_possible[p]       = (queue_count[p] != 5'd0) & ~waiting_any[p] & room[p] & capacity
                             & (held_count < 6'(RESERVE_BASE + p));
-      new_possible_acked[p] = (queue_count[p] != 5'd0) & ~waiting_any[p] & room & capacity
+      new_possible_acked[p] = (queue_count[p] != 5'd0) & ~waiting_any[p] & room[p] & capacity
                             & (held_count <= 6'(RESERVE_BASE + p));
     end
   end
@@ -1243,11 +1225,16 @@ module link_tx
   // take_acked, retry_first and retry_second come last.
   logic [3:0] returned;
 
+  // room says whether the queue head fits its region. It is registered
+  // from the next head size and space under each outcome, since the sum
+  // and compare took 4.5 ns ahead of blocked_above. A pop always grows the
+  // region and a return always shrinks it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         region_write[p] <= 7'd0;
         region_used[p]  <= 8'd0;
+        room[p]         <= 1'b1;
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -1265,6 +1252,11 @@ module link_tx
         logic [6:0] write_grown;
         logic [6:0] write_next;
         logic [7:0] used_next;
+        logic [8:0] freed;
+        logic       fits_grown;
+        logic       fits_shrunk;
+        logic       fits_kept;
+        logic       room_next;
 
         reclaimed   = reclaim_step & (reclaim_prio == 2'(p));
         grown       = region_used[p] + {2'd0, head_words[p]};
@@ -1273,6 +1265,13 @@ module link_tx
         used_shrunk = reclaimed ? shrunk - {2'd0, reclaim_words} : shrunk;
         used_kept   = reclaimed ? region_used[p] - {2'd0, reclaim_words} : region_used[p];
         write_grown = region_write[p] + {1'b0, head_words[p]};
+        // Each test adds the words taken off the region to the limit, so
+        // that the sums from registers run beside the reclaim lookup
+        freed       = reclaimed ? {3'd0, reclaim_words} : 9'd0;
+        fits_grown  = {3'd0, words_if_popped[p]} + {1'b0, grown} <= 9'd128 + freed;
+        fits_shrunk = {3'd0, words_if_returned[p]} + {1'b0, region_used[p]}
+                      <= 9'd128 + {3'd0, cut_words} + freed;
+        fits_kept   = {3'd0, words_if_kept[p]} + {1'b0, region_used[p]} <= 9'd128 + freed;
 
         // Outcome under take_plain, take_acked, retry_first, retry_second
         cut_here  = cut_start[8:7] == 2'(p);
@@ -1286,7 +1285,10 @@ module link_tx
 
         write_next = 7'd0;
         used_next  = 8'd0;
+        room_next  = 1'b0;
         for (int k = 0; k < 4; k++) begin
+          room_next  = room_next
+                     | (late[k] & ((grow[k] & fits_grown) | (shrink[k] & fits_shrunk) | (keep[k] & fits_kept)));
           write_next = write_next
                      | ({7{late[k]}} & (({7{grow[k]}} & write_grown)
                                       | ({7{shrink[k]}} & cut_offset)
@@ -1298,6 +1300,7 @@ module link_tx
         end
         region_write[p] <= write_next;
         region_used[p]  <= used_next;
+        room[p]         <= room_next;
       end
     end
   end
@@ -1361,6 +1364,10 @@ module link_tx
     assign words_popped = (pushed && queue_tail[p] == head_after) ? commit_entry.words : words_after;
     assign pushed_empty = pushed & (queue_tail[p] == queue_head[p]);
     assign head_held    = ~popped[p] & ~returned[p];
+
+    assign words_if_popped[p]   = words_popped;
+    assign words_if_returned[p] = words_before;
+    assign words_if_kept[p]     = pushed_empty ? commit_entry.words : head_words[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

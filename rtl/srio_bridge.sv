@@ -328,8 +328,8 @@ module srio_bridge
   // ---------------------------------------------------------------------------
   // Link layer
   // ---------------------------------------------------------------------------
-  logic [3:0]  rx_col_kind;
   logic [63:0] rx_col_data;
+  logic [1:0]  rx_col_good;
   logic        ack_valid;
   logic [2:0]  ack_stype0;
   logic [4:0]  ack_param0;
@@ -353,8 +353,8 @@ module srio_bridge
     .pcs_rx_valid    (pcs_rx_valid),
     .pcs_rx_kind     (pcs_rx_kind),
     .pcs_rx_data     (pcs_rx_data),
-    .rx_col_kind     (rx_col_kind),
     .rx_col_data     (rx_col_data),
+    .rx_col_good     (rx_col_good),
     .ack_valid       (ack_valid),
     .ack_stype0      (ack_stype0),
     .ack_param0      (ack_param0),
@@ -384,8 +384,8 @@ module srio_bridge
     .cfg_link_enable (cfg_link_enable),
     .cfg_ack_timeout (cfg_ack_timeout),
     .pcs_link_up     (pcs_link_up),
-    .rx_col_kind     (rx_col_kind),
     .rx_col_data     (rx_col_data),
+    .rx_col_good     (rx_col_good),
     .ack_valid       (ack_valid),
     .ack_stype0      (ack_stype0),
     .ack_param0      (ack_param0),
