@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=mapping",
       "+test=retry",
+      "+test=replays",
       "+test=errors",
       "+test=recovery",
       "+test=full",

@@ -142,6 +142,15 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   packet must wait for room, and every copy is sent again,
                   at two write offsets 32 words apart; random retries
                   under load. ``CNT_TX_RETRY``
+   ``replays``    Six priority 0 packets held at the partner, the second of
+                  them 256 bytes, and a packet-retry for the oldest. The
+                  partner accepts the short first replay while the long one
+                  is on the link, so the acknowledgement arrives in a cycle
+                  with no start and four replays waiting. Four cases, from
+                  ackIDs 7, 13, 19 and 27, put the three replays behind the
+                  next ackID at 10 to 12, 16 to 18, 22 to 24, and 30, 31 and
+                  0 across the wrap. Every replay compared, counters and
+                  ``CNT_TX_RETRY``
    ``errors``     Mesh packets with a bad CRC-32 and five kinds of mesh drop,
                   inbound packets with a bad CRC-16 and a wrong ackID while
                   the bridge sends a stream of 12 writes, a stomp, seven kinds
@@ -296,6 +305,11 @@ the file, and only when every run passes. ``--rtl FOLDER`` takes the RTL files
 from another folder under the same names, which is how a changed copy of the
 RTL is checked against the recorded trace.
 
+The ``replays`` run was added after the RTL was frozen. Its signature was
+recorded with ``--rtl`` on the RTL of commit e15ebf1, the first passing RTL,
+where the eleven other runs gave their recorded signatures, and the frozen
+RTL gives the same.
+
 7. Readings of the Specification
 ================================
 
@@ -369,28 +383,56 @@ The items below are not checked by the bench.
   left free by the specification and is not checked.
 - Reset pulses shorter than the four cycles that section 8 of
   ``interface.rst`` requires, and ``test_mode`` high, are not applied.
+- An acknowledgement that arrives while replays wait is tried with the
+  waiting replays at 12 of the 32 ackIDs (section 9).
 
 9. Surviving Mutants
 ====================
 
-The mutant check of the sign-off tool was run with its default draw before
-and after the checks of the ``retry``, ``errors``, ``full``, ``reset_apb``
-and ``csr`` runs listed in section 4 were added. The results are given
-below.
+The mutant check of the sign-off tool was run with its default draw on the
+tree before and after the ``replays`` run was added, the first time with
+``--only lock,design,bench,mutants`` and the second with ``coverage`` as
+well. The figures of this section come from those two runs.
 
 .. table:: Mutants caught, default draw
 
    ============================ ========= ========= =====
    Draw                         Before    After     Bar
    ============================ ========= ========= =====
-   Full (30)                    26        27        26
+   Full (30)                    27        27        26
    Control logic (20)           17        17        14
    ============================ ========= ========= =====
 
-The mutant that the new checks catch in the default draw holds
-``test_mode`` at 1 in the APB reset synchronizer, so the completer and
-``irq`` leave reset at once. The ``reset_apb`` run now finds ``irq`` high at
-the third ``clk_apb`` edge after the release.
+The full draw replaces a mutant that the tool proves equivalent or sets
+aside, so the mutants that it holds depend on which analyses finish within
+their time limit. Two verdicts vary in this way. The ``in_convert``
+``finish_response_ok`` mutant (number 1) is either proved equivalent and
+replaced or left as a survivor. The ``link_tx`` ``accept_now`` mutant
+(number 4), stuck at 1 as the select of ``chosen_write``, is either set
+aside and replaced or left as a survivor. It is equivalent: the choice that
+counts an acknowledgement in the start cycle differs from the other only for
+a priority whose reservation the held count just meets, and a new packet of
+a lower priority is then blocked too, so whenever a new packet starts
+without an acknowledgement both choices give the same write address. In both
+runs above the first was left and the second set aside, so one replacement
+(number 30) was drawn. With both left as survivors the full draw reads 26 of
+30, which still meets the bar.
+
+When mutant 1 is proved, mutant 31 is drawn as well. It inverts
+``choice_acked.any`` in ``up_acked[11]`` of ``link_tx``, the shift of slot
+11 under a start decided with an acknowledgement in the same cycle. In a
+cycle with an acknowledgement and no start it shifts the slot anyway, so the
+replay waiting at ackID 11 is sent with the contents of the one before it.
+The eleven earlier runs never reach this state at slot 11. Each passes
+with this mutant and gives its recorded signature. The ``replays`` run
+catches it with the tool's own mutated model (``+signoff_mutant=31``), where
+the scoreboard finds that the packet sent at ackID 11 differs from the
+expected one from its payload on.
+
+The same fault was also applied by hand to each slot of a copy of the RTL,
+selected at run time. The ``replays`` run fails for slots 10 to 12, 16 to
+18, 22 to 24, 30, 31 and 0, and passes for the slots that no case puts
+behind the next ackID, as tried at slots 1, 2 and 5.
 
 The mutants below pass every run after the change. Each is listed with the
 reason that no run catches it.
@@ -400,43 +442,43 @@ reason that no run catches it.
    ========================================== =================================================
    Mutant                                     Reason
    ========================================== =================================================
-   ``in_convert`` ``finish_response_ok``      Equivalent. The flop loads every cycle and is
-   without reset                              read only with ``finish_valid``, which is reset
-   ``reset_control`` ``link_seen`` stuck at   Differs only when the synchronized
-   1 in ``link_stopping``                     ``rst_link_n`` is low for one cycle, shorter
-                                              than the four cycles that section 8 of
-                                              ``interface.rst`` requires
-   ``link_tx`` ``reclaim_pointer`` without    Not visible at the ports. After a link reset the
-   reset                                      pointer walks back to the window base within 31
-                                              cycles, over slots that the reset emptied, and
-                                              the link-response that would use it comes no
-                                              sooner than ``ACK_TIMEOUT`` x 16 cycles later
-   ``reset_control`` ``power_up`` stuck at 0  Equivalent. The extra reset event at the
-   in ``link_reset_event``                    power-up release finds no outstanding tag
-   ``tag_pool`` ``take`` inverted in the age  Equivalent. The age of a free tag is never read,
-   clear on allocation                        and the mutant clears it one cycle earlier. It
+   1: ``in_convert`` ``finish_response_ok``   Equivalent. It is read only in
+   without reset                              ``finish_response_ok && finish_forward``, and
+                                              ``finish_forward`` is reset. The flop loads
+                                              every cycle, so it equals the RTL's from the
+                                              first edge after reset. The tool's proof does
+                                              not finish within its time limit
+   12: ``reset_control`` ``link_seen`` stuck  Outside the specified inputs. ``link_stopping``
+   at 1 in ``link_stopping``                  is then never set, which changes the next state
+                                              only when the synchronized ``rst_link_n`` is
+                                              high again one cycle after it fell. That needs
+                                              ``rst_link_n`` low at a single ``clk_link``
+                                              edge, while section 8 of ``interface.rst``
+                                              requires four cycles and gives no outcome for a
+                                              shorter pulse that a check could hold to
+   19: ``link_tx`` ``reclaim_pointer``        Equivalent at the ports. The link reset clears
+   without reset                              every slot, ``window_base`` and
+                                              ``reclaim_select``, so the stale pointer walks
+                                              to the window base within 31 cycles over empty
+                                              slots, reclaims nothing and holds back no
+                                              packet. ``ACK_TIMEOUT`` is reset to 0x100 with
+                                              the link domain, so the link-request follows
+                                              the release by 4096 cycles at the earliest, and
+                                              the link-response that ends the wait loads the
+                                              pointer and the select together
+   102: ``reset_control`` ``power_up`` stuck  Equivalent. The extra reset event at the
+   at 0 in ``link_reset_event``               power-up release finds no outstanding tag
+   104: ``tag_pool`` ``take`` inverted in     Equivalent. The age of a free tag is never read,
+   the age clear on allocation                and the mutant clears it one cycle earlier. It
                                               would differ only for allocations in consecutive
                                               cycles, which ``out_convert`` never makes,
                                               because it holds a read head in the cycle after
                                               a read head
-   ``in_convert`` ``grant_valid`` stuck at 1  After an idle cycle the inbound store reads
-   in ``grant_after``                         start from priority 0. The order of flits of
+   110: ``in_convert`` ``grant_valid`` stuck  After an idle cycle the inbound store reads
+   at 1 in ``grant_after``                    start from priority 0. The order of flits of
                                               different VCs is free except for the output
                                               round robin, so only the timing changes
    ========================================== =================================================
-
-Two verdicts of the sign-off tool rest on an analysis with a time limit and
-vary between its runs. The ``finish_response_ok`` mutant is either proved
-equivalent and replaced or left as a survivor. The ``link_tx``
-``accept_now`` mutant, stuck at 1 as the select of ``chosen_write``, is
-either set aside and replaced or left as a survivor. It is equivalent: the
-choice that counts an acknowledgement in the start cycle differs from the
-other only for a priority whose reservation the held count just meets, and
-a new packet of a lower priority is then blocked too, so whenever a new
-packet starts without an acknowledgement both choices give the same write
-address. In the run above the first was left and the second set aside. With
-both left as survivors the full draw reads 26 of 30, which still meets the
-bar.
 
 The tool's second draw (``--seed 2``) was also run, because it reaches the
 withdrawal and store-space logic that the default draw leaves out. Its
@@ -643,7 +685,7 @@ listed below.
    ``eco_switch``   136               8 packet-retries, 1 of them for a full partner
    ================ ================= ================================================
 
-``make -f eco/Makefile.eco eco-base-signatures`` runs the eleven base runs on
+``make -f eco/Makefile.eco eco-base-signatures`` runs the twelve base runs on
 the patched RTL, and every one gives its signature of
 ``tests/cases/signatures.txt``. ``make -f eco/Makefile.eco eco-bench-case``
 runs the ECO runs on the unpatched RTL, which ignores the count. Nine of the

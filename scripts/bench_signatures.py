@@ -31,9 +31,9 @@ BENCH_FILES = [
     "tb/scoreboard.sv", "tb/srio_bridge_tb.sv",
 ]
 RUNS = [
-    "+test=workload", "+test=mapping", "+test=retry", "+test=errors", "+test=recovery",
-    "+test=full", "+test=tags", "+test=reset_link", "+test=reset_mesh", "+test=reset_apb",
-    "+test=csr",
+    "+test=workload", "+test=mapping", "+test=retry", "+test=replays", "+test=errors",
+    "+test=recovery", "+test=full", "+test=tags", "+test=reset_link", "+test=reset_mesh",
+    "+test=reset_apb", "+test=csr",
 ]
 LINK_PERIOD_NS = 12.0
 RUN_SECONDS = 120

@@ -910,6 +910,43 @@ module srio_bridge_tb;
     expect_counters(0, 0, 0, 0, 0, 0);
   endtask
 
+  // Six priority 0 packets from the ackID given are held and the oldest is
+  // retried. The partner accepts the short first replay while the 256-byte
+  // second one is on the link, so the acknowledgement arrives with no start
+  // and four replays waiting. Each must still be sent with its own contents.
+  task automatic accepted_behind_replay(input int first_ackid);
+    string      name = $sformatf("acknowledgement behind a replay from ackID %0d", first_ackid);
+    logic [4:0] pads = 5'(first_ackid) - u_partner.arrival_ackid;
+    int         retries = u_partner.count_retry_sent;
+
+    repeat (pads)
+      mesh_write_on(0, 1);
+    drain(4000, name);
+    u_partner.hold_decisions = 1;
+    mesh_write_on(0, 1);
+    mesh_write_on(0, 32);
+    for (int i = 0; i < 4; i++)
+      mesh_write_on(0, 1);
+    wait_pending(6, name);
+    u_partner.retry_oldest();
+    u_partner.hold_decisions = 0;
+    drain(8000, name);
+    if (u_partner.count_retry_sent != retries + 1)
+      report($sformatf("%s: %0d packet-retry sent, expected 1", name, u_partner.count_retry_sent - retries));
+  endtask
+
+  // Each case leaves the ackID six places on, so the acknowledgements of the
+  // four cases fall with three replays waiting behind the next ackID at 10
+  // to 12, 16 to 18, 22 to 24 and across the wrap at 30, 31 and 0
+  task automatic run_replays();
+    accepted_behind_replay(7);
+    accepted_behind_replay(13);
+    accepted_behind_replay(19);
+    accepted_behind_replay(27);
+    expect_counters(0, 0, 0, 0, 0, 0);
+    expect_register(REG_CNT_TX_RETRY, 32'(u_partner.count_retry_sent), "CNT_TX_RETRY");
+  endtask
+
   // ---------------------------------------------------------------------------
   task automatic run_errors();
     mesh_packet packet;
@@ -1991,31 +2028,6 @@ module srio_bridge_tb;
     accepted_behind_replay(8);
   endtask
 
-  // Six priority 0 packets from the ackID given are held and the oldest is
-  // retried. The partner accepts the short first replay while the 256-byte
-  // second one is on the link, so the acknowledgement arrives with no start
-  // and four replays waiting. Each must still be sent with its own contents.
-  task automatic accepted_behind_replay(input int first_ackid);
-    string      name = $sformatf("acknowledgement behind a replay from ackID %0d", first_ackid);
-    logic [4:0] pads = 5'(first_ackid) - u_partner.arrival_ackid;
-    int         retries = u_partner.count_retry_sent;
-
-    repeat (pads)
-      mesh_write_on(0, 1);
-    drain(4000, name);
-    u_partner.hold_decisions = 1;
-    mesh_write_on(0, 1);
-    mesh_write_on(0, 32);
-    for (int i = 0; i < 4; i++)
-      mesh_write_on(0, 1);
-    wait_pending(6, name);
-    u_partner.retry_oldest();
-    u_partner.hold_decisions = 0;
-    drain(8000, name);
-    if (u_partner.count_retry_sent != retries + 1)
-      report($sformatf("%s: %0d packet-retry sent, expected 1", name, u_partner.count_retry_sent - retries));
-  endtask
-
   // The partner's bad packet is refused while the bridge sends a stream, so
   // the packet-not-accepted and the link-response that follow ride in
   // delimiters, with stype0 bit 1 inside their CRC-5. The error counter must
@@ -2161,6 +2173,7 @@ module srio_bridge_tb;
       "workload":   run_workload();
       "mapping":    run_mapping();
       "retry":      run_retry();
+      "replays":    run_replays();
       "errors":     run_errors();
       "recovery":   run_recovery();
       "full":       run_full();
