@@ -480,6 +480,15 @@ reason that no run catches it.
                                               round robin, so only the timing changes
    ========================================== =================================================
 
+The start-decision change of commit e2bd6a8 moved lines of ``link_tx``, so
+the default draw on that RTL holds other mutants. The CI run of commit
+c37c587 caught 26 of 30 in the full draw (survivors 1, 4, 12 and 19, each
+above) and 17 of 20 in the control draw (survivors 95, 102 and 104). Mutant
+95 holds the ``timer_expired`` match of ``LINK_WAIT`` at 0 in the logic of
+``initialized`` alone. It is equivalent, because neither arm of that test
+assigns ``initialized``, which therefore holds its value in ``LINK_WAIT``
+either way.
+
 The tool's second draw (``--seed 2``) was also run, because it reaches the
 withdrawal and store-space logic that the default draw leaves out. Its
 results are given below.

@@ -66,6 +66,10 @@ cell area reported by the stage, without macros.
    r32   see text  ECO stage     52,615    -1.97      -185.2    --        +0.016     --     0 / --         --
    r34   68229c9   sign-off      52,615    -1.36      -243.9    +1.80     +0.011     0      0 / 0          0.95 mm2
    r34E  68229c9   sign-off      52,271    -5.14      -2827     +1.80     +0.008     --     0 / 0          0.95 mm2
+   r35A  55ff2d6   clock stage   52,622    -0.55      -1.9      +2.31     +0.044     --     --             --
+   r35D  see text  placement     51,798    -2.63      -554.7    +2.23     +0.041     --     --             --
+   r35G  see text  clock stage   51,880    +0.01      0.0       +2.37     +0.041     --     --             --
+   r35H  c37c587   global route  52,323    -1.27      -110.8    +1.77     -0.305     0      --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -141,5 +145,9 @@ first stage that differs between builds of one commit
 (``r33_placement_repeat.rst``); it has no row. r34 is ``make signoff``
 from a clean checkout of 68229c9, the release build (``r34_release.rst``):
 r34 is its base and r34E its ECO revision, each with a whole sign-off run;
-its cell area is sign-off's. Its repeat trials have no row. r01 was run on the working tree just
+its cell area is sign-off's. Its repeat trials have no row. r35 builds
+the work after the release stage by stage (``r35_start_decision.rst``):
+r35A is a rebuild of 55ff2d6's design inputs, r35D and r35G are working
+trees between 55ff2d6 and e2bd6a8, and r35H is the design inputs of
+c37c587. Its hold at global route is before the timing ECO stage. r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.

@@ -13,16 +13,30 @@ SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 ![Routed layout of the base before fill, run r34](runs/r34_routed.png)
 
 Release 1.0 is made from one clean build: `make signoff` from a clean
-checkout of commit 68229c9 (run r34, [runs/r34_release.rst](runs/r34_release.rst)),
-tagged `v1.0`. Neither revision is signed off: both sign-off runs end in
-`SIGNOFF OPEN`, the base with 26 checks passed and the ECO revision with 27,
-and the project's own clock and start-decision checks fail. Routing, the
-kit's DRC deck, LVS, antennas, hold at every corner, IR drop, equivalence,
-the bench, coverage and mutants pass in both. The link clock misses setup
-by 1.36 ns in the base and by 5.14 ns in the ECO revision. Every miss
-stands in `signoff/pending` with its figure, cause, best figure and the
-attempts made on it. The figures below all come from run r34 and
+checkout of commit 68229c9 (run r34, [runs/r34_release.rst](runs/r34_release.rst)).
+Neither revision is signed off: both sign-off runs end in `SIGNOFF OPEN`,
+the base with 26 checks passed and the ECO revision with 27, and the
+project's own clock and start-decision checks fail. Routing, the kit's DRC
+deck, LVS, antennas, hold at every corner, IR drop, equivalence, the bench,
+coverage and mutants pass in both. The link clock misses setup by 1.36 ns
+in the base and by 5.14 ns in the ECO revision. Builds of that commit can
+differ from the clock stage on (runs r34 and r35A), by 0.35 ns of setup
+slack at global route in r34, so r34's figures are one draw of a spread,
+and the sign-off run's record check can fail on a rebuild. The release
+figures below come from run r34 and
 [runs/signoff.csv](runs/signoff.csv), which it recorded.
+
+Work after the release is in commits 572da18 to the current one and run
+r35 ([runs/r35_start_decision.rst](runs/r35_start_decision.rst)). It has
+not been through `make signoff`, so it is not a release and its figures are
+the flow's own. The start decision's CRC-5 check now runs ahead of the PCS
+input register, the replay slot is held one-hot, and the queue head's fit
+is registered. The link clock then reads -0.558 ns at placement and
++0.030 ns at the clock stage, against -1.848 and -0.553 ns for the release's
+design inputs, and -1.266 ns after global route's antenna round, against
+-1.452 ns in r34. Mirroring after the clock stage
+runs alone, so that two clock stages from one placed database repeat byte
+for byte, and `test_mode` gets a buffer tree.
 
 ## Targets and results
 
@@ -112,22 +126,33 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
 - 548 slew and 2 capacitance misses at ss. The worst slews are the
   reset synchronizers' test-mode mux selects behind the one `test_mode`
   buffer (2.45 ns); the inbound store's 3.58 ns `web0` slews of r27 are
-  gone with the tie cells at each macro pin.
+  gone with the tie cells at each macro pin. Since commit 572da18 the flow
+  builds a tree for `test_mode` (0.45 ns at those pins at placement, run
+  r35), which has not yet been through sign-off.
 - Clock slew at tt: 186.7 ps on 16 clock pins against 150 ps.
 - Link-clock insertion 3.54 ns and skew 0.75 ns against 3.5 and 0.6 ns: the
   link-region registers are 4.8 mm of wire from the clock pins.
 - The start decision misses its 0.6 ns ECO reserve (-0.78 ns to the retry
-  store).
+  store). Its cell delay without wires is 7.9 to 8.7 ns at ss against the
+  plan's 6 ns (`make start-logic`, run r35), so the logic itself is over
+  budget, and the slot clock gates are clocked about 1.3 ns before the
+  control-symbol registers.
+- The ECO hook is not yet in the base netlist: synthesis merges each
+  priority's start AND into the start logic, so the ECO re-derives those
+  cones. The floorplan still splits `in_convert` between the south channel
+  and the flit buffers beside `mesh_port`, and the gated and ungated
+  branches of the link clock are not balanced by construction.
 - The ECO revision misses setup by 5.14 ns. Its worst path is the count
   loop: from `partner_free` through the count compare, the whole start
   decision and the decrement back into `partner_free`. A registered
   `count_ok` was tried and not finished (run r30).
-- Builds of one commit can differ from the clock stage on: its mirroring
-  step turned one flop differently in two builds from identical placed
-  databases, and global routing then read -1.452 against -1.800 ns. Without
-  the step the clock stage and both routing stages repeated byte for byte,
-  but the timing ECO stage stopped in both builds with GRT-0183, so the
-  step stays (run r34, [doc/flow.rst](doc/flow.rst)).
+- Builds of release 1.0's commit can differ from the clock stage on: its
+  mirroring step turned one flop differently in two builds from identical
+  placed databases (run r34). Since commit 572da18 mirroring runs alone in
+  a new process with address-space randomization off, and two clock stages
+  from one placed database gave identical databases (run r35); global
+  routing and the later stages have not yet been compared between two
+  builds ([doc/flow.rst](doc/flow.rst)).
 - The synthesized netlist has 52,615 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
 - A read response that `in_convert` has started on the mesh when
@@ -135,6 +160,10 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   then gets neither the data nor an error response. This is a limitation of
   the base revision ([doc/interface.rst](doc/interface.rst) section 8,
   [doc/integration.rst](doc/integration.rst) section 4).
+- Mutant survivors without a test: 1, 4, 12 and 19 of the full draw and
+  95, 102 and 104 of the control draw on the current RTL, each with its
+  reason in [doc/testbench.rst](doc/testbench.rst) section 9. Survivor 31
+  of the release's draw is caught by the new `replays` run.
 - No `signoff run --release` was made, since neither revision passes every
   check.
 
