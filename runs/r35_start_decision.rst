@@ -146,3 +146,14 @@ The gate for detailed routing asks for +0.5 ns here and a clock stage
 within 3.2 ns of insertion and 0.4 ns of skew. H meets neither. It was
 routed all the same, to measure the loss from global route to the routed
 extraction on this design.
+
+8. Detailed Route
+=================
+
+H's detailed route at 12 threads, on a machine shared with a CI run, went
+from 49,355 violations in the first pass to none after 15 passes in 73
+minutes. The antenna check then found 130 nets, and the route after their
+repair ended with none. The second check found 25 nets, and that route had
+not finished when the run was stopped at the end of the working session.
+The timing ECO stage, the extraction and sign-off were therefore not run on
+H, and no routed timing figure of the new RTL exists yet.
