@@ -5,6 +5,8 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/eco_hook_and.sv",
+    "rtl/eco_hook_or.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/reset_control.sv",

@@ -225,6 +225,7 @@ module link_tx
   // minus window_base never leaves the window when it is used.
   logic [3:0]       waiting_any;
   logic [3:0]       new_ready;
+  logic [3:0]       waiting_above;
   logic [3:0]       blocked_above;
   logic [SLOTS-1:0] from_base_le [2];
   logic [4:0]       sent_end;
@@ -234,11 +235,21 @@ module link_tx
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      blocked_above[q] = 1'b0;
+      waiting_above[q] = 1'b0;
       for (int p = q + 1; p < 4; p++) begin
-        blocked_above[q] = blocked_above[q] | waiting_any[p] | new_ready[p];
+        waiting_above[q] = waiting_above[q] | waiting_any[p] | new_ready[p];
       end
     end
+  end
+
+  // The ECO drives the enable of each hook cell, so these cells must stay
+  // whole through synthesis. Tied high, they leave the base unchanged.
+  for (genvar q = 0; q < 4; q++) begin : g_blocked_above
+    eco_hook_or u_blocked_hook (
+      .a      (waiting_above[q]),
+      .enable (1'b1),
+      .y      (blocked_above[q])
+    );
   end
 
   assign sent_end      = sent_count[4:0] + window_base;
@@ -575,9 +586,21 @@ module link_tx
   logic [3:0] start_ok;
   logic [3:0] start_ok_acked;
 
+  // ECO hook cells, enabled in the base
   for (genvar p = 0; p < 4; p++) begin : g_start_ok
-    assign start_ok[p]       = may_start[p] & not_blocked[p];
-    assign start_ok_acked[p] = may_start_acked[p] & not_blocked[p];
+    eco_hook_and u_start_hook (
+      .a      (may_start[p]),
+      .b      (not_blocked[p]),
+      .enable (1'b1),
+      .y      (start_ok[p])
+    );
+
+    eco_hook_and u_acked_hook (
+      .a      (may_start_acked[p]),
+      .b      (not_blocked[p]),
+      .enable (1'b1),
+      .y      (start_ok_acked[p])
+    );
   end
 
   // Highest priority first, both with and without a retirement this cycle

@@ -22,9 +22,10 @@ BUILD = Path("build/bench/signatures")
 # Used when design.json is absent
 RTL_FILES = [
     "rtl/srio_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv",
-    "rtl/flit_fifo.sv", "rtl/sram_512x64.sv", "rtl/sram_256x32.sv", "rtl/reset_control.sv",
-    "rtl/mesh_port.sv", "rtl/out_convert.sv", "rtl/tag_pool.sv", "rtl/link_tx.sv",
-    "rtl/link_rx.sv", "rtl/in_convert.sv", "rtl/csr_apb.sv", "rtl/srio_bridge.sv",
+    "rtl/eco_hook_and.sv", "rtl/eco_hook_or.sv", "rtl/flit_fifo.sv", "rtl/sram_512x64.sv",
+    "rtl/sram_256x32.sv", "rtl/reset_control.sv", "rtl/mesh_port.sv", "rtl/out_convert.sv",
+    "rtl/tag_pool.sv", "rtl/link_tx.sv", "rtl/link_rx.sv", "rtl/in_convert.sv",
+    "rtl/csr_apb.sv", "rtl/srio_bridge.sv",
 ]
 BENCH_FILES = [
     "tb/bench_pkg.sv", "tb/mesh_router.sv", "tb/link_partner.sv", "tb/apb_master.sv",
