@@ -194,9 +194,16 @@ begin
        & outstanding() < WINDOW - 1 + p;
 end;
 
+-- Each start condition ends in a hook cell whose enable the base ties high
+-- and the ECO revision drives from its count.
+function hook_enable(p : prio_t) : boolean;
+begin
+  return true;
+end;
+
 function may_start(p : prio_t) : boolean;
 begin
-  return window_count < WINDOW & (may_replay(p) | may_start_new(p));
+  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & hook_enable(p);
 end;
 
 -- ----------------------------------------------------------------------------

@@ -114,6 +114,7 @@ var
   -- buffer count in link_tx
   count_mode      : boolean;
   partner_free    : buffer_t;
+  count_ok        : array [prio_t] of boolean;
 
   -- partner buffers
   partner_counting : boolean;
@@ -254,7 +255,7 @@ end;
 
 function may_start(p : prio_t) : boolean;
 begin
-  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & count_allows(p);
+  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & count_ok[p];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -416,7 +417,7 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     -- The latency limit holds only for a replay that the count lets start
     if resend_pending
        & exists q : prio_t do
-           window_count < WINDOW & (may_replay(q) | may_start_new(q)) & !count_allows(q)
+           window_count < WINDOW & (may_replay(q) | may_start_new(q)) & !count_ok[q]
          endexists then
       resend_pending := false;
     endif;
@@ -425,6 +426,7 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     if port_free() & (may_start(1) | may_start(0)) then
       started := true;
       if may_start(1) then p := 1; else p := 0; endif;
+      assert count_allows(p) "packet started against the count";
       if may_replay(p) then
         i := waiting_entry(p);
         s := region[p].entry[i].seq;
@@ -473,6 +475,16 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     else
       partner_free := base;
     endif;
+
+    -- count_ok registers, compared from the next count both with and
+    -- without a start and selected by the start
+    for q : prio_t do
+      if started then
+        count_ok[q] := !count_mode | base > need(q);
+      else
+        count_ok[q] := !count_mode | base >= need(q);
+      endif;
+    endfor;
 
     -- retry store port at the next edge
     write := data_stage.valid & data_stage.source = OUTBOUND;
@@ -634,6 +646,9 @@ startstate
 begin
   count_mode := false;
   partner_free := 0;
+  for p : prio_t do
+    count_ok[p] := true;
+  endfor;
   partner_counting := mode;
   switches := 0;
   uncommitted := PACKETS;
@@ -684,6 +699,11 @@ invariant "window within ackIDs"
 
 invariant "partner buffers"
   partner_held() <= BUFFERS;
+
+invariant "count_ok registers equal the compare of the count"
+  forall p : prio_t do
+    count_ok[p] = count_allows(p)
+  endforall;
 
 invariant "region holds every outstanding packet"
   forall j : window_index_t do
