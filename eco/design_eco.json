@@ -5,6 +5,8 @@
     "build/eco/rtl/sync_2ff.sv",
     "build/eco/rtl/reset_sync.sv",
     "build/eco/rtl/clock_gate.sv",
+    "build/eco/rtl/eco_hook_and.sv",
+    "build/eco/rtl/eco_hook_or.sv",
     "build/eco/rtl/sram_512x64.sv",
     "build/eco/rtl/sram_256x32.sv",
     "build/eco/rtl/reset_control.sv",

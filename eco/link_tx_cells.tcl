@@ -21,7 +21,8 @@ foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 # Read and map, as the block flow does
 # -----------------------------------------------------------------------------
 yosys read_liberty -lib $lib
-yosys read_slang --top link_tx $rtl_dir/srio_pkg.sv $rtl_dir/clock_gate.sv $rtl_dir/link_tx.sv
+yosys read_slang --top link_tx $rtl_dir/srio_pkg.sv $rtl_dir/clock_gate.sv $rtl_dir/eco_hook_and.sv \
+    $rtl_dir/eco_hook_or.sv $rtl_dir/link_tx.sv
 yosys hierarchy -check -top link_tx
 yosys synth -top link_tx -flatten
 yosys dfflibmap -liberty $lib {*}$dont_use_args
