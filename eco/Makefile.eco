@@ -6,7 +6,7 @@
 ECO_BUILD := build/eco
 ECO_RTL   := $(ECO_BUILD)/rtl
 
-.PHONY: eco-rtl eco-bench eco-bench-case eco-base-signatures eco-cells
+.PHONY: eco-rtl eco-bench eco-bench-case eco-base-signatures eco-cells eco-patch
 
 # -----------------------------------------------------------------------------
 # Patched copy of the RTL
@@ -45,3 +45,20 @@ eco-cells: eco-rtl
 	RTL_DIR=rtl OUT=$(ECO_BUILD)/cells_base yosys -c eco/link_tx_cells.tcl > $(ECO_BUILD)/cells_base/yosys.log
 	RTL_DIR=$(ECO_RTL) OUT=$(ECO_BUILD)/cells_eco yosys -c eco/link_tx_cells.tcl > $(ECO_BUILD)/cells_eco/yosys.log
 	grep -E "cells$$|Chip area" $(ECO_BUILD)/cells_base/link_tx.stat $(ECO_BUILD)/cells_eco/link_tx.stat
+
+# -----------------------------------------------------------------------------
+# Patch on the synthesized base
+# -----------------------------------------------------------------------------
+# The patch of flow/srio_bridge/eco.tcl, found and applied on the base's
+# synthesized netlist, with the cell delay of the start decision and of the
+# count loop before and after
+BASE_OUT  ?= build/srio_bridge
+ECO_SYNTH ?= build/srio_bridge_eco/1_synth.v
+PATCH_OUT := $(ECO_BUILD)/patch
+
+eco-patch: $(BASE_OUT)/1_synth.v $(BASE_OUT)/views/done $(ECO_SYNTH)
+	mkdir -p $(PATCH_OUT)
+	BLOCK_SETUP=flow/srio_bridge/setup.tcl BASE_SYNTH=$(BASE_OUT)/1_synth.v ECO_SYNTH=$(ECO_SYNTH) \
+	    VIEWS=$(BASE_OUT)/views PATCH_OUT=$(PATCH_OUT) openroad -exit -no_splash eco/patch_synth.tcl \
+	    > $(PATCH_OUT)/patch.log 2>&1 || (tail -20 $(PATCH_OUT)/patch.log; exit 1)
+	grep -E "^(eco_patch|patch_synth):" $(PATCH_OUT)/patch.log

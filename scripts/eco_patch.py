@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict, deque
 
-PATTERN_BITS = 1024
+PATTERN_BITS = 32768
 MASK = (1 << PATTERN_BITS) - 1
 # Nets whose pattern has fewer ones or zeros than this are never matched,
 # because a rare value can make two different functions look alike
@@ -353,23 +353,20 @@ def endpoints(netlist, masters):
 # -----------------------------------------------------------------------------
 # Patch
 # -----------------------------------------------------------------------------
-# The count changes the start decision only through two groups of registers,
-# so the patch gates their outputs and leaves the base logic as it is:
+# The count changes the start decision only through the hook cells of the
+# base (rtl/eco_hook_and.sv, rtl/eco_hook_or.sv), whose enable pins the base
+# ties high and the ECO netlist drives from the count registers:
 #
-#   start_ok[p]    = may_start[p] & not_blocked[p] & count_ok[p]
-#   symbol_fast[c] = fast_allowed & ~higher_later[a] & ~blocked_above[prio(a)]
-#                    & count_ok[prio(a)],  a = ackID of column c
+#   start_ok[p]       = may_start[p] & not_blocked[p] & count_ok[p]
+#   start_ok_acked[p] = may_start_acked[p] & not_blocked[p] & count_ok[p]
+#   blocked_above[q]  = waiting_above[q] | ~count_ok[q]
 #
-# not_blocked[p] feeds only start_ok and start_ok_acked, and higher_later[a]
-# only symbol_fast, so not_blocked[p] & count_ok[p] and
-# higher_later[j] | ~count_ok[slot j's priority] in place of the register
-# outputs give the ECO function exactly. Everything else comes from the ECO
-# netlist: the new registers and the cones of their inputs and of count_ok.
-SLOTS = 32
-PRIORITY_BITS = ("u_link_tx.g_slot\\[{j}\\].stored\\[24\\]", "u_link_tx.g_slot\\[{j}\\].stored\\[23\\]")
-GATE_AND = "sky130_fd_sc_hd__and2_1"
-GATE_SELECT = "sky130_fd_sc_hd__a31o_1"
-GATE_OR = "sky130_fd_sc_hd__or2b_1"
+# The patch moves each tied enable pin onto the count_ok net and adds the
+# count registers with the cones of their inputs. No base gate is added,
+# removed or changed, and the tie cells keep their places.
+HOOK = re.compile(r"^u_link_tx\..*_hook\.u_cell$")
+# Inputs of an AND are alike, so a pin swap in the base flow is allowed there
+ALIKE_INPUTS = re.compile(r"^sky130_fd_sc_hd__and\d+_\d+$")
 
 
 class Patch:
@@ -386,12 +383,16 @@ class Patch:
         self.counts[group] += 1
 
 
-def register(netlist, name):
-    """Instance of a register by its RTL bit name."""
-    found = [inst for inst in netlist.cells if inst.split("$")[0] == name]
-    if len(found) != 1:
-        raise ValueError(f"register {name}: {len(found)} instances")
-    return found[0]
+def tie_value(netlist, masters, net):
+    """1 or 0 for a net held by a tie cell or a constant, else None."""
+    if net in ("1'b1", "1'b0"):
+        return net[-1]
+    driver = netlist.driver.get(net)
+    master = masters.get(netlist.cells[driver[0]]) if driver else None
+    if master is None or master.inputs:
+        return None
+    value = (master.outputs.get(driver[1]) or "").strip()
+    return value if value in ("0", "1") else None
 
 
 def unit_name(name, prefix, kind):
@@ -416,77 +417,6 @@ def apply(base, patch, masters):
         patched.cells[name] = master
         patched.pins[name] = dict(pins)
     return patched
-
-
-def own_loads(netlist, masters, name, net):
-    """Loads of a register's output that must keep the register's own
-    value: scan inputs, and gates whose outputs reach no register input but
-    the register's own (its hold and feedback)."""
-    kept = set()
-    for cell, pin in netlist.loads.get(net, []):
-        if pin == "SCD":
-            kept.add((cell, pin))
-            continue
-        reached = set()
-        stack = [cell]
-        seen = set()
-        while stack and len(reached) <= 1:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            master = masters.get(netlist.cells[current])
-            if master is None or master.sequential:
-                reached.add(current)
-                continue
-            for out_pin, out_net in netlist.pins[current].items():
-                if out_pin in master.outputs:
-                    stack += [load for load, _ in netlist.loads.get(out_net, [])]
-        if reached == {name}:
-            kept.add((cell, pin))
-    return kept
-
-
-def is_buffer(master):
-    if master is None or master.sequential or len(master.inputs) != 1 or len(master.outputs) != 1:
-        return False
-    function = next(iter(master.outputs.values()))
-    return function is not None and function.strip("() ") == next(iter(master.inputs))
-
-
-def buffer_output(netlist, master, cell):
-    return netlist.pins[cell][next(p for p in netlist.pins[cell] if p in master.outputs)]
-
-
-def keeps_own(netlist, masters, name, net):
-    """Whether a load of the net, or of the buffers on it, must keep the
-    register's own value."""
-    if own_loads(netlist, masters, name, net):
-        return True
-    for cell, pin in netlist.loads.get(net, []):
-        master = masters.get(netlist.cells[cell])
-        if is_buffer(master) and keeps_own(netlist, masters, name, buffer_output(netlist, master, cell)):
-            return True
-    return False
-
-
-def moved_loads(netlist, masters, name, net):
-    """Loads of a register's output that take the gated value. A buffer on
-    the output moves whole, unless a scan input or the register's own hold
-    logic lies behind it: then its other loads move and it stays
-    (not_blocked[0] reaches the next register of its chain through a hold
-    buffer)."""
-    kept = own_loads(netlist, masters, name, net)
-    moved = []
-    for cell, pin in netlist.loads.get(net, []):
-        if (cell, pin) in kept:
-            continue
-        master = masters.get(netlist.cells[cell])
-        if is_buffer(master) and keeps_own(netlist, masters, name, buffer_output(netlist, master, cell)):
-            moved += moved_loads(netlist, masters, name, buffer_output(netlist, master, cell))
-        else:
-            moved.append((cell, pin))
-    return moved
 
 
 def main():
@@ -595,52 +525,38 @@ def main():
                 if net in net_names:
                     pins[pin] = net_names[net]
 
-    # count_ok from the new registers, found by its value
-    values = {}
-    for name in new_registers:
-        key = f"cell:{name}:Q"
-        values[name.split("$")[0]] = pattern(key, 1)
-    mode = values["u_link_tx.count_mode"]
-    free = [values[f"u_link_tx.partner_free\\[{k}\\]"] for k in range(5)]
-    above_two = free[2] | free[3] | free[4] | (free[0] & free[1])
-    not_zero = free[0] | free[1] | free[2] | free[3] | free[4]
-    wanted = {"count_ok_low": (~mode | above_two) & MASK, "count_ok_high": (~mode | not_zero) & MASK}
-    count_nets = {}
-    for label, value in wanted.items():
-        nets = [net for net, v in eco_sim.values.items() if v == value and net in eco.driver]
-        if not nets:
-            sys.exit(f"eco_patch: no net of the ECO netlist carries {label}")
-        count_nets[label] = nets[0]
-        import_cone(nets[0], by_value(base_sim, base), "count")
-        print(f"eco_patch: {label} is {nets[0]} of the ECO netlist")
-    low = net_names[count_nets["count_ok_low"]]
-    high = net_names[count_nets["count_ok_high"]]
+    # Hook cells: each tied pin of the base that the ECO netlist drives from
+    # the count moves onto the imported count_ok net
+    base_table = by_value(base_sim, base)
+    hooks = sorted(name for name in base.cells if HOOK.match(name))
+    if not hooks:
+        sys.exit("eco_patch: the base has no hook cell")
+    for name in hooks:
+        if name not in eco.cells:
+            sys.exit(f"eco_patch: hook cell {name} is not in the ECO netlist")
+        master = masters[base.cells[name]]
+        inputs = sorted(master.inputs)
+        tied = [pin for pin in inputs if tie_value(base, masters, base.pins[name].get(pin)) == "1"]
+        driven = [pin for pin in inputs
+                  if eco.pins[name].get(pin) in eco.driver
+                  and tie_value(eco, masters, eco.pins[name][pin]) is None
+                  and eco_sim.values.get(eco.pins[name][pin]) not in base_table]
+        if len(driven) != 1 or not tied:
+            sys.exit(f"eco_patch: hook cell {name}: tied pins {tied}, count pins {driven}")
+        if driven[0] in tied:
+            spare = driven[0]
+        elif ALIKE_INPUTS.match(base.cells[name]):
+            spare = tied[0]
+        else:
+            sys.exit(f"eco_patch: hook cell {name}: the count drives {driven[0]}, the base ties {tied}")
+        import_cone(eco.pins[name][driven[0]], base_table, "count")
+        patch.moves.append((eco.pins[name][driven[0]], [(name, spare)]))
+    print(f"eco_patch: {len(hooks)} hook cells, each with one tied pin moved onto the count")
 
-    # Gates on the register outputs
-    for p in range(4):
-        flop = register(base, f"u_link_tx.not_blocked\\[{p}\\]")
-        q_net = base.pins[flop]["Q"]
-        gated = f"u_link_tx.{prefix}not_blocked_{p}"
-        patch.nets.append(gated)
-        patch.add(f"u_link_tx.{prefix}start_gate_{p}", GATE_AND,
-                  {"A": q_net, "B": high if p == 3 else low, "X": gated}, "gate")
-        patch.moves.append((gated, moved_loads(base, masters, flop, q_net)))
-    for j in range(SLOTS):
-        flop = register(base, f"u_link_tx.higher_later\\[{j}\\]")
-        q_net = base.pins[flop]["Q"]
-        upper, lower = (base.pins[register(base, bit.format(j=j))]["Q"] for bit in PRIORITY_BITS)
-        allowed = f"u_link_tx.{prefix}slot_count_ok_{j}"
-        gated = f"u_link_tx.{prefix}higher_later_{j}"
-        patch.nets += [allowed, gated]
-        patch.add(f"u_link_tx.{prefix}slot_count_{j}", GATE_SELECT,
-                  {"A1": upper, "A2": lower, "A3": high, "B1": low, "X": allowed}, "gate")
-        patch.add(f"u_link_tx.{prefix}fast_gate_{j}", GATE_OR,
-                  {"A": q_net, "B_N": allowed, "X": gated}, "gate")
-        patch.moves.append((gated, moved_loads(base, masters, flop, q_net)))
-
-    # Inputs of the new registers, down to nets of the gated base, which
+    # Inputs of the new registers, down to nets of the patched base, which
     # now carries the start strobe of the ECO revision
     resolve()
+    patch.moves = [(net_names.get(net, net), pins) for net, pins in patch.moves]
     patched = apply(base, patch, masters)
     patched.finish(masters)
     patched_sim = Simulation(patched, masters, 1, compiled=compiled)

@@ -33,6 +33,14 @@ proc report_eco_timing {tag stage} {
         -from [get_cells u_link_tx.not_blocked*]]
     puts [format "eco: %-6s start decision from not_blocked, setup %7.3f ns" $tag \
         [get_property [lindex $paths 0] slack]]
+
+    # The count loop, from the count registers through the hook cells and
+    # any_start back into them
+    set count [get_cells -quiet {u_link_tx.partner_free* u_link_tx.count_mode*}]
+    if {![llength $count]} return
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -from $count \
+        -to [get_pins -of_objects $count -filter "direction == input"]]
+    puts [format "eco: %-6s count loop, setup %7.3f ns" $tag [get_property [lindex $paths 0] slack]]
 }
 
 file delete $out/6_base.odb
@@ -53,22 +61,10 @@ set dbu [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Patch from the ECO netlist
 # -----------------------------------------------------------------------------
-# The database is listed for scripts/eco_patch.py, which finds the added
-# logic in the ECO netlist and checks the patched netlist against it.
-set dump [open $out/6_base_cells.txt w]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    puts $dump "B\t[$bterm getName]\t[$bterm getIoType]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
-}
-foreach inst [$block getInsts] {
-    puts $dump "I\t[$inst getName]\t[[$inst getMaster] getName]"
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        puts $dump "P\t[[$iterm getMTerm] getName]\t[$iterm getIoType]\t[$net getName]"
-    }
-}
-close $dump
+# scripts/eco_patch.py finds the count logic in the ECO netlist from the
+# database listing, and checks the patched netlist against it.
+source flow/srio_bridge/eco_patch.tcl
+write_listing $out/6_base_cells.txt
 
 set liberty [concat [list $lib_slow] [lmap master $sram_masters { set master $out/views/${master}_slow.lib }]]
 exec python3 scripts/eco_patch.py --base $out/6_base_cells.txt --eco $eco_synth \
@@ -107,57 +103,6 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-
-set touched [dict create]
-set added {}
-set added_set [dict create]
-set added_registers {}
-
-proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
-}
-
-proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { error "eco: net $name not found" }
-    return $net
-}
-
-proc eco_net {name} {
-    set block [ord::get_db_block]
-    if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
-    odb::dbNet_create $block $name
-}
-
-# Registers become the scan twins that the base uses
-proc eco_cell {name master connections} {
-    set block [ord::get_db_block]
-    if {[regexp {^sky130_fd_sc_hd__(dfxtp|dfrtp|dfstp)_(\d+)$} $master -> kind drive]} {
-        set master sky130_fd_sc_hd__s${kind}_$drive
-        lappend ::added_registers $name
-    }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} { error "eco: cell $name ($master) not created" }
-    foreach {pin net_name} $connections {
-        if {$pin eq "CLK"} continue
-        set net [find_net $net_name]
-        [$inst findITerm $pin] connect $net
-        touch $net
-    }
-    lappend ::added $inst
-    dict set ::added_set $inst 1
-}
-
-proc eco_move {net_name loads} {
-    set net [find_net $net_name]
-    foreach {inst_name pin} $loads {
-        set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
-        touch [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    touch $net
-}
 
 source $out/eco_patch.tcl
 puts "eco: [llength $added] cells added, [llength $added_registers] of them registers"
@@ -206,116 +151,30 @@ for {set round 0} {$round < 8 && [llength $waiting]} {incr round} {
 }
 if {[llength $waiting]} { error "eco: [llength $waiting] added cells have no placed neighbour" }
 
-# The count registers feed only the count logic, whose loads are the start
-# gates beside not_blocked, so they start beside those registers. From the
-# middle of their own nets they went 1.9 mm away on the base of run r27, so
-# the relaxed places below leave them there too.
-set anchors {}
-foreach inst [$block getInsts] {
-    if {[string match {u_link_tx.not_blocked*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend anchors $inst }
+# The count registers start at the middle of the hook cells, the only base
+# cells that the count drives. From the middle of their own nets they went
+# 1.9 mm away on the base of run r27, so the relaxed places below leave them
+# there too.
+set hooks {}
+foreach iterm $moved_pins {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $hooks $inst] < 0} { lappend hooks $inst }
 }
-if {![llength $anchors]} { error "eco: no not_blocked register to place the count registers by" }
+if {![llength $hooks]} { error "eco: the patch moved no hook pin" }
 set anchor_x 0
 set anchor_y 0
-foreach inst $anchors {
+foreach inst $hooks {
     lassign [$inst getLocation] x y
     incr anchor_x $x
     incr anchor_y $y
 }
-set anchor_x [expr {$anchor_x / [llength $anchors]}]
-set anchor_y [expr {$anchor_y / [llength $anchors]}]
+set anchor_x [expr {$anchor_x / [llength $hooks]}]
+set anchor_y [expr {$anchor_y / [llength $hooks]}]
 foreach name $added_registers {
     [$block findInst $name] setLocation $anchor_x $anchor_y
 }
-puts [format "eco: count registers start beside not_blocked at %.0f %.0f" [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}]]
-
-# -----------------------------------------------------------------------------
-# Count buffers
-# -----------------------------------------------------------------------------
-# Each count_ok net reaches the start gates and every slot gate, over some
-# 700 um of the link region. Its loads are gathered by nearness into groups
-# of about nine, and each group is driven by a buffer at its middle.
-proc items_middle {items} {
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-proc load_groups {items count} {
-    set items [lsort -integer -index 1 $items]
-    set size [expr {([llength $items] + $count - 1) / $count}]
-    set middles {}
-    for {set first 0} {$first < [llength $items]} {incr first $size} {
-        lappend middles [items_middle [lrange $items $first [expr {$first + $size - 1}]]]
-    }
-    for {set pass 0} {$pass < 10} {incr pass} {
-        set groups [lrepeat [llength $middles] {}]
-        foreach item $items {
-            lassign $item load x y
-            set best -1
-            for {set index 0} {$index < [llength $middles]} {incr index} {
-                lassign [lindex $middles $index] middle_x middle_y
-                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-                if {$best < 0 || $distance < $nearest} {
-                    set best $index
-                    set nearest $distance
-                }
-            }
-            lset groups $best [linsert [lindex $groups $best] end $item]
-        }
-        set kept {}
-        foreach group $groups {
-            if {[llength $group]} { lappend kept $group }
-        }
-        set groups $kept
-        set middles [lmap group $groups { items_middle $group }]
-    }
-    return $groups
-}
-
-set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
-set group_limit 9
-set buffers {}
-set buffer_set [dict create]
-set branch_nets [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        set items {}
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            lassign [[$load getInst] getLocation] x y
-            lappend items [list $load $x $y]
-        }
-        if {[llength $items] <= 2 * $group_limit} continue
-        set groups [load_groups $items [expr {([llength $items] + $group_limit - 1) / $group_limit}]]
-        foreach group $groups {
-            set index [llength $buffers]
-            set buffer [odb::dbInst_create $block $buffer_master u_link_tx.eco_count_buffer_$index]
-            set branch [odb::dbNet_create $block u_link_tx.eco_net_count_$index]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $branch
-            foreach item $group {
-                set load [lindex $item 0]
-                $load disconnect
-                $load connect $branch
-            }
-            $buffer setLocation {*}[items_middle $group]
-            $buffer setPlacementStatus PLACED
-            dict set placed $buffer 1
-            lappend added $buffer
-            dict set added_set $buffer 1
-            lappend buffers $buffer
-            dict set buffer_set $buffer 1
-            dict set branch_nets [$branch getName] 1
-            touch $branch
-        }
-        dict set branch_nets [$net getName] 1
-        touch $net
-        puts "eco: [$net getName] split over [llength $groups] buffers, [join [lmap group $groups { llength $group }] {, }] loads"
-    }
-}
+puts [format "eco: %d hook cells, count registers start at their middle %.0f %.0f" [llength $hooks] \
+    [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}]]
 
 # -----------------------------------------------------------------------------
 # Relaxed places
@@ -323,12 +182,8 @@ foreach inst $added {
 # The first places leave chains of added cells strung out between their base
 # neighbours. Every added cell that drives only added cells is moved to the
 # middle of its neighbours, twenty times over, which draws each chain into a
-# short line between its ends. Gates that drive base loads stay beside them.
-# The count nets and their branches are left out of the middles, so that the
-# count gates stay beside the count registers, and the long wires are those
-# of the buffers. A gate whose one load is such an anchored gate (a slot gate
-# and its fast gate) is then put beside that gate, and each buffer moves to
-# the middle of its loads.
+# short line between its ends. Gates that drive base loads and the count
+# registers stay where they are.
 set anchored [dict create]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -342,33 +197,10 @@ foreach inst $added {
 foreach name $added_registers { dict set anchored [$block findInst $name] 1 }
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $added {
-        if {[dict exists $anchored $inst] || [dict exists $buffer_set $inst]} continue
-        set middle [cell_middle $inst $placed $branch_nets]
+        if {[dict exists $anchored $inst]} continue
+        set middle [cell_middle $inst $placed]
         if {[llength $middle]} { $inst setLocation {*}$middle }
     }
-}
-foreach inst $added {
-    if {[dict exists $anchored $inst] || [dict exists $buffer_set $inst]} continue
-    set loads {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} { lappend loads [$load getInst] }
-        }
-    }
-    if {[llength $loads] == 1 && [dict exists $anchored [lindex $loads 0]]} {
-        $inst setLocation {*}[[lindex $loads 0] getLocation]
-    }
-}
-foreach buffer $buffers {
-    set items {}
-    foreach load [[[$buffer findITerm X] getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        lassign [[$load getInst] getLocation] x y
-        lappend items [list $load $x $y]
-    }
-    $buffer setLocation {*}[items_middle $items]
 }
 
 # -----------------------------------------------------------------------------
@@ -422,7 +254,7 @@ foreach inst $added {
     $inst swapMaster $stronger
     incr resized
 }
-puts "eco: [llength $buffers] count buffers added, $resized added cells given a stronger drive"
+puts "eco: $resized added cells given a stronger drive"
 
 # -----------------------------------------------------------------------------
 # Clock and reset of the new registers
