@@ -625,8 +625,9 @@ draw.
                                   each of VCs 0 to 2 and three priority 3 responses, given
                                   1500 cycles. At 0 nothing may start, at 1 and 2 only the
                                   three responses, and at 3 and 8 all twelve packets. Then a
-                                  refused packet under a stream, ``CNT_RX_ERROR``, and an
-                                  acknowledgement behind a replay at two ackIDs
+                                  refused packet under a stream, ``CNT_RX_ERROR``, an
+                                  acknowledgement behind a replay at two ackIDs, and a
+                                  priority 1 packet retried at a count of 2
    ``eco_zero``                   One buffer, kept by the partner. Of two priority 3
                                   responses the first starts and the second waits 1500 cycles
                                   at a count of zero. It must still wait for 1000 cycles after
@@ -663,6 +664,15 @@ and 8, which puts ackID 11 among the waiting replays and not at the next
 ackID. A fault in the slot shift of one ackID shows only in such a
 position.
 
+Last, a priority 1 packet started at a count of 8 is held at the partner
+and retried once the count has fallen to 2. Nothing of a higher priority
+waits, so only the count in its ``blocked_above`` term keeps the replay from
+starting in the retry's own cycle. No packet of priorities 0 to 2 may start
+in the 500 cycles after the retry, and the replay must start once the count
+is 3. Before this case, a patch without the count in the ``blocked_above``
+terms of priorities 0 to 2 passed every ECO run with its recorded
+signature.
+
 ``workload`` and ``retry`` print their ``FIGURE`` lines in the ECO runs as
 well. With nine buffers or fewer the withdraw cases of ``retry`` fail with
 "held packets not sent", because the count holds back the packets that the
@@ -686,7 +696,7 @@ listed below.
    ``reset_link``   305               Pass
    ``reset_mesh``   68                Pass
    ``reset_apb``    31                Pass
-   ``eco_counts``   123               At counts 0, 1, 2, 3 and 8, the starts of
+   ``eco_counts``   125               At counts 0, 1, 2, 3 and 8, the starts of
                                       priorities 0 to 2 were 0, 0, 0, 9, 9 and those
                                       of priority 3 were 0, 3, 3, 3, 3
    ``eco_zero``     2                 Pass

@@ -2026,6 +2026,30 @@ module srio_bridge_tb;
     refused_under_count();
     accepted_behind_replay(7);
     accepted_behind_replay(8);
+    retry_at_two();
+  endtask
+
+  // A priority 1 packet started at a count of 8 is retried once the count
+  // has fallen to 2. Nothing of a higher priority waits, so only the count
+  // keeps its replay from starting in the retry's own cycle.
+  task automatic retry_at_two();
+    int low;
+    u_partner.fixed_count = 8;
+    u_partner.hold_decisions = 1;
+    mesh_write_on(1, 4);
+    wait_pending(1, "retry at a count of 2");
+    u_partner.fixed_count = 2;
+    link_cycles(100);
+    low = low_starts();
+    u_partner.retry_oldest();
+    u_partner.hold_decisions = 0;
+    link_cycles(500);
+    if (low_starts() != low)
+      report($sformatf("count 2: %0d replays of priority 1 started", low_starts() - low));
+    u_partner.fixed_count = 3;
+    drain(4000, "replay after a retry at a count of 2");
+    if (low_starts() != low + 1)
+      report($sformatf("count 3: %0d replays of priority 1 started, expected 1", low_starts() - low));
   endtask
 
   // The partner's bad packet is refused while the bridge sends a stream, so
