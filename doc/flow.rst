@@ -53,7 +53,8 @@ Each stage also writes a log beside its database.
 The RTL list is taken from ``design.json`` when it exists, and otherwise is
 ``rtl/srio_pkg.sv`` followed by the other files in ``rtl/``. The kit cells and
 the SRAM macros are read from their Liberty files as black boxes, so the
-clock gate wrapper can instantiate ``sky130_fd_sc_hd__sdlclkp`` by name.
+clock gate wrapper can instantiate ``sky130_fd_sc_hd__sdlclkp`` by name, and
+the ECO hook wrappers ``sky130_fd_sc_hd__and3_2`` and ``or2b_2``.
 The units keep their hierarchy through generic synthesis and mapping, and
 the netlist is flattened after mapping. Every cell name therefore starts
 with its unit's instance path (``u_link_tx.``, ``u_tag_pool.``), so that
@@ -525,17 +526,26 @@ revision's synthesized netlist. ``make eco-final`` then runs
 
 The script lists the base database, and ``scripts/eco_patch.py`` finds the
 count registers and their input cones in the ECO netlist, stopping at base
-nets of equal value, and gates the loads of ``not_blocked`` and
-``higher_later`` with ``count_ok``. It checks the patched netlist against
-the ECO netlist at every register, clock-gate and macro input on random
-patterns before any edit. The script then adds the cells under names that
-start with ``u_link_tx.eco_``, places them beside their loads with every
-base cell locked, splits each ``count_ok`` net over four buffers, hangs the
-six count registers on the nearest ungated ``clk_link`` leaf of
-``link_tx`` that clocks no launch register of the start decision, and
-stitches them into that leaf's scan chain. Only the nets whose pins changed
+nets of equal value, and moves the tied enable pin of each of the twelve
+hook cells of ``link_tx`` (``plan.rst`` section 6) onto its ``count_ok``
+register. It checks the patched netlist against the ECO netlist at every
+register, clock-gate and macro input on 65,536 random patterns before any
+edit. The script then adds the cells under names that start with
+``u_link_tx.eco_`` (the registers keep their RTL names), starts the count
+registers at the middle of the hook cells and the count gates between their
+neighbours, with every base cell locked, hangs the registers on the nearest
+ungated ``clk_link`` leaf of ``link_tx`` that clocks no launch register of
+the start decision, and stitches them into that leaf's scan chain. The tie
+cells that held the enables stay in place without a load, since removing
+them would change the base's placement. Only the nets whose pins changed
 and the trunk nets are routed again, followed by antenna rounds, filler,
 metal fill and the GDS. No clock buffer is added.
+
+The same patch can be found and applied on the base's synthesized netlist
+without a routed database (``make -f eco/Makefile.eco eco-patch``, with
+``BASE_OUT`` naming the base's build). ``eco/patch_synth.tcl`` then reports
+the cell delay of the start decision and of the count loop before and after
+the patch, with ideal clocks and no wire.
 
 ``make check-eco-cells`` lists both databases with ``scripts/cell_listing.tcl``
 and counts added, removed, resized and moved cells with
@@ -543,6 +553,6 @@ and counts added, removed, resized and moved cells with
 any line it cannot read. ``signoff/srio_bridge_eco.toml`` includes the same
 limits and the settings shared with the base
 (``signoff/srio_bridge_common.toml``), names the ECO netlist and database,
-and freezes the clock tree and placement of the base database, with the six
+and freezes the clock tree and placement of the base database, with the eight
 count registers as the only exceptions. ``make signoff`` builds both
 revisions and runs both configurations and the own checks of each.

@@ -22,9 +22,10 @@ The block is delivered in two revisions with the same outline, pin map and
 module name. The base revision has receiver-controlled flow control only. The
 ECO revision adds transmitter-controlled flow control (section 8) by a script
 on the frozen base database. The clock tree and the placement are kept, and
-only ``link_tx`` logic changes: two registers (``count_mode`` and
-``partner_free``, six flops in all) and a few dozen gates, within the limit of
-300 cells added or moved.
+only ``link_tx`` logic changes: four registers (``count_mode``,
+``partner_free`` and the two ``count_ok`` registers, eight flops in all) and
+a few dozen gates, which drive the enables of hook cells that the base
+already holds, within the limit of 300 cells added or moved.
 
 ``make views`` builds the base revision's views in
 ``build/srio_bridge/handoff/``, and ``make views-eco`` the ECO revision's in
@@ -197,8 +198,8 @@ the base database are listed below.
    7         ``clk_apb``  57
    ========= ============ ================
 
-The ECO revision adds its six new flops to one of the link-clock chains 0 to
-5, which becomes six flops longer. The chain is chosen in the ECO build, so it
+The ECO revision adds its eight new flops to one of the link-clock chains 0
+to 5, which becomes eight flops longer. The chain is chosen in the ECO build, so it
 is not fixed until then and is reported by the ECO run. In the base database
 the flops of ``link_tx`` lie on chains 2, 4 and 5. Test patterns of each
 revision are made from that revision's netlist.

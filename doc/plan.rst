@@ -211,71 +211,111 @@ register to the first column of the resent packet at ``pcs_tx_data``.
 
 That is four cycles against the specification's limit of seven.
 
-The ECO adds a five-bit free-buffer count and a mode flag (six flops) and
-about 100 gates. Each priority's start condition ends in a 2-input AND, which
-the ECO resizes to a 3-input AND whose new input is compared from registers.
-The start decision keeps at least 0.6 ns of setup slack for it, which covers
-the 3-input AND at ss with OCV and six new sinks on a leaf. The new flops hang
-on a leaf that does not clock the decision's launch registers, and the
-decision's region is placed at no more than 60% local density.
+The base revision carries the cells that the ECO changes, so that the ECO
+changes nothing behind them. Each priority's two start conditions end in a
+3-input AND and its ``blocked_above`` term in an OR with an inverted input,
+and each of these is one ``sky130_fd_sc_hd`` cell behind a wrapper
+(``eco_hook_and``, ``eco_hook_or``), instantiated as the clock gate is.
+Synthesis keeps the twelve cells whole under the names below, and placement
+puts them beside their loads. Their enable input is tied high in the base,
+which leaves the base function and port trace unchanged. The ECO moves each
+enable onto a count register and adds the count logic, and no other cell of
+the base is added, removed or changed. The ``blocked_above`` terms need
+their own hooks, because they reach ``symbol_fast``, ``fast_start`` and the
+retry-store address without passing the start ANDs. A priority 1 packet
+retried while two buffers are free would otherwise restart in the retry's
+own cycle.
+
+.. table:: ECO hook cells in ``u_link_tx``, enable tied high in the base
+
+   ============================================ ========== ===================== ================================================
+   Instance                                     Cell       Output                Function
+   ============================================ ========== ===================== ================================================
+   ``g_start_ok[p].u_start_hook.u_cell``        ``and3_2`` ``start_ok[p]``       ``may_start[p] & not_blocked[p] & enable``
+   ``g_start_ok[p].u_acked_hook.u_cell``        ``and3_2`` ``start_ok_acked[p]`` ``may_start_acked[p] & not_blocked[p] & enable``
+   ``g_blocked_above[q].u_blocked_hook.u_cell`` ``or2b_2`` ``blocked_above[q]``  ``waiting_above[q] | ~enable``
+   ============================================ ========== ===================== ================================================
+
+The placement and timing repair of the base may resize a hook cell or swap
+the inputs of an AND, and the ECO then finds the enable as the pin held by a
+tie cell. The start decision keeps at least 0.6 ns of setup slack for the
+ECO, which covers the load of the count registers and of the count logic on
+the decision's nets. The new flops hang on a leaf that does not clock the
+decision's launch registers, and the decision's region is placed at no more
+than 60% local density.
 
 6.1 ECO Revision
 ----------------
 
 The ECO revision tracks the partner's free buffers (``interface.rst``
 section 9). The change is confined to ``link_tx`` and is kept as
-``eco/srio_bridge_eco.patch`` against the frozen RTL. It adds the two
-registers below.
+``eco/srio_bridge_eco.patch`` against the base RTL. It adds the registers
+below, whose names fall under the exceptions of the ECO's ``[frozen]``
+table (``u_link_tx.count_mode*``, ``u_link_tx.partner_free*``).
 
 .. table:: ECO registers in ``link_tx``
 
-   ================ ====== ======= ==========================================================
-   Register         Bits   Reset   Next value
-   ================ ====== ======= ==========================================================
-   ``count_mode``   1      0       1 when the later symbol with a buf_status this cycle
-                                   carries a count, 0 when it carries 0b11111, else held
-   ``partner_free`` 5      0       That buf_status, else its own value, less one when a
-                                   packet starts this cycle, never below 0
-   ================ ====== ======= ==========================================================
+   ======================== ====== ======= ==========================================================
+   Register                 Bits   Reset   Next value
+   ======================== ====== ======= ==========================================================
+   ``count_mode``           1      0       1 when the later symbol with a buf_status this cycle
+                                           carries a count, 0 when it carries 0b11111, else held
+   ``partner_free``         5      0       That buf_status, else its own value, less one when a
+                                           packet starts this cycle, never below 0
+   ``partner_free_ok_low``  1      1       ``count_ok`` of priorities 0 to 2 for the next cycle:
+                                           not counting, or more than two buffers after this cycle
+   ``partner_free_ok_high`` 1      1       ``count_ok`` of priority 3 for the next cycle: not
+                                           counting, or at least one buffer after this cycle
+   ======================== ====== ======= ==========================================================
 
-Each priority's start condition is now ``may_start & not_blocked &
-count_ok``, where ``count_ok`` is ``~count_mode | (partner_free > 2)`` for
-priorities 0 to 2 and ``~count_mode | (partner_free != 0)`` for priority 3.
-The same ``count_ok`` is ORed, inverted, into ``blocked_above``, so a replay
-that would restart in the retry's own cycle is held back by the count of its
-priority. Both inputs are compared from registers and settle early in the
-cycle, so the late path gains only the third input of the AND.
-``partner_free`` loads from ``any_start``, the end of the decision, through a
-decrement and a select of five bits, which ends at its own flops and not at
-the store address pins. With ``count_mode`` at 0 every start condition is the
-base revision's, which keeps the base port trace.
+The patch drives the enable of every hook cell from ``count_ok``, which is
+``partner_free_ok_low`` for priorities 0 to 2 and ``partner_free_ok_high``
+for priority 3. Each start condition is then ``may_start & not_blocked &
+count_ok``, and each ``blocked_above`` term also holds when the count of its
+own priority does not allow a start. The count for the next cycle is formed
+from the count registers and the symbols of this cycle (``count_base``), and
+both ok registers are loaded with its compare both with and without a start
+(``count_base > 2`` or ``count_base > 3`` for priorities 0 to 2,
+``count_base != 0`` or ``count_base > 1`` for priority 3). ``any_start``
+only selects between these results through an AND-OR term, and between
+``count_base`` and its decrement for ``partner_free``. The count loop
+therefore runs from the ok registers through a hook cell and the decision
+to ``any_start``, and ends at the count registers one select later, as the
+base's own registers behind ``any_start`` do. The compare no longer sits
+ahead of the decision. With ``count_mode`` at 0 both ok registers hold 1,
+which keeps the base port trace.
 
-Synthesized alone to ``sky130_fd_sc_hd`` at ss, ``link_tx`` compares as
-below (``eco/link_tx_cells.tcl``). ABC maps the whole unit again for any
-change, so the difference in cells of the unit is not the size of the
-change. The count logic and the eight start ANDs synthesized on their own
-take 68 cells, six of them flops, against eight 2-input ANDs in the base
-revision, so the change is about 54 gates and six flops.
+Earlier patches gated the ``not_blocked`` and ``higher_later`` outputs and
+compared ``count_ok`` ahead of the decision. They carried it to 68 gates over
+about 700 um of ``link_tx`` (runs r29 to r34), and their count loop ran
+through the compare, the whole decision and the decrement, -5.137 ns on the
+release base (run r34).
 
-.. table:: ``link_tx`` synthesized alone
+The patch was found and applied on the base's synthesized netlist
+(``make -f eco/Makefile.eco eco-patch``), as ``flow/srio_bridge/eco.tcl``
+applies it to the routed base. It moves the twelve enables onto the two ok
+registers and adds the cells below, and the patched netlist equals the ECO
+netlist at all 21,038 register, clock-gate, macro and port endpoints on
+65,536 random patterns. ``link_tx`` synthesized alone (``eco-cells``) gives
+14,514 cells in the base and 14,891 in the ECO revision, because ABC maps the
+whole unit again for any change, so only the patch gives the size of the
+change.
 
-   ============================ ========== ========== ==========
-   Measure                      Base       ECO        Change
-   ============================ ========== ========== ==========
-   Cells                        14,522     14,464     -58
-   Flip-flops                   2,729      2,735      +6
-   Area (um2)                   141,005    141,884    +878
-   Count logic and start ANDs   8          68         +60
-   ============================ ========== ========== ==========
+.. table:: Cells added by the ECO patch
 
-The budget for the ECO's timing is the 0.6 ns of setup slack kept above.
-On the routed database ``count_ok`` reached the start gates 3 ns after the
-``not_blocked`` registers that it joins, because it must be carried to 68
-gates over about 700 um of ``link_tx`` (run r29E, -2.83 ns). The loop from
-``partner_free`` through the compare, the start decision and the decrement
-back into ``partner_free`` is longer than the base's start decision by the
-compare and the decrement, and on the base of r27 it missed by 5.42 ns
-(run r29G), on the release base by 5.14 ns (run r34, commit 68229c9).
+   ============================ =====
+   Group                        Cells
+   ============================ =====
+   Count registers              8
+   Count logic                  38
+   Total                        46
+   ============================ =====
+
+The budget for the ECO's timing is the 0.6 ns of setup slack kept above. The
+count registers drive only the hook cells, so they are placed at the middle
+of those cells, and the count logic lies between them and its inputs
+(``any_start`` and the columns' buf_status bits). The ECO on a routed base
+with the hook cells has not been run yet.
 
 7. Clock-Domain Crossings
 =========================

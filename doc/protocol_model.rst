@@ -340,8 +340,11 @@ the partner's buffers and the count of the ECO revision added. Its pipeline,
 tables and acknowledgement rules are those of section 3. Priority 0 stands
 for priorities 0 to 2, which need a count of 3, and priority 1 for priority 3,
 which needs 1. The start decision uses the count held before the symbols of
-its cycle. The count then takes the buf_status of the later symbol of the
-cycle that carries one, less one for a start in that cycle.
+its cycle, through two ``count_ok`` registers as in the RTL. The count then
+takes the buf_status of the later symbol of the cycle that carries one, less
+one for a start in that cycle, and each ``count_ok`` register is loaded with
+the compare of that count both with and without a start, selected by the
+start.
 
 The partner has three buffers, the fewest with which a priority 0 packet can
 start at all. A buffer is held from the packet's start-of-packet at the
@@ -393,21 +396,24 @@ The checks of the pipeline in section 4 (store port, whole copies, ackID
 sequence, retry latency) apply unchanged. Deadlock freedom now includes the
 partner's buffers: from every reachable state a state with every packet
 retired can be reached. An invariant holds the partner's buffers in use to
-the three that it has.
+the three that it has, and another holds each ``count_ok`` register equal to
+the compare of the count registers. Every start is also asserted to be one
+that the count allows.
 
 8.5 Results
 -----------
 
 The model passes. ``make model`` gave the figures below on two threads,
-including 49 s for ``link_messages.m`` and below 1 s for ``start_pipeline.m``
-in the same run.
+beside other jobs on the machine, with below 1 s for ``start_pipeline.m``
+in the same run. The ``count_ok`` registers follow from the other state, so
+they add no state.
 
 .. table:: ECO model run
 
    ================================ ============= =============== ===========
    Model                            States        Rules fired     Run time
    ================================ ============= =============== ===========
-   ``start_pipeline_eco.m``         401,670       2,649,000       61 s
+   ``start_pipeline_eco.m``         401,670       2,649,000       114 s
    ================================ ============= =============== ===========
 
 The changed models below each fail one check, except the last two, which
@@ -428,13 +434,15 @@ there (``testbench.rst`` section 10).
    Replays not counted                                  Deadlock freedom    454,165
    A start in the cycle of a new count not taken off it No error            370,497
    The count of column 0 kept                           No error            433,735
+   ``count_ok`` loaded as if no packet started          count_ok invariant  6
    ==================================================== =================== ===========
 
 The first version of the model let the partner accept a replay before it was
 sent again, because the end of the packet cut off by the packet-retry still
 marked it. The ECO model clears that mark at the retry and accepts only a
 packet whose start has been sent. ``start_pipeline.m`` has the same partner
-rule and is kept unchanged as the record of the base revision.
+rule. It is the record of the base revision, whose start condition ends in
+the hook enable that the base ties high.
 
 8.6 Counterexamples and Tests
 -----------------------------

@@ -70,6 +70,7 @@ cell area reported by the stage, without macros.
    r35D  see text  placement     51,798    -2.63      -554.7    +2.23     +0.041     --     --             --
    r35G  see text  clock stage   51,880    +0.01      0.0       +2.37     +0.041     --     --             --
    r35H  c37c587   global route  52,323    -1.27      -110.8    +1.77     -0.305     0      --             --
+   r36   see text  synthesis     52,555    --         --        --        --         --     --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -149,5 +150,5 @@ its cell area is sign-off's. Its repeat trials have no row. r35 builds
 the work after the release stage by stage (``r35_start_decision.rst``):
 r35A is a rebuild of 55ff2d6's design inputs, r35D and r35G are working
 trees between 55ff2d6 and e2bd6a8, and r35H is the design inputs of
-c37c587. Its hold at global route is before the timing ECO stage. r01 was run on the working tree just
+c37c587. Its hold at global route is before the timing ECO stage. r36 synthesizes the base with the ECO's hook cells and applies the ECO patch to that netlist (``r36_eco_hook.rst``). r01 was run on the working tree just
 before commit 52cb69b, with the RTL of commit 82fb779.

@@ -137,15 +137,18 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   plan's 6 ns (`make start-logic`, run r35), so the logic itself is over
   budget, and the slot clock gates are clocked about 1.3 ns before the
   control-symbol registers.
-- The ECO hook is not yet in the base netlist: synthesis merges each
-  priority's start AND into the start logic, so the ECO re-derives those
-  cones. The floorplan still splits `in_convert` between the south channel
+- The base RTL now holds the ECO's hook cells, twelve cells of `link_tx`
+  whose enables the ECO drives ([doc/plan.rst](doc/plan.rst) section 6).
+  They have not yet been through a routed build. The floorplan still splits `in_convert` between the south channel
   and the flit buffers beside `mesh_port`, and the gated and ungated
   branches of the link clock are not balanced by construction.
-- The ECO revision misses setup by 5.14 ns. Its worst path is the count
-  loop: from `partner_free` through the count compare, the whole start
-  decision and the decrement back into `partner_free`. A registered
-  `count_ok` was tried and not finished (run r30).
+- The ECO revision of release 1.0 misses setup by 5.14 ns. Its worst path
+  is the count loop, from `partner_free` through the count compare, the
+  whole start decision and the decrement back into `partner_free`. The
+  patch now holds `count_ok` in registers, selected by `any_start`, and adds
+  46 cells on the synthesized base
+  ([eco/README.rst](eco/README.rst)). It has not yet been run on a routed
+  base.
 - Builds of release 1.0's commit can differ from the clock stage on: its
   mirroring step turned one flop differently in two builds from identical
   placed databases (run r34). Since commit 572da18 mirroring runs alone in
