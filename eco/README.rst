@@ -159,3 +159,7 @@ started with a count of 2").
   would leave the clone tied high, which ``scripts/eco_patch.py`` stops on.
 - The figures of section 3 are cell delays without wire on an unrepaired
   netlist, not sign-off timing.
+- The base's mutant draw on the hook RTL catches 25 of 30 against 26, with
+  two survivors in the hook wrappers (``runs/r36_eco_hook.rst``), so the
+  base bench needs a check of start order across priorities and of the
+  retry latency of every priority.

@@ -100,6 +100,23 @@ on the case's own check, and the patch passes it with a new signature of
    ERROR 201811000 bench: count 2: 1 replays of priority 1 started
    BENCH FAIL eco_counts: 2 errors
 
+The function groups of sign-off on the hook RTL pass design, bench and
+coverage and fail mutants, 25 of 30 in the full draw against 26. Two of the
+survivors are new and lie in the hook wrappers. Applied by hand, mutant 11
+(``not_blocked[1]`` held at 0 at the priority 1 acked hook) changes the
+signatures of seven base runs and mutant 15 (the priority 2
+``blocked_above`` hook input held at 1) that of ``retry``, and every run
+passes with both. The miss stands in ``signoff/pending`` until the bench
+checks the order of starts across priorities and the retry latency of every
+priority.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 973 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+           note: survivor 11 (all): rtl/eco_hook_and.sv:12: u_link_tx.not_blocked[1] stuck at 0 at pin B of u_link_tx.g_start_ok[1].u_acked_hook.u_cell
+           note: survivor 15 (all): rtl/eco_hook_or.sv:11: u_link_tx.g_blocked_above[2].u_blocked_hook.a stuck at 1 at pin A of u_link_tx.g_blocked_above[2].u_blocked_hook.u_cell
+
 4. Not Checked
 ==============
 
