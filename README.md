@@ -36,7 +36,14 @@ is registered. The link clock then reads -0.558 ns at placement and
 design inputs, and -1.266 ns after global route's antenna round, against
 -1.452 ns in r34. Mirroring after the clock stage
 runs alone, so that two clock stages from one placed database repeat byte
-for byte, and `test_mode` gets a buffer tree.
+for byte, and `test_mode` gets a buffer tree. Run r37
+([runs/r37_routed_build.rst](runs/r37_routed_build.rst)) routed those
+design inputs (c37c587) and judged the final database with sign-off's timing
+group alone: setup -1.630 ns at ss, hold -0.001 ns, the start decision
+-0.174 and -0.013 ns against its 0.6 ns reserve (-0.780 and -0.392 ns in
+r34), insertion 3.869 ns and skew 0.644 ns, 729 slew misses led by antenna
+diodes, and no clock pin over 150 ps at tt. The ECO hook cells that the base
+RTL now holds (run r36) came after that build.
 
 ## Targets and results
 
@@ -163,6 +170,11 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   then gets neither the data nor an error response. This is a limitation of
   the base revision ([doc/interface.rst](doc/interface.rst) section 8,
   [doc/integration.rst](doc/integration.rst) section 4).
+- With the ECO hook cells the full mutant draw catches 25 of 30, one short
+  of the 85% bar: survivors 11 and 15 sit in the hook wrappers and change
+  the port trace without failing a run, because no run checks the order of
+  starts across priorities or the retry latency of every priority
+  ([runs/r36_eco_hook.rst](runs/r36_eco_hook.rst)).
 - Mutant survivors without a test: 1, 4, 12 and 19 of the full draw and
   95, 102 and 104 of the control draw on the current RTL, each with its
   reason in [doc/testbench.rst](doc/testbench.rst) section 9. Survivor 31
