@@ -117,10 +117,36 @@ priority.
            note: survivor 11 (all): rtl/eco_hook_and.sv:12: u_link_tx.not_blocked[1] stuck at 0 at pin B of u_link_tx.g_start_ok[1].u_acked_hook.u_cell
            note: survivor 15 (all): rtl/eco_hook_or.sv:11: u_link_tx.g_blocked_above[2].u_blocked_hook.a stuck at 1 at pin A of u_link_tx.g_blocked_above[2].u_blocked_hook.u_cell
 
-4. Not Checked
+4. Placement
+============
+
+One placement of the hook RTL (build K, the flow of 44149c5 on the netlist
+of the commit that records this) was judged against build H of r35, the
+RTL before the hook, with placement estimates at ss.
+
+.. table:: Hook RTL against the RTL before it, at placement
+
+   ================================== ============= =============
+   Figure                             H (r35)       K
+   ================================== ============= =============
+   Link clock WNS                     -0.558 ns     -2.182 ns
+   Link clock TNS                     -0.8 ns       -30.3 ns
+   Start decision to retry store      +0.781 ns     +1.134 ns
+   Start decision to outbound store   +0.553 ns     +0.735 ns
+   Worst class                        slot table to ``room``, both
+   ================================== ============= =============
+
+The start decision itself lost nothing, but the path from the slot table to
+the registered queue-head fit (``room``) fell from -0.558 to -2.182 ns, and
+the packet CRC loop of ``in_convert`` came back at -0.73 ns. One placement
+of each does not separate the hook's effect from the spread between builds,
+and the path was not read further, so this is listed as an open miss of
+the hook.
+
+5. Not Checked
 ==============
 
-No placement, routing or ECO script run was made. The hook cells' places,
+No routing or ECO script run was made. The hook cells' places,
 their resizing by the base flow, the routed timing of both revisions,
 ``[frozen]``, ``equiv`` and ``rtl`` on the ECO database, and the cell count
 of ``make check-eco-cells`` are open.

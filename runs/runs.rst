@@ -70,7 +70,7 @@ cell area reported by the stage, without macros.
    r35D  see text  placement     51,798    -2.63      -554.7    +2.23     +0.041     --     --             --
    r35G  see text  clock stage   51,880    +0.01      0.0       +2.37     +0.041     --     --             --
    r35H  c37c587   global route  52,323    -1.27      -110.8    +1.77     -0.305     0      --             --
-   r36   see text  synthesis     52,555    --         --        --        --         --     --             --
+   r36   see text  placement     52,555    -2.18      -30.3     +2.31     +0.041     --     --             --
    r37   c37c587   final, timing 52,323    -1.63      -208.8    +2.07     -0.001     0      0 / --         --
    r37F1 see text  global route  52,323    -0.37      -2.2      +1.77     +0.044     no end --             --
    r37I1 see text  clock stage   52,323    +0.03      0.0       +2.43     --         --     --             --
@@ -153,7 +153,7 @@ its cell area is sign-off's. Its repeat trials have no row. r35 builds
 the work after the release stage by stage (``r35_start_decision.rst``):
 r35A is a rebuild of 55ff2d6's design inputs, r35D and r35G are working
 trees between 55ff2d6 and e2bd6a8, and r35H is the design inputs of
-c37c587. Its hold at global route is before the timing ECO stage. r36 synthesizes the base with the ECO's hook cells and applies the ECO patch to that netlist (``r36_eco_hook.rst``). r37 is build H of r35 routed, through the
+c37c587. Its hold at global route is before the timing ECO stage. r36 synthesizes the base with the ECO's hook cells, applies the ECO patch to that netlist and places the base once (``r36_eco_hook.rst``). r37 is build H of r35 routed, through the
 timing ECO and final stages, and judged by sign-off's timing group alone;
 r37F1 is a floorplan trial on H's netlist, with its placement figures and a
 global route stopped before it cleared overflow, and r37I1 a clock-stage

@@ -146,7 +146,10 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   control-symbol registers.
 - The base RTL now holds the ECO's hook cells, twelve cells of `link_tx`
   whose enables the ECO drives ([doc/plan.rst](doc/plan.rst) section 6).
-  They have not yet been through a routed build. The floorplan still splits `in_convert` between the south channel
+  They have not yet been through a routed build, and one placement of the
+  hook RTL reads -2.182 ns at the slot table's path to the queue-head fit,
+  against -0.558 ns before the hook (run r36), while the start decision
+  itself holds. The floorplan still splits `in_convert` between the south channel
   and the flit buffers beside `mesh_port`, and the gated and ungated
   branches of the link clock are not balanced by construction.
 - The ECO revision of release 1.0 misses setup by 5.14 ns. Its worst path
