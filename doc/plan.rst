@@ -629,6 +629,16 @@ so the decision needs a further restructuring (section 6).
    Window flags                 8.15 ns                 8.03 ns
    ============================ ======================= =======================
 
+ABC maps each unit for area once its delay target looks met, and the flow
+had given it the whole period as that target. ``link_tx`` is therefore
+mapped with ABC's delay-oriented mapper and its own buffering and gate
+sizing, and the other units keep the area mapping
+(``synth_delay_units`` in ``flow/srio_bridge/setup.tcl``). Measured on the
+synthesized netlist at ss with buffering for fanout and no wire, the longest
+cell path of ``link_tx`` fell from 11.6 ns to 8.9 ns, for about 5,500 more
+cells (run r38). Mapping every unit for delay took 20,600 more cells and
+gained no more in ``link_tx``.
+
 The throughput budget follows from the packet format. A 256-byte NWRITE is
 272 bytes with its CRCs and pad, plus a 4-byte start symbol, so it takes 35
 cycles back to back against the specification's 36. Two limits outside the

@@ -26,9 +26,10 @@ yosys hierarchy -check -top $design
 # -----------------------------------------------------------------------------
 # Generic synthesis
 # -----------------------------------------------------------------------------
-# Keep the generic ABC pass of synth. Without it the window scans of link_tx
-# stayed ripple chains of about 70 gates after mapping (-37 ns at ss).
-yosys synth -top $design
+# The generic ABC pass of synth is left out. The units mapped for delay
+# below restructure their window scans and carry chains themselves, and the
+# pass made their paths longer there (9.5 against 8.9 ns of cells at ss).
+yosys synth -top $design -noabc
 
 # Name every flop after the bit it drives, so equivalence can pair registers
 yosys splitnets
@@ -39,7 +40,27 @@ yosys rename -wire t:*DFF*
 # -----------------------------------------------------------------------------
 yosys dfflibmap -liberty $lib_slow {*}$dont_use_args
 yosys opt
-yosys abc -D $synth_period_ps -liberty $lib_slow {*}$dont_use_args
+
+# Units mapped for delay
+# ABC's default script maps for area once its -D target looks met, and with
+# the whole period as that target the start decision of link_tx came out at
+# 11.6 ns of cells at ss. The classic mapper with ABC's own buffering and
+# sizing takes it to 8.9 ns.
+set delay_units {}
+foreach unit $synth_delay_units {
+    lappend delay_units ${unit}*
+}
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell $abc_driving_cell"
+puts $constraints "set_load $abc_load_pf"
+close $constraints
+set delay_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+yosys abc -D $synth_period_ps -script $delay_script -constr $out/abc.constr \
+    -liberty $lib_slow {*}$dont_use_args {*}$delay_units
+
+# Other units mapped for area
+set other_units [list * {*}$delay_units {*}[lrepeat [expr {[llength $delay_units] - 1}] %u] %d]
+yosys abc -D $synth_period_ps -liberty $lib_slow {*}$dont_use_args {*}$other_units
 yosys opt_clean -purge
 
 # -----------------------------------------------------------------------------

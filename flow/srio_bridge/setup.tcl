@@ -27,6 +27,9 @@ set sdc_func        constraints/srio_bridge_func.sdc
 # Synthesis
 # -----------------------------------------------------------------------------
 set synth_period_ps 12000
+set synth_delay_units {link_tx}
+set abc_driving_cell sky130_fd_sc_hd__buf_2
+set abc_load_pf     0.005
 set dont_use {
     sky130_fd_sc_hd__probe_p_*    sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*     sky130_fd_sc_hd__dlygate*
