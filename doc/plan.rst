@@ -192,7 +192,13 @@ through an AND-OR of the 32 slots. A restart in the retry's own cycle still
 looks up the retried slot by the symbol's ackID. Whether each queue head
 fits the space of its region (``room``) is registered from the next head
 size and region space under each outcome of the decision, so the
-``blocked_above`` terms no longer wait for an add and a compare.
+``blocked_above`` terms no longer wait for an add and a compare. The end of
+the held run, ``window_base`` plus ``held_count``, is kept in its own
+register (``held_run_end``) and loaded under each outcome as the counts are.
+An acceptance moves both terms by the same amount, a new packet or a
+withdrawal moves the end by one, and a link-response on an empty window
+restarts it at the reported ackID. The test for a full slot table and the
+counts after each symbol then start from a register instead of a 5-bit add.
 
 Retry latency is counted from a packet-retry symbol in the PCS input
 register to the first column of the resent packet at ``pcs_tx_data``.
@@ -638,6 +644,12 @@ synthesized netlist at ss with buffering for fanout and no wire, the longest
 cell path of ``link_tx`` fell from 11.6 ns to 8.9 ns, for about 5,500 more
 cells (run r38). Mapping every unit for delay took 20,600 more cells and
 gained no more in ``link_tx``.
+
+The CRC-32 loop of ``in_convert`` reads the running CRC of its region
+through its own one-hot copy of ``crc_region`` (``crc_loop_select``). The
+select was shared with the tail flit's, whose load is the 1,024 flit-buffer
+registers, and placement pulled it toward them, which put 2.8 ns of wire
+buffers into the loop (run r38).
 
 The throughput budget follows from the packet format. A 256-byte NWRITE is
 272 bytes with its CRCs and pad, plus a 4-byte start symbol, so it takes 35

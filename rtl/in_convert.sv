@@ -889,6 +889,7 @@ module in_convert
   // ---------------------------------------------------------------------------
   logic        crc_valid;
   logic [1:0]  crc_region;
+  logic [3:0]  crc_loop_select;
   logic        crc_emit;
   logic        crc_head;
   logic        crc_tail;
@@ -902,6 +903,7 @@ module in_convert
     if (!rst_n) begin
       crc_valid       <= 1'b0;
       crc_region      <= '0;
+      crc_loop_select <= 4'd1;
       crc_emit        <= 1'b0;
       crc_head        <= 1'b0;
       crc_tail        <= 1'b0;
@@ -911,6 +913,7 @@ module in_convert
     end else begin
       crc_valid       <= finish_valid;
       crc_region      <= finish_region;
+      crc_loop_select <= 4'd1 << finish_region;
       crc_emit        <= finish_emit;
       crc_head        <= finish_first;
       crc_tail        <= finish_tail;
@@ -926,6 +929,7 @@ module in_convert
   end
 
   logic [3:0][31:0] packet_crc;
+  logic [31:0]      crc_kept;
   logic [31:0]      crc_state;
   logic [63:0]      crc_late_fields;
   logic [31:0]      crc_next;
@@ -933,7 +937,17 @@ module in_convert
   logic [1:0]       buffer_kind;
   logic [63:0]      buffer_flit;
 
-  assign crc_state       = crc_head ? CRC32_SEED : packet_crc[crc_region];
+  // The loop reads its region through a one-hot copy of crc_region. A shared
+  // select also fed the tail flit, and the placer pulled it toward the flit
+  // buffers, which put 2.8 ns of wire into the loop.
+  always_comb begin
+    crc_kept = '0;
+    for (int region = 0; region < 4; region++) begin
+      crc_kept = crc_kept | ({32{crc_loop_select[region]}} & packet_crc[region]);
+    end
+  end
+
+  assign crc_state       = crc_head ? CRC32_SEED : crc_kept;
   assign crc_late_fields = {4'd0, crc_late_length, 6'd0, crc_late_dest, 16'd0, crc_late_tid, 16'd0};
 
   for (genvar row = 0; row < 32; row++) begin : g_crc_next

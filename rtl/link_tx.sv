@@ -149,19 +149,6 @@ module link_tx
     return (last >= first) ? (from_first & to_last) : (from_first | to_last);
   endfunction
 
-  // Whether a + b equals c modulo 32. The carry into each bit follows from
-  // the bit below when the sum matches there, so no carry ripples.
-  function automatic logic sum_equals(input logic [4:0] a,
-                                      input logic [4:0] b,
-                                      input logic [4:0] c);
-    logic [4:0] carry;
-    carry[0] = 1'b0;
-    for (int i = 1; i < 5; i++) begin
-      carry[i] = (a[i-1] & b[i-1]) | ((a[i-1] ^ b[i-1]) & ~c[i-1]);
-    end
-    return (a ^ b ^ c) == carry;
-  endfunction
-
 
   // ---------------------------------------------------------------------------
   // State shared by the sections below
@@ -183,6 +170,7 @@ module link_tx
   logic [5:0]  waiting_count;
   logic [5:0]  held_count;
   logic [4:0]  reclaim_pointer;
+  logic [4:0]  held_run_end;
   logic [SLOTS-1:0] reclaim_select;
   logic        reclaim_step;
   logic [4:0]  newest_ackid;
@@ -254,7 +242,9 @@ module link_tx
 
   assign sent_end      = sent_count[4:0] + window_base;
   assign sent_end_less = sent_end - 5'd1;
-  assign held_end[0]   = held_count[4:0] + window_base;
+  // held_end[0] is window_base + held_count, kept in its own register so
+  // that the full test and the counts after a symbol need no adder
+  assign held_end[0]   = held_run_end;
   assign held_end[1]   = held_end[0] - 5'd1;
   assign held_end[2]   = held_end[0] - 5'd2;
   assign held_less     = held_count[4:0] - 5'd1;
@@ -529,7 +519,7 @@ module link_tx
   // exactly when the held run ends on reclaim_pointer, which is compared
   // without a carry chain.
   assign held_full = held_count[4:0] != 5'd0
-                   & sum_equals(held_count[4:0], window_base, reclaim_pointer);
+                   & held_run_end == reclaim_pointer;
   assign capacity  = ~held_count[5] & ~held_full;
 
   always_comb begin
@@ -1135,6 +1125,32 @@ module link_tx
                       | ({6{plain_counts & ~accept_now & start_new}} & held_plus)
                       | ({6{plain_counts & ~accept_now & ~start_new & lost_withdraw}} & {1'b0, held_less})
                       | ({6{plain_counts & ~accept_now & ~start_new & ~lost_withdraw}} & held_count);
+
+  // End of the held run under each outcome. An acceptance moves
+  // window_base and held_count by the same amount, a new packet and a
+  // withdrawal move the end by one, and a retry keeps it but for the
+  // withdrawn packet.
+  logic       run_grows;
+  logic       run_shrinks;
+  logic       run_restarts;
+  logic [4:0] run_end_next;
+
+  assign run_grows    = plain_counts & start_new;
+  assign run_shrinks  = (retry_first & symbol_withdraw[0]) | (retry_second & symbol_withdraw[1])
+                      | (plain_counts & ~accept_now & ~start_new & lost_withdraw);
+  assign run_restarts = response_kept & response_rebase & (held_count == 6'd0);
+  assign run_end_next = ({5{run_grows}} & (held_run_end + 5'd1))
+                      | ({5{run_shrinks}} & held_end[1])
+                      | ({5{run_restarts}} & response_ackid)
+                      | ({5{~run_grows & ~run_shrinks & ~run_restarts}} & held_run_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_run_end <= 5'd0;
+    end else begin
+      held_run_end <= run_end_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
