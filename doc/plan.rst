@@ -619,21 +619,22 @@ The main budgets are derived below from the specification's figures.
 The start decision's logic was measured with ``make start-logic`` on the
 placed netlist at ss, with ideal clocks and no wire (run r35). The table
 gives the cell delay from the PCS input register to each group of endpoints
-that the decision sets. It is over the 6 ns of the budget at every group,
-so the decision needs a further restructuring (section 6).
+that the decision sets. After the delay mapping below and the held-run
+register of section 6 (run r38) it is still 0.6 to 1.0 ns over the 6 ns of the budget at
+every group, so the decision needs a further restructuring (section 6).
 
 .. table:: Start decision cell delay at ss, no wire
 
-   ============================ ======================= =======================
-   Endpoints                    Before (commit 55ff2d6) After (run r35, H)
-   ============================ ======================= =======================
-   Retry store pins             8.40 ns                 7.87 ns
-   Outbound store pins          8.50 ns                 7.90 ns
-   ``sequence_addr``            8.60 ns                 8.22 ns
-   Next ackID                   8.81 ns                 8.16 ns
-   Slot table                   8.82 ns                 8.70 ns
-   Window flags                 8.15 ns                 8.03 ns
-   ============================ ======================= =======================
+   ============================ ======================= ======================= =======================
+   Endpoints                    Before (commit 55ff2d6) Run r35, H              Run r38, 4fb236f
+   ============================ ======================= ======================= =======================
+   Retry store pins             8.40 ns                 7.87 ns                 6.72 ns
+   Outbound store pins          8.50 ns                 7.90 ns                 6.67 ns
+   ``sequence_addr``            8.60 ns                 8.22 ns                 7.02 ns
+   Next ackID                   8.81 ns                 8.16 ns                 6.59 ns
+   Slot table                   8.82 ns                 8.70 ns                 6.96 ns
+   Window flags                 8.15 ns                 8.03 ns                 6.91 ns
+   ============================ ======================= ======================= =======================
 
 ABC maps each unit for area once its delay target looks met, and the flow
 had given it the whole period as that target. ``link_tx`` is therefore

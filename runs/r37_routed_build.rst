@@ -78,7 +78,7 @@ endpoint, which the timing ECO stage added on the extracted wires:
 
 Hold repair on a setup-critical endpoint is the next thing to remove; the
 path's logic is 12.6 ns in 30 levels, so the queue-head test also needs
-the restructuring of D4. The next four paths end at copies of the slot
+a restructuring of the start decision. The next four paths end at copies of the slot
 clock gates.
 
 Global route's reload of H's database had given the clock branch nets of

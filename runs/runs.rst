@@ -74,6 +74,9 @@ cell area reported by the stage, without macros.
    r37   c37c587   final, timing 52,323    -1.63      -208.8    +2.07     -0.001     0      0 / --         --
    r37F1 see text  global route  52,323    -0.37      -2.2      +1.77     +0.044     no end --             --
    r37I1 see text  clock stage   52,323    +0.03      0.0       +2.43     --         --     --             --
+   r38L  ae1cf88   global route  58,096    -0.37      -5.3      +1.91     +0.026     0      --             --
+   r38M  see text  placement     --        -0.18      -0.9      +2.06     +0.042     --     --             --
+   r38N  4fb236f   global route  58,190    -0.87      -33.9     +1.28     -0.116     0      --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -158,4 +161,8 @@ timing ECO and final stages, and judged by sign-off's timing group alone;
 r37F1 is a floorplan trial on H's netlist, with its placement figures and a
 global route stopped before it cleared overflow, and r37I1 a clock-stage
 trial on H's placed database (``r37_routed_build.rst``). r01 was run on the working tree just
-before commit 52cb69b, with the RTL of commit 82fb779.
+before commit 52cb69b, with the RTL of commit 82fb779. r38L is the delay mapping of
+``link_tx`` on the hook RTL, r38M adds the held-run register on a working
+tree, and r38N is commit 4fb236f with the CRC loop's own select as well
+(``r38_delay_mapping.rst``). Their hold at global route is before the
+timing ECO stage.
