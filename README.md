@@ -45,6 +45,16 @@ r34), insertion 3.869 ns and skew 0.644 ns, 729 slew misses led by antenna
 diodes, and no clock pin over 150 ps at tt. The ECO hook cells that the base
 RTL now holds (run r36) came after that build.
 
+Since commit ae1cf88 synthesis maps `link_tx` for delay, and commit 4fb236f
+keeps the held run's end in a register and gives the CRC-32 loop of
+`in_convert` its own region select (run r38,
+[runs/r38_delay_mapping.rst](runs/r38_delay_mapping.rst)). The start
+decision's cell delay without wire fell from 7.9 to 8.7 ns to 6.6 to 7.0 ns
+against the plan's 6 ns, and the link clock reads +0.482 ns at placement,
++0.046 ns at the clock stage and -0.874 ns after global route's antenna
+round, with 58,190 synthesized cells. Clock insertion at the clock stage is
+4.19 ns against 3.5 ns.
+
 ## Targets and results
 
 | Target | Limit | Base (run r34) | ECO revision (run r34) | Source |
