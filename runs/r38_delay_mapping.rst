@@ -123,7 +123,33 @@ diodes) then left -0.874 ns and 163 endpoints in two classes:
 The first route of L read better than N's although N placed better, so one
 build's global route is no ranking of the two.
 
-3. Not Done
+3. Slot Gate Trial
+==================
+
+A trial on N's clock-stage database delayed the slot clock gates, so that
+their enables get the time that their early tap takes from them. One buffer
+was put in front of the gates' clock pins on each of the 30 nets that feed
+them (``insert_buffer -load_pins``), and the database was legalized and
+timed on placement estimates. Slot registers launch with at least 1.0 ns to
+spare and capture with 5.1 ns, so they can take a later clock.
+
+.. table:: Delayed slot gates on N's clock stage, ss
+
+   ============================== =========== =========== =========== ===========
+   Figure                         N           clkbuf_4    clkbuf_8    2 x clkbuf_4
+   ============================== =========== =========== =========== ===========
+   Slot gate enables              +0.046 ns   +0.379 ns   +0.307 ns   +0.577 ns
+   From slot registers            +1.079 ns   +0.704 ns   +0.935 ns   +0.692 ns
+   Latest sink                    4.192 ns    4.638 ns    4.349 ns    4.846 ns
+   Skew                           0.597 ns    1.002 ns    0.712 ns    1.209 ns
+   ============================== =========== =========== =========== ===========
+
+The nets that feed many gates over a long span came out far later than the
+rest, so one buffer per net shifts the gates unevenly and sets a new latest
+sink. The trial was not kept. A shift that holds the insertion needs a delay
+sized for each net, or the gates on taps of their own.
+
+4. Not Done
 ===========
 
 The clock stage still misses insertion by 0.6 to 0.7 ns, and skew is at the
