@@ -123,6 +123,10 @@ diodes) then left -0.874 ns and 163 endpoints in two classes:
 The first route of L read better than N's although N placed better, so one
 build's global route is no ranking of the two.
 
+A second build of 4fb236f, from a clean clone by ``make signoff``, gave
+databases byte-identical to N's at every stage from synthesis through global
+route (``cmp`` of each ``.odb``), the mirroring step included.
+
 3. Slot Gate Trial
 ==================
 

@@ -53,7 +53,8 @@ decision's cell delay without wire fell from 7.9 to 8.7 ns to 6.6 to 7.0 ns
 against the plan's 6 ns, and the link clock reads +0.482 ns at placement,
 +0.046 ns at the clock stage and -0.874 ns after global route's antenna
 round, with 58,190 synthesized cells. Clock insertion at the clock stage is
-4.19 ns against 3.5 ns.
+4.19 ns against 3.5 ns. Two builds of 4fb236f, each from its own checkout,
+gave byte-identical databases from synthesis through global route.
 
 ## Targets and results
 
