@@ -77,6 +77,7 @@ cell area reported by the stage, without macros.
    r38L  ae1cf88   global route  58,096    -0.37      -5.3      +1.91     +0.026     0      --             --
    r38M  see text  placement     --        -0.18      -0.9      +2.06     +0.042     --     --             --
    r38N  4fb236f   global route  58,190    -0.87      -33.9     +1.28     -0.116     0      --             --
+   r39   4fb236f   route         58,190    -1.15      -67.5     +1.73     -0.023     0      0 / --         --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -165,4 +166,6 @@ before commit 52cb69b, with the RTL of commit 82fb779. r38L is the delay mapping
 ``link_tx`` on the hook RTL, r38M adds the held-run register on a working
 tree, and r38N is commit 4fb236f with the CRC loop's own select as well
 (``r38_delay_mapping.rst``). Their hold at global route is before the
-timing ECO stage.
+timing ECO stage. r39 is ``make signoff`` of 4fb236f from a clean clone, which
+stopped in the timing ECO stage on DRT-1231; its figures are the routed
+extraction before that stage (``r39_signoff_build.rst``).

@@ -54,7 +54,15 @@ against the plan's 6 ns, and the link clock reads +0.482 ns at placement,
 +0.046 ns at the clock stage and -0.874 ns after global route's antenna
 round, with 58,190 synthesized cells. Clock insertion at the clock stage is
 4.19 ns against 3.5 ns. Two builds of 4fb236f, each from its own checkout,
-gave byte-identical databases from synthesis through global route.
+gave byte-identical databases from synthesis through global route. The
+second of them, `make signoff` from a clean clone (run r39,
+[runs/r39_signoff_build.rst](runs/r39_signoff_build.rst)), routed the base
+with no DRC violation and read -1.152 ns of setup and -0.023 ns of hold on
+the routed extraction (r37: -2.144 and -0.667 ns). It then stopped in the
+timing ECO stage, whose antenna round ended on DRT-1231 (a pin without
+access), so this build has no final database and no sign-off verdict.
+Release 1.0 remains the last signed-off build of record, with
+`SIGNOFF OPEN`.
 
 ## Targets and results
 
