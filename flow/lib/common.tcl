@@ -67,6 +67,51 @@ proc save_stage {name} {
     puts "stage: wrote $out/$name.odb"
 }
 
+# detailed_route with recovery from DRT-1231. The router stops with
+# DRT-1231 when a pin of a net that it works on has no access point inside
+# the worker that holds the net's wire end. In run r39 it stopped so in the
+# second pass of an antenna round of the timing ECO stage, on a reset pin
+# of a net that the round had not touched, and the stage had no database.
+# The Tcl error names only the message number, so the router's output is
+# kept for each call (tee) and the pin is read from it. That pin's net loses
+# its wires, is given a global route, and the detailed route runs again, at
+# most drt_recoveries times; any other error, or one more DRT-1231, stops
+# the stage as before.
+set drt_recoveries 3
+proc route_detail {args} {
+    global out drt_recoveries
+    set block [ord::get_db_block]
+    set log $out/detailed_route_call.log
+    for {set attempt 0} {1} {incr attempt} {
+        file delete -force $log
+        set failed [catch {tee -file $log [list detailed_route {*}$args]} message options]
+        if {!$failed} { return }
+        if {![string match *DRT-1231* $message] || $attempt >= $drt_recoveries} {
+            return -options $options $message
+        }
+        set in [open $log]
+        set text [read $in]
+        close $in
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "route: DRT-1231 without a pin name in the router's log"
+        }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set term_name [string range $pin [expr {$slash + 1}] end]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "route: DRT-1231 pin $pin not found in the block" }
+        set iterm [$inst findITerm $term_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "route: DRT-1231 pin $pin has no net in the block"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "route: DRT-1231 on $pin, net [$net getName] routed again (recovery [expr {$attempt + 1}])"
+        global_route -allow_congestion -congestion_iterations 10
+    }
+}
+
 # Worst and total negative setup slack of each clock at ss
 proc report_clock_slack {} {
     puts [format "%-10s %10s %12s %10s" clock wns_ns tns_ns failing]

@@ -252,7 +252,7 @@ write_db $out/5_3_eco_grt.odb
 # Detailed route
 # -----------------------------------------------------------------------------
 set_thread_count $route_threads
-detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+route_detail -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 
 # Rerouted long nets can break antenna rules again: repair and route until
 # check_antennas passes, at most as many rounds as the routing stage. The
@@ -268,7 +268,7 @@ while {[check_antennas -report_file $out/5_3_eco_antennas.rpt] && $rounds < $rou
     # detailed router otherwise refuses the guides through its overflow
     # (DRT-0352)
     repair_antennas $diode_cell -iterations 1 -allow_congestion
-    detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+    route_detail -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
     incr rounds
 }
 set_thread_count $threads

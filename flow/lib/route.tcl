@@ -120,7 +120,7 @@ if {$step eq "global"} {
     # -------------------------------------------------------------------------
     set_thread_count $route_threads
 
-    detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
+    route_detail -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
         -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
 
     # Antennas that the longer detailed wires broke
@@ -128,7 +128,7 @@ if {$step eq "global"} {
     set rounds 0
     while {[check_antennas -report_file $out/5_route_antennas.rpt] && $rounds < $route_antenna_rounds} {
         repair_antennas $diode_cell -iterations 1
-        detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter $antenna_route_passes -verbose 1
+        route_detail -output_drc $out/5_route_drc.rpt -droute_end_iter $antenna_route_passes -verbose 1
         incr rounds
     }
     set_thread_count $threads

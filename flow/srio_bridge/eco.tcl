@@ -429,7 +429,7 @@ global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 global_connect
 
 set_thread_count $route_threads
-detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+route_detail -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 
 set diodes_before [dict create]
 foreach inst [$block getInsts] { dict set diodes_before [$inst getName] 1 }
@@ -439,7 +439,7 @@ set rounds 0
 while {[check_antennas -report_file $out/6_eco_antennas.rpt] && $rounds < $route_antenna_rounds} {
     # Congestion is allowed as in the base's ECO stage (DRT-0352)
     repair_antennas $diode_cell -iterations 1 -allow_congestion
-    detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+    route_detail -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
     incr rounds
 }
 set_thread_count $threads
