@@ -443,8 +443,14 @@ Antenna repair and detailed routing then follow each other as in the
 routing stage. The repair allows congestion as the ECO's global route does,
 since the router otherwise refuses its guides (DRT-0352). The trunks keep
 their wiring rule: taken off, segments that the rounds routed again met the
-wide trunk wires at the default width (10 met3 spacing errors, run r26). The stage extracts again and
-reports. On the routed database of r24 it met hold, capacitance and
+wide trunk wires at the default width (10 met3 spacing errors, run r26).
+In run r39 the second pass of an antenna round stopped on DRT-1231 at the
+reset pin of a net that the round had not touched, where every earlier
+detailed route had converged. Every detailed route of the flow therefore
+runs through ``route_detail`` (``common.tcl``), which keeps the router's
+output, and on DRT-1231 takes the wires off the net of the pin that the
+message names, routes it globally and runs the detailed route again, at
+most three times. The stage extracts again and reports. On the routed database of r24 it met hold, capacitance and
 antennas and cut the slew misses from 5,866 to 795, while the worst setup
 path lost 0.28 ns on its rerouted buffers (run r25).
 
