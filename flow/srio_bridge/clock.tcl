@@ -35,9 +35,14 @@ set tree_group_size     16
 # outbound word gate 1.1 mm away clocked that gate's registers 0.7 ns after
 # the rest of its tap (run r22).
 set gate_group_span     300.0
-set gate_split_limit    32
-set gate_split_size     16
-set gate_split_span     300.0
+# Every gate over more registers or a wider span than one gate can drive is
+# repeated until each copy drives its registers directly. With a tree below
+# them the slot gates of link_tx were clocked 1.3 ns before the registers
+# that launch their enables, and the gated trees held the latest sinks, to
+# which every other tap was padded (run r40).
+set gate_split_limit    [expr {$gate_tree_fanout + 1}]
+set gate_split_size     [expr {$gate_tree_fanout + 1}]
+set gate_split_span     $gate_tree_span
 # SRAM clock pins on one final trunk stage. Four clkbuf_8 pin buffers over
 # two macros' length on one stage broke the 0.75 ns slew limit at their
 # inputs (run r15).
