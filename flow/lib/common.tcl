@@ -67,49 +67,107 @@ proc save_stage {name} {
     puts "stage: wrote $out/$name.odb"
 }
 
-# detailed_route with recovery from DRT-1231. The router stops with
-# DRT-1231 when a pin of a net that it works on has no access point inside
-# the worker that holds the net's wire end. In run r39 it stopped so in the
-# second pass of an antenna round of the timing ECO stage, on a reset pin
-# of a net that the round had not touched, and the stage had no database.
-# The Tcl error names only the message number, so the router's output is
-# kept for each call (tee) and the pin is read from it. That pin's net loses
-# its wires, is given a global route, and the detailed route runs again, at
-# most drt_recoveries times; any other error, or one more DRT-1231, stops
-# the stage as before.
-set drt_recoveries 3
-proc route_detail {args} {
-    global out drt_recoveries
-    set block [ord::get_db_block]
-    set log $out/detailed_route_call.log
-    for {set attempt 0} {1} {incr attempt} {
-        file delete -force $log
-        set failed [catch {tee -file $log [list detailed_route {*}$args]} message options]
-        if {!$failed} { return }
-        if {![string match *DRT-1231* $message] || $attempt >= $drt_recoveries} {
-            return -options $options $message
+# The detailed router stops with DRT-1231 when a standing wire ends inside a
+# pin on the edge of one of its workers and every access point of that pin
+# lies across the edge. Workers are seven gcells wide, and later passes
+# shift them by one to six gcells, so any gcell line can be an edge (run
+# r39 stopped so in the third pass of an antenna round). Such wires are
+# taken off before each detailed route of a routed database. Only li1 and
+# met1 shapes are read, since the pins are there.
+proc wire_ends_on_line {net box axis line} {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            if {[$shape isVia]} {
+                set layer [[[$shape getTechVia] getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {li1 met1}} continue
+            if {$axis eq "x"} {
+                set ends [list [$shape xMin] [$shape xMax] [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+                set across [expr {[$shape yMax] >= [$box yMin] && [$shape yMin] <= [$box yMax]}]
+            } else {
+                set ends [list [$shape yMin] [$shape yMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+                set across [expr {[$shape xMax] >= [$box xMin] && [$shape xMin] <= [$box xMax]}]
+            }
+            if {$across && $line in $ends} { return 1 }
         }
-        set in [open $log]
-        set text [read $in]
-        close $in
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error "route: DRT-1231 without a pin name in the router's log"
-        }
-        set slash [string last / $pin]
-        set inst_name [string range $pin 0 [expr {$slash - 1}]]
-        set term_name [string range $pin [expr {$slash + 1}] end]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-        if {$inst eq "NULL"} { error "route: DRT-1231 pin $pin not found in the block" }
-        set iterm [$inst findITerm $term_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "route: DRT-1231 pin $pin has no net in the block"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        puts "route: DRT-1231 on $pin, net [$net getName] routed again (recovery [expr {$attempt + 1}])"
-        global_route -allow_congestion -congestion_iterations 10
     }
+    return 0
+}
+
+proc clear_worker_edges {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set origin_x [lindex [$grid getGridX] 0]
+    set origin_y [lindex [$grid getGridY] 0]
+    set pitch_x [expr {[lindex [$grid getGridX] 1] - $origin_x}]
+    set pitch_y [expr {[lindex [$grid getGridY] 1] - $origin_y}]
+    set nets [dict create]
+    foreach iterm [$block getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[dict exists $nets [$net getName]]} continue
+        set points [$iterm getPrefAccessPoints]
+        if {![llength $points]} continue
+        set box [$iterm getBBox]
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        foreach axis {x y} low [list [$box xMin] [$box yMin]] high [list [$box xMax] [$box yMax]] \
+                origin [list $origin_x $origin_y] pitch [list $pitch_x $pitch_y] offset [list $inst_x $inst_y] {
+            set first [expr {$origin + (($low - $origin + $pitch - 1) / $pitch) * $pitch}]
+            for {set line $first} {$line <= $high} {incr line $pitch} {
+                set below 0
+                set above 0
+                foreach point $points {
+                    set coordinate [expr {$offset + [lindex [$point getPoint] [expr {$axis eq "x" ? 0 : 1}]]}]
+                    if {$coordinate <= $line} { incr below }
+                    if {$coordinate >= $line} { incr above }
+                }
+                if {$below && $above} continue
+                if {[wire_ends_on_line $net $box $axis $line]} {
+                    dict set nets [$net getName] $net
+                    break
+                }
+            }
+        }
+    }
+    dict for {name net} $nets { odb::dbWire_destroy [$net getWire] }
+    return [dict size $nets]
+}
+
+# One antenna round on a routed database. The diodes' nets and the nets on
+# worker edges lose their wires and are routed again, globally against the
+# standing wires and then in detail. An incremental route of the diodes
+# alone stopped on DRT-1231 in run r39, and a second detailed route in the
+# same session after that error left 145 shorts (run r40). Congestion is
+# allowed, since the detailed router otherwise refuses the guides through
+# its overflow (DRT-0352).
+proc antenna_round {tag drc_report passes} {
+    set block [ord::get_db_block]
+    set diode_cell sky130_fd_sc_hd__diode_2
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_antennas $diode_cell -iterations 1 -allow_congestion
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        incr diodes
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set edges [clear_worker_edges]
+    puts "$tag: antenna round with $diodes diodes, $edges nets on worker edges routed again"
+    global_route -congestion_iterations 10 -allow_congestion
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
 }
 
 # Worst and total negative setup slack of each clock at ss

@@ -165,75 +165,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $ruled nets with a non-default rule routed again"
 
-# The router's first pass splits the die into workers of 7 by 7 routing
-# cells. A wire of an untouched net that ends on a worker edge inside a pin,
-# where every access point of that pin lies across the edge, stops it with
-# DRT-1231. Those nets are routed again too.
-proc worker_line {low high origin pitch} {
-    set line [expr {$origin + (($high - $origin) / $pitch) * $pitch}]
-    if {$line >= $low} { return $line }
-    return ""
-}
-
-proc wire_ends_on_line {net box axis line} {
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [odb::dbWirePathShape_shape_get $piece]
-            if {[$shape isVia]} {
-                set layer [[[$shape getTechVia] getBottomLayer] getName]
-            } else {
-                set layer [[$shape getTechLayer] getName]
-            }
-            if {$layer ni {li1 met1}} continue
-            if {$axis eq "x"} {
-                set ends [list [$shape xMin] [$shape xMax] [expr {([$shape xMin] + [$shape xMax]) / 2}]]
-                set across [expr {[$shape yMax] >= [$box yMin] && [$shape yMin] <= [$box yMax]}]
-            } else {
-                set ends [list [$shape yMin] [$shape yMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
-                set across [expr {[$shape xMax] >= [$box xMin] && [$shape xMin] <= [$box xMax]}]
-            }
-            if {$across && $line in $ends} { return 1 }
-        }
-    }
-    return 0
-}
-
-set grid [$block getGCellGrid]
-set origin_x [lindex [$grid getGridX] 0]
-set origin_y [lindex [$grid getGridY] 0]
-set pitch_x [expr {7 * ([lindex [$grid getGridX] 1] - $origin_x)}]
-set pitch_y [expr {7 * ([lindex [$grid getGridY] 1] - $origin_y)}]
-set boundary_nets [dict create]
-foreach iterm [$block getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set points [$iterm getPrefAccessPoints]
-    if {![llength $points]} continue
-    set box [$iterm getBBox]
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    foreach axis {x y} low [list [$box xMin] [$box yMin]] high [list [$box xMax] [$box yMax]] \
-            origin [list $origin_x $origin_y] pitch [list $pitch_x $pitch_y] offset [list $inst_x $inst_y] {
-        set line [worker_line $low $high $origin $pitch]
-        if {$line eq ""} continue
-        set below 0
-        set above 0
-        foreach point $points {
-            set coordinate [expr {$offset + [lindex [$point getPoint] [expr {$axis eq "x" ? 0 : 1}]]}]
-            if {$coordinate <= $line} { incr below }
-            if {$coordinate >= $line} { incr above }
-        }
-        if {$below && $above} continue
-        if {[wire_ends_on_line $net $box $axis $line]} {
-            dict set boundary_nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $boundary_nets { odb::dbWire_destroy [$net getWire] }
-puts "eco: [dict size $boundary_nets] nets with wire ends on a worker edge routed again"
+puts "eco: [clear_worker_edges] nets with wire ends on a worker edge routed again"
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -252,7 +184,7 @@ write_db $out/5_3_eco_grt.odb
 # Detailed route
 # -----------------------------------------------------------------------------
 set_thread_count $route_threads
-route_detail -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 
 # Rerouted long nets can break antenna rules again: repair and route until
 # check_antennas passes, at most as many rounds as the routing stage. The
@@ -261,14 +193,9 @@ route_detail -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes
 # met3 spacing errors within trunk nets (run r26).
 write_db $out/5_3_eco_drt.odb
 
-set diode_cell sky130_fd_sc_hd__diode_2
 set rounds 0
 while {[check_antennas -report_file $out/5_3_eco_antennas.rpt] && $rounds < $route_antenna_rounds} {
-    # Congestion is allowed as in the ECO's global route, since the
-    # detailed router otherwise refuses the guides through its overflow
-    # (DRT-0352)
-    repair_antennas $diode_cell -iterations 1 -allow_congestion
-    route_detail -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+    antenna_round eco $out/5_3_eco_drc.rpt $eco_route_passes
     incr rounds
 }
 set_thread_count $threads

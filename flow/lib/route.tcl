@@ -120,15 +120,15 @@ if {$step eq "global"} {
     # -------------------------------------------------------------------------
     set_thread_count $route_threads
 
-    route_detail -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
+    detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
         -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
 
-    # Antennas that the longer detailed wires broke
-    set diode_cell sky130_fd_sc_hd__diode_2
+    # Antennas that the longer detailed wires broke. Without congestion
+    # allowed, the antenna repair's own global route took the wiring rule
+    # off a clock trunk and stopped on GRT-0183 (run r41).
     set rounds 0
     while {[check_antennas -report_file $out/5_route_antennas.rpt] && $rounds < $route_antenna_rounds} {
-        repair_antennas $diode_cell -iterations 1
-        route_detail -output_drc $out/5_route_drc.rpt -droute_end_iter $antenna_route_passes -verbose 1
+        antenna_round route $out/5_route_drc.rpt $antenna_route_passes
         incr rounds
     }
     set_thread_count $threads

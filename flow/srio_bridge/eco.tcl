@@ -333,8 +333,9 @@ set leaf_register [lindex [dict get $leaves $leaf] 0]
 foreach inst $new_registers {
     [$inst findITerm CLK] connect $leaf
     set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} continue
     set leaf_reset [[$leaf_register findITerm RESET_B] getNet]
-    if {$reset ne "NULL" && $leaf_reset ne "NULL" && [reset_root $leaf_reset] eq [reset_root [$reset getNet]]} {
+    if {$leaf_reset ne "NULL" && [reset_root $leaf_reset] eq [reset_root [$reset getNet]]} {
         touch [$reset getNet]
         $reset disconnect
         $reset connect $leaf_reset
@@ -429,17 +430,14 @@ global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 global_connect
 
 set_thread_count $route_threads
-route_detail -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 
 set diodes_before [dict create]
 foreach inst [$block getInsts] { dict set diodes_before [$inst getName] 1 }
 
-set diode_cell sky130_fd_sc_hd__diode_2
 set rounds 0
 while {[check_antennas -report_file $out/6_eco_antennas.rpt] && $rounds < $route_antenna_rounds} {
-    # Congestion is allowed as in the base's ECO stage (DRT-0352)
-    repair_antennas $diode_cell -iterations 1 -allow_congestion
-    route_detail -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+    antenna_round eco $out/6_eco_drc.rpt $eco_route_passes
     incr rounds
 }
 set_thread_count $threads
