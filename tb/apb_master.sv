@@ -25,6 +25,11 @@ module apb_master (
   int  accesses = 0;
   bit  busy = 0;
 
+  // CTRL link enable as last written. A write cut by rst_apb_n leaves it
+  // unknown until the next write completes.
+  bit  link_enable = 1;
+  bit  link_enable_writing = 0;
+
   initial begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -41,8 +46,11 @@ module apb_master (
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         input logic [3:0] strobes, output logic [31:0] rdata, output int status);
     int waited = 0;
+    bit control = write && address[11:2] == bench_pkg::REG_CTRL[11:2];
     busy = 1;
     accesses++;
+    if (control)
+      link_enable_writing = 1;
     rdata = 32'h0;
     status = 2;
     @(negedge clk_apb);
@@ -78,6 +86,11 @@ module apb_master (
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+    if (control && status != 2) begin
+      if (status == 0 && strobes[0])
+        link_enable = wdata[0];
+      link_enable_writing = 0;
+    end
     busy = 0;
   endtask
 

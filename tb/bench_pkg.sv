@@ -236,6 +236,7 @@ package bench_pkg;
     bit          head_sent;
     bit          tail_sent;
     int          tail_count;
+    realtime     released_at = -1.0;
     rio_packet   origin;
 
     function void set_kinds();

@@ -136,6 +136,86 @@ module link_partner
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Start order and restart checks
+  // ---------------------------------------------------------------------------
+  // The allowances below only narrow what is judged. A new packet counts as
+  // waiting 32 cycles after the credit of its tail flit has come back, by
+  // which time the converter has long committed it. Retired space and slots
+  // count as taken for 64 cycles, twice the walk of the reclaim pointer.
+  localparam int COMMIT_ALLOWANCE  = 32;
+  localparam int RECLAIM_ALLOWANCE = 64;
+  localparam int REGION_WORDS      = 128;
+  localparam int SLOTS             = 32;
+  localparam int RESERVE_BASE      = 28;
+  localparam int RESTART_CYCLES    = 4;
+  localparam logic [63:0] ACKID_MASK = 64'h07FF_FFFF_FFFF_FFFF;
+
+  typedef enum int {WINDOW_ACCEPT, WINDOW_RETRY, WINDOW_LOST} window_kind_t;
+
+  typedef struct {
+    longint       decision;
+    window_kind_t kind;
+    logic [4:0]   ackid;
+  } window_event_t;
+
+  typedef struct {
+    longint decision;
+    int     prio;
+    int     words;
+  } release_t;
+
+  class held_packet;
+    int          prio;
+    int          columns;
+    logic [63:0] head;
+    logic [4:0]  ackid;
+    bit          first_send;
+    bit          ended;
+
+    function int words();
+      return (columns + 1) / 2;
+    endfunction
+  endclass
+
+  bit            order_off = 0;
+  bit            order_synced = 0;
+  longint        order_synced_at = 0;
+  rio_packet     new_expected[4][$];
+  int            new_started[4] = '{0, 0, 0, 0};
+  int            delivered_by_prio[4] = '{0, 0, 0, 0};
+  held_packet    sent_list[$];
+  held_packet    waiting[4][$];
+  held_packet    sending_entry;
+  window_event_t window_events[$];
+  release_t      releases[$];
+  longint        last_accept_decision = -1;
+  longint        last_new_decision = -1000;
+  int            last_new_words = 0;
+  longint        start_decision = 0;
+  realtime       start_time = 0;
+  bit            start_clean = 0;
+  realtime       last_edge_time = 0;
+  realtime       link_period = 12.0;
+  int            count_order_checked = 0;
+
+  bit          link_enabled = 1;
+  int          link_enabled_cycles = 0;
+  bit          ever_counted = 0;
+  logic [63:0] received_head[32];
+  bit          received_known[32];
+  bit          restart_watch = 0;
+  bit          restart_sent = 0;
+  longint      restart_retry_cycle = 0;
+  longint      restart_first_cycle = 0;
+  logic [63:0] restart_head = 64'h0;
+  longint      last_rewind_cycle = -100;
+  int          count_restarts_checked = 0;
+
+  initial
+    for (int i = 0; i < 32; i++)
+      received_known[i] = 0;
+
+  // ---------------------------------------------------------------------------
   // Receiver of the bridge's columns
   // ---------------------------------------------------------------------------
   input_state_t input_state = INPUT_NORMAL;
@@ -218,12 +298,29 @@ module link_partner
             report($sformatf("byte 0 bits 2:0 of a packet are %b", column[26:24]));
           if (frame_bytes.size() == 4)
             check_start(int'(column[23:22]));
+          if (frame_bytes.size() == 4 && restart_watch && restart_sent)
+            restart_first_cycle = cycle;
+          if (frame_bytes.size() == 8) begin
+            logic [63:0] head = {frame_bytes[0], frame_bytes[1], frame_bytes[2], frame_bytes[3],
+                                 frame_bytes[4], frame_bytes[5], frame_bytes[6], frame_bytes[7]};
+            order_start(int'(frame_bytes[1][7:6]), head);
+            if (restart_watch && restart_sent)
+              check_restart(head);
+          end
+          if (sending_entry != null && frame_bytes.size() == 4 * sending_entry.columns)
+            sending_entry.ended = 1;
         end
         if (collecting) begin
           packet_bytes.push_back(column[31:24]);
           packet_bytes.push_back(column[23:16]);
           packet_bytes.push_back(column[15:8]);
           packet_bytes.push_back(column[7:0]);
+          if (packet_bytes.size() == 8) begin
+            received_head[packet_bytes[0][7:3]] = {packet_bytes[0], packet_bytes[1], packet_bytes[2],
+                                                   packet_bytes[3], packet_bytes[4], packet_bytes[5],
+                                                   packet_bytes[6], packet_bytes[7]};
+            received_known[packet_bytes[0][7:3]] = 1;
+          end
           if (packet_bytes.size() > 4 * MAX_COLUMNS) begin
             report($sformatf("packet longer than %0d columns", MAX_COLUMNS));
             collecting = 0;
@@ -288,6 +385,9 @@ module link_partner
         framing = 1;
         packet_columns = 0;
         count_bridge_packets++;
+        start_decision = cycle - longint'(START_EDGES);
+        start_time = $realtime;
+        start_clean = last_ready_low < start_decision - longint'(FREEZE_SLACK);
         sop_cycles.push_back(int'(cycle));
         if (measuring && restart_seen)
           sop_after_restart = 1;
@@ -320,6 +420,8 @@ module link_partner
         framing = 0;
         if (measuring)
           restart_seen = 1;
+        if (restart_watch)
+          restart_sent = 1;
         if (input_state == INPUT_RETRY_STOPPED)
           input_state = INPUT_NORMAL;
         else
@@ -329,6 +431,8 @@ module link_partner
         collecting = 0;
         framing = 0;
         count_link_requests_seen++;
+        lose_order();
+        restart_watch = 0;
         if (cmd_of(column) != CMD_INPUT_STATUS)
           report($sformatf("link-request with cmd %b", cmd_of(column)));
         awaiting_link_request = 0;
@@ -447,6 +551,7 @@ module link_partner
       $display("%0t link: accepted ftype %0d prio %0d tid %02h ackID %0d", $time, packet.ftype(),
                packet.prio, packet.tid(), packet.ackid);
     unretired.delete(fingerprint(packet.bytes));
+    delivered_by_prio[packet.prio]++;
     if (packet.ftype() == FTYPE_NREAD) begin
       response_started[int'(packet.tid())] = 0;
       nread_seen[int'(packet.tid())] = 8'h00;
@@ -716,9 +821,14 @@ module link_partner
     if (entry.corrupt)
       return;
     case (entry.stype0)
-      S0_ACCEPTED:  ack_base = entry.param0 + 5'd1;
+      S0_ACCEPTED: begin
+        ack_base = entry.param0 + 5'd1;
+        window_symbol(WINDOW_ACCEPT, entry.param0);
+      end
       S0_RETRY: begin
         ack_base = entry.param0;
+        window_symbol(WINDOW_RETRY, entry.param0);
+        watch_restart(entry.param0);
         if (!measuring) begin
           measuring = 1;
           retry_edge = cycle + 1;
@@ -731,6 +841,13 @@ module link_partner
       S0_LINK_RESP: begin
         ack_base = entry.param0;
         awaiting_link_response = 0;
+        window_symbol(WINDOW_LOST, entry.param0);
+        restart_watch = 0;
+        last_rewind_cycle = cycle;
+      end
+      S0_NOT_ACCEPTED: begin
+        window_symbol(WINDOW_LOST, entry.param0);
+        restart_watch = 0;
       end
       default: ;
     endcase
@@ -941,6 +1058,236 @@ module link_partner
     sop_decision = -1;
   endfunction
 
+
+  // ---------------------------------------------------------------------------
+  // Start order
+  // ---------------------------------------------------------------------------
+  // The bridge's own window is followed in its decision cycles. A symbol
+  // driven in cycle c acts in the decision of cycle c + 1, and the start of
+  // decision d is seen here in cycle d + 4. Each start is judged against the
+  // packets of higher priority that could start in its decision.
+  function automatic void expect_new(input rio_packet packet);
+    new_expected[packet.prio].push_back(packet);
+  endfunction
+
+  function automatic void lose_order();
+    order_synced = 0;
+  endfunction
+
+  function automatic int held_count();
+    int count = sent_list.size();
+    for (int p = 0; p < 4; p++)
+      count += waiting[p].size();
+    return count;
+  endfunction
+
+  function automatic int find_sent(input logic [4:0] ackid);
+    foreach (sent_list[i])
+      if (sent_list[i].ackid == ackid)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void release_entry(input held_packet entry, input longint decision);
+    release_t item;
+    item.decision = decision;
+    item.prio = entry.prio;
+    item.words = entry.words();
+    releases.push_back(item);
+  endfunction
+
+  function automatic void retire_to(input logic [4:0] ackid, input longint decision);
+    int index = find_sent(ackid);
+    if (index < 0) begin
+      lose_order();
+      return;
+    end
+    for (int i = 0; i <= index; i++)
+      release_entry(sent_list.pop_front(), decision);
+    last_accept_decision = decision;
+  endfunction
+
+  // Every unretired packet goes back to the head of its priority. A first
+  // send cut off before its last column is withdrawn to the outbound store.
+  function automatic void rewind_to(input logic [4:0] ackid, input longint decision);
+    int index = find_sent(ackid);
+    if (index < 0) begin
+      lose_order();
+      return;
+    end
+    for (int i = 0; i < index; i++)
+      release_entry(sent_list.pop_front(), decision);
+    if (sent_list.size() != 0 && sent_list[$] == sending_entry && !sending_entry.ended
+        && sending_entry.first_send) begin
+      release_entry(sent_list.pop_back(), decision);
+      new_started[sending_entry.prio]--;
+    end
+    while (sent_list.size() != 0) begin
+      held_packet entry = sent_list.pop_back();
+      waiting[entry.prio].push_front(entry);
+    end
+  endfunction
+
+  function automatic void apply_window(input longint through);
+    while (window_events.size() != 0 && window_events[0].decision <= through) begin
+      window_event_t item = window_events.pop_front();
+      case (item.kind)
+        WINDOW_ACCEPT: retire_to(item.ackid, item.decision);
+        WINDOW_RETRY:  rewind_to(item.ackid, item.decision);
+        default:       lose_order();
+      endcase
+    end
+    while (releases.size() != 0 && releases[0].decision < through - longint'(RECLAIM_ALLOWANCE))
+      void'(releases.pop_front());
+  endfunction
+
+  function automatic void window_symbol(input window_kind_t kind, input logic [4:0] ackid);
+    window_event_t item;
+    item.decision = cycle + 1;
+    item.kind = kind;
+    item.ackid = ackid;
+    window_events.push_back(item);
+  endfunction
+
+  // A new packet of priority p may start when it has been committed, fewer
+  // than 28 + p packets are held, and a slot and room in its retry-store
+  // region are free. Retirements of the two decisions before are not yet in
+  // the registered start conditions, and one acknowledgement of this cycle is.
+  function automatic bit new_may_start(input int prio);
+    rio_packet next;
+    int        held = held_count();
+    int        counted = held;
+    int        recent = 0;
+    int        region = 0;
+    if (new_started[prio] >= new_expected[prio].size())
+      return 0;
+    next = new_expected[prio][new_started[prio]];
+    if (next.source == null || next.source.released_at < 0.0)
+      return 0;
+    if (start_time - 4.0 * link_period < next.source.released_at + real'(COMMIT_ALLOWANCE) * link_period)
+      return 0;
+    foreach (releases[i]) begin
+      if (releases[i].decision >= start_decision - 1)
+        counted++;
+      recent++;
+      if (releases[i].prio == prio)
+        region += releases[i].words;
+    end
+    if (last_accept_decision == start_decision)
+      counted--;
+    if (counted >= RESERVE_BASE + prio || held + recent + 1 >= SLOTS)
+      return 0;
+    foreach (sent_list[i])
+      if (sent_list[i].prio == prio)
+        region += sent_list[i].words();
+    foreach (waiting[prio][i])
+      region += waiting[prio][i].words();
+    return region + (next.columns() + 1) / 2 <= REGION_WORDS;
+  endfunction
+
+  // A replay may start once the retry-store copy of the last new packet is
+  // whole, one cycle after a following new packet could start
+  function automatic void judge_order(input int prio);
+    count_order_checked++;
+    for (int p = prio + 1; p < 4; p++) begin
+      if (waiting[p].size() != 0) begin
+        if (start_decision >= last_new_decision + longint'(last_new_words) + 3) begin
+          report($sformatf("priority %0d packet started in cycle %0d while a priority %0d packet waited to be sent again",
+                           prio, start_decision, p));
+          return;
+        end
+      end else if (new_may_start(p)) begin
+        report($sformatf("priority %0d packet started in cycle %0d while a new priority %0d packet could start",
+                         prio, start_decision, p));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void order_start(input int prio, input logic [63:0] head);
+    held_packet entry;
+    apply_window(start_decision);
+    if (order_off)
+      return;
+    if (order_synced && start_clean && start_decision >= order_synced_at + longint'(RECLAIM_ALLOWANCE))
+      judge_order(prio);
+
+    if (waiting[prio].size() != 0) begin
+      entry = waiting[prio].pop_front();
+      if ((entry.head & ACKID_MASK) != (head & ACKID_MASK)) begin
+        if (order_synced)
+          report($sformatf("priority %0d packet started ahead of the oldest of its priority waiting to be sent again",
+                           prio));
+        lose_order();
+      end
+    end else begin
+      entry = new();
+      entry.prio = prio;
+      entry.head = head;
+      entry.first_send = 1;
+      entry.columns = 0;
+      if (new_started[prio] < new_expected[prio].size())
+        entry.columns = new_expected[prio][new_started[prio]].columns();
+      else
+        lose_order();
+      new_started[prio]++;
+      last_new_decision = start_decision;
+      last_new_words = entry.words();
+    end
+    entry.ackid = head[63:59];
+    entry.ended = 0;
+    sent_list.push_back(entry);
+    sending_entry = entry;
+  endfunction
+
+  // Once nothing is held on either side, the bridge holds nothing either
+  function automatic void sync_order();
+    if (order_off || order_synced || !link_up || awaiting_link_request || awaiting_link_response
+        || input_state != INPUT_NORMAL || pending.size() != 0 || unretired.num() != 0
+        || status_queue.size() != 0 || framing || collecting)
+      return;
+    sent_list.delete();
+    for (int p = 0; p < 4; p++) begin
+      waiting[p].delete();
+      new_started[p] = delivered_by_prio[p];
+    end
+    sending_entry = null;
+    window_events.delete();
+    releases.delete();
+    order_synced = 1;
+    order_synced_at = cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Restart in the retry's own cycle
+  // ---------------------------------------------------------------------------
+  // When nothing of higher priority waits, the retried packet is sent again
+  // first and its first column is on pcs_tx_data four cycles after the
+  // packet-retry reached the receive register. Judged with pcs_tx_ready high
+  // and the link enabled, and with no other rewind in the two cycles before.
+  function automatic void watch_restart(input logic [4:0] ackid);
+    bit clear = !ever_counted && !order_off && link_enabled_cycles > 8 && cycle - last_rewind_cycle > 3
+                && last_ready_low < cycle - 2 && received_known[ackid]
+                && !awaiting_link_request && !awaiting_link_response;
+    restart_watch = clear && !restart_watch;
+    restart_sent = 0;
+    restart_retry_cycle = cycle;
+    restart_head = received_head[ackid];
+    last_rewind_cycle = cycle;
+  endfunction
+
+  function automatic void check_restart(input logic [63:0] head);
+    int latency = int'(restart_first_cycle - restart_retry_cycle - 2);
+    restart_watch = 0;
+    if (head != restart_head || last_ready_low >= restart_retry_cycle - 2 || link_enabled_cycles <= 8
+        || link_enabled_cycles < int'(cycle - restart_retry_cycle) + 8)
+      return;
+    count_restarts_checked++;
+    if (latency != RESTART_CYCLES)
+      report($sformatf("packet-retry for ackID %0d answered in %0d cycles, expected %0d", head[63:59], latency,
+                       RESTART_CYCLES));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Timers
   // ---------------------------------------------------------------------------
@@ -1009,6 +1356,19 @@ module link_partner
 
   always @(posedge clk_link) begin
     cycle++;
+    if (last_edge_time > 0.0)
+      link_period = $realtime - last_edge_time;
+    last_edge_time = $realtime;
+    link_enabled_cycles = link_enabled ? link_enabled_cycles + 1 : 0;
+    ever_counted = ever_counted || counting;
+    if (judge && !rst_link_n) begin
+      order_off = 1;
+      restart_watch = 0;
+    end
+    if (judge && !link_up) begin
+      lose_order();
+      restart_watch = 0;
+    end
     if (!rst_link_n)
       edges_in_reset++;
     else
@@ -1042,6 +1402,7 @@ module link_partner
         take_column(pcs_tx_kind[1:0], pcs_tx_data[31:0]);
       end
       decide();
+      sync_order();
     end
 
     last_valid = pcs_tx_valid;

@@ -198,8 +198,10 @@ module mesh_router
           credit_pulses[v]++;
           if (judge && credits[v] > ROUTER_CREDITS)
             report($sformatf("credit pulse on VC %0d beyond %0d credits", v, ROUTER_CREDITS));
-          while (uncredited[v].size() != 0 && uncredited[v][0].tail_count <= credit_pulses[v])
+          while (uncredited[v].size() != 0 && uncredited[v][0].tail_count <= credit_pulses[v]) begin
+            uncredited[v][0].released_at = $realtime;
             void'(uncredited[v].pop_front());
+          end
         end
 
       if (mesh_out_valid && judge)

@@ -225,6 +225,17 @@ module srio_bridge_tb;
     end
 
   // ---------------------------------------------------------------------------
+  // Link enable and resets seen by the partner's start checks
+  // ---------------------------------------------------------------------------
+  always @(posedge clk_link)
+    u_partner.link_enabled = u_apb.link_enable && !u_apb.link_enable_writing;
+
+  // Packets in the crossing may be lost to rst_mesh_n alone
+  always @(negedge rst_mesh_n)
+    if (u_partner.judge)
+      u_partner.order_off = 1;
+
+  // ---------------------------------------------------------------------------
   // Responses and scoreboard feeds
   // ---------------------------------------------------------------------------
   localparam logic [7:0] MESH_SALT = 8'h3C;
@@ -310,6 +321,7 @@ module srio_bridge_tb;
 
   function automatic void send_mesh(input mesh_packet packet);
     u_board.expect_out(packet);
+    u_partner.expect_new(u_board.outbound[packet.vc][$]);
     u_router.send(packet);
   endfunction
 
@@ -664,6 +676,7 @@ module srio_bridge_tb;
       for (int i = 0; i < 4 * columns; i++)
         rio.bytes.push_back(vectors[index + 1 + flits + i / 8][63 - 8 * (i % 8) -: 8]);
       u_board.expect_out_exact(rio, mesh);
+      u_partner.expect_new(rio);
       u_router.send(mesh);
       mesh_sent(2000);
       link_cycles(4);
@@ -2214,6 +2227,8 @@ module srio_bridge_tb;
     endcase
     if (u_partner.count_check)
       $display("INFO starts checked against the count %0d", u_partner.count_checked_starts);
+    $display("INFO starts checked for order %0d, restarts checked %0d", u_partner.count_order_checked,
+             u_partner.count_restarts_checked);
     finish_run();
   end
 
