@@ -31,7 +31,8 @@ The bench modules are listed below, one per file in ``tb/``.
                      five cycles, and checks credits and packet framing
    ``link_partner``  RapidIO link partner at the PCS port: columns, control
                      symbols, ackIDs, acknowledgements, retry and error
-                     recovery in both directions
+                     recovery in both directions, and the bridge's window
+                     for the start checks
    ``apb_master``    APB4 requester with a wait limit of 64 cycles
    ``scoreboard``    Expected packets in each direction and the state of
                      every mesh read
@@ -85,6 +86,12 @@ The checks below are applied in every run.
    PCS transmit window     A new priority *p* packet starts only while fewer
                            than 28 + *p* packets are unacknowledged. A replay,
                            known by its contents, may always start
+   Start order             No packet starts while a packet of a higher
+                           priority could start in the same decision
+                           (section 3.1)
+   Restart after           The first column of the retried packet four cycles
+   packet-retry            after the packet-retry, when that packet is the
+                           first sent again (section 3.2)
    Link order              link-request/input-status first after reset and
                            link-up, no start-of-packet before the link-response,
                            restart-from-retry only after a packet-retry
@@ -105,6 +112,93 @@ their read by requester node and transaction ID, since error responses made by
 the bridge itself have no place in the order of a VC. Every read must get
 exactly one response on VC *p* + 1, with the data of the partner's memory or
 with status error where the run allows it.
+
+3.1 Start order
+---------------
+
+The partner model follows the bridge's own window in the bridge's decision
+cycles. A symbol that the partner drives in cycle *c* acts in the decision of
+cycle *c* + 1, and a start decided in cycle *d* reaches the partner's monitor
+in cycle *d* + 4. packet-accepted retires packets in the decision of its own
+cycle. packet-retry returns every unretired packet to the head of its
+priority, except a first send whose last column had not left, which is
+withdrawn and counts as new again.
+
+Each start of priority *q* is judged in its decision against every priority
+*p* above it, by the order of ``interface.rst`` section 6.2. The start fails
+when a packet of priority *p* waits to be sent again, or when none waits and
+a new packet of priority *p* could start. A waiting replay counts only from
+the third cycle after the last outbound-store read of the newest new packet,
+because a replay starts one cycle later than a following new packet would
+(rule 7.7 of ``protocol_model.rst``). A new packet could start when it is
+committed, fewer than 28 + *p* packets are held with the waiting replays
+counted, and a slot and room in its retry-store region are free.
+
+The ports do not show when the converter commits a packet or when retired
+space is reclaimed, and the specification gives no time for either. The
+check therefore judges a new packet only where the allowances below leave no
+doubt. They narrow what is judged and never add a failure.
+
+.. table:: Start-order allowances
+
+   ================================ ============ ================================================
+   Quantity                         Allowance    Reason
+   ================================ ============ ================================================
+   Commit of a new packet           32 cycles    Counted from the return of the credit of its
+                                                 tail flit, which the converter has then taken
+   Retired slots and region space   64 cycles    Reclaimed in store order, one slot per step,
+                                                 twice the 32 slots
+   Retirements of the two decisions Held         The start conditions are registered a cycle
+   before a start                                ahead (``plan.rst`` section 6). One
+                                                 acknowledgement of the start's own cycle counts
+   ================================ ============ ================================================
+
+A start is judged only when ``pcs_tx_ready`` was high in the eight cycles
+before its decision, and from 64 cycles after a point at which neither side
+holds an unacknowledged packet. A link-request, a packet-not-accepted, an
+acknowledgement outside the window and the loss of ``pcs_link_up`` stop the
+judging until the next such point. ``rst_link_n`` or ``rst_mesh_n`` alone
+stops it for the rest of the run, because packets in the crossing may then
+be lost.
+
+3.2 Restart after packet-retry
+------------------------------
+
+The retry pipeline of ``plan.rst`` section 6 puts the first column of the
+resent packet on ``pcs_tx_data`` four cycles after the packet-retry is in the
+receive register. The base revision's port trace is fixed cycle for cycle, so
+the check holds those four cycles and not only the limit of seven. It applies
+when the retried packet is the first packet after restart-from-retry. When a
+packet of higher priority waits, that packet goes first and no figure is
+set.
+
+A retry is judged when ``pcs_tx_ready`` is high from two cycles before the
+packet-retry to the resent column, the ``CTRL`` link enable has been 1 for
+eight cycles before it, and no other packet-retry or link-response came in
+the three cycles before it. Runs in which the partner counts buffers are left
+out, because a count can hold the replay back (``interface.rst`` section 9.4).
+
+The starts and retries judged by both checks on the frozen RTL are listed
+below.
+
+.. table:: Starts and retries judged
+
+   ============== ============= =============
+   Run            Starts        Retries
+   ============== ============= =============
+   ``workload``   56            0
+   ``mapping``    69            0
+   ``retry``      295           18
+   ``replays``    53            4
+   ``errors``     65            1
+   ``recovery``   18            0
+   ``full``       345           5
+   ``tags``       3624          269
+   ``reset_link`` 16            0
+   ``reset_mesh`` 8             0
+   ``reset_apb``  29            0
+   ``csr``        4             0
+   ============== ============= =============
 
 4. Runs
 =======
@@ -385,16 +479,128 @@ The items below are not checked by the bench.
   ``interface.rst`` requires, and ``test_mode`` high, are not applied.
 - An acknowledgement that arrives while replays wait is tried with the
   waiting replays at 12 of the 32 ackIDs (section 9).
+- The start-order check (section 3.1) judges a new packet only 32 cycles
+  after the credit of its tail flit returns and with 64 cycles of reclaim
+  allowed, so a start that passes a packet committed more recently, or one
+  held back only by space not yet reclaimed, is not judged. Starts during
+  link-request recovery and after a reset of one domain alone are not
+  judged. In ``full`` the start that mutant 11 of the default draw moves
+  (section 9) comes 30 retirements into the acknowledgements that end the
+  hold, so the slot allowance leaves it unjudged.
+- The retry latency is held to four cycles only when the retried packet is
+  the first sent again and ``pcs_tx_ready`` stays high (section 3.2).
 
 9. Surviving Mutants
 ====================
 
-The mutant check of the sign-off tool was run with its default draw on the
-tree before and after the ``replays`` run was added, the first time with
-``--only lock,design,bench,mutants`` and the second with ``coverage`` as
-well. The figures of this section come from those two runs.
+9.1 Default draw
+----------------
 
-.. table:: Mutants caught, default draw
+The mutant check of the sign-off tool was run with its default draw on the
+RTL of commit 4fb236f, which holds the ECO hook cells and is the RTL of every
+commit since. Both runs used ``signoff run --only
+design,bench,coverage,mutants``, the first on commit e172061, before the
+checks of sections 3.1 and 3.2, and the second on commit bf80491, which adds
+them. The figures of this section come from those two runs.
+
+.. table:: Mutants caught, default draw of the hook RTL
+
+   ============================ ========= ========= =====
+   Draw                         Before    After     Bar
+   ============================ ========= ========= =====
+   Full (30)                    25        27        26
+   Control logic (20)           17        17        14
+   ============================ ========= ========= =====
+
+Mutant 1 was proved equivalent and replaced in both runs. When its proof
+does not finish within the tool's time limit, it is left as a survivor and
+the full draw reads one fewer. A draw on this RTL before these runs read 24
+of 30 for that reason.
+
+The two checks were aimed at mutants 11 and 15. Each was seen to fail on
+its mutant with the tool's own mutated model, selected with
+``+signoff_mutant=N`` as the run's ``.log.cmd`` does, and to pass on the
+same model with no mutant selected. The first failing lines follow the
+table.
+
+.. table:: Checks added, with the mutant that each was seen to catch
+
+   ============================ ================================================ ===========================
+   Check                        Mutant                                           Runs that fail
+   ============================ ================================================ ===========================
+   Start order (section 3.1)    11: ``not_blocked[1]`` held at 0 at pin B of     ``retry``, ``recovery``
+                                ``g_start_ok[1].u_acked_hook``, so priority 1
+                                cannot start in a cycle with an acknowledgement
+   Restart after packet-retry   15: input A of ``g_blocked_above[2]``            ``retry``
+   (section 3.2)                ``.u_blocked_hook`` held at 1, so a retried
+                                priority 2 packet never restarts in the retry's
+                                own cycle
+   ============================ ================================================ ===========================
+
+In ``recovery`` mutant 11 gives "priority 0 packet started in cycle 5051
+while a new priority 1 packet could start", and in ``retry`` the same for
+cycle 21705. Mutant 15 gives "packet-retry for ackID 16 answered in 7
+cycles, expected 4" in ``retry``, and the same for ackIDs 18, 20 and 22,
+the four cases of a packet-retry near the end of two priority 2 packets. It
+answers the priority 2 retries of the withdraw cases in 7 cycles as well,
+but those come before the APB write that enables the link has completed, so
+they are not judged. A retry latency of 7 cycles meets the specification's
+limit, so only the four cycles of the plan's pipeline catch this mutant.
+
+The mutants below pass every run after the change. Each is listed with the
+reason that no run catches it.
+
+.. table:: Survivors, default draw of the hook RTL
+
+   ========================================== =================================================
+   Mutant                                     Reason
+   ========================================== =================================================
+   4: ``link_tx`` ``accept_now`` stuck at 1   Equivalent. The mutant acts only in a cycle
+   as the select of ``chosen_write``          without an acknowledgement, and ``chosen_write``
+                                              is used only when a new packet starts. The
+                                              acknowledged choice then differs only for a
+                                              priority whose reservation the held count just
+                                              meets, which blocks every new packet of a lower
+                                              priority too, so both choices give the same write
+                                              address. The hook cells, tied high, change none
+                                              of this
+   13: ``reset_control`` ``link_seen`` stuck  Outside the specified inputs. ``link_stopping``
+   at 1 in ``link_stopping``                  is then never set, which changes the next state
+                                              only when the synchronized ``rst_link_n`` is high
+                                              again one cycle after it fell, that is, with
+                                              ``rst_link_n`` low at a single ``clk_link`` edge.
+                                              Section 8 of ``interface.rst`` requires four
+                                              cycles
+   21: ``link_tx`` ``reclaim_pointer``        Equivalent at the ports. The link reset clears
+   never reset                                every slot and ``window_base``, so the stale
+                                              pointer walks over empty slots within 31 cycles
+                                              and reclaims nothing. ``held_full`` compares it
+                                              with ``held_run_end``, but no packet is held
+                                              before the link-response, which comes 4096 cycles
+                                              after the release at the earliest and loads the
+                                              pointer
+   102: ``reset_control`` ``power_up`` stuck  Equivalent. The extra reset event at the
+   at 0 in ``link_reset_event``               power-up release finds no outstanding tag
+   104: ``tag_pool`` ``take`` inverted in     Equivalent. The age of a free tag is never read,
+   the age clear on allocation                and ``out_convert`` never allocates in
+                                              consecutive cycles
+   110: ``in_convert`` ``grant_valid`` stuck  Only the timing of flits of different VCs
+   at 1 in ``grant_after``                    changes, and their order is free except for the
+                                              output round robin
+   ========================================== =================================================
+
+Mutants 1, 4, 13 and 21 were also run on the tool's mutated model with the
+bench of commit bf80491, and every run passed.
+
+9.2 Earlier draws
+-----------------
+
+The figures below come from the default draw before the hook cells were
+added, on the tree before and after the ``replays`` run, the first time with
+``--only lock,design,bench,mutants`` and the second with ``coverage`` as
+well.
+
+.. table:: Mutants caught, default draw before the hook cells
 
    ============================ ========= ========= =====
    Draw                         Before    After     Bar
@@ -437,7 +643,7 @@ behind the next ackID, as tried at slots 1, 2 and 5.
 The mutants below pass every run after the change. Each is listed with the
 reason that no run catches it.
 
-.. table:: Survivors, default draw
+.. table:: Survivors, default draw before the hook cells
 
    ========================================== =================================================
    Mutant                                     Reason

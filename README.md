@@ -109,8 +109,10 @@ Closed:
 - Full RTL with `FLIT_DEPTH` 3, frozen at commit ce38cf6. All testbench
   runs pass, the port-trace signatures of the first passing RTL (commit
   e15ebf1) are held by `scripts/bench_signatures.py`, and CI runs the bench,
-  coverage and mutants through `signoff run`. The full draw is caught at 27
-  of 30 ([doc/testbench.rst](doc/testbench.rst) section 9).
+  coverage and mutants through `signoff run`. The full draw of the hook RTL
+  is caught at 27 of 30, with the start order across priorities and the
+  four-cycle restart after packet-retry checked at the PCS port
+  ([doc/testbench.rst](doc/testbench.rst) section 9).
 - Synthesis keeps the unit hierarchy until mapping, and equivalence passes.
 - The floorplan from the data flow, with its derivation
   ([doc/plan.rst](doc/plan.rst) section 9) and its review
@@ -192,15 +194,10 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   then gets neither the data nor an error response. This is a limitation of
   the base revision ([doc/interface.rst](doc/interface.rst) section 8,
   [doc/integration.rst](doc/integration.rst) section 4).
-- With the ECO hook cells the full mutant draw catches 25 of 30, one short
-  of the 85% bar: survivors 11 and 15 sit in the hook wrappers and change
-  the port trace without failing a run, because no run checks the order of
-  starts across priorities or the retry latency of every priority
-  ([runs/r36_eco_hook.rst](runs/r36_eco_hook.rst)).
-- Mutant survivors without a test: 1, 4, 12 and 19 of the full draw and
-  95, 102 and 104 of the control draw on the current RTL, each with its
-  reason in [doc/testbench.rst](doc/testbench.rst) section 9. Survivor 31
-  of the release's draw is caught by the new `replays` run.
+- Mutant survivors without a test: 4, 13 and 21 of the full draw and 102,
+  104 and 110 of the control draw on the hook RTL, each with its reason in
+  [doc/testbench.rst](doc/testbench.rst) section 9. Mutant 1 is a survivor
+  too whenever the tool's proof of it does not finish.
 - No `signoff run --release` was made, since neither revision passes every
   check.
 
