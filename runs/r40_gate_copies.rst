@@ -97,7 +97,39 @@ against a target that had fallen. It took none out, because the link
 region's register tap that sets the target was not padded, and it gave T1's
 database. It was not kept.
 
-4. Not Done
+4. ECO Revision on r40's Base
+=============================
+
+With the reset fix, the ECO script was run by hand at 4 router threads on
+r40's final database, the one with the 145 shorts, to try the ECO on a
+routed hook base. It is a trial of the script, not a build of the ECO
+revision.
+
+.. code-block:: text
+
+   eco_patch: 12 hook cells, each with one tied pin moved onto the count
+   eco_patch: 21068 endpoints compared on 65536 patterns, 485 only in the base (clock-gate copies and new register pins), 0 differ
+   eco: 56 cells added, 8 of them registers
+   eco: registers on leaf clknet_leaf_25_clk_link_link_registers4 (13 sinks), 99 um from them
+   eco: 38 nets with changed pins routed again, 94 nets touched
+
+.. table:: ECO trial on r40's final database at ss
+
+   ===================================== ============ ============
+   Figure                                Base         ECO trial
+   ===================================== ============ ============
+   Setup, clk_link                       -0.662 ns    -0.760 ns
+   Start decision from not_blocked       +0.112 ns    +0.067 ns
+   Count loop, own registers             --           +4.146 ns
+   Hold at ff                            +0.044 ns    +0.045 ns
+   ===================================== ============ ============
+
+The ECO replaces only the twelve hook cells and adds 56 cells, its count
+loop ends at its own registers with 4.1 ns to spare, and the start decision
+loses 45 ps. In r34 the ECO had re-derived the decision's cones and missed
+by 5.137 ns.
+
+5. Not Done
 ===========
 
 The routed and final figures of T1, the ECO revision and the sign-off run
