@@ -123,14 +123,11 @@ if {$step eq "global"} {
     detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
         -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
 
-    # Antennas that the longer detailed wires broke. Without congestion
-    # allowed, the antenna repair's own global route took the wiring rule
-    # off a clock trunk and stopped on GRT-0183 (run r41).
-    set rounds 0
-    while {[check_antennas -report_file $out/5_route_antennas.rpt] && $rounds < $route_antenna_rounds} {
-        antenna_round route $out/5_route_drc.rpt $antenna_route_passes
-        incr rounds
-    }
+    # Antennas that the longer detailed wires broke are left to the timing
+    # ECO stage. Repaired here, the antenna repair's own global route took
+    # the wiring rule off a clock trunk and stopped on GRT-0183, with
+    # congestion allowed or not (run r41).
+    check_antennas -report_file $out/5_route_antennas.rpt
     set_thread_count $threads
 
     if {![design_is_routed]} { error "route: some nets are not routed" }
