@@ -403,8 +403,9 @@ met1 to met4 with 12 threads (``route_threads`` in the block's setup), a
 fixed count because the result can depend on it. It runs to convergence:
 the pass limit (``route_passes``) is the router's own default of 64, and the
 router stops earlier once no violation is left. Antennas broken by the
-detailed wires are then repaired and routed again, each round to
-convergence, until ``check_antennas`` passes or three rounds have run. The
+detailed wires are only reported here and repaired in the timing ECO stage,
+because the antenna repair's own global route in this stage stopped on
+GRT-0183 after it took the wiring rule off a clock trunk (run r41). The
 stage fails if a net is left unrouted.
 
 Two builds of one commit give byte-identical databases through synthesis,
@@ -427,30 +428,34 @@ The ECO script finds the cells and nets that it edits by name.
 The timing ECO stage (``eco.tcl``) runs when ``eco_repair`` is set, as it
 is for this block. It extracts both corners with openrcx in a session of its
 own, since the extraction rewrites the wires that the router later reads
-(DRT-1010). Inputs that the routing stage left over their antenna ratio
-already carry diodes, and the antenna repair skips such a net (GRT-0243), so
-each gets a buffer beside it. The stage then repairs slew, capacitance,
+(DRT-1010). Each input that the routing stage left over its antenna ratio
+gets a buffer beside it, so that the timing repair that follows sees it,
+and because the antenna repair skips a net that already carries diodes
+(GRT-0243). The stage then repairs slew, capacitance,
 setup and hold with placement estimates raised to the extracted capacitance
 per micron, legalizes only new and resized cells, takes the wires off every
-net whose pins changed, off nets that end on a router worker's edge inside a
-pin (DRT-1231) and off every net with a non-default rule, whose rewritten
-wires openrcx read as open, and routes those nets again globally and in
+net whose pins changed, off nets that end inside a pin on a gcell line
+(DRT-1231, below) and off every net with a non-default rule, whose
+rewritten wires openrcx read as open, and routes those nets again globally and in
 detail to convergence. Global routing is not started before the repair,
 because routes rebuilt from the detailed wires miss pins and stop the
 resizer (RSZ-0074).
 
-Antenna repair and detailed routing then follow each other as in the
-routing stage. The repair allows congestion as the ECO's global route does,
+Antenna repair and detailed routing then follow each other for at most
+three rounds, until ``check_antennas`` passes. The repair allows congestion as the ECO's global route does,
 since the router otherwise refuses its guides (DRT-0352). The trunks keep
 their wiring rule: taken off, segments that the rounds routed again met the
 wide trunk wires at the default width (10 met3 spacing errors, run r26).
-In run r39 the second pass of an antenna round stopped on DRT-1231 at the
-reset pin of a net that the round had not touched, where every earlier
-detailed route had converged. Every detailed route of the flow therefore
-runs through ``route_detail`` (``common.tcl``), which keeps the router's
-output, and on DRT-1231 takes the wires off the net of the pin that the
-message names, routes it globally and runs the detailed route again, at
-most three times. The stage extracts again and reports. On the routed database of r24 it met hold, capacitance and
+In runs r39 and r40 the third pass of an antenna round stopped on DRT-1231
+at the reset pin of a net that the round had not touched, because later
+passes shift the router's workers by one to six gcells and a wire of that
+net ended inside the pin on such a line. A second detailed route in the
+same session after that error left 145 shorts (run r40). Each round
+(``antenna_round`` in ``common.tcl``) therefore takes the wires off the
+diodes' nets and off every net that ends on any gcell line inside a pin
+whose access points all lie across it, and routes them globally and in
+detail, as the stage's first route does. The stage extracts again and
+reports. On the routed database of r24 it met hold, capacitance and
 antennas and cut the slew misses from 5,866 to 795, while the worst setup
 path lost 0.28 ns on its rerouted buffers (run r25).
 
