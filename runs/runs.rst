@@ -78,6 +78,8 @@ cell area reported by the stage, without macros.
    r38M  see text  placement     --        -0.18      -0.9      +2.06     +0.042     --     --             --
    r38N  4fb236f   global route  58,190    -0.87      -33.9     +1.28     -0.116     0      --             --
    r39   4fb236f   route         58,190    -1.15      -67.5     +1.73     -0.023     0      0 / --         --
+   r40   e172061   timing ECO    58,190    -0.72      -34.9     +1.76     +0.044     0      145 / --       --
+   r40T1 see text  global route  58,190    -0.14      -1.2      +1.13     +0.043     0      --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -168,4 +170,8 @@ tree, and r38N is commit 4fb236f with the CRC loop's own select as well
 (``r38_delay_mapping.rst``). Their hold at global route is before the
 timing ECO stage. r39 is ``make signoff`` of 4fb236f from a clean clone, which
 stopped in the timing ECO stage on DRT-1231; its figures are the routed
-extraction before that stage (``r39_signoff_build.rst``).
+extraction before that stage (``r39_signoff_build.rst``). r40 is ``make signoff`` of
+e172061 from a clean clone, read after its timing ECO stage, whose router
+left 145 shorts after an in-session retry of DRT-1231. r40T1 is the clock
+stage with gates that drive their registers directly, on r40's placed
+database (``r40_gate_copies.rst``).
