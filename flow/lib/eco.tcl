@@ -186,18 +186,13 @@ write_db $out/5_3_eco_grt.odb
 set_thread_count $route_threads
 detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 
-# Rerouted long nets can break antenna rules again: repair and route until
-# check_antennas passes, at most as many rounds as the routing stage. The
-# trunks keep their wiring rule. Without it, segments that the rounds routed
-# again met the wide trunk wires at the default width, and sign-off found 10
-# met3 spacing errors within trunk nets (run r26).
 write_db $out/5_3_eco_drt.odb
 
-set rounds 0
-while {[check_antennas -report_file $out/5_3_eco_antennas.rpt] && $rounds < $route_antenna_rounds} {
-    antenna_round eco $out/5_3_eco_drc.rpt $eco_route_passes
-    incr rounds
-}
+# Antenna nets are reported and left. On this database the antenna repair's
+# own global route took the wiring rule off clock trunks and stopped on
+# GRT-0183, here and in the routing stage (run r41).
+set antenna_nets [check_antennas -report_file $out/5_3_eco_antennas.rpt]
+puts "eco: $antenna_nets nets over their antenna ratio left"
 set_thread_count $threads
 
 if {![design_is_routed]} { error "eco: some nets are not routed" }

@@ -435,14 +435,11 @@ detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes
 set diodes_before [dict create]
 foreach inst [$block getInsts] { dict set diodes_before [$inst getName] 1 }
 
-set rounds 0
-while {[check_antennas -report_file $out/6_eco_antennas.rpt] && $rounds < $route_antenna_rounds} {
-    antenna_round eco $out/6_eco_drc.rpt $eco_route_passes
-    incr rounds
-}
+# Antenna nets are reported and left, as in the base's timing ECO stage
+# (GRT-0183 in the antenna repair, run r41)
 set_thread_count $threads
 set antenna_nets [check_antennas -report_file $out/6_eco_antennas.rpt]
-puts "eco: $rounds antenna rounds, $antenna_nets nets over their ratio"
+puts "eco: $antenna_nets nets over their antenna ratio left"
 if {![design_is_routed]} { error "eco: some nets are not routed" }
 
 # The ECO's diodes take the prefix of the added cells, so that the cell
