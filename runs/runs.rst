@@ -80,6 +80,7 @@ cell area reported by the stage, without macros.
    r39   4fb236f   route         58,190    -1.15      -67.5     +1.73     -0.023     0      0 / --         --
    r40   e172061   timing ECO    58,190    -0.72      -34.9     +1.76     +0.044     0      145 / --       --
    r40T1 see text  global route  58,190    -0.14      -1.2      +1.13     +0.043     0      --             --
+   r41   e291ea9   sign-off      58,183    -0.94      -32.1     +1.65     -0.035     0      0 / 0          0.92 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -174,4 +175,6 @@ extraction before that stage (``r39_signoff_build.rst``). r40 is ``make signoff`
 e172061 from a clean clone, read after its timing ECO stage, whose router
 left 145 shorts after an in-session retry of DRT-1231. r40T1 is the clock
 stage with gates that drive their registers directly, on r40's placed
-database (``r40_gate_copies.rst``).
+database (``r40_gate_copies.rst``). r41 is ``make signoff`` of 0834efe brought
+forward through two stops to e291ea9, with both sign-off runs; its mesh
+slack is the timing ECO stage's (``r41_signoff_build.rst``).
