@@ -123,6 +123,11 @@ mutants catches 25 of 30, with a survivor in the ``eco_hook_or`` of
 priority 2. The record check fails because ``runs/signoff.csv`` holds
 release 1.0.
 
+The routed base of r41 is drawn in ``r41_routed.png``
+(``scripts/layout_picture.py`` on the final DEF); the fill covers the
+standard cells, and the placed picture of this placement is
+``r38_placed.png``, since placement has not changed since r38.
+
 4. Not Done
 ===========
 

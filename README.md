@@ -61,8 +61,25 @@ with no DRC violation and read -1.152 ns of setup and -0.023 ns of hold on
 the routed extraction (r37: -2.144 and -0.667 ns). It then stopped in the
 timing ECO stage, whose antenna round ended on DRT-1231 (a pin without
 access), so this build has no final database and no sign-off verdict.
-Release 1.0 remains the last signed-off build of record, with
-`SIGNOFF OPEN`.
+Since commit 0834efe every clock gate over more than nine registers or
+80 um is repeated until each copy drives its registers directly, and the
+antenna repair after detailed routing is off since e291ea9 (runs r40 and
+r41, [runs/r40_gate_copies.rst](runs/r40_gate_copies.rst),
+[runs/r41_signoff_build.rst](runs/r41_signoff_build.rst)). Global route
+after its antenna round then reads -0.141 ns against -0.874 ns. `make
+signoff` of commit e291ea9 (run r41) built both revisions, and both
+sign-off runs end in `SIGNOFF FAIL` with 25 checks passed: DRC, LVS,
+routing, equivalence, IR drop, the bench, coverage and the base's mutants
+pass. The link clock misses setup by 0.940 ns in the base and by 0.974 ns
+in the ECO revision (r34: 1.355 and 5.137 ns). Hold at ff misses by 35 ps
+on four slot registers, 52 nets break an antenna rule, and the port
+registers' clock skew misses by 10 ps. The start decision reads +0.942 ns
+to the retry store and +0.047 ns to the outbound store against its 0.6 ns
+reserve, and the ECO revision stays within 43 ps of it with 56 cells added.
+On the routed tree insertion is 3.820 ns and skew 1.036 ns, against 3.754
+and 0.614 ns at the clock stage. The ECO revision's mutant draw catches 25
+of 30. The table below keeps release 1.0's figures (run r34), and release
+1.0 remains the last build of record, with `SIGNOFF OPEN`.
 
 ## Targets and results
 
@@ -118,8 +135,9 @@ Closed:
   ([doc/plan.rst](doc/plan.rst) section 9) and its review
   ([doc/design_review.rst](doc/design_review.rst) section 3). The floorplan
   and scan targets are checked in CI.
-- Routing, the kit's DRC deck, LVS and antennas are clean in both
-  revisions, and global routing has no overflow (run r34).
+- Routing, the kit's DRC deck and LVS are clean in both revisions, and
+  global routing has no overflow (runs r34 and r41). Antennas were clean in
+  r34 and are open in r41.
 - Hold is met at every corner in both revisions, by the timing ECO stage on
   the routed database's extracted wires (run r34).
 - `make signoff` from a clean checkout builds both revisions, runs both
@@ -145,50 +163,40 @@ Closed:
   targets and the bench signatures pass (run r34). Each own check is seen
   to fail on its broken input.
 
-Open (each stands in `signoff/pending` with its figure, cause and attempts):
+Open (each stands in `signoff/pending` with its figure, cause and attempts).
+The figures are those of run r41 (commit e291ea9) unless another run is
+named.
 
-- Link clock setup misses by 1.36 ns at ss. The worst paths are the packet
-  CRC loop of `in_convert`, carried across the outbound store row by four
-  wire buffers to registers that the placer spreads, and the control-symbol
-  registers of `link_rx` to the slot clock gates of `link_tx`.
-- 548 slew and 2 capacitance misses at ss. The worst slews are the
-  reset synchronizers' test-mode mux selects behind the one `test_mode`
-  buffer (2.45 ns); the inbound store's 3.58 ns `web0` slews of r27 are
-  gone with the tie cells at each macro pin. Since commit 572da18 the flow
-  builds a tree for `test_mode` (0.45 ns at those pins at placement, run
-  r35), which has not yet been through sign-off.
-- Clock slew at tt: 186.7 ps on 16 clock pins against 150 ps.
-- Link-clock insertion 3.54 ns and skew 0.75 ns against 3.5 and 0.6 ns: the
-  link-region registers are 4.8 mm of wire from the clock pins.
-- The start decision misses its 0.6 ns ECO reserve (-0.78 ns to the retry
-  store). Its cell delay without wires is 7.9 to 8.7 ns at ss against the
-  plan's 6 ns (`make start-logic`, run r35), so the logic itself is over
-  budget, and the slot clock gates are clocked about 1.3 ns before the
-  control-symbol registers.
-- The base RTL now holds the ECO's hook cells, twelve cells of `link_tx`
-  whose enables the ECO drives ([doc/plan.rst](doc/plan.rst) section 6).
-  They have not yet been through a routed build, and one placement of the
-  hook RTL reads -2.182 ns at the slot table's path to the queue-head fit,
-  against -0.558 ns before the hook (run r36), while the start decision
-  itself holds. The floorplan still splits `in_convert` between the south channel
-  and the flit buffers beside `mesh_port`, and the gated and ungated
-  branches of the link clock are not balanced by construction.
-- The ECO revision of release 1.0 misses setup by 5.14 ns. Its worst path
-  is the count loop, from `partner_free` through the count compare, the
-  whole start decision and the decrement back into `partner_free`. The
-  patch now holds `count_ok` in registers, selected by `any_start`, and adds
-  46 cells on the synthesized base
-  ([eco/README.rst](eco/README.rst)). It has not yet been run on a routed
-  base.
-- Builds of release 1.0's commit can differ from the clock stage on: its
-  mirroring step turned one flop differently in two builds from identical
-  placed databases (run r34). Since commit 572da18 mirroring runs alone in
-  a new process with address-space randomization off, and two clock stages
-  from one placed database gave identical databases (run r35); global
-  routing and the later stages have not yet been compared between two
-  builds ([doc/flow.rst](doc/flow.rst)).
-- The synthesized netlist has 52,615 cells against the estimate of about
-  38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
+- Link clock setup misses by 0.940 ns in the base and 0.974 ns in the ECO
+  revision at ss, worst from the replay slot select to a slot register of
+  `link_tx`. The routed extraction read -0.480 ns before the timing ECO
+  stage, which lost 0.46 ns with 126 antenna buffers and 1,498 nets routed
+  again.
+- Hold at ff misses by 35 ps on four slot-to-slot shift paths of
+  `link_tx` (31 ps on five in the ECO revision).
+- 52 antenna nets in the base and 54 in the ECO revision. The antenna
+  repair after detailed routing is off, because its own global route
+  stopped on GRT-0183 in the routing and timing ECO stages.
+- 1,054 slew misses at ss in the base, worst 1.711 ns. In the ECO revision
+  1,131, worst 3.269 ns at the set pins of the count registers, whose set
+  net the ECO script does not rewire, and one capacitance miss.
+- Clock slew at tt: 195.7 ps on 7 clock pins against 150 ps.
+- Link-clock insertion 3.820 ns and skew 1.036 ns against 3.5 and 0.6 ns on
+  the routed tree, against 3.754 and 0.614 ns at the clock stage. The
+  port registers' skew misses by 10 ps.
+- The start decision meets its 0.6 ns reserve to the retry store
+  (+0.942 ns) and misses it to the outbound store (+0.047 ns); the ECO
+  revision reads +0.899 and +0.028 ns.
+- The ECO revision's mutant draw catches 25 of 30, one short of the bar,
+  with a survivor in a priority 2 hook.
+- The record check of both runs compares against release 1.0's figures.
+- The floorplan still splits `in_convert` between the south channel and
+  the flit buffers beside `mesh_port`, and no second build of e291ea9 was
+  made. Builds repeat byte for byte through global route (r38 to r41), and
+  r41 repeated trial T1's databases from the floorplan through global
+  route in another checkout.
+- The synthesized netlist has 58,183 cells (r41) against the estimate of
+  about 38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
 - A read response that `in_convert` has started on the mesh when
   `rst_link_n` is asserted is cut off with a bad CRC-32, and its requester
   then gets neither the data nor an error response. This is a limitation of
