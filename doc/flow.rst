@@ -36,7 +36,7 @@ The stages are run with make from the repository root.
                               ``4_cts.rpt``          both corners and detailed placement
                                                      (``4_cts_legal.odb``), then mirroring alone
    ``make grt``               ``5_1_grt.odb``        Clock wiring rule, global route and antenna repair
-   ``make route``             ``5_route.odb``        Detailed route and a final antenna check
+   ``make route``             ``5_route.odb``        Detailed route and antenna rounds
    ``make eco``               ``5_3_eco.odb``        Timing ECO on extracted wires, antenna rounds
    ``make final``             ``6_final.odb``,       Filler cells, metal fill, DEF, netlist and the
                               ``6_final.gds``        GDS stream (``make gds`` is the same stage)
@@ -396,16 +396,21 @@ setup repair from trading the same few endpoints back and forth.
 
 Antennas are repaired with ``sky130_fd_sc_hd__diode_2`` in up to five
 rounds with a ratio margin of 30%, which leaves room for the longer wires of
-detailed routing.
+detailed routing. Each macro input over its ratio with at least 1.0 ns of
+setup slack (``antenna_buffer_slack``) first gets a ``buf_4`` beside it,
+because the macro views give SRAM inputs a gate area of only 0.06 um2 and
+the repair piled up to 55 diodes on one such net without meeting the ratio
+(1.22 ns of slew at ss, run r41). On r41's clock-stage database this
+buffered 89 macro inputs, and the repair then added 7,088 diodes instead
+of 9,365.
 
 Detailed routing (``ROUTE_STEP=detailed``) restarts from ``5_1_grt.odb`` on
 met1 to met4 with 12 threads (``route_threads`` in the block's setup), a
 fixed count because the result can depend on it. It runs to convergence:
 the pass limit (``route_passes``) is the router's own default of 64, and the
 router stops earlier once no violation is left. Antennas broken by the
-detailed wires are only reported here and repaired in the timing ECO stage,
-because the antenna repair's own global route in this stage stopped on
-GRT-0183 after it took the wiring rule off a clock trunk (run r41). The
+detailed wires are then repaired in antenna rounds (``antenna_rounds`` in
+``common.tcl``, described with the timing ECO stage below). The
 stage fails if a net is left unrouted.
 
 Two builds of one commit give byte-identical databases through synthesis,
@@ -428,24 +433,33 @@ The ECO script finds the cells and nets that it edits by name.
 The timing ECO stage (``eco.tcl``) runs when ``eco_repair`` is set, as it
 is for this block. It extracts both corners with openrcx in a session of its
 own, since the extraction rewrites the wires that the router later reads
-(DRT-1010). Each input that the routing stage left over its antenna ratio
-gets a buffer beside it, so that the timing repair that follows sees it,
-and because the antenna repair skips a net that already carries diodes
-(GRT-0243). The stage then repairs slew, capacitance,
-setup and hold with placement estimates raised to the extracted capacitance
+(DRT-1010). The stage then repairs slew, capacitance and hold (setup
+only when ``eco_setup_iterations`` is set) with placement estimates raised to the extracted capacitance
 per micron, legalizes only new and resized cells, takes the wires off every
 net whose pins changed, off nets that end inside a pin on a gcell line
 (DRT-1231, below) and off every net with a non-default rule, whose
-rewritten wires openrcx read as open, and routes those nets again globally and in
-detail to convergence. Global routing is not started before the repair,
+rewritten wires openrcx read as open, and routes those nets again globally
+and in detail to convergence. Global routing is not started before the repair,
 because routes rebuilt from the detailed wires miss pins and stop the
 resizer (RSZ-0074).
 
 Antenna repair and detailed routing then follow each other for at most
-three rounds, until ``check_antennas`` passes. The repair allows congestion as the ECO's global route does,
-since the router otherwise refuses its guides (DRT-0352). The trunks keep
-their wiring rule: taken off, segments that the rounds routed again met the
-wide trunk wires at the default width (10 met3 spacing errors, run r26).
+four rounds, until ``check_antennas`` passes, after the routing stage's
+detailed route and after this stage's. Each round gives a buffer
+(``antenna_buffer_cell``) to every violating macro pin and to every pin
+whose net also broke the rule before the last round, and diodes to the
+rest. On r41's routed database three rounds of diodes alone took the
+antenna nets from 101 to 31, 19 and 15, and 16 of the 19 were data inputs
+of the read table's SRAM, long met4 wires to the gate area of 0.06 um2 that
+the macro views assume, which gained about ten diodes a round. The repair
+allows congestion as the ECO's global route does, since the router
+otherwise refuses its guides (DRT-0352). The non-default rule is taken off
+every net while the repair runs, because its own global route dropped the
+rule from clock trunks and stopped on GRT-0183 in the routing stage and in
+this stage of run r41, with congestion allowed or not. The nets with the
+rule are then routed afresh in each round with it. A detailed route over
+their standing wires left 39 trunk nets open to openrcx (r40's timing ECO
+database), and with the rule off it rewrote them at the default width.
 In runs r39 and r40 the third pass of an antenna round stopped on DRT-1231
 at the reset pin of a net that the round had not touched, because later
 passes shift the router's workers by one to six gcells and a wire of that

@@ -140,23 +140,103 @@ proc clear_worker_edges {} {
     return [dict size $nets]
 }
 
-# One antenna round on a routed database. The diodes' nets and the nets on
-# worker edges lose their wires and are routed again, globally against the
-# standing wires and then in detail. An incremental route of the diodes
-# alone stopped on DRT-1231 in run r39, and a second detailed route in the
-# same session after that error left 145 shorts (run r40). Congestion is
-# allowed, since the detailed router otherwise refuses the guides through
-# its overflow (DRT-0352).
-proc antenna_round {tag drc_report passes} {
+# Violating pins of a check_antennas report, with their nets
+proc antenna_pins {report} {
     set block [ord::get_db_block]
-    set diode_cell sky130_fd_sc_hd__diode_2
+    set pins [dict create]
+    set file [open $report]
+    set net ""
+    set pin ""
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {$pin ne "" && [string match "*(VIOLATED)*" $line]} { dict set pins $pin $net }
+    }
+    close $file
+    return $pins
+}
+
+# A buffer beside an input, so that the long wire ends on the buffer
+proc buffer_antenna_pin {iterm} {
+    global antenna_buffer_cell
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell $antenna_buffer_cell -load_pins [get_pins $pin_name] -location $location \
+        -buffer_name antenna_buffer -net_name antenna_net
+}
+
+# Setup slack to spare for a buffer, so that the start decision's store
+# inputs keep their diodes instead
+proc pin_has_slack {iterm} {
+    global antenna_buffer_slack
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [expr {[get_property $pin slack_max] >= $antenna_buffer_slack}]
+}
+
+# One antenna round on a routed database. Pins of macros with slack to
+# spare, and pins whose nets still broke the rule after the last round, get
+# a buffer beside them, since diodes alone piled up on them round after
+# round (16 data inputs of the read table's SRAM kept 10 more diodes each
+# round on r41's routed database, on long met4 wires to a gate area of
+# 0.06 um2). The other pins get diodes. The nets of new cells, the nets on worker edges and every
+# net with a non-default rule lose their wires and are routed again,
+# globally against the standing wires and then in detail. A detailed route
+# over standing wires of the clock trunks' rule left 39 of them open to
+# openrcx (r40's timing ECO database), and with the rule off it rewrote
+# them at the default width. An incremental route of the diodes alone
+# stopped on DRT-1231 in run r39, and a second detailed route in the same
+# session after that error left 145 shorts (run r40). Congestion is allowed, since the detailed
+# router otherwise refuses the guides through its overflow (DRT-0352).
+proc antenna_round {tag report previous drc_report passes} {
+    set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    repair_antennas $diode_cell -iterations 1 -allow_congestion
-    set diodes 0
+
+    set buffers {}
+    dict for {pin_name net_name} [antenna_pins $report] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { error "$tag: antenna pin $pin_name not found" }
+        set master [[$iterm getInst] getMaster]
+        if {[string match *__diode_* [$master getName]]} continue
+        if {![dict exists $previous $net_name] && !([$master isBlock] && [pin_has_slack $iterm])} continue
+        buffer_antenna_pin $iterm
+        lappend buffers $pin_name
+    }
+    if {[llength $buffers]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        check_placement -verbose
+    }
+
+    # Rule off for the repair's own global route, which dropped it from
+    # clock trunks and stopped on GRT-0183 (run r41)
+    set ruled {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        lappend ruled $net $rule
+        $net setNonDefaultRule NULL
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -allow_congestion
+    foreach {net rule} $ruled {
+        $net setNonDefaultRule $rule
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set added 0
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]} continue
-        incr diodes
+        incr added
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -164,10 +244,29 @@ proc antenna_round {tag drc_report passes} {
         }
     }
     set edges [clear_worker_edges]
-    puts "$tag: antenna round with $diodes diodes, $edges nets on worker edges routed again"
+    puts "$tag: [llength $buffers] antenna buffers, [expr {$added - [llength $buffers]}] diodes,\
+        $edges nets on worker edges and [expr {[llength $ruled] / 2}] ruled nets routed again"
     global_route -congestion_iterations 10 -allow_congestion
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
+}
+
+# Antenna rounds on a routed database, until check_antennas passes or the
+# block's round limit is reached. Returns the number of antenna nets left.
+proc antenna_rounds {tag report_prefix drc_report} {
+    global route_antenna_rounds antenna_route_passes
+    set round 0
+    set previous [dict create]
+    while {[check_antennas -report_file ${report_prefix}_$round.rpt] && $round < $route_antenna_rounds} {
+        set report ${report_prefix}_$round.rpt
+        incr round
+        antenna_round "$tag round $round" $report $previous $drc_report $antenna_route_passes
+        set previous [dict create]
+        dict for {pin net} [antenna_pins $report] { dict set previous $net 1 }
+    }
+    set left [check_antennas -report_file ${report_prefix}.rpt]
+    puts "$tag: $round antenna rounds, $left antenna nets left"
+    return $left
 }
 
 # Worst and total negative setup slack of each clock at ss

@@ -83,30 +83,6 @@ foreach net [$block getNets] {
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
-# Antenna nets that the routing stage left
-# Their diodes were too few, and the antenna repair skips a net that has one
-# (GRT-0243), so each violating input gets a buffer beside it and the long
-# wire ends on the buffer instead.
-set antenna_buffers 0
-if {[check_antennas -report_file $out/5_3_eco_antennas_start.rpt]} {
-    set report [open $out/5_3_eco_antennas_start.rpt]
-    set pin_name ""
-    set dbu [$block getDbUnitsPerMicron]
-    foreach line [split [read $report] "\n"] {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} continue
-        if {$pin_name eq "" || ![string match "*(VIOLATED)*" $line]} continue
-        set box [[$block findITerm $pin_name] getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        insert_buffer -buffer_cell $antenna_buffer_cell -load_pins [get_pins $pin_name] -location $location \
-            -buffer_name eco_antenna_buffer -net_name eco_antenna_net
-        incr antenna_buffers
-        set pin_name ""
-    }
-    close $report
-}
-puts "eco: $antenna_buffers buffers beside inputs with antenna violations"
-
 # Global routing is not started before repair. Its routes, rebuilt from the
 # detailed wires, miss pins, and the resizer then stops on them (RSZ-0074).
 #
@@ -156,7 +132,8 @@ puts "eco: $rerouted nets with changed pins routed again"
 # The detailed router rewrites every standing wire that carries a
 # non-default rule, and openrcx then read 44 of the 73 clock trunk nets as
 # open, so sign-off's parasitics check failed. Routed afresh, with their
-# rule, they extract whole.
+# rule, they extract whole. With the rule taken off instead, the router
+# rewrote their wires at the default width.
 set ruled 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
@@ -188,11 +165,7 @@ detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $eco_route_pass
 
 write_db $out/5_3_eco_drt.odb
 
-# Antenna nets are reported and left. On this database the antenna repair's
-# own global route took the wiring rule off clock trunks and stopped on
-# GRT-0183, here and in the routing stage (run r41).
-set antenna_nets [check_antennas -report_file $out/5_3_eco_antennas.rpt]
-puts "eco: $antenna_nets nets over their antenna ratio left"
+antenna_rounds eco $out/5_3_eco_antennas $out/5_3_eco_drc_antenna.rpt
 set_thread_count $threads
 
 if {![design_is_routed]} { error "eco: some nets are not routed" }

@@ -99,6 +99,24 @@ if {$step eq "global"} {
         puts "route: after repair round $round"
         report_clock_slack
         if {$round == 1} {
+            # Macro inputs over their ratio get a buffer first. The macro views
+            # give each SRAM input a gate area of 0.06 um2, and on such a long
+            # wire the repair piled up to 55 diodes without meeting the ratio
+            # (run r41), so the net's slew reached 1.22 ns at ss.
+            check_antennas -report_file $out/5_1_grt_antennas_macros.rpt
+            set block [ord::get_db_block]
+            global_route -start_incremental
+            set macro_pins 0
+            dict for {pin_name net_name} [antenna_pins $out/5_1_grt_antennas_macros.rpt] {
+                set iterm [$block findITerm $pin_name]
+                if {$iterm eq "NULL"} { error "route: antenna pin $pin_name not found" }
+                if {![[[$iterm getInst] getMaster] isBlock] || ![pin_has_slack $iterm]} continue
+                buffer_antenna_pin $iterm
+                incr macro_pins
+            }
+            detailed_placement
+            global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_macros.rpt
+            puts "route: buffers beside $macro_pins macro inputs over their antenna ratio"
             repair_antennas $diode_cell -iterations 5 -ratio_margin 30
             estimate_parasitics -global_routing
             puts "route: after antenna repair"
@@ -123,11 +141,13 @@ if {$step eq "global"} {
     detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
         -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
 
-    # Antennas that the longer detailed wires broke are left to the timing
-    # ECO stage. Repaired here, the antenna repair's own global route took
-    # the wiring rule off a clock trunk and stopped on GRT-0183, with
-    # congestion allowed or not (run r41).
-    check_antennas -report_file $out/5_route_antennas.rpt
+    # Antennas that the longer detailed wires broke are repaired here, in
+    # rounds of their own (common.tcl), routed against the standing wires
+    # with the global route's capacity adjustments
+    foreach {layer adjustment} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    antenna_rounds route $out/5_route_antennas $out/5_route_drc_antenna.rpt
     set_thread_count $threads
 
     if {![design_is_routed]} { error "route: some nets are not routed" }

@@ -332,15 +332,21 @@ proc reset_root {net} {
 set leaf_register [lindex [dict get $leaves $leaf] 0]
 foreach inst $new_registers {
     [$inst findITerm CLK] connect $leaf
-    set reset [$inst findITerm RESET_B]
-    if {$reset eq "NULL"} continue
-    set leaf_reset [[$leaf_register findITerm RESET_B] getNet]
-    if {$leaf_reset ne "NULL" && [reset_root $leaf_reset] eq [reset_root [$reset getNet]]} {
+    # A register that resets to 1 has SET_B instead of RESET_B. Both are
+    # active low and come from the same reset root, so either joins the
+    # leaf's reset net (the set net of r41 was left on its own, at 3.27 ns
+    # of slew).
+    foreach pin {RESET_B SET_B} {
+        set reset [$inst findITerm $pin]
+        if {$reset eq "NULL"} continue
+        set leaf_reset [[$leaf_register findITerm RESET_B] getNet]
+        if {$leaf_reset ne "NULL" && [reset_root $leaf_reset] eq [reset_root [$reset getNet]]} {
+            touch [$reset getNet]
+            $reset disconnect
+            $reset connect $leaf_reset
+        }
         touch [$reset getNet]
-        $reset disconnect
-        $reset connect $leaf_reset
     }
-    touch [$reset getNet]
 }
 touch $leaf
 
@@ -432,25 +438,23 @@ global_connect
 set_thread_count $route_threads
 detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 
-set diodes_before [dict create]
-foreach inst [$block getInsts] { dict set diodes_before [$inst getName] 1 }
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 
-# Antenna nets are reported and left, as in the base's timing ECO stage
-# (GRT-0183 in the antenna repair, run r41)
+# Antenna rounds as in the base's timing ECO stage (common.tcl)
+antenna_rounds eco $out/6_eco_antennas $out/6_eco_drc_antenna.rpt
 set_thread_count $threads
-set antenna_nets [check_antennas -report_file $out/6_eco_antennas.rpt]
-puts "eco: $antenna_nets nets over their antenna ratio left"
 if {![design_is_routed]} { error "eco: some nets are not routed" }
 
-# The ECO's diodes take the prefix of the added cells, so that the cell
-# count can tell them from the base's own ANTENNA_* diodes
-set diodes 0
+# The antenna rounds' diodes and buffers take the prefix of the added
+# cells, so that the cell count can tell them from the base's own cells
+set antenna_cells 0
 foreach inst [$block getInsts] {
-    if {[dict exists $diodes_before [$inst getName]]} continue
+    if {[dict exists $cells_before [$inst getName]]} continue
     $inst rename u_link_tx.eco_[$inst getName]
-    incr diodes
+    incr antenna_cells
 }
-puts "eco: $diodes diodes added by the antenna rounds"
+puts "eco: $antenna_cells diodes and buffers added by the antenna rounds"
 
 # -----------------------------------------------------------------------------
 # Filler, metal fill and final views

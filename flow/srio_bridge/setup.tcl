@@ -136,11 +136,14 @@ set route_threads   12
 # Detailed routing runs to convergence: the router stops by itself once no
 # violation is left, and the pass limit is its own default. Six passes had
 # left 2,502 markers on the crowded islands of the earlier floorplan (run
-# r19). Antenna repair and a detailed route follow each other until
-# check_antennas passes, at most three times.
+# r19). Antenna rounds of repair and detailed routing follow each other
+# until check_antennas passes, at most four times. A pin that still breaks
+# the rule after a round of diodes, or a macro pin, gets a buffer instead.
 set route_passes    64
-set route_antenna_rounds 3
+set route_antenna_rounds 4
 set antenna_route_passes 64
+set antenna_buffer_cell  sky130_fd_sc_hd__buf_4
+set antenna_buffer_slack 1.0
 
 # Timing repair rounds on global-route parasitics, each a round number and
 # its setup repair iterations
@@ -152,6 +155,5 @@ set route_repair_rounds {1 1500}
 # 1.0 ns on the routed base of f5095e6 (run r32).
 set eco_repair           1
 set eco_setup_iterations 0
-set antenna_buffer_cell  sky130_fd_sc_hd__buf_2
 # The ECO's detailed route runs to convergence like the routing stage
 set eco_route_passes     64
