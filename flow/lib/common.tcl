@@ -203,6 +203,7 @@ proc antenna_round {tag report previous drc_report passes} {
         if {$iterm eq "NULL"} { error "$tag: antenna pin $pin_name not found" }
         set master [[$iterm getInst] getMaster]
         if {[string match *__diode_* [$master getName]]} continue
+        if {[string match antenna_buffer* [[$iterm getInst] getName]]} continue
         if {![dict exists $previous $net_name] && !([$master isBlock] && [pin_has_slack $iterm])} continue
         buffer_antenna_pin $iterm
         lappend buffers $pin_name

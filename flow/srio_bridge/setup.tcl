@@ -137,10 +137,11 @@ set route_threads   12
 # violation is left, and the pass limit is its own default. Six passes had
 # left 2,502 markers on the crowded islands of the earlier floorplan (run
 # r19). Antenna rounds of repair and detailed routing follow each other
-# until check_antennas passes, at most four times. A pin that still breaks
-# the rule after a round of diodes, or a macro pin, gets a buffer instead.
+# until check_antennas passes, at most six times. Four rounds on r41's
+# routed database left 101, 11, 5, 5 and 1 antenna nets, since every round
+# routes about 900 nets on worker edges and the clock trunks afresh.
 set route_passes    64
-set route_antenna_rounds 4
+set route_antenna_rounds 6
 set antenna_route_passes 64
 set antenna_buffer_cell  sky130_fd_sc_hd__buf_4
 set antenna_buffer_slack 1.0
