@@ -768,6 +768,68 @@ The survivors of the second draw after the change are listed below.
    reset
    ========================================== =================================================
 
+9.3 ECO revision
+----------------
+
+The ECO revision's default draw runs on ``eco/design_eco.json``. In run
+r41 it caught 25 of 30. Mutant 16 held the enable of
+``g_blocked_above[2].u_blocked_hook`` at 1 (pin B_N of its ``or2b_2``), so
+a retried priority 2 packet restarted in the retry's own cycle at a count
+of 2. ``eco_counts`` retried a packet below its count for priority 1 only,
+and the hook of each priority is reached only by a retry of its own
+priority. The run now retries a packet of every priority (section 10.2).
+With the mutant applied by hand to a copy of ``build/eco/rtl``,
+``eco_counts`` fails with the lines below.
+
+.. code-block:: text
+
+   ERROR 216667000 link: priority 2 packet started with a count of 2
+   ERROR 222595000 bench: priority 2 retried at a count of 2: 1 replays started
+
+The same fault at the hooks of priorities 0 and 3 fails the run with
+"priority 0 packet started with a count of 2" and "priority 3 packet
+started with a count of 0".
+
+The draw was then run again with ``--only mutants``. Its figures are given
+below.
+
+.. table:: Mutants caught, ECO draw
+
+   ============================ ========= ========= =====
+   Draw                         r41       After     Bar
+   ============================ ========= ========= =====
+   Full (30)                    25        26        26
+   Control logic (20)           17        17        14
+   ============================ ========= ========= =====
+
+The four survivors of the full draw were already analysed in sections 9.1
+and 9.2, and the patch changes none of the logic that they act on. Each is
+listed with the reason that no run catches it.
+
+.. table:: Survivors, ECO draw
+
+   ========================================== =================================================
+   Mutant                                     Reason
+   ========================================== =================================================
+   1: ``in_convert`` ``finish_response_ok``   Equivalent, as mutant 1 of section 9.2. The flop
+   never reset                                loads the reset ``lookup_response_ok`` at every
+                                              edge, and its only reader is masked by the reset
+                                              ``finish_forward``
+   13: ``reset_control`` ``link_seen`` stuck  Outside the specified inputs, as mutant 13 of
+   at 1 in ``link_stopping``                  section 9.1. It needs ``rst_link_n`` low at a
+                                              single ``clk_link`` edge
+   19: ``link_tx`` ``accept_now`` stuck at 1  Equivalent, as mutant 4 of section 9.1. The patch
+   as the select of ``chosen_write``          drives both start ANDs of a priority from the
+                                              same ``count_ok`` bit, so the two choices still
+                                              differ only for the priority whose reservation
+                                              the held count just meets
+   22: ``link_tx`` ``reclaim_pointer``        Equivalent at the ports, as mutant 21 of section
+   never reset                                9.1
+   ========================================== =================================================
+
+Mutant 19 was also applied by hand to a copy of ``build/eco/rtl``, and every
+ECO run passed with its recorded signature.
+
 10. ECO Runs
 ============
 
@@ -806,15 +868,8 @@ acknowledgements behind a replay of ``eco_counts`` the draw catches 28 of
 30 (the function groups of sign-off on the tree of the commit that adds
 them).
 
-Two mutants of the full draw survive every run of both revisions. A
-``link_seen`` stuck at 1 in ``reset_control`` changes ``link_stopping``
-only when the synchronized ``rst_link_n`` is low for a single cycle, and
-the reset must be held for at least four. A ``reclaim_pointer`` without
-reset differs from the RTL at no port, because the slots are cleared by the
-reset, so the walk from a stale pointer reclaims nothing, and the
-link-response after ``ACK_TIMEOUT`` (0x100 after reset) realigns the
-pointer once the walk has ended. Neither is changed in the design or the
-draw.
+The mutants that survive every ECO run are listed in section 9.3. None is
+changed in the design or the draw.
 
 .. table:: ECO runs
 
@@ -833,7 +888,8 @@ draw.
                                   three responses, and at 3 and 8 all twelve packets. Then a
                                   refused packet under a stream, ``CNT_RX_ERROR``, an
                                   acknowledgement behind a replay at two ackIDs, and a
-                                  priority 1 packet retried at a count of 2
+                                  packet of each priority retried at one count below
+                                  what its priority needs
    ``eco_zero``                   One buffer, kept by the partner. Of two priority 3
                                   responses the first starts and the second waits 1500 cycles
                                   at a count of zero. It must still wait for 1000 cycles after
@@ -870,14 +926,18 @@ and 8, which puts ackID 11 among the waiting replays and not at the next
 ackID. A fault in the slot shift of one ackID shows only in such a
 position.
 
-Last, a priority 1 packet started at a count of 8 is held at the partner
-and retried once the count has fallen to 2. Nothing of a higher priority
-waits, so only the count in its ``blocked_above`` term keeps the replay from
-starting in the retry's own cycle. No packet of priorities 0 to 2 may start
-in the 500 cycles after the retry, and the replay must start once the count
-is 3. Before this case, a patch without the count in the ``blocked_above``
-terms of priorities 0 to 2 passed every ECO run with its recorded
-signature.
+Last, a packet of each priority in turn, 0 to 3, is started at a count
+of 8, held at the partner and retried once the count has fallen to one
+below what its priority needs (2 for priorities 0 to 2, 0 for priority 3).
+Nothing of a higher priority waits, so only the count in that priority's
+``blocked_above`` term keeps the replay from starting in the retry's own
+cycle. No packet may start in the 500 cycles after the retry, and the
+replay must start once the count is raised by one. The reference count
+reports the early start as well. The four hook cells of ``blocked_above``
+each need their own case, because a fault at one priority's enable leaves
+the other three unchanged. Before the priority 1 case, a patch without the
+count in the ``blocked_above`` terms of priorities 0 to 2 passed every ECO
+run with its recorded signature.
 
 ``workload`` and ``retry`` print their ``FIGURE`` lines in the ECO runs as
 well. With nine buffers or fewer the withdraw cases of ``retry`` fail with
@@ -902,7 +962,7 @@ listed below.
    ``reset_link``   305               Pass
    ``reset_mesh``   68                Pass
    ``reset_apb``    31                Pass
-   ``eco_counts``   125               At counts 0, 1, 2, 3 and 8, the starts of
+   ``eco_counts``   131               At counts 0, 1, 2, 3 and 8, the starts of
                                       priorities 0 to 2 were 0, 0, 0, 9, 9 and those
                                       of priority 3 were 0, 3, 3, 3, 3
    ``eco_zero``     2                 Pass

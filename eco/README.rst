@@ -84,7 +84,7 @@ The checks below were run on the base synthesized as ``build/h``
                                   ``tests/cases/signatures.txt``
    ``eco-bench``                  12 of 12 pass with the signatures of
                                   ``signatures_eco.txt``, where ``eco_counts`` was
-                                  recorded again for its retry at a count of 2
+                                  recorded again for its retries below the count
    ``eco-base-signatures``        12 of 12 pass with the base signatures
    ``eco-bench-case``             9 of the 10 ECO runs fail on ``rtl/`` with "packet
                                   started with a count of" errors, as required
@@ -145,7 +145,9 @@ loads behind an ``and2_0``, which the placed base repairs.
 A patch without the count in the ``blocked_above`` terms of priorities 0 to
 2 passed every ECO run before ``eco_counts`` retried a priority 1 packet at a
 count of 2. With that case it fails ``eco_counts`` ("priority 1 packet
-started with a count of 2").
+started with a count of 2"). The hook of each priority is reached only by a
+retry of its own priority, so ``eco_counts`` now retries a packet of every
+priority at one count below what it needs.
 
 4. Not Checked
 ==============

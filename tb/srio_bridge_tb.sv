@@ -2039,30 +2039,45 @@ module srio_bridge_tb;
     refused_under_count();
     accepted_behind_replay(7);
     accepted_behind_replay(8);
-    retry_at_two();
+    for (int prio = 0; prio < 4; prio++)
+      retry_below_count(prio);
   endtask
 
-  // A priority 1 packet started at a count of 8 is retried once the count
-  // has fallen to 2. Nothing of a higher priority waits, so only the count
-  // keeps its replay from starting in the retry's own cycle.
-  task automatic retry_at_two();
-    int low;
+  function automatic int all_starts();
+    return low_starts() + u_partner.starts_by_prio[3];
+  endfunction
+
+  // A packet started at a count of 8 is retried once the count is one below
+  // what its priority needs. Nothing of a higher priority waits, so only the
+  // count in the blocked_above term of that priority keeps the replay from
+  // starting in the retry's own cycle.
+  task automatic retry_below_count(input int prio);
+    int    needed = prio == 3 ? 1 : 3;
+    string name = $sformatf("priority %0d retried at a count of %0d", prio, needed - 1);
+    int    started;
+
     u_partner.fixed_count = 8;
     u_partner.hold_decisions = 1;
-    mesh_write_on(1, 4);
-    wait_pending(1, "retry at a count of 2");
-    u_partner.fixed_count = 2;
+    if (prio == 3)
+      partner_read(2, 4);
+    else
+      mesh_write_on(prio, 4);
+    wait_pending(1, name);
+    u_partner.fixed_count = needed - 1;
     link_cycles(100);
-    low = low_starts();
+
+    started = all_starts();
     u_partner.retry_oldest();
     u_partner.hold_decisions = 0;
     link_cycles(500);
-    if (low_starts() != low)
-      report($sformatf("count 2: %0d replays of priority 1 started", low_starts() - low));
-    u_partner.fixed_count = 3;
-    drain(4000, "replay after a retry at a count of 2");
-    if (low_starts() != low + 1)
-      report($sformatf("count 3: %0d replays of priority 1 started, expected 1", low_starts() - low));
+    if (all_starts() != started)
+      report($sformatf("%s: %0d replays started", name, all_starts() - started));
+
+    u_partner.fixed_count = needed;
+    drain(4000, name);
+    if (all_starts() != started + 1)
+      report($sformatf("%s: %0d replays started at a count of %0d, expected 1", name,
+                       all_starts() - started, needed));
   endtask
 
   // The partner's bad packet is refused while the bridge sends a stream, so

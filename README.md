@@ -77,9 +77,11 @@ registers' clock skew misses by 10 ps. The start decision reads +0.942 ns
 to the retry store and +0.047 ns to the outbound store against its 0.6 ns
 reserve, and the ECO revision stays within 43 ps of it with 56 cells added.
 On the routed tree insertion is 3.820 ns and skew 1.036 ns, against 3.754
-and 0.614 ns at the clock stage. The ECO revision's mutant draw catches 25
-of 30. The table below keeps release 1.0's figures (run r34), and release
-1.0 remains the last build of record, with `SIGNOFF OPEN`.
+and 0.614 ns at the clock stage. The ECO revision's mutant draw caught 25
+of 30 in r41 and catches 26 of 30 since `eco_counts` retries a packet of
+every priority below its count (the mutants check run alone). The table
+below keeps release 1.0's figures (run r34), and release 1.0 remains the
+last build of record, with `SIGNOFF OPEN`.
 
 ## Targets and results
 
@@ -187,8 +189,9 @@ named.
 - The start decision meets its 0.6 ns reserve to the retry store
   (+0.942 ns) and misses it to the outbound store (+0.047 ns); the ECO
   revision reads +0.899 and +0.028 ns.
-- The ECO revision's mutant draw catches 25 of 30, one short of the bar,
-  with a survivor in a priority 2 hook.
+- The ECO revision's mutant draw caught 25 of 30 in r41, one short of the
+  bar, with a survivor in a priority 2 hook. The mutants check alone now
+  catches 26 of 30, which no `make signoff` build has repeated yet.
 - The record check of both runs compares against release 1.0's figures.
 - The floorplan still splits `in_convert` between the south channel and
   the flit buffers beside `mesh_port`, and no second build of e291ea9 was
