@@ -194,6 +194,11 @@ proc pin_has_slack {iterm} {
 # router otherwise refuses the guides through its overflow (DRT-0352).
 proc antenna_round {tag report previous drc_report passes} {
     set block [ord::get_db_block]
+
+    # Placement estimates for the slack of each pin and for the buffers.
+    # After the detailed route the resizer stopped on stale parasitics
+    # (EST-0104) in the timing ECO stage.
+    estimate_parasitics -placement
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 

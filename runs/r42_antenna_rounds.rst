@@ -1,0 +1,74 @@
+.. ============================================================================
+.. r42_antenna_rounds.rst : antenna rounds back after detailed routing
+.. ============================================================================
+
+=================================================
+r42: Antenna Rounds after Detailed Routing
+=================================================
+
+1. Cause
+========
+
+Run r41 left 52 antenna nets in the base and 54 in the ECO revision,
+because the antenna repair after detailed routing was off in both stages.
+Each time it ran, ``repair_antennas`` placed its diodes and then stopped in
+its own global route (GRT-0183) after it had dropped the wiring rule of
+clock trunks (GRT-0273). Its slew misses were led by nets that the global
+route's repair had given up to 55 diodes: data inputs of the read table's
+SRAM and scan flop inputs at the end of long met4 wires. The macro views
+give each SRAM input a gate area of 0.06 um2, so such a net stays over its
+ratio whatever the number of diodes.
+
+2. Trials on r41's Databases
+============================
+
+The trials below ran on r41's routed databases (``5_route.odb`` and the
+ECO stage's ``5_3_eco_drt.odb``) with the working tree of commit 7e505e4
+plus the change named. Parasitics were extracted with ``extract.tcl`` and
+read by a probe that joins each net's SPEF resistors and lists the nets
+whose connection points are not joined (outside the repository).
+
+.. table:: Antenna trials
+
+   ===== ==================== ======================================== ================== ==========================
+   Trial Database             Rounds                                   Antenna nets       Clock trunk wires after
+   ===== ==================== ======================================== ================== ==========================
+   A     r41 ``5_route``      Rule off for the whole round, diodes     101, 31, 19, 15    61 rewritten at 0.3 um
+   B     r41 ``5_3_eco_drt``  Same as A                                52, 8, 3, 4        66 at 0.3 um, 4 open
+   --    r40 ``5_3_eco_drt``  Rule on, diodes (trial of run r40)       43, 13, 0          39 open (0 before)
+   F     r41 ``5_3_eco_drt``  Rule on, trunk wires marked ``FIXED``    52, 16 (one round) 39 open
+   E     r41 ``5_route``      Rule off for the repair only, ruled      101, 11, 5, 5, 1   Routed afresh each round
+                              nets routed afresh, buffers
+   ===== ==================== ======================================== ================== ==========================
+
+With the rule off the repair ran through on both databases. The detailed
+router, however, writes the standing wires of a net without its rule at the
+default width, and with the rule on or with the wires marked ``FIXED`` it
+changes a few of their segments, after which openrcx no longer joins the
+driver to the loads of 39 trunk nets (``clk_link_link_3_branch5``: the
+``Y`` pin of its inverter in one part and its four loads in the other). Only
+trunk nets routed afresh in the same pass extract whole, as the timing ECO
+stage had found in run r26. Trial E is therefore the flow of commit
+3adc881: the rule comes off only while ``repair_antennas`` runs, and every
+net with the rule is routed afresh in each round with the diodes' nets and
+the nets on worker edges.
+
+Trial A's rounds stalled on the read table's data inputs, which gained
+about ten diodes a round. In trial E each violating macro pin with at
+least 1.0 ns of setup slack gets a ``buf_4`` beside it, and so does every
+pin whose net also broke the rule in the round before. Round one buffered
+37 macro pins and added 147 diodes where trial A added 519. The last net
+of trial E was a 460 um wire that had gained a buffer in each round, one
+in front of the other, so an antenna buffer's own input now gets diodes,
+and the rounds are limited to six.
+
+The same buffer goes in front of macro inputs at the global route. On r41's
+clock-stage database 89 macro inputs were buffered, and the repair then
+added 7,088 diodes against 9,365, with ``clk_link`` at -0.166 ns (30
+endpoints) after it against -0.141 ns (28).
+
+Routing the trunks afresh is not free. On trial E's database the worst path
+(``u_link_tx.replay_onehot[1]`` to ``g_slot[7].stored[9]``) reads -0.947 ns
+against -0.480 ns on r41's routing stage, because its launch clock arrives
+0.60 ns later: the tap ``clk_link_tap_link_registers4`` takes 1.095 ns
+against 0.483 ns on the trunk wires of the first detailed route.
