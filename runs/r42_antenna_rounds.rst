@@ -46,12 +46,12 @@ router, however, writes the standing wires of a net without its rule at the
 default width, and with the rule on or with the wires marked ``FIXED`` it
 changes a few of their segments, after which openrcx no longer joins the
 driver to the loads of 39 trunk nets (``clk_link_link_3_branch5``: the
-``Y`` pin of its inverter in one part and its four loads in the other). Only
-trunk nets routed afresh in the same pass extract whole, as the timing ECO
-stage had found in run r26. Trial E is therefore the flow of commit
-3adc881: the rule comes off only while ``repair_antennas`` runs, and every
-net with the rule is routed afresh in each round with the diodes' nets and
-the nets on worker edges.
+``Y`` pin of its inverter in one part and its four loads in the other).
+Only trunk nets routed afresh in the same pass extract whole, as the timing
+ECO stage had found in run r26. Trial E is therefore the flow of commits
+3adc881 and 78fcdea: the rule comes off only while ``repair_antennas``
+runs, and every net with the rule is routed afresh in each round with the
+diodes' nets and the nets on worker edges.
 
 Trial A's rounds stalled on the read table's data inputs, which gained
 about ten diodes a round. In trial E each violating macro pin with at
@@ -66,6 +66,13 @@ The same buffer goes in front of macro inputs at the global route. On r41's
 clock-stage database 89 macro inputs were buffered, and the repair then
 added 7,088 diodes against 9,365, with ``clk_link`` at -0.166 ns (30
 endpoints) after it against -0.141 ns (28).
+
+The timing ECO stage on trial E's database (trial E1) stopped in its first
+antenna round on EST-0104 (inconsistent parasitics state): the resizer's
+buffer insertion found the parasitics of the nets that the detailed route
+and the diodes had changed stale. Each round now starts with placement
+estimates (commit 78fcdea). With that, a round on E1's routed database
+buffered two inputs and took its 31 antenna nets to 3 in one round.
 
 Routing the trunks afresh is not free. On trial E's database the worst path
 (``u_link_tx.replay_onehot[1]`` to ``g_slot[7].stored[9]``) reads -0.947 ns
