@@ -47,8 +47,8 @@ default width, and with the rule on or with the wires marked ``FIXED`` it
 changes a few of their segments, after which openrcx no longer joins the
 driver to the loads of 39 trunk nets (``clk_link_link_3_branch5``: the
 ``Y`` pin of its inverter in one part and its four loads in the other).
-Only trunk nets routed afresh in the same pass extract whole, as the timing
-ECO stage had found in run r26. Trial E is therefore the flow of commits
+Only trunk nets routed afresh in the same pass extract whole, which is why
+the timing ECO stage already routed them afresh. Trial E is therefore the flow of commits
 3adc881 and 78fcdea: the rule comes off only while ``repair_antennas``
 runs, and every net with the rule is routed afresh in each round with the
 diodes' nets and the nets on worker edges.
