@@ -460,6 +460,9 @@ this stage of run r41, with congestion allowed or not. The nets with the
 rule are then routed afresh in each round with it. A detailed route over
 their standing wires left 39 trunk nets open to openrcx (r40's timing ECO
 database), and with the rule off it rewrote them at the default width.
+Each round starts from placement estimates, which give the slack that
+decides on a buffer and keep the resizer from stopping on stale parasitics
+(EST-0104). The trials are in ``runs/r42_antenna_rounds.rst``.
 In runs r39 and r40 the third pass of an antenna round stopped on DRT-1231
 at the reset pin of a net that the round had not touched, because later
 passes shift the router's workers by one to six gcells and a wire of that
