@@ -71,8 +71,11 @@ The timing ECO stage on trial E's database (trial E1) stopped in its first
 antenna round on EST-0104 (inconsistent parasitics state): the resizer's
 buffer insertion found the parasitics of the nets that the detailed route
 and the diodes had changed stale. Each round now starts with placement
-estimates (commit 78fcdea). With that, a round on E1's routed database
-buffered two inputs and took its 31 antenna nets to 3 in one round.
+estimates (commit 78fcdea). With that, the rounds on E1's routed
+database took its antenna nets from 31 to 3, 2, 1, 1 and 0 in five rounds,
+with two buffers in the first round. From the third round on, each round
+fixed its nets with two diodes and its churn of about 810 nets on worker
+edges and 62 trunk nets broke one new net.
 
 Routing the trunks afresh is not free. On trial E's database the worst path
 (``u_link_tx.replay_onehot[1]`` to ``g_slot[7].stored[9]``) reads -0.947 ns
