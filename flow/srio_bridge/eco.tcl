@@ -432,7 +432,13 @@ foreach net $trunk_nets {
 }
 puts "eco: [llength $trunk_nets] clock trunk nets routed again with their rule"
 
-global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
+# The global router keeps the congestion report's name for its later runs,
+# the antenna rounds' among them, as a pointer into the command's argument.
+# Given from a substitution, that name was freed, and the first antenna
+# round's global route stopped on ODB-0269 ("Unable to open" a garbled name
+# "to write markers", run r42). A name held in a global variable stays valid.
+set ::eco_congestion_report $out/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::eco_congestion_report
 global_connect
 
 set_thread_count $route_threads
