@@ -102,6 +102,8 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -start_incremental
+
 source $out/eco_patch.tcl
 puts "eco: [llength $added] cells added, [llength $added_registers] of them registers"
 
@@ -430,16 +432,13 @@ foreach net $trunk_nets {
 }
 puts "eco: [llength $trunk_nets] clock trunk nets routed again with their rule"
 
-# One global route of the whole design, as in the base's timing ECO stage
-# (flow/lib/eco.tcl). After an incremental global route (-start_incremental
-# before the edits, -end_incremental after them), the first antenna round's
-# own global route in the same session stopped twice (run r42): on ODB-0269
-# ("Unable to open" a garbled report name "to write markers") and, with the
-# name held in a variable, on a vector range check, after it had reported
-# 286 congested gcells. The name is held in a global variable, since the
-# router keeps it for its later runs.
+# The global router keeps the congestion report's name for its later runs,
+# the antenna rounds' among them, as a pointer into the command's argument.
+# Given from a substitution, that name was freed, and the first antenna
+# round's global route stopped on ODB-0269 ("Unable to open" a garbled name
+# "to write markers", run r42). A name held in a global variable stays valid.
 set ::eco_congestion_report $out/6_eco_congestion.rpt
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::eco_congestion_report
+global_route -end_incremental -congestion_report_file $::eco_congestion_report
 global_connect
 
 set_thread_count $route_threads
