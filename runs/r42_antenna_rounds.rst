@@ -82,3 +82,68 @@ Routing the trunks afresh is not free. On trial E's database the worst path
 against -0.480 ns on r41's routing stage, because its launch clock arrives
 0.60 ns later: the tap ``clk_link_tap_link_registers4`` takes 1.095 ns
 against 0.483 ns on the trunk wires of the first detailed route.
+
+3. Build r42
+============
+
+``make signoff`` from a clean clone of 9af137d (the design and flow inputs
+of 78fcdea) on 15 cores. Synthesis to global route took 25 minutes, and
+global route read -0.166 ns after its antenna round, as in trial E. The
+routing stage's detailed route ended with no violation, and its antenna
+rounds went 79, 15, 6, 2, 2 and 0 nets. The timing ECO stage read -0.601 ns
+(264 endpoints), -0.095 ns of hold at ff and 3,496 slew misses before its
+repair; its rounds went 33, 2, 2, 1, 1, 1 and 2 nets and stopped at the
+limit of six; after it the stage read -0.607 ns (153 endpoints), +0.061 ns
+of hold at ff and 616 slew misses.
+
+The base's sign-off run (``signoff run signoff/srio_bridge.toml``, run once
+into its own folder while the ECO revision was built) ends in
+``SIGNOFF FAIL`` with 25 checks passed; failed: slack, clocks; open:
+antenna, electrical, record.
+
+.. table:: Base sign-off, r42 against r41
+
+   ========================== ============================== ==============================
+   Item                       r41 (e291ea9)                  r42 (9af137d)
+   ========================== ============================== ==============================
+   Setup at ss                -0.940 ns, 133 endpoints       -0.601 ns, 154 endpoints, 26.1 ns
+   Hold at ff                 -0.035 ns                      +0.060 ns (pass)
+   Antenna nets               52                             2 (clock trunk nets)
+   Slew misses at ss          1,054, worst 1.711 ns          619, worst 1.72 ns at diodes
+   Capacitance misses         0                              1 (retry store dout0[8], 27.64 fF)
+   Clock slew at tt           195.7 ps, 7 pins               198.3 ps, 7 pins
+   Port skew, clk_link        0.510 ns (miss)                0.465 ns (pass)
+   Insertion and skew, own    3.820 and 1.036 ns             3.614 and 0.792 ns
+   Start decision, own        +0.942 and +0.047 ns           +0.963 and -0.093 ns
+   Power on the workload      --                             137.3 mW
+   ========================== ============================== ==============================
+
+Scan shift through all eight chains, the four-state reset check, the
+floorplan targets and the bench signatures pass on r42's base, and each
+broken case fails as it should.
+
+The ECO revision was not built. Its script stopped three times, each
+after the ECO's main detailed route: on ODB-0269 (``Unable to open`` a
+garbled name ``to write markers``) in the first antenna round's global
+route, whose congestion report name the router had kept from the
+incremental global route of the edits; with the name held in a global
+variable (commit 352a6f5), on a vector range check in the same global
+route after it had reported 286 congested gcells; and with one full global
+route in place of the incremental one (981c1a7, reverted), on DRT-0222 (13
+tie-cell pins not visited by any guide) in the main detailed route. Before
+the rounds its main detailed route had left only the base's two antenna
+nets. So the ECO revision's rows keep r41's figures.
+
+4. Not Done
+===========
+
+- The ECO revision of r42 and its sign-off run. A next attempt runs the
+  antenna rounds in a session of their own, as the routing stage does.
+- The two trunk antenna nets: the rounds route every trunk net afresh, so
+  a trunk net can break the rule anew in each round.
+- The trunk reroute's cost to the link-register tap, the start decision's
+  outbound store path (-0.093 ns against its 0.6 ns reserve), the
+  remaining setup miss, slew at antenna diodes, clock slew at tt, and
+  insertion and skew.
+- A second build of this commit, the hand-off views and a release run.
+

@@ -81,6 +81,7 @@ cell area reported by the stage, without macros.
    r40   e172061   timing ECO    58,190    -0.72      -34.9     +1.76     +0.044     0      145 / --       --
    r40T1 see text  global route  58,190    -0.14      -1.2      +1.13     +0.043     0      --             --
    r41   e291ea9   sign-off      58,183    -0.94      -32.1     +1.65     -0.035     0      0 / 0          0.92 mm2
+   r42   9af137d   sign-off      58,183    -0.60      -26.1     +1.65     +0.060     0      0 / 0          0.92 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -177,4 +178,7 @@ left 145 shorts after an in-session retry of DRT-1231. r40T1 is the clock
 stage with gates that drive their registers directly, on r40's placed
 database (``r40_gate_copies.rst``). r41 is ``make signoff`` of 0834efe brought
 forward through two stops to e291ea9, with both sign-off runs; its mesh
-slack is the timing ECO stage's (``r41_signoff_build.rst``).
+slack is the timing ECO stage's (``r41_signoff_build.rst``). r42 is ``make signoff`` of
+9af137d from a clean clone, with antenna rounds after detailed routing; its
+base went through the sign-off run, and its ECO revision stopped in the ECO
+script three times (``r42_antenna_rounds.rst``).

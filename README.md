@@ -10,7 +10,7 @@ flat block in sky130 (`sky130_fd_sc_hd`) at a 12.0 ns link clock, with seven
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of the base before fill, run r34](runs/r34_routed.png)
+![Routed layout of the base after the timing ECO stage, before fill, run r42](runs/r42_routed.png)
 
 Release 1.0 is made from one clean build: `make signoff` from a clean
 checkout of commit 68229c9 (run r34, [runs/r34_release.rst](runs/r34_release.rst)).
@@ -82,6 +82,21 @@ of 30 in r41 and catches 26 of 30 since `eco_counts` retries a packet of
 every priority below its count (the mutants check run alone). The table
 below keeps release 1.0's figures (run r34), and release 1.0 remains the
 last build of record, with `SIGNOFF OPEN`.
+
+Since commit 64d6c6d the antenna repair after detailed routing is back
+in the routing and timing ECO stages, in rounds that route the clock trunk
+nets afresh (run r42, [runs/r42_antenna_rounds.rst](runs/r42_antenna_rounds.rst)).
+`make signoff` from a clean clone of 9af137d (run r42) built the base, and
+its sign-off run ends in `SIGNOFF FAIL` with 25 checks passed: setup at ss
+misses by 0.601 ns (154 endpoints), 2 clock trunk nets break an antenna
+rule, 619 pins miss the slew limit at ss (worst 1.72 ns at antenna diodes),
+one SRAM output misses its capacitance limit by 0.08 fF, and clock slew at
+tt is 198.3 ps on 7 pins. Hold at every corner (+0.060 ns at ff) and the
+port registers' skew (0.465 ns) now pass. The own checks read insertion
+3.614 ns and skew 0.792 ns, and the start decision +0.963 ns to the retry
+store and -0.093 ns to the outbound store. The ECO revision of r42 was not
+built: its script stopped in the route after the edits three times, so its
+figures below and in `signoff/pending` stay r41's.
 
 ## Targets and results
 
@@ -166,8 +181,10 @@ Closed:
   to fail on its broken input.
 
 Open (each stands in `signoff/pending` with its figure, cause and attempts).
-The figures are those of run r41 (commit e291ea9) unless another run is
-named.
+The base's figures of run r42 (commit 9af137d) are in the paragraph above
+and in `signoff/pending`; the list below gives those of run r41 (commit
+e291ea9) unless another run is named, and its hold and port-skew misses
+are closed in r42's base.
 
 - Link clock setup misses by 0.940 ns in the base and 0.974 ns in the ECO
   revision at ss, worst from the replay slot select to a slot register of
