@@ -103,20 +103,20 @@ antenna, electrical, record.
 
 .. table:: Base sign-off, r42 against r41
 
-   ========================== ============================== ==============================
-   Item                       r41 (e291ea9)                  r42 (9af137d)
-   ========================== ============================== ==============================
-   Setup at ss                -0.940 ns, 133 endpoints       -0.601 ns, 154 endpoints, 26.1 ns
-   Hold at ff                 -0.035 ns                      +0.060 ns (pass)
-   Antenna nets               52                             2 (clock trunk nets)
-   Slew misses at ss          1,054, worst 1.711 ns          619, worst 1.72 ns at diodes
-   Capacitance misses         0                              1 (retry store dout0[8], 27.64 fF)
-   Clock slew at tt           195.7 ps, 7 pins               198.3 ps, 7 pins
-   Port skew, clk_link        0.510 ns (miss)                0.465 ns (pass)
-   Insertion and skew, own    3.820 and 1.036 ns             3.614 and 0.792 ns
-   Start decision, own        +0.942 and +0.047 ns           +0.963 and -0.093 ns
-   Power on the workload      --                             137.3 mW
-   ========================== ============================== ==============================
+   ======================= ======================== ==================================
+   Item                    r41 (e291ea9)            r42 (9af137d)
+   ======================= ======================== ==================================
+   Setup at ss             -0.940 ns, 133 endpoints -0.601 ns, 154 endpoints, 26.1 ns
+   Hold at ff              -0.035 ns                +0.060 ns (pass)
+   Antenna nets            52                       2 (clock trunk nets)
+   Slew misses at ss       1,054, worst 1.711 ns    619, worst 1.72 ns at diodes
+   Capacitance misses      0                        1 (retry store dout0[8], 27.64 fF)
+   Clock slew at tt        195.7 ps, 7 pins         198.3 ps, 7 pins
+   Port skew, clk_link     0.510 ns (miss)          0.465 ns (pass)
+   Insertion and skew, own 3.820 and 1.036 ns       3.614 and 0.792 ns
+   Start decision, own     +0.942 and +0.047 ns     +0.963 and -0.093 ns
+   Power on the workload   --                       137.3 mW
+   ======================= ======================== ==================================
 
 Scan shift through all eight chains, the four-state reset check, the
 floorplan targets and the bench signatures pass on r42's base, and each
