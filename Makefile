@@ -134,6 +134,7 @@ ECO_OUT      := build/$(DESIGN)_eco
 ECO_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_eco.json"))["files"]))')
 ECO_SYNTH_IN := $(wildcard rtl/*.sv) eco/srio_bridge_eco.patch eco/design_eco.json $(LIB)/synth.tcl $(SETUP)
 ECO_FINAL_IN := $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/extract.tcl flow/$(DESIGN)/eco.tcl \
+                flow/$(DESIGN)/eco_finish.tcl flow/$(DESIGN)/eco_timing.tcl \
                 scripts/eco_patch.py $(SETUP) constraints/$(DESIGN)_func.sdc
 
 .PHONY: eco-synth eco-final
@@ -153,9 +154,12 @@ $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds &: $(OUT)/6_final.odb $(OUT)/views
                                                 $(ECO_OUT)/6_final.hash
 	rm -rf $(ECO_OUT)/views
 	cp -r $(OUT)/views $(ECO_OUT)/views
-	BASE_OUT=$(OUT) OUT=$(ECO_OUT) $(OPENROAD) flow/$(DESIGN)/eco.tcl > $(ECO_OUT)/6_final.log 2>&1 \
+	BASE_OUT=$(OUT) OUT=$(ECO_OUT) $(OPENROAD) flow/$(DESIGN)/eco.tcl > $(ECO_OUT)/6_eco_route.log 2>&1 \
+	    || (tail -30 $(ECO_OUT)/6_eco_route.log; exit 1)
+	grep -E "^(eco|eco_patch|stage):" $(ECO_OUT)/6_eco_route.log
+	OUT=$(ECO_OUT) $(OPENROAD) flow/$(DESIGN)/eco_finish.tcl > $(ECO_OUT)/6_final.log 2>&1 \
 	    || (tail -30 $(ECO_OUT)/6_final.log; exit 1)
-	grep -E "^(eco|eco_patch|stage):" $(ECO_OUT)/6_final.log
+	grep -E "^(eco|stage):" $(ECO_OUT)/6_final.log
 
 # Cells added, removed, resized and moved by the ECO, at most 300 added or
 # moved

@@ -11,37 +11,7 @@ set eco_synth $out/1_synth.v
 # -----------------------------------------------------------------------------
 # Base timing
 # -----------------------------------------------------------------------------
-# Each extraction runs in a session of its own, because openrcx rewrites the
-# wires that it reads (see flow/lib/eco.tcl).
-proc extract_stage {stage} {
-    set ::env(EXTRACT_STAGE) $stage
-    exec openroad -exit -no_splash flow/lib/extract.tcl >@ stdout 2>@ stderr
-}
-
-proc report_eco_timing {tag stage} {
-    global out
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out/${stage}_$corner.spef
-    }
-    report_clock_slack
-    foreach corner {slow fast} {
-        puts [format "eco: %-6s %-4s setup %7.3f ns, hold %7.3f ns" $tag $corner \
-            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-    }
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 \
-        -from [get_cells u_link_tx.not_blocked*]]
-    puts [format "eco: %-6s start decision from not_blocked, setup %7.3f ns" $tag \
-        [get_property [lindex $paths 0] slack]]
-
-    # The count loop, from the count registers through the hook cells and
-    # any_start back into them
-    set count [get_cells -quiet {u_link_tx.partner_free* u_link_tx.count_mode*}]
-    if {![llength $count]} return
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -from $count \
-        -to [get_pins -of_objects $count -filter "direction == input"]]
-    puts [format "eco: %-6s count loop, setup %7.3f ns" $tag [get_property [lindex $paths 0] slack]]
-}
+source flow/srio_bridge/eco_timing.tcl
 
 file delete $out/6_base.odb
 file link -symbolic $out/6_base.odb [file normalize $base_out/6_final.odb]
@@ -432,53 +402,15 @@ foreach net $trunk_nets {
 }
 puts "eco: [llength $trunk_nets] clock trunk nets routed again with their rule"
 
-# The global router keeps the congestion report's name for its later runs,
-# the antenna rounds' among them, as a pointer into the command's argument.
-# Given from a substitution, that name was freed, and the first antenna
-# round's global route stopped on ODB-0269 ("Unable to open" a garbled name
-# "to write markers", run r42). A name held in a global variable stays valid.
-set ::eco_congestion_report $out/6_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $::eco_congestion_report
+global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 global_connect
 
 set_thread_count $route_threads
 detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 
-set cells_before [dict create]
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
-
-# Antenna rounds as in the base's timing ECO stage (common.tcl)
-antenna_rounds eco $out/6_eco_antennas $out/6_eco_drc_antenna.rpt
 set_thread_count $threads
-if {![design_is_routed]} { error "eco: some nets are not routed" }
 
-# The antenna rounds' diodes and buffers take the prefix of the added
-# cells, so that the cell count can tell them from the base's own cells
-set antenna_cells 0
-foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]} continue
-    $inst rename u_link_tx.eco_[$inst getName]
-    incr antenna_cells
-}
-puts "eco: $antenna_cells diodes and buffers added by the antenna rounds"
-
-# -----------------------------------------------------------------------------
-# Filler, metal fill and final views
-# -----------------------------------------------------------------------------
-set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-filler_placement $filler_cells
-check_placement -verbose
-density_fill -rules $platform_dir/fill.json
-global_connect
-
-report_design_area
-save_stage 6_final
-write_verilog $out/6_final.v
-write_sdc $out/6_final.sdc
-stream_gds 6_final
-
-# -----------------------------------------------------------------------------
-# ECO timing
-# -----------------------------------------------------------------------------
-extract_stage 6_final
-report_eco_timing after 6_final
+# The antenna rounds run in a session of their own (eco_finish.tcl), because
+# a global route after the incremental one stopped in the same session (run
+# r42: ODB-0269, then a vector range check)
+save_stage 6_eco_route
