@@ -134,7 +134,7 @@ ECO_OUT      := build/$(DESIGN)_eco
 ECO_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_eco.json"))["files"]))')
 ECO_SYNTH_IN := $(wildcard rtl/*.sv) eco/srio_bridge_eco.patch eco/design_eco.json $(LIB)/synth.tcl $(SETUP)
 ECO_FINAL_IN := $(LIB)/common.tcl $(LIB)/scan.tcl $(LIB)/extract.tcl flow/$(DESIGN)/eco.tcl \
-                flow/$(DESIGN)/eco_finish.tcl flow/$(DESIGN)/eco_timing.tcl \
+                flow/$(DESIGN)/eco_patch.tcl flow/$(DESIGN)/eco_finish.tcl flow/$(DESIGN)/eco_timing.tcl \
                 scripts/eco_patch.py $(SETUP) constraints/$(DESIGN)_func.sdc
 
 .PHONY: eco-synth eco-final
