@@ -90,7 +90,7 @@ reason = "interrupt level, held until software clears its status bit"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reset_control.link_active"]
-reason = "link-active level, which stays low for at least three clk_mesh cycles"
+reason = "link-active level into clk_apb (u_active_sync of csr_apb), low for about as long as rst_link_n, which must stay low for four clk_apb cycles (doc/interface.rst section 8), so the synchronizer sees every low level"
 
 [[crossing]]
 scheme = "synchroniser"
