@@ -107,8 +107,10 @@ direction. Each column has a two-bit kind.
    ================= ===== ==================================================
 
 A transmit word is transferred in a cycle where ``pcs_tx_valid`` and
-``pcs_tx_ready`` are both high. While ``pcs_tx_ready`` is low the bridge holds
-``pcs_tx_valid``, ``pcs_tx_kind`` and ``pcs_tx_data`` unchanged. While
+``pcs_tx_ready`` are both high. A presented word is held unchanged until
+``pcs_tx_ready`` is high, and ``pcs_tx_valid`` may rise while
+``pcs_tx_ready`` is low. Only the loss of the link and ``rst_link_n``
+withdraw a word that was not taken (sections 6.2 and 8). While
 ``pcs_tx_valid`` is low the PCS sends idle. The receive side has no
 back-pressure.
 
@@ -416,8 +418,8 @@ Packets are numbered with a 5-bit ackID, one higher for each packet started.
 Up to 31 packets may be outstanding. The bridge keeps a copy of each packet
 it sends in the retry store, which has one region of 128 words for each
 priority, until the partner accepts it. A new packet of priority *p* starts
-only while fewer than 28 + *p* packets are held in the retry store, counting
-the new packet being sent, and only when its region has room for it. Each
+only while fewer than 28 + *p* packets are held in the retry store before it
+starts, and only when its region has room for it. Each
 priority above 0 therefore keeps an ackID that lower priorities cannot take.
 A packet waiting to be sent again may always start.
 
@@ -471,12 +473,12 @@ A packet whose ackID is the next expected one and whose CRC-16 is good is
 written into the inbound store region of its priority, acknowledged with
 packet-accepted, and the expected ackID advances.
 
-When the packet's region has no room for a packet of 35 words, the packet is
-answered with packet-retry and the receiver discards everything until
-restart-from-retry. A packet with a bad CRC-16, a wrong ackID, or more than
-35 words is answered with packet-not-accepted and the receiver discards
-everything until link-request/input-status. Packet columns or an
-end-of-packet outside a packet are answered in the same way. A
+When the packet's region has no room for a packet of 35 words or already holds
+16 packets, the packet is answered with packet-retry and the receiver discards
+everything until restart-from-retry. A packet with a bad CRC-16, a wrong
+ackID, or more than 35 words is answered with packet-not-accepted and the
+receiver discards everything until link-request/input-status. Packet columns
+or an end-of-packet outside a packet are answered in the same way. A
 link-request/input-status is answered with link-response, which carries the
 next expected ackID, in every state, and it ends both the error-stopped and
 the retry-stopped state.
@@ -519,7 +521,9 @@ any write.
    0x024    ``CNT_MESH_DROP``      RC     0x00000000  Mesh packets dropped otherwise
    0x028    ``CNT_RX_ERROR``       RC     0x00000000  packet-not-accepted sent
    0x02C    ``CNT_RX_DROP``        RC     0x00000000  Inbound packets dropped
-   0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received
+   0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received while the link is
+                                                      initialized and the output is not
+                                                      error-stopped (``STATUS`` bits 7 and 5)
    0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started
    0x038    ``CNT_TIMEOUT``        RC     0x00000000  Responses timed out
    0x03C    ``CNT_UNEXPECTED``     RC     0x00000000  Responses for a free tag
@@ -564,7 +568,7 @@ any bit is set whose ``IRQ_ENABLE`` bit is 1.
    1     Mesh packet dropped otherwise
    2     packet-not-accepted sent
    3     Inbound packet dropped
-   4     packet-retry received
+   4     packet-retry counted in ``CNT_TX_RETRY``
    5     Link-request recovery started
    6     Response timed out
    7     Response for a free tag

@@ -305,8 +305,8 @@ replayed again, and only a new packet whose retry-store copy is not whole is
 withdrawn to the outbound store.
 
 7.3 The reservation of 28 + *p* applies only to new packets and counts every
-packet held in the retry store, sent or waiting for replay, together with the
-new packet being sent, while a replay may always start.
+packet held in the retry store before the new packet starts, sent or waiting
+for replay, while a replay may always start.
 
 7.4 A link-request/input-status ends the input retry-stopped state as well as
 the input error-stopped state.
