@@ -442,16 +442,23 @@ the retry-store copy of the last whole packet sent is complete. From the
 packet-retry symbol at the receive register to the first column of the
 resent packet at ``pcs_tx_data`` takes at most 7 cycles.
 
-On packet-not-accepted, an acknowledgement outside the window, or no
-acknowledgement for ``ACK_TIMEOUT`` x 16 cycles, the bridge stops starting
+On packet-not-accepted, an acknowledgement outside the window, or the
+expiry of the acknowledgement timer, the bridge stops starting
 packets and sends link-request/input-status. Its link-response gives the
 partner's next expected ackID. Every outstanding packet older than that
 ackID is retired, and the rest are sent again as after a packet-retry. A
-link-request without a link-response for ``ACK_TIMEOUT`` x 16 cycles is sent
+link-request without a link-response before the timer expires is sent
 again.
 
-After ``rst_link_n`` is released, the bridge waits ``ACK_TIMEOUT`` x 16
-cycles, ignoring acknowledgements and link-responses, so that a response to a
+The acknowledgement timer restarts in every cycle in which no packet sent
+awaits its acknowledgement or a link-request waits to go out, at each
+acknowledgement that retires a packet, and at each packet-retry or
+link-response that the bridge acts on. It also starts when the link logic
+leaves reset. It expires ``ACK_TIMEOUT`` x 16 + 15 cycles after its last
+restart.
+
+After ``rst_link_n`` is released, the bridge waits until the timer expires,
+ignoring acknowledgements and link-responses, so that a response to a
 link-request sent before the reset cannot arrive unrequested. It then sends
 link-request/input-status and starts packets only after the link-response,
 from the ackID that it reports. Each time ``pcs_link_up`` rises it sends
@@ -524,7 +531,10 @@ any write.
    0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received while the link is
                                                       initialized and the output is not
                                                       error-stopped (``STATUS`` bits 7 and 5)
-   0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started
+   0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started by
+                                                      packet-not-accepted, an acknowledgement
+                                                      outside the window or the expiry of
+                                                      the acknowledgement timer
    0x038    ``CNT_TIMEOUT``        RC     0x00000000  Responses timed out
    0x03C    ``CNT_UNEXPECTED``     RC     0x00000000  Responses for a free tag
    0x040    ``CNT_TX_PACKETS``     RC     0x00000000  Cycles that retired a packet by
@@ -534,6 +544,13 @@ any write.
 
 ``STATUS`` reads the live state, so its value right after reset follows the
 link. RO registers ignore writes. RC counters are cleared by any write.
+
+The link-request that follows a link reset or a rise of ``pcs_link_up``, and
+one sent again for want of a link-response, are not counted in
+``CNT_TX_ERROR``. Values of ``ACK_TIMEOUT`` whose timer (section 6.2) is
+shorter than a packet of 35 cycles, its acknowledgement and the round trip of
+the link are not supported, because a long packet then always times out and
+the link recovers without end. Values 0 and 1 are always too short.
 
 7.2 STATUS
 ----------
@@ -569,7 +586,7 @@ any bit is set whose ``IRQ_ENABLE`` bit is 1.
    2     packet-not-accepted sent
    3     Inbound packet dropped
    4     packet-retry counted in ``CNT_TX_RETRY``
-   5     Link-request recovery started
+   5     Recovery counted in ``CNT_TX_ERROR``
    6     Response timed out
    7     Response for a free tag
    ===== ============================================
