@@ -184,7 +184,9 @@ on receive.
    ======== ============= =====================================================
    63:62    ``type``      0 write, 1 read, 2 read response
    61:60    ``status``    Response: 0 done, 1 error. Requests: 0
-   59:54    ``length``    Payload in doublewords, minus one
+   59:54    ``length``    Payload in doublewords, minus one. An error response
+                          made by the bridge carries the length of the read's
+                          response
    53:48    reserved
    47:40    ``dest_node`` Mesh node that receives the packet
    39:32    ``src_node``  Mesh node that sent the packet
@@ -308,8 +310,12 @@ credits returned.
    NREAD, prio *p*        Read on VC *p*, fields as for NWRITE, ``length`` from
                           rdsize
    RESPONSE, prio *p*     Read response on VC *p* to the requester saved for
-                          targetTID, with its ``txn_id``; status ERROR gives an
+                          targetTID, with its ``txn_id``, ``src_node``
+                          ``NODE_ID``, ``rio_id`` srcID; status ERROR gives an
                           error response
+   Response timeout       Error response to the requester (section 5.2),
+                          fields as for a RESPONSE but ``rio_id`` the NREAD's
+                          destID, saved with the tag
    ====================== =====================================================
 
 An inbound packet is dropped and counted in ``CNT_RX_DROP`` when its
@@ -323,7 +329,8 @@ flit count differs from its ``length``, or whose ``status`` is 2 or 3, is
 dropped and counted in ``CNT_MESH_DROP``, and so is an error response that
 carries data flits. A packet that is dropped for its head is counted there
 even if its CRC-32 is also bad. A head flit in the middle of a packet drops
-that packet and starts a new one. Packets lost to ``rst_mesh_n`` or
+that packet, which is counted in ``CNT_MESH_DROP``, and starts a new one.
+Packets lost to ``rst_mesh_n`` or
 ``rst_link_n`` are not counted.
 
 5. Tags
@@ -487,8 +494,8 @@ ackID, or more than 35 words is answered with packet-not-accepted and the
 receiver discards everything until link-request/input-status. Packet columns
 or an end-of-packet outside a packet are answered in the same way. A
 link-request/input-status is answered with link-response, which carries the
-next expected ackID, in every state, and it ends both the error-stopped and
-the retry-stopped state.
+next expected ackID as it stood when the link-request was received, in every
+state, and it ends both the error-stopped and the retry-stopped state.
 
 A link-request with any cmd other than input-status ends an open packet
 and is otherwise ignored. Acknowledgements wait in a queue of eight. When
@@ -551,6 +558,11 @@ one sent again for want of a link-response, are not counted in
 shorter than a packet of 35 cycles, its acknowledgement and the round trip of
 the link are not supported, because a long packet then always times out and
 the link recovers without end. Values 0 and 1 are always too short.
+
+Each outbound packet takes as its srcID the ``DEVICE_ID`` of the cycle in
+which ``out_convert`` forms its first word from the head and second flits. A
+later write does not change a packet already being converted or stored, nor
+its replays.
 
 7.2 STATUS
 ----------
