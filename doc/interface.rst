@@ -639,7 +639,11 @@ below.
                   with a tail flit whose CRC-32 is wrong before the next head flit.
                   Mesh flits of a packet cut by the reset are dropped up to the next
                   head flit. Every outstanding tag gets its error response and turns
-                  stale, unless its response arrives first.
+                  stale, unless its response arrives first. It times out at the
+                  sweep's next visit of its tag after the reset ends, so within one
+                  sweep, which is 262,144 cycles at the reset value of
+                  ``RESPONSE_TIMEOUT`` unless software writes a smaller one. The
+                  error response then follows on its VC.
    ``rst_apb_n``  Resets the APB completer and ``irq``. Registers are kept.
    ============== ==================================================================
 
@@ -657,15 +661,19 @@ it (``rst_mesh_n`` is seen by ``clk_mesh`` and ``clk_link``, ``rst_link_n`` by
 ``clk_link`` and ``clk_apb``). After ``rst_mesh_n`` rises, the router must not
 send a flit before the third rising edge of ``clk_mesh``, because the mesh
 side leaves reset through its synchronizer. A flit sent earlier is lost with
-its credit.
+its credit. After a link reset, alone or with ``rst_mesh_n``, the PCS receive
+columns are taken from the seventh rising edge of ``clk_link`` after the later
+release, and earlier columns may be ignored.
 
 When ``rst_mesh_n`` and ``rst_link_n`` are asserted together, as at power-up,
 every state of both domains is reset, the tag pool included. No port accepts
 a transfer while the logic behind it is in reset. ``mesh_in_credit`` stays
 low, the PCS receive columns are ignored, ``pcs_tx_valid`` is low, and an APB
 access ends with ``apb_pslverr``. ``rst_link_n`` alone takes effect in two
-steps: the kept state stops changing at one ``clk_link`` edge, and the rest is
-reset at a later edge, so the kept state is never caught mid-update.
+steps, so the kept state is never caught mid-update. Behind its two-flop
+synchronizer, the kept state stops changing at the third ``clk_link`` edge
+after ``rst_link_n`` falls, and the rest is reset at the fourth, from which
+``pcs_tx_valid`` is low.
 
 9. ECO Revision: Transmitter-Controlled Flow Control
 ====================================================

@@ -76,12 +76,13 @@ holds three groups of flops with their own resets (``units.rst`` section 4).
    Kept                 Tag pool, expected inbound ackID                 both together
    ==================== ================================================ ==================
 
-A link reset alone is staged. ``link_active`` falls at the first
-``clk_link`` edge that sees the synchronized reset, which freezes every
-enable into the kept and mesh-owned groups, and the link logic is reset at the
-next edge. An asynchronous assertion in mid-cycle could otherwise change the
-data into a kept flop inside its setup window, which no timing check sees.
-Asynchronous assertion is used only when the mesh reset is asserted too.
+A link reset alone is staged. ``link_active`` falls at the third ``clk_link``
+edge after ``rst_link_n`` falls, once the reset has passed its two-flop
+synchronizer, and freezes every enable into the kept and mesh-owned groups.
+The link logic is reset at the fourth edge. An asynchronous assertion in
+mid-cycle could otherwise change the data into a kept flop inside its setup
+window, which no timing check sees. Asynchronous assertion is used only when
+the mesh reset is asserted too.
 
 4. Units and Pipeline
 =====================

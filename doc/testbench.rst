@@ -424,8 +424,6 @@ Where ``interface.rst`` leaves a case open, the bench takes the reading below.
                                       which the partner sets to the NREAD's
                                       destID
    Reserved register bits             Not checked
-   Steps of ``rst_link_n``            The transmitter may run on for seven
-                                      edges after the reset falls
    Effect of ``RESPONSE_TIMEOUT``     A new value applies from the next timer
                                       step, so the ``tags`` run waits 1100
                                       cycles after writing it
@@ -468,6 +466,10 @@ The items below are not checked by the bench.
   not for each of the 256.
 - The time of the error responses that follow ``rst_link_n`` is not
   checked, only that each read gets one.
+- ``pcs_tx_valid`` is sampled low from the eighth ``clk_link`` edge of
+  ``rst_link_n`` on, which holds it low from the seventh edge after the fall.
+  Section 8 of ``interface.rst`` has it low from the fourth, so three edges
+  are not checked.
 - The release of the APB completer after ``rst_apb_n`` is seen at the ports
   only through ``irq``, which is held low for the three ``clk_apb`` edges
   that the two-flop release and the interrupt register take. The time at
