@@ -416,19 +416,10 @@ Where ``interface.rst`` leaves a case open, the bench takes the reading below.
    ================================== ========================================
    APB access in the first cycle      Completes with the access done, or with
    after a reset                      ``apb_pslverr`` and no effect
-   Mesh error response                Type, status, requester node, source
-                                      node and two flits are checked, not
-                                      ``length`` or ``rio_id``
-   Inbound read response              ``src_node`` is ``NODE_ID`` and
-                                      ``rio_id`` the srcID of the RESPONSE,
-                                      which the partner sets to the NREAD's
-                                      destID
    Reserved register bits             Not checked
    Effect of ``RESPONSE_TIMEOUT``     A new value applies from the next timer
                                       step, so the ``tags`` run waits 1100
                                       cycles after writing it
-   Error responses after              Within one sweep, so the ``reset_link``
-   ``rst_link_n``                     run programs ``RESPONSE_TIMEOUT`` 3
    Power-up reset                     Pulsed twice, because a flop with an
                                       asynchronous reset on a gated clock is
                                       reset in simulation only by a falling
@@ -465,7 +456,11 @@ The items below are not checked by the bench.
   tag whose NREAD is still being retried, are tried for a few tags only,
   not for each of the 256.
 - The time of the error responses that follow ``rst_link_n`` is not
-  checked, only that each read gets one.
+  checked, only that each read gets one. The ``reset_link`` run sets
+  ``RESPONSE_TIMEOUT`` to 3, so that they come within a sweep of 1024 cycles.
+- The ``length`` and ``rio_id`` of an error response made by the bridge are
+  not checked. Its type, status, requester node, source node and two flits
+  are.
 - ``pcs_tx_valid`` is sampled low from the eighth ``clk_link`` edge of
   ``rst_link_n`` on, which holds it low from the seventh edge after the fall.
   Section 8 of ``interface.rst`` has it low from the fourth, so three edges
