@@ -107,8 +107,10 @@ direction. Each column has a two-bit kind.
    ================= ===== ==================================================
 
 A transmit word is transferred in a cycle where ``pcs_tx_valid`` and
-``pcs_tx_ready`` are both high. While ``pcs_tx_ready`` is low the bridge holds
-``pcs_tx_valid``, ``pcs_tx_kind`` and ``pcs_tx_data`` unchanged. While
+``pcs_tx_ready`` are both high. A presented word is held unchanged until
+``pcs_tx_ready`` is high, and ``pcs_tx_valid`` may rise while
+``pcs_tx_ready`` is low. Only the loss of the link and ``rst_link_n``
+withdraw a word that was not taken (sections 6.2 and 8). While
 ``pcs_tx_valid`` is low the PCS sends idle. The receive side has no
 back-pressure.
 
@@ -182,7 +184,9 @@ on receive.
    ======== ============= =====================================================
    63:62    ``type``      0 write, 1 read, 2 read response
    61:60    ``status``    Response: 0 done, 1 error. Requests: 0
-   59:54    ``length``    Payload in doublewords, minus one
+   59:54    ``length``    Payload in doublewords, minus one. An error response
+                          made by the bridge carries the length of the read's
+                          response
    53:48    reserved
    47:40    ``dest_node`` Mesh node that receives the packet
    39:32    ``src_node``  Mesh node that sent the packet
@@ -306,8 +310,12 @@ credits returned.
    NREAD, prio *p*        Read on VC *p*, fields as for NWRITE, ``length`` from
                           rdsize
    RESPONSE, prio *p*     Read response on VC *p* to the requester saved for
-                          targetTID, with its ``txn_id``; status ERROR gives an
+                          targetTID, with its ``txn_id``, ``src_node``
+                          ``NODE_ID``, ``rio_id`` srcID; status ERROR gives an
                           error response
+   Response timeout       Error response to the requester (section 5.2),
+                          fields as for a RESPONSE but ``rio_id`` the NREAD's
+                          destID, saved with the tag
    ====================== =====================================================
 
 An inbound packet is dropped and counted in ``CNT_RX_DROP`` when its
@@ -321,7 +329,8 @@ flit count differs from its ``length``, or whose ``status`` is 2 or 3, is
 dropped and counted in ``CNT_MESH_DROP``, and so is an error response that
 carries data flits. A packet that is dropped for its head is counted there
 even if its CRC-32 is also bad. A head flit in the middle of a packet drops
-that packet and starts a new one. Packets lost to ``rst_mesh_n`` or
+that packet, which is counted in ``CNT_MESH_DROP``, and starts a new one.
+Packets lost to ``rst_mesh_n`` or
 ``rst_link_n`` are not counted.
 
 5. Tags
@@ -416,8 +425,8 @@ Packets are numbered with a 5-bit ackID, one higher for each packet started.
 Up to 31 packets may be outstanding. The bridge keeps a copy of each packet
 it sends in the retry store, which has one region of 128 words for each
 priority, until the partner accepts it. A new packet of priority *p* starts
-only while fewer than 28 + *p* packets are held in the retry store, counting
-the new packet being sent, and only when its region has room for it. Each
+only while fewer than 28 + *p* packets are held in the retry store before it
+starts, and only when its region has room for it. Each
 priority above 0 therefore keeps an ackID that lower priorities cannot take.
 A packet waiting to be sent again may always start.
 
@@ -440,16 +449,23 @@ the retry-store copy of the last whole packet sent is complete. From the
 packet-retry symbol at the receive register to the first column of the
 resent packet at ``pcs_tx_data`` takes at most 7 cycles.
 
-On packet-not-accepted, an acknowledgement outside the window, or no
-acknowledgement for ``ACK_TIMEOUT`` x 16 cycles, the bridge stops starting
+On packet-not-accepted, an acknowledgement outside the window, or the
+expiry of the acknowledgement timer, the bridge stops starting
 packets and sends link-request/input-status. Its link-response gives the
 partner's next expected ackID. Every outstanding packet older than that
 ackID is retired, and the rest are sent again as after a packet-retry. A
-link-request without a link-response for ``ACK_TIMEOUT`` x 16 cycles is sent
+link-request without a link-response before the timer expires is sent
 again.
 
-After ``rst_link_n`` is released, the bridge waits ``ACK_TIMEOUT`` x 16
-cycles, ignoring acknowledgements and link-responses, so that a response to a
+The acknowledgement timer restarts in every cycle in which no packet sent
+awaits its acknowledgement or a link-request waits to go out, at each
+acknowledgement that retires a packet, and at each packet-retry or
+link-response that the bridge acts on. It also starts when the link logic
+leaves reset. It expires ``ACK_TIMEOUT`` x 16 + 15 cycles after its last
+restart.
+
+After ``rst_link_n`` is released, the bridge waits until the timer expires,
+ignoring acknowledgements and link-responses, so that a response to a
 link-request sent before the reset cannot arrive unrequested. It then sends
 link-request/input-status and starts packets only after the link-response,
 from the ackID that it reports. Each time ``pcs_link_up`` rises it sends
@@ -471,15 +487,15 @@ A packet whose ackID is the next expected one and whose CRC-16 is good is
 written into the inbound store region of its priority, acknowledged with
 packet-accepted, and the expected ackID advances.
 
-When the packet's region has no room for a packet of 35 words, the packet is
-answered with packet-retry and the receiver discards everything until
-restart-from-retry. A packet with a bad CRC-16, a wrong ackID, or more than
-35 words is answered with packet-not-accepted and the receiver discards
-everything until link-request/input-status. Packet columns or an
-end-of-packet outside a packet are answered in the same way. A
+When the packet's region has no room for a packet of 35 words or already holds
+16 packets, the packet is answered with packet-retry and the receiver discards
+everything until restart-from-retry. A packet with a bad CRC-16, a wrong
+ackID, or more than 35 words is answered with packet-not-accepted and the
+receiver discards everything until link-request/input-status. Packet columns
+or an end-of-packet outside a packet are answered in the same way. A
 link-request/input-status is answered with link-response, which carries the
-next expected ackID, in every state, and it ends both the error-stopped and
-the retry-stopped state.
+next expected ackID as it stood when the link-request was received, in every
+state, and it ends both the error-stopped and the retry-stopped state.
 
 A link-request with any cmd other than input-status ends an open packet
 and is otherwise ignored. Acknowledgements wait in a queue of eight. When
@@ -519,8 +535,13 @@ any write.
    0x024    ``CNT_MESH_DROP``      RC     0x00000000  Mesh packets dropped otherwise
    0x028    ``CNT_RX_ERROR``       RC     0x00000000  packet-not-accepted sent
    0x02C    ``CNT_RX_DROP``        RC     0x00000000  Inbound packets dropped
-   0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received
-   0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started
+   0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received while the link is
+                                                      initialized and the output is not
+                                                      error-stopped (``STATUS`` bits 7 and 5)
+   0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started by
+                                                      packet-not-accepted, an acknowledgement
+                                                      outside the window or the expiry of
+                                                      the acknowledgement timer
    0x038    ``CNT_TIMEOUT``        RC     0x00000000  Responses timed out
    0x03C    ``CNT_UNEXPECTED``     RC     0x00000000  Responses for a free tag
    0x040    ``CNT_TX_PACKETS``     RC     0x00000000  Cycles that retired a packet by
@@ -530,6 +551,18 @@ any write.
 
 ``STATUS`` reads the live state, so its value right after reset follows the
 link. RO registers ignore writes. RC counters are cleared by any write.
+
+The link-request that follows a link reset or a rise of ``pcs_link_up``, and
+one sent again for want of a link-response, are not counted in
+``CNT_TX_ERROR``. Values of ``ACK_TIMEOUT`` whose timer (section 6.2) is
+shorter than a packet of 35 cycles, its acknowledgement and the round trip of
+the link are not supported, because a long packet then always times out and
+the link recovers without end. Values 0 and 1 are always too short.
+
+Each outbound packet takes as its srcID the ``DEVICE_ID`` of the cycle in
+which ``out_convert`` forms its first word from the head and second flits. A
+later write does not change a packet already being converted or stored, nor
+its replays.
 
 7.2 STATUS
 ----------
@@ -564,8 +597,8 @@ any bit is set whose ``IRQ_ENABLE`` bit is 1.
    1     Mesh packet dropped otherwise
    2     packet-not-accepted sent
    3     Inbound packet dropped
-   4     packet-retry received
-   5     Link-request recovery started
+   4     packet-retry counted in ``CNT_TX_RETRY``
+   5     Recovery counted in ``CNT_TX_ERROR``
    6     Response timed out
    7     Response for a free tag
    ===== ============================================
@@ -606,7 +639,11 @@ below.
                   with a tail flit whose CRC-32 is wrong before the next head flit.
                   Mesh flits of a packet cut by the reset are dropped up to the next
                   head flit. Every outstanding tag gets its error response and turns
-                  stale, unless its response arrives first.
+                  stale, unless its response arrives first. It times out at the
+                  sweep's next visit of its tag after the reset ends, so within one
+                  sweep, which is 262,144 cycles at the reset value of
+                  ``RESPONSE_TIMEOUT`` unless software writes a smaller one. The
+                  error response then follows on its VC.
    ``rst_apb_n``  Resets the APB completer and ``irq``. Registers are kept.
    ============== ==================================================================
 
@@ -624,15 +661,19 @@ it (``rst_mesh_n`` is seen by ``clk_mesh`` and ``clk_link``, ``rst_link_n`` by
 ``clk_link`` and ``clk_apb``). After ``rst_mesh_n`` rises, the router must not
 send a flit before the third rising edge of ``clk_mesh``, because the mesh
 side leaves reset through its synchronizer. A flit sent earlier is lost with
-its credit.
+its credit. After a link reset, alone or with ``rst_mesh_n``, the PCS receive
+columns are taken from the seventh rising edge of ``clk_link`` after the later
+release, and earlier columns may be ignored.
 
 When ``rst_mesh_n`` and ``rst_link_n`` are asserted together, as at power-up,
 every state of both domains is reset, the tag pool included. No port accepts
 a transfer while the logic behind it is in reset. ``mesh_in_credit`` stays
 low, the PCS receive columns are ignored, ``pcs_tx_valid`` is low, and an APB
 access ends with ``apb_pslverr``. ``rst_link_n`` alone takes effect in two
-steps: the kept state stops changing at one ``clk_link`` edge, and the rest is
-reset at a later edge, so the kept state is never caught mid-update.
+steps, so the kept state is never caught mid-update. Behind its two-flop
+synchronizer, the kept state stops changing at the third ``clk_link`` edge
+after ``rst_link_n`` falls, and the rest is reset at the fourth, from which
+``pcs_tx_valid`` is low.
 
 9. ECO Revision: Transmitter-Controlled Flow Control
 ====================================================
