@@ -566,8 +566,11 @@ ungated ``clk_link`` leaf of ``link_tx`` that clocks no launch register of
 the start decision, and stitches them into that leaf's scan chain. The tie
 cells that held the enables stay in place without a load, since removing
 them would change the base's placement. Only the nets whose pins changed
-and the trunk nets are routed again, followed by antenna rounds, filler,
-metal fill and the GDS. No clock buffer is added.
+and the trunk nets are routed again, and the routed database is saved as
+``6_eco_route.odb``. ``flow/srio_bridge/eco_finish.tcl`` then runs the antenna
+rounds, filler, metal fill and the GDS in a session of its own, because a
+global route after the incremental one stopped when both ran in one session.
+No clock buffer is added.
 
 The same patch can be found and applied on the base's synthesized netlist
 without a routed database (``make -f eco/Makefile.eco eco-patch``, with
