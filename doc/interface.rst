@@ -446,7 +446,9 @@ packets and sends link-request/input-status. Its link-response gives the
 partner's next expected ackID. Every outstanding packet older than that
 ackID is retired, and the rest are sent again as after a packet-retry. A
 link-request without a link-response for ``ACK_TIMEOUT`` x 16 cycles is sent
-again.
+again. A link-response that arrives after that timeout but before the repeat
+is sent, also in the cycle in which the repeat would be sent, is taken, and
+the repeat is then not sent.
 
 After ``rst_link_n`` is released, the bridge waits ``ACK_TIMEOUT`` x 16
 cycles, ignoring acknowledgements and link-responses, so that a response to a

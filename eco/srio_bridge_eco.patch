@@ -17,7 +17,7 @@
        .y      (blocked_above[q])
      );
    end
-@@ -581,14 +582,14 @@
+@@ -584,14 +585,14 @@
      eco_hook_and u_start_hook (
        .a      (may_start[p]),
        .b      (not_blocked[p]),
@@ -34,7 +34,7 @@
        .y      (start_ok_acked[p])
      );
    end
-@@ -688,6 +689,68 @@
+@@ -691,6 +692,68 @@
    assign lost_withdraw = link_lost & cut_valid;
    assign withdraw_now = (retry_now & (retry_first ? symbol_withdraw[0] : symbol_withdraw[1])) | lost_withdraw;
  

@@ -381,9 +381,12 @@ module link_tx
   logic       response_rebase;
   logic       response_now;
   logic       response_bad;
+  logic       repeat_due;
 
+  // A link-request that timed out is still answered until its repeat is
+  // sent, so a link-response in the cycle of the repeat is taken
   assign response_column = ~(symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP));
-  assign response_symbol = (state == LINK_AWAIT)
+  assign response_symbol = ((state == LINK_AWAIT) | repeat_due)
                          & (~response_column | (symbol_good[1] & (symbol_stype0[1] == STYPE0_LINK_RESP)));
   assign response_ackid  = symbol_ackid[response_column];
   // An empty window takes any reported ackID, once reclaim has caught up
@@ -1452,7 +1455,7 @@ module link_tx
   logic       request_issue;
 
   assign request_issue = (state == LINK_REQUEST) & sending & port_free & ~freeze & ~restart_pending
-                       & ~rewind_last & ~retry_now;
+                       & ~rewind_last & ~retry_now & ~response_symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1749,8 +1752,10 @@ module link_tx
         LINK_REQUEST: begin
           if (!link_up) begin
             initialized <= 1'b0;
-          end
-          if (request_issue) begin
+          end else if (response_now) begin
+            state       <= LINK_RUN;
+            initialized <= 1'b1;
+          end else if (request_issue) begin
             state <= LINK_AWAIT;
           end
         end
@@ -1774,6 +1779,16 @@ module link_tx
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_due <= 1'b0;
+    end else if (state == LINK_AWAIT) begin
+      repeat_due <= link_up & timer_expired & ~response_symbol;
+    end else begin
+      repeat_due <= repeat_due & (state == LINK_REQUEST) & link_up & ~response_symbol & ~request_issue;
     end
   end
 
