@@ -1810,6 +1810,8 @@ module link_tx
   logic ack_backlog;
   logic ack_taken;
   logic start_last;
+  logic restart_owed;
+  logic backlog_hold;
   logic go_next;
 
   // A word left in the skid runs a cycle late, so the next start waits for
@@ -1828,17 +1830,25 @@ module link_tx
   assign go_next             = run_next & cfg_link_enable & ~freeze_next & ~rewind_now & ~rewind_last
                              & ~(retry_now & freeze) & ~(restart_pending & freeze);
 
+  // The first start after a restart-from-retry sent without its
+  // start-of-packet is not held by the acknowledgement backlog, because
+  // that start counts in the retry latency
+  assign backlog_hold = ack_backlog & ~(restart_owed & ~start_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_taken   <= 1'b0;
-      ack_backlog <= 1'b0;
-      start_last  <= 1'b0;
-      words_late  <= 1'b0;
+      ack_taken    <= 1'b0;
+      ack_backlog  <= 1'b0;
+      start_last   <= 1'b0;
+      words_late   <= 1'b0;
+      restart_owed <= 1'b0;
     end else begin
-      words_late  <= control_lag | (words_late & ~words_drained);
-      start_last  <= any_start;
-      ack_taken   <= ack_take;
-      ack_backlog <= ack_valid & (ack_backlog | ack_taken);
+      words_late   <= control_lag | (words_late & ~words_drained);
+      start_last   <= any_start;
+      ack_taken    <= ack_take;
+      ack_backlog  <= ack_valid & (ack_backlog | ack_taken);
+      restart_owed <= (control_first_valid & (control_first == CTL_RESTART)) | restart_pending
+                    | (restart_owed & ~start_last & (state == LINK_RUN));
     end
   end
 
@@ -1857,7 +1867,7 @@ module link_tx
         replay_here = replay_valid_next & (replay_prio_next == 2'(p));
         may_start[p]       <= replay_here | new_possible[p];
         may_start_acked[p] <= replay_here | new_possible_acked[p];
-        not_blocked[p]     <= go_next & port_free_next & ~ack_backlog
+        not_blocked[p]     <= go_next & port_free_next & ~backlog_hold
                             & ~(replay_here & (writes_pending_next | start_last));
       end
     end
