@@ -1453,6 +1453,11 @@ module link_tx
   control_t   control_second;
   logic       restart_pending;
   logic       request_issue;
+  logic       packet_open;
+  logic       early_restart;
+  logic       early_first;
+  logic       control_push_valid;
+  control_t   control_push;
 
   assign request_issue = (state == LINK_REQUEST) & sending & port_free & ~freeze & ~restart_pending
                        & ~rewind_last & ~retry_now & ~response_symbol;
@@ -1474,9 +1479,9 @@ module link_tx
       control_first        <= fast_start ? CTL_RESTART_SOP : CTL_RESTART;
       restart_pending      <= freeze;
     end else if (!freeze) begin
-      control_second_valid <= control_first_valid;
-      control_second       <= control_first;
-      control_first_valid  <= restart_pending | normal_start | request_issue;
+      control_second_valid <= control_first_valid & ~(early_first & (control_first == CTL_RESTART));
+      control_second       <= early_first ? CTL_SOP : control_first;
+      control_first_valid  <= (restart_pending & ~early_restart) | normal_start | request_issue;
       if (restart_pending) begin
         control_first <= CTL_RESTART;
       end else if (normal_start) begin
@@ -1498,6 +1503,7 @@ module link_tx
   logic [4:0]  status_param1;
   logic        open_end;
   logic        open_end_next;
+  logic        packet_open_next;
   logic        push;
   logic        use_ack;
   logic [3:0]  push_kind;
@@ -1507,42 +1513,61 @@ module link_tx
   assign status_param0 = ack_valid ? ack_param0 : rx_expected_ackid;
   assign status_param1 = ack_valid ? ack_param1 : BUF_STATUS_RECEIVER;
 
-  always_comb begin
-    push          = 1'b0;
-    use_ack       = 1'b0;
-    push_kind     = {COL_IDLE, COL_IDLE};
-    push_data     = 64'd0;
-    open_end_next = open_end;
+  // A packet-retry stops the words of the packet being sent a word before
+  // its restart-from-retry reaches the second control register. When that
+  // packet is open on the output, the restart is sent from the first
+  // control register or from restart_pending instead, so that no idle or
+  // acknowledgement column falls inside the packet. A start-of-packet
+  // that shared the restart's word follows in a word of its own.
+  assign early_restart      = packet_open & ~control_second_valid & ~aligned.valid & ~open_end
+                            & (restart_pending
+                             | (control_first_valid & ((control_first == CTL_RESTART)
+                                                     | (control_first == CTL_RESTART_SOP))));
+  assign early_first        = early_restart & ~restart_pending;
+  assign control_push_valid = control_second_valid | early_restart;
+  assign control_push       = control_second_valid ? control_second : CTL_RESTART;
 
-    if (control_second_valid) begin
+  always_comb begin
+    push             = 1'b0;
+    use_ack          = 1'b0;
+    push_kind        = {COL_IDLE, COL_IDLE};
+    push_data        = 64'd0;
+    open_end_next    = open_end;
+    packet_open_next = packet_open;
+
+    if (control_push_valid) begin
       push    = 1'b1;
       use_ack = 1'b1;
-      case (control_second)
+      case (control_push)
         CTL_SOP: begin
-          push_kind     = {COL_IDLE, COL_PD};
-          push_data     = {32'd0, control_symbol(status_stype0, status_param0, status_param1,
-                                                 STYPE1_SOP, 3'b000)};
-          open_end_next = 1'b0;
+          push_kind        = {COL_IDLE, COL_PD};
+          push_data        = {32'd0, control_symbol(status_stype0, status_param0, status_param1,
+                                                    STYPE1_SOP, 3'b000)};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b1;
         end
         CTL_RESTART_SOP: begin
-          push_kind     = {COL_PD, COL_PD};
-          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                          STYPE1_RESTART, 3'b000),
-                           control_symbol(STYPE0_STATUS, rx_expected_ackid, BUF_STATUS_RECEIVER,
-                                          STYPE1_SOP, 3'b000)};
-          open_end_next = 1'b0;
+          push_kind        = {COL_PD, COL_PD};
+          push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                             STYPE1_RESTART, 3'b000),
+                              control_symbol(STYPE0_STATUS, rx_expected_ackid, BUF_STATUS_RECEIVER,
+                                             STYPE1_SOP, 3'b000)};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b1;
         end
         CTL_RESTART: begin
-          push_kind     = {COL_PD, COL_IDLE};
-          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                          STYPE1_RESTART, 3'b000), 32'd0};
-          open_end_next = 1'b0;
+          push_kind        = {COL_PD, COL_IDLE};
+          push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                             STYPE1_RESTART, 3'b000), 32'd0};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b0;
         end
         default: begin
-          push_kind     = {COL_SC, COL_IDLE};
-          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                          STYPE1_LINK_REQUEST, CMD_INPUT_STATUS), 32'd0};
-          open_end_next = 1'b0;
+          push_kind        = {COL_SC, COL_IDLE};
+          push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                             STYPE1_LINK_REQUEST, CMD_INPUT_STATUS), 32'd0};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b0;
         end
       endcase
     end else if (aligned.valid) begin
@@ -1553,21 +1578,23 @@ module link_tx
         push_data[63:59] = aligned.ackid;
       end
       if (aligned.last && aligned.odd) begin
-        use_ack         = 1'b1;
-        push_kind[1:0]  = COL_PD;
-        push_data[31:0] = control_symbol(status_stype0, status_param0, status_param1,
-                                         STYPE1_EOP, 3'b000);
-        open_end_next   = 1'b0;
+        use_ack          = 1'b1;
+        push_kind[1:0]   = COL_PD;
+        push_data[31:0]  = control_symbol(status_stype0, status_param0, status_param1,
+                                          STYPE1_EOP, 3'b000);
+        open_end_next    = 1'b0;
+        packet_open_next = 1'b0;
       end else if (aligned.last) begin
         open_end_next = 1'b1;
       end
     end else if (open_end) begin
-      push          = 1'b1;
-      use_ack       = 1'b1;
-      push_kind     = {COL_PD, COL_IDLE};
-      push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                      STYPE1_EOP, 3'b000), 32'd0};
-      open_end_next = 1'b0;
+      push             = 1'b1;
+      use_ack          = 1'b1;
+      push_kind        = {COL_PD, COL_IDLE};
+      push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                         STYPE1_EOP, 3'b000), 32'd0};
+      open_end_next    = 1'b0;
+      packet_open_next = 1'b0;
     end else if (ack_valid) begin
       push      = 1'b1;
       use_ack   = 1'b1;
@@ -1582,9 +1609,11 @@ module link_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_end <= 1'b0;
+      open_end    <= 1'b0;
+      packet_open <= 1'b0;
     end else if (!freeze) begin
-      open_end <= open_end_next & sending;
+      open_end    <= open_end_next & sending;
+      packet_open <= packet_open_next & sending;
     end
   end
 
@@ -1738,8 +1767,8 @@ module link_tx
         retry_stopped <= 1'b1;
       end else if (link_lost) begin
         retry_stopped <= 1'b0;
-      end else if (!freeze && control_second_valid
-                   && (control_second == CTL_RESTART || control_second == CTL_RESTART_SOP)) begin
+      end else if (!freeze && control_push_valid
+                   && (control_push == CTL_RESTART || control_push == CTL_RESTART_SOP)) begin
         retry_stopped <= 1'b0;
       end
 
