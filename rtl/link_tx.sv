@@ -1846,9 +1846,11 @@ module link_tx
   // A word left in the skid runs a cycle late, so the next start waits for
   // it, to keep its start-of-packet behind that word
   assign skid_next           = ~retry_now & (skid_load | (skid.valid & ~aligned_load));
-  // A control column held by a freeze while its first word is already read
-  // makes the words run a cycle late, so starts wait until they have left
-  assign control_lag         = freeze & control_first_valid & ~control_second_valid;
+  // A control column held by a freeze in the first control register while
+  // its first word is already read makes the words run a cycle late, also
+  // behind a restart-from-retry in the second one, so starts wait until
+  // they have left
+  assign control_lag         = freeze & control_first_valid;
   assign words_drained       = ~issued.valid & ~captured.valid & ~skid.valid & ~aligned.valid;
   assign port_free_next      = ~any_start & ~(sequence_active & ~retry_now) & ~skid_next & ~control_lag & ~words_late;
   assign writes_pending_next = (any_start & ~fast_replay & ~start_replay)
