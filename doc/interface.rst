@@ -419,7 +419,7 @@ priority, until the partner accepts it. A new packet of priority *p* starts
 only while fewer than 28 + *p* packets are held in the retry store, counting
 the new packet being sent, and only when its region has room for it. Each
 priority above 0 therefore keeps an ackID that lower priorities cannot take.
-A packet waiting to be sent again may always start.
+Neither limit applies to a packet waiting to be sent again.
 
 The packet to send next is the first that may start, in this order: the
 oldest packet of priority 3 waiting to be sent again, then a new packet of
@@ -436,7 +436,8 @@ arrives is cut off by the restart-from-retry symbol. A replay cut off in this
 way keeps its retry-store copy and is sent again as a replay. A new packet
 cut off before its copy is whole is withdrawn with its ackID and sent again
 later as a new packet from the outbound store. A replay never starts before
-the retry-store copy of the last whole packet sent is complete. From the
+the retry-store copy of the last whole packet sent is complete, and while it
+waits for that copy no packet of its priority or lower starts. From the
 packet-retry symbol at the receive register to the first column of the
 resent packet at ``pcs_tx_data`` takes at most 7 cycles.
 

@@ -1893,13 +1893,17 @@ module link_tx
     end else begin
       port_free    <= port_free_next;
       fast_allowed <= go_next;
+      // A replay waiting for the last retry-store write holds back its own
+      // priority and every lower one, so no lower priority starts in its place
       for (int p = 0; p < 4; p++) begin
         logic replay_here;
+        logic replay_over;
         replay_here = replay_valid_next & (replay_prio_next == 2'(p));
+        replay_over = replay_valid_next & (replay_prio_next >= 2'(p));
         may_start[p]       <= replay_here | new_possible[p];
         may_start_acked[p] <= replay_here | new_possible_acked[p];
         not_blocked[p]     <= go_next & port_free_next & ~backlog_hold
-                            & ~(replay_here & (writes_pending_next | start_last));
+                            & ~(replay_over & (writes_pending_next | start_last));
       end
     end
   end
