@@ -381,9 +381,12 @@ module link_tx
   logic       response_rebase;
   logic       response_now;
   logic       response_bad;
+  logic       repeat_due;
 
+  // A link-request that timed out is still answered until its repeat is
+  // sent, so a link-response in the cycle of the repeat is taken
   assign response_column = ~(symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP));
-  assign response_symbol = (state == LINK_AWAIT)
+  assign response_symbol = ((state == LINK_AWAIT) | repeat_due)
                          & (~response_column | (symbol_good[1] & (symbol_stype0[1] == STYPE0_LINK_RESP)));
   assign response_ackid  = symbol_ackid[response_column];
   // An empty window takes any reported ackID, once reclaim has caught up
@@ -1450,9 +1453,14 @@ module link_tx
   control_t   control_second;
   logic       restart_pending;
   logic       request_issue;
+  logic       packet_open;
+  logic       early_restart;
+  logic       early_first;
+  logic       control_push_valid;
+  control_t   control_push;
 
   assign request_issue = (state == LINK_REQUEST) & sending & port_free & ~freeze & ~restart_pending
-                       & ~rewind_last & ~retry_now;
+                       & ~rewind_last & ~retry_now & ~response_symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1471,9 +1479,9 @@ module link_tx
       control_first        <= fast_start ? CTL_RESTART_SOP : CTL_RESTART;
       restart_pending      <= freeze;
     end else if (!freeze) begin
-      control_second_valid <= control_first_valid;
-      control_second       <= control_first;
-      control_first_valid  <= restart_pending | normal_start | request_issue;
+      control_second_valid <= control_first_valid & ~(early_first & (control_first == CTL_RESTART));
+      control_second       <= early_first ? CTL_SOP : control_first;
+      control_first_valid  <= (restart_pending & ~early_restart) | normal_start | request_issue;
       if (restart_pending) begin
         control_first <= CTL_RESTART;
       end else if (normal_start) begin
@@ -1495,6 +1503,7 @@ module link_tx
   logic [4:0]  status_param1;
   logic        open_end;
   logic        open_end_next;
+  logic        packet_open_next;
   logic        push;
   logic        use_ack;
   logic [3:0]  push_kind;
@@ -1504,42 +1513,61 @@ module link_tx
   assign status_param0 = ack_valid ? ack_param0 : rx_expected_ackid;
   assign status_param1 = ack_valid ? ack_param1 : BUF_STATUS_RECEIVER;
 
-  always_comb begin
-    push          = 1'b0;
-    use_ack       = 1'b0;
-    push_kind     = {COL_IDLE, COL_IDLE};
-    push_data     = 64'd0;
-    open_end_next = open_end;
+  // A packet-retry stops the words of the packet being sent a word before
+  // its restart-from-retry reaches the second control register. When that
+  // packet is open on the output, the restart is sent from the first
+  // control register or from restart_pending instead, so that no idle or
+  // acknowledgement column falls inside the packet. A start-of-packet
+  // that shared the restart's word follows in a word of its own.
+  assign early_restart      = packet_open & ~control_second_valid & ~aligned.valid & ~open_end
+                            & (restart_pending
+                             | (control_first_valid & ((control_first == CTL_RESTART)
+                                                     | (control_first == CTL_RESTART_SOP))));
+  assign early_first        = early_restart & ~restart_pending;
+  assign control_push_valid = control_second_valid | early_restart;
+  assign control_push       = control_second_valid ? control_second : CTL_RESTART;
 
-    if (control_second_valid) begin
+  always_comb begin
+    push             = 1'b0;
+    use_ack          = 1'b0;
+    push_kind        = {COL_IDLE, COL_IDLE};
+    push_data        = 64'd0;
+    open_end_next    = open_end;
+    packet_open_next = packet_open;
+
+    if (control_push_valid) begin
       push    = 1'b1;
       use_ack = 1'b1;
-      case (control_second)
+      case (control_push)
         CTL_SOP: begin
-          push_kind     = {COL_IDLE, COL_PD};
-          push_data     = {32'd0, control_symbol(status_stype0, status_param0, status_param1,
-                                                 STYPE1_SOP, 3'b000)};
-          open_end_next = 1'b0;
+          push_kind        = {COL_IDLE, COL_PD};
+          push_data        = {32'd0, control_symbol(status_stype0, status_param0, status_param1,
+                                                    STYPE1_SOP, 3'b000)};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b1;
         end
         CTL_RESTART_SOP: begin
-          push_kind     = {COL_PD, COL_PD};
-          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                          STYPE1_RESTART, 3'b000),
-                           control_symbol(STYPE0_STATUS, rx_expected_ackid, BUF_STATUS_RECEIVER,
-                                          STYPE1_SOP, 3'b000)};
-          open_end_next = 1'b0;
+          push_kind        = {COL_PD, COL_PD};
+          push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                             STYPE1_RESTART, 3'b000),
+                              control_symbol(STYPE0_STATUS, rx_expected_ackid, BUF_STATUS_RECEIVER,
+                                             STYPE1_SOP, 3'b000)};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b1;
         end
         CTL_RESTART: begin
-          push_kind     = {COL_PD, COL_IDLE};
-          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                          STYPE1_RESTART, 3'b000), 32'd0};
-          open_end_next = 1'b0;
+          push_kind        = {COL_PD, COL_IDLE};
+          push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                             STYPE1_RESTART, 3'b000), 32'd0};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b0;
         end
         default: begin
-          push_kind     = {COL_SC, COL_IDLE};
-          push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                          STYPE1_LINK_REQUEST, CMD_INPUT_STATUS), 32'd0};
-          open_end_next = 1'b0;
+          push_kind        = {COL_SC, COL_IDLE};
+          push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                             STYPE1_LINK_REQUEST, CMD_INPUT_STATUS), 32'd0};
+          open_end_next    = 1'b0;
+          packet_open_next = 1'b0;
         end
       endcase
     end else if (aligned.valid) begin
@@ -1550,21 +1578,23 @@ module link_tx
         push_data[63:59] = aligned.ackid;
       end
       if (aligned.last && aligned.odd) begin
-        use_ack         = 1'b1;
-        push_kind[1:0]  = COL_PD;
-        push_data[31:0] = control_symbol(status_stype0, status_param0, status_param1,
-                                         STYPE1_EOP, 3'b000);
-        open_end_next   = 1'b0;
+        use_ack          = 1'b1;
+        push_kind[1:0]   = COL_PD;
+        push_data[31:0]  = control_symbol(status_stype0, status_param0, status_param1,
+                                          STYPE1_EOP, 3'b000);
+        open_end_next    = 1'b0;
+        packet_open_next = 1'b0;
       end else if (aligned.last) begin
         open_end_next = 1'b1;
       end
     end else if (open_end) begin
-      push          = 1'b1;
-      use_ack       = 1'b1;
-      push_kind     = {COL_PD, COL_IDLE};
-      push_data     = {control_symbol(status_stype0, status_param0, status_param1,
-                                      STYPE1_EOP, 3'b000), 32'd0};
-      open_end_next = 1'b0;
+      push             = 1'b1;
+      use_ack          = 1'b1;
+      push_kind        = {COL_PD, COL_IDLE};
+      push_data        = {control_symbol(status_stype0, status_param0, status_param1,
+                                         STYPE1_EOP, 3'b000), 32'd0};
+      open_end_next    = 1'b0;
+      packet_open_next = 1'b0;
     end else if (ack_valid) begin
       push      = 1'b1;
       use_ack   = 1'b1;
@@ -1579,9 +1609,11 @@ module link_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_end <= 1'b0;
+      open_end    <= 1'b0;
+      packet_open <= 1'b0;
     end else if (!freeze) begin
-      open_end <= open_end_next & sending;
+      open_end    <= open_end_next & sending;
+      packet_open <= packet_open_next & sending;
     end
   end
 
@@ -1735,8 +1767,8 @@ module link_tx
         retry_stopped <= 1'b1;
       end else if (link_lost) begin
         retry_stopped <= 1'b0;
-      end else if (!freeze && control_second_valid
-                   && (control_second == CTL_RESTART || control_second == CTL_RESTART_SOP)) begin
+      end else if (!freeze && control_push_valid
+                   && (control_push == CTL_RESTART || control_push == CTL_RESTART_SOP)) begin
         retry_stopped <= 1'b0;
       end
 
@@ -1749,8 +1781,10 @@ module link_tx
         LINK_REQUEST: begin
           if (!link_up) begin
             initialized <= 1'b0;
-          end
-          if (request_issue) begin
+          end else if (response_now) begin
+            state       <= LINK_RUN;
+            initialized <= 1'b1;
+          end else if (request_issue) begin
             state <= LINK_AWAIT;
           end
         end
@@ -1777,6 +1811,16 @@ module link_tx
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_due <= 1'b0;
+    end else if (state == LINK_AWAIT) begin
+      repeat_due <= link_up & timer_expired & ~response_symbol;
+    end else begin
+      repeat_due <= repeat_due & (state == LINK_REQUEST) & link_up & ~response_symbol & ~request_issue;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Registered start conditions
   // ---------------------------------------------------------------------------
@@ -1795,14 +1839,18 @@ module link_tx
   logic ack_backlog;
   logic ack_taken;
   logic start_last;
+  logic restart_owed;
+  logic backlog_hold;
   logic go_next;
 
   // A word left in the skid runs a cycle late, so the next start waits for
   // it, to keep its start-of-packet behind that word
   assign skid_next           = ~retry_now & (skid_load | (skid.valid & ~aligned_load));
-  // A control column held by a freeze while its first word is already read
-  // makes the words run a cycle late, so starts wait until they have left
-  assign control_lag         = freeze & control_first_valid & ~control_second_valid;
+  // A control column held by a freeze in the first control register while
+  // its first word is already read makes the words run a cycle late, also
+  // behind a restart-from-retry in the second one, so starts wait until
+  // they have left
+  assign control_lag         = freeze & control_first_valid;
   assign words_drained       = ~issued.valid & ~captured.valid & ~skid.valid & ~aligned.valid;
   assign port_free_next      = ~any_start & ~(sequence_active & ~retry_now) & ~skid_next & ~control_lag & ~words_late;
   assign writes_pending_next = (any_start & ~fast_replay & ~start_replay)
@@ -1813,17 +1861,25 @@ module link_tx
   assign go_next             = run_next & cfg_link_enable & ~freeze_next & ~rewind_now & ~rewind_last
                              & ~(retry_now & freeze) & ~(restart_pending & freeze);
 
+  // The first start after a restart-from-retry sent without its
+  // start-of-packet is not held by the acknowledgement backlog, because
+  // that start counts in the retry latency
+  assign backlog_hold = ack_backlog & ~(restart_owed & ~start_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_taken   <= 1'b0;
-      ack_backlog <= 1'b0;
-      start_last  <= 1'b0;
-      words_late  <= 1'b0;
+      ack_taken    <= 1'b0;
+      ack_backlog  <= 1'b0;
+      start_last   <= 1'b0;
+      words_late   <= 1'b0;
+      restart_owed <= 1'b0;
     end else begin
-      words_late  <= control_lag | (words_late & ~words_drained);
-      start_last  <= any_start;
-      ack_taken   <= ack_take;
-      ack_backlog <= ack_valid & (ack_backlog | ack_taken);
+      words_late   <= control_lag | (words_late & ~words_drained);
+      start_last   <= any_start;
+      ack_taken    <= ack_take;
+      ack_backlog  <= ack_valid & (ack_backlog | ack_taken);
+      restart_owed <= (control_first_valid & (control_first == CTL_RESTART)) | restart_pending
+                    | (restart_owed & ~start_last & (state == LINK_RUN));
     end
   end
 
@@ -1837,13 +1893,17 @@ module link_tx
     end else begin
       port_free    <= port_free_next;
       fast_allowed <= go_next;
+      // A replay waiting for the last retry-store write holds back its own
+      // priority and every lower one, so no lower priority starts in its place
       for (int p = 0; p < 4; p++) begin
         logic replay_here;
+        logic replay_over;
         replay_here = replay_valid_next & (replay_prio_next == 2'(p));
+        replay_over = replay_valid_next & (replay_prio_next >= 2'(p));
         may_start[p]       <= replay_here | new_possible[p];
         may_start_acked[p] <= replay_here | new_possible_acked[p];
-        not_blocked[p]     <= go_next & port_free_next & ~ack_backlog
-                            & ~(replay_here & (writes_pending_next | start_last));
+        not_blocked[p]     <= go_next & port_free_next & ~backlog_hold
+                            & ~(replay_over & (writes_pending_next | start_last));
       end
     end
   end
