@@ -533,9 +533,9 @@ module in_convert
   assign response_with_data  = packet_ttype == TTYPE_RESPONSE_DATA
                             && packet_size == RIO_STATUS_DONE
                             && capture_response_data_form;
-  assign response_with_error = packet_ttype == TTYPE_RESPONSE_NODATA
+  assign response_with_error = (packet_ttype == TTYPE_RESPONSE_NODATA || packet_ttype == TTYPE_RESPONSE_DATA)
                             && packet_size == RIO_STATUS_ERROR
-                            && capture_response_empty_form;
+                            && (capture_response_empty_form || capture_response_data_form);
   assign response_ok = header_ok && is_response && (response_with_data || response_with_error);
 
   // Size codes for wdptr 0 and 1; wdptr itself is in the next word
@@ -840,6 +840,7 @@ module in_convert
   logic       head_ok;
   logic       finish_emit;
   logic [3:0] drop;
+  logic [3:0] body_drop;
   logic [5:0] late_length;
   logic [7:0] late_dest;
   logic [7:0] late_tid;
@@ -850,16 +851,21 @@ module in_convert
                                                       : finish_write_fits_low)))
                 || (finish_response_ok && finish_forward);
 
-  assign finish_emit = !mesh_abort && (finish_first ? head_ok : !drop[finish_region]);
+  assign finish_emit = !mesh_abort && (finish_first ? head_ok
+                                                    : !drop[finish_region] && (finish_tail || !body_drop[finish_region]));
 
-  // Drop the rest of a refused or aborted packet
+  // Drop the rest of a refused or aborted packet, and the payload behind an
+  // error head, because an error response is a head and a tail only
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop <= '0;
+      drop      <= '0;
+      body_drop <= '0;
     end else if (mesh_abort) begin
-      drop <= 4'b1111;
+      drop      <= 4'b1111;
+      body_drop <= 4'b1111;
     end else if (finish_valid && finish_first) begin
-      drop[finish_region] <= !head_ok;
+      drop[finish_region]      <= !head_ok;
+      body_drop[finish_region] <= finish_response_error;
     end
   end
 
