@@ -344,13 +344,28 @@ A RESPONSE is forwarded only while its tag is outstanding, and the tag is
 then freed. A RESPONSE for a stale tag is dropped and frees the tag. A
 RESPONSE for a free tag is dropped and counted as unexpected.
 
+The tag is looked up when the receiver takes the RESPONSE in (section 6.3),
+not when the packet leaves the inbound store. A RESPONSE taken in while its
+tag is outstanding is forwarded, and until then the tag neither times out
+nor returns to the pool, however long the RESPONSE waits in the store. A
+RESPONSE taken in for a stale tag keeps the tag from its release in the same
+way until it is dropped. A RESPONSE for a free tag, and one for a stale tag
+whose inbound region is full, is accepted without waiting for room and
+dropped at once. One whose first word follows the end of another such
+RESPONSE within three cycles is stored instead, or refused with packet-retry
+when its region is full, and judged when it leaves the store.
+
 Tags age in sweeps. One sweep is 256 x (``RESPONSE_TIMEOUT`` + 1) ``clk_link``
 cycles, and a tag that is still outstanding in its fourth sweep times out.
 The requester then receives an error response on VC *p* + 1, for a read of
 priority *p*, and the tag turns stale. A stale tag returns to the pool after
 four more sweeps, counted only once the partner has acknowledged the NREAD,
-or the NREAD has been deleted by a link reset. A tag is therefore never
-reissued while its request can still be sent.
+or the NREAD has been deleted by a link reset. A sweep in which the receiver
+is retry-stopped or error-stopped, and the sweep after it, are not counted,
+because a RESPONSE can then still wait at the partner behind the packets
+refused. A tag is therefore never reissued while its request can still be
+sent, and a RESPONSE reaches a later read of its tag only if it is taken in
+after the tag has returned to the pool.
 
 5.3 Ordering
 ------------
@@ -360,7 +375,9 @@ as it was before the free. The freed tag joins the back. A response and a
 timeout of one tag in the same cycle resolve as the response. A response for
 a stale tag whose error response has not yet been sent is dropped, and the
 tag stays stale until its release, so the error response always finds the
-tag's own table entry.
+tag's own table entry. A RESPONSE for a stale tag that the receiver drops in
+the cycle in which a dropped mesh read returns its tag leaves the tag stale
+until its release.
 
 6. Link Protocol
 ================
@@ -473,7 +490,8 @@ packet-accepted, and the expected ackID advances.
 
 When the packet's region has no room for a packet of 35 words, the packet is
 answered with packet-retry and the receiver discards everything until
-restart-from-retry. A packet with a bad CRC-16, a wrong ackID, or more than
+restart-from-retry. A RESPONSE that is dropped for its tag (section 5.2)
+needs no room. A packet with a bad CRC-16, a wrong ackID, or more than
 35 words is answered with packet-not-accepted and the receiver discards
 everything until link-request/input-status. Packet columns or an
 end-of-packet outside a packet are answered in the same way. A

@@ -47,7 +47,8 @@ words 128 *p* to 128 *p* + 127 for priority *p*. Each region is a circular
 buffer of packets, each starting on a word boundary. Packets in the outbound
 and inbound stores are held exactly as on the link: word *k* holds bytes 8 *k*
 to 8 *k* + 7, with both CRC-16 fields and the pad in place, and the ackID bits
-zero. ``cols`` in a descriptor is the packet length in 32-bit columns; the
+zero, except bit 63 of a stored RESPONSE whose tag ``link_rx`` holds (section
+3.5). ``cols`` in a descriptor is the packet length in 32-bit columns; the
 packet occupies ceil(``cols`` / 2) words.
 
 3. Handshakes
@@ -115,12 +116,24 @@ pending-read table entry for it at the same time. ``cancel`` returns a tag to
 the back of the FIFO as free, for a read dropped at its tail. ``acked`` gives
 the tag of an NREAD that the partner has accepted.
 
-``check`` asks for the verdict on the targetTID of an inbound RESPONSE. One
-cycle later ``verdict_valid`` is high with ``verdict_forward`` high when the
-tag was outstanding. The tag is then freed by ``tag_pool`` itself, stale or
-outstanding. ``error_valid`` is high while a tag waits for its error response,
-with the tag on ``error_tag``, and ``error_take`` removes it once
-``in_convert`` has read its table entry.
+``link_rx`` puts the targetTID of every first word on ``lookup_tag`` in its
+word stage and has the tag's state on ``lookup_outstanding`` and
+``lookup_free`` two cycles later, in its verdict stage. When it stores a
+RESPONSE it raises ``answer`` with the tag, and sets bit 63 of the first word,
+an ackID bit, in the store. An answered tag neither times out nor returns to
+the pool until ``in_convert`` reads that RESPONSE and raises ``check`` or,
+when the RESPONSE is not forwarded, ``withdraw``. A RESPONSE that ``link_rx``
+drops for its tag goes to ``in_convert`` on ``drop``, which passes it on as
+``check_drop`` in a cycle without a lookup. That frees a stale tag and counts
+a free one. ``rx_stopped`` (``link_rx`` retry-stopped or error-stopped)
+holds the aging and release of stale tags.
+
+``check`` asks for the verdict on the targetTID of a RESPONSE read from the
+inbound store. One cycle later ``verdict_valid`` is high with
+``verdict_forward`` high when the tag was outstanding. The tag is then freed
+by ``tag_pool`` itself, stale or outstanding. ``error_valid`` is high while a
+tag waits for its error response, with the tag on ``error_tag``, and
+``error_take`` removes it once ``in_convert`` has read its table entry.
 
 The pending-read table entry is ``src_node`` (31:24), ``txn_id`` (23:16),
 response length minus one in doublewords (15:10), request priority (9:8)

@@ -29,7 +29,14 @@ module in_convert
   output logic [7:0]  table_rd_addr,
   input  logic [31:0] table_rd_data,
 
+  input  logic        link_drop,
+  input  logic [7:0]  link_drop_tag,
+  input  logic        link_drop_check,
+  output logic        link_drop_ready,
+
   output logic        tag_check,
+  output logic        tag_check_drop,
+  output logic        tag_withdraw,
   output logic [7:0]  tag_check_tag,
   input  logic        tag_verdict_valid,
   input  logic        tag_verdict_forward,
@@ -579,11 +586,10 @@ module in_convert
   // Tag lookup and error-entry read share the table port
   logic capture_lookup;
   logic error_lookup;
+  logic response_check;
 
   assign capture_lookup = capture_valid && capture_fetch && capture_first;
-
-  assign tag_check     = capture_lookup && response_ok && link_active && !mesh_abort;
-  assign tag_check_tag = packet_tid;
+  assign response_check = capture_lookup && response_ok && link_active && !mesh_abort;
 
   assign error_lookup    = error_state == ERROR_IDLE
                        && tag_error_valid
@@ -594,6 +600,43 @@ module in_convert
 
   assign table_rd_en   = capture_lookup || error_lookup;
   assign table_rd_addr = capture_lookup ? packet_tid : tag_error_tag;
+
+  // A RESPONSE that link_rx dropped is checked in a cycle without a lookup,
+  // which comes at most every other cycle. It is counted two cycles later,
+  // when the finish stage holds no head.
+  logic       drop_pending;
+  logic [7:0] drop_tag;
+  logic       drop_check;
+  logic       drop_go;
+  logic [1:0] drop_count;
+
+  assign drop_go         = drop_pending && !capture_lookup && link_active && !mesh_abort;
+  assign link_drop_ready = !drop_pending && !link_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= 1'b0;
+      drop_tag     <= 8'd0;
+      drop_check   <= 1'b0;
+      drop_count   <= 2'b00;
+    end else begin
+      if (link_drop) begin
+        drop_pending <= 1'b1;
+        drop_tag     <= link_drop_tag;
+        drop_check   <= link_drop_check;
+      end else if (drop_go) begin
+        drop_pending <= 1'b0;
+      end
+      drop_count <= {drop_count[0], drop_go};
+    end
+  end
+
+  // A stored RESPONSE whose tag link_rx holds either passes the check,
+  // which ends the hold, or gives the hold back unchecked
+  assign tag_check      = response_check;
+  assign tag_check_drop = drop_go && drop_check;
+  assign tag_withdraw   = capture_lookup && capture_data[63] && !response_check;
+  assign tag_check_tag  = capture_lookup ? packet_tid : drop_tag;
 
   // Per-region byte shifter state
   logic [3:0][47:0] previous_word;
@@ -873,7 +916,7 @@ module in_convert
     if (!rst_n) begin
       event_dropped <= 1'b0;
     end else begin
-      event_dropped <= finish_valid && finish_first && !finish_error && !head_ok && !mesh_abort;
+      event_dropped <= (finish_valid && finish_first && !finish_error && !head_ok && !mesh_abort) || drop_count[1];
     end
   end
 

@@ -9,6 +9,7 @@ module link_rx
   input  logic        rst_n,
   input  logic        keep_rst_n,
   input  logic        link_active,
+  input  logic [7:0]  cfg_device_id,
 
   input  logic        pcs_link_up,
   input  logic        pcs_rx_valid,
@@ -34,6 +35,16 @@ module link_rx
   input  logic        free,
   input  logic [1:0]  free_prio,
   input  logic [5:0]  free_words,
+
+  output logic [7:0]  tag_lookup_tag,
+  input  logic        tag_lookup_outstanding,
+  input  logic        tag_lookup_free,
+  output logic        tag_answer,
+  output logic [7:0]  tag_answer_tag,
+  output logic        drop,
+  output logic [7:0]  drop_tag,
+  output logic        drop_check,
+  input  logic        drop_ready,
 
   output logic [7:0]  status,
   output logic        event_not_accepted,
@@ -363,6 +374,27 @@ module link_rx
     end
   end
 
+  // RESPONSE header of a first word, as in_convert maps it. Its targetTID
+  // is looked up in the tag pool from the word stage, and the state reaches
+  // the verdict stage with the word.
+  logic       share_response;
+  logic       share_response_error;
+  logic [3:0] share_ttype;
+  logic [3:0] share_status;
+
+  assign share_ttype  = share_data[31:28];
+  assign share_status = share_data[27:24];
+
+  assign share_response_error = share_status == RIO_STATUS_ERROR
+                             && (share_ttype == TTYPE_RESPONSE_NODATA || share_ttype == TTYPE_RESPONSE_DATA);
+  assign share_response       = share_data[47:40] == cfg_device_id
+                             && share_data[53:52] == 2'b00
+                             && share_data[51:48] == FTYPE_RESPONSE
+                             && (share_response_error
+                                 || (share_ttype == TTYPE_RESPONSE_DATA && share_status == RIO_STATUS_DONE));
+
+  assign tag_lookup_tag = word_data[23:16];
+
   // ---------------------------------------------------------------------------
   // CRC state stage: running CRC-16 and packet length
   // ---------------------------------------------------------------------------
@@ -433,6 +465,25 @@ module link_rx
     check_data <= share_data;
   end
 
+  logic check_response;
+  logic check_response_error;
+  logic check_tag_outstanding;
+  logic check_tag_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_response        <= 1'b0;
+      check_response_error  <= 1'b0;
+      check_tag_outstanding <= 1'b0;
+      check_tag_free        <= 1'b0;
+    end else begin
+      check_response        <= share_response;
+      check_response_error  <= share_response_error;
+      check_tag_outstanding <= tag_lookup_outstanding;
+      check_tag_free        <= tag_lookup_free;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Verdict stage: checks, store writes, commit and responses
   // ---------------------------------------------------------------------------
@@ -443,6 +494,10 @@ module link_rx
   logic        packet_active;
   logic        packet_ackid_bad;
   logic        packet_no_room;
+  logic        packet_response;
+  logic        packet_error;
+  logic        packet_drop;
+  logic [7:0]  packet_tag;
   logic [1:0]  packet_prio;
   logic [6:0]  packet_start;
   logic [6:0]  write_pointer;
@@ -452,8 +507,17 @@ module link_rx
   logic [4:0]  region_packets [4];
 
   logic        end_crc_good;
+  logic        end_error;
+  logic        end_data_form;
+  logic        end_form_ok;
 
   assign end_crc_good = crc_value == 16'h0 && !(crc_long && crc_middle_bad);
+
+  // RESPONSE lengths that in_convert forwards, by column count
+  assign end_error     = (check_valid && check_first) ? check_response_error : packet_error;
+  assign end_data_form = crc_cols[0] ? (crc_cols >= 7'd23 && crc_cols <= 7'd67)
+                                     : (crc_cols >= 7'd4 && crc_cols <= 7'd20);
+  assign end_form_ok   = end_data_form || (end_error && crc_cols == 7'd2);
 
   logic        verdict_error;
   logic        verdict_retry;
@@ -461,6 +525,10 @@ module link_rx
   logic        verdict_active;
   logic        verdict_ackid_bad;
   logic        verdict_no_room;
+  logic        verdict_full;
+  logic        verdict_response;
+  logic        verdict_drop;
+  logic [7:0]  verdict_tag;
   logic [1:0]  verdict_prio;
   logic [6:0]  verdict_start;
   logic [6:0]  verdict_pointer;
@@ -480,6 +548,10 @@ module link_rx
     verdict_active    = packet_active;
     verdict_ackid_bad = packet_ackid_bad;
     verdict_no_room   = packet_no_room;
+    verdict_full      = 1'b0;
+    verdict_response  = packet_response;
+    verdict_drop      = packet_drop;
+    verdict_tag       = packet_tag;
     verdict_prio      = packet_prio;
     verdict_start     = packet_start;
     verdict_pointer   = write_pointer;
@@ -494,19 +566,27 @@ module link_rx
 
     // Word into the store. The ackID and the room are checked at the
     // first word, and a packet with more than 35 words writes no further.
+    // A RESPONSE whose tag is free, or stale with its region full, is taken
+    // without a store write and dropped. Bit 63 of a stored RESPONSE's first
+    // word, an ackID bit, tells in_convert that its tag is held.
     if (check_valid && check_first) begin
       verdict_prio      = check_data[55:54];
       verdict_active    = !error_stopped && !retry_stopped;
       verdict_ackid_bad = check_data[63:59] != expected_ackid;
-      verdict_no_room   = region_free[verdict_prio] < 8'(MAX_PACKET_WORDS) || region_packets[verdict_prio][4];
+      verdict_full      = region_free[verdict_prio] < 8'(MAX_PACKET_WORDS) || region_packets[verdict_prio][4];
+      verdict_response  = check_response;
+      verdict_drop      = check_response && drop_ready && (check_tag_free || (verdict_full && !check_tag_outstanding));
+      verdict_tag       = check_data[23:16];
+      verdict_no_room   = verdict_full && !verdict_drop;
       verdict_start     = region_base[verdict_prio];
       verdict_address   = {verdict_prio, verdict_start};
       verdict_pointer   = verdict_start + 7'd1;
-      verdict_data      = {5'b00000, check_data[58:0]};
-      verdict_write     = verdict_active && !verdict_ackid_bad && !verdict_no_room;
+      verdict_data      = {check_response, 4'b0000, check_data[58:0]};
+      verdict_write     = verdict_active && !verdict_ackid_bad && !verdict_no_room && !verdict_drop;
     end else if (check_valid) begin
       verdict_pointer   = write_pointer + 7'd1;
-      verdict_write     = packet_active && !packet_ackid_bad && !packet_no_room && check_index != INDEX_OVERLONG;
+      verdict_write     = packet_active && !packet_ackid_bad && !packet_no_room && !packet_drop
+                          && check_index != INDEX_OVERLONG;
     end
 
     // Events in column order. When two responses fall in one cycle the
@@ -601,6 +681,21 @@ module link_rx
     end
   end
 
+  // RESPONSE context
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_response <= 1'b0;
+      packet_error    <= 1'b0;
+      packet_drop     <= 1'b0;
+      packet_tag      <= 8'd0;
+    end else begin
+      packet_response <= verdict_response;
+      packet_error    <= end_error;
+      packet_drop     <= verdict_drop;
+      packet_tag      <= verdict_tag;
+    end
+  end
+
   // The expected ackID survives a link reset alone
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
@@ -625,7 +720,12 @@ module link_rx
     store_wr_data <= verdict_data;
   end
 
-  // Commit and region space
+  // Commit and region space. A dropped RESPONSE is accepted without a
+  // commit, and the drop is known before the late accept.
+  logic verdict_commit;
+
+  assign verdict_commit = verdict_accept && !verdict_drop;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit       <= 1'b0;
@@ -634,13 +734,30 @@ module link_rx
       commit_cols  <= 7'd0;
       event_packet <= 1'b0;
     end else begin
-      commit       <= verdict_accept;
+      commit       <= verdict_commit;
       event_packet <= verdict_accept;
       if (verdict_accept) begin
         commit_prio  <= verdict_prio;
         commit_start <= {verdict_prio, verdict_start};
         commit_cols  <= crc_cols;
       end
+    end
+  end
+
+  // Tag of a RESPONSE taken in, held while it is stored or dropped here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_answer     <= 1'b0;
+      tag_answer_tag <= 8'd0;
+      drop           <= 1'b0;
+      drop_tag       <= 8'd0;
+      drop_check     <= 1'b0;
+    end else begin
+      tag_answer     <= verdict_commit && verdict_response;
+      tag_answer_tag <= verdict_tag;
+      drop           <= verdict_accept && verdict_drop;
+      drop_tag       <= verdict_tag;
+      drop_check     <= end_form_ok;
     end
   end
 
@@ -656,7 +773,7 @@ module link_rx
       freed            = free && free_prio == 2'(p);
       free_kept[p]     = region_free[p] + (freed ? {2'b00, free_words} : 8'd0);
       packets_kept[p]  = region_packets[p] - {4'd0, freed};
-      region_commit[p] = verdict_accept && verdict_prio == 2'(p);
+      region_commit[p] = verdict_commit && verdict_prio == 2'(p);
     end
   end
 

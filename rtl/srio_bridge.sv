@@ -245,18 +245,30 @@ module srio_bridge
   logic       tag_acked;
   logic [7:0] tag_acked_tag;
   logic       tag_check;
+  logic       tag_check_drop;
+  logic       tag_withdraw;
   logic [7:0] tag_check_tag;
   logic       tag_verdict_valid;
   logic       tag_verdict_forward;
+  logic [7:0] tag_lookup_tag;
+  logic       tag_lookup_outstanding;
+  logic       tag_lookup_free;
+  logic       tag_answer;
+  logic [7:0] tag_answer_tag;
   logic       tag_error_valid;
   logic [7:0] tag_error_tag;
   logic       tag_error_take;
+  logic       rx_stopped;
+
+  // Receiver retry-stopped or error-stopped
+  assign rx_stopped = link_status[14] || link_status[13];
 
   tag_pool u_tag_pool (
     .clk                 (clk_link),
     .keep_rst_n          (link_keep_rst_n),
     .link_active         (link_active),
     .link_reset_event    (link_reset_event),
+    .rx_stopped          (rx_stopped),
     .scan_en             (scan_en),
     .cfg_response_timeout(cfg_response_timeout),
     .alloc_valid         (tag_alloc_valid),
@@ -267,9 +279,16 @@ module srio_bridge
     .acked               (tag_acked),
     .acked_tag           (tag_acked_tag),
     .check               (tag_check),
+    .check_drop          (tag_check_drop),
+    .withdraw            (tag_withdraw),
     .check_tag           (tag_check_tag),
     .verdict_valid       (tag_verdict_valid),
     .verdict_forward     (tag_verdict_forward),
+    .lookup_tag          (tag_lookup_tag),
+    .lookup_outstanding  (tag_lookup_outstanding),
+    .lookup_free         (tag_lookup_free),
+    .answer              (tag_answer),
+    .answer_tag          (tag_answer_tag),
     .error_valid         (tag_error_valid),
     .error_tag           (tag_error_tag),
     .error_take          (tag_error_take),
@@ -343,12 +362,17 @@ module srio_bridge
   logic       in_free;
   logic [1:0] in_free_prio;
   logic [5:0] in_free_words;
+  logic       in_drop;
+  logic [7:0] in_drop_tag;
+  logic       in_drop_check;
+  logic       in_drop_ready;
 
   link_rx u_link_rx (
     .clk             (clk_link),
     .rst_n           (link_rst_n),
     .keep_rst_n      (link_keep_rst_n),
     .link_active     (link_active),
+    .cfg_device_id   (cfg_device_id),
     .pcs_link_up     (pcs_link_up),
     .pcs_rx_valid    (pcs_rx_valid),
     .pcs_rx_kind     (pcs_rx_kind),
@@ -370,6 +394,15 @@ module srio_bridge
     .free            (in_free),
     .free_prio       (in_free_prio),
     .free_words      (in_free_words),
+    .tag_lookup_tag  (tag_lookup_tag),
+    .tag_lookup_outstanding (tag_lookup_outstanding),
+    .tag_lookup_free (tag_lookup_free),
+    .tag_answer      (tag_answer),
+    .tag_answer_tag  (tag_answer_tag),
+    .drop            (in_drop),
+    .drop_tag        (in_drop_tag),
+    .drop_check      (in_drop_check),
+    .drop_ready      (in_drop_ready),
     .status          (link_status[15:8]),
     .event_not_accepted (event_rx_not_accepted),
     .event_packet    (event_rx_packet)
@@ -445,7 +478,13 @@ module srio_bridge
     .table_rd_en     (table_rd_en),
     .table_rd_addr   (table_rd_addr),
     .table_rd_data   (table_rd_data),
+    .link_drop       (in_drop),
+    .link_drop_tag   (in_drop_tag),
+    .link_drop_check (in_drop_check),
+    .link_drop_ready (in_drop_ready),
     .tag_check       (tag_check),
+    .tag_check_drop  (tag_check_drop),
+    .tag_withdraw    (tag_withdraw),
     .tag_check_tag   (tag_check_tag),
     .tag_verdict_valid   (tag_verdict_valid),
     .tag_verdict_forward (tag_verdict_forward),

@@ -7,6 +7,7 @@ module tag_pool (
   input  logic        keep_rst_n,
   input  logic        link_active,
   input  logic        link_reset_event,
+  input  logic        rx_stopped,
   input  logic        scan_en,
   input  logic [15:0] cfg_response_timeout,
 
@@ -19,9 +20,17 @@ module tag_pool (
   input  logic [7:0]  acked_tag,
 
   input  logic        check,
+  input  logic        check_drop,
+  input  logic        withdraw,
   input  logic [7:0]  check_tag,
   output logic        verdict_valid,
   output logic        verdict_forward,
+
+  input  logic [7:0]  lookup_tag,
+  output logic        lookup_outstanding,
+  output logic        lookup_free,
+  input  logic        answer,
+  input  logic [7:0]  answer_tag,
 
   output logic        error_valid,
   output logic [7:0]  error_tag,
@@ -51,14 +60,20 @@ module tag_pool (
   logic take;
   logic cancel_request;
   logic check_request;
+  logic drop_request;
+  logic withdraw_request;
+  logic answer_request;
   logic acked_request;
   logic reset_event;
 
-  assign take           = alloc_take && link_active;
-  assign cancel_request = cancel && link_active;
-  assign check_request  = check && link_active;
-  assign acked_request  = acked && link_active;
-  assign reset_event    = link_reset_event && link_active;
+  assign take             = alloc_take && link_active;
+  assign cancel_request   = cancel && link_active;
+  assign check_request    = check && link_active;
+  assign drop_request     = check_drop && link_active;
+  assign withdraw_request = withdraw && link_active;
+  assign answer_request   = answer && link_active;
+  assign acked_request    = acked && link_active;
+  assign reset_event      = link_reset_event && link_active;
 
   // ---------------------------------------------------------------------------
   // Sweep timer and pointer
@@ -76,6 +91,7 @@ module tag_pool (
   logic [7:0]  cancel_push_tag;
   logic        check_push;
   logic [7:0]  check_push_tag;
+  logic        clear_push;
 
   // A timeout found now is pushed next cycle, so one is kept in reserve.
   // A cancel and a response together use both free-FIFO ports next cycle,
@@ -84,6 +100,29 @@ module tag_pool (
   assign sweep_go   = link_active && step_timer == 16'd0 && error_room && !(cancel_request && check_request);
 
   assign visited_tag = sweep_pointer - 8'd1;
+
+  // A RESPONSE can wait at the partner behind packets that link_rx refuses,
+  // so stale tags neither age nor return while link_rx is stopped or was
+  // stopped in this sweep or the one before
+  logic stopped_this_sweep;
+  logic stopped_last_sweep;
+  logic stale_hold;
+
+  assign stale_hold = rx_stopped || stopped_this_sweep || stopped_last_sweep;
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      stopped_this_sweep <= 1'b0;
+      stopped_last_sweep <= 1'b0;
+    end else if (link_active) begin
+      if (sweep_go && sweep_pointer == 8'hFF) begin
+        stopped_this_sweep <= rx_stopped;
+        stopped_last_sweep <= stopped_this_sweep;
+      end else if (rx_stopped) begin
+        stopped_this_sweep <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
@@ -126,10 +165,13 @@ module tag_pool (
   // Tag states
   // ---------------------------------------------------------------------------
   // A free tag has tag_busy low and keeps its other bits, which the next
-  // allocation clears.
+  // allocation clears. tag_answered holds a tag whose RESPONSE link_rx has
+  // stored until in_convert has checked it, so that neither a timeout nor
+  // a release acts on it while the RESPONSE waits.
   logic [TAGS-1:0] tag_busy;
   logic [TAGS-1:0] tag_stale;
   logic [TAGS-1:0] tag_acked;
+  logic [TAGS-1:0] tag_answered;
   logic [1:0]      tag_age [TAGS];
 
   logic [TAGS-1:0] tag_outstanding;
@@ -149,6 +191,7 @@ module tag_pool (
   logic [TAGS-1:0] visited_slot;
   logic [TAGS-1:0] acked_slot;
   logic [TAGS-1:0] alloc_slot;
+  logic [TAGS-1:0] answer_slot;
 
   assign response_slot = decode_tag(check_push_tag);
   assign cancel_slot   = decode_tag(cancel_tag);
@@ -156,6 +199,7 @@ module tag_pool (
   assign visited_slot  = {sweep_slot[0], sweep_slot[TAGS-1:1]};
   assign acked_slot    = decode_tag(acked_tag);
   assign alloc_slot    = decode_tag(alloc_tag);
+  assign answer_slot   = decode_tag(answer_tag);
 
   // Reads at the check and cancel tags
   // Responses and sweep steps are written into the array one cycle after the
@@ -180,6 +224,7 @@ module tag_pool (
   logic       sweep_busy;
   logic       sweep_stale;
   logic       sweep_acked;
+  logic       sweep_answered;
   logic [1:0] sweep_age;
   logic       sweep_outstanding;
   logic       sweep_due;
@@ -187,15 +232,18 @@ module tag_pool (
   logic       sweep_counting;
 
   assign sweep_outstanding = sweep_busy && !sweep_stale;
-  assign sweep_due         = sweep_outstanding && sweep_age == 2'd3;
-  assign sweep_done        = sweep_busy && sweep_stale && sweep_acked && sweep_age == 2'd3;
+  assign sweep_due         = sweep_outstanding && sweep_age == 2'd3 && !sweep_answered;
+  assign sweep_done        = sweep_busy && sweep_stale && sweep_acked && sweep_age == 2'd3 && !sweep_answered;
   assign sweep_counting    = sweep_busy && sweep_age != 2'd3 && (!sweep_stale || sweep_acked);
 
-  // A response wins over a cancel or a timeout of the same tag
+  // A response wins over a cancel or a timeout of the same tag, and a
+  // RESPONSE stored in this cycle wins over a timeout or a release
   logic response_frees;
+  logic drop_frees;
   logic cancel_frees;
   logic cancel_at_sweep;
   logic check_at_sweep;
+  logic answer_at_sweep;
   logic response_at_sweep;
   logic timeout_go;
   logic release_go;
@@ -205,19 +253,28 @@ module tag_pool (
   assign cancel_frees      = cancel_request && cancel_outstanding && !(check_request && check_tag == cancel_tag);
   assign cancel_at_sweep   = cancel_request && cancel_tag == sweep_pointer;
   assign check_at_sweep    = check_tag == sweep_pointer;
+  assign answer_at_sweep   = answer_request && answer_tag == sweep_pointer;
   assign response_at_sweep = check_request && check_at_sweep && sweep_busy && (!sweep_stale || !error_pending);
 
-  assign timeout_go = sweep_go && sweep_due && !(check_request && check_at_sweep) && !cancel_at_sweep;
-  assign release_go = sweep_go && sweep_done && !response_at_sweep;
+  // A RESPONSE that link_rx dropped frees its stale tag, except beside a
+  // cancel, whose push would leave the sweep's release no free-FIFO port,
+  // and at a release by the sweep. The tag then returns at its release.
+  assign drop_frees = drop_request && !check_free && !check_outstanding && !error_pending
+                      && !cancel_request && !(check_at_sweep && sweep_done && !stale_hold);
+
+  assign timeout_go = sweep_go && sweep_due && !(check_request && check_at_sweep) && !cancel_at_sweep
+                      && !answer_at_sweep;
+  assign release_go = sweep_go && sweep_done && !response_at_sweep && !answer_at_sweep && !stale_hold;
   assign step_go    = sweep_go && sweep_counting && !response_at_sweep
-                      && !(sweep_outstanding && cancel_at_sweep);
+                      && !(sweep_outstanding && cancel_at_sweep) && !(sweep_stale && stale_hold);
 
   // Per-tag writes
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
-      tag_busy  <= '0;
-      tag_stale <= '0;
-      tag_acked <= '0;
+      tag_busy     <= '0;
+      tag_stale    <= '0;
+      tag_acked    <= '0;
+      tag_answered <= '0;
       for (int i = 0; i < TAGS; i++) begin
         tag_age[i] <= 2'd0;
       end
@@ -242,6 +299,13 @@ module tag_pool (
           tag_acked[i] <= 1'b1;
         end
 
+        // A link reset empties the inbound store
+        if (answer_slot[i] && answer_request) begin
+          tag_answered[i] <= 1'b1;
+        end else if (reset_event || (alloc_slot[i] && take) || (response_slot[i] && clear_push)) begin
+          tag_answered[i] <= 1'b0;
+        end
+
         // A link reset expires every outstanding tag
         if ((alloc_slot[i] && take) || (visited_slot[i] && timeout_push)) begin
           tag_age[i] <= 2'd0;
@@ -263,10 +327,13 @@ module tag_pool (
   logic       base_busy;
   logic       base_stale;
   logic       base_acked;
+  logic       base_answered;
   logic [1:0] base_age;
   logic       watch_alloc;
   logic       watch_free;
   logic       watch_acked;
+  logic       watch_answer;
+  logic       watch_clear;
 
   assign ahead_pointer = sweep_pointer + 8'd1;
   assign watch_tag     = sweep_go ? ahead_pointer : sweep_pointer;
@@ -277,16 +344,23 @@ module tag_pool (
   assign base_acked = sweep_go ? tag_acked[ahead_pointer] : sweep_acked;
   assign base_age   = sweep_go ? tag_age[ahead_pointer] : sweep_age;
 
-  assign watch_alloc = take && alloc_tag == watch_tag;
-  assign watch_free  = (response_frees && check_tag == watch_tag) || (cancel_frees && cancel_tag == watch_tag);
-  assign watch_acked = acked_request && acked_tag == watch_tag;
+  assign base_answered = sweep_go ? tag_answered[ahead_pointer] && !(clear_push && check_push_tag == ahead_pointer)
+                                  : sweep_answered;
+
+  assign watch_alloc  = take && alloc_tag == watch_tag;
+  assign watch_free   = ((response_frees || drop_frees) && check_tag == watch_tag)
+                        || (cancel_frees && cancel_tag == watch_tag);
+  assign watch_acked  = acked_request && acked_tag == watch_tag;
+  assign watch_answer = answer_request && answer_tag == watch_tag;
+  assign watch_clear  = (check_request || withdraw_request) && check_tag == watch_tag;
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
-      sweep_busy  <= 1'b0;
-      sweep_stale <= 1'b0;
-      sweep_acked <= 1'b0;
-      sweep_age   <= 2'd0;
+      sweep_busy     <= 1'b0;
+      sweep_stale    <= 1'b0;
+      sweep_acked    <= 1'b0;
+      sweep_answered <= 1'b0;
+      sweep_age      <= 2'd0;
     end else begin
       if (watch_alloc) begin
         sweep_busy <= 1'b1;
@@ -313,6 +387,30 @@ module tag_pool (
       end else begin
         sweep_age <= base_age;
       end
+
+      if (watch_answer) begin
+        sweep_answered <= 1'b1;
+      end else if (reset_event || watch_alloc || watch_clear) begin
+        sweep_answered <= 1'b0;
+      end else begin
+        sweep_answered <= base_answered;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup for link_rx
+  // ---------------------------------------------------------------------------
+  // The state as written, without the late writes of this cycle. A tag
+  // freed or timed out in the cycle before still reads as outstanding, so
+  // link_rx keeps or refuses that RESPONSE, and in_convert judges it.
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      lookup_outstanding <= 1'b0;
+      lookup_free        <= 1'b1;
+    end else begin
+      lookup_outstanding <= tag_outstanding[lookup_tag];
+      lookup_free        <= tag_free[lookup_tag];
     end
   end
 
@@ -328,17 +426,19 @@ module tag_pool (
       cancel_push_tag  <= 8'h00;
       check_push       <= 1'b0;
       check_push_tag   <= 8'h00;
+      clear_push       <= 1'b0;
       timeout_push     <= 1'b0;
       release_push     <= 1'b0;
       step_write       <= 1'b0;
     end else begin
       verdict_valid    <= check_request;
       verdict_forward  <= check_request && check_outstanding;
-      event_unexpected <= check_request && check_free;
+      event_unexpected <= (check_request || drop_request) && check_free;
       cancel_push      <= cancel_frees;
       cancel_push_tag  <= cancel_tag;
-      check_push       <= response_frees;
+      check_push       <= response_frees || drop_frees;
       check_push_tag   <= check_tag;
+      clear_push       <= check_request || withdraw_request;
       timeout_push     <= timeout_go;
       release_push     <= release_go;
       // A link reset event in the step cycle has already expired the tag
