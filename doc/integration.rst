@@ -116,15 +116,6 @@ asserted together with the reset of the router port, and the router must not
 send a flit before the third ``clk_mesh`` edge after it rises. The reset of
 one domain alone is specified in ``interface.rst`` section 8.
 
-A link reset alone can leave a read without an answer. The read response that
-was being written to the mesh when ``rst_link_n`` fell ends in a tail flit
-with a bad CRC-32, and no error response follows. At most one response on each
-output VC is lost this way, so every requester must time out its own reads.
-Software that asserts ``rst_link_n`` alone should treat a read that was
-outstanding at the reset, and has no answer one response timeout after it, as
-failed and send it again. A reset of both domains together leaves no read
-outstanding.
-
 5. Port Timing
 ==============
 
@@ -227,9 +218,7 @@ revision's port trace equals the base revision's, cycle for cycle.
 9. Limitations
 ==============
 
-A link reset alone can leave one read on each output VC without an answer
-(section 4). The ECO changes only ``link_tx``, and this holds in both
-revisions. Neither revision is signed off: release 1.0 (run r34, commit 68229c9)
+Neither revision is signed off: release 1.0 (run r34, commit 68229c9)
 ends in ``SIGNOFF OPEN`` for both. The open items of the base are listed
 below with the figures of run r34.
 

@@ -628,14 +628,10 @@ below.
    ``rst_apb_n``  Resets the APB completer and ``irq``. Registers are kept.
    ============== ==================================================================
 
-A read response that ``in_convert`` has started on the mesh when
-``rst_link_n`` falls ends without an answer. Its tag was freed when the
-response passed the tag check, so the reset finds no outstanding tag to
-expire. The output VC is closed with the tail flit whose CRC-32 is wrong,
-which the requester discards, and no error response follows. The requester
-thus sees the read neither completed nor failed. This can happen to at most
-one response on each output VC. It is a limitation of the base revision,
-which keeps it so that its port trace stays that of the frozen RTL.
+A read response that the bridge has taken from the inbound store when
+``rst_link_n`` falls, but that is not yet whole in the output flit buffer, is
+replaced by an error response on its VC, after the tail flit that closes the
+VC. An error response cut off in this way is sent again.
 
 Each reset must stay low for at least four cycles of every clock that sees
 it (``rst_mesh_n`` is seen by ``clk_mesh`` and ``clk_link``, ``rst_link_n`` by

@@ -158,6 +158,7 @@ and the partner's device ID (7:0).
                         too, otherwise at a ``clk_link`` edge after synchronization
    ``link_active``      Low from the first ``clk_link`` edge that sees ``rst_link_n``
                         low until the edge after ``link_rst_n`` is released
+   ``link_active_next`` The value that ``link_active`` takes at the next edge
    ``mesh_rst_n``       ``rst_mesh_n`` low, synchronized into ``clk_mesh``
    ``apb_rst_n``        ``rst_apb_n`` low, synchronized into ``clk_apb``
    ==================== =========================================================
@@ -167,6 +168,12 @@ Every enable into a kept flop (``link_keep_rst_n``) is gated by
 ``link_active`` rises after a link reset that was not a power-up reset.
 ``tag_pool`` then marks every outstanding tag expired and every tag
 acknowledged, and ``mesh_port`` starts closing open output VCs.
+``in_convert`` keeps a record of each read response in kept flops from its
+tag check until its tail is in ``mesh_port``, and sends each record that a
+link reset leaves again as an error response. The records are written in
+the cycle after ``link_active`` falls as well, while the link logic is still
+out of reset, because their check ran two cycles before. They are the one
+exception to the gating.
 ``link_mesh_rst_n`` resets the link side of the flit FIFOs (read pointers of
 the input FIFOs, write pointers, packet-open flags and running CRCs of the
 output FIFOs), and while it is low both converters abort their packets in

@@ -7,7 +7,9 @@ module in_convert
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        keep_rst_n,
   input  logic        link_active,
+  input  logic        link_active_next,
   input  logic        mesh_abort,
   input  logic        scan_en,
   input  logic [7:0]  cfg_device_id,
@@ -132,6 +134,9 @@ module in_convert
   logic [31:0]      error_entry;
   logic             error_ready;
   logic [1:0]       error_vc;
+  logic             error_recorded;
+  logic             error_from_record;
+  logic [3:0]       record_due;
 
   // ---------------------------------------------------------------------------
   // Descriptor queues
@@ -214,7 +219,7 @@ module in_convert
 
     // Error responses go ahead of stored packets when the region is idle
     assign load_error[region] = !busy[region] && error_ready && error_vc == 2'(region);
-    assign queue_pop[region]  = !busy[region] && !load_error[region] && queue_ready[region];
+    assign queue_pop[region]  = !busy[region] && !load_error[region] && queue_ready[region] && !record_due[region];
 
     // A long RESPONSE ends in a word holding only its CRC and pad, so that
     // word is not read and the tail takes its slot.
@@ -588,14 +593,23 @@ module in_convert
   logic error_lookup;
   logic response_check;
 
+  // A check also needs the link active in the next cycle, so that the record
+  // of the response it frees is written before a link reset
   assign capture_lookup = capture_valid && capture_fetch && capture_first;
-  assign response_check = capture_lookup && response_ok && link_active && !mesh_abort;
+  assign response_check = capture_lookup && response_ok && link_active && link_active_next && !mesh_abort;
+
+  logic record_lookup;
 
   assign error_lookup    = error_state == ERROR_IDLE
                        && tag_error_valid
                        && !capture_lookup
                        && link_active
-                       && !mesh_abort;
+                       && !mesh_abort
+                       && record_due == 4'b0000;
+  assign record_lookup   = error_state == ERROR_IDLE
+                       && link_active
+                       && !mesh_abort
+                       && record_due != 4'b0000;
   assign tag_error_take = error_lookup;
 
   assign table_rd_en   = capture_lookup || error_lookup;
@@ -1163,7 +1177,7 @@ module in_convert
     end else begin
       case (error_state)
         ERROR_IDLE: begin
-          if (error_lookup) begin
+          if (error_lookup || record_lookup) begin
             error_state <= ERROR_READ;
           end
         end
@@ -1171,7 +1185,11 @@ module in_convert
           error_state <= ERROR_COPY;
         end
         ERROR_COPY: begin
-          error_state <= ERROR_READY;
+          if (error_from_record && record_due == 4'b0000) begin
+            error_state <= ERROR_IDLE;
+          end else begin
+            error_state <= ERROR_READY;
+          end
         end
         ERROR_READY: begin
           if (load_error != 4'b0000) begin
@@ -1190,6 +1208,18 @@ module in_convert
     end
   end
 
+  // The record path takes the same states, so error_entry and
+  // error_recorded hold until the error head has passed the finish stage
+  logic [31:0] record_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_from_record <= 1'b0;
+    end else if (error_state == ERROR_IDLE) begin
+      error_from_record <= record_lookup;
+    end
+  end
+
   logic error_clock;
 
   clock_gate u_error_gate (
@@ -1200,10 +1230,145 @@ module in_convert
   );
 
   always_ff @(posedge error_clock) begin
-    error_entry <= table_data;
+    error_entry    <= error_from_record ? record_entry : table_data;
+    error_recorded <= error_from_record;
   end
 
   assign error_ready = error_state == ERROR_READY;
   assign error_vc    = error_entry[9:8] + 2'd1;
+
+  // ---------------------------------------------------------------------------
+  // Read responses in flight, kept through a link reset
+  // ---------------------------------------------------------------------------
+  // A read response's tag is free once it has passed the check, so each
+  // response head keeps its table entry here until its tail is in mesh_port,
+  // two at most per region. A link reset makes every record due, and a due
+  // record is sent again as an error response before its region takes a new
+  // packet. Records are written in the cycle after link_active falls as
+  // well, because their check ran two stages before, with the link active.
+  logic        link_late;
+  logic        record_write_ok;
+  logic        record_stop;
+  logic [3:0]  response_open;
+  logic [3:0]  record_push;
+  logic [3:0]  record_pop;
+  logic [3:0]  record_clear;
+  logic [3:0]  record_pick;
+  logic        record_head;
+  logic [31:0] record_new;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_late <= 1'b0;
+    end else begin
+      link_late <= link_active;
+    end
+  end
+
+  assign record_write_ok = link_active || link_late;
+  assign record_stop     = link_late && !link_active;
+
+  // A record holds its own region in the priority field, because a RESPONSE
+  // of unexpected priority is not on its read's VC, and the error response
+  // must follow the record
+  assign record_head = finish_valid && finish_first && finish_emit
+                    && ((finish_error && !error_recorded) || (finish_response_ok && finish_forward));
+  assign record_new  = finish_error ? error_entry
+                                    : {table_data[31:10], finish_region - 2'd1, table_data[7:0]};
+
+  // Response tails in flight to mesh_port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_open <= '0;
+    end else if (tx_push && tx_kind == FLIT_HEAD) begin
+      response_open[tx_vc] <= tx_flit[63:62] == MESH_RESPONSE;
+    end
+  end
+
+  // The first region with a record due, as the error path takes them
+  assign record_pick = {record_due[3] && record_due[2:0] == 3'b000,
+                        record_due[2] && record_due[1:0] == 2'b00,
+                        record_due[1] && !record_due[0],
+                        record_due[0]};
+
+  logic [3:0][31:0] region_entry;
+
+  always_comb begin
+    record_entry = '0;
+    for (int region = 0; region < 4; region++) begin
+      record_entry = record_entry | ({32{record_pick[region]}} & region_entry[region]);
+    end
+  end
+
+  for (genvar region = 0; region < 4; region++) begin : g_record
+    logic [1:0]       valid;
+    logic [1:0]       due;
+    logic             write_slot;
+    logic             read_slot;
+    logic [1:0][31:0] entry;
+    logic             due_slot;
+
+    assign record_push[region]  = record_write_ok && record_head && finish_region == 2'(region) && !valid[write_slot];
+    assign record_pop[region]   = tx_push && tx_kind == FLIT_TAIL && tx_vc == 2'(region) && response_open[region]
+                                  && valid[read_slot];
+    assign record_clear[region] = link_active && load_error[region] && error_recorded;
+
+    // Oldest due record first
+    assign due_slot              = due[read_slot] ? read_slot : !read_slot;
+    assign record_due[region]    = due != 2'b00;
+    assign region_entry[region]  = entry[due_slot];
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic        entry_clock;
+      logic [31:0] stored;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (record_push[region] && write_slot == 1'(slot)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= record_new;
+      end
+
+      assign entry[slot] = stored;
+    end
+
+    always_ff @(posedge clk or negedge keep_rst_n) begin
+      if (!keep_rst_n) begin
+        valid      <= '0;
+        due        <= '0;
+        write_slot <= 1'b0;
+        read_slot  <= 1'b0;
+      end else if (mesh_abort) begin
+        valid      <= '0;
+        due        <= '0;
+        write_slot <= 1'b0;
+        read_slot  <= 1'b0;
+      end else begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (record_push[region] && write_slot == 1'(slot)) begin
+            valid[slot] <= 1'b1;
+          end else if (record_pop[region] && read_slot == 1'(slot)) begin
+            valid[slot] <= 1'b0;
+          end
+
+          if (record_stop) begin
+            due[slot] <= valid[slot] || (record_push[region] && write_slot == 1'(slot));
+          end else if (record_clear[region] && due_slot == 1'(slot)) begin
+            due[slot] <= 1'b0;
+          end
+        end
+        if (record_push[region]) begin
+          write_slot <= !write_slot;
+        end
+        if (record_pop[region]) begin
+          read_slot <= !read_slot;
+        end
+      end
+    end
+  end
 
 endmodule

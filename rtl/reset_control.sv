@@ -18,6 +18,7 @@ module reset_control (
   output logic link_keep_rst_n,
   output logic link_mesh_rst_n,
   output logic link_active,
+  output logic link_active_next,
   output logic link_reset_event,
   output logic mesh_rst_n,
   output logic apb_rst_n
@@ -90,7 +91,8 @@ module reset_control (
   logic link_rising;
   logic power_up;
 
-  assign link_rising = link_seen & link_released & ~link_stopping & ~link_active;
+  assign link_rising      = link_seen & link_released & ~link_stopping & ~link_active;
+  assign link_active_next = link_seen & link_released & ~link_stopping;
 
   always_ff @(posedge clk_link or negedge link_keep_rst_n) begin
     if (!link_keep_rst_n) begin
@@ -100,7 +102,7 @@ module reset_control (
       link_reset_event <= 1'b0;
       power_up         <= 1'b1;
     end else begin
-      link_active      <= link_seen & link_released & ~link_stopping;
+      link_active      <= link_active_next;
       link_released    <= link_active | (link_seen & ~link_stopping);
       link_stopping    <= link_active & ~link_seen;
       link_reset_event <= link_rising & ~power_up;

@@ -66,6 +66,7 @@ module srio_bridge
   logic link_keep_rst_n;
   logic link_mesh_rst_n;
   logic link_active;
+  logic link_active_next;
   logic link_reset_event;
   logic mesh_side_rst_n;
   logic apb_side_rst_n;
@@ -82,6 +83,7 @@ module srio_bridge
     .link_keep_rst_n  (link_keep_rst_n),
     .link_mesh_rst_n  (link_mesh_rst_n),
     .link_active      (link_active),
+    .link_active_next (link_active_next),
     .link_reset_event (link_reset_event),
     .mesh_rst_n       (mesh_side_rst_n),
     .apb_rst_n        (apb_side_rst_n)
@@ -460,7 +462,9 @@ module srio_bridge
   in_convert u_in_convert (
     .clk             (clk_link),
     .rst_n           (link_rst_n),
+    .keep_rst_n      (link_keep_rst_n),
     .link_active     (link_active),
+    .link_active_next (link_active_next),
     .mesh_abort      (~link_mesh_rst_n),
     .scan_en         (scan_en),
     .cfg_device_id   (cfg_device_id),
