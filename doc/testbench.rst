@@ -57,8 +57,8 @@ link-response before its first packet. The bridge's own link-request comes
 ``ACK_TIMEOUT`` x 16 cycles after the reset release.
 
 A run is selected with ``+test=NAME`` and is run from the project root. It
-ends with ``BENCH PASS`` when no check failed, after a line
-``SIGNATURE NAME HEX``. Every failed check prints a line that starts with
+ends with ``BENCH PASS`` when no check failed, after its ``SIGNATURE`` lines
+(section 6). Every failed check prints a line that starts with
 ``ERROR``, the run then ends with ``BENCH FAIL``, and it stops early after 20
 errors. A watchdog ends the run with ``BENCH FAIL`` after 500 us of simulated
 time (800 us for ``workload``, ``tags`` and ``full``, 1 ms for ``reset_link``).
@@ -390,11 +390,15 @@ and from zero. The line ``SIGNATURE NAME HEX`` gives the three values in the
 order link, mesh, APB. ``scan_out`` is left out, because it is tied off in the
 RTL and carries a chain in the netlist.
 
+A phase added to a run after the run's trace was recorded folds into values
+of its own, started afresh, and prints its own line after the run's, so the
+run's line keeps its recorded value.
+
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
 the file lists of ``design.json`` and the macro models of
 ``signoff/srio_bridge.toml``, and runs every run two at a time. It fails when
-a run fails, a run prints no signature, a signature differs from
-``tests/cases/signatures.txt``, or that file is missing. ``--record`` writes
+a run fails, a run prints no line of its own name, a line differs from
+``tests/cases/signatures.txt`` or is missing there, or that file is missing. ``--record`` writes
 the file, and only when every run passes. ``--rtl FOLDER`` takes the RTL files
 from another folder under the same names, which is how a changed copy of the
 RTL is checked against the recorded trace.

@@ -224,6 +224,20 @@ module srio_bridge_tb;
         signature_apb = crc32_word(signature_apb, {32'h0, apb_prdata});
     end
 
+  // A phase added to a recorded run gets a signature of its own, so the
+  // recorded part keeps its value
+  string signature_part = "";
+  string signature_lines[$];
+
+  function automatic void close_signature(input string next_part);
+    signature_lines.push_back($sformatf("SIGNATURE %s %08h%08h%08h", signature_part == "" ? test_name
+                                        : signature_part, signature_link, signature_mesh, signature_apb));
+    signature_part = next_part;
+    signature_link = 32'hFFFF_FFFF;
+    signature_mesh = 32'hFFFF_FFFF;
+    signature_apb = 32'hFFFF_FFFF;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Link enable and resets seen by the partner's start checks
   // ---------------------------------------------------------------------------
@@ -522,10 +536,12 @@ module srio_bridge_tb;
 
   task automatic finish_run();
     u_board.final_check();
+    close_signature("");
     if (total_errors() != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
     end else begin
-      $display("SIGNATURE %s %08h%08h%08h", test_name, signature_link, signature_mesh, signature_apb);
+      foreach (signature_lines[i])
+        $display("%s", signature_lines[i]);
       $display("BENCH PASS");
     end
     $finish;
