@@ -159,7 +159,9 @@ holds an unacknowledged packet. A link-request, a packet-not-accepted, an
 acknowledgement outside the window and the loss of ``pcs_link_up`` stop the
 judging until the next such point. ``rst_link_n`` or ``rst_mesh_n`` alone
 stops it for the rest of the run, because packets in the crossing may then
-be lost.
+be lost. A replay that is not the oldest waiting packet of its priority
+stops the judging as well, and fails only in a judged start, because after a
+stall the decision cycle is known only to within eight cycles.
 
 3.2 Restart after packet-retry
 ------------------------------

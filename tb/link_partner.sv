@@ -1213,9 +1213,13 @@ module link_partner
       judge_order(prio);
 
     if (waiting[prio].size() != 0) begin
+      // A replay cut off keeps its retry-store copy, so it is never withdrawn
       entry = waiting[prio].pop_front();
+      entry.first_send = 0;
+      // After a stall the decision cycle is known only within the freeze
+      // slack, so a packet-retry may have been placed before this start
       if ((entry.head & ACKID_MASK) != (head & ACKID_MASK)) begin
-        if (order_synced)
+        if (order_synced && start_clean)
           report($sformatf("priority %0d packet started ahead of the oldest of its priority waiting to be sent again",
                            prio));
         lose_order();
