@@ -83,6 +83,8 @@ The checks below are applied in every run.
                            packet, ackID sequence, no data outside a packet,
                            ``pcs_tx_valid`` low from the second edge after
                            ``pcs_link_up`` falls
+   Packet columns          No gap inside a packet, and every packet ended by
+                           end-of-packet or start-of-packet whole (section 3.3)
    PCS transmit window     A new priority *p* packet starts only while fewer
                            than 28 + *p* packets are unacknowledged. A replay,
                            known by its contents, may always start
@@ -92,9 +94,13 @@ The checks below are applied in every run.
    Restart after           The first column of the retried packet four cycles
    packet-retry            after the packet-retry, when that packet is the
                            first sent again (section 3.2)
+   Retry latency           At most 7 cycles to the first column of the packet
+                           sent again (section 3.3)
    Link order              link-request/input-status first after reset and
                            link-up, no start-of-packet before the link-response,
-                           restart-from-retry only after a packet-retry
+                           restart-from-retry only after a packet-retry, no
+                           link-request after two link-responses without a
+                           packet between them (section 3.3)
    Reset                   ``pcs_tx_valid`` low from the eighth edge of
                            ``rst_link_n``, ``mesh_in_credit`` and
                            ``mesh_out_valid`` low from the second edge of
@@ -127,10 +133,10 @@ withdrawn and counts as new again.
 Each start of priority *q* is judged in its decision against every priority
 *p* above it, by the order of ``interface.rst`` section 6.2. The start fails
 when a packet of priority *p* waits to be sent again, or when none waits and
-a new packet of priority *p* could start. A waiting replay counts only from
-the third cycle after the last outbound-store read of the newest new packet,
-because a replay starts one cycle later than a following new packet would
-(rule 7.7 of ``protocol_model.rst``). A new packet could start when it is
+a new packet of priority *p* could start. A waiting replay counts from the
+decision of its packet-retry, also while it waits for the retry-store copy of
+the last new packet (rule 7.7 of ``protocol_model.rst``), because no packet of
+a lower priority may start in its place. A new packet could start when it is
 committed, fewer than 28 + *p* packets are held with the waiting replays
 counted, and a slot and room in its retry-store region are free.
 
@@ -201,6 +207,37 @@ below.
    ``reset_apb``  29            0
    ``csr``        4             0
    ============== ============= =============
+
+3.3 Transmit stream
+-------------------
+
+Three more rules are held over the whole transmit stream of every run.
+
+From a start-of-packet to the packet's last column every column must be a
+packet column, and every cycle with ``pcs_tx_ready`` high must transfer a
+word. An idle column, an SC column or a cycle with ``pcs_tx_valid`` low
+inside a packet fails when a later column of the packet follows it, or when
+it is followed by the stomp, restart-from-retry or link-request that cuts the
+packet while the columns sent are not a whole packet. A packet ended by
+end-of-packet or by the next start-of-packet must be whole, with a good
+CRC-16. Nothing is judged between the last column and the end symbol.
+
+A link-request fails when the partner has sent two link-responses since the
+bridge's last start-of-packet and no acknowledgement after the first of them,
+because that link-response did not end the recovery. A link-request that
+reaches the partner within five cycles of a link-response was decided before
+the response reached the bridge, so packets may follow it without a further
+link-response.
+
+Each packet-retry is measured from the edge at which it is first in the
+receive register to the first packet column after restart-from-retry, as the
+figure of section 5. The measurement is judged when ``pcs_tx_ready`` is high
+throughout, the ``CTRL`` link enable has been 1 from eight cycles before the
+retry, the reference count of a counting partner (section 10.1) lets the
+packet's priority start in every decision in between, and the packet was sent
+before. A new packet of a higher priority that goes first is not judged,
+because the order of ``interface.rst`` section 6.2 puts it ahead of the
+replay. A judged retry of more than 7 cycles fails.
 
 4. Runs
 =======

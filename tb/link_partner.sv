@@ -112,6 +112,7 @@ module link_partner
   int          retry_figures[$];
   bit          retry_figure_ready_high[$];
   bit          retry_figure_mid_packet[$];
+  bit          retry_figure_judged[$];
   int          sop_cycles[$];
   int          sop_columns[$];
   int          max_outstanding = 0;
@@ -127,6 +128,7 @@ module link_partner
   int          count_recoveries = 0;
   int          count_overruns = 0;
   int          count_checked_starts = 0;
+  int          count_latency_judged = 0;
   int          starts_by_prio[4] = '{0, 0, 0, 0};
   longint      cycle = 0;
 
@@ -189,8 +191,6 @@ module link_partner
   window_event_t window_events[$];
   release_t      releases[$];
   longint        last_accept_decision = -1;
-  longint        last_new_decision = -1000;
-  int            last_new_words = 0;
   longint        start_decision = 0;
   realtime       start_time = 0;
   bit            start_clean = 0;
@@ -210,6 +210,25 @@ module link_partner
   logic [63:0] restart_head = 64'h0;
   longint      last_rewind_cycle = -100;
   int          count_restarts_checked = 0;
+
+  // Gap inside a packet, judged by the column that follows it
+  bit          packet_gap = 0;
+  string       packet_gap_what = "";
+  longint      packet_gap_cycle = 0;
+
+  // Link-responses to the bridge's link-requests since its last packet. A
+  // link-request seen within CROSSING_EDGES of a link-response was decided
+  // before that response reached the bridge.
+  localparam int CROSSING_EDGES = 5;
+  int          answers_unused = 0;
+  longint      first_answer_cycle = 0;
+  longint      last_answer_cycle = -100;
+  bit          repeat_reported = 0;
+
+  // Retry latency of the measurement that waits for its packet's head
+  localparam int RETRY_LIMIT = 7;
+  bit          latency_pending = 0;
+  bit          heads_sent[logic [63:0]];
 
   initial
     for (int i = 0; i < 32; i++)
@@ -286,9 +305,16 @@ module link_partner
 
   task automatic take_column(input logic [1:0] kind, input logic [31:0] column);
     case (kind)
-      COL_IDLE: ;
+      COL_IDLE:
+        if (framing)
+          note_gap("an idle column");
       COL_DATA: begin
         if (framing) begin
+          if (packet_gap) begin
+            report($sformatf("%s in cycle %0d inside a packet, before its column %0d", packet_gap_what,
+                             packet_gap_cycle, packet_columns + 1));
+            packet_gap = 0;
+          end
           packet_columns++;
           frame_bytes.push_back(column[31:24]);
           frame_bytes.push_back(column[23:16]);
@@ -306,6 +332,9 @@ module link_partner
             order_start(int'(frame_bytes[1][7:6]), head);
             if (restart_watch && restart_sent)
               check_restart(head);
+            if (latency_pending)
+              judge_latency(head);
+            heads_sent[head & ACKID_MASK] = 1;
           end
           if (sending_entry != null && frame_bytes.size() == 4 * sending_entry.columns)
             sending_entry.ended = 1;
@@ -333,6 +362,9 @@ module link_partner
           retry_figures.push_back(int'(cycle - 1 - retry_edge));
           retry_figure_ready_high.push_back(!ready_low_in_measure);
           retry_figure_mid_packet.push_back(retry_mid_packet);
+          retry_figure_judged.push_back(0);
+          latency_pending = !ready_low_in_measure && link_enabled_cycles >= int'(cycle - retry_edge) + 8
+                            && !count_held(int'(column[23:22]));
           measuring = 0;
         end
       end
@@ -361,6 +393,18 @@ module link_partner
     if (delimiter && (stype0 == S0_NOT_ACCEPTED || stype0 == S0_LINK_RESP))
       count_delimited_replies++;
 
+    // A packet cut off must be cut right after its last column sent
+    if (framing && stype1 == S1_NOP)
+      note_gap($sformatf("a control column (stype0 %b)", stype0));
+    else if (framing && packet_gap && !rio_crc_ok(frame_bytes)
+             && (stype1 == S1_STOMP || stype1 == S1_RESTART || stype1 == S1_LINK_REQUEST))
+      report($sformatf("%s in cycle %0d inside a packet, before the symbol (stype1 %b) that cut it after %0d columns",
+                       packet_gap_what, packet_gap_cycle, stype1, packet_columns));
+    if (stype1 != S1_NOP) begin
+      packet_gap = 0;
+      latency_pending = 0;
+    end
+
     case (stype0)
       S0_ACCEPTED:     bridge_accepted(param0_of(column));
       S0_RETRY:        bridge_retry(param0_of(column));
@@ -384,6 +428,7 @@ module link_partner
           report("start-of-packet while pcs_link_up is low");
         framing = 1;
         packet_columns = 0;
+        answers_unused = 0;
         count_bridge_packets++;
         start_decision = cycle - longint'(START_EDGES);
         start_time = $realtime;
@@ -430,13 +475,19 @@ module link_partner
       S1_LINK_REQUEST: begin
         collecting = 0;
         framing = 0;
+        measuring = 0;
         count_link_requests_seen++;
+        if (answers_unused >= 2 && !repeat_reported) begin
+          report($sformatf("link-request after %0d link-responses and no packet, the first in cycle %0d",
+                           answers_unused, first_answer_cycle));
+          repeat_reported = 1;
+        end
         lose_order();
         restart_watch = 0;
         if (cmd_of(column) != CMD_INPUT_STATUS)
           report($sformatf("link-request with cmd %b", cmd_of(column)));
         awaiting_link_request = 0;
-        awaiting_link_response = 1;
+        awaiting_link_response = cycle - last_answer_cycle > longint'(CROSSING_EDGES);
         while (pending.size() != 0) begin
           void'(pending_due.pop_front());
           deliver(pending.pop_front());
@@ -466,8 +517,11 @@ module link_partner
     int         prio;
     int         offset;
     string      key;
-    if (frame_bytes.size() < 8 || !rio_crc_ok(frame_bytes))
+    if (frame_bytes.size() < 8 || !rio_crc_ok(frame_bytes)) begin
+      report($sformatf("start-of-packet in cycle %0d followed by %0d bytes and an end, not a whole packet",
+                       sop_cycles[$], frame_bytes.size()));
       return;
+    end
     ackid = frame_bytes[0][7:3];
     prio = int'(frame_bytes[1][7:6]);
     offset = int'(5'(ackid - sop_base));
@@ -820,6 +874,10 @@ module link_partner
   function automatic void on_wire(input status_symbol_t entry);
     if (entry.corrupt)
       return;
+    if (entry.stype0 == S0_ACCEPTED || entry.stype0 == S0_RETRY || entry.stype0 == S0_NOT_ACCEPTED) begin
+      answers_unused = 0;
+      repeat_reported = 0;
+    end
     case (entry.stype0)
       S0_ACCEPTED: begin
         ack_base = entry.param0 + 5'd1;
@@ -839,6 +897,10 @@ module link_partner
         end
       end
       S0_LINK_RESP: begin
+        if (answers_unused == 0)
+          first_answer_cycle = cycle;
+        answers_unused++;
+        last_answer_cycle = cycle;
         ack_base = entry.param0;
         awaiting_link_response = 0;
         window_symbol(WINDOW_LOST, entry.param0);
@@ -1185,17 +1247,15 @@ module link_partner
     return region + (next.columns() + 1) / 2 <= REGION_WORDS;
   endfunction
 
-  // A replay may start once the retry-store copy of the last new packet is
-  // whole, one cycle after a following new packet could start
+  // A waiting replay holds back every packet of a lower priority, also while
+  // it waits for the retry-store copy of the last new packet
   function automatic void judge_order(input int prio);
     count_order_checked++;
     for (int p = prio + 1; p < 4; p++) begin
       if (waiting[p].size() != 0) begin
-        if (start_decision >= last_new_decision + longint'(last_new_words) + 3) begin
-          report($sformatf("priority %0d packet started in cycle %0d while a priority %0d packet waited to be sent again",
-                           prio, start_decision, p));
-          return;
-        end
+        report($sformatf("priority %0d packet started in cycle %0d while a priority %0d packet waited to be sent again",
+                         prio, start_decision, p));
+        return;
       end else if (new_may_start(p)) begin
         report($sformatf("priority %0d packet started in cycle %0d while a new priority %0d packet could start",
                          prio, start_decision, p));
@@ -1235,8 +1295,6 @@ module link_partner
       else
         lose_order();
       new_started[prio]++;
-      last_new_decision = start_decision;
-      last_new_words = entry.words();
     end
     entry.ackid = head[63:59];
     entry.ended = 0;
@@ -1290,6 +1348,44 @@ module link_partner
     if (latency != RESTART_CYCLES)
       report($sformatf("packet-retry for ackID %0d answered in %0d cycles, expected %0d", head[63:59], latency,
                        RESTART_CYCLES));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Transmit stream rules
+  // ---------------------------------------------------------------------------
+  function automatic void note_gap(input string what);
+    if (packet_gap)
+      return;
+    packet_gap = 1;
+    packet_gap_what = what;
+    packet_gap_cycle = cycle;
+  endfunction
+
+  // The reference count kept the priority from starting in a decision since
+  // the packet-retry
+  function automatic bit count_held(input int prio);
+    longint decision = longint'(sop_cycles[$]) - longint'(START_EDGES);
+    if (!count_check)
+      return 0;
+    if (decision - retry_edge >= longint'(HISTORY - FREEZE_SLACK))
+      return 1;
+    for (longint d = retry_edge; d <= decision; d++)
+      if (d >= model_first && !count_allows(d, prio))
+        return 1;
+    return 0;
+  endfunction
+
+  // Judged only when the first packet after restart-from-retry is a packet
+  // sent before, and not a new packet of a higher priority
+  function automatic void judge_latency(input logic [63:0] head);
+    latency_pending = 0;
+    if (!heads_sent.exists(head & ACKID_MASK))
+      return;
+    retry_figure_judged[$] = 1;
+    count_latency_judged++;
+    if (retry_figures[$] > RETRY_LIMIT)
+      report($sformatf("packet-retry answered in %0d cycles by the replay at ackID %0d, limit %0d",
+                       retry_figures[$], head[63:59], RETRY_LIMIT));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1373,6 +1469,11 @@ module link_partner
       lose_order();
       restart_watch = 0;
     end
+    if (!rst_link_n || !link_up) begin
+      packet_gap = 0;
+      answers_unused = 0;
+      measuring = 0;
+    end
     if (!rst_link_n)
       edges_in_reset++;
     else
@@ -1401,6 +1502,8 @@ module link_partner
 
       if (verbose && pcs_tx_valid)
         $display("%0t link: tx ready %b kind %b data %016h", $time, pcs_tx_ready, pcs_tx_kind, pcs_tx_data);
+      if (framing && !pcs_tx_valid && pcs_tx_ready && rst_link_n && edges_link_down == 0)
+        note_gap("a cycle with pcs_tx_valid low");
       if (pcs_tx_valid && pcs_tx_ready && rst_link_n && edges_link_down == 0) begin
         take_column(pcs_tx_kind[3:2], pcs_tx_data[63:32]);
         take_column(pcs_tx_kind[1:0], pcs_tx_data[31:0]);

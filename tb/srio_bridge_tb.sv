@@ -2258,8 +2258,8 @@ module srio_bridge_tb;
     endcase
     if (u_partner.count_check)
       $display("INFO starts checked against the count %0d", u_partner.count_checked_starts);
-    $display("INFO starts checked for order %0d, restarts checked %0d", u_partner.count_order_checked,
-             u_partner.count_restarts_checked);
+    $display("INFO starts checked for order %0d, restarts checked %0d, retry latencies judged %0d",
+             u_partner.count_order_checked, u_partner.count_restarts_checked, u_partner.count_latency_judged);
     finish_run();
   end
 
