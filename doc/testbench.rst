@@ -186,8 +186,8 @@ eight cycles before it, and no other packet-retry or link-response came in
 the three cycles before it. Runs in which the partner counts buffers are left
 out, because a count can hold the replay back (``interface.rst`` section 9.4).
 
-The starts and retries judged by both checks on the frozen RTL are listed
-below.
+The starts and retries judged by both checks on the frozen RTL, with each
+run carried to its end, are listed below.
 
 .. table:: Starts and retries judged
 
@@ -199,7 +199,7 @@ below.
    ``retry``      295           18
    ``replays``    53            4
    ``errors``     65            1
-   ``recovery``   18            0
+   ``recovery``   22            0
    ``full``       345           5
    ``tags``       3624          269
    ``reset_link`` 16            0
@@ -299,7 +299,10 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   packet-not-accepted wait behind its words, so that the
                   second rides in the restart-from-retry symbol
    ``recovery``   packet-not-accepted for 6% and lost acknowledgements for 15%
-                  of the bridge's packets with ``ACK_TIMEOUT`` 4, under load
+                  of the bridge's packets with ``ACK_TIMEOUT`` 4, under load.
+                  Then, with a signature of its own, one refused packet for
+                  each link-response delay of 100 to 116 cycles with
+                  ``ACK_TIMEOUT`` 6 (below)
    ``full``       Acknowledgements held until 31 packets are outstanding and the
                   stores and mesh VC 1 are full; outbound region 0 left with
                   8 free words while the link is disabled, then a write of
@@ -342,6 +345,12 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   write 1 to clear, ``irq``, clear beside an event at 24
                   event times, link enable and ``pcs_link_up``
    ============== =============================================================
+
+In the last phase of the ``recovery`` run, each link-request is answered after
+a fixed delay. With ``ACK_TIMEOUT`` 6 an unanswered link-request is repeated
+a little more than 96 cycles after it, so some delay of the sweep brings the
+link-response in the cycle of a repeat. Each delay must end with the refused
+packet delivered within 1500 cycles.
 
 The withdrawal cases of the ``retry`` run that fill region 1 of the retry
 store rely on every NWRITE of *n* doublewords taking *n* + 2 words there.
@@ -431,13 +440,26 @@ RTL and carries a chain in the netlist.
 
 A phase added to a run after the run's trace was recorded folds into values
 of its own, started afresh, and prints its own line after the run's, so the
-run's line keeps its recorded value.
+run's line keeps its recorded value. The phases and their lines are listed
+below.
+
+.. table:: Signature lines of added phases
+
+   =================== ============ ==========================================
+   Line                Run          Phase
+   =================== ============ ==========================================
+   ``recovery_repeat`` ``recovery`` Link-responses delayed by 100 to 116
+                                    cycles
+   =================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
 the file lists of ``design.json`` and the macro models of
 ``signoff/srio_bridge.toml``, and runs every run two at a time. It fails when
 a run fails, a run prints no line of its own name, a line differs from
-``tests/cases/signatures.txt`` or is missing there, or that file is missing. ``--record`` writes
+``tests/cases/signatures.txt`` or is missing there, or that file is missing.
+The file holds no line yet for the added phase, because the ``recovery`` run
+fails on the frozen RTL, so the script fails until it is recorded from RTL
+on which that run passes. ``--record`` writes
 the file, and only when every run passes. ``--rtl FOLDER`` takes the RTL files
 from another folder under the same names, which is how a changed copy of the
 RTL is checked against the recorded trace.

@@ -57,6 +57,7 @@ module link_partner
   int          idle_percent = 0;
   int          back_to_back_percent = 50;
   int          merge_percent = 50;
+  int          response_delay = 0;
 
   // Buffer counts in buf_status, for the ECO revision. With a fixed count the
   // partner reports that value and never runs out of buffers.
@@ -493,7 +494,7 @@ module link_partner
           deliver(pending.pop_front());
         end
         input_state = INPUT_NORMAL;
-        queue_status(S0_LINK_RESP, arrival_ackid, 5'b10000, 0);
+        queue_status(S0_LINK_RESP, arrival_ackid, 5'b10000, response_delay);
       end
       S1_NOP: ;
       default: report($sformatf("symbol %08h with reserved stype1", column));

@@ -1209,6 +1209,43 @@ module srio_bridge_tb;
       report($sformatf("CNT_TX_ERROR %0d below %0d packet-not-accepted plus one timeout", value,
                        u_partner.count_not_accepted_sent));
     expect_counters(0, 0, 0, 0, 0, 0);
+
+    // With ACK_TIMEOUT 6 the link-request is repeated after 96 cycles and a
+    // few more, so some answer of the sweep meets the cycle of a repeat
+    close_signature("recovery_repeat");
+    u_apb.write(REG_ACK_TIMEOUT, 32'h6);
+    for (int delay = 100; delay <= 116; delay++)
+      answer_after(delay);
+  endtask
+
+  // One packet is refused, and each link-request is answered after the delay
+  // given. The link must recover and the packet must arrive.
+  task automatic answer_after(input int delay);
+    string name = $sformatf("link-response after %0d cycles", delay);
+    int    refused = u_partner.count_not_accepted_sent;
+    int    requests = u_partner.count_link_requests_seen;
+    int    waited = 0;
+    u_partner.response_delay = delay;
+    u_partner.not_accept_percent = 100;
+    mesh_write_on(0, 2);
+    while (u_partner.count_not_accepted_sent == refused && waited < 1000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    u_partner.not_accept_percent = 0;
+    if (u_partner.count_not_accepted_sent == refused)
+      report($sformatf("%s: no packet refused", name));
+    waited = 0;
+    while (!settled() && waited < 1500) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    $display("INFO %s: %0d link-requests", name, u_partner.count_link_requests_seen - requests);
+    if (!settled())
+      report($sformatf("%s: packet not delivered within 1500 cycles, %0d link-requests", name,
+                       u_partner.count_link_requests_seen - requests));
+    u_partner.response_delay = 0;
+    drain(4000, name);
   endtask
 
   // ---------------------------------------------------------------------------
