@@ -61,7 +61,8 @@ ends with ``BENCH PASS`` when no check failed, after its ``SIGNATURE`` lines
 (section 6). Every failed check prints a line that starts with
 ``ERROR``, the run then ends with ``BENCH FAIL``, and it stops early after 20
 errors. A watchdog ends the run with ``BENCH FAIL`` after 500 us of simulated
-time (800 us for ``workload``, ``tags`` and ``full``, 1 ms for ``reset_link``).
+time (800 us for ``workload``, ``tags`` and ``full``, 1 ms for ``reset_link``
+and ``retry``).
 
 3. Checks in Every Run
 ======================
@@ -196,7 +197,7 @@ run carried to its end, are listed below.
    ============== ============= =============
    ``workload``   56            0
    ``mapping``    69            0
-   ``retry``      295           18
+   ``retry``      3249          324
    ``replays``    53            4
    ``errors``     65            1
    ``recovery``   22            0
@@ -274,7 +275,9 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   filled to its 128 words with all five held, a sixth
                   packet must wait for room, and every copy is sent again,
                   at two write offsets 32 words apart; random retries
-                  under load. ``CNT_TX_RETRY``
+                  under load. ``CNT_TX_RETRY``. Then, with signatures of
+                  their own, retries with acknowledgements owed and retries
+                  under stalls (below)
    ``replays``    Six priority 0 packets held at the partner, the second of
                   them 256 bytes, and a packet-retry for the oldest. The
                   partner accepts the short first replay while the long one
@@ -346,6 +349,21 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   event times, link enable and ``pcs_link_up``
    ============== =============================================================
 
+The ``retry`` run ends with two phases. In the first, the partner sends
+one-doubleword NREADs without pause, so that the bridge always owes
+packet-accepted symbols, while the mesh sends writes of up to 16 doublewords
+on VCs 0 to 2 and ``pcs_tx_ready`` stays high. The partner retries 40% of the
+bridge's packets, at acknowledgement delays of 1 to 44 cycles for 150 cycles
+each, and every 50 cycles it retries a packet 0 to 3 cycles after its last
+column and again on its replay, which must then wait for its retry-store
+copy. In the second, the partner keeps sending priority 2 NREADs, whose
+responses are two-word priority 3 packets, while 10 to 12 priority 0 writes
+wait at the router. 256 packet-retries each cut the packet being sent after
+two to nine columns, and ``pcs_tx_ready`` is low in the retry's own cycle,
+the next and the fourth after, and in each of the 16 patterns of cycles 3, 5,
+6 and 7, at acknowledgement delays of 20 and 30 cycles. At least 224 of the
+256 must meet a packet-retry.
+
 In the last phase of the ``recovery`` run, each link-request is answered after
 a fixed delay. With ``ACK_TIMEOUT`` 6 an unanswered link-request is repeated
 a little more than 96 cycles after it, so some delay of the sweep brings the
@@ -413,14 +431,28 @@ measurements are printed as ``INFO`` lines.
                                         ``pcs_rx_data`` to the first cycle in
                                         which the first packet column of the
                                         resent packet is on ``pcs_tx_data``,
-                                        largest of the two cases in the middle
-                                        of a packet with ``pcs_tx_ready`` high
-                                        (limit 7)
+                                        largest of the retries of the run
+                                        judged by section 3.3 (limit 7)
    ``nwrite_cycles_paced``  workload    Mean spacing with ``pcs_tx_ready`` low
                                         one cycle in 16 (INFO)
    ``nwrite_cycles_mesh``   workload    Mean spacing of 256-byte NWRITEs fed
                                         from mesh VCs 0 and 1 (INFO)
    ======================== =========== ======================================
+
+``retry_cycles`` covers every packet-retry of the ``retry`` run with
+``pcs_tx_ready`` high from the retry to the resent column, the link enabled
+and a packet sent before as the first packet after restart-from-retry. These
+are the two cases in the middle of a packet, the retries at the end of a new
+packet and near the end of two packets, the withdrawal cases once the link
+enable has settled, the random retries under load outside the cycles with
+``pcs_tx_ready`` low, and every retry of the phase with acknowledgements owed,
+in which the partner sends its own packets. Of the 633 retries measured on
+the frozen RTL with the run carried to its end, 351 are judged, and the
+figure is 9 cycles. Retries with ``pcs_tx_ready`` low during them
+(``retry_ready_low`` and the stall sweep) and those after which a new packet
+of a higher priority goes first are measured but not judged. Each judged
+retry over 7 cycles is also an ``ERROR``, in every run, so the ``retry`` run
+fails where the figure exceeds its limit.
 
 6. Signatures
 =============
@@ -448,6 +480,8 @@ below.
    =================== ============ ==========================================
    Line                Run          Phase
    =================== ============ ==========================================
+   ``retry_owed``      ``retry``    Retries with acknowledgements owed
+   ``retry_stalls``    ``retry``    Retries under stalls
    ``recovery_repeat`` ``recovery`` Link-responses delayed by 100 to 116
                                     cycles
    =================== ============ ==========================================
@@ -457,12 +491,12 @@ the file lists of ``design.json`` and the macro models of
 ``signoff/srio_bridge.toml``, and runs every run two at a time. It fails when
 a run fails, a run prints no line of its own name, a line differs from
 ``tests/cases/signatures.txt`` or is missing there, or that file is missing.
-The file holds no line yet for the added phase, because the ``recovery`` run
-fails on the frozen RTL, so the script fails until it is recorded from RTL
-on which that run passes. ``--record`` writes
-the file, and only when every run passes. ``--rtl FOLDER`` takes the RTL files
-from another folder under the same names, which is how a changed copy of the
-RTL is checked against the recorded trace.
+The file holds no line yet for the three added phases, because the ``retry``
+and ``recovery`` runs fail on the frozen RTL, so the script fails
+until they are recorded from RTL on which those runs pass. ``--record``
+writes the file, and only when every run passes. ``--rtl FOLDER`` takes the
+RTL files from another folder under the same names, which is how a changed
+copy of the RTL is checked against the recorded trace.
 
 The ``replays`` run was added after the RTL was frozen. Its signature was
 recorded with ``--rtl`` on the RTL of commit e15ebf1, the first passing RTL,
@@ -553,7 +587,14 @@ The items below are not checked by the bench.
   (section 9) comes 30 retirements into the acknowledgements that end the
   hold, so the slot allowance leaves it unjudged.
 - The retry latency is held to four cycles only when the retried packet is
-  the first sent again and ``pcs_tx_ready`` stays high (section 3.2).
+  the first sent again and ``pcs_tx_ready`` stays high (section 3.2), and to
+  seven cycles only when a packet sent before is the first after
+  restart-from-retry and ``pcs_tx_ready`` stays high (section 3.3).
+- The stall sweep of the ``retry`` run brings a second start decided while
+  the first start-of-packet after restart-from-retry waits behind a hold
+  only in some traffic states, because it needs a short replay and queued
+  acknowledgements in the same cycles. A change of the transmitter's timing
+  elsewhere can move those states out of the sweep.
 
 9. Surviving Mutants
 ====================
@@ -1007,7 +1048,9 @@ run with its recorded signature.
 ``workload`` and ``retry`` print their ``FIGURE`` lines in the ECO runs as
 well. With nine buffers or fewer the withdraw cases of ``retry`` fail with
 "held packets not sent", because the count holds back the packets that the
-case waits for, as section 9.2 of ``interface.rst`` requires.
+case waits for, as section 9.2 of ``interface.rst`` requires. The two phases
+added to ``retry`` give the partner 30 buffers, so that the count holds no
+replay back.
 
 10.3 Results
 ------------

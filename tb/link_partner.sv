@@ -58,6 +58,9 @@ module link_partner
   int          back_to_back_percent = 50;
   int          merge_percent = 50;
   int          response_delay = 0;
+  // pcs_tx_ready low in the cycles whose bits are set, bit 0 at the packet-retry
+  int          retry_stall_pattern = 0;
+  int          stall_shift = 0;
 
   // Buffer counts in buf_status, for the ECO revision. With a fixed count the
   // partner reports that value and never runs out of buffers.
@@ -888,6 +891,7 @@ module link_partner
         ack_base = entry.param0;
         window_symbol(WINDOW_RETRY, entry.param0);
         watch_restart(entry.param0);
+        stall_shift = retry_stall_pattern;
         if (!measuring) begin
           measuring = 1;
           retry_edge = cycle + 1;
@@ -1437,6 +1441,9 @@ module link_partner
       pcs_rx_kind = {first[33:32], second[33:32]};
       pcs_rx_data = {first[31:0], second[31:0]};
     end
+    if (stall_shift[0] && !never_stall)
+      pcs_tx_ready = 1'b0;
+    stall_shift = stall_shift >> 1;
     if (!rst_link_n)
       reset_age = 0;
     else if (reset_age < 100)

@@ -872,21 +872,13 @@ module srio_bridge_tb;
 
   task automatic run_retry();
     int          worst = -1;
+    int          judged = 0;
     logic [31:0] count;
     u_partner.merge_percent = 0;
     u_partner.ack_delay = 80;
 
     retry_case("retry_earlier", 34, -1);
     retry_case("retry_current", -1, 30);
-    for (int i = 0; i < u_partner.retry_figures.size(); i++)
-      if (u_partner.retry_figure_ready_high[i] && u_partner.retry_figure_mid_packet[i]
-          && u_partner.retry_figures[i] > worst)
-        worst = u_partner.retry_figures[i];
-    if (worst < 0)
-      report("no retry measured in the middle of a packet with pcs_tx_ready high");
-    $display("FIGURE retry_cycles %0d", worst);
-    if (worst > 7)
-      report($sformatf("retry latency %0d cycles, limit 7", worst));
 
     u_partner.ready_low_percent = 30;
     retry_case("retry_ready_low", 20, -1);
@@ -937,6 +929,108 @@ module srio_bridge_tb;
     if (int'(count) != u_partner.count_retry_sent)
       report($sformatf("CNT_TX_RETRY %0d, partner sent %0d packet-retry", count, u_partner.count_retry_sent));
     expect_counters(0, 0, 0, 0, 0, 0);
+
+    close_signature("retry_owed");
+    retries_with_acks_owed();
+    close_signature("retry_stalls");
+    retries_under_stalls();
+
+    // Every retry judged by the partner's latency rule
+    foreach (u_partner.retry_figures[i])
+      if (u_partner.retry_figure_judged[i]) begin
+        judged++;
+        if (u_partner.retry_figures[i] > worst)
+          worst = u_partner.retry_figures[i];
+      end
+    $display("INFO retries measured %0d, judged %0d", u_partner.retry_figures.size(), judged);
+    if (judged == 0)
+      report("no retry judged for its latency");
+    $display("FIGURE retry_cycles %0d", worst);
+  endtask
+
+  // The partner sends one-doubleword NREADs without pause, so the bridge
+  // always owes packet-accepted symbols, and retries 40% of the bridge's
+  // packets at acknowledgement delays of 1 to 44 cycles. Every 50 cycles it
+  // also retries a packet at its end and again on its replay, 0 to 3 cycles
+  // after its last column, where the replay waits for its retry-store copy.
+  // pcs_tx_ready stays high, so every retry is judged for its latency.
+  task automatic retries_with_acks_owed();
+    int buffers = u_partner.buffers;
+    // A counting partner gets enough buffers that its count holds no replay back
+    u_partner.buffers = 30;
+    u_partner.ready_period = 0;
+    u_partner.ready_low_percent = 0;
+    u_partner.merge_percent = 50;
+    u_partner.retry_percent = 40;
+    for (int delay = 1; delay <= 44; delay++) begin
+      u_partner.ack_delay = delay;
+      for (int cycle = 0; cycle < 150; cycle++) begin
+        if (cycle % 50 == 0 && u_partner.retry_end_count == 0) begin
+          u_partner.retry_end_count = 2;
+          u_partner.retry_end_delay = (delay + cycle / 50) % 4;
+        end
+        if (u_partner.queued() < 3)
+          partner_read(random.range(0, 2), 1);
+        if (u_router.queued() < 3)
+          mesh_write_on(random.range(0, 2), random.range(1, 16));
+        @(posedge clk_link);
+      end
+    end
+    u_partner.retry_percent = 0;
+    u_partner.retry_end_count = 0;
+    drain(20000, "retries with acknowledgements owed");
+    u_partner.buffers = buffers;
+  endtask
+
+  // Traffic that keeps the partner sending one-doubleword priority 2 NREADs,
+  // whose two-word responses are priority 3, 10 to 12 priority 0 writes
+  // waiting at the router and short writes on VCs 1 and 2
+  task automatic stall_traffic();
+    if (u_partner.queued() < 3)
+      partner_read(2, 1);
+    if (u_router.send_queue[0].size() < 10)
+      mesh_write_on(0, random.range(1, 32));
+    if (u_router.queued() < 14)
+      mesh_write_on(random.range(1, 2), random.range(1, 8));
+  endtask
+
+  // Each packet-retry cuts a packet after two to nine columns. pcs_tx_ready
+  // is low in the retry's own cycle, the next and the fourth after, high in
+  // the second after, and low in each of the 16 patterns of cycles 3, 5, 6
+  // and 7, so that a hold meets the restart and the starts behind it. The
+  // sweep runs at acknowledgement delays of 20 and 30 cycles, so that the
+  // partner holds packets that it can retry.
+  task automatic retries_under_stalls();
+    int buffers = u_partner.buffers;
+    int missed = 0;
+    u_partner.buffers = 30;
+    for (int step = 0; step < 256; step++) begin
+      int shape = step % 16;
+      int column = 2 + (step / 16) % 8;
+      int retries = u_partner.count_retry_sent;
+      int waited = 0;
+      u_partner.ack_delay = step < 128 ? 20 : 30;
+      u_partner.retry_stall_pattern = {shape[3:1], 1'b1, shape[0], 3'b011};
+      u_partner.retry_previous_at = column;
+      while (u_partner.count_retry_sent == retries && waited < 500) begin
+        stall_traffic();
+        @(posedge clk_link);
+        waited++;
+      end
+      if (u_partner.count_retry_sent == retries)
+        missed++;
+      repeat (20) begin
+        stall_traffic();
+        @(posedge clk_link);
+      end
+    end
+    u_partner.retry_previous_at = -1;
+    u_partner.retry_stall_pattern = 0;
+    $display("INFO stall patterns without a packet-retry %0d of 256", missed);
+    if (missed > 32)
+      report($sformatf("%0d of 256 stall patterns met no packet-retry", missed));
+    drain(20000, "retries under stalls");
+    u_partner.buffers = buffers;
   endtask
 
   // Six priority 0 packets from the ackID given are held and the oldest is
@@ -2261,7 +2355,7 @@ module srio_bridge_tb;
     #0;
     if (test_name == "tags" || test_name == "full" || test_name == "workload")
       limit_ns = 800_000;
-    if (test_name == "reset_link")
+    if (test_name == "reset_link" || test_name == "retry")
       limit_ns = 1_000_000;
     fork
       begin
