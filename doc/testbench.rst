@@ -448,7 +448,8 @@ enable has settled, the random retries under load outside the cycles with
 ``pcs_tx_ready`` low, and every retry of the phase with acknowledgements owed,
 in which the partner sends its own packets. Of the 633 retries measured on
 the frozen RTL with the run carried to its end, 351 are judged, and the
-figure is 9 cycles. Retries with ``pcs_tx_ready`` low during them
+figure is 9 cycles. On the RTL of commit b723cc8, 338 of 621 are judged and
+the figure is 7 cycles, in the ECO revision 349 of 624 and 7 cycles. Retries with ``pcs_tx_ready`` low during them
 (``retry_ready_low`` and the stall sweep) and those after which a new packet
 of a higher priority goes first are measured but not judged. Each judged
 retry over 7 cycles is also an ``ERROR``, in every run, so the ``retry`` run
@@ -491,10 +492,7 @@ the file lists of ``design.json`` and the macro models of
 ``signoff/srio_bridge.toml``, and runs every run two at a time. It fails when
 a run fails, a run prints no line of its own name, a line differs from
 ``tests/cases/signatures.txt`` or is missing there, or that file is missing.
-The file holds no line yet for the three added phases, because the ``retry``
-and ``recovery`` runs fail on the frozen RTL, so the script fails
-until they are recorded from RTL on which those runs pass. ``--record``
-writes the file, and only when every run passes. ``--rtl FOLDER`` takes the
+``--record`` writes the file, and only when every run passes. ``--rtl FOLDER`` takes the
 RTL files from another folder under the same names, which is how a changed
 copy of the RTL is checked against the recorded trace.
 
@@ -502,6 +500,11 @@ The ``replays`` run was added after the RTL was frozen. Its signature was
 recorded with ``--rtl`` on the RTL of commit e15ebf1, the first passing RTL,
 where the eleven other runs gave their recorded signatures, and the frozen
 RTL gives the same.
+
+The lines of the three added phases were recorded with ``--rtl`` on the RTL
+of commit b723cc8, on which the ``retry`` and ``recovery`` runs pass, and
+the same lines of ``eco/signatures_eco.txt`` on its patched copy. The RTL
+before the mends of the transmitter fails both runs.
 
 7. Readings of the Specification
 ================================
