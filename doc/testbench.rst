@@ -57,11 +57,12 @@ link-response before its first packet. The bridge's own link-request comes
 ``ACK_TIMEOUT`` x 16 cycles after the reset release.
 
 A run is selected with ``+test=NAME`` and is run from the project root. It
-ends with ``BENCH PASS`` when no check failed, after a line
-``SIGNATURE NAME HEX``. Every failed check prints a line that starts with
+ends with ``BENCH PASS`` when no check failed, after its ``SIGNATURE`` lines
+(section 6). Every failed check prints a line that starts with
 ``ERROR``, the run then ends with ``BENCH FAIL``, and it stops early after 20
 errors. A watchdog ends the run with ``BENCH FAIL`` after 500 us of simulated
-time (800 us for ``workload``, ``tags`` and ``full``, 1 ms for ``reset_link``).
+time (800 us for ``workload``, ``tags`` and ``full``, 1 ms for ``reset_link``
+and ``retry``).
 
 3. Checks in Every Run
 ======================
@@ -83,6 +84,8 @@ The checks below are applied in every run.
                            packet, ackID sequence, no data outside a packet,
                            ``pcs_tx_valid`` low from the second edge after
                            ``pcs_link_up`` falls
+   Packet columns          No gap inside a packet, and every packet ended by
+                           end-of-packet or start-of-packet whole (section 3.3)
    PCS transmit window     A new priority *p* packet starts only while fewer
                            than 28 + *p* packets are unacknowledged. A replay,
                            known by its contents, may always start
@@ -92,9 +95,13 @@ The checks below are applied in every run.
    Restart after           The first column of the retried packet four cycles
    packet-retry            after the packet-retry, when that packet is the
                            first sent again (section 3.2)
+   Retry latency           At most 7 cycles to the first column of the packet
+                           sent again (section 3.3)
    Link order              link-request/input-status first after reset and
                            link-up, no start-of-packet before the link-response,
-                           restart-from-retry only after a packet-retry
+                           restart-from-retry only after a packet-retry, no
+                           link-request after two link-responses without a
+                           packet between them (section 3.3)
    Reset                   ``pcs_tx_valid`` low from the eighth edge of
                            ``rst_link_n``, ``mesh_in_credit`` and
                            ``mesh_out_valid`` low from the second edge of
@@ -127,10 +134,10 @@ withdrawn and counts as new again.
 Each start of priority *q* is judged in its decision against every priority
 *p* above it, by the order of ``interface.rst`` section 6.2. The start fails
 when a packet of priority *p* waits to be sent again, or when none waits and
-a new packet of priority *p* could start. A waiting replay counts only from
-the third cycle after the last outbound-store read of the newest new packet,
-because a replay starts one cycle later than a following new packet would
-(rule 7.7 of ``protocol_model.rst``). A new packet could start when it is
+a new packet of priority *p* could start. A waiting replay counts from the
+decision of its packet-retry, also while it waits for the retry-store copy of
+the last new packet (rule 7.7 of ``protocol_model.rst``), because no packet of
+a lower priority may start in its place. A new packet could start when it is
 committed, fewer than 28 + *p* packets are held with the waiting replays
 counted, and a slot and room in its retry-store region are free.
 
@@ -159,7 +166,9 @@ holds an unacknowledged packet. A link-request, a packet-not-accepted, an
 acknowledgement outside the window and the loss of ``pcs_link_up`` stop the
 judging until the next such point. ``rst_link_n`` or ``rst_mesh_n`` alone
 stops it for the rest of the run, because packets in the crossing may then
-be lost.
+be lost. A replay that is not the oldest waiting packet of its priority
+stops the judging as well, and fails only in a judged start, because after a
+stall the decision cycle is known only to within eight cycles.
 
 3.2 Restart after packet-retry
 ------------------------------
@@ -178,8 +187,8 @@ eight cycles before it, and no other packet-retry or link-response came in
 the three cycles before it. Runs in which the partner counts buffers are left
 out, because a count can hold the replay back (``interface.rst`` section 9.4).
 
-The starts and retries judged by both checks on the frozen RTL are listed
-below.
+The starts and retries judged by both checks on the frozen RTL, with each
+run carried to its end, are listed below.
 
 .. table:: Starts and retries judged
 
@@ -188,10 +197,10 @@ below.
    ============== ============= =============
    ``workload``   56            0
    ``mapping``    69            0
-   ``retry``      295           18
+   ``retry``      3249          324
    ``replays``    53            4
    ``errors``     65            1
-   ``recovery``   18            0
+   ``recovery``   22            0
    ``full``       345           5
    ``tags``       3624          269
    ``reset_link`` 16            0
@@ -199,6 +208,37 @@ below.
    ``reset_apb``  29            0
    ``csr``        4             0
    ============== ============= =============
+
+3.3 Transmit stream
+-------------------
+
+Three more rules are held over the whole transmit stream of every run.
+
+From a start-of-packet to the packet's last column every column must be a
+packet column, and every cycle with ``pcs_tx_ready`` high must transfer a
+word. An idle column, an SC column or a cycle with ``pcs_tx_valid`` low
+inside a packet fails when a later column of the packet follows it, or when
+it is followed by the stomp, restart-from-retry or link-request that cuts the
+packet while the columns sent are not a whole packet. A packet ended by
+end-of-packet or by the next start-of-packet must be whole, with a good
+CRC-16. Nothing is judged between the last column and the end symbol.
+
+A link-request fails when the partner has sent two link-responses since the
+bridge's last start-of-packet and no acknowledgement after the first of them,
+because that link-response did not end the recovery. A link-request that
+reaches the partner within five cycles of a link-response was decided before
+the response reached the bridge, so packets may follow it without a further
+link-response.
+
+Each packet-retry is measured from the edge at which it is first in the
+receive register to the first packet column after restart-from-retry, as the
+figure of section 5. The measurement is judged when ``pcs_tx_ready`` is high
+throughout, the ``CTRL`` link enable has been 1 from eight cycles before the
+retry, the reference count of a counting partner (section 10.1) lets the
+packet's priority start in every decision in between, and the packet was sent
+before. A new packet of a higher priority that goes first is not judged,
+because the order of ``interface.rst`` section 6.2 puts it ahead of the
+replay. A judged retry of more than 7 cycles fails.
 
 4. Runs
 =======
@@ -235,7 +275,9 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   filled to its 128 words with all five held, a sixth
                   packet must wait for room, and every copy is sent again,
                   at two write offsets 32 words apart; random retries
-                  under load. ``CNT_TX_RETRY``
+                  under load. ``CNT_TX_RETRY``. Then, with signatures of
+                  their own, retries with acknowledgements owed and retries
+                  under stalls (below)
    ``replays``    Six priority 0 packets held at the partner, the second of
                   them 256 bytes, and a packet-retry for the oldest. The
                   partner accepts the short first replay while the long one
@@ -260,7 +302,10 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   packet-not-accepted wait behind its words, so that the
                   second rides in the restart-from-retry symbol
    ``recovery``   packet-not-accepted for 6% and lost acknowledgements for 15%
-                  of the bridge's packets with ``ACK_TIMEOUT`` 4, under load
+                  of the bridge's packets with ``ACK_TIMEOUT`` 4, under load.
+                  Then, with a signature of its own, one refused packet for
+                  each link-response delay of 100 to 116 cycles with
+                  ``ACK_TIMEOUT`` 6 (below)
    ``full``       Acknowledgements held until 31 packets are outstanding and the
                   stores and mesh VC 1 are full; outbound region 0 left with
                   8 free words while the link is disabled, then a write of
@@ -303,6 +348,27 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   write 1 to clear, ``irq``, clear beside an event at 24
                   event times, link enable and ``pcs_link_up``
    ============== =============================================================
+
+The ``retry`` run ends with two phases. In the first, the partner sends
+one-doubleword NREADs without pause, so that the bridge always owes
+packet-accepted symbols, while the mesh sends writes of up to 16 doublewords
+on VCs 0 to 2 and ``pcs_tx_ready`` stays high. The partner retries 40% of the
+bridge's packets, at acknowledgement delays of 1 to 44 cycles for 150 cycles
+each, and every 50 cycles it retries a packet 0 to 3 cycles after its last
+column and again on its replay, which must then wait for its retry-store
+copy. In the second, the partner keeps sending priority 2 NREADs, whose
+responses are two-word priority 3 packets, while 10 to 12 priority 0 writes
+wait at the router. 256 packet-retries each cut the packet being sent after
+two to nine columns, and ``pcs_tx_ready`` is low in the retry's own cycle,
+the next and the fourth after, and in each of the 16 patterns of cycles 3, 5,
+6 and 7, at acknowledgement delays of 20 and 30 cycles. At least 224 of the
+256 must meet a packet-retry.
+
+In the last phase of the ``recovery`` run, each link-request is answered after
+a fixed delay. With ``ACK_TIMEOUT`` 6 an unanswered link-request is repeated
+a little more than 96 cycles after it, so some delay of the sweep brings the
+link-response in the cycle of a repeat. Each delay must end with the refused
+packet delivered within 1500 cycles.
 
 The withdrawal cases of the ``retry`` run that fill region 1 of the retry
 store rely on every NWRITE of *n* doublewords taking *n* + 2 words there.
@@ -365,14 +431,29 @@ measurements are printed as ``INFO`` lines.
                                         ``pcs_rx_data`` to the first cycle in
                                         which the first packet column of the
                                         resent packet is on ``pcs_tx_data``,
-                                        largest of the two cases in the middle
-                                        of a packet with ``pcs_tx_ready`` high
-                                        (limit 7)
+                                        largest of the retries of the run
+                                        judged by section 3.3 (limit 7)
    ``nwrite_cycles_paced``  workload    Mean spacing with ``pcs_tx_ready`` low
                                         one cycle in 16 (INFO)
    ``nwrite_cycles_mesh``   workload    Mean spacing of 256-byte NWRITEs fed
                                         from mesh VCs 0 and 1 (INFO)
    ======================== =========== ======================================
+
+``retry_cycles`` covers every packet-retry of the ``retry`` run with
+``pcs_tx_ready`` high from the retry to the resent column, the link enabled
+and a packet sent before as the first packet after restart-from-retry. These
+are the two cases in the middle of a packet, the retries at the end of a new
+packet and near the end of two packets, the withdrawal cases once the link
+enable has settled, the random retries under load outside the cycles with
+``pcs_tx_ready`` low, and every retry of the phase with acknowledgements owed,
+in which the partner sends its own packets. Of the 633 retries measured on
+the frozen RTL with the run carried to its end, 351 are judged, and the
+figure is 9 cycles. On the RTL of commit b723cc8, 338 of 621 are judged and
+the figure is 7 cycles, in the ECO revision 349 of 624 and 7 cycles. Retries with ``pcs_tx_ready`` low during them
+(``retry_ready_low`` and the stall sweep) and those after which a new packet
+of a higher priority goes first are measured but not judged. Each judged
+retry over 7 cycles is also an ``ERROR``, in every run, so the ``retry`` run
+fails where the figure exceeds its limit.
 
 6. Signatures
 =============
@@ -390,19 +471,40 @@ and from zero. The line ``SIGNATURE NAME HEX`` gives the three values in the
 order link, mesh, APB. ``scan_out`` is left out, because it is tied off in the
 RTL and carries a chain in the netlist.
 
+A phase added to a run after the run's trace was recorded folds into values
+of its own, started afresh, and prints its own line after the run's, so the
+run's line keeps its recorded value. The phases and their lines are listed
+below.
+
+.. table:: Signature lines of added phases
+
+   =================== ============ ==========================================
+   Line                Run          Phase
+   =================== ============ ==========================================
+   ``retry_owed``      ``retry``    Retries with acknowledgements owed
+   ``retry_stalls``    ``retry``    Retries under stalls
+   ``recovery_repeat`` ``recovery`` Link-responses delayed by 100 to 116
+                                    cycles
+   =================== ============ ==========================================
+
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
 the file lists of ``design.json`` and the macro models of
 ``signoff/srio_bridge.toml``, and runs every run two at a time. It fails when
-a run fails, a run prints no signature, a signature differs from
-``tests/cases/signatures.txt``, or that file is missing. ``--record`` writes
-the file, and only when every run passes. ``--rtl FOLDER`` takes the RTL files
-from another folder under the same names, which is how a changed copy of the
-RTL is checked against the recorded trace.
+a run fails, a run prints no line of its own name, a line differs from
+``tests/cases/signatures.txt`` or is missing there, or that file is missing.
+``--record`` writes the file, and only when every run passes. ``--rtl FOLDER`` takes the
+RTL files from another folder under the same names, which is how a changed
+copy of the RTL is checked against the recorded trace.
 
 The ``replays`` run was added after the RTL was frozen. Its signature was
 recorded with ``--rtl`` on the RTL of commit e15ebf1, the first passing RTL,
 where the eleven other runs gave their recorded signatures, and the frozen
 RTL gives the same.
+
+The lines of the three added phases were recorded with ``--rtl`` on the RTL
+of commit b723cc8, on which the ``retry`` and ``recovery`` runs pass, and
+the same lines of ``eco/signatures_eco.txt`` on its patched copy. The RTL
+before the mends of the transmitter fails both runs.
 
 7. Readings of the Specification
 ================================
@@ -485,7 +587,14 @@ The items below are not checked by the bench.
   (section 9) comes 30 retirements into the acknowledgements that end the
   hold, so the slot allowance leaves it unjudged.
 - The retry latency is held to four cycles only when the retried packet is
-  the first sent again and ``pcs_tx_ready`` stays high (section 3.2).
+  the first sent again and ``pcs_tx_ready`` stays high (section 3.2), and to
+  seven cycles only when a packet sent before is the first after
+  restart-from-retry and ``pcs_tx_ready`` stays high (section 3.3).
+- The stall sweep of the ``retry`` run brings a second start decided while
+  the first start-of-packet after restart-from-retry waits behind a hold
+  only in some traffic states, because it needs a short replay and queued
+  acknowledgements in the same cycles. A change of the transmitter's timing
+  elsewhere can move those states out of the sweep.
 
 9. Surviving Mutants
 ====================
@@ -939,7 +1048,9 @@ run with its recorded signature.
 ``workload`` and ``retry`` print their ``FIGURE`` lines in the ECO runs as
 well. With nine buffers or fewer the withdraw cases of ``retry`` fail with
 "held packets not sent", because the count holds back the packets that the
-case waits for, as section 9.2 of ``interface.rst`` requires.
+case waits for, as section 9.2 of ``interface.rst`` requires. The two phases
+added to ``retry`` give the partner 30 buffers, so that the count holds no
+replay back.
 
 10.3 Results
 ------------
