@@ -408,7 +408,7 @@ module tag_pool (
     if (!keep_rst_n) begin
       lookup_outstanding <= 1'b0;
       lookup_free        <= 1'b1;
-    end else begin
+    end else if (link_active) begin
       lookup_outstanding <= tag_outstanding[lookup_tag];
       lookup_free        <= tag_free[lookup_tag];
     end
