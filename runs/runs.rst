@@ -82,6 +82,7 @@ cell area reported by the stage, without macros.
    r40T1 see text  global route  58,190    -0.14      -1.2      +1.13     +0.043     0      --             --
    r41   e291ea9   sign-off      58,183    -0.94      -32.1     +1.65     -0.035     0      0 / 0          0.92 mm2
    r42   9af137d   sign-off      58,183    -0.60      -26.1     +1.65     +0.060     0      0 / 0          0.92 mm2
+   r43   e4f5f22   ECO sign-off  58,373    -0.75      -24.4     --        +0.005     0      0 / 0          0.92 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -181,4 +182,7 @@ forward through two stops to e291ea9, with both sign-off runs; its mesh
 slack is the timing ECO stage's (``r41_signoff_build.rst``). r42 is ``make signoff`` of
 9af137d from a clean clone, with antenna rounds after detailed routing; its
 base went through the sign-off run, and its ECO revision stopped in the ECO
-script three times (``r42_antenna_rounds.rst``).
+script three times (``r42_antenna_rounds.rst``). r43 is the ECO revision alone, built by
+``make eco-final`` of e4f5f22 on a base rebuilt from r42's inputs, with its
+antenna rounds in a session of their own, and its sign-off run; its cells are
+those of the ECO netlist (``r43_eco_session.rst``).
