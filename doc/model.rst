@@ -94,9 +94,11 @@ specification first.
      - Counted in ``CNT_RX_DROP``
    * - RESPONSE for a free tag
      - Counted in ``CNT_RX_DROP`` and ``CNT_UNEXPECTED``
-   * - RESPONSE other than ttype 8 with status 0 and data, or ttype 0 with
-       status 7
+   * - RESPONSE other than ttype 8 with status 0 and data, or ttype 0 or 8
+       with status 7
      - Dropped and counted in ``CNT_RX_DROP``
+   * - RESPONSE with status 7 and a payload
+     - Error response of a head and a tail, the payload dropped
    * - RESPONSE payload length
      - Forwarded as received, not compared with the pending-read entry
    * - Inbound NWRITE under a 16-byte code

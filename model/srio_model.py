@@ -211,15 +211,12 @@ def unframe(packet, body_length):
 
 
 def body_length_of(packet):
-    """Body length implied by the ftype, ttype and length of a packet."""
+    """Body length implied by the ftype and length of a packet."""
     ftype = packet[1] & 0x0F
-    ttype = packet[4] >> 4
     if ftype == FTYPE_NREAD:
         return 10
     if ftype == FTYPE_NWRITE:
         header = 10
-    elif ftype == FTYPE_RESPONSE and ttype == TTYPE_RESPONSE_NODATA:
-        return 6
     elif ftype == FTYPE_RESPONSE:
         header = 6
     else:
@@ -511,9 +508,10 @@ class Bridge:
         return mesh_packet(priority, head, address, data)
 
     def inbound_response(self, priority, ttype, status, tag, payload):
+        responses = (TTYPE_RESPONSE_NODATA, TTYPE_RESPONSE_DATA)
         if ttype == TTYPE_RESPONSE_DATA and status == RIO_STATUS_DONE and payload:
             mesh_status = STATUS_DONE
-        elif ttype == TTYPE_RESPONSE_NODATA and status == RIO_STATUS_ERROR:
+        elif ttype in responses and status == RIO_STATUS_ERROR:
             mesh_status = STATUS_ERROR
         else:
             return self.drop("ttype or status", "CNT_RX_DROP")
@@ -523,9 +521,16 @@ class Bridge:
         if state == STALE:
             return self.drop("stale tag", "CNT_RX_DROP")
         entry = unpack_read_entry(self.read_table.pop(tag))
-        data = [int.from_bytes(payload[i:i + 8], "big") for i in range(0, len(payload), 8)]
+
+        # An error response is a head and a tail, so any payload is dropped
+        if mesh_status == STATUS_ERROR:
+            data = []
+            length = 0
+        else:
+            data = [int.from_bytes(payload[i:i + 8], "big") for i in range(0, len(payload), 8)]
+            length = len(data) - 1
         head = MeshHead(type=MESH_RESPONSE, status=mesh_status,
-                        length=max(len(data), 1) - 1, dest_node=entry["src_node"],
+                        length=length, dest_node=entry["src_node"],
                         src_node=self.node_id, rio_id=entry["device_id"], txn_id=entry["txn_id"])
         return mesh_packet(priority, head, data=data)
 

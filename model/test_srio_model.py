@@ -51,6 +51,13 @@ def response_body(priority, tag, data=None, dest_id=model.DEVICE_ID):
     return model.frame(header + fields + payload)
 
 
+def error_body(priority, tag, ttype, data=()):
+    fields = bytes([(ttype << 4) | model.RIO_STATUS_ERROR, tag])
+    payload = b"".join(value.to_bytes(8, "big") for value in data)
+    header = model.transport_header(priority, model.FTYPE_RESPONSE, model.DEVICE_ID, 0x22)
+    return model.frame(header + fields + payload)
+
+
 # ----------------------------------------------------------------------------
 # CRC check values
 # ----------------------------------------------------------------------------
@@ -343,6 +350,22 @@ def test_error_response_inbound():
     head = model.MeshHead.unpack(mesh.flits[0])
     assert mesh.vc == 3 and len(mesh.flits) == 2
     assert (head.status, head.txn_id) == (model.STATUS_ERROR, 0x5A)
+
+
+@pytest.mark.parametrize("ttype, data", [(model.TTYPE_RESPONSE_DATA, ()),
+                                         (model.TTYPE_RESPONSE_DATA, (0x1234,)),
+                                         (model.TTYPE_RESPONSE_NODATA, (0x1234,))])
+def test_status_error_of_either_ttype(ttype, data):
+    bridge = model.Bridge()
+    bridge.outbound(read_packet(1, 4, txn_id=0x5A))
+    mesh = bridge.inbound(error_body(2, 0, ttype, data))
+    assert isinstance(mesh, model.MeshPacket)
+    head = model.MeshHead.unpack(mesh.flits[0])
+    assert mesh.vc == 2 and len(mesh.flits) == 2
+    assert (head.type, head.status, head.txn_id) == (model.MESH_RESPONSE, model.STATUS_ERROR, 0x5A)
+    assert mesh.flits[1] == model.crc32_flits(mesh.flits[:1])
+    assert bridge.tags.state[0] == model.FREE
+    assert bridge.counters["CNT_RX_DROP"] == 0 and bridge.counters["CNT_TIMEOUT"] == 0
 
 
 # ----------------------------------------------------------------------------
