@@ -525,7 +525,7 @@ class Bridge:
         # An error response is a head and a tail, so any payload is dropped
         if mesh_status == STATUS_ERROR:
             data = []
-            length = 0
+            length = entry["doublewords"] - 1
         else:
             data = [int.from_bytes(payload[i:i + 8], "big") for i in range(0, len(payload), 8)]
             length = len(data) - 1
@@ -551,8 +551,9 @@ class Bridge:
 
     def error_response(self, tag):
         entry = unpack_read_entry(self.read_table.pop(tag))
-        head = MeshHead(type=MESH_RESPONSE, status=STATUS_ERROR, dest_node=entry["src_node"],
-                        src_node=self.node_id, rio_id=entry["device_id"], txn_id=entry["txn_id"])
+        head = MeshHead(type=MESH_RESPONSE, status=STATUS_ERROR, length=entry["doublewords"] - 1,
+                        dest_node=entry["src_node"], src_node=self.node_id,
+                        rio_id=entry["device_id"], txn_id=entry["txn_id"])
         return mesh_packet(entry["priority"] + 1, head)
 
 

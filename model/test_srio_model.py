@@ -368,6 +368,19 @@ def test_status_error_of_either_ttype(ttype, data):
     assert bridge.counters["CNT_RX_DROP"] == 0 and bridge.counters["CNT_TIMEOUT"] == 0
 
 
+def test_bridge_error_responses_carry_read_length():
+    bridge = model.Bridge()
+    for doublewords in (7, 32, 3):
+        bridge.outbound(read_packet(0, doublewords))
+    errors = [bridge.timeout(0)] + bridge.link_reset()
+    bridge.outbound(read_packet(2, 3))
+    errors.append(bridge.inbound(error_body(3, 3, model.TTYPE_RESPONSE_NODATA)))
+    heads = [model.MeshHead.unpack(packet.flits[0]) for packet in errors]
+    assert [head.status for head in heads] == [model.STATUS_ERROR] * 4
+    assert [head.length for head in heads] == [7, 31, 3, 3]
+    assert all(len(packet.flits) == 2 for packet in errors)
+
+
 # ----------------------------------------------------------------------------
 # Tag pool
 # ----------------------------------------------------------------------------
