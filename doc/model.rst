@@ -69,6 +69,14 @@ reset are applied by calling ``Bridge.timeout`` and ``Bridge.link_reset``.
 A CRC-16 error raises ``PacketError``, because ``link_rx`` rejects such a
 packet before it reaches the converter.
 
+The inbound store and the output flit buffers are not modelled either.
+``Bridge.inbound`` judges the tag of a RESPONSE in the same call that
+converts it, which stands for the check when ``link_rx`` takes the packet in
+(interface section 5.2), so the wait in the store is outside the model. A
+mesh packet is returned whole, so a read response cut on the mesh by
+``rst_link_n`` does not occur, and a link reset gives error responses only
+for the tags still outstanding.
+
 Where ``interface.rst`` leaves a case open, the model takes the reading below.
 A testbench that depends on one of these cases must be checked against the
 specification first.
@@ -179,7 +187,8 @@ the ASCII string ``123456789``, the CRC-5 against polynomial division, and
 the CRC functions of ``rtl/srio_pkg.sv`` against the model under Icarus
 Verilog. The test of ``srio_pkg.sv`` fails when ``iverilog`` is not found.
 Further tests cover worked packets, the length table for 1 to 32
-doublewords, rounding of reads, the drop rules, the tag order, the start
-order, the ackID reservation and the retry-store regions. One test keeps a
-priority 1 response moving while every priority 0 NWRITE is retried for 200
-rounds, and two tests read both vector files back through the model.
+doublewords, rounding of reads, the drop rules, the fields of error
+responses, the tag order, the start order, the ackID reservation and the
+retry-store regions. One test keeps a priority 1 response moving while every
+priority 0 NWRITE is retried for 200 rounds, and two tests read both vector
+files back through the model.
