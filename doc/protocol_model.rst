@@ -153,13 +153,19 @@ The model sizes are listed below.
    ============================== ========= ==========
    Quantity                       Model     Design
    ============================== ========= ==========
-   ackIDs                         4         32
-   Window                         3         31
+   Priorities                     3         4
+   ackIDs                         6         32
+   Window                         5         31
+   New packet limit, priority p   3 + p     28 + p
    Packets per priority           3         any
    Priority 0 packet (words)      3         2 to 35
-   Priority 1 packet (words)      2         2 to 35
+   Priority 1, 2 packet (words)   2         2 to 35
    Region (packets)               2         3 to 64
    ============================== ========= ==========
+
+Three priorities and a window of five are the fewest at which a replay can
+wait for the retry-store copy of a higher priority's new packet while a new
+packet of lower priority is free to start under its limit.
 
 3.3 Left out
 ------------

@@ -6,19 +6,23 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 -- One rule firing is one clk_link cycle. Priority 0 packets are three words
--- and priority 1 packets two, and each retry-store region holds two of its
--- packets, so the regions are 6 and 4 words.
+-- and priority 1 and 2 packets two, and each retry-store region holds two of
+-- its packets, so the regions are 6, 4 and 4 words. Three priorities and a
+-- window of five are the fewest at which a replay can wait for the copy of a
+-- higher priority's new packet while a new packet of lower priority is free
+-- to start under its reservation.
 
 const
-  ACKIDS        : 4;
-  WINDOW        : 3;
+  PRIORITIES    : 3;
+  ACKIDS        : 6;
+  WINDOW        : 5;
   PACKETS       : 3;
   ENTRIES       : 2;
   LATENCY_LIMIT : 7;
 
 type
   ackid_t        : 0..ACKIDS-1;
-  prio_t         : 0..1;
+  prio_t         : 0..PRIORITIES-1;
   seq_t          : 0..PACKETS-1;
   count_t        : 0..PACKETS;
   entry_index_t  : 0..ENTRIES-1;
@@ -26,7 +30,7 @@ type
   window_index_t : 0..WINDOW-1;
   window_count_t : 0..WINDOW;
   word_t         : 0..2;
-  address_t      : 0..9;
+  address_t      : 0..13;
   age_t          : 0..LATENCY_LIMIT+1;
 
   source_t : enum { OUTBOUND, RETRY_STORE };
@@ -110,7 +114,7 @@ end;
 
 function region_base(p : prio_t) : address_t;
 begin
-  if p = 0 then return 0; else return 6; endif;
+  if p = 0 then return 0; else return 2 + 4 * p; endif;
 end;
 
 function entry_of(p : prio_t; s : seq_t) : entry_index_t;
@@ -149,9 +153,14 @@ begin
   return outbound[p] > 0 & !in_region(p, next_new(p));
 end;
 
-function outstanding() : 0..2*ENTRIES;
+function outstanding() : 0..PRIORITIES*ENTRIES;
+var held : 0..PRIORITIES*ENTRIES;
 begin
-  return region[0].count + region[1].count;
+  held := 0;
+  for p : prio_t do
+    held := held + region[p].count;
+  endfor;
+  return held;
 end;
 
 function waiting_entry(p : prio_t) : entry_count_t;
@@ -191,7 +200,7 @@ begin
   return waiting_entry(p) = ENTRIES
        & new_waiting(p)
        & region[p].count < ENTRIES
-       & outstanding() < WINDOW - 1 + p;
+       & outstanding() < WINDOW - PRIORITIES + 1 + p;
 end;
 
 -- Each start condition ends in a hook cell whose enable the base ties high
@@ -204,6 +213,11 @@ end;
 function may_start(p : prio_t) : boolean;
 begin
   return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & hook_enable(p);
+end;
+
+function any_may_start() : boolean;
+begin
+  return exists p : prio_t do may_start(p) endexists;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -335,8 +349,10 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     if retried then
       control.kind := RESTART;
     endif;
-    if port_free() & (may_start(1) | may_start(0)) then
-      if may_start(1) then p := 1; else p := 0; endif;
+    if port_free() & any_may_start() then
+      for q : prio_t do
+        if may_start(q) then p := q; endif;
+      endfor;
       if may_replay(p) then
         i := waiting_entry(p);
         s := region[p].entry[i].seq;
@@ -364,7 +380,7 @@ ruleset column0 : symbol_t; column1 : symbol_t do
       window[window_count].begun := false;
       window[window_count].ended := false;
       window_count := window_count + 1;
-    elsif resend_pending & !(may_start(1) | may_start(0))
+    elsif resend_pending & !any_may_start()
           & window_count = 0 & outstanding() = 0 then
       resend_pending := false;
     endif;
@@ -532,5 +548,6 @@ invariant "region holds every outstanding packet"
   endforall;
 
 liveness "every packet retired"
-  outbound[0] = 0 & outbound[1] = 0
-  & region[0].count = 0 & region[1].count = 0;
+  forall p : prio_t do
+    outbound[p] = 0 & region[p].count = 0
+  endforall;
