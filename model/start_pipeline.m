@@ -195,6 +195,14 @@ begin
   return waiting_entry(p) < ENTRIES & !writes_pending();
 end;
 
+-- A replay held for that write holds back every lower priority as well, so
+-- that no lower priority starts in its place.
+function replay_held(p : prio_t) : boolean;
+begin
+  return writes_pending()
+       & exists q : prio_t do q >= p & waiting_entry(q) < ENTRIES endexists;
+end;
+
 function may_start_new(p : prio_t) : boolean;
 begin
   return waiting_entry(p) = ENTRIES
@@ -212,7 +220,8 @@ end;
 
 function may_start(p : prio_t) : boolean;
 begin
-  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & hook_enable(p);
+  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & !replay_held(p)
+       & hook_enable(p);
 end;
 
 function any_may_start() : boolean;
@@ -353,6 +362,8 @@ ruleset column0 : symbol_t; column1 : symbol_t do
       for q : prio_t do
         if may_start(q) then p := q; endif;
       endfor;
+      assert !exists q : prio_t do q > p & waiting_entry(q) < ENTRIES endexists
+        "lower priority starts while a replay waits";
       if may_replay(p) then
         i := waiting_entry(p);
         s := region[p].entry[i].seq;
