@@ -210,6 +210,14 @@ begin
   return waiting_entry(p) < ENTRIES & !writes_pending();
 end;
 
+-- A replay held for that write holds back every lower priority as well, so
+-- that no lower priority starts in its place.
+function replay_held(p : prio_t) : boolean;
+begin
+  return writes_pending()
+       & exists q : prio_t do q >= p & waiting_entry(q) < ENTRIES endexists;
+end;
+
 function may_start_new(p : prio_t) : boolean;
 begin
   return waiting_entry(p) = ENTRIES
@@ -255,7 +263,8 @@ end;
 
 function may_start(p : prio_t) : boolean;
 begin
-  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & count_ok[p];
+  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & !replay_held(p)
+       & count_ok[p];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -426,6 +435,8 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     if port_free() & (may_start(1) | may_start(0)) then
       started := true;
       if may_start(1) then p := 1; else p := 0; endif;
+      assert !exists q : prio_t do q > p & waiting_entry(q) < ENTRIES endexists
+        "lower priority starts while a replay waits";
       assert count_allows(p) "packet started against the count";
       if may_replay(p) then
         i := waiting_entry(p);
