@@ -108,6 +108,7 @@ var
   retried_ackid   : ackid_t;
   wire_next       : ackid_t;
   last_word_of    : word_ref_t;
+  wire_open       : boolean;
   resend_pending  : boolean;
   retry_age       : age_t;
 
@@ -398,6 +399,7 @@ ruleset column0 : symbol_t; column1 : symbol_t do
       read      : boolean;
       output    : word_ref_t;
       out_ctrl  : control_t;
+      early     : boolean;
       seen      : boolean;
       counting  : boolean;
       value     : buffer_t;
@@ -528,7 +530,19 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     -- output register at the next edge
     output := align_stage;
     out_ctrl := control_second;
+
+    -- A restart-from-retry that cuts a packet open on the wire takes the
+    -- first free slot after its last word, so no idle slot falls inside the
+    -- packet. A start-of-packet decided with it follows in a slot of its own.
+    early := wire_open & !output.valid & control_second.kind = IDLE
+           & (control_first.kind = RESTART | control_first.kind = RESTART_START);
+    if early then
+      undefine out_ctrl;
+      out_ctrl.kind := RESTART;
+    endif;
+
     assert !(output.valid & out_ctrl.kind != IDLE) "word and control column in one output slot";
+    assert !(wire_open & !output.valid & out_ctrl.kind = IDLE) "idle slot inside a packet";
 
     if out_ctrl.kind = RESTART | out_ctrl.kind = RESTART_START then
       wire_next := retried_ackid;
@@ -577,6 +591,15 @@ ruleset column0 : symbol_t; column1 : symbol_t do
       endif;
     endif;
 
+    -- packet open on the wire
+    if out_ctrl.kind = RESTART then
+      wire_open := false;
+    elsif out_ctrl.kind = START | out_ctrl.kind = RESTART_START then
+      wire_open := true;
+    elsif output.valid & output.word = last_word(output.prio) then
+      wire_open := false;
+    endif;
+
     -- pipeline shift
     align_stage := data_stage;
     data_stage := access_stage;
@@ -596,6 +619,11 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     if !data_stage.valid then undefine data_stage; data_stage.valid := false; endif;
 
     control_second := control_first;
+    if early & control_first.kind = RESTART then
+      control_second.kind := IDLE;
+    elsif early then
+      control_second.kind := START;
+    endif;
     control_first := control;
     if control_first.kind = IDLE then undefine control_first; control_first.kind := IDLE; endif;
     if control_second.kind = IDLE then undefine control_second; control_second.kind := IDLE; endif;
@@ -696,6 +724,7 @@ begin
   wire_next := 0;
   undefine last_word_of;
   last_word_of.valid := false;
+  wire_open := false;
   resend_pending := false;
   undefine retry_age;
 end;
