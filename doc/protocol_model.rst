@@ -134,9 +134,13 @@ given below, for word *k* of a packet.
 A start-of-packet takes an output slot of its own, so packets of *L* words
 start at most once every *L* + 1 cycles. A replay waits until no write of a
 new packet remains in the pipeline, which costs one more cycle after a new
-packet. On packet-retry, reads and retry-store writes in progress stop at the
-next edge, and a new packet whose copy is not whole is withdrawn with its
-region space and left in the outbound store.
+packet, and while it waits no new packet of its priority or lower starts. On
+packet-retry, reads and retry-store writes in progress stop at the next
+edge, and a new packet whose copy is not whole is withdrawn with its region
+space and left in the outbound store. A restart-from-retry that cuts a
+packet already started on the wire takes the first slot after the last word
+sent. A start-of-packet decided with it then follows in a slot of its own
+at edge *c* + 3, so the first resent word keeps its edge.
 
 The partner acknowledges in ackID order. It may accept a packet once its end
 has left the output register, and retry a packet once its start has. After a
@@ -207,23 +211,28 @@ Each property is listed below with the model that checks it.
                                         restart-from-retry
    Retry latency         pipeline       The first resent word is in the output register
                                         no more than 7 edges after the packet-retry
+   Start order           pipeline       No packet starts while a packet of higher
+                                        priority waits to be sent again
+   Packet columns        pipeline       Every output slot from a start-of-packet to its
+                                        last word or restart-from-retry holds a word or
+                                        a control symbol
    ===================== ============== ==================================================
 
 5. Results
 ==========
 
 Both models pass. The figures below were given by ``make -f
-model/Makefile.model model``, which took 73 s in all, including compilation,
-on two threads.
+model/Makefile.model model``, which took 129 s in all for the three models
+of ``make model``, including compilation, on two threads.
 
 .. table:: Model results
 
    ================================ ============= =============== ===========
    Model                            States        Rules fired     Run time
    ================================ ============= =============== ===========
-   ``link_messages.m``              1,585,316     5,414,459       63 s
+   ``link_messages.m``              1,585,316     5,414,459       50 s
    ``link_messages.m``, two faults  4,926,964     19,470,926      224 s
-   ``start_pipeline.m``             1,228         2,881           below 1 s
+   ``start_pipeline.m``             3,737         10,441          below 1 s
    ================================ ============= =============== ===========
 
 The run with two faults was made once with ``FAULTS`` set to 2 in the source.
@@ -254,7 +263,13 @@ changed. The changed rules and the checks that caught them are listed below.
    Cut-off new packet left in the window                Whole copies        8
    Retry-store writes go on after packet-retry          Whole copies        15
    Next ackID counted from the retry store              ackID sequence      61
+   A replay's wait holds back only its own priority     Start order         72
+   restart-from-retry sent only from the second         Packet columns      8
+   control register
    ==================================================== =================== ===========
+
+The figures of the four start-decision rows above the last two were taken
+with two priorities and a window of three.
 
 6. Counterexamples and Tests
 ============================
@@ -328,7 +343,8 @@ link-response that arrives before then.
 7.7 The first read of a replay comes at least three edges after the last
 outbound-store read of a new packet sent before it, one edge later than a
 following new packet would start, so that it follows that packet's last
-retry-store write.
+retry-store write. While the replay waits for that write, no new packet of
+its priority or lower starts.
 
 7.8 A new packet whose last retry-store write falls at or after the edge where
 the replay read starts is always cut off on the wire, because its last word
@@ -373,7 +389,11 @@ free.
 8.2 Sizes
 ---------
 
-The sizes added to those of section 3.2 are listed below.
+The ECO model keeps two priorities, four ackIDs and a window of three. At
+these sizes a replay never waits for the copy of a packet of higher priority
+while a lower priority could start, so the start-order check, which the ECO
+model also makes, is exercised in ``start_pipeline.m`` only. The other sizes
+of section 3.2 are kept, and the sizes added are listed below.
 
 .. table:: ECO model sizes
 
@@ -399,7 +419,7 @@ that the count does not hold back.
 --------------
 
 The checks of the pipeline in section 4 (store port, whole copies, ackID
-sequence, retry latency) apply unchanged. Deadlock freedom now includes the
+sequence, retry latency, start order and packet columns) apply unchanged. Deadlock freedom now includes the
 partner's buffers: from every reachable state a state with every packet
 retired can be reached. An invariant holds the partner's buffers in use to
 the three that it has, and another holds each ``count_ok`` register equal to
@@ -419,13 +439,15 @@ they add no state.
    ================================ ============= =============== ===========
    Model                            States        Rules fired     Run time
    ================================ ============= =============== ===========
-   ``start_pipeline_eco.m``         401,670       2,649,000       114 s
+   ``start_pipeline_eco.m``         400,908       2,645,698       69 s
    ================================ ============= =============== ===========
 
 The changed models below each fail one check, except the last two, which
 show that the model does not depend on those rules. The testbench's
 reference count follows both, so a start that depends on them is checked
-there (``testbench.rst`` section 10).
+there (``testbench.rst`` section 10). The state counts of the rows other
+than the packet-columns row are those of the model without the early
+restart-from-retry of section 3.1.
 
 .. table:: Checks on changed ECO models
 
@@ -438,6 +460,8 @@ there (``testbench.rst`` section 10).
    No status symbols, counts only with acknowledgements Deadlock freedom    191,228
    Packets started without a count take any free buffer Deadlock freedom    481,110
    Replays not counted                                  Deadlock freedom    454,165
+   restart-from-retry sent only from the second         Packet columns      64
+   control register
    A start in the cycle of a new count not taken off it No error            370,497
    The count of column 0 kept                           No error            433,735
    ``count_ok`` loaded as if no packet started          count_ok invariant  6
