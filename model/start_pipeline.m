@@ -6,19 +6,23 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 -- One rule firing is one clk_link cycle. Priority 0 packets are three words
--- and priority 1 packets two, and each retry-store region holds two of its
--- packets, so the regions are 6 and 4 words.
+-- and priority 1 and 2 packets two, and each retry-store region holds two of
+-- its packets, so the regions are 6, 4 and 4 words. Three priorities and a
+-- window of five are the fewest at which a replay can wait for the copy of a
+-- higher priority's new packet while a new packet of lower priority is free
+-- to start under its reservation.
 
 const
-  ACKIDS        : 4;
-  WINDOW        : 3;
+  PRIORITIES    : 3;
+  ACKIDS        : 6;
+  WINDOW        : 5;
   PACKETS       : 3;
   ENTRIES       : 2;
   LATENCY_LIMIT : 7;
 
 type
   ackid_t        : 0..ACKIDS-1;
-  prio_t         : 0..1;
+  prio_t         : 0..PRIORITIES-1;
   seq_t          : 0..PACKETS-1;
   count_t        : 0..PACKETS;
   entry_index_t  : 0..ENTRIES-1;
@@ -26,7 +30,7 @@ type
   window_index_t : 0..WINDOW-1;
   window_count_t : 0..WINDOW;
   word_t         : 0..2;
-  address_t      : 0..9;
+  address_t      : 0..13;
   age_t          : 0..LATENCY_LIMIT+1;
 
   source_t : enum { OUTBOUND, RETRY_STORE };
@@ -96,6 +100,7 @@ var
   retried_ackid   : ackid_t;
   wire_next       : ackid_t;
   last_word_of    : word_ref_t;
+  wire_open       : boolean;
   resend_pending  : boolean;
   retry_age       : age_t;
 
@@ -110,7 +115,7 @@ end;
 
 function region_base(p : prio_t) : address_t;
 begin
-  if p = 0 then return 0; else return 6; endif;
+  if p = 0 then return 0; else return 2 + 4 * p; endif;
 end;
 
 function entry_of(p : prio_t; s : seq_t) : entry_index_t;
@@ -149,9 +154,14 @@ begin
   return outbound[p] > 0 & !in_region(p, next_new(p));
 end;
 
-function outstanding() : 0..2*ENTRIES;
+function outstanding() : 0..PRIORITIES*ENTRIES;
+var held : 0..PRIORITIES*ENTRIES;
 begin
-  return region[0].count + region[1].count;
+  held := 0;
+  for p : prio_t do
+    held := held + region[p].count;
+  endfor;
+  return held;
 end;
 
 function waiting_entry(p : prio_t) : entry_count_t;
@@ -186,12 +196,20 @@ begin
   return waiting_entry(p) < ENTRIES & !writes_pending();
 end;
 
+-- A replay held for that write holds back every lower priority as well, so
+-- that no lower priority starts in its place.
+function replay_held(p : prio_t) : boolean;
+begin
+  return writes_pending()
+       & exists q : prio_t do q >= p & waiting_entry(q) < ENTRIES endexists;
+end;
+
 function may_start_new(p : prio_t) : boolean;
 begin
   return waiting_entry(p) = ENTRIES
        & new_waiting(p)
        & region[p].count < ENTRIES
-       & outstanding() < WINDOW - 1 + p;
+       & outstanding() < WINDOW - PRIORITIES + 1 + p;
 end;
 
 -- Each start condition ends in a hook cell whose enable the base ties high
@@ -203,7 +221,13 @@ end;
 
 function may_start(p : prio_t) : boolean;
 begin
-  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & hook_enable(p);
+  return window_count < WINDOW & (may_replay(p) | may_start_new(p)) & !replay_held(p)
+       & hook_enable(p);
+end;
+
+function any_may_start() : boolean;
+begin
+  return exists p : prio_t do may_start(p) endexists;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -319,6 +343,7 @@ ruleset column0 : symbol_t; column1 : symbol_t do
       read      : boolean;
       output    : word_ref_t;
       out_ctrl  : control_t;
+      early     : boolean;
   begin
     -- symbols in column order
     retried := false;
@@ -335,8 +360,12 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     if retried then
       control.kind := RESTART;
     endif;
-    if port_free() & (may_start(1) | may_start(0)) then
-      if may_start(1) then p := 1; else p := 0; endif;
+    if port_free() & any_may_start() then
+      for q : prio_t do
+        if may_start(q) then p := q; endif;
+      endfor;
+      assert !exists q : prio_t do q > p & waiting_entry(q) < ENTRIES endexists
+        "lower priority starts while a replay waits";
       if may_replay(p) then
         i := waiting_entry(p);
         s := region[p].entry[i].seq;
@@ -364,7 +393,7 @@ ruleset column0 : symbol_t; column1 : symbol_t do
       window[window_count].begun := false;
       window[window_count].ended := false;
       window_count := window_count + 1;
-    elsif resend_pending & !(may_start(1) | may_start(0))
+    elsif resend_pending & !any_may_start()
           & window_count = 0 & outstanding() = 0 then
       resend_pending := false;
     endif;
@@ -400,7 +429,19 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     -- output register at the next edge
     output := align_stage;
     out_ctrl := control_second;
+
+    -- A restart-from-retry that cuts a packet open on the wire takes the
+    -- first free slot after its last word, so no idle slot falls inside the
+    -- packet. A start-of-packet decided with it follows in a slot of its own.
+    early := wire_open & !output.valid & control_second.kind = IDLE
+           & (control_first.kind = RESTART | control_first.kind = RESTART_START);
+    if early then
+      undefine out_ctrl;
+      out_ctrl.kind := RESTART;
+    endif;
+
     assert !(output.valid & out_ctrl.kind != IDLE) "word and control column in one output slot";
+    assert !(wire_open & !output.valid & out_ctrl.kind = IDLE) "idle slot inside a packet";
 
     if out_ctrl.kind = RESTART | out_ctrl.kind = RESTART_START then
       wire_next := retried_ackid;
@@ -440,6 +481,15 @@ ruleset column0 : symbol_t; column1 : symbol_t do
       endif;
     endif;
 
+    -- packet open on the wire
+    if out_ctrl.kind = RESTART then
+      wire_open := false;
+    elsif out_ctrl.kind = START | out_ctrl.kind = RESTART_START then
+      wire_open := true;
+    elsif output.valid & output.word = last_word(output.prio) then
+      wire_open := false;
+    endif;
+
     -- pipeline shift
     align_stage := data_stage;
     data_stage := access_stage;
@@ -459,6 +509,11 @@ ruleset column0 : symbol_t; column1 : symbol_t do
     if !data_stage.valid then undefine data_stage; data_stage.valid := false; endif;
 
     control_second := control_first;
+    if early & control_first.kind = RESTART then
+      control_second.kind := IDLE;
+    elsif early then
+      control_second.kind := START;
+    endif;
     control_first := control;
     if control_first.kind = IDLE then undefine control_first; control_first.kind := IDLE; endif;
     if control_second.kind = IDLE then undefine control_second; control_second.kind := IDLE; endif;
@@ -515,6 +570,7 @@ begin
   wire_next := 0;
   undefine last_word_of;
   last_word_of.valid := false;
+  wire_open := false;
   resend_pending := false;
   undefine retry_age;
 end;
@@ -532,5 +588,6 @@ invariant "region holds every outstanding packet"
   endforall;
 
 liveness "every packet retired"
-  outbound[0] = 0 & outbound[1] = 0
-  & region[0].count = 0 & region[1].count = 0;
+  forall p : prio_t do
+    outbound[p] = 0 & region[p].count = 0
+  endforall;
