@@ -482,7 +482,7 @@ class Bridge:
         size = body[4] & 0x0F
         tid = body[5]
         if ftype == FTYPE_RESPONSE:
-            return self.inbound_response(priority, ttype, size, tid, body[6:])
+            return self.inbound_response(priority, ttype, size, tid, body[6:], src_id)
 
         if ttype != TTYPE_REQUEST:
             return self.drop("ttype", "CNT_RX_DROP")
@@ -507,7 +507,7 @@ class Bridge:
                         src_node=self.node_id, rio_id=src_id, txn_id=tid)
         return mesh_packet(priority, head, address, data)
 
-    def inbound_response(self, priority, ttype, status, tag, payload):
+    def inbound_response(self, priority, ttype, status, tag, payload, src_id):
         responses = (TTYPE_RESPONSE_NODATA, TTYPE_RESPONSE_DATA)
         if ttype == TTYPE_RESPONSE_DATA and status == RIO_STATUS_DONE and payload:
             mesh_status = STATUS_DONE
@@ -531,7 +531,7 @@ class Bridge:
             length = len(data) - 1
         head = MeshHead(type=MESH_RESPONSE, status=mesh_status,
                         length=length, dest_node=entry["src_node"],
-                        src_node=self.node_id, rio_id=entry["device_id"], txn_id=entry["txn_id"])
+                        src_node=self.node_id, rio_id=src_id, txn_id=entry["txn_id"])
         return mesh_packet(priority, head, data=data)
 
     # response timeout and link reset

@@ -40,14 +40,14 @@ def read_packet(vc, doublewords, address=0x40000100, src_node=0x31, txn_id=0x44,
     return model.mesh_packet(vc, head, address)
 
 
-def response_body(priority, tag, data=None, dest_id=model.DEVICE_ID):
+def response_body(priority, tag, data=None, dest_id=model.DEVICE_ID, src_id=0x22):
     if data is None:
         fields = bytes([(model.TTYPE_RESPONSE_NODATA << 4) | model.RIO_STATUS_ERROR, tag])
         payload = b""
     else:
         fields = bytes([(model.TTYPE_RESPONSE_DATA << 4) | model.RIO_STATUS_DONE, tag])
         payload = b"".join(value.to_bytes(8, "big") for value in data)
-    header = model.transport_header(priority, model.FTYPE_RESPONSE, dest_id, 0x22)
+    header = model.transport_header(priority, model.FTYPE_RESPONSE, dest_id, src_id)
     return model.frame(header + fields + payload)
 
 
@@ -276,6 +276,13 @@ def test_response_goes_to_requester():
     assert (head.dest_node, head.src_node, head.txn_id) == (0x12, model.NODE_ID, 0x34)
     assert mesh.flits[1:-1] == [5, 6, 7, 8]
     assert bridge.tags.state[0] == model.FREE
+
+
+def test_response_rio_id_is_its_source():
+    bridge = model.Bridge()
+    bridge.outbound(read_packet(0, 1, rio_id=0x22))
+    mesh = bridge.inbound(response_body(1, 0, data=[9], src_id=0x33))
+    assert model.MeshHead.unpack(mesh.flits[0]).rio_id == 0x33
 
 
 # ----------------------------------------------------------------------------
