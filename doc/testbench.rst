@@ -186,7 +186,7 @@ below.
    ============== ============= =============
    Run            Starts        Retries
    ============== ============= =============
-   ``workload``   56            0
+   ``workload``   51            0
    ``mapping``    69            0
    ``retry``      295           18
    ``replays``    53            4
@@ -370,9 +370,13 @@ measurements are printed as ``INFO`` lines.
                                         (limit 7)
    ``nwrite_cycles_paced``  workload    Mean spacing with ``pcs_tx_ready`` low
                                         one cycle in 16 (INFO)
-   ``nwrite_cycles_mesh``   workload    Mean spacing of 256-byte NWRITEs fed
+   ``nwrite_cycles_mesh``   workload    Mean spacing from the fourth to the
+                                        twelfth of twelve 256-byte NWRITEs fed
                                         from mesh VCs 0 and 1 (INFO)
    ======================== =========== ======================================
+
+The workload run fails when it cannot print ``nwrite_cycles_mesh``, that is,
+when fewer than twelve of those NWRITEs start.
 
 6. Signatures
 =============

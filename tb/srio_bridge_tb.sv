@@ -589,12 +589,15 @@ module srio_bridge_tb;
 
     // Fed from the mesh on two VCs
     first = u_partner.sop_cycles.size();
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 12; i++)
       mesh_write_on(i % 2, 32);
     drain(8000, "mesh-fed NWRITEs");
     if (u_partner.sop_cycles.size() >= first + 12) begin
       mesh_mean = real'(u_partner.sop_cycles[first + 11] - u_partner.sop_cycles[first + 3]) / 8.0;
       $display("INFO nwrite_cycles_mesh %0.2f", mesh_mean);
+    end else begin
+      report($sformatf("mesh-fed NWRITEs: %0d start-of-packets, nwrite_cycles_mesh needs 12",
+                       u_partner.sop_cycles.size() - first));
     end
 
     // Sustained traffic both ways
