@@ -290,7 +290,8 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   a partner packet in the first cycle after it. VC 3 must be
                   closed by a tail flit with a bad CRC-32. The first
                   link-request must follow the release by ``ACK_TIMEOUT`` x 16
-                  cycles, within 4076 to 4300 cycles
+                  cycles, within 4076 to 4300 cycles. A read whose data was
+                  cut must then get its error response
    ``reset_mesh`` ``rst_mesh_n`` alone at three phases in mid-traffic, with a
                   head flit at the third ``clk_mesh`` edge after the release
    ``reset_apb``  ``rst_apb_n`` alone during a write at two phases, ``irq``
@@ -337,12 +338,12 @@ past the release of its stale tag reaches the next read to take that tag.
 The reset runs accept the losses that section 8 of ``interface.rst`` allows.
 A mesh packet whose head reached the bridge before ``rst_link_n`` may be lost,
 and so may a partner packet already sent. Each output VC may be closed once
-with a bad CRC-32, and a read whose response is cut in this way has no
-other. A read whose NREAD the partner had seen, and whose RESPONSE the partner
-had not yet started, gets exactly one response, real or error, and any other
-read gets at most one. After ``rst_mesh_n`` the first two inbound packets of
-each VC, every unanswered read and every packet still in the crossing may be
-lost.
+with a bad CRC-32. A read whose data is cut in this way must then get an
+error response, and one whose error response is cut gets no other, because
+its tag is already stale. A read whose NREAD the partner had seen gets
+exactly one response, real or error, and any other read gets at most one.
+After ``rst_mesh_n`` the first two inbound packets of each VC, every
+unanswered read and every packet still in the crossing may be lost.
 
 5. Figures
 ==========
@@ -454,11 +455,6 @@ The items below are not checked by the bench.
 - Counter saturation at 0xFFFF is not reached.
 - ``ACK_TIMEOUT`` and ``RESPONSE_TIMEOUT`` are checked only against the
   windows of the ``recovery`` and ``tags`` runs, not to the cycle.
-- A RESPONSE that the bridge has forwarded, and so freed its tag, but not yet
-  written to the mesh when ``rst_link_n`` falls is lost without an error
-  response. The specification does not cover this case, and the
-  ``reset_link`` run accepts a read that gets no response when the partner
-  had started its RESPONSE before the reset.
 - The reference count of the ECO runs (section 10) is exact only while
   ``pcs_tx_ready`` is high. Within eight cycles of a cycle with it low, a
   start passes when the count of any of the eight decision cycles before it

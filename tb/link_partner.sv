@@ -241,7 +241,6 @@ module link_partner
   bit           ready_low_in_measure = 0;
   bit           retry_mid_packet = 0;
 
-  bit           response_started[256];
   logic [7:0]   nread_seen[256];
   logic [31:0]  nread_address[256];
   bit           tag_busy[256];
@@ -251,7 +250,6 @@ module link_partner
   initial
     for (int i = 0; i < 256; i++) begin
       nread_seen[i] = 8'h00;
-      response_started[i] = 0;
       nread_address[i] = 32'h0;
       tag_busy[i] = 0;
     end
@@ -553,7 +551,6 @@ module link_partner
     unretired.delete(fingerprint(packet.bytes));
     delivered_by_prio[packet.prio]++;
     if (packet.ftype() == FTYPE_NREAD) begin
-      response_started[int'(packet.tid())] = 0;
       nread_seen[int'(packet.tid())] = 8'h00;
       tag_busy[int'(packet.tid())] = 1;
     end
@@ -873,8 +870,6 @@ module link_partner
     current = take_next();
     current.ackid = int'(next_ackid);
     current.started = 1;
-    if (current.ftype() == FTYPE_RESPONSE)
-      response_started[int'(current.tid())] = 1;
     current_ackid = current.wrong_ackid_once ? next_ackid + 5'd1 : next_ackid;
     current_corrupt = current.corrupt_once;
     current_stomp = current.stomp_once;

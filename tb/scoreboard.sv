@@ -20,6 +20,7 @@ module scoreboard
     realtime     seen_at;
     bit          optional;
     bit          answered;
+    bit          cut;
     bit          error_status;
     realtime     answered_at;
   } read_t;
@@ -71,6 +72,7 @@ module scoreboard
       entry.seen_at = 0.0;
       entry.optional = 0;
       entry.answered = 0;
+      entry.cut = 0;
       entry.error_status = 0;
       entry.answered_at = 0.0;
       expected.serial = reads.size();
@@ -221,9 +223,14 @@ module scoreboard
         closure_allowed[v] = 0;
         count_closures++;
         $display("INFO %0t packet closed by rst_link_n: %s", $time, got.describe());
-        // A read response cut by the reset leaves its read with no whole response
+        // A read whose data the reset cut still needs its error response. A
+        // cut error response leaves the read with none, because its tag is
+        // already stale.
         if (head[63:62] == 2'd2 && index >= 0) begin
-          reads[index].answered = 1;
+          if (head[61:60] == 2'd1)
+            reads[index].answered = 1;
+          else
+            reads[index].cut = 1;
           count_cut_responses++;
         end
       end else begin

@@ -1696,13 +1696,6 @@ module srio_bridge_tb;
       u_board.link_reset();
       u_router.credit_delay_min = 1;
       u_router.credit_delay_max = 3;
-
-      // A response already sent may be forwarded and then lost with the
-      // converter, after its tag was freed, so its read may get nothing
-      foreach (u_board.reads[i])
-        if (u_board.reads[i].seen && !u_board.reads[i].answered
-            && u_partner.response_started[u_board.reads[i].tag])
-          u_board.reads[i].optional = 1;
       u_partner.start_link_check();
       link_requests = u_partner.count_link_requests_seen;
       fork
@@ -1728,6 +1721,10 @@ module srio_bridge_tb;
     drain(30000, "rst_link_n");
     if (u_board.closure_allowed[3])
       report("VC 3 left open after rst_link_n");
+    foreach (u_board.reads[i])
+      if (u_board.reads[i].cut && !u_board.reads[i].answered)
+        report($sformatf("read on VC %0d with tag %0d got no error response after rst_link_n cut its data",
+                         u_board.reads[i].vc, u_board.reads[i].tag));
     $display("INFO closed VCs %0d, responses cut %0d, packets lost %0d, error responses %0d",
              u_board.count_closures, u_board.count_cut_responses, u_board.count_lost,
              u_board.count_error_responses);
