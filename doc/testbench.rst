@@ -61,7 +61,8 @@ ends with ``BENCH PASS`` when no check failed, after a line
 ``SIGNATURE NAME HEX``. Every failed check prints a line that starts with
 ``ERROR``, the run then ends with ``BENCH FAIL``, and it stops early after 20
 errors. A watchdog ends the run with ``BENCH FAIL`` after 500 us of simulated
-time (800 us for ``workload``, ``tags`` and ``full``, 1 ms for ``reset_link``).
+time (800 us for ``workload`` and ``full``, 1 ms for ``reset_link`` and 1.2 ms
+for ``tags``).
 
 3. Checks in Every Run
 ======================
@@ -193,7 +194,7 @@ below.
    ``errors``     65            1
    ``recovery``   18            0
    ``full``       345           5
-   ``tags``       3624          269
+   ``tags``       4144          269
    ``reset_link`` 16            0
    ``reset_mesh`` 8             0
    ``reset_apb``  29            0
@@ -281,7 +282,9 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   three passes of its 256 entries. Then 256 reads at once
                   when those stale tags are due back, and a read every six
                   cycles for 12000 cycles, in which a read that takes an even
-                  tag is answered only after its timeout
+                  tag is answered only after its timeout. Last, responses held
+                  back by a stalled VC 1, stored or refused, and RESPONSEs with
+                  status ERROR of ttype 0 and 8
    ``reset_link`` ``rst_link_n`` alone at three phases in mid-traffic, the
                   last with the background traffic stopped, after a 256-byte
                   read on VC 2 with credits returned late, when the router is
@@ -331,9 +334,29 @@ they are. In the stream that follows, the partner answers a read with an odd
 tag at once and one with an even tag only when its error response has
 reached the mesh, and that late response frees the stale tag. Each read with
 an even tag must get an error response 700 to 1300 cycles after its NREAD,
-and each read with an odd tag its data. The stream is kept to one read in six
-cycles. A faster one fills the inbound store, and a response that then waits
-past the release of its stale tag reaches the next read to take that tag.
+and each read with an odd tag its data. The stream is one read in six
+cycles, so that allocations fall in many phases of the sweep.
+
+The last cases of the ``tags`` run hold a RESPONSE back behind priority 1
+NWRITEs of 256 bytes, which the router stalls by returning no credit on VC 1.
+In the first two, a two-doubleword read on VC 0 times out, and its late
+RESPONSE then waits behind one such NWRITE in inbound region 1, or is
+refused with packet-retry once three of them fill the region. Each NWRITE
+must be accepted before the next packet is sent. Eight sweeps after the
+timeout, reads on VC 2 take tags until one takes the stale tag again, and
+that read is answered only once VC 1 moves and the NWRITEs reach the mesh.
+It must get its own data, the late RESPONSE must be dropped, and the case
+must count exactly one drop and one timeout, and no unexpected response. In
+the third case, a RESPONSE accepted within 600 cycles of its NREAD waits
+behind one stalled NWRITE for 2500 cycles, past the time at which its tag
+would time out. Its read must get the data, and no counter may move.
+
+Three four-doubleword reads are then answered by a RESPONSE with status
+ERROR: ttype 0 without payload on VC 1, ttype 8 without payload on VC 0 and
+ttype 8 with one doubleword on VC 2. Each read must get an error response
+of two flits on VC *p* + 1 within 600 cycles. The run then waits 1500
+cycles, and ``CNT_RX_DROP``, ``CNT_TIMEOUT`` and ``CNT_UNEXPECTED`` must
+still read 0, because each tag was freed by its RESPONSE.
 
 The reset runs accept the losses that section 8 of ``interface.rst`` allows.
 A mesh packet whose head reached the bridge before ``rst_link_n`` may be lost,

@@ -1505,9 +1505,7 @@ module srio_bridge_tb;
     // many phases of the sweep. A read that takes an odd tag is answered at
     // once. One that takes an even tag is answered only after its error
     // response, which must come within four sweeps, and the late response
-    // frees its stale tag. A faster stream fills the inbound store, and a
-    // response that waits there past the release of its stale tag reaches
-    // the next read to take that tag.
+    // frees its stale tag.
     even_tags_late = 1;
     index = u_board.reads.size();
     issued = u_partner.cycle;
@@ -1524,6 +1522,18 @@ module srio_bridge_tb;
     even_tags_late = 0;
     drain(20000, "reads beside timeouts");
     late_windows(index);
+
+    // Responses that wait in the bridge or at its receiver, and status ERROR
+    clear_response_counters();
+    late_response_case("late response stored", 1);
+    late_response_case("late response refused", 3);
+    timely_response_case("response held past its timeout");
+    error_status_case(1, 0, 0);
+    error_status_case(0, 8, 0);
+    error_status_case(2, 8, 1);
+    link_cycles(1500);
+    drain(20000, "status ERROR");
+    expect_response_counters("status ERROR", 0, 0, 0);
   endtask
 
   // From first on, a read with an even tag gets its error response three to
@@ -1612,6 +1622,209 @@ module srio_bridge_tb;
       order.delete(place);
     end
     $display("INFO tag order checked over %0d NREADs", nread_tags.size());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Responses held back
+  // ---------------------------------------------------------------------------
+  task automatic clear_response_counters();
+    u_apb.write(REG_CNT_RX_DROP, 32'h0);
+    u_apb.write(REG_CNT_TIMEOUT, 32'h0);
+    u_apb.write(REG_CNT_UNEXPECTED, 32'h0);
+  endtask
+
+  task automatic expect_response_counters(input string name, input int rx_drop, input int timeout,
+                                          input int unexpected);
+    logic [31:0] drops;
+    logic [31:0] timeouts;
+    logic [31:0] unexpected_count;
+    read_register(REG_CNT_RX_DROP, drops);
+    read_register(REG_CNT_TIMEOUT, timeouts);
+    read_register(REG_CNT_UNEXPECTED, unexpected_count);
+    if (int'(drops) != rx_drop || int'(timeouts) != timeout || int'(unexpected_count) != unexpected)
+      report($sformatf("%s: CNT_RX_DROP %0d, CNT_TIMEOUT %0d, CNT_UNEXPECTED %0d, expected %0d, %0d, %0d",
+                       name, drops, timeouts, unexpected_count, rx_drop, timeout, unexpected));
+    clear_response_counters();
+  endtask
+
+  task automatic next_held_read(input string name, output rio_packet nread);
+    int waited = 0;
+    while (held_reads.size() == 0 && waited < 2000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    nread = held_reads.size() != 0 ? held_reads.pop_front() : null;
+    if (nread == null)
+      report($sformatf("%s: no NREAD", name));
+  endtask
+
+  // The router holds the credits of VC 1 while the partner sends the given
+  // number of 256-byte priority 1 NWRITEs and then a RESPONSE, which waits
+  // behind them in inbound region 1. Each write must be accepted before the
+  // next packet is sent, so that a full region refuses the RESPONSE and
+  // never a write.
+  task automatic response_behind_writes(input string name, input int writes, input rio_packet response);
+    int waited = 0;
+    int retries = u_partner.count_retry_received;
+    u_router.credit_allow[1] = 0;
+    for (int i = 0; i < writes; i++) begin
+      partner_write(1, 32);
+      while (u_partner.queued() != 0 && waited < 2000) begin
+        @(posedge clk_link);
+        waited++;
+      end
+    end
+    if (u_partner.count_retry_received != retries || u_partner.queued() != 0)
+      report($sformatf("%s: region 1 full before the response", name));
+    u_partner.send(response);
+  endtask
+
+  // Every held NREAD is answered but the first one with the given tag
+  function automatic void answer_held_reads(input logic [7:0] tag, inout rio_packet reuse);
+    while (held_reads.size() != 0) begin
+      rio_packet held = held_reads.pop_front();
+      if (held.tid() == tag && reuse == null)
+        reuse = held;
+      else
+        respond_to(held);
+    end
+  endfunction
+
+  // Read A times out and its tag turns stale. Its late RESPONSE then waits
+  // behind stalled writes on VC 1, stored in inbound region 1 after one
+  // write, or refused with packet-retry once three writes fill the region.
+  // Eight sweeps later reads on VC 2 cycle through the pool until one, read
+  // B, takes the stale tag again, and B is answered only after VC 1 has
+  // moved. B must get its own data, and the late RESPONSE must be dropped
+  // and counted as one for a stale tag.
+  task automatic late_response_case(input string name, input int writes);
+    rio_packet  nread;
+    rio_packet  reuse = null;
+    int         first = u_board.reads.size();
+    int         retries;
+    int         sent = 0;
+    int         waited = 0;
+    logic [7:0] tag;
+
+    partner_responds = 0;
+    mesh_read_on(0, 2);
+    next_held_read(name, nread);
+    if (nread == null)
+      return;
+    tag = nread.tid();
+    while (!u_board.reads[first].answered && waited < 3000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (!u_board.reads[first].error_status)
+      report($sformatf("%s: no error response for tag %0d after its timeout", name, tag));
+    link_cycles(20);
+
+    retries = u_partner.count_retry_received;
+    response_behind_writes(name, writes, response_for(nread));
+    link_cycles(2048);
+    $display("INFO %s: packet-retry %0d times while VC 1 was held", name,
+             u_partner.count_retry_received - retries);
+
+    // Reads until the stale tag is issued again, four at a time. Once VC 1
+    // moves, B is answered as soon as the writes have reached the mesh, well
+    // before its own timeout.
+    waited = 0;
+    while (reuse == null && waited < 20000) begin
+      answer_held_reads(tag, reuse);
+      if (reuse == null && sent < 300 && u_board.open_reads() < 4) begin
+        mesh_read_on(2, 1);
+        sent++;
+      end
+      @(posedge clk_link);
+      waited++;
+    end
+    if (reuse == null)
+      $display("INFO %s: tag %0d not issued again in %0d reads", name, tag, sent);
+    else
+      $display("INFO %s: tag %0d issued again to read %0d", name, tag, sent);
+
+    u_router.credit_allow[1] = -1;
+    waited = 0;
+    while (u_board.open_in() != 0 && waited < 600) begin
+      answer_held_reads(tag, reuse);
+      @(posedge clk_link);
+      waited++;
+    end
+    repeat (100) begin
+      answer_held_reads(tag, reuse);
+      @(posedge clk_link);
+    end
+    partner_responds = 1;
+    answer_held_reads(tag, reuse);
+    if (reuse != null)
+      respond_to(reuse);
+    drain(20000, name);
+    for (int i = first + 1; i < u_board.reads.size(); i++)
+      if (u_board.reads[i].tag == int'(tag) && u_board.reads[i].error_status)
+        report($sformatf("%s: read B with tag %0d got an error response", name, tag));
+    expect_response_counters(name, 1, 1, 0);
+  endtask
+
+  // A RESPONSE accepted long before its tag's timeout waits behind a stalled
+  // write in inbound region 1 for more than four sweeps. Its read must get
+  // the data and not an error response.
+  task automatic timely_response_case(input string name);
+    rio_packet nread;
+    int        index = u_board.reads.size();
+    longint    issued;
+    int        waited = 0;
+
+    partner_responds = 0;
+    mesh_read_on(0, 2);
+    next_held_read(name, nread);
+    if (nread == null)
+      return;
+    issued = u_partner.cycle;
+    response_behind_writes(name, 1, response_for(nread));
+    while (u_partner.queued() != 0 && waited < 2000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    $display("INFO %s: RESPONSE accepted %0d cycles after its NREAD", name, u_partner.cycle - issued);
+    if (u_partner.queued() != 0 || u_partner.cycle - issued > 600)
+      report($sformatf("%s: RESPONSE not accepted within 600 cycles of its NREAD", name));
+    link_cycles(2500);
+    u_router.credit_allow[1] = -1;
+    partner_responds = 1;
+    drain(20000, name);
+    if (u_board.reads[index].error_status)
+      report($sformatf("%s: read with tag %0d got an error response after its RESPONSE was accepted",
+                       name, nread.tid()));
+    expect_response_counters(name, 0, 0, 0);
+  endtask
+
+  // A RESPONSE with status ERROR and the given ttype and payload answers a
+  // four-doubleword read on VC vc. The error response must follow at once.
+  task automatic error_status_case(input int vc, input int ttype, input int doublewords);
+    string     name = $sformatf("status ERROR, ttype %0d, %0d doublewords", ttype, doublewords);
+    rio_packet nread;
+    int        index = u_board.reads.size();
+    longint    sent_at;
+
+    partner_responds = 0;
+    mesh_read_on(vc, 4);
+    next_held_read(name, nread);
+    if (nread == null)
+      return;
+    u_partner.send(rio_response(vc + 1, nread.bytes[3], nread.bytes[2], nread.tid(), ttype, 7,
+                                {nread.address()[31:3], 3'b000}, doublewords, u_board.partner_salt));
+    sent_at = u_partner.cycle;
+    while (!u_board.reads[index].answered && u_partner.cycle - sent_at < 600)
+      @(posedge clk_link);
+    if (!u_board.reads[index].answered)
+      report($sformatf("%s: no error response within 600 cycles", name));
+    else if (!u_board.reads[index].error_status)
+      report($sformatf("%s: read response with data", name));
+    else
+      $display("INFO %s: error response %0d cycles after the RESPONSE was sent", name,
+               u_partner.cycle - sent_at);
+    partner_responds = 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2206,10 +2419,12 @@ module srio_bridge_tb;
   initial begin
     longint limit_ns = 500_000;
     #0;
-    if (test_name == "tags" || test_name == "full" || test_name == "workload")
+    if (test_name == "full" || test_name == "workload")
       limit_ns = 800_000;
     if (test_name == "reset_link")
       limit_ns = 1_000_000;
+    if (test_name == "tags")
+      limit_ns = 1_200_000;
     fork
       begin
         #(real'(limit_ns));
