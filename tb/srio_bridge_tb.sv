@@ -1730,7 +1730,7 @@ module srio_bridge_tb;
     // moves, B is answered as soon as the writes have reached the mesh, well
     // before its own timeout.
     waited = 0;
-    while (reuse == null && waited < 20000) begin
+    while (reuse == null && (sent < 300 || u_board.open_reads() != 0) && waited < 20000) begin
       answer_held_reads(tag, reuse);
       if (reuse == null && sent < 300 && u_board.open_reads() < 4) begin
         mesh_read_on(2, 1);
