@@ -107,8 +107,10 @@ direction. Each column has a two-bit kind.
    ================= ===== ==================================================
 
 A transmit word is transferred in a cycle where ``pcs_tx_valid`` and
-``pcs_tx_ready`` are both high. While ``pcs_tx_ready`` is low the bridge holds
-``pcs_tx_valid``, ``pcs_tx_kind`` and ``pcs_tx_data`` unchanged. While
+``pcs_tx_ready`` are both high. A presented word is held unchanged until
+``pcs_tx_ready`` is high, and ``pcs_tx_valid`` may rise while
+``pcs_tx_ready`` is low. Only the loss of the link and ``rst_link_n``
+withdraw a word that was not taken (sections 6.2 and 8). While
 ``pcs_tx_valid`` is low the PCS sends idle. The receive side has no
 back-pressure.
 
@@ -182,7 +184,9 @@ on receive.
    ======== ============= =====================================================
    63:62    ``type``      0 write, 1 read, 2 read response
    61:60    ``status``    Response: 0 done, 1 error. Requests: 0
-   59:54    ``length``    Payload in doublewords, minus one
+   59:54    ``length``    Payload in doublewords, minus one. An error response
+                          made by the bridge carries the length of the read's
+                          response
    53:48    reserved
    47:40    ``dest_node`` Mesh node that receives the packet
    39:32    ``src_node``  Mesh node that sent the packet
@@ -306,8 +310,12 @@ credits returned.
    NREAD, prio *p*        Read on VC *p*, fields as for NWRITE, ``length`` from
                           rdsize
    RESPONSE, prio *p*     Read response on VC *p* to the requester saved for
-                          targetTID, with its ``txn_id``; status ERROR gives an
+                          targetTID, with its ``txn_id``, ``src_node``
+                          ``NODE_ID``, ``rio_id`` srcID; status ERROR gives an
                           error response
+   Response timeout       Error response to the requester (section 5.2),
+                          fields as for a RESPONSE but ``rio_id`` the NREAD's
+                          destID, saved with the tag
    ====================== =====================================================
 
 An inbound packet is dropped and counted in ``CNT_RX_DROP`` when its
@@ -321,7 +329,8 @@ flit count differs from its ``length``, or whose ``status`` is 2 or 3, is
 dropped and counted in ``CNT_MESH_DROP``, and so is an error response that
 carries data flits. A packet that is dropped for its head is counted there
 even if its CRC-32 is also bad. A head flit in the middle of a packet drops
-that packet and starts a new one. Packets lost to ``rst_mesh_n`` or
+that packet, which is counted in ``CNT_MESH_DROP``, and starts a new one.
+Packets lost to ``rst_mesh_n`` or
 ``rst_link_n`` are not counted.
 
 5. Tags
@@ -344,13 +353,28 @@ A RESPONSE is forwarded only while its tag is outstanding, and the tag is
 then freed. A RESPONSE for a stale tag is dropped and frees the tag. A
 RESPONSE for a free tag is dropped and counted as unexpected.
 
+The tag is looked up when the receiver takes the RESPONSE in (section 6.3),
+not when the packet leaves the inbound store. A RESPONSE taken in while its
+tag is outstanding is forwarded, and until then the tag neither times out
+nor returns to the pool, however long the RESPONSE waits in the store. A
+RESPONSE taken in for a stale tag keeps the tag from its release in the same
+way until it is dropped. A RESPONSE for a free tag, and one for a stale tag
+whose inbound region is full, is accepted without waiting for room and
+dropped at once. One whose first word follows the end of another such
+RESPONSE within three cycles is stored instead, or refused with packet-retry
+when its region is full, and judged when it leaves the store.
+
 Tags age in sweeps. One sweep is 256 x (``RESPONSE_TIMEOUT`` + 1) ``clk_link``
 cycles, and a tag that is still outstanding in its fourth sweep times out.
 The requester then receives an error response on VC *p* + 1, for a read of
 priority *p*, and the tag turns stale. A stale tag returns to the pool after
 four more sweeps, counted only once the partner has acknowledged the NREAD,
-or the NREAD has been deleted by a link reset. A tag is therefore never
-reissued while its request can still be sent.
+or the NREAD has been deleted by a link reset. A sweep in which the receiver
+is retry-stopped or error-stopped, and the sweep after it, are not counted,
+because a RESPONSE can then still wait at the partner behind the packets
+refused. A tag is therefore never reissued while its request can still be
+sent, and a RESPONSE reaches a later read of its tag only if it is taken in
+after the tag has returned to the pool.
 
 5.3 Ordering
 ------------
@@ -360,7 +384,9 @@ as it was before the free. The freed tag joins the back. A response and a
 timeout of one tag in the same cycle resolve as the response. A response for
 a stale tag whose error response has not yet been sent is dropped, and the
 tag stays stale until its release, so the error response always finds the
-tag's own table entry.
+tag's own table entry. A RESPONSE for a stale tag that the receiver drops in
+the cycle in which a dropped mesh read returns its tag leaves the tag stale
+until its release.
 
 6. Link Protocol
 ================
@@ -416,10 +442,10 @@ Packets are numbered with a 5-bit ackID, one higher for each packet started.
 Up to 31 packets may be outstanding. The bridge keeps a copy of each packet
 it sends in the retry store, which has one region of 128 words for each
 priority, until the partner accepts it. A new packet of priority *p* starts
-only while fewer than 28 + *p* packets are held in the retry store, counting
-the new packet being sent, and only when its region has room for it. Each
+only while fewer than 28 + *p* packets are held in the retry store before it
+starts, and only when its region has room for it. Each
 priority above 0 therefore keeps an ackID that lower priorities cannot take.
-A packet waiting to be sent again may always start.
+Neither limit applies to a packet waiting to be sent again.
 
 The packet to send next is the first that may start, in this order: the
 oldest packet of priority 3 waiting to be sent again, then a new packet of
@@ -436,20 +462,30 @@ arrives is cut off by the restart-from-retry symbol. A replay cut off in this
 way keeps its retry-store copy and is sent again as a replay. A new packet
 cut off before its copy is whole is withdrawn with its ackID and sent again
 later as a new packet from the outbound store. A replay never starts before
-the retry-store copy of the last whole packet sent is complete. From the
+the retry-store copy of the last whole packet sent is complete, and while it
+waits for that copy no packet of its priority or lower starts. From the
 packet-retry symbol at the receive register to the first column of the
 resent packet at ``pcs_tx_data`` takes at most 7 cycles.
 
-On packet-not-accepted, an acknowledgement outside the window, or no
-acknowledgement for ``ACK_TIMEOUT`` x 16 cycles, the bridge stops starting
+On packet-not-accepted, an acknowledgement outside the window, or the
+expiry of the acknowledgement timer, the bridge stops starting
 packets and sends link-request/input-status. Its link-response gives the
 partner's next expected ackID. Every outstanding packet older than that
 ackID is retired, and the rest are sent again as after a packet-retry. A
-link-request without a link-response for ``ACK_TIMEOUT`` x 16 cycles is sent
-again.
+link-request without a link-response before the timer expires is sent
+again. A link-response that arrives after the timer expires but before the
+repeat is sent, also in the cycle in which the repeat would be sent, is
+taken, and the repeat is then not sent.
 
-After ``rst_link_n`` is released, the bridge waits ``ACK_TIMEOUT`` x 16
-cycles, ignoring acknowledgements and link-responses, so that a response to a
+The acknowledgement timer restarts in every cycle in which no packet sent
+awaits its acknowledgement or a link-request waits to go out, at each
+acknowledgement that retires a packet, and at each packet-retry or
+link-response that the bridge acts on. It also starts when the link logic
+leaves reset. It expires ``ACK_TIMEOUT`` x 16 + 15 cycles after its last
+restart.
+
+After ``rst_link_n`` is released, the bridge waits until the timer expires,
+ignoring acknowledgements and link-responses, so that a response to a
 link-request sent before the reset cannot arrive unrequested. It then sends
 link-request/input-status and starts packets only after the link-response,
 from the ackID that it reports. Each time ``pcs_link_up`` rises it sends
@@ -471,15 +507,16 @@ A packet whose ackID is the next expected one and whose CRC-16 is good is
 written into the inbound store region of its priority, acknowledged with
 packet-accepted, and the expected ackID advances.
 
-When the packet's region has no room for a packet of 35 words, the packet is
-answered with packet-retry and the receiver discards everything until
-restart-from-retry. A packet with a bad CRC-16, a wrong ackID, or more than
-35 words is answered with packet-not-accepted and the receiver discards
-everything until link-request/input-status. Packet columns or an
+When the packet's region has no room for a packet of 35 words or already holds
+16 packets, the packet is answered with packet-retry and the receiver discards
+everything until restart-from-retry. A RESPONSE that is dropped for its tag
+(section 5.2) needs no room. A packet with a bad CRC-16, a wrong ackID, or
+more than 35 words is answered with packet-not-accepted and the receiver
+discards everything until link-request/input-status. Packet columns or an
 end-of-packet outside a packet are answered in the same way. A
 link-request/input-status is answered with link-response, which carries the
-next expected ackID, in every state, and it ends both the error-stopped and
-the retry-stopped state.
+next expected ackID as it stood when the link-request was received, in every
+state, and it ends both the error-stopped and the retry-stopped state.
 
 A link-request with any cmd other than input-status ends an open packet
 and is otherwise ignored. Acknowledgements wait in a queue of eight. When
@@ -519,8 +556,13 @@ any write.
    0x024    ``CNT_MESH_DROP``      RC     0x00000000  Mesh packets dropped otherwise
    0x028    ``CNT_RX_ERROR``       RC     0x00000000  packet-not-accepted sent
    0x02C    ``CNT_RX_DROP``        RC     0x00000000  Inbound packets dropped
-   0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received
-   0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started
+   0x030    ``CNT_TX_RETRY``       RC     0x00000000  packet-retry received while the link is
+                                                      initialized and the output is not
+                                                      error-stopped (``STATUS`` bits 7 and 5)
+   0x034    ``CNT_TX_ERROR``       RC     0x00000000  Link-request recoveries started by
+                                                      packet-not-accepted, an acknowledgement
+                                                      outside the window or the expiry of
+                                                      the acknowledgement timer
    0x038    ``CNT_TIMEOUT``        RC     0x00000000  Responses timed out
    0x03C    ``CNT_UNEXPECTED``     RC     0x00000000  Responses for a free tag
    0x040    ``CNT_TX_PACKETS``     RC     0x00000000  Cycles that retired a packet by
@@ -530,6 +572,18 @@ any write.
 
 ``STATUS`` reads the live state, so its value right after reset follows the
 link. RO registers ignore writes. RC counters are cleared by any write.
+
+The link-request that follows a link reset or a rise of ``pcs_link_up``, and
+one sent again for want of a link-response, are not counted in
+``CNT_TX_ERROR``. Values of ``ACK_TIMEOUT`` whose timer (section 6.2) is
+shorter than a packet of 35 cycles, its acknowledgement and the round trip of
+the link are not supported, because a long packet then always times out and
+the link recovers without end. Values 0 and 1 are always too short.
+
+Each outbound packet takes as its srcID the ``DEVICE_ID`` of the cycle in
+which ``out_convert`` forms its first word from the head and second flits. A
+later write does not change a packet already being converted or stored, nor
+its replays.
 
 7.2 STATUS
 ----------
@@ -564,8 +618,8 @@ any bit is set whose ``IRQ_ENABLE`` bit is 1.
    1     Mesh packet dropped otherwise
    2     packet-not-accepted sent
    3     Inbound packet dropped
-   4     packet-retry received
-   5     Link-request recovery started
+   4     packet-retry counted in ``CNT_TX_RETRY``
+   5     Recovery counted in ``CNT_TX_ERROR``
    6     Response timed out
    7     Response for a free tag
    ===== ============================================
@@ -606,33 +660,37 @@ below.
                   with a tail flit whose CRC-32 is wrong before the next head flit.
                   Mesh flits of a packet cut by the reset are dropped up to the next
                   head flit. Every outstanding tag gets its error response and turns
-                  stale, unless its response arrives first.
+                  stale, unless its response arrives first. It times out at the
+                  sweep's next visit of its tag after the reset ends, so within one
+                  sweep, which is 262,144 cycles at the reset value of
+                  ``RESPONSE_TIMEOUT`` unless software writes a smaller one. The
+                  error response then follows on its VC.
    ``rst_apb_n``  Resets the APB completer and ``irq``. Registers are kept.
    ============== ==================================================================
 
-A read response that ``in_convert`` has started on the mesh when
-``rst_link_n`` falls ends without an answer. Its tag was freed when the
-response passed the tag check, so the reset finds no outstanding tag to
-expire. The output VC is closed with the tail flit whose CRC-32 is wrong,
-which the requester discards, and no error response follows. The requester
-thus sees the read neither completed nor failed. This can happen to at most
-one response on each output VC. It is a limitation of the base revision,
-which keeps it so that its port trace stays that of the frozen RTL.
+A read response that the bridge has taken from the inbound store when
+``rst_link_n`` falls, but that is not yet whole in the output flit buffer, is
+replaced by an error response on its VC, after the tail flit that closes the
+VC. An error response cut off in this way is sent again.
 
 Each reset must stay low for at least four cycles of every clock that sees
 it (``rst_mesh_n`` is seen by ``clk_mesh`` and ``clk_link``, ``rst_link_n`` by
 ``clk_link`` and ``clk_apb``). After ``rst_mesh_n`` rises, the router must not
 send a flit before the third rising edge of ``clk_mesh``, because the mesh
 side leaves reset through its synchronizer. A flit sent earlier is lost with
-its credit.
+its credit. After a link reset, alone or with ``rst_mesh_n``, the PCS receive
+columns are taken from the seventh rising edge of ``clk_link`` after the later
+release, and earlier columns may be ignored.
 
 When ``rst_mesh_n`` and ``rst_link_n`` are asserted together, as at power-up,
 every state of both domains is reset, the tag pool included. No port accepts
 a transfer while the logic behind it is in reset. ``mesh_in_credit`` stays
 low, the PCS receive columns are ignored, ``pcs_tx_valid`` is low, and an APB
 access ends with ``apb_pslverr``. ``rst_link_n`` alone takes effect in two
-steps: the kept state stops changing at one ``clk_link`` edge, and the rest is
-reset at a later edge, so the kept state is never caught mid-update.
+steps, so the kept state is never caught mid-update. Behind its two-flop
+synchronizer, the kept state stops changing at the third ``clk_link`` edge
+after ``rst_link_n`` falls, and the rest is reset at the fourth, from which
+``pcs_tx_valid`` is low.
 
 9. ECO Revision: Transmitter-Controlled Flow Control
 ====================================================
