@@ -194,7 +194,7 @@ below.
    ``errors``     65            1
    ``recovery``   18            0
    ``full``       345           5
-   ``tags``       4144          269
+   ``tags``       4187          269
    ``reset_link`` 16            0
    ``reset_mesh`` 8             0
    ``reset_apb``  29            0
