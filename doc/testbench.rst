@@ -340,16 +340,17 @@ cycles, so that allocations fall in many phases of the sweep.
 The last cases of the ``tags`` run hold a RESPONSE back behind priority 1
 NWRITEs of 256 bytes, which the router stalls by returning no credit on VC 1.
 In the first two, a two-doubleword read on VC 0 times out, and its late
-RESPONSE then waits behind one such NWRITE in inbound region 1, or is
-refused with packet-retry once three of them fill the region. Each NWRITE
-must be accepted before the next packet is sent. Eight sweeps after the
-timeout, reads on VC 2 take tags until one takes the stale tag again, and
-that read is answered only once VC 1 moves and the NWRITEs reach the mesh.
-It must get its own data, the late RESPONSE must be dropped, and the case
-must count exactly one drop and one timeout, and no unexpected response. In
-the third case, a RESPONSE accepted within 600 cycles of its NREAD waits
-behind one stalled NWRITE for 2500 cycles, past the time at which its tag
-would time out. Its read must get the data, and no counter may move.
+RESPONSE then follows one such NWRITE into inbound region 1, or arrives when
+three of them leave the region too little room for a packet that needs it.
+Each NWRITE must be accepted before the next packet is sent. Eight sweeps
+after the timeout, up to 300 reads on VC 2 take tags until one takes the
+stale tag again, and that read is answered only once VC 1 moves and the
+NWRITEs reach the mesh. It must get its own data, the late RESPONSE must be
+dropped, and the case must count exactly one drop and one timeout, and no
+unexpected response. In the third case, a RESPONSE accepted within 600
+cycles of its NREAD waits behind one stalled NWRITE for 2500 cycles, past
+the time at which its tag would time out. Its read must get the data, and
+no counter may move.
 
 Three four-doubleword reads are then answered by a RESPONSE with status
 ERROR: ttype 0 without payload on VC 1, ttype 8 without payload on VC 0 and

@@ -1691,8 +1691,8 @@ module srio_bridge_tb;
   endfunction
 
   // Read A times out and its tag turns stale. Its late RESPONSE then waits
-  // behind stalled writes on VC 1, stored in inbound region 1 after one
-  // write, or refused with packet-retry once three writes fill the region.
+  // behind stalled writes on VC 1: after one write in inbound region 1, or
+  // after three, which leave the region too full to store another packet.
   // Eight sweeps later reads on VC 2 cycle through the pool until one, read
   // B, takes the stale tag again, and B is answered only after VC 1 has
   // moved. B must get its own data, and the late RESPONSE must be dropped
