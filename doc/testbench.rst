@@ -61,8 +61,8 @@ ends with ``BENCH PASS`` when no check failed, after its ``SIGNATURE`` lines
 (section 6). Every failed check prints a line that starts with
 ``ERROR``, the run then ends with ``BENCH FAIL``, and it stops early after 20
 errors. A watchdog ends the run with ``BENCH FAIL`` after 500 us of simulated
-time (800 us for ``workload``, ``tags`` and ``full``, 1 ms for ``reset_link``
-and ``retry``).
+time (800 us for ``workload`` and ``full``, 1 ms for ``reset_link`` and
+``retry``, and 1.2 ms for ``tags``).
 
 3. Checks in Every Run
 ======================
@@ -195,14 +195,14 @@ run carried to its end, are listed below.
    ============== ============= =============
    Run            Starts        Retries
    ============== ============= =============
-   ``workload``   56            0
+   ``workload``   51            0
    ``mapping``    69            0
    ``retry``      3249          324
    ``replays``    53            4
    ``errors``     65            1
    ``recovery``   22            0
    ``full``       345           5
-   ``tags``       3624          269
+   ``tags``       4187          269
    ``reset_link`` 16            0
    ``reset_mesh`` 8             0
    ``reset_apb``  29            0
@@ -326,7 +326,9 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   three passes of its 256 entries. Then 256 reads at once
                   when those stale tags are due back, and a read every six
                   cycles for 12000 cycles, in which a read that takes an even
-                  tag is answered only after its timeout
+                  tag is answered only after its timeout. Last, responses held
+                  back by a stalled VC 1, stored or refused, and RESPONSEs with
+                  status ERROR of ttype 0 and 8
    ``reset_link`` ``rst_link_n`` alone at three phases in mid-traffic, the
                   last with the background traffic stopped, after a 256-byte
                   read on VC 2 with credits returned late, when the router is
@@ -335,7 +337,8 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   a partner packet in the first cycle after it. VC 3 must be
                   closed by a tail flit with a bad CRC-32. The first
                   link-request must follow the release by ``ACK_TIMEOUT`` x 16
-                  cycles, within 4076 to 4300 cycles
+                  cycles, within 4076 to 4300 cycles. A read whose data was
+                  cut must then get its error response
    ``reset_mesh`` ``rst_mesh_n`` alone at three phases in mid-traffic, with a
                   head flit at the third ``clk_mesh`` edge after the release
    ``reset_apb``  ``rst_apb_n`` alone during a write at two phases, ``irq``
@@ -396,19 +399,40 @@ they are. In the stream that follows, the partner answers a read with an odd
 tag at once and one with an even tag only when its error response has
 reached the mesh, and that late response frees the stale tag. Each read with
 an even tag must get an error response 700 to 1300 cycles after its NREAD,
-and each read with an odd tag its data. The stream is kept to one read in six
-cycles. A faster one fills the inbound store, and a response that then waits
-past the release of its stale tag reaches the next read to take that tag.
+and each read with an odd tag its data. The stream is one read in six
+cycles, so that allocations fall in many phases of the sweep.
+
+The last cases of the ``tags`` run hold a RESPONSE back behind priority 1
+NWRITEs of 256 bytes, which the router stalls by returning no credit on VC 1.
+In the first two, a two-doubleword read on VC 0 times out, and its late
+RESPONSE then follows one such NWRITE into inbound region 1, or arrives when
+three of them leave the region too little room for a packet that needs it.
+Each NWRITE must be accepted before the next packet is sent. Eight sweeps
+after the timeout, up to 300 reads on VC 2 take tags until one takes the
+stale tag again, and that read is answered only once VC 1 moves and the
+NWRITEs reach the mesh. It must get its own data, the late RESPONSE must be
+dropped, and the case must count exactly one drop and one timeout, and no
+unexpected response. In the third case, a RESPONSE accepted within 600
+cycles of its NREAD waits behind one stalled NWRITE for 2500 cycles, past
+the time at which its tag would time out. Its read must get the data, and
+no counter may move.
+
+Three four-doubleword reads are then answered by a RESPONSE with status
+ERROR: ttype 0 without payload on VC 1, ttype 8 without payload on VC 0 and
+ttype 8 with one doubleword on VC 2. Each read must get an error response
+of two flits on VC *p* + 1 within 600 cycles. The run then waits 1500
+cycles, and ``CNT_RX_DROP``, ``CNT_TIMEOUT`` and ``CNT_UNEXPECTED`` must
+still read 0, because each tag was freed by its RESPONSE.
 
 The reset runs accept the losses that section 8 of ``interface.rst`` allows.
 A mesh packet whose head reached the bridge before ``rst_link_n`` may be lost,
 and so may a partner packet already sent. Each output VC may be closed once
-with a bad CRC-32, and a read whose response is cut in this way has no
-other. A read whose NREAD the partner had seen, and whose RESPONSE the partner
-had not yet started, gets exactly one response, real or error, and any other
-read gets at most one. After ``rst_mesh_n`` the first two inbound packets of
-each VC, every unanswered read and every packet still in the crossing may be
-lost.
+with a bad CRC-32. A read whose data is cut in this way must then get an
+error response, and one whose error response is cut gets no other, because
+its tag is already stale. A read whose NREAD the partner had seen gets
+exactly one response, real or error, and any other read gets at most one.
+After ``rst_mesh_n`` the first two inbound packets of each VC, every
+unanswered read and every packet still in the crossing may be lost.
 
 5. Figures
 ==========
@@ -435,7 +459,8 @@ measurements are printed as ``INFO`` lines.
                                         judged by section 3.3 (limit 7)
    ``nwrite_cycles_paced``  workload    Mean spacing with ``pcs_tx_ready`` low
                                         one cycle in 16 (INFO)
-   ``nwrite_cycles_mesh``   workload    Mean spacing of 256-byte NWRITEs fed
+   ``nwrite_cycles_mesh``   workload    Mean spacing from the fourth to the
+                                        twelfth of twelve 256-byte NWRITEs fed
                                         from mesh VCs 0 and 1 (INFO)
    ======================== =========== ======================================
 
@@ -454,6 +479,9 @@ the figure is 7 cycles, in the ECO revision 349 of 624 and 7 cycles. Retries wit
 of a higher priority goes first are measured but not judged. Each judged
 retry over 7 cycles is also an ``ERROR``, in every run, so the ``retry`` run
 fails where the figure exceeds its limit.
+
+The workload run fails when it cannot print ``nwrite_cycles_mesh``, that is,
+when fewer than twelve of those NWRITEs start.
 
 6. Signatures
 =============
@@ -541,11 +569,6 @@ The items below are not checked by the bench.
 - Counter saturation at 0xFFFF is not reached.
 - ``ACK_TIMEOUT`` and ``RESPONSE_TIMEOUT`` are checked only against the
   windows of the ``recovery`` and ``tags`` runs, not to the cycle.
-- A RESPONSE that the bridge has forwarded, and so freed its tag, but not yet
-  written to the mesh when ``rst_link_n`` falls is lost without an error
-  response. The specification does not cover this case, and the
-  ``reset_link`` run accepts a read that gets no response when the partner
-  had started its RESPONSE before the reset.
 - The reference count of the ECO runs (section 10) is exact only while
   ``pcs_tx_ready`` is high. Within eight cycles of a cycle with it low, a
   start passes when the count of any of the eight decision cycles before it
