@@ -1313,6 +1313,11 @@ module srio_bridge_tb;
     u_apb.write(REG_ACK_TIMEOUT, 32'h6);
     for (int delay = 100; delay <= 116; delay++)
       answer_after(delay);
+
+    // Replies in delimiters
+    close_signature("recovery_replies");
+    u_apb.write(REG_CNT_RX_ERROR, 32'hFFFF_FFFF);
+    refused_under_count();
   endtask
 
   // One packet is refused, and each link-request is answered after the delay
