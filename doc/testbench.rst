@@ -506,14 +506,18 @@ below.
 
 .. table:: Signature lines of added phases
 
-   =================== ============ ==========================================
-   Line                Run          Phase
-   =================== ============ ==========================================
-   ``retry_owed``      ``retry``    Retries with acknowledgements owed
-   ``retry_stalls``    ``retry``    Retries under stalls
-   ``recovery_repeat`` ``recovery`` Link-responses delayed by 100 to 116
-                                    cycles
-   =================== ============ ==========================================
+   ==================== ============ ==========================================
+   Line                 Run          Phase
+   ==================== ============ ==========================================
+   ``retry_owed``       ``retry``    Retries with acknowledgements owed
+   ``retry_stalls``     ``retry``    Retries under stalls
+   ``recovery_repeat``  ``recovery`` Link-responses delayed by 100 to 116
+                                     cycles
+   ``recovery_replies`` ``recovery`` Packet-not-accepted and link-response in
+                                     delimiters, the checks of ``eco_counts``
+                                     (section 10.2) with ``CNT_RX_ERROR``
+                                     cleared first
+   ==================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
 the file lists of ``design.json`` and the macro models of
@@ -958,6 +962,23 @@ listed with the reason that no run catches it.
 
 Mutant 19 was also applied by hand to a copy of ``build/eco/rtl``, and every
 ECO run passed with its recorded signature.
+
+9.4 Draw after the receiver mends
+---------------------------------
+
+On the RTL of commit a8476f2 the default draw caught 22 of 30. Mutant 6
+holds ``status_stype0[1]`` of ``link_tx`` at 0 inside the CRC-5 of the
+symbols that carry a status or an acknowledgement in a delimiter or a
+link-request, so a packet-not-accepted or a link-response sent there has a
+bad CRC-5. The partner checks the CRC-5 of every symbol, but no base run
+had such a reply in a delimiter. The ``recovery`` run now ends with the
+phase ``recovery_replies``, which repeats the refused packets of
+``eco_counts`` (section 10.2) after clearing ``CNT_RX_ERROR``. Four replies
+ride in delimiters in that phase.
+
+Mutants 4, 13 and 21 are the survivors of the same names in section 9.1,
+and the logic that they act on is unchanged, so the reasons given there
+hold.
 
 10. ECO Runs
 ============
