@@ -111,8 +111,8 @@ figures below and in `signoff/pending` stay r41's.
 | Clock slew at tt | 150 ps | 186.7 ps, 16 of 13,552 clock pins over | 186.7 ps, 16 pins | sign-off `clocks` |
 | Link-clock insertion, skew at ss | 3.5 ns, 0.6 ns | 3.541 and 0.752 ns (best: r27, 3.828 and 0.662) | 3.598 and 0.806 ns | `make check-clock-final`, `check-clock-eco` |
 | Start decision, ECO reserve | +0.6 ns | -0.780 ns to the retry store, -0.392 ns to the outbound store (best: r27, -0.550 and -0.439) | -0.819 and -0.440 ns | `make check-start-final`, `check-start-eco` |
-| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles | 35 cycles | `test=workload` |
-| Retry latency | 7 cycles | 4 cycles | 4 cycles | `test=retry` |
+| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles from the outbound store; 49.5 cycles fed from two mesh VCs (`INFO nwrite_cycles_mesh`, commit a8476f2) | 35 cycles; 49.5 cycles from the mesh | `test=workload` |
+| Retry latency | 7 cycles | 7 cycles, the worst of 338 retries judged, acknowledgements owed in one phase (commit a8476f2) | 7 cycles, 349 retries | `test=retry` |
 | Mutants caught, full and control draws | 85%, 70% | 90% (27 of 30), 85% | 93.3% (28 of 30), 85% | sign-off `mutants` |
 | Line and branch coverage | 90% | 99.0% and 97.7% | 97.1% and 96.0% | sign-off `coverage` |
 | Starting utilization | 45% | 45.2% at the floorplan | same outline | `check_floorplan.py` |
@@ -140,10 +140,12 @@ Closed:
 
 - Specification, reference model, and Murphi models of the link protocol
   ([doc/protocol_model.rst](doc/protocol_model.rst)).
-- Full RTL with `FLIT_DEPTH` 3, frozen at commit ce38cf6. All testbench
-  runs pass, the port-trace signatures of the first passing RTL (commit
-  e15ebf1) are held by `scripts/bench_signatures.py`, and CI runs the bench,
-  coverage and mutants through `signoff run`. The full draw of the hook RTL
+- Full RTL with `FLIT_DEPTH` 3, frozen at commit ce38cf6 and mended since
+  for eight faults seen at the ports (commits fdfdaa0 to 44c5b07). All
+  testbench runs pass, `scripts/bench_signatures.py` holds the port-trace
+  signatures of every run, recorded on the first passing RTL (commit
+  e15ebf1) except where a mend or an added case changed a run, and CI runs
+  the bench, coverage and mutants through `signoff run`. The full draw of the hook RTL
   is caught at 27 of 30, with the start order across priorities and the
   four-cycle restart after packet-retry checked at the PCS port
   ([doc/testbench.rst](doc/testbench.rst) section 9).
@@ -217,11 +219,6 @@ are closed in r42's base.
   route in another checkout.
 - The synthesized netlist has 58,183 cells (r41) against the estimate of
   about 38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
-- A read response that `in_convert` has started on the mesh when
-  `rst_link_n` is asserted is cut off with a bad CRC-32, and its requester
-  then gets neither the data nor an error response. This is a limitation of
-  the base revision ([doc/interface.rst](doc/interface.rst) section 8,
-  [doc/integration.rst](doc/integration.rst) section 4).
 - Mutant survivors without a test: 4, 13 and 21 of the full draw and 102,
   104 and 110 of the control draw on the hook RTL, each with its reason in
   [doc/testbench.rst](doc/testbench.rst) section 9. Mutant 1 is a survivor
