@@ -225,8 +225,9 @@ proc antenna_round {tag report previous drc_report passes} {
         check_placement -verbose
     }
 
-    # Rule off for the repair's own global route, which dropped it from
-    # clock trunks and stopped on GRT-0183 (run r41)
+    # Rule off for the repair's own global route and the round's, which
+    # dropped it from clock trunks and stopped on GRT-0183 (runs r41 and
+    # r44). The detailed route puts it back on the trunks it routes afresh.
     set ruled {}
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
@@ -236,7 +237,6 @@ proc antenna_round {tag report previous drc_report passes} {
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -allow_congestion
     foreach {net rule} $ruled {
-        $net setNonDefaultRule $rule
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set added 0
@@ -253,6 +253,7 @@ proc antenna_round {tag report previous drc_report passes} {
     puts "$tag: [llength $buffers] antenna buffers, [expr {$added - [llength $buffers]}] diodes,\
         $edges nets on worker edges and [expr {[llength $ruled] / 2}] ruled nets routed again"
     global_route -congestion_iterations 10 -allow_congestion
+    foreach {net rule} $ruled { $net setNonDefaultRule $rule }
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
 }
