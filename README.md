@@ -98,6 +98,30 @@ store and -0.093 ns to the outbound store. The ECO revision of r42 was not
 built: its script stopped in the route after the edits three times, so its
 figures below and in `signoff/pending` stay r41's.
 
+Since commit fdfdaa0 the RTL carries eight mends of faults seen at the
+ports, up to commit 44c5b07: a link-response in the cycle of a repeated
+link-request is taken, the replay after a packet-retry is not held by owed
+acknowledgements, restart-from-retry follows the cut packet's last word,
+starts wait for a replay's delayed words, a replay waiting for the retry
+store holds back lower priorities, the tag of a RESPONSE is judged when
+`link_rx` takes it in and held while the RESPONSE waits, status ERROR with
+ttype 8 gives an error response, and a read response cut by `rst_link_n`
+is followed by an error response. Each has a case in the testbench that
+failed before its mend, and the reference models follow them. The retry
+latency is now judged over every retry with `pcs_tx_ready` high, a phase
+with acknowledgements owed included, and reads 7 cycles. The mutant draw of
+the mended RTL catches 22 of 30 (commit a8476f2) against the bar of 26, which
+stands in `signoff/pending`. The ECO revision, rebuilt on r42's base with
+its antenna rounds in a session of their own (run r43,
+[runs/r43_eco_session.rst](runs/r43_eco_session.rst)), ends in
+`SIGNOFF FAIL` with 25 checks passed: setup -0.754 ns, 0 antenna nets, hold
+and port skew met. The layout of the mended RTL (run r44,
+[runs/r44_mended_layout.rst](runs/r44_mended_layout.rst)) read -0.445 ns
+after global route with no overflow and stopped in the routing stage's
+second antenna round on GRT-0183; the flow change of commit 8b43623 is not
+yet through a build. Neither revision of the mended RTL is laid out or
+signed off, so the figures below are those of the RTL before the mends.
+
 ## Targets and results
 
 | Target | Limit | Base (run r34) | ECO revision (run r34) | Source |
@@ -188,6 +212,10 @@ and in `signoff/pending`; the list below gives those of run r41 (commit
 e291ea9) unless another run is named, and its hold and port-skew misses
 are closed in r42's base.
 
+- The mended RTL (commit 44c5b07) has no finished layout: run r44 stopped
+  in its routing stage, and neither revision of it has a sign-off run.
+- The mutant draw of the mended RTL catches 22 of 30 against 26, with
+  survivors in the logic that the mends added (`signoff/pending`).
 - Link clock setup misses by 0.940 ns in the base and 0.974 ns in the ECO
   revision at ss, worst from the replay slot select to a slot register of
   `link_tx`. The routed extraction read -0.480 ns before the timing ECO
