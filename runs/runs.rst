@@ -83,6 +83,7 @@ cell area reported by the stage, without macros.
    r41   e291ea9   sign-off      58,183    -0.94      -32.1     +1.65     -0.035     0      0 / 0          0.92 mm2
    r42   9af137d   sign-off      58,183    -0.60      -26.1     +1.65     +0.060     0      0 / 0          0.92 mm2
    r43   e4f5f22   ECO sign-off  58,373    -0.75      -24.4     --        +0.005     0      0 / 0          0.92 mm2
+   r44   44c5b07   global route  61,078    -0.45      -12.0     --        -0.063     0      --             --
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -185,4 +186,6 @@ base went through the sign-off run, and its ECO revision stopped in the ECO
 script three times (``r42_antenna_rounds.rst``). r43 is the ECO revision alone, built by
 ``make eco-final`` of e4f5f22 on a base rebuilt from r42's inputs, with its
 antenna rounds in a session of their own, and its sign-off run; its cells are
-those of the ECO netlist (``r43_eco_session.rst``).
+those of the ECO netlist (``r43_eco_session.rst``). r44 is ``make final`` of 44c5b07, the mended RTL,
+from a clean clone, read after global route's antenna round; its routing
+stage stopped in the second antenna round (``r44_mended_layout.rst``).
