@@ -1109,7 +1109,7 @@ listed below.
    Run              Starts checked    Result
    ================ ================= ================================================
    ``workload``     182               ``FIGURE nwrite_cycles 35``
-   ``retry``        334               ``FIGURE retry_cycles 4``
+   ``retry``        334 (frozen RTL)  ``FIGURE retry_cycles 7`` since commit a8476f2
    ``recovery``     104               Pass
    ``reset_link``   305               Pass
    ``reset_mesh``   68                Pass
