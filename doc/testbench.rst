@@ -974,7 +974,15 @@ bad CRC-5. The partner checks the CRC-5 of every symbol, but no base run
 had such a reply in a delimiter. The ``recovery`` run now ends with the
 phase ``recovery_replies``, which repeats the refused packets of
 ``eco_counts`` (section 10.2) after clearing ``CNT_RX_ERROR``. Four replies
-ride in delimiters in that phase.
+ride in delimiters in that phase. With the mutant applied by hand to a copy
+of the RTL (the six ``control_symbol`` calls on ``status_stype0`` given a
+CRC-5 over stype0 with bit 1 cleared), ``recovery`` fails in the new phase
+with the lines below, and passes without it.
+
+.. code-block:: text
+
+   ERROR 161395000 link: control symbol 00422217 with a bad CRC-5
+   ERROR 170611000 link: control symbol 00442002 with a bad CRC-5
 
 Mutants 4, 13 and 21 are the survivors of the same names in section 9.1,
 and the logic that they act on is unchanged, so the reasons given there
