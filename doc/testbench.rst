@@ -976,8 +976,8 @@ phase ``recovery_replies``, which repeats the refused packets of
 ``eco_counts`` (section 10.2) after clearing ``CNT_RX_ERROR``. Four replies
 ride in delimiters in that phase. With the mutant applied by hand to a copy
 of the RTL (the six ``control_symbol`` calls on ``status_stype0`` given a
-CRC-5 over stype0 with bit 1 cleared), ``recovery`` fails in the new phase
-with the lines below, and passes without it.
+CRC-5 over stype0 with bit 1 cleared), ``recovery`` fails with the lines
+below.
 
 .. code-block:: text
 
