@@ -984,9 +984,14 @@ below.
    ERROR 161395000 link: control symbol 00422217 with a bad CRC-5
    ERROR 170611000 link: control symbol 00442002 with a bad CRC-5
 
-Mutants 4, 13 and 21 are the survivors of the same names in section 9.1,
-and the logic that they act on is unchanged, so the reasons given there
-hold.
+The sign-off command's own mutant 6 still survives with this phase (22 of
+30 again, commit 61c7570), so the tool's mutant acts on fewer of those calls
+than the copy above, and the phase does not answer it. Mutants 1, 2, 28 and
+29 act on logic that the mends added and have no answer yet. Mutant 28
+applied to every tag at once is caught by the ``tags`` run, so the tool's
+mutant is one unrolled tag's term. Mutants 4, 13 and 21 are the survivors of
+the same names in section 9.1, and the logic that they act on is unchanged,
+so the reasons given there hold.
 
 10. ECO Runs
 ============
