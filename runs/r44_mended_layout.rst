@@ -52,3 +52,21 @@ reason (run r41), but each round's own global route ran with it back on.
 Commit 8b43623 keeps the rule off through that global route and puts it back
 before the round's detailed route, which routes every ruled trunk net afresh
 under its rule.
+
+3. Rerun of the Routing Step
+============================
+
+The routing step was run again with the change of commit 8b43623 on r44's
+global-route database, outside ``make`` and with 8 routing threads. Its
+detailed route again ended with no violation, and its antenna rounds went
+past the second round's global route:
+
+.. code-block:: text
+
+   route round 1: 9 antenna buffers, 95 diodes, 1596 nets on worker edges and 63 ruled nets routed again
+   route round 4: 0 antenna buffers, 12 diodes, 921 nets on worker edges and 66 ruled nets routed again
+   route round 5: 0 antenna buffers, 5 diodes, 910 nets on worker edges and 66 ruled nets routed again
+
+The rerun had not ended when this record was written, so the timing ECO
+stage, the final stage, the ECO revision and both sign-off runs of the
+mended RTL have not run.
