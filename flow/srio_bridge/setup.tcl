@@ -49,10 +49,14 @@ set site            unithd
 set utilization     0.45
 set aspect_max      1.5
 
-# Outline derived from the synthesized netlist of run r06 at 45% and held
-# since, so that later netlists keep the floorplan. Rows and sites snap it
-# to 2942.16 x 1963.84 um (1.498:1); the r05 outline snapped to 1.502:1.
-set core_outline    {2942.62 1966.56}
+# Held outline. The r06 outline (2942.62 x 1966.56 um) gave 46.1% on the
+# netlist of the transmitter and response-path mends (61,078 cells), and the
+# 45% outline of that netlist (2979.42 x 1988.32 um) would break the die-area
+# limit of 5.9 mm2. This is the largest core at or under 1.5:1 whose die keeps
+# to that limit: rows and sites snap it to 2944.00 x 1969.28 um (1.495:1) in a
+# die of 2964.12 x 1990.16 um (5.899 mm2), which the mended netlist fills to
+# 45.96%.
+set core_outline    {2944.12 1970.16}
 set die_margin      10.0
 set macro_halo      4.0
 set core_edge_gap   14.0
