@@ -397,17 +397,17 @@ The store block holds both stores as two rows in the middle of the core. The
 mesh-side units lie west, north and south of it, and the link-side units lie
 east of it, above the retry store. The regions are listed below, with
 positions from the core's lower left corner of the held outline
-(2942.16 x 1963.84 um).
+(2944.00 x 1969.28 um).
 
 .. table:: Regions
 
    ============== ============================== ==============================================
    Region         Place                          Contents
    ============== ============================== ==============================================
-   West region    x 0 to 623, full height        ``mesh_port`` (north), ``tag_pool``,
+   West region    x 0 to 625, full height        ``mesh_port`` (north), ``tag_pool``,
                                                  ``csr_apb`` at the APB pins, read table at
                                                  the south-west corner
-   North channel  Above the store block, 370 um  ``out_convert``, outbound port 0
+   North channel  Above the store block, 375 um  ``out_convert``, outbound port 0
    South channel  Below the store block, 561 um  ``in_convert``, inbound port 1
    Middle channel Between the store rows, 200 um Link-side store buses and their drivers
    Link region    East of the block, above the   ``link_tx``, ``link_rx``
@@ -581,13 +581,18 @@ per 28 um of free row. The table gives the derivation for the frozen RTL
    Die                           2965.84 x 1983.84 um
    ============================= ======================
 
-The outline derived in run r06 (2942.62 x 1966.56 um) has been held since
-(``flow/srio_bridge/setup.tcl``), so that later netlists keep the floorplan.
-It gives a die of 2962.62 x 1986.56 um with the 10 um margins, and snaps to
-a core of 2942.16 x 1963.84 um (1.498:1), which the frozen netlist fills to 45.1% by the
-derivation above. The netlist synthesized with the units kept until mapping
-(52,615 cells, runs r22 and later) fills it to 45.7% by the floorplan
-stage's count and to 45.2% as placed (``make check-floorplan``, run r23).
+The outline derived in run r06 (2942.62 x 1966.56 um) was held until the
+netlist of the transmitter and response-path mends (61,078 cells, run r45),
+which filled it to 46.1% by the count of ``make check-floorplan``. That
+netlist's own 45% outline, 2979.42 x 1988.32 um, would give a die of
+6.02 mm2 against the die-area limit of 5.9 mm2. The outline held since run r45
+(``flow/srio_bridge/setup.tcl``) is therefore the largest core at or under
+1.5:1 whose die keeps to the limit. It gives a die of 2964.12 x 1990.16 um
+(5.899 mm2) with the 10 um margins, and snaps to a core of 2944.00 x
+1969.28 um (1.495:1), which the mended netlist fills to 46.0% at the
+floorplan (``make check-floorplan``, run r45). Against the r06 outline the
+stores and the retry store lie 1.84 um further east, and the north channel is
+5.44 um taller.
 
 12.2 Timing
 -----------
