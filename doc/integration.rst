@@ -15,8 +15,8 @@ contains seven SRAM macros and 52,615 standard cells (run r34), and its link
 clock has a period of 12.0 ns. The chip has two instances, one per port. Each
 is placed with its east edge abutting its PCS, its north edge toward its mesh
 router and its south-west corner beside the chip's clock generator. The die is
-2962.62 x 1986.56 um, with a core of 2942.16 x 1963.84 um at (10.12, 10.88)
-(run r34). Coordinates below are in um from the die's lower left corner.
+2964.12 x 1990.16 um, with a core of 2944.00 x 1969.28 um at (10.12, 10.88)
+(run r45). Coordinates below are in um from the die's lower left corner.
 
 The block is delivered in two revisions with the same outline, pin map and
 module name. The base revision has receiver-controlled flow control only. The
@@ -70,29 +70,30 @@ typical view. Both SDC files source ``sdc.tcl`` beside the installed
 3. Pin Map
 ==========
 
-Pins are grouped by interface on the edges below. The places are those of the
-routed database of run r24, which the ECO revision keeps.
+Pins are grouped by interface on the edges below. The places are the pin
+centres of run r45, which the ECO revision keeps. Inputs and outputs of one
+interface are interleaved along their edge.
 
 .. table:: Pin groups
 
    ================================== ===== ========== ===== ========================
    Group                              Pins  Edge       Layer Place (um)
    ================================== ===== ========== ===== ========================
-   PCS receive (``pcs_rx_*``)         69    east       met3  y 997.90 to 1322.26
-   PCS transmit and ``pcs_link_up``   71    east       met3  y 412.42 to 628.66
-   Mesh input (``mesh_in_*``)         73    north      met2  x 32.43 to 359.03
-   Mesh output (``mesh_out_*``)       73    north      met2  x 1302.03 to 1679.23
-   APB and ``irq``                    54    west       met3  y 371.62 to 545.02
-   APB bits without function          32    west       met3  y 1832.26 to 1985.26
-   Clocks and resets                  6     south      met2  x 14.03 to 69.23
-   ``scan_en``, ``scan_in``           9     south      met2  x 71.53 to 89.93
-   ``scan_out``, ``test_mode``        9     south      met2  x 890.33 to 1479.13
+   PCS receive (``pcs_rx_*``)         69    east       met3  y 893.86 to 1136.62
+   PCS transmit and ``pcs_link_up``   71    east       met3  y 853.06 to 1134.58
+   Mesh input (``mesh_in_*``)         73    north      met2  x 1249.13 to 1580.33
+   Mesh output (``mesh_out_*``)       73    north      met2  x 1251.43 to 1582.63
+   APB and ``irq``                    66    west       met3  y 928.54 to 1061.14
+   APB inputs without function        20    west       met3  y 1950.58 to 1989.34
+   Clocks and resets                  6     south      met2  x 57.73 to 69.23
+   Scan inputs (``scan_in``)          8     south      met2  x 71.53 to 87.63
+   Scan outputs, enable and mode      10    south      met2  x 1460.73 to 1481.43
    ``VPWR``, ``VGND``                 2     east, west met5  section 6
    ================================== ===== ========== ===== ========================
 
-The APB bits without function are the twelve bits of ``apb_prdata`` that
-always read 0 and the inputs that are not read (``apb_paddr[1:0]``,
-``apb_pstrb[3:2]`` and ``apb_pwdata[31:16]``).
+The APB group includes the twelve bits of ``apb_prdata`` that always read 0.
+The inputs without function are the ones that are not read
+(``apb_paddr[1:0]``, ``apb_pstrb[3:2]`` and ``apb_pwdata[31:16]``).
 
 4. Clocks and Resets
 ====================
