@@ -300,7 +300,8 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   counter read after each write. Last, a packet-retry for a
                   256-byte packet being sent while a packet-accepted and a
                   packet-not-accepted wait behind its words, so that the
-                  second rides in the restart-from-retry symbol
+                  second rides in the restart-from-retry symbol. Then, with
+                  a signature of its own, RESPONSEs for free tags (below)
    ``recovery``   packet-not-accepted for 6% and lost acknowledgements for 15%
                   of the bridge's packets with ``ACK_TIMEOUT`` 4, under load.
                   Then, with a signature of its own, one refused packet for
@@ -366,6 +367,15 @@ two to nine columns, and ``pcs_tx_ready`` is low in the retry's own cycle,
 the next and the fourth after, and in each of the 16 patterns of cycles 3, 5,
 6 and 7, at acknowledgement delays of 20 and 30 cycles. At least 224 of the
 256 must meet a packet-retry.
+
+The last phase of the ``errors`` run sends five RESPONSEs for tags 240 to
+244, which no read of the run has taken, each after the one before has been
+drained. Two have a listed length (ttype 8 and DONE with one doubleword, and
+ttype 0 and ERROR without payload) and three have not (ttype 8 and DONE in 2
+columns, and ttype 8 in 3 columns with DONE and with ERROR). All five must
+be dropped. ``CNT_RX_DROP`` must read 5 and ``CNT_UNEXPECTED`` 2, because a
+RESPONSE whose length is not listed in section 4.1 of ``interface.rst`` is
+dropped for its size, as in the reference model, and its tag is not judged.
 
 In the last phase of the ``recovery`` run, each link-request is answered after
 a fixed delay. With ``ACK_TIMEOUT`` 6 an unanswered link-request is repeated
@@ -517,6 +527,8 @@ below.
                                      delimiters, the checks of ``eco_counts``
                                      (section 10.2) with ``CNT_RX_ERROR``
                                      cleared first
+   ``errors_free_tags`` ``errors``   RESPONSEs for free tags, of listed and
+                                     unlisted lengths
    ==================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from

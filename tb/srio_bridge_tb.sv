@@ -1230,6 +1230,45 @@ module srio_bridge_tb;
                        u_partner.count_not_accepted_received - requests));
     expect_register(REG_CNT_RX_ERROR, 32'h1, "CNT_RX_ERROR");
     expect_register(REG_CNT_TX_RETRY, 32'h1, "CNT_TX_RETRY");
+
+    close_signature("errors_free_tags");
+    free_tag_responses();
+  endtask
+
+  // RESPONSEs for tags that no read has taken, one at a time, so that each
+  // is dropped as it is taken in. Only the two whose length is listed for
+  // their ttype and status count as unexpected. The others are dropped for
+  // their size alone.
+  task automatic free_tag_responses();
+    logic [7:0] body[$];
+    rio_packet  cases[$];
+    int         statuses[2] = '{0, 7};
+
+    // Listed forms
+    cases.push_back(rio_response(1, u_board.device_id, PARTNER_ID, 8'hF0, 8, 0, 32'h0, 1, 8'h0));
+    cases.push_back(rio_response(2, u_board.device_id, PARTNER_ID, 8'hF1, 0, 7, 32'h0, 0, 8'h0));
+
+    // ttype 8 and DONE without payload, 2 columns
+    cases.push_back(rio_response(1, u_board.device_id, PARTNER_ID, 8'hF2, 8, 0, 32'h0, 0, 8'h0));
+
+    // Half a doubleword of payload, 3 columns, with DONE and with ERROR
+    foreach (statuses[i]) begin
+      body.delete();
+      push_header(body, 2, FTYPE_RESPONSE, u_board.device_id, PARTNER_ID);
+      body.push_back({4'd8, 4'(statuses[i])});
+      body.push_back(8'hF3 + 8'(i));
+      for (int j = 0; j < 4; j++)
+        body.push_back(8'hA0 + 8'(j));
+      cases.push_back(frame(2, body));
+    end
+
+    clear_response_counters();
+    foreach (cases[i]) begin
+      cases[i].expect_drop = 1;
+      send_partner(cases[i]);
+      drain(2000, "RESPONSE for a free tag");
+    end
+    expect_response_counters("RESPONSEs for free tags", cases.size(), 0, 2);
   endtask
 
   // Three packets from the ackID given are held, and the partner then sends
