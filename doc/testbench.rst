@@ -998,12 +998,42 @@ below.
 
 The sign-off command's own mutant 6 still survives with this phase (22 of
 30 again, commit 61c7570), so the tool's mutant acts on fewer of those calls
-than the copy above, and the phase does not answer it. Mutants 1, 2, 28 and
-29 act on logic that the mends added and have no answer yet. Mutant 28
+than the copy above, and the phase does not answer it. Mutants 2 and 28
+act on logic that the mends added and have no answer yet, and mutants 1 and
+29 are answered in the table below. Mutant 28
 applied to every tag at once is caught by the ``tags`` run, so the tool's
 mutant is one unrolled tag's term. Mutants 4, 13 and 21 are the survivors of
 the same names in section 9.1, and the logic that they act on is unchanged,
 so the reasons given there hold.
+
+The answers to mutants 1 and 29 of this draw are given below.
+
+.. table:: Survivors answered, draw of commit a8476f2
+
+   ========================================== =================================================
+   Mutant                                     Answer
+   ========================================== =================================================
+   1: ``in_convert`` ``finish_response_ok``   Equivalent. The flop is read only in an AND with
+   never reset                                ``finish_forward``, which has the same reset.
+                                              Without its reset the flop still loads
+                                              ``lookup_response_ok`` at every edge, and that
+                                              flop is held at 0 in reset. It can therefore
+                                              differ from the reset value only while
+                                              ``finish_forward`` is 0, until the first edge
+                                              after the release. No reset phase can make it
+                                              visible at a port
+   29: ``link_rx`` ``end_error && crc_cols    Caught by the phase ``errors_free_tags``. A
+   == 7'd2`` stuck at 1 in ``end_form_ok``    RESPONSE for a free tag whose length is not
+                                              listed then counts as unexpected
+   ========================================== =================================================
+
+With mutant 29 applied by hand to a copy of the RTL (``end_form_ok`` given
+as ``end_data_form || 1'b1``), ``errors`` fails with the line below, and the
+unchanged RTL passes.
+
+.. code-block:: text
+
+   ERROR 157169000 bench: RESPONSEs for free tags: CNT_RX_DROP 5, CNT_TIMEOUT 0, CNT_UNEXPECTED 5, expected 5, 0, 2
 
 10. ECO Runs
 ============
