@@ -550,6 +550,10 @@ of commit b723cc8, on which the ``retry`` and ``recovery`` runs pass, and
 the same lines of ``eco/signatures_eco.txt`` on its patched copy. The RTL
 before the mends of the transmitter fails both runs.
 
+The line of ``errors_free_tags`` was recorded on the RTL of commit 44c5b07,
+and its patched copy gives the same line. ``errors`` is not an ECO run, so
+``eco/signatures_eco.txt`` holds no line for the phase.
+
 7. Readings of the Specification
 ================================
 
