@@ -1039,6 +1039,11 @@ unchanged RTL passes.
 
    ERROR 157169000 bench: RESPONSEs for free tags: CNT_RX_DROP 5, CNT_TIMEOUT 0, CNT_UNEXPECTED 5, expected 5, 0, 2
 
+The sign-off command's own mutant 29 is caught by ``errors`` as well, and
+the draw reads 23 of 30 on commit 76cc333. Mutant 1 still survives there,
+because the tool's proof of equivalence does not finish within its time
+limit.
+
 10. ECO Runs
 ============
 
