@@ -1026,8 +1026,8 @@ The answers to mutants 1 and 29 of this draw are given below.
                                               ``finish_forward`` is 0, until the first edge
                                               after the release. No reset phase can make it
                                               visible at a port
-   29: ``link_rx`` ``end_error && crc_cols    Caught by the phase ``errors_free_tags``. A
-   == 7'd2`` stuck at 1 in ``end_form_ok``    RESPONSE for a free tag whose length is not
+   29: ``link_rx`` error term of              Caught by the phase ``errors_free_tags``. A
+   ``end_form_ok`` stuck at 1                 RESPONSE for a free tag whose length is not
                                               listed then counts as unexpected
    ========================================== =================================================
 
