@@ -1042,7 +1042,9 @@ unchanged RTL passes.
 The sign-off command's own mutant 29 is caught by ``errors`` as well, and
 the draw reads 23 of 30 on commit 76cc333. Mutant 1 still survives there,
 because the tool's proof of equivalence does not finish within its time
-limit.
+limit. Mutant 1 applied by hand to a copy of the RTL (the flop moved out of
+its reset block) gives the recorded signatures of ``reset_link``,
+``reset_mesh`` and ``tags``.
 
 10. ECO Runs
 ============
