@@ -300,7 +300,8 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   counter read after each write. Last, a packet-retry for a
                   256-byte packet being sent while a packet-accepted and a
                   packet-not-accepted wait behind its words, so that the
-                  second rides in the restart-from-retry symbol
+                  second rides in the restart-from-retry symbol. Then, with
+                  a signature of its own, RESPONSEs for free tags (below)
    ``recovery``   packet-not-accepted for 6% and lost acknowledgements for 15%
                   of the bridge's packets with ``ACK_TIMEOUT`` 4, under load.
                   Then, with a signature of its own, one refused packet for
@@ -366,6 +367,15 @@ two to nine columns, and ``pcs_tx_ready`` is low in the retry's own cycle,
 the next and the fourth after, and in each of the 16 patterns of cycles 3, 5,
 6 and 7, at acknowledgement delays of 20 and 30 cycles. At least 224 of the
 256 must meet a packet-retry.
+
+The last phase of the ``errors`` run sends five RESPONSEs for tags 240 to
+244, which no read of the run has taken, each after the one before has been
+drained. Two have a listed length (ttype 8 and DONE with one doubleword, and
+ttype 0 and ERROR without payload) and three have not (ttype 8 and DONE in 2
+columns, and ttype 8 in 3 columns with DONE and with ERROR). All five must
+be dropped. ``CNT_RX_DROP`` must read 5 and ``CNT_UNEXPECTED`` 2, because a
+RESPONSE whose length is not listed in section 4.1 of ``interface.rst`` is
+dropped for its size, as in the reference model, and its tag is not judged.
 
 In the last phase of the ``recovery`` run, each link-request is answered after
 a fixed delay. With ``ACK_TIMEOUT`` 6 an unanswered link-request is repeated
@@ -517,6 +527,8 @@ below.
                                      delimiters, the checks of ``eco_counts``
                                      (section 10.2) with ``CNT_RX_ERROR``
                                      cleared first
+   ``errors_free_tags`` ``errors``   RESPONSEs for free tags, of listed and
+                                     unlisted lengths
    ==================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
@@ -537,6 +549,10 @@ The lines of the three added phases were recorded with ``--rtl`` on the RTL
 of commit b723cc8, on which the ``retry`` and ``recovery`` runs pass, and
 the same lines of ``eco/signatures_eco.txt`` on its patched copy. The RTL
 before the mends of the transmitter fails both runs.
+
+The line of ``errors_free_tags`` was recorded on the RTL of commit 44c5b07,
+and its patched copy gives the same line. ``errors`` is not an ECO run, so
+``eco/signatures_eco.txt`` holds no line for the phase.
 
 7. Readings of the Specification
 ================================
@@ -986,12 +1002,49 @@ below.
 
 The sign-off command's own mutant 6 still survives with this phase (22 of
 30 again, commit 61c7570), so the tool's mutant acts on fewer of those calls
-than the copy above, and the phase does not answer it. Mutants 1, 2, 28 and
-29 act on logic that the mends added and have no answer yet. Mutant 28
+than the copy above, and the phase does not answer it. Mutants 2 and 28
+act on logic that the mends added and have no answer yet, and mutants 1 and
+29 are answered in the table below. Mutant 28
 applied to every tag at once is caught by the ``tags`` run, so the tool's
 mutant is one unrolled tag's term. Mutants 4, 13 and 21 are the survivors of
 the same names in section 9.1, and the logic that they act on is unchanged,
 so the reasons given there hold.
+
+The answers to mutants 1 and 29 of this draw are given below.
+
+.. table:: Survivors answered, draw of commit a8476f2
+
+   ========================================== =================================================
+   Mutant                                     Answer
+   ========================================== =================================================
+   1: ``in_convert`` ``finish_response_ok``   Equivalent. The flop is read only in an AND with
+   never reset                                ``finish_forward``, which has the same reset.
+                                              Without its reset the flop still loads
+                                              ``lookup_response_ok`` at every edge, and that
+                                              flop is held at 0 in reset. It can therefore
+                                              differ from the reset value only while
+                                              ``finish_forward`` is 0, until the first edge
+                                              after the release. No reset phase can make it
+                                              visible at a port
+   29: ``link_rx`` error term of              Caught by the phase ``errors_free_tags``. A
+   ``end_form_ok`` stuck at 1                 RESPONSE for a free tag whose length is not
+                                              listed then counts as unexpected
+   ========================================== =================================================
+
+With mutant 29 applied by hand to a copy of the RTL (``end_form_ok`` given
+as ``end_data_form || 1'b1``), ``errors`` fails with the line below, and the
+unchanged RTL passes.
+
+.. code-block:: text
+
+   ERROR 157169000 bench: RESPONSEs for free tags: CNT_RX_DROP 5, CNT_TIMEOUT 0, CNT_UNEXPECTED 5, expected 5, 0, 2
+
+The sign-off command's own mutant 29 is caught by ``errors`` as well, and
+the draw reads 23 of 30 on commit 76cc333. Mutant 1 still survives there,
+because the tool's proof of equivalence does not finish within its time
+limit. Mutant 1 applied by hand to a copy of the RTL (the flop moved out of
+its reset block) gives the recorded signatures of ``reset_link``,
+``reset_mesh`` and ``tags``.
 
 10. ECO Runs
 ============
