@@ -1686,6 +1686,9 @@ module srio_bridge_tb;
     link_cycles(1500);
     drain(20000, "status ERROR");
     expect_response_counters("status ERROR", 0, 0, 0);
+
+    close_signature("tags_held");
+    held_tag_case("response held for tag 230", 8'd230);
   endtask
 
   // From first on, a read with an even tag gets its error response three to
@@ -1948,6 +1951,67 @@ module srio_bridge_tb;
     if (u_board.reads[index].error_status)
       report($sformatf("%s: read with tag %0d got an error response after its RESPONSE was accepted",
                        name, nread.tid()));
+    expect_response_counters(name, 0, 0, 0);
+  endtask
+
+  // Reads on VC 0 are answered at once until one takes the given tag. That
+  // read's RESPONSE is accepted and then waits behind a stalled write for
+  // more than five sweeps of 256 cycles. Its read must get the data, and no
+  // counter may move.
+  task automatic held_tag_case(input string name, input logic [7:0] tag);
+    rio_packet nread = null;
+    int        first = u_board.reads.size();
+    int        index = -1;
+    int        sent = 0;
+    int        waited = 0;
+    longint    issued;
+
+    partner_responds = 0;
+    while (nread == null && sent < 300 && waited < 20000) begin
+      answer_held_reads(tag, nread);
+      if (nread == null && u_board.open_reads() < 4) begin
+        mesh_read_on(0, 1);
+        sent++;
+      end
+      @(posedge clk_link);
+      waited++;
+    end
+    if (nread == null) begin
+      report($sformatf("%s: tag %0d not issued in %0d reads", name, tag, sent));
+      partner_responds = 1;
+      drain(20000, name);
+      return;
+    end
+    issued = u_partner.cycle;
+    $display("INFO %s: tag %0d issued to read %0d", name, tag, sent);
+
+    // Other reads answered before VC 1 stalls
+    waited = 0;
+    while (u_board.open_reads() > 1 && waited < 2000) begin
+      answer_held_reads(tag, nread);
+      @(posedge clk_link);
+      waited++;
+    end
+    for (int i = first; i < u_board.reads.size(); i++)
+      if (u_board.reads[i].tag == int'(tag) && !u_board.reads[i].answered)
+        index = i;
+
+    response_behind_writes(name, 1, response_for(nread));
+    waited = 0;
+    while (u_partner.queued() != 0 && waited < 2000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (u_partner.queued() != 0 || u_partner.cycle - issued > 600)
+      report($sformatf("%s: RESPONSE not accepted within 600 cycles of its NREAD", name));
+    link_cycles(1400);
+    u_router.credit_allow[1] = -1;
+    partner_responds = 1;
+    drain(20000, name);
+    if (index < 0)
+      report($sformatf("%s: no read seen with tag %0d", name, tag));
+    else if (!u_board.reads[index].answered || u_board.reads[index].error_status)
+      report($sformatf("%s: read with tag %0d got no data after its RESPONSE was accepted", name, tag));
     expect_response_counters(name, 0, 0, 0);
   endtask
 
