@@ -328,7 +328,8 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   cycles for 12000 cycles, in which a read that takes an even
                   tag is answered only after its timeout. Last, responses held
                   back by a stalled VC 1, stored or refused, and RESPONSEs with
-                  status ERROR of ttype 0 and 8
+                  status ERROR of ttype 0 and 8. Then, with a signature of
+                  its own, a RESPONSE for tag 230 held past its timeout
    ``reset_link`` ``rst_link_n`` alone at three phases in mid-traffic, the
                   last with the background traffic stopped, after a 256-byte
                   read on VC 2 with credits returned late, when the router is
@@ -424,6 +425,13 @@ of two flits on VC *p* + 1 within 600 cycles. The run then waits 1500
 cycles, and ``CNT_RX_DROP``, ``CNT_TIMEOUT`` and ``CNT_UNEXPECTED`` must
 still read 0, because each tag was freed by its RESPONSE.
 
+The phase ``tags_held`` repeats the third case for one chosen tag, 230,
+because the tag state is kept in flops of its own for each tag. Reads on
+VC 0 are answered at once until one takes tag 230. Its RESPONSE must be
+accepted within 600 cycles of the NREAD, and then waits behind one stalled
+NWRITE for 1400 cycles, more than five sweeps. The read must get its data,
+and the three counters must still read 0.
+
 The reset runs accept the losses that section 8 of ``interface.rst`` allows.
 A mesh packet whose head reached the bridge before ``rst_link_n`` may be lost,
 and so may a partner packet already sent. Each output VC may be closed once
@@ -517,6 +525,8 @@ below.
                                      delimiters, the checks of ``eco_counts``
                                      (section 10.2) with ``CNT_RX_ERROR``
                                      cleared first
+   ``tags_held``        ``tags``     A RESPONSE for tag 230 held in inbound
+                                     region 1 past its timeout
    ==================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
@@ -537,6 +547,9 @@ The lines of the three added phases were recorded with ``--rtl`` on the RTL
 of commit b723cc8, on which the ``retry`` and ``recovery`` runs pass, and
 the same lines of ``eco/signatures_eco.txt`` on its patched copy. The RTL
 before the mends of the transmitter fails both runs.
+
+The line of ``tags_held`` was recorded on the RTL of commit a8476f2, and the
+same line of ``eco/signatures_eco.txt`` on its patched copy.
 
 7. Readings of the Specification
 ================================
@@ -986,12 +999,50 @@ below.
 
 The sign-off command's own mutant 6 still survives with this phase (22 of
 30 again, commit 61c7570), so the tool's mutant acts on fewer of those calls
-than the copy above, and the phase does not answer it. Mutants 1, 2, 28 and
-29 act on logic that the mends added and have no answer yet. Mutant 28
-applied to every tag at once is caught by the ``tags`` run, so the tool's
-mutant is one unrolled tag's term. Mutants 4, 13 and 21 are the survivors of
-the same names in section 9.1, and the logic that they act on is unchanged,
-so the reasons given there hold.
+than the copy above, and the phase does not answer it. Mutants 1 and 29 act
+on logic that the mends added and have no answer yet. Mutants 4, 13 and 21
+are the survivors of the same names in section 9.1, and the logic that they
+act on is unchanged, so the reasons given there hold.
+
+Mutants 2 and 28 act on the tag pool. Each was applied by hand to a copy of
+the RTL, and the unchanged RTL passes every run with its recorded lines.
+Their results are given below.
+
+.. table:: Tag pool mutants of the draw on commit a8476f2
+
+   ========================================== =================================================
+   Mutant                                     Result
+   ========================================== =================================================
+   28: ``alloc_slot[i] && take`` inverted in  Caught by the phase ``tags_held`` (section 4).
+   the clear of ``tag_answered``              In the tool's model the term is that of tag 230
+                                              alone (bits 14 and 6 of the two halves of the
+                                              ``alloc_tag`` decoder). The flag of that tag then
+                                              clears in the cycle after its RESPONSE is taken
+                                              in, so the sweep times the tag out while the
+                                              RESPONSE waits in the store
+   2: ``alloc_tag[0]`` inverted in            Survives. The sweep's own flops then miss an
+   ``watch_alloc``                            allocation of the tag that they hold and take
+                                              one of its neighbour in bit 0 instead. A missed
+                                              allocation costs the tag its first age step, so
+                                              it times out at most ``RESPONSE_TIMEOUT`` + 1
+                                              cycles after the four sweeps allowed, which the
+                                              ports cannot resolve. The neighbour's allocation
+                                              puts off a timeout or a release by four sweeps,
+                                              but only when it falls in the one cycle of a
+                                              sweep in which the sweep reaches the due tag,
+                                              whose place is not seen at the ports (section 8)
+   ========================================== =================================================
+
+With mutant 28, ``tags`` fails with the lines below.
+
+.. code-block:: text
+
+   ERROR 748051000 bench: response held for tag 230: read with tag 230 got no data after its RESPONSE was accepted
+   ERROR 748969000 bench: response held for tag 230: CNT_RX_DROP 1, CNT_TIMEOUT 1, CNT_UNEXPECTED 0, expected 0, 0, 0
+
+Mutant 2 changes the port trace of ``tags`` (the run's line reads
+4b79a16eebf880d2bd5506a8), but every check of the run passes, and the
+tool's check reads only the run's result.
 
 10. ECO Runs
 ============
