@@ -127,6 +127,8 @@ module link_partner
   int          count_retry_received = 0;
   int          count_not_accepted_received = 0;
   int          count_delimited_replies = 0;
+  int          count_restart_start_replies = 0;
+  longint      restart_reply_cycle = -1;
   int          count_accepted_by_bridge = 0;
   int          count_bridge_packets = 0;
   int          count_recoveries = 0;
@@ -394,6 +396,8 @@ module link_partner
       report($sformatf("symbol %08h with stype1 %b sent as PD", column, stype1));
     if (delimiter && (stype0 == S0_NOT_ACCEPTED || stype0 == S0_LINK_RESP))
       count_delimited_replies++;
+    if (stype1 == S1_RESTART && (stype0 == S0_NOT_ACCEPTED || stype0 == S0_LINK_RESP))
+      restart_reply_cycle = cycle;
 
     // A packet cut off must be cut right after its last column sent
     if (framing && stype1 == S1_NOP)
@@ -432,6 +436,8 @@ module link_partner
         packet_columns = 0;
         answers_unused = 0;
         count_bridge_packets++;
+        if (restart_reply_cycle == cycle)
+          count_restart_start_replies++;
         start_decision = cycle - longint'(START_EDGES);
         start_time = $realtime;
         start_clean = last_ready_low < start_decision - longint'(FREEZE_SLACK);

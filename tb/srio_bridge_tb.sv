@@ -1065,12 +1065,57 @@ module srio_bridge_tb;
   // four cases fall with three replays waiting behind the next ackID at 10
   // to 12, 16 to 18, 22 to 24 and across the wrap at 30, 31 and 0
   task automatic run_replays();
+    int replies;
     accepted_behind_replay(7);
     accepted_behind_replay(13);
     accepted_behind_replay(19);
     accepted_behind_replay(27);
     expect_counters(0, 0, 0, 0, 0, 0);
     expect_register(REG_CNT_TX_RETRY, 32'(u_partner.count_retry_sent), "CNT_TX_RETRY");
+
+    // Refusal in a restart-from-retry beside a start-of-packet
+    close_signature("replays_refused");
+    replies = u_partner.count_restart_start_replies;
+    u_partner.allow_not_accepted = 1;
+    for (int delay = 1; delay <= 5; delay++)
+      refused_beside_restart(delay);
+    u_partner.allow_not_accepted = 0;
+    $display("INFO restart-from-retry beside a start-of-packet with a reply %0d times",
+             u_partner.count_restart_start_replies - replies);
+    if (u_partner.count_restart_start_replies == replies)
+      report("no packet-not-accepted rode in a restart-from-retry beside a start-of-packet");
+  endtask
+
+  // A packet of the partner with a bad CRC-16 ends, and a packet-retry for a
+  // held packet of the bridge follows after the delay given. The replay
+  // starts at once, in the word of its restart-from-retry, so the
+  // packet-not-accepted rides in that symbol when both fall in one cycle,
+  // which a delay of 3 gives.
+  task automatic refused_beside_restart(input int delay);
+    string     name = $sformatf("packet-retry %0d cycles after a bad packet", delay);
+    int        refusals = u_partner.count_not_accepted_received;
+    int        retries = u_partner.count_retry_sent;
+    rio_packet rio;
+
+    u_partner.hold_decisions = 1;
+    mesh_write_on(0, 1);
+    wait_pending(1, name);
+    rio = rio_nwrite(1, u_board.device_id, 8'(8'h60 + delay), take_address(), 1, 8'h51, write_code(1));
+    rio.corrupt_once = 1;
+    send_partner(rio);
+    while (u_partner.current == null)
+      @(posedge clk_link);
+    while (u_partner.current != null)
+      @(posedge clk_link);
+    link_cycles(delay);
+    u_partner.retry_oldest();
+    u_partner.hold_decisions = 0;
+    drain(4000, name);
+    if (u_partner.count_not_accepted_received != refusals + 1)
+      report($sformatf("%s: %0d packet-not-accepted for one bad packet", name,
+                       u_partner.count_not_accepted_received - refusals));
+    if (u_partner.count_retry_sent != retries + 1)
+      report($sformatf("%s: %0d packet-retry sent, expected 1", name, u_partner.count_retry_sent - retries));
   endtask
 
   // ---------------------------------------------------------------------------
