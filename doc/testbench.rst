@@ -286,7 +286,12 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   ackIDs 7, 13, 19 and 27, put the three replays behind the
                   next ackID at 10 to 12, 16 to 18, 22 to 24, and 30, 31 and
                   0 across the wrap. Every replay compared, counters and
-                  ``CNT_TX_RETRY``
+                  ``CNT_TX_RETRY``. Then, with a signature of its own, a
+                  partner packet with a bad CRC-16 and a packet-retry for a
+                  held packet 1 to 5 cycles after its end, one case per
+                  delay. At least one packet-not-accepted must ride in a
+                  restart-from-retry that shares its word with the
+                  replay's start-of-packet
    ``errors``     Mesh packets with a bad CRC-32 and five kinds of mesh drop,
                   inbound packets with a bad CRC-16 and a wrong ackID while
                   the bridge sends a stream of 12 writes, a stomp, seven kinds
@@ -539,6 +544,9 @@ below.
                                      unlisted lengths
    ``tags_held``        ``tags``     A RESPONSE for tag 230 held in inbound
                                      region 1 past its timeout
+   ``replays_refused``  ``replays``  Packet-not-accepted beside a packet-retry
+                                     whose replay starts in the word of its
+                                     restart-from-retry
    ==================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
@@ -566,6 +574,10 @@ and its patched copy gives the same line. ``errors`` is not an ECO run, so
 
 The line of ``tags_held`` was recorded on the RTL of commit a8476f2, and the
 same line of ``eco/signatures_eco.txt`` on its patched copy.
+
+The line of ``replays_refused`` was recorded on the RTL of commit a8476f2.
+``replays`` is not an ECO run, so ``eco/signatures_eco.txt`` holds no line
+for the phase.
 
 7. Readings of the Specification
 ================================
@@ -1014,8 +1026,30 @@ below.
    ERROR 170611000 link: control symbol 00442002 with a bad CRC-5
 
 The sign-off command's own mutant 6 still survives with this phase (22 of
-30 again, commit 61c7570), so the tool's mutant acts on fewer of those calls
-than the copy above, and the phase does not answer it. Mutants 1, 2, 28
+30 again, commit 61c7570). Its mutated model changes one XOR of one call
+alone, the restart-from-retry in column 0 of a word whose column 1 holds
+the replay's start-of-packet (``CTL_RESTART_SOP`` in ``link_tx``). Such a
+word is sent when the replay of a retried packet that has ended starts in
+the retry's own cycle. An acknowledgement that is queued while the output
+is idle goes out at once in a column of its own, so a packet-not-accepted
+rides in that symbol only when it is queued in the cycle of that word.
+
+The ``replays`` run now ends with the phase ``replays_refused``. The
+partner sends a packet with a bad CRC-16 and then a packet-retry for a held
+packet of the bridge, 1 to 5 cycles after the end of the bad packet, one
+case per delay. At a delay of 3 the packet-not-accepted rides in the
+restart-from-retry beside the replay's start-of-packet, and the phase fails
+when no case gives such a symbol. With the tool's own mutated model and
+``+signoff_mutant=6``, as the run's ``.log.cmd`` gives it, ``replays`` fails
+with the lines below. The same model with no mutant selected passes with
+the recorded lines.
+
+.. code-block:: text
+
+   ERROR 91951000 link: control symbol 00422301 with a bad CRC-5
+   ERROR 147787000 bench: no packet-not-accepted rode in a restart-from-retry beside a start-of-packet
+
+Mutants 1, 2, 28
 and 29 act on logic that the mends added, and their answers are given
 below. Mutants 4, 13 and 21 are the survivors of the same names in
 section 9.1, and the logic that they act on is unchanged, so the reasons
