@@ -1049,6 +1049,9 @@ the recorded lines.
    ERROR 91951000 link: control symbol 00422301 with a bad CRC-5
    ERROR 147787000 bench: no packet-not-accepted rode in a restart-from-retry beside a start-of-packet
 
+The draw reads 25 of 30 on commit 6736392, with mutant 6 caught by
+``replays``.
+
 Mutants 1, 2, 28
 and 29 act on logic that the mends added, and their answers are given
 below. Mutants 4, 13 and 21 are the survivors of the same names in
