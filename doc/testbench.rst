@@ -1052,9 +1052,8 @@ the recorded lines.
 The draw reads 25 of 30 on commit 6736392, with mutant 6 caught by
 ``replays``.
 
-Mutants 1, 2, 28
-and 29 act on logic that the mends added, and their answers are given
-below. Mutants 4, 13 and 21 are the survivors of the same names in
+Mutants 1, 2, 28 and 29 act on logic that the mends added, and their
+answers are given below. Mutants 4, 13 and 21 are the survivors of the same names in
 section 9.1, and the logic that they act on is unchanged, so the reasons
 given there hold.
 
