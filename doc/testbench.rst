@@ -1038,16 +1038,28 @@ Their results are given below.
                                               in, so the sweep times the tag out while the
                                               RESPONSE waits in the store
    2: ``alloc_tag[0]`` inverted in            Survives. The sweep's own flops then miss an
-   ``watch_alloc``                            allocation of the tag that they hold and take
-                                              one of its neighbour in bit 0 instead. A missed
+   ``watch_alloc``                            allocation of the tag that they hold and take one
+                                              of its neighbour in bit 0 instead. A missed
                                               allocation costs the tag its first age step, so
                                               it times out at most ``RESPONSE_TIMEOUT`` + 1
                                               cycles after the four sweeps allowed, which the
                                               ports cannot resolve. The neighbour's allocation
                                               puts off a timeout or a release by four sweeps,
-                                              but only when it falls in the one cycle of a
-                                              sweep in which the sweep reaches the due tag,
-                                              whose place is not seen at the ports (section 8)
+                                              but only when it falls in the
+                                              ``RESPONSE_TIMEOUT`` + 1 cycles before the sweep
+                                              decides the due tag, whose place is not seen at
+                                              the ports (section 8). A sweep held by a full
+                                              error-response queue was tried as well. With no
+                                              credit returned on VC 1, 32 unanswered reads on
+                                              VC 0 stop the sweep after 15 timeouts, right
+                                              after the latest. Credits returned one at a time
+                                              then let the timeouts go on, until that of an odd
+                                              tag F, so that the neighbour of the due tag F + 1
+                                              could be allocated while the sweep waits at F +
+                                              1. The count did not stop there. F + 1 had timed
+                                              out as well when the neighbour was issued, on the
+                                              unchanged RTL and with the mutant applied by hand
+                                              alike
    ========================================== =================================================
 
 With mutant 28, ``tags`` fails with the lines below.
