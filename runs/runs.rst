@@ -84,6 +84,7 @@ cell area reported by the stage, without macros.
    r42   9af137d   sign-off      58,183    -0.60      -26.1     +1.65     +0.060     0      0 / 0          0.92 mm2
    r43   e4f5f22   ECO sign-off  58,373    -0.75      -24.4     --        +0.005     0      0 / 0          0.92 mm2
    r44   44c5b07   global route  61,078    -0.45      -12.0     --        -0.063     0      --             --
+   r45   1860bf8   sign-off      61,078    -0.48      -17.1     +1.91     +0.020     0      0 / 0          0.98 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -188,4 +189,7 @@ script three times (``r42_antenna_rounds.rst``). r43 is the ECO revision alone, 
 antenna rounds in a session of their own, and its sign-off run; its cells are
 those of the ECO netlist (``r43_eco_session.rst``). r44 is ``make final`` of 44c5b07, the mended RTL,
 from a clean clone, read after global route's antenna round; its routing
-stage stopped in the second antenna round (``r44_mended_layout.rst``).
+stage stopped in the second antenna round (``r44_mended_layout.rst``). r45 is
+``make final`` and ``make eco-final`` of 1860bf8, the mended RTL in the
+outline held for the die-area limit, with both sign-off runs and the own
+checks; it is the build of record (``r45_mended_build.rst``).
