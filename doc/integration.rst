@@ -11,7 +11,7 @@ srio_bridge Integration Notes
 
 ``srio_bridge`` is a flat hard block in sky130 (``sky130_fd_sc_hd``) that
 joins one port of the chip's mesh to a two-lane Serial RapidIO link. It
-contains seven SRAM macros and 52,615 standard cells (run r34), and its link
+contains seven SRAM macros and 61,071 synthesized standard cells (run r45), and its link
 clock has a period of 12.0 ns. The chip has two instances, one per port. Each
 is placed with its east edge abutting its PCS, its north edge toward its mesh
 router and its south-west corner beside the chip's clock generator. The die is
@@ -138,9 +138,9 @@ The chip must meet the budgets of the limits file, given below.
 Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output
 into 20 fF. In the functional mode the scan ports get half their chain clock's
 period (6.0 ns on chains 0 to 5, 6.25 ns on chain 6 and 20.0 ns on chain 7),
-and the resets are bounded to 12.0 ns without a hold check. In run r34 the
-mean clock arrival at the port registers at ss was 3.110 ns (``clk_link``),
-2.985 ns (``clk_mesh``) and 1.094 ns (``clk_apb``).
+and the resets are bounded to 12.0 ns without a hold check. In run r45 the
+mean clock arrival at the port registers at ss was 3.321 ns (``clk_link``),
+3.022 ns (``clk_mesh``) and 1.031 ns (``clk_apb``).
 
 6. Supplies and IR Drop
 =======================
@@ -150,19 +150,19 @@ and west edges, where the chip grid joins. Each edge has 17 ``VPWR`` straps
 from y 40.88 to 1960.88 and 16 ``VGND`` straps from y 100.88 to 1900.88. The
 straps are 3.2 um wide, and the two nets alternate every 60 um.
 
-The static IR drop inside the block is limited to 3% per rail. Run r34
+The static IR drop inside the block is limited to 3% per rail. Run r45
 measured the figures below from ideal supplies at the pins, on the workload at
 tt_025C_1v80 with 5 mW for each SRAM. The SRAM power is only what their
 Liberty and the limits file give, and the figures are estimates.
 
-.. table:: Static IR drop and power (run r34)
+.. table:: Static IR drop and power (run r45)
 
    ================== =============================================
    Figure             Value
    ================== =============================================
-   ``VPWR`` drop      0.72% (12.9 mV) at ``u_in_store.u_hi``
-   ``VGND`` drop      0.75% (13.6 mV) at ``u_in_store.u_hi``
-   Power, workload    130.4 mW, of which 66.0 mW in the macros
+   ``VPWR`` drop      0.73% (13.2 mV) at ``u_in_store.u_hi``
+   ``VGND`` drop      0.77% (13.8 mV) at ``u_in_store.u_hi``
+   Power, workload    139.9 mW, of which 66.0 mW in the macros
    ================== =============================================
 
 The drops of the chip grid and the block add. The chip grid must keep its drop
@@ -179,22 +179,21 @@ at a time with ``scan_en`` at 0. ``test_mode`` bypasses the reset
 synchronizers, and both ports are held at 0 in functional use. The chains of
 the base database are listed below.
 
-.. table:: Scan chains of the base revision (run r34)
+.. table:: Scan chains of the base revision (run r45)
 
    ========= ============ ================
    Chain     Clock        Flops
    ========= ============ ================
-   0 to 4    ``clk_link`` 2,076 each
-   5         ``clk_link`` 2,077
+   0         ``clk_link`` 2,182
+   1 to 5    ``clk_link`` 2,183 each
    6         ``clk_mesh`` 1,038
    7         ``clk_apb``  57
    ========= ============ ================
 
 The ECO revision adds its eight new flops to one of the link-clock chains 0
 to 5, which becomes eight flops longer. The chain is chosen in the ECO build, so it
-is not fixed until then and is reported by the ECO run. In the base database
-the flops of ``link_tx`` lie on chains 2, 4 and 5. Test patterns of each
-revision are made from that revision's netlist.
+is not fixed until then and is reported by the ECO run (run r45: after
+``u_link_tx.cut_valid``). Test patterns of each revision are made from that revision's netlist.
 
 8. ECO Revision Flow Control
 ============================
@@ -219,23 +218,21 @@ revision's port trace equals the base revision's, cycle for cycle.
 9. Limitations
 ==============
 
-Neither revision is signed off: release 1.0 (run r34, commit 68229c9)
-ends in ``SIGNOFF OPEN`` for both. The open items of the base are listed
-below with the figures of run r34.
+Neither revision is signed off. Run r45, the build of record of the
+mended RTL, leaves the items below open in the base.
 
-.. table:: Open sign-off items of the base revision
+.. table:: Open sign-off items of the base revision (run r45)
 
-   ================================ ============================================= ====
-   Item                             Figure                                        Run
-   ================================ ============================================= ====
-   Setup, ``clk_link`` at ss        -1.355 ns, 678 of 28,329 endpoints            r34
-   Slew at ss                       548 pins over 0.75 ns, worst 2.45 ns          r34
-   Capacitance at ss                2 pins over, worst 213 fF against 199 fF      r34
-   Clock slew at tt                 186.7 ps against 150 ps on 16 clock pins      r34
-   ``clk_link`` insertion and skew  3.541 ns and 0.752 ns against 3.5 and 0.6 ns  r34
-   Start decision, ECO reserve      -0.780 ns against +0.6 ns                     r34
-   ================================ ============================================= ====
+   ================================ =============================================
+   Item                             Figure
+   ================================ =============================================
+   Setup, ``clk_link`` at ss        -0.479 ns, 147 of 31,719 endpoints
+   Slew at ss                       537 pins over 0.75 ns, worst 1.607 ns
+   Clock slew at tt                 211.0 ps against 150 ps on 16 clock pins
+   ``clk_link`` insertion and skew  4.180 ns and 1.087 ns against 3.5 and 0.6 ns
+   Start decision, ECO reserve      -0.123 ns (retry store) and -0.461 ns
+                                    (outbound store) against +0.6 ns
+   ================================ =============================================
 
-The ECO revision keeps the base's misses and adds a setup miss in its
-count loop, which runs through the whole start decision (-5.137 ns in run
-r34).
+The ECO revision keeps the base's misses, and its setup miss is -1.008 ns
+at ``u_link_tx.issued[9]``, an endpoint that meets setup in the base.

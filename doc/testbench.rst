@@ -1145,6 +1145,14 @@ limit. Mutant 1 applied by hand to a copy of the RTL (the flop moved out of
 its reset block) gives the recorded signatures of ``reset_link``,
 ``reset_mesh`` and ``tags``.
 
+With the three phases the base's draw reads 25 of 30 on commit 076b55f
+(survivors 1, 2, 4, 13 and 21). The ECO revision's draw on the patched RTL
+reads 24 of 30 on commit 8843980. Its survivors are the base's 1, 2, 6 and
+13 and the base's 4 and 21 (numbered 19 and 22 in that draw). Mutant 6
+survives there because ``replays``, whose phase catches it, is not among
+the ECO revision's runs. The phase ``tags_held`` catches the ECO draw's
+mutant 29, the base's 28.
+
 10. ECO Runs
 ============
 

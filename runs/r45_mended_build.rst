@@ -131,12 +131,34 @@ on commit 076b55f), against the bar of 26.
 =============
 
 The project's own checks ran on both final databases after the sign-off
-runs (``make -k signoff-own signoff-own-eco``). Their results are given in
-section 5.
+runs (``make -k signoff-own signoff-own-eco``). Each broken-input case
+failed as it should.
+
+.. table:: Own checks of run r45
+
+   ============================== ================================ ================================
+   Check                          Base                             ECO revision
+   ============================== ================================ ================================
+   Scan shift, eight chains       pass, 14,192 flops               pass, 14,200 flops
+   Four-state reset               pass                             --
+   Floorplan targets              pass (46.0%)                     --
+   Bench signatures               pass (22.0 s of runs)            --
+   ``clk_link`` insertion, skew   4.180 ns, 1.087 ns (fail)        4.171 ns, 0.968 ns (fail)
+   Start decision, retry store    -0.123 ns (fail)                 -0.148 ns (fail)
+   Start decision, outbound store -0.461 ns (fail)                 -0.496 ns (fail)
+   ECO cells added or moved       --                               62, none moved (pass)
+   ============================== ================================ ================================
+
+The clock tree is later than r42's (insertion 3.614 ns, skew 0.792 ns).
+The earliest sink is a ``link_tx`` queue register at 3.093 ns and the latest
+``u_link_rx.store_wr_addr[3]`` at 4.180 ns. The start decision lost about
+1.1 ns to the retry store and 0.37 ns to the outbound store against r42.
+Neither was analysed further in this run.
 
 5. Open
 =======
 
-Setup in both revisions, slew, clock slew at tt and the mutant draw stay in
-``signoff/pending`` with the figures above. No second build of 1860bf8 was
+Setup in both revisions, slew, clock slew at tt, clock insertion and skew,
+the start decision and the mutant draws stay in ``signoff/pending`` with
+the figures above. No second build of 1860bf8 was
 made, so the spread between builds is not known for this outline.

@@ -10,153 +10,74 @@ flat block in sky130 (`sky130_fd_sc_hd`) at a 12.0 ns link clock, with seven
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of the base after the timing ECO stage, before fill, run r42](runs/r42_routed.png)
+![Routed layout of the base after the timing ECO stage, before fill, run r45](runs/r45_routed.png)
 
-Release 1.0 is made from one clean build: `make signoff` from a clean
-checkout of commit 68229c9 (run r34, [runs/r34_release.rst](runs/r34_release.rst)).
-Neither revision is signed off: both sign-off runs end in `SIGNOFF OPEN`,
-the base with 26 checks passed and the ECO revision with 27, and the
-project's own clock and start-decision checks fail. Routing, the kit's DRC
-deck, LVS, antennas, hold at every corner, IR drop, equivalence, the bench,
-coverage and mutants pass in both. The link clock misses setup by 1.36 ns
-in the base and by 5.14 ns in the ECO revision. Builds of that commit can
-differ from the clock stage on (runs r34 and r35A), by 0.35 ns of setup
-slack at global route in r34, so r34's figures are one draw of a spread,
-and the sign-off run's record check can fail on a rebuild. The release
-figures below come from run r34 and
-[runs/signoff.csv](runs/signoff.csv), which it recorded.
+The build of record is run r45 ([runs/r45_mended_build.rst](runs/r45_mended_build.rst)):
+`make final` and `make eco-final` from a clean clone of commit 1860bf8, both
+sign-off runs and the project's own checks. Its RTL carries the eight mends
+of faults seen at the ports (commits fdfdaa0 to 44c5b07), and its layout
+inputs are those of every later commit. Neither revision is signed off. The
+base's sign-off run ended in `SIGNOFF FAIL` with 24 checks passed and the
+ECO revision's with 26. Their fails were two pending rows under which
+nothing failed any more (antennas and capacitance, since removed) and the
+ECO revision's mutant draw, which had no pending row (since added); the runs
+were not repeated after those edits, and everything else that failed is on
+the pending list. DRC, LVS, routing, antennas, hold at every corner, port
+skew, IR drop, equivalence, gate simulation, the bench and coverage pass in
+both, and the ECO revision's `frozen` check passes. The link clock misses setup at ss
+by 0.479 ns in the base and by 1.008 ns in the ECO revision, slew and clock
+slew at tt are over their limits, and the mutant draws catch 25 and 24 of
+30 against 26. The project's own clock and start-decision checks are given
+in the table below.
 
-Work after the release is in commits 572da18 to the current one and run
-r35 ([runs/r35_start_decision.rst](runs/r35_start_decision.rst)). It has
-not been through `make signoff`, so it is not a release and its figures are
-the flow's own. The start decision's CRC-5 check now runs ahead of the PCS
-input register, the replay slot is held one-hot, and the queue head's fit
-is registered. The link clock then reads -0.558 ns at placement and
-+0.030 ns at the clock stage, against -1.848 and -0.553 ns for the release's
-design inputs, and -1.266 ns after global route's antenna round, against
--1.452 ns in r34. Mirroring after the clock stage
-runs alone, so that two clock stages from one placed database repeat byte
-for byte, and `test_mode` gets a buffer tree. Run r37
-([runs/r37_routed_build.rst](runs/r37_routed_build.rst)) routed those
-design inputs (c37c587) and judged the final database with sign-off's timing
-group alone: setup -1.630 ns at ss, hold -0.001 ns, the start decision
--0.174 and -0.013 ns against its 0.6 ns reserve (-0.780 and -0.392 ns in
-r34), insertion 3.869 ns and skew 0.644 ns, 729 slew misses led by antenna
-diodes, and no clock pin over 150 ps at tt. The ECO hook cells that the base
-RTL now holds (run r36) came after that build.
-
-Since commit ae1cf88 synthesis maps `link_tx` for delay, and commit 4fb236f
-keeps the held run's end in a register and gives the CRC-32 loop of
-`in_convert` its own region select (run r38,
-[runs/r38_delay_mapping.rst](runs/r38_delay_mapping.rst)). The start
-decision's cell delay without wire fell from 7.9 to 8.7 ns to 6.6 to 7.0 ns
-against the plan's 6 ns, and the link clock reads +0.482 ns at placement,
-+0.046 ns at the clock stage and -0.874 ns after global route's antenna
-round, with 58,190 synthesized cells. Clock insertion at the clock stage is
-4.19 ns against 3.5 ns. Two builds of 4fb236f, each from its own checkout,
-gave byte-identical databases from synthesis through global route. The
-second of them, `make signoff` from a clean clone (run r39,
-[runs/r39_signoff_build.rst](runs/r39_signoff_build.rst)), routed the base
-with no DRC violation and read -1.152 ns of setup and -0.023 ns of hold on
-the routed extraction (r37: -2.144 and -0.667 ns). It then stopped in the
-timing ECO stage, whose antenna round ended on DRT-1231 (a pin without
-access), so this build has no final database and no sign-off verdict.
-Since commit 0834efe every clock gate over more than nine registers or
-80 um is repeated until each copy drives its registers directly, and the
-antenna repair after detailed routing is off since e291ea9 (runs r40 and
-r41, [runs/r40_gate_copies.rst](runs/r40_gate_copies.rst),
-[runs/r41_signoff_build.rst](runs/r41_signoff_build.rst)). Global route
-after its antenna round then reads -0.141 ns against -0.874 ns. `make
-signoff` of commit e291ea9 (run r41) built both revisions, and both
-sign-off runs end in `SIGNOFF FAIL` with 25 checks passed: DRC, LVS,
-routing, equivalence, IR drop, the bench, coverage and the base's mutants
-pass. The link clock misses setup by 0.940 ns in the base and by 0.974 ns
-in the ECO revision (r34: 1.355 and 5.137 ns). Hold at ff misses by 35 ps
-on four slot registers, 52 nets break an antenna rule, and the port
-registers' clock skew misses by 10 ps. The start decision reads +0.942 ns
-to the retry store and +0.047 ns to the outbound store against its 0.6 ns
-reserve, and the ECO revision stays within 43 ps of it with 56 cells added.
-On the routed tree insertion is 3.820 ns and skew 1.036 ns, against 3.754
-and 0.614 ns at the clock stage. The ECO revision's mutant draw caught 25
-of 30 in r41 and catches 26 of 30 since `eco_counts` retries a packet of
-every priority below its count (the mutants check run alone). The table
-below keeps release 1.0's figures (run r34), and release 1.0 remains the
-last build of record, with `SIGNOFF OPEN`.
-
-Since commit 64d6c6d the antenna repair after detailed routing is back
-in the routing and timing ECO stages, in rounds that route the clock trunk
-nets afresh (run r42, [runs/r42_antenna_rounds.rst](runs/r42_antenna_rounds.rst)).
-`make signoff` from a clean clone of 9af137d (run r42) built the base, and
-its sign-off run ends in `SIGNOFF FAIL` with 25 checks passed: setup at ss
-misses by 0.601 ns (154 endpoints), 2 clock trunk nets break an antenna
-rule, 619 pins miss the slew limit at ss (worst 1.72 ns at antenna diodes),
-one SRAM output misses its capacitance limit by 0.08 fF, and clock slew at
-tt is 198.3 ps on 7 pins. Hold at every corner (+0.060 ns at ff) and the
-port registers' skew (0.465 ns) now pass. The own checks read insertion
-3.614 ns and skew 0.792 ns, and the start decision +0.963 ns to the retry
-store and -0.093 ns to the outbound store. The ECO revision of r42 was not
-built: its script stopped in the route after the edits three times, so its
-figures below and in `signoff/pending` stay r41's.
-
-Since commit fdfdaa0 the RTL carries eight mends of faults seen at the
-ports, up to commit 44c5b07: a link-response in the cycle of a repeated
-link-request is taken, the replay after a packet-retry is not held by owed
-acknowledgements, restart-from-retry follows the cut packet's last word,
-starts wait for a replay's delayed words, a replay waiting for the retry
-store holds back lower priorities, the tag of a RESPONSE is judged when
-`link_rx` takes it in and held while the RESPONSE waits, status ERROR with
-ttype 8 gives an error response, and a read response cut by `rst_link_n`
-is followed by an error response. Each has a case in the testbench that
-failed before its mend, and the reference models follow them. The retry
-latency is now judged over every retry with `pcs_tx_ready` high, a phase
-with acknowledgements owed included, and reads 7 cycles. The mutant draw of
-the mended RTL catches 22 of 30 (commit a8476f2) against the bar of 26, which
-stands in `signoff/pending`. The ECO revision, rebuilt on r42's base with
-its antenna rounds in a session of their own (run r43,
-[runs/r43_eco_session.rst](runs/r43_eco_session.rst)), ends in
-`SIGNOFF FAIL` with 25 checks passed: setup -0.754 ns, 0 antenna nets, hold
-and port skew met. The layout of the mended RTL (run r44,
-[runs/r44_mended_layout.rst](runs/r44_mended_layout.rst)) read -0.445 ns
-after global route with no overflow and stopped in the routing stage's
-second antenna round on GRT-0183; the flow change of commit 8b43623 is not
-yet through a build. Neither revision of the mended RTL is laid out or
-signed off, so the figures below are those of the RTL before the mends.
+Release 1.0 (run r34, commit 68229c9,
+[runs/r34_release.rst](runs/r34_release.rst)) is the last release, and
+[runs/signoff.csv](runs/signoff.csv) holds its record, so the sign-off
+runs' `record` check compares against it. The runs between the release and
+r45 are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 ## Targets and results
 
-| Target | Limit | Base (run r34) | ECO revision (run r34) | Source |
+| Target | Limit | Base (run r45) | ECO revision (run r45) | Source |
 |---|---|---|---|---|
-| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -1.355 ns, 678 of 28,329 endpoints, TNS -243.9 ns (r27: -1.987) | -5.137 ns, 1,325 endpoints, TNS -2,827 ns (r29G: -5.424) | sign-off `slack` |
-| Mesh clock, setup at ss | 12.5 ns | +1.80 ns | +1.80 ns | sign-off `slack` report |
-| APB clock, setup at ss | 40.0 ns | +11.99 ns | +11.99 ns | sign-off `slack` report |
-| Hold, every corner | >= 0 | +0.011 ns at ff | +0.008 ns at ff | sign-off `slack` |
-| Slew at ss | 0.75 ns | 548 pins over, worst 2.45 ns at the reset synchronizers' test-mode mux selects | 774 pins over | sign-off `electrical` |
-| Capacitance | Liberty | 2 pins over (213 fF against 199 fF) | 3 pins over | sign-off `electrical` |
-| Clock slew at tt | 150 ps | 186.7 ps, 16 of 13,552 clock pins over | 186.7 ps, 16 pins | sign-off `clocks` |
-| Link-clock insertion, skew at ss | 3.5 ns, 0.6 ns | 3.541 and 0.752 ns (best: r27, 3.828 and 0.662) | 3.598 and 0.806 ns | `make check-clock-final`, `check-clock-eco` |
-| Start decision, ECO reserve | +0.6 ns | -0.780 ns to the retry store, -0.392 ns to the outbound store (best: r27, -0.550 and -0.439) | -0.819 and -0.440 ns | `make check-start-final`, `check-start-eco` |
-| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles from the outbound store; 49.5 cycles fed from two mesh VCs (`INFO nwrite_cycles_mesh`, commit a8476f2) | 35 cycles; 49.5 cycles from the mesh | `test=workload` |
-| Retry latency | 7 cycles | 7 cycles, the worst of 338 retries judged, acknowledgements owed in one phase (commit a8476f2) | 7 cycles, 349 retries | `test=retry` |
-| Mutants caught, full and control draws | 85%, 70% | 90% (27 of 30), 85% | 93.3% (28 of 30), 85% | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.0% and 97.7% | 97.1% and 96.0% | sign-off `coverage` |
-| Starting utilization | 45% | 45.2% at the floorplan | same outline | `check_floorplan.py` |
-| Aspect ratio | 1.5:1 | 1.498:1 (2942.16 x 1963.84 um core) | same | `check_floorplan.py` |
-| Die area | 5,900,000 um2 | 5,885,422 um2 | 5,885,422 um2 | sign-off `goals` |
-| Cells | about 38,000 | 52,615 synthesized, 82,688 placed | 52,271 synthesized | sign-off `size` |
+| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.479 ns, 147 of 31,719 endpoints, TNS -17.1 ns | -1.008 ns, 165 of 31,735 endpoints, TNS -24.8 ns | sign-off `slack` |
+| Mesh clock, setup at ss | 12.5 ns | +1.91 ns | +1.91 ns | sign-off `slack` report |
+| APB clock, setup at ss | 40.0 ns | +11.96 ns | +11.96 ns | sign-off `slack` report |
+| Hold, every corner | >= 0 | +0.020 ns at ff | +0.060 ns at ff | sign-off `slack` |
+| Slew at ss | 0.75 ns | 537 pins over, worst 1.607 ns (16 at tt) | 561 pins over, worst 1.617 ns (19 at tt) | sign-off `electrical` |
+| Capacitance | Liberty | none over | none over | sign-off `electrical` |
+| Clock slew at tt | 150 ps | 211.0 ps, 16 of 14,192 clock pins over | 211.0 ps, 16 of 14,200 | sign-off `clocks` |
+| Link-clock insertion, skew at ss | 3.5 ns, 0.6 ns | 4.180 and 1.087 ns | 4.171 and 0.968 ns | `make check-clock-final`, `check-clock-eco` |
+| Start decision, ECO reserve | +0.6 ns | -0.123 ns to the retry store, -0.461 ns to the outbound store | -0.148 and -0.496 ns | `make check-start-final`, `check-start-eco` |
+| NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles from the outbound store; 49.5 cycles fed from two mesh VCs (`INFO nwrite_cycles_mesh`, commit a8476f2) | 35 cycles | `test=workload` |
+| Retry latency | 7 cycles | 7 cycles, the worst of 338 retries judged, acknowledgements owed in one phase (commit a8476f2) | 7 cycles | `test=retry` |
+| Mutants caught, full and control draws | 85%, 70% | 83.3% (25 of 30), 90% (commit 076b55f) | 80.0% (24 of 30), 90% (commit 8843980) | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.2% and 98.4% | 97.4% and 96.3% | sign-off `coverage` |
+| Starting utilization | 45% | 46.0% at the floorplan, the largest core that the die-area limit allows | same outline | `check_floorplan.py` |
+| Aspect ratio | 1.5:1 | 1.495:1 (2944.00 x 1969.28 um core) | same | `check_floorplan.py` |
+| Die area | 5,900,000 um2 | 5,899,073 um2 | 5,899,073 um2 | sign-off `goals` |
+| Cells | about 38,000 | 61,071 synthesized, 88,110 placed | 60,951 synthesized, 88,172 placed | sign-off `size` |
 | Global route overflow | none | none | -- | route log |
-| Static IR drop per rail | 3% | 0.76% worst rail | 0.76% | sign-off `ir` |
-| Power on the workload | none set | 130.4 mW | 130.6 mW | sign-off `power` |
+| Static IR drop per rail | 3% | 0.77% worst rail | 0.77% | sign-off `ir` |
+| Power on the workload | none set | 139.9 mW | 140.1 mW | sign-off `power` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
-| ECO: cells added or moved | 300 | -- | 142 added, none moved, resized or removed | `make check-eco-cells` |
+| ECO: cells added or moved | 300 | -- | 62 added (57 of the patch and 5 antenna diodes), none moved, resized or removed | `make check-eco-cells` |
 | ECO: equivalence, frozen tree and placement | equal to the patched RTL | -- | `equiv`, `rtl`, `frozen` pass | sign-off |
 | Scan shift, eight chains | all pass | pass | pass | `make check-scan-final`, `check-scan-eco` |
-| Four-state reset, floorplan targets, signatures | pass | pass | -- | `make signoff-own` |
+| Four-state reset, floorplan targets, signatures | pass | pass | -- | `make signoff-own`, CI |
+
+Figures are those of run r45 unless a commit is named. The mutant and
+coverage figures of a named commit come from `signoff run --only` on its
+bench, which changes no layout input.
 
 The frozen RTL synthesizes to 0.642 mm2 of standard cells (flip-flops at the
 size of their scan twins), 0.706 mm2 with taps, and 1.898 mm2 of macros. At
 45% that gives a core of 5.784 mm2, 2945.84 x 1963.84 um at 1.5:1. The
-outline held since run r06 is a core of 2942.16 x 1963.84 um in a die of
-2962.62 x 1986.56 um ([doc/plan.rst](doc/plan.rst) section 12.1).
+mended RTL's netlist (61,078 cells) filled the outline held from run r06 to
+46.1%, and its own 45% outline (2979.42 x 1988.32 um) would break the
+die-area limit. The outline held since run r45 is therefore the largest
+core at or under 1.5:1 within that limit: a core of 2944.00 x 1969.28 um in
+a die of 2964.12 x 1990.16 um ([doc/plan.rst](doc/plan.rst) section 12.1).
 
 ## Status
 
@@ -165,92 +86,64 @@ Closed:
 - Specification, reference model, and Murphi models of the link protocol
   ([doc/protocol_model.rst](doc/protocol_model.rst)).
 - Full RTL with `FLIT_DEPTH` 3, frozen at commit ce38cf6 and mended since
-  for eight faults seen at the ports (commits fdfdaa0 to 44c5b07). All
-  testbench runs pass, `scripts/bench_signatures.py` holds the port-trace
-  signatures of every run, recorded on the first passing RTL (commit
-  e15ebf1) except where a mend or an added case changed a run, and CI runs
-  the bench, coverage and mutants through `signoff run`. The full draw of the hook RTL
-  is caught at 27 of 30, with the start order across priorities and the
-  four-cycle restart after packet-retry checked at the PCS port
-  ([doc/testbench.rst](doc/testbench.rst) section 9).
+  for eight faults seen at the ports (commits fdfdaa0 to 44c5b07), each
+  with a testbench case that failed before its mend. All testbench runs
+  pass, `scripts/bench_signatures.py` holds the port-trace signatures of
+  every run and phase, recorded on the first passing RTL (commit e15ebf1)
+  except where a mend or an added case changed a run, and CI runs the
+  bench, coverage and mutants through `signoff run`
+  ([doc/testbench.rst](doc/testbench.rst)).
 - Synthesis keeps the unit hierarchy until mapping, and equivalence passes.
 - The floorplan from the data flow, with its derivation
-  ([doc/plan.rst](doc/plan.rst) section 9) and its review
+  ([doc/plan.rst](doc/plan.rst) sections 9 and 12.1) and its review
   ([doc/design_review.rst](doc/design_review.rst) section 3). The floorplan
   and scan targets are checked in CI.
-- Routing, the kit's DRC deck and LVS are clean in both revisions, and
-  global routing has no overflow (runs r34 and r41). Antennas were clean in
-  r34 and are open in r41.
-- Hold is met at every corner in both revisions, by the timing ECO stage on
-  the routed database's extracted wires (run r34).
-- `make signoff` from a clean checkout builds both revisions, runs both
-  sign-off configurations and the own checks in 3 h 6 min on 15 cores
-  (run r34).
-- Two builds of one commit give the same synthesized netlist, floorplan
-  database and placed database byte for byte (run r34). The floorplan stage
-  had removed cells in the order of their handles' addresses.
+- Routing, the kit's DRC deck, LVS and antennas are clean in both
+  revisions, and global routing has no overflow (run r45). The antenna
+  rounds after detailed routing keep the clock trunks' wiring rule off
+  through their own global route, and run r45 had none of the GRT-0183
+  stops of runs r41 and r44.
+- Hold is met at every corner in both revisions, and the port registers'
+  skew is met (run r45).
 - The ECO revision: specification (`doc/interface.rst` section 9,
   `doc/plan.rst` section 6.1), model, RTL patch and bench in `eco/`, the ECO
-  script `flow/srio_bridge/eco.tcl` (142 cells added, none moved), the cell
-  count (`scripts/eco_cells.py`, seen to fail on 301 cells) and its sign-off
+  script `flow/srio_bridge/eco.tcl` with its antenna rounds in a session of
+  their own (`flow/srio_bridge/eco_finish.tcl`), the cell count
+  (`scripts/eco_cells.py`, seen to fail on 301 cells) and its sign-off
   configuration `signoff/srio_bridge_eco.toml` with `[frozen]`, which
-  passes. Its mutants pass (28 of 30).
-- Hand-off views of both revisions: `make views` and `make views-eco` wrote
-  GDS, LEF, both netlists, the three SDC files and the Liberty model and
-  SPEF of each corner from the final databases of run r34, each model in a
-  session of its own from an SDC without its driving cell
-  ([doc/integration.rst](doc/integration.rst) section 2). The views are
-  built, not committed.
-- The project's own checks: scan shift through all eight chains passes on
-  both final databases, and the four-state reset check, the floorplan
-  targets and the bench signatures pass (run r34). Each own check is seen
-  to fail on its broken input.
+  passes (run r45).
+- Two builds of one commit give the same databases byte for byte through
+  global route (runs r38 to r41).
+- The project's own checks, each seen to fail on its broken input: scan
+  shift through all eight chains, the four-state reset check, the floorplan
+  targets and the bench signatures (results of run r45 in the table above).
 
-Open (each stands in `signoff/pending` with its figure, cause and attempts).
-The base's figures of run r42 (commit 9af137d) are in the paragraph above
-and in `signoff/pending`; the list below gives those of run r41 (commit
-e291ea9) unless another run is named, and its hold and port-skew misses
-are closed in r42's base.
+Open (each stands in `signoff/pending` with its figure, cause and attempts,
+and the figures are those of run r45):
 
-- The mended RTL (commit 44c5b07) has no finished layout: run r44 stopped
-  in its routing stage, and neither revision of it has a sign-off run.
-- The mutant draw of the mended RTL catches 22 of 30 against 26, with
-  survivors in the logic that the mends added (`signoff/pending`).
-- Link clock setup misses by 0.940 ns in the base and 0.974 ns in the ECO
-  revision at ss, worst from the replay slot select to a slot register of
-  `link_tx`. The routed extraction read -0.480 ns before the timing ECO
-  stage, which lost 0.46 ns with 126 antenna buffers and 1,498 nets routed
-  again.
-- Hold at ff misses by 35 ps on four slot-to-slot shift paths of
-  `link_tx` (31 ps on five in the ECO revision).
-- 52 antenna nets in the base and 54 in the ECO revision. The antenna
-  repair after detailed routing is off, because its own global route
-  stopped on GRT-0183 in the routing and timing ECO stages.
-- 1,054 slew misses at ss in the base, worst 1.711 ns. In the ECO revision
-  1,131, worst 3.269 ns at the set pins of the count registers, whose set
-  net the ECO script does not rewire, and one capacitance miss.
-- Clock slew at tt: 195.7 ps on 7 clock pins against 150 ps.
-- Link-clock insertion 3.820 ns and skew 1.036 ns against 3.5 and 0.6 ns on
-  the routed tree, against 3.754 and 0.614 ns at the clock stage. The
-  port registers' skew misses by 10 ps.
-- The start decision meets its 0.6 ns reserve to the retry store
-  (+0.942 ns) and misses it to the outbound store (+0.047 ns); the ECO
-  revision reads +0.899 and +0.028 ns.
-- The ECO revision's mutant draw caught 25 of 30 in r41, one short of the
-  bar, with a survivor in a priority 2 hook. The mutants check alone now
-  catches 26 of 30, which no `make signoff` build has repeated yet.
+- Link clock setup misses by 0.479 ns in the base, on the start decision to
+  the slot clock gates of `link_tx`, and by 1.008 ns in the ECO revision,
+  from `link_rx`'s column register to `link_tx`'s `issued[9]`, an endpoint
+  with +0.001 ns in the base. The ECO script resizes no base cell on that
+  path.
+- 537 slew misses at ss in the base (561 in the ECO revision), worst
+  1.607 ns, with 16 (19) at tt.
+- Clock slew at tt: 211.0 ps on 16 clock pins against 150 ps.
+- Link-clock insertion and skew, and the start decision against its 0.6 ns
+  reserve, as given in the table above.
+- The mutant draws catch 25 of 30 (base) and 24 of 30 (ECO revision)
+  against 26. Survivors 1, 4, 13 and 21 of the base are equivalent or
+  outside the specified inputs, and survivor 2 has no case that reaches it
+  ([doc/testbench.rst](doc/testbench.rst) section 9.4). The ECO revision
+  does not run `replays`, whose phase catches mutant 6 in the base.
 - The record check of both runs compares against release 1.0's figures.
-- The floorplan still splits `in_convert` between the south channel and
-  the flit buffers beside `mesh_port`, and no second build of e291ea9 was
-  made. Builds repeat byte for byte through global route (r38 to r41), and
-  r41 repeated trial T1's databases from the floorplan through global
-  route in another checkout.
-- The synthesized netlist has 58,183 cells (r41) against the estimate of
-  about 38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
-- Mutant survivors without a test: 4, 13 and 21 of the full draw and 102,
-  104 and 110 of the control draw on the hook RTL, each with its reason in
-  [doc/testbench.rst](doc/testbench.rst) section 9. Mutant 1 is a survivor
-  too whenever the tool's proof of it does not finish.
+- No second build of 1860bf8 was made, so the spread between builds of the
+  new outline is not known.
+- The synthesized netlist has 61,071 cells against the estimate of about
+  38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
+- Hand-off views of the mended RTL were not built: `make views` and `make
+  views-eco` last ran on run r34's databases
+  ([doc/integration.rst](doc/integration.rst) section 2).
 - No `signoff run --release` was made, since neither revision passes every
   check.
 
