@@ -187,8 +187,9 @@ eight cycles before it, and no other packet-retry or link-response came in
 the three cycles before it. Runs in which the partner counts buffers are left
 out, because a count can hold the replay back (``interface.rst`` section 9.4).
 
-The starts and retries judged by both checks on the frozen RTL, with each
-run carried to its end, are listed below.
+The starts and retries judged by both checks on the mended RTL, with each
+run carried to its end, are listed below from the ``INFO`` lines of the
+runs on commit 076b55f.
 
 .. table:: Starts and retries judged
 
@@ -197,12 +198,12 @@ run carried to its end, are listed below.
    ============== ============= =============
    ``workload``   51            0
    ``mapping``    69            0
-   ``retry``      3249          324
-   ``replays``    53            4
+   ``retry``      5622          299
+   ``replays``    63            9
    ``errors``     65            1
-   ``recovery``   22            0
+   ``recovery``   23            1
    ``full``       345           5
-   ``tags``       4187          269
+   ``tags``       4427          269
    ``reset_link`` 16            0
    ``reset_mesh`` 8             0
    ``reset_apb``  29            0
