@@ -109,6 +109,16 @@ which had no pending row and now has one.
    Mutants, full draw           22 of 30 (bench of 1860bf8)       23 of 30 (bench of 1860bf8)
    ============================ ================================= =================================
 
+Both runs were made again on the same databases from a checkout of commit
+9904561, which carries the edited pending rows and the bench with the
+phases ``errors_free_tags``, ``tags_held`` and ``replays_refused``. The
+base then ends in ``SIGNOFF OPEN`` with 25 checks passed (open: mutants at
+25 of 30, slack, clocks, electrical and record), and the ECO revision in
+``SIGNOFF OPEN`` with 26 checks passed (open: mutants at 24 of 30, slack,
+clocks, electrical and record). A first attempt to run both at once was stopped by the
+kernel's out-of-memory kill of the ECO run, so the ECO run was repeated
+alone.
+
 The base's worst path is the known class of the start decision to the slot
 clock gates: ``u_link_rx.rx_col_data[48]`` through the decision logic of
 ``link_tx`` to the enable of ``g_slot[3].u_gate``, whose clock arrives

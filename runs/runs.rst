@@ -192,4 +192,5 @@ from a clean clone, read after global route's antenna round; its routing
 stage stopped in the second antenna round (``r44_mended_layout.rst``). r45 is
 ``make final`` and ``make eco-final`` of 1860bf8, the mended RTL in the
 outline held for the die-area limit, with both sign-off runs and the own
-checks; it is the build of record (``r45_mended_build.rst``).
+checks (base and ECO revision end in SIGNOFF OPEN when run again with the
+edited pending rows); it is the build of record (``r45_mended_build.rst``).

@@ -16,15 +16,15 @@ The build of record is run r45 ([runs/r45_mended_build.rst](runs/r45_mended_buil
 `make final` and `make eco-final` from a clean clone of commit 1860bf8, both
 sign-off runs and the project's own checks. Its RTL carries the eight mends
 of faults seen at the ports (commits fdfdaa0 to 44c5b07), and its layout
-inputs are those of every later commit. Neither revision is signed off. The
-base's sign-off run ended in `SIGNOFF FAIL` with 24 checks passed and the
-ECO revision's with 26. Their fails were two pending rows under which
-nothing failed any more (antennas and capacitance, since removed) and the
-ECO revision's mutant draw, which had no pending row (since added); the runs
-were not repeated after those edits, and everything else that failed is on
-the pending list. DRC, LVS, routing, antennas, hold at every corner, port
-skew, IR drop, equivalence, gate simulation, the bench and coverage pass in
-both, and the ECO revision's `frozen` check passes. The link clock misses setup at ss
+inputs are those of every later commit. Neither revision is signed off.
+The first sign-off runs of r45 ended in `SIGNOFF FAIL` (24 and 26 checks
+passed) on two pending rows under which nothing failed any more (antennas
+and capacitance, since removed) and on the ECO revision's mutant draw,
+which had no pending row (since added). Run again on the same databases
+with the rows and bench of commit 9904561, the base ends in `SIGNOFF OPEN`
+with 25 checks passed, and the ECO revision in `SIGNOFF OPEN` with 26 checks passed. DRC, LVS,
+routing, antennas, hold at every corner, port skew, IR drop, equivalence,
+gate simulation, the bench and coverage pass in both, and the ECO revision's `frozen` check passes. The link clock misses setup at ss
 by 0.479 ns in the base and by 1.008 ns in the ECO revision, slew and clock
 slew at tt are over their limits, and the mutant draws catch 25 and 24 of
 30 against 26. The project's own clock and start-decision checks are given
