@@ -140,6 +140,116 @@ proc clear_worker_edges {} {
     return [dict size $nets]
 }
 
+# -----------------------------------------------------------------------------
+# Clock trunks on the clock layers
+# -----------------------------------------------------------------------------
+# The global router keeps non-leaf clock nets on the clock layers when it
+# routes the whole block, but not when it routes nets again incrementally or
+# against standing wires. There the trunk nets of run r46 took up to 1.7 mm
+# of met1 and met2 each, and the taps behind them were clocked up to 0.35 ns
+# later at sign-off than the clock stage had aligned them, against 0.29 ns
+# earlier behind trunks that kept met3 and met4. After such a route the
+# trunks are routed once more with the signal layers raised to the clock
+# layers, and the other nets of that route get their guides back.
+
+# Pins of a net with their cells, masters and places
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getOrient] [$inst getLocation]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc net_guides {nets} {
+    set saved {}
+    foreach net $nets {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        lappend saved $net $guides
+    }
+    return $saved
+}
+
+proc put_guides {saved} {
+    foreach {net guides} $saved {
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $made setIsJumper $jumper
+            $made setIsConnectedToTerm $term
+        }
+    }
+}
+
+# Length in um of the guides of the given nets that run below the clock
+# layers over more than one gcell. Pin access takes single gcells, on li1
+# and met1, and does not count.
+proc guide_length_below_clock_layers {nets} {
+    global clock_layer_min
+    set tech [ord::get_db_tech]
+    set lowest [[$tech findLayer $clock_layer_min] getRoutingLevel]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0.0
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] >= $lowest} continue
+            set box [$guide getBox]
+            if {[$box dx] == [$box dy]} continue
+            set length [expr {$length + max([$box dx], [$box dy]) / double($dbu)}]
+        }
+    }
+    return $length
+}
+
+# A clock net above the leaves: every load is a buffer, an inverter or a
+# diode, as the global router's own test has it
+proc is_clock_branch {net} {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match *__diode_* [[$inst getMaster] getName]]} continue
+        if {[$inst findITerm GCLK] ne "NULL" || [$inst findITerm SCD] ne "NULL"} { return 0 }
+        if {[$inst findITerm X] eq "NULL" && [$inst findITerm Y] eq "NULL"} { return 0 }
+    }
+    return 1
+}
+
+# Call after a global route of the nets without wires on a routed database.
+# The trunks and every other clock net above the leaves among those nets
+# are raised.
+proc raise_trunk_guides {tag trunks} {
+    global clock_layer_min signal_layer_min signal_layer_max
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || $net in $trunks} continue
+        if {[is_clock_branch $net]} {
+            lappend trunks $net
+        } elseif {[llength [$net getGuides]]} {
+            lappend others $net
+        }
+    }
+    set before [guide_length_below_clock_layers $trunks]
+    set saved [net_guides $others]
+    set_routing_layers -signal $clock_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+    global_route -congestion_iterations 10 -allow_congestion
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+    put_guides $saved
+    puts [format "%s: %d trunk and branch clock nets raised to the clock layers, guides below them %.0f um before, %.0f um after" \
+        $tag [llength $trunks] $before [guide_length_below_clock_layers $trunks]]
+}
+
 # Violating pins of a check_antennas report, with their nets
 proc antenna_pins {report} {
     set block [ord::get_db_block]
@@ -170,12 +280,26 @@ proc buffer_antenna_pin {iterm} {
         -buffer_name antenna_buffer -net_name antenna_net
 }
 
-# Setup slack to spare for a buffer, so that the start decision's store
-# inputs keep their diodes instead
+# Setup slack to spare for a buffer at a macro input
 proc pin_has_slack {iterm} {
     global antenna_buffer_slack
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     return [expr {[get_property $pin slack_max] >= $antenna_buffer_slack}]
+}
+
+# Pins that keep diodes and never get an antenna buffer: pins on clock nets,
+# where a buffer delays the sinks behind it against the rest of the tree (a
+# buffer on the clock pin of u_link_rx.store_wr_addr[3] made it the latest
+# sink in run r46), and the block's antenna_keep_pins, whose paths have no
+# delay to spare
+proc antenna_buffer_allowed {iterm} {
+    global antenna_keep_pins
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    foreach pattern $antenna_keep_pins {
+        if {[string match $pattern $name]} { return 0 }
+    }
+    return 1
 }
 
 # One antenna round on a routed database. Pins of macros with slack to
@@ -183,7 +307,8 @@ proc pin_has_slack {iterm} {
 # a buffer beside them, since diodes alone piled up on them round after
 # round (16 data inputs of the read table's SRAM kept 10 more diodes each
 # round on r41's routed database, on long met4 wires to a gate area of
-# 0.06 um2). The other pins get diodes. The nets of new cells, the nets on worker edges and every
+# 0.06 um2), unless antenna_buffer_allowed keeps them to diodes. The other
+# pins get diodes. The nets of new cells, the nets on worker edges and every
 # net with a non-default rule lose their wires and are routed again,
 # globally against the standing wires and then in detail. A detailed route
 # over standing wires of the clock trunks' rule left 39 of them open to
@@ -209,6 +334,7 @@ proc antenna_round {tag report previous drc_report passes} {
         set master [[$iterm getInst] getMaster]
         if {[string match *__diode_* [$master getName]]} continue
         if {[string match antenna_buffer* [[$iterm getInst] getName]]} continue
+        if {![antenna_buffer_allowed $iterm]} continue
         if {![dict exists $previous $net_name] && !([$master isBlock] && [pin_has_slack $iterm])} continue
         buffer_antenna_pin $iterm
         lappend buffers $pin_name
@@ -253,6 +379,7 @@ proc antenna_round {tag report previous drc_report passes} {
     puts "$tag: [llength $buffers] antenna buffers, [expr {$added - [llength $buffers]}] diodes,\
         $edges nets on worker edges and [expr {[llength $ruled] / 2}] ruled nets routed again"
     global_route -congestion_iterations 10 -allow_congestion
+    raise_trunk_guides $tag [dict keys $ruled]
     foreach {net rule} $ruled { $net setNonDefaultRule $rule }
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1

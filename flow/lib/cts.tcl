@@ -195,6 +195,105 @@ foreach net [concat {*}[dict values $clock_taps]] {
 }
 puts "cts: $joined tree root buffers removed"
 
+# -----------------------------------------------------------------------------
+# Registers far from their leaf
+# -----------------------------------------------------------------------------
+# The tree builder's clusters can take in a register placed far from the
+# rest, which then ends a long leaf wire and is clocked late. Such a register
+# moves to the nearest leaf of the same tree and depth whose driver lies
+# within the block's leaf_reach of it. Where there is none, the strays of a
+# leaf get leaf buffers of their own beside them, on the net that feeds the
+# leaf's driver, so that they keep its depth.
+proc is_register {inst} {
+    return [expr {[$inst findITerm SCD] ne "NULL" || ([$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL")}]
+}
+
+proc is_tree_buffer {inst} {
+    set name [$inst getName]
+    return [expr {([string match clkbuf_* $name] || [string match clock_leaf_buffer_* $name]) \
+        && [$inst findITerm X] ne "NULL"}]
+}
+
+proc inst_center {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The net at the top of a tree builder's tree, and the number of tree
+# buffers between it and the given net
+proc tree_root {net} {
+    set depth 0
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr depth
+    }
+    return [list [$net getName] $depth]
+}
+
+proc rehome_far_registers {} {
+    global leaf_reach cluster_diameter clock_leaf_buffers
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Leaves: nets driven by a tree buffer with registers on them
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+        set registers [lmap iterm [$net getITerms] \
+            { expr {[$iterm isInputSignal] && [is_register [$iterm getInst]] ? $iterm : [continue]} }]
+        if {![llength $registers]} continue
+        dict set leaves [$net getName] [list [tree_root $net] [inst_center [$driver getInst]] $registers]
+    }
+    set by_tree [dict create]
+    dict for {name leaf} $leaves { dict lappend by_tree [lindex $leaf 0] [list $name {*}[lindex $leaf 1]] }
+
+    set moved 0
+    set strays [dict create]
+    dict for {name leaf} $leaves {
+        lassign $leaf key center registers
+        lassign $center leaf_x leaf_y
+        foreach iterm $registers {
+            lassign [inst_center [$iterm getInst]] x y
+            if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $leaf_reach} continue
+            set best ""
+            foreach other [dict get $by_tree $key] {
+                lassign $other other_name other_x other_y
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$distance <= $leaf_reach && ($best eq "" || $distance < $nearest)} {
+                    set best $other_name
+                    set nearest $distance
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect [$block findNet $best]
+                incr moved
+            } else {
+                dict lappend strays $name [list $iterm $x $y]
+            }
+        }
+    }
+
+    set buffered 0
+    set added 0
+    dict for {name sinks} $strays {
+        set net [$block findNet $name]
+        set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        foreach group [split_group $sinks 1000000 $cluster_diameter] {
+            lassign [tap_point $group [list -1e9 -1e9 1e9 1e9]] x y
+            set leaf [add_clock_net clock_stray_[incr added]]
+            add_buffer [lindex $clock_leaf_buffers 0] clock_stray_buffer_$added $x $y $feed $leaf
+            move_sinks $group $leaf
+            incr buffered [llength $group]
+        }
+    }
+    puts "cts: $moved registers moved to a nearer leaf, $buffered on $added leaf buffers of their own"
+}
+rehome_far_registers
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tap_latency $clock_taps

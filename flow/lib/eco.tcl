@@ -64,18 +64,7 @@ if {$clean} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Pins of every net before repair, with their cells' masters and places
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getOrient] [$inst getLocation]]
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-
+# Pins of every net before repair (common.tcl)
 set pins_before [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
@@ -134,13 +123,13 @@ puts "eco: $rerouted nets with changed pins routed again"
 # open, so sign-off's parasitics check failed. Routed afresh, with their
 # rule, they extract whole. With the rule taken off instead, the router
 # rewrote their wires at the default width.
-set ruled 0
+set ruled {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
-    incr ruled
+    lappend ruled $net
 }
-puts "eco: $ruled nets with a non-default rule routed again"
+puts "eco: [llength $ruled] nets with a non-default rule routed again"
 
 puts "eco: [clear_worker_edges] nets with wire ends on a worker edge routed again"
 
@@ -154,6 +143,7 @@ foreach {layer adjustment} {met1 0.5 met2 0.35 met3 0.1 met4 0.05} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/5_3_eco_congestion.rpt
+raise_trunk_guides eco $ruled
 global_connect
 write_db $out/5_3_eco_grt.odb
 

@@ -56,17 +56,6 @@ report_close before
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getOrient] [$inst getLocation]]
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-
 set pins_before [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
@@ -124,19 +113,20 @@ foreach net [$block getNets] {
 }
 puts "close: $rerouted nets with changed pins routed again"
 
-set ruled 0
+set ruled {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
-    incr ruled
+    lappend ruled $net
 }
-puts "close: $ruled nets with a non-default rule routed again"
+puts "close: [llength $ruled] nets with a non-default rule routed again"
 puts "close: [clear_worker_edges] nets with wire ends on a worker edge routed again"
 
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/5_4_close_congestion.rpt
+raise_trunk_guides close $ruled
 global_connect
 
 set_thread_count $route_threads

@@ -33,7 +33,7 @@ if {$step eq "global"} {
     # router had dropped the rule on two trunk nets in the link region. Nets
     # that reach registers or macros keep the default rule.
     create_ndr -name clock_double -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-    set clock_nets 0
+    set trunks {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
         set driver [$net getFirstOutput]
@@ -47,9 +47,9 @@ if {$step eq "global"} {
         }
         if {$leaf} continue
         assign_ndr -ndr clock_double -net [$net getName]
-        incr clock_nets
+        lappend trunks $net
     }
-    puts "route: double width and spacing on $clock_nets trunk nets"
+    puts "route: double width and spacing on [llength $trunks] trunk nets"
 
     # -------------------------------------------------------------------------
     # Global route
@@ -58,6 +58,14 @@ if {$step eq "global"} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_iterations 100 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+
+    # The guides of the trunks and the other clock nets above the leaves on
+    # the clock layers, which the incremental routes of the repairs below
+    # would move to met1 and met2 (common.tcl). They are put back at the end
+    # on every such net whose pins stayed in place.
+    set branches [lmap net [[ord::get_db_block] getNets] { expr {[is_clock_branch $net] ? $net : [continue]} }]
+    set trunk_guides [net_guides $branches]
+    set trunk_pins [lmap net $branches { net_pins $net }]
 
     estimate_parasitics -global_routing
     report_clock_slack
@@ -110,7 +118,8 @@ if {$step eq "global"} {
             dict for {pin_name net_name} [antenna_pins $out/5_1_grt_antennas_macros.rpt] {
                 set iterm [$block findITerm $pin_name]
                 if {$iterm eq "NULL"} { error "route: antenna pin $pin_name not found" }
-                if {![[[$iterm getInst] getMaster] isBlock] || ![pin_has_slack $iterm]} continue
+                if {![[[$iterm getInst] getMaster] isBlock] || ![pin_has_slack $iterm] \
+                    || ![antenna_buffer_allowed $iterm]} continue
                 buffer_antenna_pin $iterm
                 incr macro_pins
             }
@@ -123,6 +132,15 @@ if {$step eq "global"} {
             report_clock_slack
         }
     }
+
+    set below [guide_length_below_clock_layers $branches]
+    set kept {}
+    foreach {net guides} $trunk_guides pins $trunk_pins {
+        if {[net_pins $net] eq $pins} { lappend kept $net $guides }
+    }
+    put_guides $kept
+    puts [format "route: guides of %d of %d clock nets above the leaves put back, guides below the clock layers %.0f um before, %.0f um after" \
+        [expr {[llength $kept] / 2}] [llength $branches] $below [guide_length_below_clock_layers $branches]]
 
     check_placement -verbose
     check_antennas -report_file $out/5_1_grt_antennas.rpt

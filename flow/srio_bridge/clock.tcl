@@ -27,6 +27,10 @@ set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_buffers  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cluster_size        16
 set cluster_diameter    50.0
+# A register farther than this from the driver of its leaf moves to a
+# nearer leaf of its tree. u_link_rx.store_wr_addr[3] sat 440 um from the
+# other registers of its leaf and was the latest sink (run r46).
+set leaf_reach          100.0
 set group_size          240
 set gate_group_size     64
 set tree_group_size     16

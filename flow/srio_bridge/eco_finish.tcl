@@ -24,6 +24,31 @@ set_thread_count $route_threads
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 
+# The ECO's incremental route leaves the clock trunks on met1 and met2 where
+# its guides put them (common.tcl), and a route after it can't run in the
+# same session (eco.tcl). The trunks are routed here once more on the clock
+# layers, before the antenna rounds, where a trunk's guides run more than
+# trunk_low_limit um below the clock layers.
+set ruled {}
+set low 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend ruled $net $rule
+    if {[guide_length_below_clock_layers [list $net]] > $trunk_low_limit} { incr low }
+}
+puts "eco: $low of [expr {[llength $ruled] / 2}] trunk nets with guides below the clock layers"
+if {$low} {
+    foreach {net rule} $ruled {
+        $net setNonDefaultRule NULL
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    raise_trunk_guides eco [dict keys $ruled]
+    foreach {net rule} $ruled { $net setNonDefaultRule $rule }
+    global_connect
+    detailed_route -output_drc $out/6_eco_trunk_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+}
+
 # As in the base's timing ECO stage (common.tcl)
 antenna_rounds eco $out/6_eco_antennas $out/6_eco_drc_antenna.rpt
 set_thread_count $threads
@@ -135,6 +160,7 @@ if {[llength $kept]} {
     puts "eco: [expr {[llength $ruled] / 2}] ruled nets and [clear_worker_edges] nets on worker edges routed again"
     set_thread_count $route_threads
     global_route -congestion_iterations 10 -allow_congestion
+    raise_trunk_guides eco_size [dict keys $ruled]
     foreach {net rule} $ruled { $net setNonDefaultRule $rule }
     global_connect
     detailed_route -output_drc $out/6_eco_size_drc.rpt -droute_end_iter $eco_route_passes -verbose 1

@@ -149,6 +149,17 @@ set route_antenna_rounds 6
 set antenna_route_passes 64
 set antenna_buffer_cell  sky130_fd_sc_hd__buf_4
 set antenna_buffer_slack 1.0
+# Store read-port inputs of the start decision (plan section 6, the
+# paths of make check-start-final), which keep diodes: an antenna buffer
+# before u_out_store.u_lo/addr1[4] led the base's worst path in run r46
+set antenna_keep_pins {
+    u_retry_store.u_*/addr0* u_retry_store.u_*/csb0 u_retry_store.u_*/web0
+    u_out_store.u_*/addr1*   u_out_store.u_*/csb1
+}
+
+# Guide length in um below the clock layers, pin access aside, beyond
+# which a clock trunk counts as routed off them (common.tcl)
+set trunk_low_limit 50.0
 
 # Timing repair rounds on global-route parasitics, each a round number and
 # its setup repair iterations
