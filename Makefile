@@ -304,11 +304,12 @@ signoff: $(OUT)/6_final.gds $(ECO_OUT)/6_final.gds
 	exit $$status
 
 signoff-own: check-scan-final check-scan-case check-reset-x check-reset-x-case check-clock-final \
-             check-clock-case check-start-final check-start-case check-floorplan check-floorplan-case ci-signatures
+             check-clock-case check-start-final check-start-case check-bounds-final check-floorplan \
+             check-floorplan-case ci-signatures
 
 # The ECO revision's own checks, on its final database and its sign-off
 # run's slow parasitics
-signoff-own-eco: check-scan-eco check-eco-cells check-eco-cells-case check-clock-eco check-start-eco
+signoff-own-eco: check-scan-eco check-eco-cells check-eco-cells-case check-clock-eco check-start-eco check-bounds-eco
 
 check-scan-eco: $(ECO_OUT)/6_final.odb
 	python3 scripts/scan_shift_sim.py --odb $(ECO_OUT)/6_final.odb --out build/checks/scan_eco
@@ -335,6 +336,39 @@ check-start-case: $(OUT)/6_final.odb
 	! START_DB=$(OUT)/6_final.odb START_SPEF=$(SIGNOFF_SPEF) START_LAUNCH=u_no_such_unit.* \
 	    $(OPENROAD) scripts/start_decision.tcl > $(OUT)/start_decision_case.log 2>&1
 	grep "no launch register matches" $(OUT)/start_decision_case.log
+
+# -----------------------------------------------------------------------------
+# Bounds of the layout before the RTL mends
+# -----------------------------------------------------------------------------
+# Where clock insertion, skew and the start decision still miss their
+# targets, each is held at least at the figure that the block gave before
+# the RTL mends: the base's run r42, and the ECO revision's runs r34 (clock)
+# and r43 (start decision). A store path passes at its target or at that
+# figure, whichever is lower. Same scripts and parasitics as the checks
+# against the targets.
+BOUND_CLOCK       := MAX_INSERTION=3.614 MAX_SKEW=0.792
+BOUND_CLOCK_ECO   := MAX_INSERTION=3.598 MAX_SKEW=0.806
+BOUND_START       := START_RESERVE_RETRY=0.6 START_RESERVE_OUTBOUND=-0.093
+BOUND_START_ECO   := START_RESERVE_RETRY=0.6 START_RESERVE_OUTBOUND=-0.130
+
+.PHONY: check-bounds-final check-bounds-eco
+check-bounds-final: $(OUT)/6_final.odb
+	@test -f $(SIGNOFF_SPEF) || { echo "check-bounds-final: $(SIGNOFF_SPEF) is missing"; exit 1; }
+	status=0; \
+	CLOCK_DB=$(OUT)/6_final.odb CLOCK_SPEF=$(SIGNOFF_SPEF) $(BOUND_CLOCK) $(OPENROAD) scripts/clock_report.tcl \
+	    > $(OUT)/clock_bound_final.log 2>&1 || status=1; grep "^clock_report:" $(OUT)/clock_bound_final.log; \
+	START_DB=$(OUT)/6_final.odb START_SPEF=$(SIGNOFF_SPEF) $(BOUND_START) $(OPENROAD) scripts/start_decision.tcl \
+	    > $(OUT)/start_bound_final.log 2>&1 || status=1; grep "^start_decision:" $(OUT)/start_bound_final.log; \
+	exit $$status
+
+check-bounds-eco: $(ECO_OUT)/6_final.odb
+	@test -f $(SIGNOFF_ECO_SPEF) || { echo "check-bounds-eco: $(SIGNOFF_ECO_SPEF) is missing"; exit 1; }
+	status=0; \
+	CLOCK_DB=$(ECO_OUT)/6_final.odb CLOCK_SPEF=$(SIGNOFF_ECO_SPEF) $(BOUND_CLOCK_ECO) $(OPENROAD) scripts/clock_report.tcl \
+	    > $(ECO_OUT)/clock_bound_final.log 2>&1 || status=1; grep "^clock_report:" $(ECO_OUT)/clock_bound_final.log; \
+	START_DB=$(ECO_OUT)/6_final.odb START_SPEF=$(SIGNOFF_ECO_SPEF) $(BOUND_START_ECO) $(OPENROAD) scripts/start_decision.tcl \
+	    > $(ECO_OUT)/start_bound_final.log 2>&1 || status=1; grep "^start_decision:" $(ECO_OUT)/start_bound_final.log; \
+	exit $$status
 
 check-scan-final: $(OUT)/6_final.odb
 	python3 scripts/scan_shift_sim.py --odb $(OUT)/6_final.odb --out build/checks/scan_final

@@ -31,6 +31,11 @@ The checks and their limits are listed below.
    utilization           core, at the floorplan                                                  (see ``flow.rst``)
    Link clock            Insertion delay and skew at ss     3.5 ns and 0.6 ns                    ``scripts/clock_report.tcl``
                          over every ``clk_link`` sink                                            (see ``flow.rst``)
+   Layout bounds         Link clock insertion and skew, and Base 3.614 and 0.792 ns, start       ``make check-bounds-final``,
+                         the start decision's slack to each +0.6 ns to the retry store and       ``check-bounds-eco`` (same scripts)
+                         store, at ss, as above             -0.093 ns to the outbound store;
+                                                            ECO revision 3.598 and 0.806 ns,
+                                                            +0.6 and -0.130 ns
    Port trace            Signature of every output port,    Equal to the first passing RTL's     ``scripts/bench_signatures.py``
                          cycle by cycle, in each bench run                                       (see ``testbench.rst``)
    ===================== ================================== ==================================== ==========================================
@@ -41,6 +46,14 @@ reads the final database. The clock check reads it with the slow
 parasitics of the sign-off run where the run left a SPEF with ``slow`` in
 its name under ``parasitics/``, and with placement estimates otherwise. The
 target has not yet been run on a routed database.
+
+The layout bounds hold clock insertion, skew and the start decision, which
+still miss their targets, at least at the figures that the block gave
+before the RTL mends of commits fdfdaa0 to 44c5b07: run r42 for the base,
+and runs r34 (clock) and r43 (start decision) for the ECO revision. A store
+path passes at its target or at that figure, whichever is lower. On run
+r46's databases and sign-off parasitics every figure of both targets
+fails, as the run record gives it.
 
 ``make start-logic`` reports the start decision's cell delay on the placed
 netlist with ideal clocks and no wire, for each group of endpoints that the

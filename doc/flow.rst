@@ -328,6 +328,18 @@ register that the builder hangs directly on a branch buffer, among leaf
 buffers, would be clocked one level early, and gets a ``clkbuf_4`` leaf of
 its own.
 
+The builder's clusters can also take in a register placed far from the
+rest of its leaf. On r46's placed database ``u_link_rx.store_wr_addr[3]``
+sat 440 um from the five other registers of its leaf, at the end of a
+515 um leaf wire, and four register leaves spanned 450 to 515 um. A
+register farther than ``leaf_reach`` (100 um) from the driver of its leaf
+now moves to the nearest leaf of the same tree and depth whose driver lies
+within that distance, and where there is none, the strays of a leaf get
+``clkbuf_8`` leaves of their own beside them, fed by the net that feeds the
+leaf's driver, so that they keep its depth (``rehome_far_registers`` in
+``cts.tcl``). On that database 50 registers moved and 93 got 49 leaves of
+their own, and the widest register leaf spans 206 um (run r49).
+
 The parts of ``clk_link`` are then aligned. The latest part without added
 buffers sets the target, and ``clkbuf_4`` buffers are added ahead of each
 early part's final stage, with none allowed to end more than 0.05 ns past
@@ -396,10 +408,31 @@ at most 1500 rounds and hold repair with a margin of 0.05 ns, each followed
 by detailed placement and an incremental global route. The bound stops
 setup repair from trading the same few endpoints back and forth.
 
+The global router keeps clock nets above the leaves (nets whose loads are
+all buffers and inverters) on met3 and met4 when it routes the whole block,
+but not when it routes nets again: in the incremental routes after repair,
+and in the routes of a routed database against its standing wires. In run
+r46 the trunk nets of the link region took up to 1.7 mm of met1 and met2
+each in those routes, where the wire has 5.7 times the resistance per
+micron of met3. At sign-off the taps behind them were clocked up to
+0.35 ns later than the clock stage had aligned them, and taps behind
+trunks that kept met3 and met4 up to 0.29 ns earlier: after the one
+outlying register (above), the latest sinks (3.98 ns) and the earliest
+(3.04 ns) were both in the link region, behind trunks of each kind. The global stage therefore keeps the guides that its
+first, whole route gives these nets and puts them back at the end on
+every net whose pins stayed in place. After each route of a routed
+database (antenna rounds, timing ECO, closing round and the ECO revision),
+the trunks and the other clock nets above the leaves among the rerouted
+nets are routed once more with the signal layers raised to the clock
+layers, and the other nets of that route get their guides back
+(``raise_trunk_guides`` in ``common.tcl``). Guides below met3 are then
+pin access alone, single gcells on li1 and met1.
+
 Antennas are repaired with ``sky130_fd_sc_hd__diode_2`` in up to five
 rounds with a ratio margin of 30%, which leaves room for the longer wires of
 detailed routing. Each macro input over its ratio with at least 1.0 ns of
 setup slack (``antenna_buffer_slack``) first gets a ``buf_4`` beside it,
+unless it is one of the start decision's store inputs below,
 because the macro views give SRAM inputs a gate area of only 0.06 um2 and
 the repair piled up to 55 diodes on one such net without meeting the ratio
 (1.22 ns of slew at ss, run r41). On r41's clock-stage database this
@@ -446,11 +479,17 @@ because routes rebuilt from the detailed wires miss pins and stop the
 resizer (RSZ-0074).
 
 Antenna repair and detailed routing then follow each other for at most
-four rounds, until ``check_antennas`` passes, after the routing stage's
-detailed route and after this stage's. Each round gives a buffer
-(``antenna_buffer_cell``) to every violating macro pin and to every pin
-whose net also broke the rule before the last round, and diodes to the
-rest. On r41's routed database three rounds of diodes alone took the
+six rounds (``route_antenna_rounds``), until ``check_antennas`` passes,
+after the routing stage's detailed route and after this stage's. Each round
+gives a buffer (``antenna_buffer_cell``) to every violating macro pin with
+slack to spare and to every pin whose net also broke the rule before the
+last round, and diodes to the rest. Pins on clock nets and the start
+decision's store inputs (``antenna_keep_pins``: the retry store's port-0
+address, select and write enable and the outbound store's port-1 address
+and select) get diodes only (``antenna_buffer_allowed`` in
+``common.tcl``). In run r46 a buffer on the clock pin of
+``u_link_rx.store_wr_addr[3]`` made it the latest sink at 4.19 ns, and one
+before ``u_out_store.u_lo/addr1[4]`` led the base's worst setup path. On r41's routed database three rounds of diodes alone took the
 antenna nets from 101 to 31, 19 and 15, and 16 of the 19 were data inputs
 of the read table's SRAM, long met4 wires to the gate area of 0.06 um2 that
 the macro views assume, which gained about ten diodes a round. The repair

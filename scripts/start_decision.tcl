@@ -4,7 +4,8 @@
 
 # Run with openroad from the repository root. START_DB names the database,
 # START_SPEF its slow parasitics, and START_RESERVE the slack in ns that the
-# ECO keeps. Exits with 1 on a miss or on anything that can't be measured.
+# ECO keeps; START_RESERVE_RETRY and START_RESERVE_OUTBOUND set it for one
+# store. Exits with 1 on a miss or on anything that can't be measured.
 
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -13,6 +14,7 @@ proc setting {name default} {
 set database [setting START_DB build/srio_bridge/6_final.odb]
 set spef     [setting START_SPEF ""]
 set reserve  [setting START_RESERVE 0.6]
+set reserves [dict create retry [setting START_RESERVE_RETRY $reserve] outbound [setting START_RESERVE_OUTBOUND $reserve]]
 set launch   [setting START_LAUNCH {u_link_rx.rx_col_*}]
 
 source $::env(BLOCK_SETUP)
@@ -52,6 +54,7 @@ foreach {name pattern} {
         continue
     }
     set slack [get_property $path slack]
+    set reserve [dict get $reserves $name]
     set verdict [expr {$slack >= $reserve ? "pass" : "FAIL"}]
     if {$verdict eq "FAIL"} { set status 1 }
     puts [format "start_decision: %-8s %s, slack %.3f ns against a reserve of %.3f ns at %s" \
