@@ -59,13 +59,25 @@ if {$step eq "global"} {
     }
     global_route -congestion_iterations 100 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
 
-    # The guides of the trunks and the other clock nets above the leaves on
-    # the clock layers, which the incremental routes of the repairs below
-    # would move to met1 and met2 (common.tcl). They are put back at the end
-    # on every such net whose pins stayed in place.
+    # The incremental routes of the repairs below move clock nets above the
+    # leaves that they route again to met1 and met2 (common.tcl). Detailed
+    # placement turned the cells of 533 of the 712 such nets of run r49 and
+    # so marked those nets for routing again. The cells of these nets are
+    # therefore held in place through the stage, and the guides of this
+    # first route are put back at the end on every such net whose pins are
+    # unchanged.
     set branches [lmap net [[ord::get_db_block] getNets] { expr {[is_clock_branch $net] ? $net : [continue]} }]
-    set trunk_guides [net_guides $branches]
-    set trunk_pins [lmap net $branches { net_pins $net }]
+    set held {}
+    foreach net $branches {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    set branch_guides [net_guides $branches]
+    set branch_pins [lmap net $branches { net_pins $net }]
 
     estimate_parasitics -global_routing
     report_clock_slack
@@ -135,10 +147,11 @@ if {$step eq "global"} {
 
     set below [guide_length_below_clock_layers $branches]
     set kept {}
-    foreach {net guides} $trunk_guides pins $trunk_pins {
+    foreach {net guides} $branch_guides pins $branch_pins {
         if {[net_pins $net] eq $pins} { lappend kept $net $guides }
     }
     put_guides $kept
+    foreach inst $held { $inst setPlacementStatus PLACED }
     puts [format "route: guides of %d of %d clock nets above the leaves put back, guides below the clock layers %.0f um before, %.0f um after" \
         [expr {[llength $kept] / 2}] [llength $branches] $below [guide_length_below_clock_layers $branches]]
 
