@@ -113,11 +113,19 @@ foreach net [$block getNets] {
 }
 puts "close: $rerouted nets with changed pins routed again"
 
+# The rule is off for the global routes and back for the detailed one, as
+# in an antenna round (common.tcl): with it on, the global route of this
+# stage stopped on GRT-0183 at clk_link_link_3_branch9 in run r49, once the
+# trunks kept to the clock layers.
 set ruled {}
+set rules {}
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     lappend ruled $net
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
 }
 puts "close: [llength $ruled] nets with a non-default rule routed again"
 puts "close: [clear_worker_edges] nets with wire ends on a worker edge routed again"
@@ -127,6 +135,7 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/5_4_close_congestion.rpt
 raise_trunk_guides close $ruled
+foreach {net rule} $rules { $net setNonDefaultRule $rule }
 global_connect
 
 set_thread_count $route_threads
