@@ -397,12 +397,17 @@ dict for {name net} $touched {
 }
 puts "eco: $rerouted nets with changed pins routed again, [dict size $touched] nets touched"
 
+# The rule is off for the global route and back for the detailed one, as
+# in the base's antenna rounds (common.tcl), where a global route with it on
+# stopped on GRT-0183 (run r49's closing round)
 foreach net $trunk_nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net setNonDefaultRule NULL
 }
 puts "eco: [llength $trunk_nets] clock trunk nets routed again with their rule"
 
 global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 global_connect
 
 set_thread_count $route_threads
