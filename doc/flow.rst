@@ -418,9 +418,12 @@ micron of met3. At sign-off the taps behind them were clocked up to
 0.35 ns later than the clock stage had aligned them, and taps behind
 trunks that kept met3 and met4 up to 0.29 ns earlier: after the one
 outlying register (above), the latest sinks (3.98 ns) and the earliest
-(3.04 ns) were both in the link region, behind trunks of each kind. The global stage therefore keeps the guides that its
-first, whole route gives these nets and puts them back at the end on
-every net whose pins stayed in place. After each route of a routed
+(3.04 ns) were both in the link region, behind trunks of each kind. The global stage therefore holds the cells of these nets in
+place through its repairs, since detailed placement had turned the cells of
+533 of the 712 nets and so marked them for routing again, and it puts back
+the guides of its first, whole route at the end on every such net whose
+pins are unchanged (640 in run r49; the other 72 had gained antenna
+diodes). After each route of a routed
 database (antenna rounds, timing ECO, closing round and the ECO revision),
 the trunks and the other clock nets above the leaves among the rerouted
 nets are routed once more with the signal layers raised to the clock
@@ -527,7 +530,11 @@ routed again with detours and lost 1.0 ns (run r32). Hold is repaired with
 the same margin as in the first round. New and resized cells are legalized
 with every other cell held, the nets whose pins changed, the ruled nets and
 the wires on worker edges are routed again, and the antenna rounds follow
-as in the first round. In run r46 the closing round took setup at ss from
+as in the first round. As in an antenna round, the trunks' rule is off for
+the global routes and back for the detailed one: with it on, the round's
+global route stopped on GRT-0183 at a trunk net of the link region in run
+r49, once the trunks kept to met3 and met4. The ECO script routes the
+trunks in the same way. In run r46 the closing round took setup at ss from
 -0.471 to -0.400 ns and the slew misses from 525 to 195 by the stage's own
 extraction (-0.479 to -0.395 ns and 537 to 199 misses at sign-off). A
 second round on its database (run r47) took the failing endpoints from 89

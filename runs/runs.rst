@@ -88,6 +88,7 @@ cell area reported by the stage, without macros.
    r46   d89e067   sign-off      61,071    -0.40      -9.1      +1.93     +0.019     0      0 / 0          0.98 mm2
    r47   b46c68b   closing round 61,071    -0.51      -3.4      +1.93     +0.013     --     --             --
    r48   e60f4f8   sign-off      61,071    -0.22      -4.8      +1.93     +0.018     0      0 / 0          0.98 mm2
+   r49   2643aff   sign-off      61,071    -0.32      -1.2      +1.88     +0.065     0      0 / 0          0.98 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -204,4 +205,11 @@ checks, and is the build of record. r47 adds a second closing round, read by
 the stage's own extraction and dropped (``r46_closing_round.rst``). r48 adds
 a sizing stage in place after r46's closing round, with the base's sign-off
 run; its ECO revision, read by its own extraction, was worse than r46's, and
-the stage was dropped (``r48_sizing_in_place.rst``).
+the stage was dropped (``r48_sizing_in_place.rst``). r49 is ``make final``
+of 2643aff in a clean clone into which r46's synthesis, floorplan and
+placement databases were copied (a clean build of e2d0b66 through placement
+repeated them byte for byte), then ``make eco-final`` of a65d1f9, both
+sign-off runs and the own checks. Its clock stage keeps registers near their
+leaf, its trunks stay on met3 and met4, and no antenna buffer goes on a clock
+pin or a start-decision store input. It is the build of record
+(``r49_clock_layers.rst``).
