@@ -187,8 +187,12 @@ The worst setup path is the count loop from ``u_link_rx.rx_col_data[50]``
 into ``u_link_tx.issued[9]``. Before its sizing in place the revision read
 -0.777 ns by its own extraction, and -0.430 ns after it; the sizing found
 fewer cells that fit beside their neighbours than in r46. The start
-decision's paths are the base's, 0.189 and 0.162 ns slower in the
-revision; what moved them has not been traced.
+decision is 0.189 and 0.162 ns slower than in the base. On the outbound
+store's worst path, from ``u_link_rx.rx_col_data[49]`` to
+``u_out_store.u_lo/addr1[4]``, the revision passes its own start logic
+(``u_link_tx._782_`` and ``_783_`` in place of the base's ``_780_``), and
+its sizing in place made ``u_link_tx._744_`` a ``nand2_8``, whose input
+slows its ``nand3b_1`` driver ``_724_`` from 0.703 to 0.855 ns at ss.
 
 With the edited pending rows, ``signoff run --only electrical,clocks`` on
 the same databases gave ``clocks`` PASS and ``electrical`` OPEN in both

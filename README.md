@@ -162,7 +162,8 @@ and the figures are those of run r49):
   run r46): its launch registers hang on the east register tree, and the
   retry store's clock comes 0.27 ns earlier. In the ECO revision both miss
   (-0.064 and -0.202 ns against +0.6 and -0.130 ns), 0.189 and 0.162 ns
-  below the base, for a cause not yet traced.
+  below the base: its paths pass the ECO's own start logic, and the sizing
+  in place loaded a weak gate on them with a `nand2_8`.
 - Link clock setup at ss misses by 0.315 ns in the base, on the start
   decision into a slot clock gate's enable, and by 0.432 ns in the ECO
   revision, on the count loop into `issued[9]`. The ECO revision is worse
