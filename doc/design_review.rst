@@ -53,9 +53,9 @@ or run that covers it. Bench runs are named ``test=NAME`` (``testbench.rst``).
    R8    The ECO could not gate a replay without each medium   The priority of each outstanding packet is   ECO bench runs ``eco_counts`` and
          outstanding packet's priority                         held beside its start address                ``eco_switch`` (run r34)
    R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Open. ``make check-start-final`` on
-         gate at ss                                            reserve 0.6 ns                               the routed database of run r34 gives
-                                                                                                            -0.780 ns to the retry store and
-                                                                                                            -0.392 ns to the outbound store
+         gate at ss                                            reserve 0.6 ns                               the routed database of run r49 gives
+                                                                                                            +0.125 ns to the retry store and
+                                                                                                            -0.040 ns to the outbound store
                                                                                                             against +0.6 ns, and synthesis merges
                                                                                                             the 2-input ANDs into the start logic
    R10   The retry-store channel had to carry a       medium   Store-bus channels at least 130 um, holding  ``scripts/check_floorplan.py`` (channel
@@ -103,7 +103,7 @@ south-west corner (run r23), which the review did not see.
    Id    Failing case                                 Severity Fix                                          Cover
    ===== ============================================ ======== ============================================ =================================
    F1    The macro table put every port 1 address     medium   Pins listed in section 9.2. The outbound     Start-decision slack to the
-         pin on the port's data edge, but             store's ``addr1[8:7]`` face the north        outbound store on the routed
+         pin on the port's data edge, but                      store's ``addr1[8:7]`` face the north        outbound store on the routed
          ``addr1[8:7]`` of a 2 kB macro lie on the             channel about 1 mm from the link region,     database (run r24)
          opposite edge, 2.7 mm from the east strip             and the budget names them (F6)
    F2    Drivers within 10 um of the SRAM address     medium   The soft blockages act on global placement   Sign-off electrical check
@@ -111,10 +111,10 @@ south-west corner (run r23), which the review did not see.
                                                                pins stay under ``[[timing.macro_pin]]``     pins), run r24
                                                                at the SDC's 0.75 ns, and the 10 um rule
                                                                is dropped from the plan
-   F3    The link region reaches the north-east       medium   None. The insertion delay is measured on     Open. ``make check-clock-final`` of
-         corner, 4.8 mm of wire from the clock                 the routed database instead of taken from    run r34 gives 3.541 ns of insertion
-         pins, beyond the 3.5 ns budget's 4.6 mm               the 4.6 mm budget (section 9.4)              and 0.752 ns of skew against 3.5
-                                                                                                            and 0.6 ns
+   F3    The link region reaches the north-east       medium   None. The insertion delay is measured on     Open. ``make check-clock-final``
+         corner, 4.8 mm of wire from the clock                 the routed database instead of taken from    of run r49 gives 3.849 ns of
+         pins, beyond the 3.5 ns budget's 4.6 mm               the 4.6 mm budget (section 9.4)              insertion and 0.739 ns of skew
+                                                                                                            against 3.5 and 0.6 ns
    F4    Middle channel undercounted (146 nets)       low      159 nets, 56% of the met3 tracks             Global route without overflow
                                                                                                             (run r24)
    F5    Retry channel given as 129.96 um, the        low      Positions to 0.01 um (560.54); trunk added   ``scripts/check_floorplan.py``
