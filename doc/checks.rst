@@ -43,9 +43,9 @@ The checks and their limits are listed below.
 ``make signoff`` runs every check above, each with its broken input, after
 the sign-off command on the final database. The scan shift simulation then
 reads the final database. The clock check reads it with the slow
-parasitics of the sign-off run where the run left a SPEF with ``slow`` in
-its name under ``parasitics/``, and with placement estimates otherwise. The
-target has not yet been run on a routed database.
+parasitics of the sign-off run (``parasitics/ss_100C_1v60.spef``), and
+fails when that file is missing; ``make check-clock`` reads the clock
+stage's database with placement estimates.
 
 The layout bounds hold clock insertion, skew and the start decision, which
 still miss their targets, at least at the figures that the block gave
