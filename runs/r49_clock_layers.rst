@@ -237,6 +237,13 @@ targets, the bench signatures and the ECO cell count (69 of 300), each
 with its broken input failing. The clock, start-decision and bounds
 targets fail as above.
 
+Two clock-stage trials on r46's placed database, with placement estimates
+and not kept, split the register groups by span as well as by count. At
+300 um they made 281 taps and 865 pad buffers, and the estimated insertion
+rose from 3.799 to 3.927 ns, since the last trunk stage fed twice as many
+branches. At 600 um the latest tap before padding moved from 3.801 to
+3.748 ns for 146 more pad buffers.
+
 7. Open
 =======
 
