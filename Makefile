@@ -32,11 +32,13 @@ CTS_IN       := $(LIB)/common.tcl $(LIB)/cts.tcl $(LIB)/mirror.tcl flow/$(DESIGN
 ROUTE_IN     := $(LIB)/common.tcl $(LIB)/route.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 ECO_IN       := $(LIB)/common.tcl $(LIB)/eco.tcl $(LIB)/extract.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 CLOSE_IN     := $(LIB)/common.tcl $(LIB)/eco_close.tcl $(LIB)/extract.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
+ALIGN_IN     := $(LIB)/common.tcl $(LIB)/align.tcl $(LIB)/extract.tcl flow/$(DESIGN)/align.tcl $(SETUP) \
+                constraints/$(DESIGN)_func.sdc
 FINAL_IN     := $(LIB)/common.tcl $(LIB)/finish.tcl $(SETUP) constraints/$(DESIGN)_func.sdc
 HANDOFF_IN   := $(LIB)/views.tcl $(SETUP) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 CORNERS      := slow typical fast
 
-.PHONY: all synth floorplan place cts grt route eco close final gds views check-floorplan check-floorplan-case ci-eco \
+.PHONY: all synth floorplan place cts grt route eco close align final gds views check-floorplan check-floorplan-case ci-eco \
         check-clock check-clock-case clean-flow FORCE
 all: place
 
@@ -48,6 +50,7 @@ grt:       $(OUT)/5_1_grt.odb
 route:     $(OUT)/5_route.odb
 eco:       $(OUT)/5_3_eco.odb
 close:     $(OUT)/5_4_close.odb
+align:     $(OUT)/5_5_align.odb
 final:     $(OUT)/6_final.odb
 gds:       $(OUT)/6_final.gds
 views:     $(OUT)/handoff/done
@@ -71,6 +74,7 @@ $(OUT)/4_cts.hash:       $(CTS_IN) FORCE       ; $(hash_inputs)
 $(OUT)/5_route.hash:     $(ROUTE_IN) FORCE     ; $(hash_inputs)
 $(OUT)/5_3_eco.hash:     $(ECO_IN) FORCE       ; $(hash_inputs)
 $(OUT)/5_4_close.hash:   $(CLOSE_IN) FORCE     ; $(hash_inputs)
+$(OUT)/5_5_align.hash:   $(ALIGN_IN) FORCE     ; $(hash_inputs)
 $(OUT)/6_final.hash:     $(FINAL_IN) FORCE     ; $(hash_inputs)
 $(OUT)/handoff.hash:     $(HANDOFF_IN) FORCE   ; $(hash_inputs)
 
@@ -119,8 +123,14 @@ $(OUT)/5_4_close.odb: $(OUT)/5_3_eco.odb $(OUT)/5_4_close.hash
 	$(OPENROAD) $(LIB)/eco_close.tcl > $(OUT)/5_4_close.log 2>&1 || (tail -20 $(OUT)/5_4_close.log; exit 1)
 	grep "^close:" $(OUT)/5_4_close.log
 
+# Clock tap alignment on the closing round's extraction, and useful skew
+# at tap level
+$(OUT)/5_5_align.odb: $(OUT)/5_4_close.odb $(OUT)/5_5_align.hash
+	$(OPENROAD) $(LIB)/align.tcl > $(OUT)/5_5_align.log 2>&1 || (tail -20 $(OUT)/5_5_align.log; exit 1)
+	grep "^align:" $(OUT)/5_5_align.log
+
 # The final database and its GDS come from one session
-$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(OUT)/5_4_close.odb $(OUT)/6_final.hash
+$(OUT)/6_final.odb $(OUT)/6_final.gds &: $(OUT)/5_5_align.odb $(OUT)/6_final.hash
 	$(OPENROAD) $(LIB)/finish.tcl > $(OUT)/6_final.log 2>&1 || (tail -20 $(OUT)/6_final.log; exit 1)
 	grep -E "^(stage|finish):" $(OUT)/6_final.log
 

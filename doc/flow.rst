@@ -40,6 +40,8 @@ The stages are run with make from the repository root.
    ``make eco``               ``5_3_eco.odb``        Timing ECO on extracted wires, antenna rounds
    ``make close``             ``5_4_close.odb``      Closing round: slew repair and setup repair by
                                                      sizing on the ECO stage's extracted wires
+   ``make align``             ``5_5_align.odb``      Clock tap alignment and tap-level useful skew
+                                                     on the closing round's extracted wires
    ``make final``             ``6_final.odb``,       Filler cells, metal fill, DEF, netlist and the
                               ``6_final.gds``        GDS stream (``make gds`` is the same stage)
    ``make views``             ``handoff/``           LEF abstract, netlist, SDC, and Liberty and SPEF
@@ -276,15 +278,17 @@ restores the polarity. That gives three stages over corridors of up to
 
 The final stage is one ``clkinv_16`` for each group of sinks in a region,
 placed at the center of the group. The last trunk stage of a region is
-repeated at its place for every four groups, so that no stage drives more
-than four final stages across the region. The groups are listed below.
+repeated at its place for every six groups, so that no stage drives more
+than six final stages across the region. With four, the link region's 35
+final stages took ten repeated stages on the stage before them; with six,
+its 39 take seven (runs r49 and r50). The groups are listed below.
 
 .. table:: Sink groups in a region
 
    ================= ================================================== =========== ==========
    Group             Sinks                                              Part size   Tree
    ================= ================================================== =========== ==========
-   ``registers``     Registers on the ungated clock                     240         Yes
+   ``registers``     Registers on the ungated clock                     120         Yes
    ``gates``         Clock gates whose registers need no tree           64          No
    ``spread_gates``  Clock gates with at most 8 registers spread over   16          Below gate
                      more than 80 um
@@ -316,7 +320,10 @@ each gated net that needs one. Registers are clustered by up to 16 within
 clock slew allowed at tt. Leaves of 40 registers within 120 um and gates
 with up to 32 registers gave up to 244 ps on the routed wires of run r15
 (``runs/r18_clock_trials.rst``). With the smaller clusters, parts of 240
-registers in place of 480 took 0.045 ns off the insertion delay.
+registers in place of 480 took 0.045 ns off the insertion delay. Parts of
+120 with six final stages on a trunk stage, in place of 240 with four, took
+the latest part before alignment from 3.80 to 3.42 ns in the clock stage's
+estimate (run r50).
 Only these nets are listed to the tree builder, so the trunk is kept as
 placed. The tree is built without its own non-default rule, since timing
 repair can stop on one (ODB-0445).
@@ -548,6 +555,46 @@ place (section 12), took the base to -0.218 ns at sign-off (run r48,
 commit e60f4f8). The ECO revision built on it then found room for 12 cells
 instead of 46 and read -0.486 ns and -0.002 ns of hold at ff by its own
 extraction, so the stage was removed again and the base keeps one round.
+
+8.1 Tap alignment
+-----------------
+
+The clock stage aligns the taps of ``clk_link`` on placement estimates.
+Against sign-off extraction those put single taps of run r49 from 0.42 ns
+early to 0.26 ns late: the gate taps behind the link region's branch
+``clk_link_link_3_branch7`` were padded by two buffers and ended as the
+latest sinks, the retry store's clock tap came 0.40 ns early. The closing
+round's own extraction came within 0.01 ns of sign-off at every tap
+(standard deviation over 155 taps, mean offset +0.011 ns), against 0.070 ns
+for the routing stage's extraction and 0.184 ns for the global route's.
+
+The alignment stage (``flow/lib/align.tcl``, ``make align``, settings in
+``flow/srio_bridge/align.tcl``) therefore reads the closing round's
+extraction and moves whole taps by one ``clkbuf_4`` at a time, ahead of
+their final stage. For each tap it measures the latest and earliest sink at
+ss and the worst setup and hold slack of the paths that its sinks (registers,
+the clock gates' enables and the SRAM ports on that tap) capture and
+launch. A tap whose latest sink comes more than 0.05 ns after the target
+(3.45 ns, or the latest tap without a pad buffer if that is later) loses
+pad buffers. A tap whose captured paths are worse than 0.75 ns and worse
+than its launched paths by more than two buffers gains buffers while its
+latest sink stays before the target, and in the opposite case loses them
+while its earliest stays within 0.70 ns of the latest. No move may leave a
+launched or captured path below +0.05 ns of setup or 0 ns of hold, with a
+buffer taken as 0.40 ns when it is the only one on its tap and 0.25 ns
+otherwise, and at ff as 0.45 of that. Hold is then repaired with a margin
+of 0.05 ns, the changed nets, the ruled trunks and the nets on worker edges
+are routed again as in the closing round, and the stage extracts and
+measures again for a second round.
+
+On run r49's closing database (a trial outside the build) the first round
+moved 11 taps, ten later and one earlier, each within 0.03 ns of the
+expected move, and the second two more. Setup at ss went from -0.298 to
+-0.072 ns and the start decision to the retry store from +0.125 to
++0.340 ns, by the stage's extraction, with hold at ff at +0.060 ns. The
+latest sink stayed at 3.84 ns: the link region's gate taps that hold it
+capture the start decision's paths into the slot clock gates, with
++0.27 to +0.32 ns, and may not come in by a buffer.
 
 9. Final Database and GDS
 =========================

@@ -4,7 +4,7 @@
 
 source flow/lib/common.tcl
 
-load_stage 5_4_close
+load_stage 5_5_align
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
