@@ -278,17 +278,15 @@ restores the polarity. That gives three stages over corridors of up to
 
 The final stage is one ``clkinv_16`` for each group of sinks in a region,
 placed at the center of the group. The last trunk stage of a region is
-repeated at its place for every six groups, so that no stage drives more
-than six final stages across the region. With four, the link region's 35
-final stages took ten repeated stages on the stage before them; with six,
-its 39 take seven (runs r49 and r50). The groups are listed below.
+repeated at its place for every four groups, so that no stage drives more
+than four final stages across the region. The groups are listed below.
 
 .. table:: Sink groups in a region
 
    ================= ================================================== =========== ==========
    Group             Sinks                                              Part size   Tree
    ================= ================================================== =========== ==========
-   ``registers``     Registers on the ungated clock                     120         Yes
+   ``registers``     Registers on the ungated clock                     240         Yes
    ``gates``         Clock gates whose registers need no tree           64          No
    ``spread_gates``  Clock gates with at most 8 registers spread over   16          Below gate
                      more than 80 um
@@ -321,9 +319,11 @@ clock slew allowed at tt. Leaves of 40 registers within 120 um and gates
 with up to 32 registers gave up to 244 ps on the routed wires of run r15
 (``runs/r18_clock_trials.rst``). With the smaller clusters, parts of 240
 registers in place of 480 took 0.045 ns off the insertion delay. Parts of
-120 with six final stages on a trunk stage, in place of 240 with four, took
-the latest part before alignment from 3.80 to 3.42 ns in the clock stage's
-estimate (run r50).
+120 with six final stages on a trunk stage took the latest part before
+alignment from 3.80 to 3.42 ns in the clock stage's estimate, but after
+the timing ECO stage the link region's gate taps, which had no alignment
+buffer, came at 3.92 ns and skew at 1.26 ns by the stage's extraction
+(run r50), so the flow keeps 240 and four.
 Only these nets are listed to the tree builder, so the trunk is kept as
 placed. The tree is built without its own non-default rule, since timing
 repair can stop on one (ODB-0445).

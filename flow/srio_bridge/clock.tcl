@@ -13,11 +13,7 @@
 set trunk_stage         sky130_fd_sc_hd__clkinv_16
 set trunk_segment       1350.0
 set trunk_buffer        sky130_fd_sc_hd__clkbuf_16
-# Final stages on one trunk or branch stage. Each further share of a region
-# gets a branch stage beside its last trunk stage, fed by the stage before
-# it. With four, the 35 final stages of the link region took ten branch
-# stages (run r49); with six, its 39 take seven (run r50).
-set tap_fanout          6
+set tap_fanout          4
 set macro_buffer        sky130_fd_sc_hd__clkbuf_8
 set lone_buffer         sky130_fd_sc_hd__clkbuf_4
 # Gates, leaf clusters and register groups are kept small for the 150 ps
@@ -35,11 +31,7 @@ set cluster_diameter    50.0
 # nearer leaf of its tree. u_link_rx.store_wr_addr[3] sat 440 um from the
 # other registers of its leaf and was the latest sink (run r46).
 set leaf_reach          100.0
-# Registers of one final stage. With groups of 240 and four final stages
-# on each trunk stage, the latest tap before alignment came at 3.80 ns in
-# the clock stage's estimate (run r49), with groups of 120 and six at
-# 3.42 ns, and the aligned taps at 3.77 and 3.46 ns (run r50).
-set group_size          120
+set group_size          240
 set gate_group_size     64
 set tree_group_size     16
 # A part of clock gates spans at most this much, because its final stage
