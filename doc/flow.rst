@@ -578,7 +578,8 @@ launch. A tap whose latest sink comes more than 0.05 ns after the target
 (3.45 ns, or the latest tap without a pad buffer if that is later) loses
 pad buffers. A tap whose captured paths are worse than 0.75 ns and worse
 than its launched paths by more than two buffers gains buffers while its
-latest sink stays before the target, and in the opposite case loses them
+latest sink stays before the target, or before the latest sink of the taps
+that can't come in, less 0.05 ns; in the opposite case it loses them
 while its earliest stays within 0.70 ns of the latest. No move may leave a
 launched or captured path below +0.05 ns of setup or 0 ns of hold, with a
 buffer taken as 0.40 ns when it is the only one on its tap and 0.25 ns

@@ -11,8 +11,9 @@
 #
 # - a tap whose latest sink comes after the target loses a pad buffer;
 # - a tap whose sinks capture paths with less setup slack than those that
-#   they launch gains one, where its latest sink stays before the target,
-#   and a tap whose sinks launch such paths loses one;
+#   they launch gains one, where its latest sink stays before the target or
+#   before the latest sink of the taps that can't come in, and a tap whose
+#   sinks launch such paths loses one;
 #
 # each only as far as the setup and hold slack of the paths that the tap's
 # sinks launch and capture allow, in both directions. Hold is then repaired
@@ -296,6 +297,23 @@ proc align_round {round stage} {
         if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
     }
 
+    # Latest sink after the late taps have come in, as far as their paths
+    # allow: a useful-skew move may go up to it, since it moves no sink past
+    # the latest one
+    set ceiling $target
+    dict for {name tap} $figures {
+        set pads [dict get $tap pads]
+        set delta 0.0
+        while {$pads > 0 && [dict get $tap latest] + $delta > $target + $align_tolerance} {
+            set step [expr {-[pad_delay $pads]}]
+            if {![move_allowed $tap [expr {$delta + $step}]]} break
+            set delta [expr {$delta + $step}]
+            incr pads -1
+        }
+        set ceiling [expr {max($ceiling, [dict get $tap latest] + $delta - $align_tolerance)}]
+    }
+    puts [format "align: round %d useful skew up to %.3f ns" $round $ceiling]
+
     set removed 0
     set added 0
     set moves {}
@@ -323,7 +341,7 @@ proc align_round {round stage} {
             while {$capture + $delta < $align_setup_goal \
                     && $capture + $delta < $launch - $delta - 2 * [pad_delay [expr {$pads + 1}]]} {
                 set step [pad_delay [expr {$pads + 1}]]
-                if {$latest + $delta + $step > $target} break
+                if {$latest + $delta + $step > $ceiling} break
                 if {$pads + 1 > $align_max_pads || ![move_allowed $tap [expr {$delta + $step}]]} break
                 set delta [expr {$delta + $step}]
                 incr pads
