@@ -574,13 +574,15 @@ extraction and moves whole taps by one ``clkbuf_4`` at a time, ahead of
 their final stage. For each tap it measures the latest and earliest sink at
 ss and the worst setup and hold slack of the paths that its sinks (registers,
 the clock gates' enables and the SRAM ports on that tap) capture and
-launch. A tap whose latest sink comes more than 0.05 ns after the target
-(3.45 ns, or the latest tap without a pad buffer if that is later) loses
-pad buffers. A tap whose captured paths are worse than 0.75 ns and worse
-than its launched paths by more than two buffers gains buffers while its
-latest sink stays before the target, or before the latest sink of the taps
-that can't come in, less 0.05 ns; in the opposite case it loses them
-while its earliest stays within 0.70 ns of the latest. No move may leave a
+launch. The target is 3.45 ns, or the latest tap without a pad buffer if
+that is later; the ceiling is the latest sink once every tap has come in
+toward the target as far as its paths allow. A tap whose latest sink
+comes more than 0.05 ns after the ceiling loses pad buffers, since no
+other move lowers it. A tap whose captured paths are worse than 0.75 ns
+and worse than its launched paths by more than two buffers gains buffers
+while its latest sink stays 0.05 ns before the ceiling; in the opposite
+case it loses them while its earliest sink stays within 0.70 ns of the
+latest. No move may leave a
 launched or captured path below +0.05 ns of setup or 0 ns of hold, with a
 buffer taken as 0.40 ns when it is the only one on its tap and 0.25 ns
 otherwise, and at ff as 0.45 of that. Hold is then repaired with a margin

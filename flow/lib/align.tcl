@@ -9,11 +9,11 @@
 # stage reads that extraction and moves whole taps by one pad buffer at a
 # time:
 #
-# - a tap whose latest sink comes after the target loses a pad buffer;
+# - a tap whose latest sink comes after the target, and after the latest
+#   sink of the taps that can't come in to it, loses a pad buffer;
 # - a tap whose sinks capture paths with less setup slack than those that
-#   they launch gains one, where its latest sink stays before the target or
-#   before the latest sink of the taps that can't come in, and a tap whose
-#   sinks launch such paths loses one;
+#   they launch gains one, where its latest sink stays before that latest
+#   sink, and a tap whose sinks launch such paths loses one;
 #
 # each only as far as the setup and hold slack of the paths that the tap's
 # sinks launch and capture allow, in both directions. Hold is then repaired
@@ -297,9 +297,9 @@ proc align_round {round stage} {
         if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
     }
 
-    # Latest sink after the late taps have come in, as far as their paths
-    # allow: a useful-skew move may go up to it, since it moves no sink past
-    # the latest one
+    # The latest sink once every tap has come in toward the target as far
+    # as its paths allow. Only taps after it come in, since no other move
+    # lowers it, and a useful-skew move may go up to it.
     set ceiling $target
     dict for {name tap} $figures {
         set pads [dict get $tap pads]
@@ -310,9 +310,9 @@ proc align_round {round stage} {
             set delta [expr {$delta + $step}]
             incr pads -1
         }
-        set ceiling [expr {max($ceiling, [dict get $tap latest] + $delta - $align_tolerance)}]
+        set ceiling [expr {max($ceiling, [dict get $tap latest] + $delta)}]
     }
-    puts [format "align: round %d useful skew up to %.3f ns" $round $ceiling]
+    puts [format "align: round %d latest sink once the late taps are in %.3f ns" $round $ceiling]
 
     set removed 0
     set added 0
@@ -325,7 +325,7 @@ proc align_round {round stage} {
         set delta 0.0
         set why ""
         # Late taps come in
-        while {$pads > 0 && $latest + $delta > $target + $align_tolerance} {
+        while {$pads > 0 && $latest + $delta > $ceiling + $align_tolerance} {
             set step [expr {-[pad_delay $pads]}]
             if {![move_allowed $tap [expr {$delta + $step}]]} break
             set delta [expr {$delta + $step}]
@@ -341,7 +341,7 @@ proc align_round {round stage} {
             while {$capture + $delta < $align_setup_goal \
                     && $capture + $delta < $launch - $delta - 2 * [pad_delay [expr {$pads + 1}]]} {
                 set step [pad_delay [expr {$pads + 1}]]
-                if {$latest + $delta + $step > $ceiling} break
+                if {$latest + $delta + $step > $ceiling - $align_tolerance} break
                 if {$pads + 1 > $align_max_pads || ![move_allowed $tap [expr {$delta + $step}]]} break
                 set delta [expr {$delta + $step}]
                 incr pads
