@@ -89,6 +89,8 @@ cell area reported by the stage, without macros.
    r47   b46c68b   closing round 61,071    -0.51      -3.4      +1.93     +0.013     --     --             --
    r48   e60f4f8   sign-off      61,071    -0.22      -4.8      +1.93     +0.018     0      0 / 0          0.98 mm2
    r49   2643aff   sign-off      61,071    -0.32      -1.2      +1.88     +0.065     0      0 / 0          0.98 mm2
+   r50   d0b8768   timing ECO    61,071    -1.04      -67.7     +1.69     -0.151     0      --             --
+   r51   addfa39   sign-off      61,071    -0.07      -0.2      +1.88     +0.077     0      0 / 0          0.98 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -211,5 +213,11 @@ placement databases were copied (a clean build of e2d0b66 through placement
 repeated them byte for byte), then ``make eco-final`` of a65d1f9, both
 sign-off runs and the own checks. Its clock stage keeps registers near their
 leaf, its trunks stay on met3 and met4, and no antenna buffer goes on a clock
-pin or a start-decision store input. It is the build of record
-(``r49_clock_layers.rst``).
+pin or a start-decision store input (``r49_clock_layers.rst``). r50 is
+``make close`` of d0b8768 from r49's placed database, with register parts
+of 120 and six final stages per trunk stage in the clock stage, stopped in
+its closing round; its figures are the timing ECO stage's own extraction.
+r51 is ``make final`` of addfa39 from r49's databases through the closing
+round, whose hash files came out unchanged, with the new tap alignment
+stage, then ``make eco-final``, both sign-off runs and the own checks. It
+is the build of record (``r51_tap_alignment.rst``).
