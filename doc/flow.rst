@@ -354,7 +354,8 @@ the target. The first buffer ahead of a final stage drives that stage's
 large input and takes about 0.42 ns at ss, each further one about 0.23 ns.
 Every round measures all parts again, because a buffer also lightens the
 trunk stage that feeds its neighbors. The SRAM clock pins are balanced in
-this way with the registers.
+this way with the registers. The alignment stage after the closing round
+moves taps again on extracted wires (section 8.1).
 
 .. table:: Link clock tree at ss, placement estimates (runs r10 and r11)
 
@@ -590,14 +591,15 @@ of 0.05 ns, the changed nets, the ruled trunks and the nets on worker edges
 are routed again as in the closing round, and the stage extracts and
 measures again for a second round.
 
-On run r49's closing database (a trial outside the build) the first round
-moved 11 taps, ten later and one earlier, each within 0.03 ns of the
-expected move, and the second two more. Setup at ss went from -0.298 to
--0.072 ns and the start decision to the retry store from +0.125 to
-+0.340 ns, by the stage's extraction, with hold at ff at +0.060 ns. The
-latest sink stayed at 3.84 ns: the link region's gate taps that hold it
-capture the start decision's paths into the slot clock gates, with
-+0.27 to +0.32 ns, and may not come in by a buffer.
+In run r51, on run r49's closing database, the first round moved 16 taps
+later by 17 buffers and the second 3 more, each within 0.03 ns of the
+expected move, and hold repair added 100 cells. By the stage's extraction
+setup at ss went from -0.298 to -0.069 ns, the start decision to the retry
+store from +0.125 to +0.533 ns, and hold at ff from +0.072 to +0.086 ns. No tap
+came in, and the latest sink stayed at 3.85 ns: the link region's gate taps
+that hold it capture the start decision's paths into the slot clock gates'
+enables with +0.27 to +0.32 ns, which one buffer less would take below the
+guard (``runs/r51_tap_alignment.rst``).
 
 9. Final Database and GDS
 =========================
