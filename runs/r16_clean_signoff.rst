@@ -2,9 +2,9 @@
 .. r16_clean_signoff.rst : make signoff from a clean checkout
 .. ============================================================================
 
-=====================================
+=======================================
 r16: make signoff from a Clean Checkout
-=====================================
+=======================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. r19_clock_stage.rst : full pass with the smaller clock leaves
 .. ============================================================================
 
-=====================================
+========================================
 r19: Full Pass with Smaller Clock Leaves
-=====================================
+========================================
 
 1. Run
 ======

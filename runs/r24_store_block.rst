@@ -2,9 +2,9 @@
 .. r24_store_block.rst : store-block floorplan routed and signed off
 .. ============================================================================
 
-=====================================
+======================================
 r24: Store-Block Floorplan to Sign-off
-=====================================
+======================================
 
 1. Run
 ======
