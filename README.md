@@ -169,8 +169,8 @@ and the figures are those of run r51):
   retry store's clock tap took two pad buffers; a third would put its
   sink past the latest. The outbound store is within its figure before
   the mends (-0.040 against -0.093 ns). In the ECO revision both miss
-  (+0.316 and -0.219 ns against +0.6 and -0.130 ns; -0.064 and -0.202 ns in r49): its paths pass the
-  ECO's own start logic.
+  (+0.316 and -0.219 ns against +0.6 and -0.130 ns; -0.064 and -0.202 ns
+  in r49): its paths pass the ECO's own start logic.
 - Link clock setup at ss misses by 0.072 ns on 4 endpoints in the base, on
   the start decision into the slot clock gate `g_slot[15]`, and by
   0.562 ns on 28 endpoints in the ECO revision, on the count loop into
@@ -178,7 +178,8 @@ and the figures are those of run r51):
   r46 (-0.228 ns): its sizing in place resized 16 base cells and undid 13,
   against 29 and 25 in r49 and 46 in r46, and the path's data took
   0.15 ns more than in r49 with the same clock arrivals.
-- 169 slew misses at ss in the base (223 in the ECO revision, 241 in r46),
+- 169 slew misses at ss in the base (199 in r46) and 223 in the ECO
+  revision (241 in r46),
   worst 0.870 ns at two trunk branch stages of the link region (1.096 ns
   at a patch cell), none at tt or ff.
 - One capacitance miss, new in run r49 against run r46, in both revisions:
