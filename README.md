@@ -212,6 +212,7 @@ the installed `signoff` command, which is the project's sign-off.
 |---|---|
 | `make ci` | The test command: function, coverage, mutants, model tests, signatures, the ECO runs, flow through placement, early sign-off and floorplan checks |
 | `make place` | Synthesis, floorplan and placement into `build/srio_bridge` |
+| `make final` | On to the base's final database and GDS: clock tree, routing, timing ECO, closing round and clock tap alignment ([doc/flow.rst](doc/flow.rst) section 1) |
 | `make model` | The Murphi models of the link protocol (outside CI) |
 | `make check-scan`, `make check-reset-x` | The scan shift simulation and the four-state reset check |
 | `make signoff-own` | The project's own checks on the final database, after a sign-off run |
