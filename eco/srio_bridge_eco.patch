@@ -1,6 +1,6 @@
 --- a/rtl/link_tx.sv
 +++ b/rtl/link_tx.sv
-@@ -196,6 +196,7 @@
+@@ -197,6 +197,7 @@
  
    logic        freeze;
    logic        control_second_valid;
@@ -8,7 +8,7 @@
    logic        port_free;
    logic        rewind_last;
    logic        fast_allowed;
-@@ -235,7 +236,7 @@
+@@ -239,7 +240,7 @@
    for (genvar q = 0; q < 4; q++) begin : g_blocked_above
      eco_hook_or u_blocked_hook (
        .a      (waiting_above[q]),
@@ -17,7 +17,7 @@
        .y      (blocked_above[q])
      );
    end
-@@ -584,14 +585,14 @@
+@@ -587,14 +588,14 @@
      eco_hook_and u_start_hook (
        .a      (may_start[p]),
        .b      (not_blocked[p]),
@@ -34,7 +34,7 @@
        .y      (start_ok_acked[p])
      );
    end
-@@ -691,6 +692,68 @@
+@@ -694,6 +695,68 @@
    assign lost_withdraw = link_lost & cut_valid;
    assign withdraw_now = (retry_now & (retry_first ? symbol_withdraw[0] : symbol_withdraw[1])) | lost_withdraw;
  

@@ -174,6 +174,7 @@ module link_tx
   logic [SLOTS-1:0] reclaim_select;
   logic        reclaim_step;
   logic [4:0]  newest_ackid;
+  logic        in_order;
 
   logic        cut_valid;
   logic [8:0]  cut_start;
@@ -221,12 +222,15 @@ module link_tx
   logic [4:0]       held_end [3];
   logic [4:0]       held_less;
 
+  // Packets sent again in ackID order pass no one, so a packet-retry
+  // restarts at once whatever waits above it
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       waiting_above[q] = 1'b0;
       for (int p = q + 1; p < 4; p++) begin
         waiting_above[q] = waiting_above[q] | waiting_any[p] | new_ready[p];
       end
+      waiting_above[q] = waiting_above[q] & ~in_order;
     end
   end
 
@@ -253,7 +257,6 @@ module link_tx
   logic        symbol_good     [2];
   logic [2:0]  symbol_stype0   [2];
   logic [4:0]  symbol_ackid    [2];
-  logic        symbol_at_base  [2];
   logic        base_above      [2];
   logic [4:0]  symbol_after    [2];
   logic        symbol_listed   [2];
@@ -283,7 +286,6 @@ module link_tx
     assign symbol_good[c]    = rx_col_good[c];
     assign symbol_stype0[c]  = column_symbol[c][23:21];
     assign symbol_ackid[c]   = column_symbol[c][20:16];
-    assign symbol_at_base[c] = symbol_ackid[c] == window_base;
     assign base_above[c]     = window_base > symbol_ackid[c];
     assign symbol_after[c]   = symbol_ackid[c] + 5'd1;
     assign symbol_listed[c]  = in_window[symbol_ackid[c]];
@@ -311,7 +313,7 @@ module link_tx
     assign response_left[c]  = {1'b0, held_end[0] - symbol_ackid[c]};
     assign accept_held[c]    = {1'b0, held_end[1] - symbol_ackid[c]};
     assign rewind_held[c]    = ({6{symbol_withdraw[c]}} & accept_held[c]) | ({6{~symbol_withdraw[c]}} & response_left[c]);
-    assign response_fits[c]  = {1'b0, offset} <= sent_count;
+    assign response_fits[c]  = {1'b0, offset} <= held_count;
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_retire
       assign from_base_le[c][j] = in_run(5'(j), window_base, symbol_ackid[c]);
@@ -389,12 +391,12 @@ module link_tx
   assign response_symbol = ((state == LINK_AWAIT) | repeat_due)
                          & (~response_column | (symbol_good[1] & (symbol_stype0[1] == STYPE0_LINK_RESP)));
   assign response_ackid  = symbol_ackid[response_column];
-  // An empty window takes any reported ackID, once reclaim has caught up
-  assign response_rebase = sent_count == 6'd0;
+  // A packet waiting to be sent again is still outstanding, so the
+  // reported ackID may lie anywhere from window_base to the end of the held
+  // run. An empty window takes any reported ackID, once reclaim has caught up.
+  assign response_rebase = held_count == 6'd0;
   assign response_now    = response_symbol
-                         & (response_rebase ? (~reclaim_step
-                                              & ((waiting_count == 6'd0) | symbol_at_base[response_column]))
-                                            : response_fits[response_column]);
+                         & (response_rebase ? ~reclaim_step : response_fits[response_column]);
   assign response_bad    = response_symbol & ~response_now;
 
   // ===========================================================================
@@ -416,7 +418,8 @@ module link_tx
 
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      waiting_slot[j] = ~waiting_none & in_run(5'(j), next_ackid, waiting_last);
+      waiting_slot[j] = ~waiting_none & (in_order ? (5'(j) == next_ackid)
+                                                  : in_run(5'(j), next_ackid, waiting_last));
     end
   end
 
@@ -529,9 +532,9 @@ module link_tx
     for (int p = 0; p < 4; p++) begin
       head_entry[p] = queue_entry[p][queue_head[p]];
       new_possible[p]       = (queue_count[p] != 5'd0) & ~waiting_any[p] & room[p] & capacity
-                            & (held_count < 6'(RESERVE_BASE + p));
+                            & (held_count < 6'(RESERVE_BASE + p)) & ~(in_order & ~waiting_none);
       new_possible_acked[p] = (queue_count[p] != 5'd0) & ~waiting_any[p] & room[p] & capacity
-                            & (held_count <= 6'(RESERVE_BASE + p));
+                            & (held_count <= 6'(RESERVE_BASE + p)) & ~(in_order & ~waiting_none);
     end
   end
 
@@ -1059,7 +1062,7 @@ module link_tx
           if (normal_start && next_slot[j]) begin
             in_window[j]    <= 1'b1;
             higher_later[j] <= 1'b0;
-          end else if (normal_start && passes_now[j]) begin
+          end else if (normal_start && passes_now[j] && !in_order) begin
             higher_later[j] <= 1'b1;
           end
         end
@@ -1141,7 +1144,7 @@ module link_tx
   assign run_grows    = plain_counts & start_new;
   assign run_shrinks  = (retry_first & symbol_withdraw[0]) | (retry_second & symbol_withdraw[1])
                       | (plain_counts & ~accept_now & ~start_new & lost_withdraw);
-  assign run_restarts = response_kept & response_rebase & (held_count == 6'd0);
+  assign run_restarts = response_kept & response_rebase;
   assign run_end_next = ({5{run_grows}} & (held_run_end + 5'd1))
                       | ({5{run_shrinks}} & held_end[1])
                       | ({5{run_restarts}} & response_ackid)
@@ -1731,6 +1734,43 @@ module link_tx
       if (timer_prescale == 4'd15) begin
         timer_count <= timer_count - 16'd1;
       end
+    end
+  end
+
+  // Link-requests not yet answered. With more than one, a link-response may
+  // answer an earlier request and report an ackID that the partner has
+  // since passed, so the packets it leaves are sent again with the ackIDs
+  // they hold, in that order, until all of them are retired. Renumbered,
+  // they would meet the partner's later symbols for their first ackIDs.
+  logic [1:0] requests_owed;
+  logic [1:0] responses_seen;
+  logic [2:0] owed_sum;
+  logic       response_unsure;
+
+  assign responses_seen  = 2'(symbol_good[0] & (symbol_stype0[0] == STYPE0_LINK_RESP))
+                         + 2'(symbol_good[1] & (symbol_stype0[1] == STYPE0_LINK_RESP));
+  assign owed_sum        = {1'b0, requests_owed} + {2'd0, request_issue};
+  assign response_unsure = requests_owed > 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requests_owed <= 2'd0;
+    end else if (owed_sum <= {1'b0, responses_seen}) begin
+      requests_owed <= 2'd0;
+    end else if (owed_sum - {1'b0, responses_seen} > 3'd3) begin
+      requests_owed <= 2'd3;
+    end else begin
+      requests_owed <= 2'(owed_sum - {1'b0, responses_seen});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_order <= 1'b0;
+    end else if (response_kept) begin
+      in_order <= response_unsure & ~response_rebase & (response_held != 6'd0);
+    end else begin
+      in_order <= in_order & (held_next != 6'd0);
     end
   end
 
