@@ -460,7 +460,8 @@ A packet-accepted whose ackID is in the window retires that packet and every
 older one. A packet-retry whose ackID is in the window retires every older
 packet. The bridge then sends restart-from-retry, and every packet not yet
 retired is sent again from the retry store in the order above, with new
-ackIDs from the retried ackID on. The packet being sent when the packet-retry
+ackIDs from the retried ackID on (after some link-responses the order is
+that of the ackIDs, as described below). The packet being sent when the packet-retry
 arrives is cut off by the restart-from-retry symbol. A replay cut off in this
 way keeps its retry-store copy and is sent again as a replay. A new packet
 cut off before its copy is whole is withdrawn with its ackID and sent again
@@ -472,13 +473,29 @@ resent packet at ``pcs_tx_data`` takes at most 7 cycles.
 
 On packet-not-accepted, an acknowledgement outside the window, or the
 expiry of the acknowledgement timer, the bridge stops starting
-packets and sends link-request/input-status. Its link-response gives the
-partner's next expected ackID. Every outstanding packet older than that
-ackID is retired, and the rest are sent again as after a packet-retry. A
-link-request without a link-response before the timer expires is sent
-again. A link-response that arrives after the timer expires but before the
-repeat is sent, also in the cycle in which the repeat would be sent, is
-taken, and the repeat is then not sent.
+packets and sends link-request/input-status. A link-request without a
+link-response before the timer expires is sent again. A link-response that
+arrives after the timer expires but before the repeat is sent, also in the
+cycle in which the repeat would be sent, is taken, and the repeat is then
+not sent.
+
+The link-response gives the partner's next expected ackID. A packet waiting
+to be sent again is still outstanding, because the partner may have received
+it, so the reported ackID may name any packet held in the retry store or the
+one after the newest. Any other ackID is refused with a new link-request,
+except that with nothing held every ackID is taken.
+Every outstanding packet older than the reported ackID is retired. What
+happens to the rest depends on how many link-requests are unanswered, counted
+as link-requests sent less link-responses received since ``rst_link_n``:
+
+- With one unanswered, the link-response answers it, and the rest are sent
+  again as after a packet-retry.
+- With more, the link-response may answer an earlier link-request and report
+  an ackID that the partner has since passed. The rest then keep their
+  ackIDs and are sent again in ackID order, so that the partner's later
+  symbols for those ackIDs still name the same packets. Until every one of
+  them is retired, a packet-retry also sends them again in ackID order from
+  the retried ackID, and no new packet starts while one of them waits.
 
 The acknowledgement timer restarts in every cycle in which no packet sent
 awaits its acknowledgement or a link-request waits to go out, at each

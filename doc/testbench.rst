@@ -61,8 +61,8 @@ ends with ``BENCH PASS`` when no check failed, after its ``SIGNATURE`` lines
 (section 6). Every failed check prints a line that starts with
 ``ERROR``, the run then ends with ``BENCH FAIL``, and it stops early after 20
 errors. A watchdog ends the run with ``BENCH FAIL`` after 500 us of simulated
-time (800 us for ``workload`` and ``full``, 1 ms for ``reset_link`` and
-``retry``, and 1.2 ms for ``tags``).
+time (800 us for ``workload`` and ``full``, 1 ms for ``reset_link``,
+``retry`` and ``recovery``, and 1.2 ms for ``tags``).
 
 3. Checks in Every Run
 ======================
@@ -325,7 +325,8 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   of the bridge's packets with ``ACK_TIMEOUT`` 4, under load.
                   Then, with a signature of its own, one refused packet for
                   each link-response delay of 100 to 116 cycles with
-                  ``ACK_TIMEOUT`` 6 (below)
+                  ``ACK_TIMEOUT`` 6 (below), and last, with signatures of
+                  their own, answers to earlier link-requests (below)
    ``full``       Acknowledgements held until 31 packets are outstanding and the
                   stores and mesh VC 1 are full; outbound region 0 left with
                   8 free words while the link is disabled, then a write of
@@ -399,11 +400,44 @@ be dropped. ``CNT_RX_DROP`` must read 5 and ``CNT_UNEXPECTED`` 2, because a
 RESPONSE whose length is not listed in section 4.1 of ``interface.rst`` is
 dropped for its size, as in the reference model, and its tag is not judged.
 
-In the last phase of the ``recovery`` run, each link-request is answered after
+In the ``recovery_repeat`` phase, each link-request is answered after
 a fixed delay. With ``ACK_TIMEOUT`` 6 an unanswered link-request is repeated
 a little more than 96 cycles after it, so some delay of the sweep brings the
 link-response in the cycle of a repeat. Each delay must end with the refused
 packet delivered within 1500 cycles.
+
+The last three phases of the ``recovery`` run check the link-request
+recovery of section 6.2 of ``interface.rst`` against a partner that keeps to
+section 6.3, with ``ACK_TIMEOUT`` 48. The partner answers each link-request
+once and in order, with the next expected ackID as it stood when that
+request arrived, and it may hold its acknowledgements and link-responses
+back. A one-doubleword write is held until the link-request is repeated, and
+the answer to the first link-request is sent as the answer to the repeat.
+The bridge takes a link-response that arrives while it waits as the answer
+to its latest link-request, so each phase then gives it the answer to an
+earlier one, whose ackID is behind the partner's. Every mesh packet must
+reach the partner exactly once, and more than three link-requests with no
+start-of-packet for 1500 cycles fail the phase. A packet sent again with an
+ackID behind the partner's is refused with packet-not-accepted, which is not
+an error of the phase.
+
+In the ``recovery_stale`` phase two one-doubleword writes are accepted after
+the first answer, the packet-accepted of the first is sent with a bad CRC-5,
+and the second is held. At the third link-request the partner sends the
+answer to the second, the packet-accepted of the second write and the answer
+to the third. In the ``recovery_stale_resent`` phase three 256-byte writes
+at priorities 0, 2 and 1 are accepted without an acknowledgement, and at the
+third link-request only the answer to the second is sent. The first packet
+sent again is refused, and the remaining answers follow the next
+link-request. In the ``recovery_stale_renumbered`` phase a priority 0 write
+is accepted with its packet-accepted sent with a bad CRC-5, and a priority 2
+write is answered with a packet-retry that the partner holds. At the third
+link-request the partner sends the answer to the second, then the held
+packet-retry once the bridge starts its next packet, and then the answer to
+the third. In every phase the partner then answers each link-request at
+once. A phase that ends with an error is followed by ``rst_link_n`` alone,
+so that the next phase starts from a clean link, and the packets outstanding
+at that reset may be lost.
 
 The withdrawal cases of the ``retry`` run that fill region 1 of the retry
 store rely on every NWRITE of *n* doublewords taking *n* + 2 words there.
@@ -561,28 +595,36 @@ below.
 
 .. table:: Signature lines of added phases
 
-   ==================== ============ ==========================================
-   Line                 Run          Phase
-   ==================== ============ ==========================================
-   ``retry_owed``       ``retry``    Retries with acknowledgements owed
-   ``retry_stalls``     ``retry``    Retries under stalls
-   ``recovery_repeat``  ``recovery`` Link-responses delayed by 100 to 116
-                                     cycles
-   ``recovery_replies`` ``recovery`` Packet-not-accepted and link-response in
-                                     delimiters, the checks of ``eco_counts``
-                                     (section 10.2) with ``CNT_RX_ERROR``
-                                     cleared first
-   ``errors_free_tags`` ``errors``   RESPONSEs for free tags, of listed and
-                                     unlisted lengths
-   ``tags_held``        ``tags``     A RESPONSE for tag 230 held in inbound
-                                     region 1 past its timeout
-   ``tags_overdue``     ``tags``     RESPONSEs sent just after four sweeps,
-                                     with neighbours of due tags allocated
-                                     as the sweep reaches them
-   ``replays_refused``  ``replays``  Packet-not-accepted beside a packet-retry
-                                     whose replay starts in the word of its
-                                     restart-from-retry
-   ==================== ============ ==========================================
+   =============================== ============ ==========================================
+   Line                            Run          Phase
+   =============================== ============ ==========================================
+   ``retry_owed``                  ``retry``    Retries with acknowledgements owed
+   ``retry_stalls``                ``retry``    Retries under stalls
+   ``recovery_repeat``             ``recovery`` Link-responses delayed by 100 to 116
+                                                cycles
+   ``recovery_replies``            ``recovery`` Packet-not-accepted and link-response in
+                                                delimiters, the checks of ``eco_counts``
+                                                (section 10.2) with ``CNT_RX_ERROR``
+                                                cleared first
+   ``errors_free_tags``            ``errors``   RESPONSEs for free tags, of listed and
+                                                unlisted lengths
+   ``tags_held``                   ``tags``     A RESPONSE for tag 230 held in inbound
+                                                region 1 past its timeout
+   ``tags_overdue``                ``tags``     RESPONSEs sent just after four sweeps,
+                                                with neighbours of due tags allocated
+                                                as the sweep reaches them
+   ``replays_refused``             ``replays``  Packet-not-accepted beside a packet-retry
+                                                whose replay starts in the word of its
+                                                restart-from-retry
+   ``recovery_stale``              ``recovery`` The answer to an earlier link-request
+                                                after two new packets, then one
+                                                packet-accepted for both
+   ``recovery_stale_resent``       ``recovery`` Three 256-byte writes sent again after
+                                                the answer to an earlier link-request,
+                                                the first refused for its ackID
+   ``recovery_stale_renumbered``   ``recovery`` A held packet-retry after the answer to
+                                                an earlier link-request
+   =============================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
 the file lists of ``design.json`` and the macro models of

@@ -62,6 +62,16 @@ module link_partner
   int          retry_stall_pattern = 0;
   int          stall_shift = 0;
 
+  // Acknowledgements and link-responses held back until the run releases
+  // them, and packet-accepted symbols sent with a bad CRC-5
+  bit          hold_status = 0;
+  int          corrupt_accepts = 0;
+
+  // A packet sent again after a stale link-response may carry an ackID
+  // behind the expected one. It is refused as usual, without an error.
+  bit          stale_ackids_allowed = 0;
+  int          count_stale_ackids = 0;
+
   // Buffer counts in buf_status, for the ECO revision. With a fixed count the
   // partner reports that value and never runs out of buffers.
   bit          counting = 0;
@@ -271,6 +281,11 @@ module link_partner
   bit           tag_busy[256];
 
   status_symbol_t status_queue[$];
+  status_symbol_t held_status[$];
+
+  // A packet-retry released after a link-request ended the retry-stopped
+  // state may still bring a restart-from-retry
+  int           stray_retries = 0;
 
   initial
     for (int i = 0; i < 256; i++) begin
@@ -286,8 +301,47 @@ module link_partner
     entry.param0 = param0;
     entry.param1 = param1;
     entry.due = cycle + longint'(delay);
-    entry.corrupt = 0;
-    status_queue.push_back(entry);
+    entry.corrupt = stype0 == S0_ACCEPTED && corrupt_accepts > 0;
+    if (entry.corrupt)
+      corrupt_accepts--;
+    if (hold_status)
+      held_status.push_back(entry);
+    else
+      status_queue.push_back(entry);
+  endfunction
+
+  // Held symbols go out in the order in which they were queued
+  function automatic void release_status(input int count);
+    for (int i = 0; i < count && held_status.size() != 0; i++) begin
+      status_symbol_t entry = held_status.pop_front();
+      entry.due = cycle;
+      if (entry.stype0 == S0_RETRY && input_state != INPUT_RETRY_STOPPED)
+        stray_retries++;
+      status_queue.push_back(entry);
+    end
+  endfunction
+
+  // The oldest held symbol of one kind, ahead of any held before it
+  function automatic bit release_kind(input logic [2:0] stype0);
+    foreach (held_status[i])
+      if (held_status[i].stype0 == stype0) begin
+        status_symbol_t entry = held_status[i];
+        held_status.delete(i);
+        entry.due = cycle;
+        if (stype0 == S0_RETRY && input_state != INPUT_RETRY_STOPPED)
+          stray_retries++;
+        status_queue.push_back(entry);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic int held_of(input logic [2:0] stype0);
+    int count = 0;
+    foreach (held_status[i])
+      if (held_status[i].stype0 == stype0)
+        count++;
+    return count;
   endfunction
 
   // A status symbol with a bad CRC-5 that would read as packet-retry
@@ -477,6 +531,8 @@ module link_partner
           restart_sent = 1;
         if (input_state == INPUT_RETRY_STOPPED)
           input_state = INPUT_NORMAL;
+        else if (stray_retries > 0)
+          stray_retries--;
         else
           report("restart-from-retry without a packet-retry");
       end
@@ -558,7 +614,10 @@ module link_partner
       return;
     end
     if (5'(packet.ackid) != arrival_ackid) begin
-      report($sformatf("packet with ackID %0d, expected %0d", packet.ackid, arrival_ackid));
+      if (stale_ackids_allowed)
+        count_stale_ackids++;
+      else
+        report($sformatf("packet with ackID %0d, expected %0d", packet.ackid, arrival_ackid));
       decide_all_but_last();
       decide_last();
       refuse(5'd1);
@@ -1312,7 +1371,7 @@ module link_partner
   function automatic void sync_order();
     if (order_off || order_synced || !link_up || awaiting_link_request || awaiting_link_response
         || input_state != INPUT_NORMAL || pending.size() != 0 || unretired.num() != 0
-        || status_queue.size() != 0 || framing || collecting)
+        || status_queue.size() != 0 || held_status.size() != 0 || framing || collecting)
       return;
     sent_list.delete();
     for (int p = 0; p < 4; p++) begin

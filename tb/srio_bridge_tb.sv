@@ -1468,6 +1468,10 @@ module srio_bridge_tb;
     close_signature("recovery_replies");
     u_apb.write(REG_CNT_RX_ERROR, 32'hFFFF_FFFF);
     refused_under_count();
+
+    // Answers to earlier link-requests
+    close_signature("recovery_stale");
+    run_stale_response();
   endtask
 
   // One packet is refused, and each link-request is answered after the delay
@@ -1497,6 +1501,207 @@ module srio_bridge_tb;
       report($sformatf("%s: packet not delivered within 1500 cycles, %0d link-requests", name,
                        u_partner.count_link_requests_seen - requests));
     u_partner.response_delay = 0;
+    drain(4000, name);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stale link-responses
+  // ---------------------------------------------------------------------------
+  // The partner holds its acknowledgements and link-responses back and answers
+  // each link-request late, in order, with the next expected ackID as it stood
+  // when the request arrived. The bridge takes a response that comes while it
+  // waits as the answer to its latest link-request, so the answer to an earlier
+  // one reaches it with a value behind the partner's real next expected ackID.
+  localparam int STALE_ACK_TIMEOUT = 48;
+  localparam int TIMER_CYCLES      = STALE_ACK_TIMEOUT * 16 + 15;
+  localparam int STORM_CYCLES      = 1500;
+  localparam int STORM_REQUESTS    = 4;
+
+  task automatic run_stale_response();
+    u_apb.write(REG_ACK_TIMEOUT, 32'(STALE_ACK_TIMEOUT));
+    stale_phase("answer to the second link-request after new packets", 0);
+    close_signature("recovery_stale_resent");
+    stale_phase("answer to the second link-request before packets sent again", 1);
+    close_signature("recovery_stale_renumbered");
+    stale_phase("answer to the second link-request before a held packet-retry", 2);
+  endtask
+
+  task automatic wait_link_requests(input int count, input int limit, output bit seen);
+    int waited = 0;
+    while (u_partner.count_link_requests_seen < count && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    seen = u_partner.count_link_requests_seen >= count;
+  endtask
+
+  task automatic wait_bridge_starts(input int count, input int limit, output bit seen);
+    int waited = 0;
+    while (u_partner.count_bridge_packets < count && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    seen = u_partner.count_bridge_packets >= count;
+  endtask
+
+  task automatic stale_phase(input string name, input int form);
+    int    first_errors = total_errors();
+    int    requests = u_partner.count_link_requests_seen;
+    int    starts;
+    int    refusals;
+    int    retries;
+    bit    seen;
+    string reached = "";
+
+    // One write held, its ack timer expired twice, and the first answer
+    // released as the answer to the repeat
+    u_partner.hold_status = 1;
+    u_partner.hold_decisions = 1;
+    u_partner.stale_ackids_allowed = 1;
+    mesh_write_on(0, 1);
+    wait_link_requests(requests + 2, 3 * TIMER_CYCLES, seen);
+    if (seen) begin
+      reached = "repeat";
+      void'(u_partner.release_kind(S0_LINK_RESP));
+      if (form != 1)
+        u_partner.hold_decisions = 0;
+      starts = u_partner.count_bridge_packets;
+
+      case (form)
+        // Two writes accepted, the first acknowledgement lost, the second
+        // held behind the stale answer
+        0: begin
+          u_partner.corrupt_accepts = 1;
+          mesh_write_on(0, 1);
+          mesh_write_on(0, 1);
+          wait_bridge_starts(starts + 2, TIMER_CYCLES, seen);
+          if (seen)
+            wait_link_requests(requests + 3, 2 * TIMER_CYCLES, seen);
+          if (seen) begin
+            reached = "third link-request";
+            u_partner.release_status(u_partner.held_status.size());
+          end
+        end
+
+        // Three 256-byte writes at priorities 0, 2 and 1 accepted without an
+        // acknowledgement. The stale answer sends them again, and the first
+        // one sent again is refused for its ackID.
+        1: begin
+          mesh_write_on(0, 32);
+          wait_bridge_starts(starts + 1, TIMER_CYCLES / 2, seen);
+          if (seen)
+            mesh_write_on(2, 32);
+          if (seen)
+            wait_bridge_starts(starts + 2, TIMER_CYCLES / 2, seen);
+          if (seen)
+            mesh_write_on(1, 32);
+          if (seen)
+            wait_bridge_starts(starts + 3, TIMER_CYCLES / 2, seen);
+          if (seen)
+            wait_link_requests(requests + 3, 2 * TIMER_CYCLES, seen);
+          if (seen) begin
+            reached = "third link-request";
+            refusals = u_partner.count_not_accepted_sent;
+            void'(u_partner.release_kind(S0_LINK_RESP));
+            while (u_partner.count_not_accepted_sent == refusals && u_partner.count_link_requests_seen == requests + 3)
+              @(posedge clk_link);
+            if (u_partner.count_not_accepted_sent != refusals) begin
+              reached = "packet-not-accepted";
+              void'(u_partner.release_kind(S0_NOT_ACCEPTED));
+              wait_link_requests(requests + 4, 2 * TIMER_CYCLES, seen);
+            end
+          end
+        end
+
+        // A priority 0 write accepted with its acknowledgement lost, then a
+        // priority 2 write retried with the packet-retry held. The stale
+        // answer sends the second write again first, with the first one's
+        // ackID, and the held packet-retry follows it.
+        default: begin
+          u_partner.corrupt_accepts = 1;
+          mesh_write_on(0, 1);
+          while (u_partner.held_of(S0_ACCEPTED) == 0 && u_partner.count_link_requests_seen == requests + 2)
+            @(posedge clk_link);
+          void'(u_partner.release_kind(S0_ACCEPTED));
+          retries = u_partner.count_retry_sent;
+          u_partner.retry_priorities = 4'b0100;
+          mesh_write_on(2, 1);
+          while (u_partner.count_retry_sent == retries && u_partner.count_link_requests_seen == requests + 2)
+            @(posedge clk_link);
+          u_partner.retry_priorities = 4'b0000;
+          if (u_partner.count_retry_sent != retries)
+            wait_link_requests(requests + 3, 2 * TIMER_CYCLES, seen);
+          if (seen && u_partner.count_retry_sent != retries) begin
+            reached = "third link-request";
+            starts = u_partner.count_bridge_packets;
+            void'(u_partner.release_kind(S0_LINK_RESP));
+            wait_bridge_starts(starts + 1, 100, seen);
+            if (seen) begin
+              reached = "packet sent again";
+              void'(u_partner.release_kind(S0_RETRY));
+              link_cycles(2);
+            end
+          end
+        end
+      endcase
+    end
+    $display("INFO %s: set up to the %s, %0d link-requests, %0d packets refused for their ackID", name,
+             reached, u_partner.count_link_requests_seen - requests, u_partner.count_stale_ackids);
+
+    // Every held symbol out, and answers at once from here on
+    u_partner.release_status(u_partner.held_status.size());
+    u_partner.hold_status = 0;
+    u_partner.hold_decisions = 0;
+    recovery_watch(name);
+    u_partner.stale_ackids_allowed = 0;
+    if (total_errors() != first_errors)
+      reset_link_alone(name);
+  endtask
+
+  // Packets must keep flowing. A run of link-requests with no start-of-packet
+  // for STORM_CYCLES is a link that does not recover.
+  task automatic recovery_watch(input string name);
+    int starts = u_partner.count_bridge_packets;
+    int requests = u_partner.count_link_requests_seen;
+    int first_requests = requests;
+    int quiet = 0;
+    int calm = 0;
+    int waited = 0;
+    while ((calm < STORM_CYCLES || waited < 2 * STORM_CYCLES) && waited < 4 * STORM_CYCLES) begin
+      @(posedge clk_link);
+      waited++;
+      quiet++;
+      calm = settled() ? calm + 1 : 0;
+      if (u_partner.count_bridge_packets != starts) begin
+        starts = u_partner.count_bridge_packets;
+        requests = u_partner.count_link_requests_seen;
+        quiet = 0;
+      end
+      if (quiet >= STORM_CYCLES && u_partner.count_link_requests_seen - requests >= STORM_REQUESTS) begin
+        report($sformatf("%s: %0d link-requests and no start-of-packet in %0d cycles", name,
+                         u_partner.count_link_requests_seen - requests, quiet));
+        return;
+      end
+    end
+    if (!settled())
+      report($sformatf("%s: %0d packets not delivered within %0d cycles, %0d link-requests", name,
+                       u_board.open_out(), waited, u_partner.count_link_requests_seen - first_requests));
+  endtask
+
+  // Only a link reset ends a link that did not recover, so that the next
+  // phase starts clean. The packets outstanding then may be lost.
+  task automatic reset_link_alone(input string name);
+    $display("INFO %s: rst_link_n to end the phase", name);
+    u_partner.corrupt_accepts = 0;
+    u_partner.retry_priorities = 4'b0000;
+    rst_link_n = 1'b0;
+    u_board.link_reset();
+    u_partner.start_link_check();
+    link_cycles(16);
+    rst_link_n = 1'b1;
+    link_cycles(20);
+    u_apb.write(REG_ACK_TIMEOUT, 32'(STALE_ACK_TIMEOUT));
+    bridge_link_ready(6000);
     drain(4000, name);
   endtask
 
@@ -2884,7 +3089,7 @@ module srio_bridge_tb;
     #0;
     if (test_name == "full" || test_name == "workload")
       limit_ns = 800_000;
-    if (test_name == "reset_link" || test_name == "retry")
+    if (test_name == "reset_link" || test_name == "retry" || test_name == "recovery")
       limit_ns = 1_000_000;
     if (test_name == "tags")
       limit_ns = 1_200_000;
