@@ -1647,6 +1647,9 @@ module srio_bridge_tb;
     end
     $display("INFO %s: set up to the %s, %0d link-requests, %0d packets refused for their ackID", name,
              reached, u_partner.count_link_requests_seen - requests, u_partner.count_stale_ackids);
+    if (reached != ((form == 0) ? "third link-request" : (form == 1) ? "packet-not-accepted"
+                                                                      : "packet sent again"))
+      report($sformatf("%s: not set up, reached only the %s", name, reached == "" ? "start" : reached));
 
     // Every held symbol out, and answers at once from here on
     u_partner.release_status(u_partner.held_status.size());
@@ -1691,6 +1694,8 @@ module srio_bridge_tb;
   // Only a link reset ends a link that did not recover, so that the next
   // phase starts clean. The packets outstanding then may be lost.
   task automatic reset_link_alone(input string name);
+    int requests = u_partner.count_link_requests_seen;
+    int waited = 0;
     $display("INFO %s: rst_link_n to end the phase", name);
     u_partner.corrupt_accepts = 0;
     u_partner.retry_priorities = 4'b0000;
@@ -1702,6 +1707,16 @@ module srio_bridge_tb;
     link_cycles(20);
     u_apb.write(REG_ACK_TIMEOUT, 32'(STALE_ACK_TIMEOUT));
     bridge_link_ready(6000);
+
+    // The next phase holds link-responses, so the bridge's first
+    // link-request after the reset must have been answered before it
+    while (u_partner.count_link_requests_seen == requests && waited < 6000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (u_partner.count_link_requests_seen == requests)
+      report($sformatf("%s: no link-request within 6000 cycles of rst_link_n", name));
+    link_cycles(200);
     drain(4000, name);
   endtask
 
