@@ -326,7 +326,8 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   Then, with a signature of its own, one refused packet for
                   each link-response delay of 100 to 116 cycles with
                   ``ACK_TIMEOUT`` 6 (below), and last, with signatures of
-                  their own, answers to earlier link-requests (below)
+                  their own, answers to earlier link-requests and to the
+                  only link-request (below)
    ``full``       Acknowledgements held until 31 packets are outstanding and the
                   stores and mesh VC 1 are full; outbound region 0 left with
                   8 free words while the link is disabled, then a write of
@@ -406,7 +407,7 @@ a little more than 96 cycles after it, so some delay of the sweep brings the
 link-response in the cycle of a repeat. Each delay must end with the refused
 packet delivered within 1500 cycles.
 
-The last three phases of the ``recovery`` run check the link-request
+The three ``recovery_stale`` phases of the ``recovery`` run check the link-request
 recovery of section 6.2 of ``interface.rst`` against a partner that keeps to
 section 6.3, with ``ACK_TIMEOUT`` 48. The partner answers each link-request
 once and in order, with the next expected ackID as it stood when that
@@ -438,6 +439,11 @@ the third. In every phase the partner then answers each link-request at
 once. A phase that ends with an error is followed by ``rst_link_n`` alone,
 so that the next phase starts from a clean link, and the packets outstanding
 at that reset may be lost.
+
+In the ``recovery_single`` phase the partner refuses a priority 0 write with
+packet-not-accepted and discards the priority 2 write behind it. Its
+link-response answers the only link-request, so the priority 2 write must be
+accepted first, and the recovery must take exactly one link-request.
 
 The withdrawal cases of the ``retry`` run that fill region 1 of the retry
 store rely on every NWRITE of *n* doublewords taking *n* + 2 words there.
@@ -624,6 +630,9 @@ below.
                                                 the first refused for its ackID
    ``recovery_stale_renumbered``   ``recovery`` A held packet-retry after the answer to
                                                 an earlier link-request
+   ``recovery_single``             ``recovery`` The answer to the only link-request,
+                                                with two writes sent again in
+                                                priority order
    =============================== ============ ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from

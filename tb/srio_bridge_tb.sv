@@ -1524,6 +1524,62 @@ module srio_bridge_tb;
     stale_phase("answer to the second link-request before packets sent again", 1);
     close_signature("recovery_stale_renumbered");
     stale_phase("answer to the second link-request before a held packet-retry", 2);
+    close_signature("recovery_single");
+    single_phase("answer to the only link-request");
+  endtask
+
+  // A priority 0 write refused and a priority 2 write behind it discarded.
+  // The link-response answers the only link-request, so the two are sent
+  // again in priority order.
+  task automatic single_phase(input string name);
+    int first_errors = total_errors();
+    int requests = u_partner.count_link_requests_seen;
+    int starts = u_partner.count_bridge_packets;
+    int refusals = u_partner.count_not_accepted_sent;
+    int low = u_partner.delivered_by_prio[0];
+    int high = u_partner.delivered_by_prio[2];
+    int first_prio = -1;
+    int waited = 0;
+    bit seen;
+
+    u_partner.hold_decisions = 1;
+    mesh_write_on(0, 1);
+    wait_bridge_starts(starts + 1, 2000, seen);
+    if (seen) begin
+      mesh_write_on(2, 1);
+      wait_bridge_starts(starts + 2, 2000, seen);
+    end
+    link_cycles(20);
+    u_partner.not_accept_percent = 100;
+    u_partner.hold_decisions = 0;
+    while (u_partner.count_not_accepted_sent == refusals && waited < 200) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    u_partner.not_accept_percent = 0;
+    if (!seen || u_partner.count_not_accepted_sent == refusals)
+      report($sformatf("%s: not set up, %0d packets started", name, u_partner.count_bridge_packets - starts));
+
+    waited = 0;
+    while ((u_partner.delivered_by_prio[0] == low || u_partner.delivered_by_prio[2] == high)
+           && waited < STORM_CYCLES) begin
+      @(posedge clk_link);
+      waited++;
+      if (first_prio < 0 && u_partner.delivered_by_prio[2] != high)
+        first_prio = 2;
+      if (first_prio < 0 && u_partner.delivered_by_prio[0] != low)
+        first_prio = 0;
+    end
+    if (u_partner.count_link_requests_seen - requests != 1)
+      report($sformatf("%s: %0d link-requests, expected one", name,
+                       u_partner.count_link_requests_seen - requests));
+    if (u_partner.delivered_by_prio[0] == low || u_partner.delivered_by_prio[2] == high)
+      report($sformatf("%s: both writes not accepted within %0d cycles", name, STORM_CYCLES));
+    else if (first_prio != 2)
+      report($sformatf("%s: the priority 0 write accepted first, expected the priority 2 write", name));
+    drain(4000, name);
+    if (total_errors() != first_errors)
+      reset_link_alone(name);
   endtask
 
   task automatic wait_link_requests(input int count, input int limit, output bit seen);
