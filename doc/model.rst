@@ -66,6 +66,9 @@ The model contains no clocks. It leaves out credits, flit interleaving, store
 addresses, column framing on the PCS port, the receiver of section 6.3, the
 timers, the registers and the ECO flow control. A response timeout and a link
 reset are applied by calling ``Bridge.timeout`` and ``Bridge.link_reset``.
+Without timers no link-request is repeated, so ``link_response`` always acts
+as the answer to the only link-request, and it takes only an ackID of a
+packet sent since the last rewind or the next ackID.
 A CRC-16 error raises ``PacketError``, because ``link_rx`` rejects such a
 packet before it reaches the converter.
 
