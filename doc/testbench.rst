@@ -649,6 +649,11 @@ recorded with ``--rtl`` on the RTL of commit e15ebf1, the first passing RTL,
 where the eleven other runs gave their recorded signatures, and the frozen
 RTL gives the same.
 
+The four lines ``recovery_stale``, ``recovery_stale_resent``,
+``recovery_stale_renumbered`` and ``recovery_single`` were recorded on the
+RTL of commit df628f9, the first on which those phases pass, in both
+signature files. Every other line is unchanged on that RTL.
+
 The lines of the three added phases were recorded with ``--rtl`` on the RTL
 of commit b723cc8, on which the ``retry`` and ``recovery`` runs pass, and
 the same lines of ``eco/signatures_eco.txt`` on its patched copy. The RTL
