@@ -52,11 +52,13 @@ or run that covers it. Bench runs are named ``test=NAME`` (``testbench.rst``).
                                                                ``apb_pslverr``
    R8    The ECO could not gate a replay without each medium   The priority of each outstanding packet is   ECO bench runs ``eco_counts`` and
          outstanding packet's priority                         held beside its start address                ``eco_switch`` (run r34)
-   R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Open. ``make check-start-final`` on
-         gate at ss                                            reserve 0.6 ns                               the routed database of run r51 gives
-                                                                                                            +0.521 ns to the retry store and
-                                                                                                            -0.040 ns to the outbound store
-                                                                                                            against +0.6 ns, and synthesis merges
+   R9    The ECO reserve of 0.4 ns was less than one  high     Start condition ends in a 2-input AND;       Met in the base: ``make
+         gate at ss                                            reserve 0.6 ns                               check-start-final`` on run r52 gives
+                                                                                                            +0.845 ns to the retry store and
+                                                                                                            +0.724 ns to the outbound store
+                                                                                                            against +0.6 ns. Open in the ECO
+                                                                                                            revision (run r51: +0.316 and
+                                                                                                            -0.219 ns), and synthesis merges
                                                                                                             the 2-input ANDs into the start logic
    R10   The retry-store channel had to carry a       medium   Store-bus channels at least 130 um, holding  ``scripts/check_floorplan.py`` (channel
          130-net bus in 60 um                                  only the store's drivers                     widths); no global-route overflow in
@@ -112,8 +114,8 @@ south-west corner (run r23), which the review did not see.
                                                                at the SDC's 0.75 ns, and the 10 um rule
                                                                is dropped from the plan
    F3    The link region reaches the north-east       medium   None. The insertion delay is measured on     Open. ``make check-clock-final``
-         corner, 4.8 mm of wire from the clock                 the routed database instead of taken from    of run r51 gives 3.876 ns of
-         pins, beyond the 3.5 ns budget's 4.6 mm               the 4.6 mm budget (section 9.4)              insertion and 0.765 ns of skew
+         corner, 4.8 mm of wire from the clock                 the routed database instead of taken from    of run r52 gives 3.624 ns of
+         pins, beyond the 3.5 ns budget's 4.6 mm               the 4.6 mm budget (section 9.4)              insertion and 0.981 ns of skew
                                                                                                             against 3.5 and 0.6 ns
    F4    Middle channel undercounted (146 nets)       low      159 nets, 56% of the met3 tracks             Global route without overflow
                                                                                                             (run r24)

@@ -91,6 +91,7 @@ cell area reported by the stage, without macros.
    r49   2643aff   sign-off      61,071    -0.32      -1.2      +1.88     +0.065     0      0 / 0          0.98 mm2
    r50   d0b8768   timing ECO    61,071    -1.04      -67.7     +1.69     -0.151     0      --             --
    r51   addfa39   sign-off      61,071    -0.07      -0.2      +1.88     +0.077     0      0 / 0          0.98 mm2
+   r52   df628f9   sign-off      61,017    -0.30      -0.9      n.r.      -0.004     0      n.r. / 0       1.03 mm2
    ===== ========= ============= ========= ========== ========= ========= ========== ====== ============== =============
 
 Cells are those of the synthesized netlist, and the cell area is the one the
@@ -219,5 +220,9 @@ of 120 and six final stages per trunk stage in the clock stage, stopped in
 its closing round; its figures are the timing ECO stage's own extraction.
 r51 is ``make final`` of addfa39 from r49's databases through the closing
 round, whose hash files came out unchanged, with the new tap alignment
-stage, then ``make eco-final``, both sign-off runs and the own checks. It
-is the build of record (``r51_tap_alignment.rst``).
+stage, then ``make eco-final``, both sign-off runs and the own checks
+(``r51_tap_alignment.rst``). r52 is ``make final`` of df628f9 in a clean
+clone from synthesis, with the link-response mend of ``link_tx`` and r51's
+flow, then ``make eco-final``, the base's sign-off run and its own checks
+(``r52_link_response.rst``). It is the build of record of the base. Its
+mesh slack and DRC count had not been read (n.r.) when its row was written.

@@ -10,79 +10,82 @@ flat block in sky130 (`sky130_fd_sc_hd`) at a 12.0 ns link clock, with seven
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of the base after the alignment stage, before fill, run r51](runs/r51_routed.png)
+![Routed layout of the base after the alignment stage, before fill, run r52](runs/r52_routed.png)
 
-The build of record is run r51 ([runs/r51_tap_alignment.rst](runs/r51_tap_alignment.rst)),
-made from the layout inputs of commit addfa39 (the ECO revision's of
-a65d1f9), which every later commit keeps. Through the closing round those
-inputs are run r49's, whose databases it reused with their hash files
-unchanged; it rebuilt the new alignment stage and the final database, then
-`make eco-final`, both sign-off runs with `--record`, and the project's own
-checks. Neither revision is signed off. The alignment stage
-([doc/flow.rst](doc/flow.rst) section 8.1) moves whole clock taps by one
-pad buffer at a time on the closing round's extraction, which came within
-0.01 ns of sign-off at every tap, as far as the setup and hold slack of
-each tap's paths allow: 19 taps moved later by 20 buffers, among them the
-slot gate whose enable was the worst path and the retry store's port-0
-clock, and hold repair added 100 cells. Against run r49 the base's setup at
-ss went from -0.315 ns on 18 endpoints to -0.072 ns on 4, the start
-decision to the retry store from +0.125 to +0.521 ns, and the slew misses
-from 178 to 169, with hold at +0.077 ns. No tap could come in: the latest
-sinks hang below the link region's gate taps, whose slot gates' enables
-need their late clock. Insertion therefore stays above its bound: 3.876 ns
-against 3.849 ns, since the stage's rerouted trunks moved those taps
-0.03 ns later, and skew went from 0.739 to 0.765 ns, still within the
-0.792 ns before the mends. The
-ECO revision keeps the base's tree: its start decision to the retry store
-went from -0.064 to +0.316 ns, its insertion from 3.778 to 3.860 ns, skew
-from 0.675 to 0.751 ns (within 0.806 ns), but the start decision to the
-outbound store went from -0.202 to -0.219 ns (bound -0.130 ns) and setup
-from -0.432 ns on 32 endpoints to -0.562 ns on 28 (-0.228 ns in r46), on
-the count loop into `issued[9]`, where its sizing in place found room for
-16 base cells against 29 and 46. A clock stage with smaller register
-groups (run r50) was tried and dropped. Both sign-off runs ended in `SIGNOFF OPEN` with only
-`slack` and `electrical` open, each under its pending rows; the figures in
-those rows are now r51's.
+The build of record of the base is run r52
+([runs/r52_link_response.rst](runs/r52_link_response.rst)), built from
+synthesis in a clean clone from the layout inputs of commit df628f9, with
+the bench and signatures of commit 07f002a. Its inputs are run r51's save
+for `rtl/link_tx.sv` and the ECO patch, which carry the link-response mend
+of df628f9 ([doc/interface.rst](doc/interface.rst) section 6.2): a
+link-response may name any packet held in the retry store, and one taken
+with more than one link-request unanswered leaves the packets it does not
+retire their ackIDs, sent again in ackID order. The flow, the constraints
+and the settings of every stage are r51's. Neither revision is signed off.
+The base's sign-off run was still in its DRC check when this was written,
+and it cannot end better than `SIGNOFF FAIL`: hold at ff misses by 0.004 ns on 2 endpoints and
+clock slew at tt by 36 ps on 38 pins, which no pending row covered at the
+run's start, and setup and slew stay open.
+Against run r51 (on the RTL before the mend) the base met its start
+decision reserve (+0.845 ns to the retry store, +0.724 ns to the outbound
+store, against +0.521 and -0.040 ns), cleared the capacitance miss, and
+brought insertion from 3.876 to 3.624 ns. It lost on skew (0.765 to
+0.981 ns), setup (-0.072 to -0.295 ns), hold (+0.077 to -0.004 ns) and
+slew, with 8 pins over at tt and 7 at ff where r51 had none, and clock
+slew at tt (125.3 to 186.0 ps).
+
+The ECO revision of run r52 did not finish: `make eco-final` placed and
+routed the patch on r52's base, and OpenROAD then stopped on signal 11 in
+the first iteration of the sizing in place in
+`flow/srio_bridge/eco_finish.tcl`, so it has no final database and no
+sign-off run.
+The last layout of the ECO revision that finished is run r51 (ECO inputs
+of a65d1f9 on the base of addfa39, described at 2318290, `SIGNOFF OPEN`),
+which predates the link-response mend; the ECO column below gives r51's
+figures for that reason.
 
 Release 1.0 (run r34, commit 68229c9,
 [runs/r34_release.rst](runs/r34_release.rst)) is the last release.
-[runs/signoff.csv](runs/signoff.csv) now holds the figures of run r51, which
-the `record` check of later runs compares against. The runs since the
+[runs/signoff.csv](runs/signoff.csv) still holds the figures of run r51,
+which the `record` check of later runs compares against, since r52's
+sign-off run had not ended when this was written. The runs since the
 release are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 ## Targets and results
 
-| Target | Limit | Base (run r51) | ECO revision (run r51) | Source |
+| Target | Limit | Base (run r52) | ECO revision (run r51, before the link-response mend) | Source |
 |---|---|---|---|---|
-| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.072 ns, 4 of 31,708 endpoints, TNS -0.2 ns | -0.562 ns, 28 of 31,724 endpoints, TNS -4.9 ns | sign-off `slack` |
-| Mesh clock, setup at ss | 12.5 ns | +1.88 ns | +1.88 ns | sign-off `slack` report |
-| APB clock, setup at ss | 40.0 ns | +11.94 ns | +11.94 ns | sign-off `slack` report |
-| Hold, every corner | >= 0 | +0.077 ns at ff | +0.082 ns at ff | sign-off `slack` |
-| Slew at ss | 0.75 ns | 169 pins over, worst 0.870 ns (none at tt) | 223 pins over, worst 1.096 ns (none at tt) | sign-off `electrical` |
-| Capacitance | Liberty | 1 pin over: `u_retry_store.u_hi/dout0[7]`, 28.99 fF against 27.56 fF | the same pin, 28.99 fF | sign-off `electrical` |
-| Clock slew at tt | 150 ps | 125.3 ps, none of 14,192 clock pins over | 132.8 ps, none of 14,200 over | sign-off `clocks` |
-| Link-clock insertion, skew at ss | 3.5 ns, 0.6 ns; bounds 3.614 and 0.792 ns (base), 3.598 and 0.806 ns (ECO) | 3.876 and 0.765 ns | 3.860 and 0.751 ns | `make check-clock-final`, `check-clock-eco`, `check-bounds-final`, `check-bounds-eco` |
-| Start decision, ECO reserve | +0.6 ns; bounds -0.093 ns (base) and -0.130 ns (ECO) to the outbound store | +0.521 ns to the retry store, -0.040 ns to the outbound store | +0.316 and -0.219 ns | `make check-start-final`, `check-start-eco`, `check-bounds-final`, `check-bounds-eco` |
+| Link clock, setup at ss | 12.0 ns, WNS >= 0 | -0.295 ns, 14 of 31,752 endpoints, TNS -0.9 ns | -0.562 ns, 28 of 31,724 endpoints, TNS -4.9 ns | sign-off `slack` |
+| Mesh clock, setup at ss | 12.5 ns | not read (see below) | +1.88 ns | sign-off `slack` report |
+| APB clock, setup at ss | 40.0 ns | not read (see below) | +11.94 ns | sign-off `slack` report |
+| Hold, every corner | >= 0 | -0.004 ns at ff, 2 of 31,690 endpoints | +0.082 ns at ff | sign-off `slack` |
+| Slew at ss | 0.75 ns | 135 pins over, worst 1.634 ns (8 over at tt, 7 at ff) | 223 pins over, worst 1.096 ns (none at tt) | sign-off `electrical` |
+| Capacitance | Liberty | none over | 1 pin over: `u_retry_store.u_hi/dout0[7]`, 28.99 fF against 27.56 fF | sign-off `electrical` |
+| Clock slew at tt | 150 ps | 186.0 ps, 38 of 14,195 clock pins over | 132.8 ps, none of 14,200 over | sign-off `clocks` |
+| Link-clock insertion, skew at ss | 3.5 ns, 0.6 ns; bounds 3.614 and 0.792 ns (base), 3.598 and 0.806 ns (ECO) | 3.624 and 0.981 ns | 3.860 and 0.751 ns | `make check-clock-final`, `check-clock-eco`, `check-bounds-final`, `check-bounds-eco` |
+| Start decision, ECO reserve | +0.6 ns; bounds -0.093 ns (base) and -0.130 ns (ECO) to the outbound store | +0.845 ns to the retry store, +0.724 ns to the outbound store | +0.316 and -0.219 ns | `make check-start-final`, `check-start-eco`, `check-bounds-final`, `check-bounds-eco` |
 | NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles from the outbound store; 49.5 cycles fed from two mesh VCs (`INFO nwrite_cycles_mesh`, commit a8476f2) | 35 cycles | `test=workload` |
 | Retry latency | 7 cycles | 7 cycles, the worst of 338 retries judged, acknowledgements owed in one phase (commit a8476f2) | 7 cycles | `test=retry` |
-| Mutants caught, full and control draws | 85%, 70% | 86.7% (26 of 30), 90% | 86.7% (26 of 30), 90% with the base's `replays` run as an extra bench; 83.3% (25 of 30) by the revision's own runs (commit 5d53fab) | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.2% and 98.4% | 97.4% and 96.3% | sign-off `coverage` |
+| Mutants caught, full and control draws | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) | 86.7% (26 of 30), 90% with the base's `replays` run as an extra bench; 83.3% (25 of 30) by the revision's own runs (commit 5d53fab) | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.1% and 98.3% (commit ac59cfc) | 97.4% and 96.3% | sign-off `coverage` |
 | Starting utilization | 45% | 46.0% at the floorplan, the largest core that the die-area limit allows | same outline | `check_floorplan.py` |
 | Aspect ratio | 1.5:1 | 1.495:1 (2944.00 x 1969.28 um core) | same | `check_floorplan.py` |
 | Die area | 5,900,000 um2 | 5,899,073 um2 | 5,899,073 um2 | sign-off `goals` |
-| Cells | about 38,000 | 61,071 synthesized, 87,940 placed | 60,951 synthesized, 88,009 placed | sign-off `size` |
+| Cells | about 38,000 | 61,017 synthesized, -- placed | 60,951 synthesized, 88,009 placed | sign-off `size` |
 | Global route overflow | none | none | -- | route log |
 | Static IR drop per rail | 3% | 0.77% worst rail | 0.77% | sign-off `ir` |
-| Power on the workload | none set | 140.3 mW | 140.5 mW | sign-off `power` |
-| DRC, LVS, antennas | clean | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
+| Power on the workload | none set | not read (see below) | 140.5 mW | sign-off `power` |
+| DRC, LVS, antennas | clean | routing, LVS and antennas pass; DRC had not reported when this was written | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
 | ECO: cells added or moved | 300 | -- | 64 added (57 of the patch and 7 antenna diodes), 16 base cells resized in place, none moved or removed | `make check-eco-cells` |
 | ECO: equivalence, frozen tree and placement | equal to the patched RTL | -- | `equiv`, `rtl`, `frozen` pass | sign-off |
 | Scan shift, eight chains | all pass | pass | pass | `make check-scan-final`, `check-scan-eco` |
-| Four-state reset, floorplan targets, signatures | pass | pass | -- | `make signoff-own`, CI |
+| Four-state reset, floorplan targets, signatures | pass | signatures pass on 07f002a; the others not yet reported on run r52 | -- | `make signoff-own`, CI |
 
-Figures are those of run r51 unless a commit is named. The mutant and
-coverage figures of a named commit come from `signoff run --only` on its
-bench, which changes no layout input.
+Base figures are those of run r52 and ECO figures those of run r51 unless
+a commit is named. The base's mesh and APB slack and its power were not
+read before this README was written, since r52's sign-off run was still in
+its DRC check; they are in its `report.json`. The mutant and coverage figures of a named commit come
+from `signoff run --only` on its bench, which changes no layout input.
 
 The frozen RTL synthesizes to 0.642 mm2 of standard cells (flip-flops at the
 size of their scan twins), 0.706 mm2 with taps, and 1.898 mm2 of macros. At
@@ -100,7 +103,8 @@ Closed:
 - Specification, reference model, and Murphi models of the link protocol
   ([doc/protocol_model.rst](doc/protocol_model.rst)).
 - Full RTL with `FLIT_DEPTH` 3, frozen at commit ce38cf6 and mended since
-  for eight faults seen at the ports (commits fdfdaa0 to 44c5b07), each
+  for nine faults seen at the ports (commits fdfdaa0 to 44c5b07, and
+  df628f9 for link-responses that answer an earlier link-request), each
   with a testbench case that failed before its mend. All testbench runs
   pass, `scripts/bench_signatures.py` holds the port-trace signatures of
   every run and phase, recorded on the first passing RTL (commit e15ebf1)
@@ -112,20 +116,20 @@ Closed:
   ([doc/plan.rst](doc/plan.rst) sections 9 and 12.1) and its review
   ([doc/design_review.rst](doc/design_review.rst) section 3). The floorplan
   and scan targets are checked in CI.
-- Routing, the kit's DRC deck, LVS and antennas are clean in both
-  revisions, and global routing has no overflow (run r51). Every global
+- Routing, the kit's DRC deck, LVS and antennas are clean in the ECO revision of run r51; in the base of run r52 routing, LVS and antennas pass, and the kit's DRC deck had not reported when this was written, and
+  global routing has no overflow (run r52). Every global
   route of a routed database takes the clock trunks' wiring rule off and
   puts it back for the detailed route, and raises the trunks and the other
   clock nets above the leaves to met3 and met4.
-- Hold is met at every corner in both revisions, and the port registers'
-  skew is met (run r51).
-- Clock slew at tt meets its 150 ps in both revisions (125.3 and 132.8 ps,
-  run r51), and every register sits within 100 um of its leaf driver or on
-  a leaf of its own.
+- The port registers' skew is met (run r52).
+- Every register sits within 100 um of its leaf driver or on a leaf of its
+  own.
+- The start decision meets its 0.6 ns ECO reserve in the base: +0.845 ns
+  to the retry store and +0.724 ns to the outbound store (run r52), and no
+  pin is over its capacitance limit there.
 - The clock taps are aligned again on the closing round's extraction, with
   useful skew where a tap's sinks capture worse paths than they launch
-  (`make align`, [doc/flow.rst](doc/flow.rst) section 8.1). The retry
-  store's port-0 clock is among them: its read paths keep +3.46 ns.
+  (`make align`, [doc/flow.rst](doc/flow.rst) section 8.1).
 - The ECO revision: specification (`doc/interface.rst` section 9,
   `doc/plan.rst` section 6.1), model, RTL patch and bench in `eco/`, the ECO
   script `flow/srio_bridge/eco.tcl` with its antenna rounds in a session of
@@ -139,61 +143,78 @@ Closed:
   byte (run r49).
 - The project's own checks, each seen to fail on its broken input: scan
   shift through all eight chains, the four-state reset check, the floorplan
-  targets and the bench signatures (results of run r51 in the table above).
+  targets and the bench signatures. On run r52 scan shift passes on the
+  final database and fails on its broken chains; the other own checks were
+  still running when this was written.
   The layout bounds (`make check-bounds-final`, `check-bounds-eco`) fail on
   every figure of run r46's databases.
 - The `record` check: [runs/signoff.csv](runs/signoff.csv) holds run r51's
   figures for both revisions.
-- The mutant draws catch 26 of 30 in both revisions (commit 5d53fab). The
-  phase `tags_overdue` and a check that no read gets data from a RESPONSE
-  sent more than four sweeps after its NREAD catch mutant 2, and the ECO
-  revision runs the base's `replays` as an extra bench.
+- The mutant draws catch 26 of 30 in the base (run r52) and 26 of 30 in
+  the ECO revision (commit 5d53fab). The phase `recovery_single` catches
+  the mutant that would send packets again in ackID order after every
+  link-response, the phase `tags_overdue` and a check that no read gets
+  data from a RESPONSE sent more than four sweeps after its NREAD catch
+  mutant 2, and the ECO revision runs the base's `replays` as an extra
+  bench.
 
-Open (each stands in `signoff/pending` with its figure, cause and attempts,
-and the figures are those of run r51):
+Open (each stands in `signoff/pending` with its figure, cause and attempts;
+the base's figures are those of run r52 and the ECO revision's those of
+run r51, on the RTL before the link-response mend):
 
-- Link-clock insertion at ss misses its 3.5 ns target and the figures
-  before the RTL mends in both revisions: 3.876 ns in the base against
-  3.614 ns (run r42; 3.849 ns in r49), 3.860 ns in the ECO revision
-  against 3.598 ns (run r34). Skew misses 0.6 ns but is within those
-  figures (0.765 against 0.792 ns, 0.751 against 0.806 ns). The latest
-  sinks hang below the link region's gate taps `link_gates14` and
-  `link_gates16`, at the end of the longest trunk, where the clock stage's
-  estimate put the branch that feeds them 0.26 ns early and padded them.
-  Their slot gates' enables, the start decision, keep +0.27 and +0.32 ns
-  of setup, and one pad buffer less would take them below the alignment
-  stage's guard, so no tap can come in, and the stage's rerouted trunks
-  moved them 0.03 ns later.
-- The start decision to the retry store misses its 0.6 ns reserve in the
-  base (+0.521 ns; +0.963 ns in run r42, +0.125 ns in r49), after the
-  retry store's clock tap took two pad buffers; a third would put its
-  sink past the latest. The outbound store is within its figure before
-  the mends (-0.040 against -0.093 ns). In the ECO revision both miss
-  (+0.316 and -0.219 ns against +0.6 and -0.130 ns; -0.064 and -0.202 ns
-  in r49): its paths pass the ECO's own start logic.
-- Link clock setup at ss misses by 0.072 ns on 4 endpoints in the base, on
-  the start decision into the slot clock gate `g_slot[15]`, and by
-  0.562 ns on 28 endpoints in the ECO revision, on the count loop into
-  `issued[9]`. The ECO revision is worse than in runs r49 (-0.432 ns) and
-  r46 (-0.228 ns): its sizing in place resized 16 base cells and undid 13,
-  against 29 and 25 in r49 and 46 in r46, and the path's data took
-  0.15 ns more than in r49 with the same clock arrivals.
-- 169 slew misses at ss in the base (199 in r46) and 223 in the ECO
-  revision (241 in r46),
-  worst 0.870 ns at two trunk branch stages of the link region (1.096 ns
-  at a patch cell), none at tt or ff.
-- One capacitance miss, new in run r49 against run r46, in both revisions:
-  `u_retry_store.u_hi/dout0[7]` at 28.99 fF against 27.56 fF, on a
-  read-data net that r46 routed to 27.46 fF.
+- The ECO revision has not been laid out on the mended RTL. In run r52
+  `make eco-final` placed and routed the patch on r52's base, and OpenROAD
+  then stopped on signal 11 in the first iteration of the sizing in place
+  of `flow/srio_bridge/eco_finish.tcl`. The cause has not been examined,
+  and the ECO revision has no sign-off run on the mended RTL.
+- Clock slew at tt misses its 150 ps in the base: 186.0 ps, 38 of 14,195
+  clock pins over, worst at `u_tag_pool.tag_busy[101]`; run r51 had
+  125.3 ps. The ECO revision of r51 meets it (132.8 ps). The leaf nets that
+  feed those pins have not yet been examined.
+- Hold at ff misses by 0.004 ns on 2 endpoints in the base (the scan input
+  of `u_link_tx.g_queue[0].g_entry[9].stored[11]`). The alignment stage's
+  hold repair left +0.016 ns by its own extraction, and no hold ECO on the
+  final database has been run.
+- Link-clock insertion at ss misses its 3.5 ns target: 3.624 ns in the
+  base against its bound of 3.614 ns (3.876 ns in run r51), and 3.860 ns
+  in the ECO revision against 3.598 ns. Skew misses 0.6 ns and, in the
+  base, its bound: 0.981 ns against 0.792 ns (0.765 ns in r51); the ECO
+  revision's 0.751 ns is within 0.806 ns. In the base the latest sink is
+  `u_link_tx.waiting_count[5]` and the earliest are flit buffers of
+  `in_convert` at 2.642 ns. The alignment stage pads a tap only where its
+  sinks capture worse paths than they launch, so it left the early taps
+  early.
+- The ECO revision's start decision misses its reserve (+0.316 and
+  -0.219 ns against +0.6 and -0.130 ns); its paths pass the ECO's own
+  start logic.
+- Link clock setup at ss misses by 0.295 ns on 14 endpoints in the base,
+  from `u_link_tx.replay_onehot[15]` into `u_link_tx.sequence_active`
+  (-0.072 ns in run r51), and by 0.562 ns on 28 endpoints in the ECO
+  revision of run r51, on the count loop into `issued[9]`.
+- 135 slew misses at ss in the base, with 8 at tt and 7 at ff, worst
+  1.634 ns at `u_link_tx._14562_/A` and `_14583_/B`; r51 had 169, none at
+  tt or ff. The net that drives those pins has not yet been examined. The
+  ECO revision of r51 has 223, none at tt or ff.
+- One capacitance miss in the ECO revision of run r51:
+  `u_retry_store.u_hi/dout0[7]` at 28.99 fF against 27.56 fF. The base of
+  run r52 has none.
+- With more link-requests sent than link-responses received, for example
+  after a link-request lost on the line, the count of unanswered
+  link-requests stays high, and every later link-response with packets left
+  to send again is taken in ackID order until a reset. This keeps each
+  packet delivered once but gives up the priority order of those packets.
+  A link-response to a link-request sent before `rst_link_n` that arrives
+  after the bridge's own first link-request is still taken as its answer,
+  as before the mend. The reference model has no timers and does not model
+  the count ([doc/model.rst](doc/model.rst) section 2).
 - At a release, where an extra bench does not count, the ECO revision's
   mutant draw would read 25 of 30 against 26, since its own twelve runs
   have no room for `replays`, whose phase catches mutant 6
   ([doc/testbench.rst](doc/testbench.rst) section 9.4).
-- Run r51 started from run r49's databases through the closing round, and
-  r49 from run r46's through placement, which a clean build repeats; the
-  stages after placement have not been built twice with this flow, so
-  their spread between builds is not known.
-- The synthesized netlist has 61,071 cells against the estimate of about
+- Run r52 was built once from synthesis; the stages after placement have
+  not been built twice with this flow, so their spread between builds is
+  not known.
+- The synthesized netlist has 61,017 cells against the estimate of about
   38,000, mainly the tag pool's 256 tags in flops and the descriptor queues.
 - Hand-off views of the mended RTL were not built: `make views` and `make
   views-eco` last ran on run r34's databases
