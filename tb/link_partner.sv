@@ -1474,6 +1474,17 @@ module link_partner
     start_link_check();
   endfunction
 
+  // Both resets together clear the bridge's expected ackID, as at power-up.
+  // The partner, quiet at that reset, starts again from ackID 0.
+  function automatic void restart_link();
+    if (window.size() != 0 || queued() != 0)
+      report($sformatf("%0d packets unacknowledged and %0d queued at a reset of both domains",
+                       window.size(), queued()));
+    window.delete();
+    next_ackid = 5'd0;
+    link_start();
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Drive
   // ---------------------------------------------------------------------------

@@ -2711,6 +2711,64 @@ module srio_bridge_tb;
     background = 0;
     drain(30000, "rst_mesh_n");
     $display("INFO packets lost %0d", u_board.count_lost);
+
+    // Both resets together
+    close_signature("reset_both");
+    reset_both();
+  endtask
+
+  // rst_link_n and rst_mesh_n asserted together reset the tag pool, as at
+  // power-up (interface.rst sections 5.1 and 8), so the reads that follow
+  // must take tags 0 to BOTH_READS - 1 in that order, whatever tag the pool
+  // would have offered next. Reads before the reset move the pool's head off
+  // tag 0. The bridge and the partner are quiet at the reset.
+  localparam int BOTH_READS = 4;
+
+  task automatic reset_both();
+    string name = "rst_link_n with rst_mesh_n";
+    int    first;
+    string taken = "";
+    for (int i = 0; i < BOTH_READS; i++)
+      mesh_read_on(0, 1);
+    drain(4000, $sformatf("%s: reads before the reset", name));
+    if (nread_tags.size() == 0) begin
+      report($sformatf("%s: no NREAD before the reset", name));
+      return;
+    end
+    $display("INFO %s: tag %0d taken by the last NREAD before the reset", name,
+             nread_tags[nread_tags.size() - 1]);
+
+    @(posedge clk_link);
+    #1.7;
+    rst_link_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    u_board.set_sweep(sweep_of(RESPONSE_TIMEOUT_RESET));
+    u_partner.start_link_check();
+    link_cycles(20);
+    #3.1 rst_mesh_n = 1'b1;
+    #2.2 rst_link_n = 1'b1;
+    // Receive columns count from the seventh clk_link edge after the release
+    link_cycles(8);
+    u_partner.restart_link();
+    link_ready(2000);
+    bridge_link_ready(6000);
+
+    first = nread_tags.size();
+    for (int i = 0; i < BOTH_READS; i++)
+      mesh_read_on(0, 1);
+    drain(4000, $sformatf("%s: reads after the reset", name));
+    if (nread_tags.size() != first + BOTH_READS) begin
+      report($sformatf("%s: %0d NREADs for %0d reads after the reset", name, nread_tags.size() - first,
+                       BOTH_READS));
+      return;
+    end
+    for (int i = 0; i < BOTH_READS; i++) begin
+      taken = {taken, $sformatf(" %0d", nread_tags[first + i])};
+      if (nread_tags[first + i] != i)
+        report($sformatf("%s: read %0d after the reset took tag %0d, expected %0d", name, i,
+                         nread_tags[first + i], i));
+    end
+    $display("INFO %s: tags after the reset%s", name, taken);
   endtask
 
   // The interrupt register leaves reset at the second clk_apb edge after
