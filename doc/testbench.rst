@@ -365,7 +365,10 @@ The runs are listed below. ``design.json`` lists them as plusargs entries.
                   cycles, within 4076 to 4300 cycles. A read whose data was
                   cut must then get its error response
    ``reset_mesh`` ``rst_mesh_n`` alone at three phases in mid-traffic, with a
-                  head flit at the third ``clk_mesh`` edge after the release
+                  head flit at the third ``clk_mesh`` edge after the release.
+                  Then, with a signature of its own, ``rst_link_n`` and
+                  ``rst_mesh_n`` together after four reads, and four reads
+                  that must take tags 0 to 3 (below)
    ``reset_apb``  ``rst_apb_n`` alone during a write at two phases, ``irq``
                   during and after the reset and low at the first three
                   ``clk_apb`` edges after the release, registers kept, a
@@ -529,6 +532,23 @@ exactly one response, real or error, and any other read gets at most one.
 After ``rst_mesh_n`` the first two inbound packets of each VC, every
 unanswered read and every packet still in the crossing may be lost.
 
+The ``reset_both`` phase ends the ``reset_mesh`` run. Section 8 of
+``interface.rst`` resets every state of both domains, the tag pool included,
+when ``rst_link_n`` and ``rst_mesh_n`` are asserted together, as at
+power-up, and section 5.1 puts the free-tag FIFO in the order 0 to 255 after
+power-up. Four
+one-doubleword reads on VC 0 are drained, so that the pool's head has moved
+past the tags that the run has taken (the ``INFO`` line gives the last tag
+taken). Both resets then fall together 1.7 ns after a ``clk_link`` edge with
+the bridge and the partner quiet, and stay low for 20 ``clk_link`` cycles
+and more; ``rst_mesh_n`` rises 2.2 ns before ``rst_link_n``. The partner starts again
+from ackID 0, and the four reads that follow must be sent as NREADs with tags
+0, 1, 2 and 3 in that order. A head of the pool that the reset of both
+domains leaves as it was shows here as a wrong tag, because the run has moved
+it away from its power-up value first. Verilator starts every
+flop at 0, so the power-up reset at the start of a run cannot show a missing
+reset to 0.
+
 5. Figures
 ==========
 
@@ -601,39 +621,42 @@ below.
 
 .. table:: Signature lines of added phases
 
-   =============================== ============ ==========================================
-   Line                            Run          Phase
-   =============================== ============ ==========================================
-   ``retry_owed``                  ``retry``    Retries with acknowledgements owed
-   ``retry_stalls``                ``retry``    Retries under stalls
-   ``recovery_repeat``             ``recovery`` Link-responses delayed by 100 to 116
-                                                cycles
-   ``recovery_replies``            ``recovery`` Packet-not-accepted and link-response in
-                                                delimiters, the checks of ``eco_counts``
-                                                (section 10.2) with ``CNT_RX_ERROR``
-                                                cleared first
-   ``errors_free_tags``            ``errors``   RESPONSEs for free tags, of listed and
-                                                unlisted lengths
-   ``tags_held``                   ``tags``     A RESPONSE for tag 230 held in inbound
-                                                region 1 past its timeout
-   ``tags_overdue``                ``tags``     RESPONSEs sent just after four sweeps,
-                                                with neighbours of due tags allocated
-                                                as the sweep reaches them
-   ``replays_refused``             ``replays``  Packet-not-accepted beside a packet-retry
-                                                whose replay starts in the word of its
-                                                restart-from-retry
-   ``recovery_stale``              ``recovery`` The answer to an earlier link-request
-                                                after two new packets, then one
-                                                packet-accepted for both
-   ``recovery_stale_resent``       ``recovery`` Three 256-byte writes sent again after
-                                                the answer to an earlier link-request,
-                                                the first refused for its ackID
-   ``recovery_stale_renumbered``   ``recovery`` A held packet-retry after the answer to
-                                                an earlier link-request
-   ``recovery_single``             ``recovery`` The answer to the only link-request,
-                                                with two writes sent again in
-                                                priority order
-   =============================== ============ ==========================================
+   =============================== ============== ==========================================
+   Line                            Run            Phase
+   =============================== ============== ==========================================
+   ``retry_owed``                  ``retry``      Retries with acknowledgements owed
+   ``retry_stalls``                ``retry``      Retries under stalls
+   ``recovery_repeat``             ``recovery``   Link-responses delayed by 100 to 116
+                                                  cycles
+   ``recovery_replies``            ``recovery``   Packet-not-accepted and link-response in
+                                                  delimiters, the checks of ``eco_counts``
+                                                  (section 10.2) with ``CNT_RX_ERROR``
+                                                  cleared first
+   ``errors_free_tags``            ``errors``     RESPONSEs for free tags, of listed and
+                                                  unlisted lengths
+   ``tags_held``                   ``tags``       A RESPONSE for tag 230 held in inbound
+                                                  region 1 past its timeout
+   ``tags_overdue``                ``tags``       RESPONSEs sent just after four sweeps,
+                                                  with neighbours of due tags allocated
+                                                  as the sweep reaches them
+   ``replays_refused``             ``replays``    Packet-not-accepted beside a packet-retry
+                                                  whose replay starts in the word of its
+                                                  restart-from-retry
+   ``recovery_stale``              ``recovery``   The answer to an earlier link-request
+                                                  after two new packets, then one
+                                                  packet-accepted for both
+   ``recovery_stale_resent``       ``recovery``   Three 256-byte writes sent again after
+                                                  the answer to an earlier link-request,
+                                                  the first refused for its ackID
+   ``recovery_stale_renumbered``   ``recovery``   A held packet-retry after the answer to
+                                                  an earlier link-request
+   ``recovery_single``             ``recovery``   The answer to the only link-request,
+                                                  with two writes sent again in
+                                                  priority order
+   ``reset_both``                  ``reset_mesh`` ``rst_link_n`` and ``rst_mesh_n``
+                                                  together, and four reads that must
+                                                  take tags 0 to 3
+   =============================== ============== ==========================================
 
 ``scripts/bench_signatures.py`` builds the bench once with Verilator, from
 the file lists of ``design.json`` and the macro models of
@@ -653,6 +676,11 @@ The four lines ``recovery_stale``, ``recovery_stale_resent``,
 ``recovery_stale_renumbered`` and ``recovery_single`` were recorded on the
 RTL of commit df628f9, the first on which those phases pass, in both
 signature files. Every other line is unchanged on that RTL.
+
+The ``reset_both`` line was recorded on the RTL of commit 4637768, the RTL
+on which the phase was added, in both signature files. The base and the ECO
+revision give the same value, d2f16cb0fa58f05f0df0e342, and every other line
+of both files is unchanged on that RTL.
 
 The lines of the three added phases were recorded with ``--rtl`` on the RTL
 of commit b723cc8, on which the ``retry`` and ``recovery`` runs pass, and
@@ -763,6 +791,19 @@ The items below are not checked by the bench.
   the first sent again and ``pcs_tx_ready`` stays high (section 3.2), and to
   seven cycles only when a packet sent before is the first after
   restart-from-retry and ``pcs_tx_ready`` stays high (section 3.3).
+- A reset of both domains after power-up is applied once, in the
+  ``reset_both`` phase, with the bridge and the partner quiet, after four
+  reads on VC 0. Only the tags of the four reads that follow are checked
+  against section 5.1 of ``interface.rst``. A flop of either domain that
+  keeps its value through that reset, other than the pool's head, shows
+  only where it changes those reads or the phase's signature, and one whose
+  reset value is 0 cannot show at the power-up reset, because Verilator
+  starts every flop at 0.
+- The signatures are those of the bench built at Verilator's ``-O2``, as
+  ``scripts/bench_signatures.py`` builds it. The same sources built at
+  ``-O0`` pass every run, but give other values for most lines: of the 25
+  lines only ``mapping``, ``replays`` and ``errors_free_tags`` match on the
+  bench of commit 5de32fe. The cause has not been examined.
 - The stall sweep of the ``retry`` run brings a second start decided while
   the first start-of-packet after restart-from-retry waits behind a hold
   only in some traffic states, because it needs a short replay and queued
@@ -1268,6 +1309,39 @@ the base's receiver-controlled mode. With both, the ECO draw reads 26 of 30
 on commit 5d53fab (survivors 1, 13, 19 and 22, the base's 1, 13, 4 and 21),
 and 25 of 30 by the revision's own twelve runs alone, which is the figure
 that binds at a release.
+
+9.5 Tag pool head without its reset
+-----------------------------------
+
+The fault below, a change of one line of the RTL, passed every run of the
+bench of commit 4637768.
+
+.. table:: Fault of the tag pool's head
+
+   ========================================== =================================================
+   Fault                                      Result
+   ========================================== =================================================
+   ``tag_pool`` line 524:                     Caught by the ``reset_both`` phase of
+   ``alloc_tag <= 8'd0;`` replaced by ``;``,  ``reset_mesh`` (section 4). Before that phase no
+   so the tag offered next keeps its value    run asserted both resets after the pool's head
+   through a reset of both domains            had moved, and Verilator starts every flop at 0,
+                                              which is the reset value, so the power-up reset
+                                              could not show it
+   ========================================== =================================================
+
+Applied to a copy of the RTL and run with ``scripts/bench_signatures.py
+--rtl`` on the bench of commit 5de32fe, the fault fails ``reset_mesh`` with
+the lines below, and every other run passes with its recorded line. The
+last read before the reset took tag 28, and the first read after it takes
+the head that the reset left, 29. The unchanged RTL passes with tags 0, 1,
+2 and 3.
+
+.. code-block:: text
+
+   INFO rst_link_n with rst_mesh_n: tag 28 taken by the last NREAD before the reset
+   ERROR 124759000 bench: rst_link_n with rst_mesh_n: read 0 after the reset took tag 29, expected 0
+   INFO rst_link_n with rst_mesh_n: tags after the reset 29 1 2 3
+   BENCH FAIL reset_mesh: 1 errors
 
 10. ECO Runs
 ============

@@ -79,7 +79,7 @@ release are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 | ECO: cells added or moved | 300 | -- | 64 added (57 of the patch and 7 antenna diodes), 16 base cells resized in place, none moved or removed | `make check-eco-cells` |
 | ECO: equivalence, frozen tree and placement | equal to the patched RTL | -- | `equiv`, `rtl`, `frozen` pass | sign-off |
 | Scan shift, eight chains | all pass | pass | pass | `make check-scan-final`, `check-scan-eco` |
-| Four-state reset, floorplan targets, signatures | pass | signatures pass on 07f002a; the others not yet reported on run r52 | -- | `make signoff-own`, CI |
+| Four-state reset, floorplan targets, signatures | pass | signatures pass on 5de32fe in both revisions; the others not yet reported on run r52 | -- | `make signoff-own`, CI |
 
 Base figures are those of run r52 and ECO figures those of run r51 unless
 a commit is named. The base's mesh and APB slack and its power were not
@@ -111,6 +111,14 @@ Closed:
   except where a mend or an added case changed a run, and CI runs the
   bench, coverage and mutants through `signoff run`
   ([doc/testbench.rst](doc/testbench.rst)).
+- Both resets asserted together: the `reset_both` phase at the end of the
+  `reset_mesh` run moves the tag pool's head, resets both domains and
+  checks that the next four reads take tags 0 to 3
+  ([doc/interface.rst](doc/interface.rst) sections 5.1 and 8). On the RTL
+  of commit 4637768 it passes in both revisions, and with the reset of the
+  pool's head tag removed (line 524 of `rtl/tag_pool.sv`) it fails
+  `reset_mesh` with the first read after the reset on tag 29 (bench of
+  commit 5de32fe, [doc/testbench.rst](doc/testbench.rst) section 9.5).
 - Synthesis keeps the unit hierarchy until mapping, and equivalence passes.
 - The floorplan from the data flow, with its derivation
   ([doc/plan.rst](doc/plan.rst) sections 9 and 12.1) and its review
@@ -211,6 +219,11 @@ run r51, on the RTL before the link-response mend):
   mutant draw would read 25 of 30 against 26, since its own twelve runs
   have no room for `replays`, whose phase catches mutant 6
   ([doc/testbench.rst](doc/testbench.rst) section 9.4).
+- The bench signatures hold for the bench built at Verilator's `-O2`, as
+  `scripts/bench_signatures.py` builds it. Built at `-O0`, every run
+  passes but 22 of the 25 lines of `tests/cases/signatures.txt` differ
+  (bench of commit 5de32fe). The cause has not been examined
+  ([doc/testbench.rst](doc/testbench.rst) section 8).
 - Run r52 was built once from synthesis; the stages after placement have
   not been built twice with this flow, so their spread between builds is
   not known.
