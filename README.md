@@ -66,8 +66,8 @@ release are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 | Start decision, ECO reserve | +0.6 ns; bounds -0.093 ns (base) and -0.130 ns (ECO) to the outbound store | +0.845 ns to the retry store, +0.724 ns to the outbound store | +0.316 and -0.219 ns | `make check-start-final`, `check-start-eco`, `check-bounds-final`, `check-bounds-eco` |
 | NWRITE of 256 bytes, back to back | 36 cycles | 35 cycles from the outbound store; 49.5 cycles fed from two mesh VCs (`INFO nwrite_cycles_mesh`, commit a8476f2) | 35 cycles | `test=workload` |
 | Retry latency | 7 cycles | 7 cycles, the worst of 338 retries judged, acknowledgements owed in one phase (commit a8476f2) | 7 cycles | `test=retry` |
-| Mutants caught, full and control draws | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) | 86.7% (26 of 30), 90% with the base's `replays` run as an extra bench; 83.3% (25 of 30) by the revision's own runs (commit 5d53fab) | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.1% and 98.3% (commit ac59cfc) | 97.4% and 96.3% | sign-off `coverage` |
+| Mutants caught, full and control draws | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) (bench of commit 5de32fe) | 86.7% (26 of 30), 90% with the base's `replays` run as an extra bench; 83.3% (25 of 30) by the revision's own runs (commit 5d53fab) | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.1% and 98.3% (bench of commit 5de32fe) | 97.4% and 96.3% | sign-off `coverage` |
 | Starting utilization | 45% | 46.0% at the floorplan, the largest core that the die-area limit allows | same outline | `check_floorplan.py` |
 | Aspect ratio | 1.5:1 | 1.495:1 (2944.00 x 1969.28 um core) | same | `check_floorplan.py` |
 | Die area | 5,900,000 um2 | 5,899,073 um2 | 5,899,073 um2 | sign-off `goals` |
